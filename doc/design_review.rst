@@ -1,0 +1,161 @@
+Captiva-BQ design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Rows R1 to R13 come from the review of the plan,
+and S1 to S4 from the review of the grouping and configuration rules that
+followed it. Every fix is part of the Captiva-BQ specification or interface.
+Bench runs are named by their ``+test=`` argument, and the reference model
+checks every group in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - With ``grp_ready`` only registered, the head acts on the previous
+       cycle's ready, so a group shown while ready falls is sent twice or lost.
+     - high
+     - ``grp_ready`` drives the head load enable through a buffer tree at the
+       east edge. Only the ready facing the result buffer is registered.
+     - ``+test=backpressure`` (ready random every cycle, and low for 2,000
+       cycles then toggling, every tag once and in order). Routed ``slack``
+       at SS.
+   * - R2
+     - Centroids of tile N pause with no context busy while tile N+1's points
+       arrive. The clear wipes the tables under the late centroids.
+     - high
+     - One tile counter. Tile N+1 starts only after ``TILE_QUERIES``
+       centroids of tile N are admitted and every context has issued its last
+       read.
+     - ``+test=tiles`` (long gaps in the query stream, next tile's points
+       offered at full rate)
+   * - R3
+     - An APB reset alone flips a toggle request, so the core takes the
+       defaults. A second apply near a tile start tears the origin.
+     - high
+     - Shadow loaded only on apply and never reset, four-phase request and
+       acknowledge, pending register in the core, apply refused while
+       unacknowledged.
+     - ``+test=resets`` (apply, APB reset alone at minimum length, next tile
+       uses the applied values). ``+test=apb`` (second apply over every
+       ``clk`` phase around a tile start). Sign-off ``crossings``.
+   * - R4
+     - ``RADIUS`` = 16 applied at ``CELL_SHIFT`` = 4, then ``CELL_SHIFT`` = 3
+       written. A hit two cells away is missed.
+     - high
+     - The check is made at apply. ``RADIUS`` > ``1 << CELL_SHIFT`` gets
+       ``PSLVERR`` and the old configuration stays.
+     - ``+test=apb`` (radius, then a smaller shift, then apply: ``PSLVERR``
+       and unchanged groups)
+   * - R5
+     - 513 points in one parity are counted in full but only 512 written, so
+       a cell runs past its slots and an index appears twice.
+     - high
+     - Both passes drop every point past the 512th of its parity, and the
+       drop sets ``ERROR.PARITY_OVERFLOW``.
+     - ``+test=edges`` (513 points in one parity, in one cell and over two,
+       no index twice in any group)
+   * - R6
+     - Three 16-bit squares, their sum and the compare need about 1.0 ns at
+       SS with LVT cells.
+     - high
+     - The subtract moves into the bank read cycle, and the sum of squares
+       and compare is split over E3 to E5. The hit count stays at E6.
+     - ``make lane-synth`` (``bq_lane`` alone at SS and 0.937 ns with
+       uncertainty and derate), worst slack and SLVT share recorded in runs/
+   * - R7
+     - The kit limits M9 to 2 um width, so a wide landing pad under a bump
+       fails DRC.
+     - high
+     - Several M9 straps of at most 2 um cover each bump, and each strap
+       under a bump is a supply source point.
+     - Sign-off ``drc`` on the first GDS with the grid. ``ir`` with centre
+       points against footprint points.
+   * - R8
+     - The kit's SRAM Liberty adds about 3 mW per macro on top of the
+       specified macro power.
+     - medium
+     - The flow and sign-off read run-time Liberty copies without internal
+       power and leakage.
+     - ``signoff run --only power`` (each macro at 4.0, 1.5 or 3.0 mW)
+   * - R9
+     - In the workload banks and lanes work about 58% of cycles, while the
+       requirements' peak has them busy every cycle.
+     - medium
+     - The bench prints lane and bank duty. The IR script scales their power
+       to full duty and checks 3% at 1.25 times that.
+     - IR script on the first routed layout, with the duty of
+       ``+test=workload``
+   * - R10
+     - Four contexts with one open cell reach about 2.6 bank words per cycle
+       and lose cycles at admission, about 9.5 cycles per group at 8 lanes.
+       4 lanes miss 18.
+     - high
+     - Waiting register at admission, two open cells per context in
+       different banks, cycle-level model with 5% margin before the
+       sequencer RTL.
+     - Cycle model. ``+test=workload`` at ``LANES`` 8 and 4 (cycles, bank
+       duty, idle cycles). ``+test=review`` (four centroids of one parity).
+   * - R11
+     - A lost grant or a long cell pushes the first word's hit count past
+       nine cycles after the table read.
+     - medium
+     - The bank slot is reserved with the table read and a loser retries its
+       table read, so the hit count is always six edges after it.
+     - Bench assertion on every cell. ``+test=review`` (20-point cell with a
+       contended neighbour).
+   * - R12
+     - The 5,120-cycle goal fails if the cell count sets ``LANES`` to 4, and
+       it includes pipeline fill.
+     - medium
+     - ``LANES`` = 8 unless the count says otherwise, and then the goal
+       becomes 9,216. Cycles run from the first centroid accepted to the
+       last group sent.
+     - ``signoff run --only bench,goals`` at the chosen ``LANES``
+   * - R13
+     - The cell ceiling of 100,000 reads as the planned size and would let
+       synthesis reach 150,000.
+     - medium
+     - None. It is a ceiling at twice the estimate, because synthesis
+       settings alone move the count by half. The planned 50,000 is held by
+       the count of the first synthesis, which sets ``LANES``.
+     - Cell count of the first ``make synth`` recorded in runs/
+   * - S1
+     - The early stop counts hits of a newer open cell, reaches the group
+       size, and points of the older cell that come earlier in walk order
+       are lost.
+     - high
+     - The stop counts finished cells and the oldest open cell only. The
+       newer cell's hits are held and added when the older cell finishes.
+     - ``+test=review`` (two open cells with more than ``GROUP_SIZE`` hits
+       in the newer). Reference model on every group of every run.
+   * - S2
+     - The next tile's clear and the scoreboard flush start while the last
+       centroid still sits in the admission waiting register.
+     - high
+     - The tile ends only with the waiting register empty, its centroid
+       given a context or queued as a replay.
+     - ``+test=tiles`` (last centroid of a tile held back by busy contexts).
+       ``make model``.
+   * - S3
+     - A configuration written between two tiles reaches the core after the
+       next tile's first point and misses that tile.
+     - high
+     - A pending configuration is taken only in IDLE before the first point.
+       Software must see ``APPLY_BUSY`` at 0 before starting the tile's DMA.
+     - ``+test=apb`` (apply between tiles, DMA after ``APPLY_BUSY`` falls,
+       and DMA started while it is high)
+   * - S4
+     - A new configuration takes effect while the old tile's last words are
+       in the lanes, which then use the new radius or group size.
+     - high
+     - The configuration is taken only once every group of the old tile has
+       been written to its slot.
+     - ``+test=tiles`` (apply during grouping with a new radius and group
+       size, old groups checked against the old values)
