@@ -1,0 +1,34 @@
+// Coordinate bank SRAM
+
+module bq_sram_bank
+  import bq_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [BANK_ADDR_BITS-1:0] addr,
+  input  logic [BANK_DATA_BITS-1:0] wdata,
+  output logic [BANK_DATA_BITS-1:0] rdata
+);
+
+  // clock only on access
+  logic macro_clk;
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

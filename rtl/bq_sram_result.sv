@@ -1,0 +1,34 @@
+// Result buffer half SRAM
+
+module bq_sram_result
+  import bq_pkg::*;
+(
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [RESULT_ADDR_BITS-1:0] addr,
+  input  logic [RESULT_DATA_BITS-1:0] wdata,
+  output logic [RESULT_DATA_BITS-1:0] rdata
+);
+
+  // clock only on access
+  logic macro_clk;
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
