@@ -98,23 +98,22 @@ package bq_pkg;
     logic [15:0] replays;
   } status_t;
 
-  // sequencer to collector, aligned with the lanes' hit outputs
+  // sequencer to collector, registered with the bank read (E2)
   typedef struct packed {
-    logic [BANKS-1:0] word_valid;
-    logic [BANKS-1:0][CONTEXT_BITS-1:0] word_context;
-    logic [BANKS-1:0] word_newer_cell;
-    logic [BANKS-1:0] word_last_of_cell;
-    logic [CONTEXTS-1:0] cell_done_empty;
-    logic [CONTEXTS-1:0] walk_done;
-    logic start_valid;
-    logic [CONTEXT_BITS-1:0] start_context;
-    logic [SLOT_BITS-1:0] start_slot;
+    logic [BANKS-1:0] beat_valid;
+    logic [BANKS-1:0][CONTEXT_BITS-1:0] beat_context;
+    logic [BANKS-1:0] beat_newer;
+    logic [BANKS-1:0] beat_last;
+    logic release_valid;
+    logic [CONTEXT_BITS-1:0] release_context;
+    logic [SLOT_BITS-1:0] release_slot;
   } seq_to_collector_t;
 
   // collector to sequencer
   typedef struct packed {
     logic [CONTEXTS-1:0] stop;
-    logic [CONTEXTS-1:0] release_context;
+    logic [CONTEXTS-1:0][1:0] generation;
+    logic credit;
   } collector_to_seq_t;
 
 endpackage

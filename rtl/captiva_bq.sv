@@ -242,23 +242,35 @@ module captiva_bq
     .from_collector   (collector_to_seq)
   );
 
-  // distance lanes, two on each bank
+  // distance lanes, two on each bank, or one taking the halves in turn
   logic [LANES-1:0] lane_hit;
   logic [LANES-1:0][INDEX_BITS-1:0] lane_index;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int BANK = lane / 2;
-    localparam int HALF = lane % 2;
+    localparam int LANES_PER_BANK = LANES / BANKS;
+    localparam int BANK = lane / LANES_PER_BANK;
+    localparam int HALF = lane % LANES_PER_BANK;
+
+    logic slot_valid;
+    logic [BANK_SLOT_BITS-1:0] slot;
+
+    if (LANES_PER_BANK == 2) begin : g_pair
+      assign slot_valid = lane_mask[BANK][HALF];
+      assign slot = bank_rdata[BANK][HALF*64 +: BANK_SLOT_BITS];
+    end else begin : g_single
+      assign slot_valid = |lane_mask[BANK];
+      assign slot = lane_mask[BANK][1] ? bank_rdata[BANK][64 +: BANK_SLOT_BITS] : bank_rdata[BANK][0 +: BANK_SLOT_BITS];
+    end
 
     bq_lane u_lane (
       .clk        (clk),
       .reset      (core_reset),
       .scan_en    (scan_en),
       .issue      (lane_issue[BANK]),
-      .slot_valid (lane_mask[BANK][HALF]),
+      .slot_valid (slot_valid),
       .centroid   (lane_centroid[BANK]),
       .radius_sq  (cfg.radius_sq),
-      .slot       (bank_rdata[BANK][HALF*64 +: BANK_SLOT_BITS]),
+      .slot       (slot),
       .hit        (lane_hit[lane]),
       .index      (lane_index[lane])
     );

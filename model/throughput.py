@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+# Grouping throughput model
+
+import argparse
+import random
+
+GRID = (16, 16, 4)
+CELL = 16
+POINTS = 2048
+QUERIES = 512
+RADIUS = 16
+GROUP_SIZE = 32
+CONTEXTS = 4
+BANKS = 4
+SEED = 1
+GOAL = {8: 5120, 4: 9216}
+MARGIN = 0.05
+
+# walk order (dz, dy, dx): own cell, faces, edges, corners
+OFFSETS = sorted(
+    [(dz, dy, dx) for dz in (-1, 0, 1) for dy in (-1, 0, 1) for dx in (-1, 0, 1)],
+    key=lambda o: (sum(v != 0 for v in o), o))
+
+# edges counted from a cell's table read (E0) or from its bank read (E2)
+BANK_EDGE = 2       # table read to bank read
+STOP_EDGE = 5       # bank read to the stop (E7)
+WRITE_EDGE = 6      # last bank read to the group written to its slot
+FIRST_START = 3     # first centroid accepted to its context start
+START_TO_READ = 2   # context start to the own cell's table read
+FREE_TO_START = 2   # context freed to the next start
+REFILL = 3          # dispatch to the next centroid in the waiting register
+RELEASE_AHEAD = 4   # a context may be freed up to this many edges before its last bank read
+GROUP_BUFFER = 2    # finished groups the collector holds for the result buffer
+CREDIT_RETURN = 8   # context freed to its group leaving the collector
+
+# Youngest query first, up to two table requests per context and cycle, a
+# newer cell may read two beats up to the older cell's last, and the table word
+# read in the cycle before decides whether its second beat takes the bank.
+CHOSEN = dict(priority='youngest', requests=2, hold=2, peek=True)
+VARIANTS = {
+    'oldest query first': dict(CHOSEN, priority='oldest'),
+    'round robin': dict(CHOSEN, priority='round robin'),
+    'one table request per context': dict(CHOSEN, requests=1),
+    'newer cell starts at the older cell\'s last word': dict(CHOSEN, hold=1),
+    'speculative table read, retried on clash': dict(CHOSEN, peek=False),
+}
+
+
+def make_tile(rng):
+    points = []
+    for index in range(POINTS):
+        parity = index % 4
+        cell = (2 * rng.randrange(8) + (parity & 1), 2 * rng.randrange(8) + (parity >> 1), rng.randrange(4))
+        points.append(tuple(CELL * c + rng.randrange(CELL) for c in cell))
+    rng.shuffle(points)
+    return points
+
+
+def make_centroids(rng):
+    centroids = set()
+    while len(centroids) < QUERIES:
+        centroids.add(tuple(rng.randrange(CELL * size) for size in GRID))
+    return sorted(centroids, key=lambda c: rng.random())
+
+
+def bin_tile(points):
+    members = {}
+    for index, point in enumerate(points):
+        members.setdefault(tuple(c // CELL for c in point), []).append(index)
+    slots = {}
+    for parity in range(4):
+        start = 0
+        for address in range(256):
+            cell = (2 * (address & 7) + (parity & 1), 2 * ((address >> 3) & 7) + (parity >> 1), address >> 6)
+            slots[cell] = (start, members.get(cell, []))
+            start += len(slots[cell][1])
+        assert start <= 512
+    return slots
+
+
+def walk(centroid, points, slots, lanes):
+    """Cells a query reads, in walk order, as (bank, hits of each bank beat)."""
+    home = tuple(c // CELL for c in centroid)
+    cells = []
+    for offset in OFFSETS:
+        cell = tuple(h + d for h, d in zip(home, offset[::-1]))
+        if not all(0 <= c < size for c, size in zip(cell, GRID)):
+            continue
+        box = 0
+        for c, h, d in zip(centroid, home, offset[::-1]):
+            if d:
+                box += (c - (CELL * h - 1)) ** 2 if d < 0 else (CELL * (h + 1) - c) ** 2
+        if box > RADIUS * RADIUS:
+            continue
+        start, members = slots[cell]
+        beats = {}
+        for k, index in enumerate(members):
+            beat = (start + k) >> 1 if lanes == 8 else start + k
+            hit = sum((p - c) ** 2 for p, c in zip(points[index], centroid)) <= RADIUS * RADIUS
+            beats[beat] = beats.get(beat, 0) + hit
+        cells.append(((cell[1] & 1) * 2 + (cell[0] & 1), [beats[b] for b in sorted(beats)]))
+    return cells
+
+
+class Cell:
+    def __init__(self, context, rank, bank, beats, table_edge):
+        self.context = context
+        self.rank = rank
+        self.bank = bank
+        self.beats = beats
+        self.table_edge = table_edge
+        self.first = table_edge + BANK_EDGE
+        self.last = self.first + len(beats) - 1 if beats else table_edge + 1
+        self.issued = []
+
+
+class Context:
+    def __init__(self, number):
+        self.number = number
+        self.busy = False
+        self.free_from = 0
+        self.age = 0
+
+
+def simulate(lanes, centroids, points, slots, scheme):
+    walks = [walk(c, points, slots, lanes) for c in centroids]
+    contexts = [Context(n) for n in range(CONTEXTS)]
+    reserved = [dict() for _ in range(BANKS)]
+    inflight = []
+    waiting = 0
+    waiting_from = FIRST_START
+    done = []
+    returns = []
+    stats = dict(reads=0, retries=0, stops=0)
+    t = 0
+    while len(done) < QUERIES or inflight:
+
+        # start the waiting centroid in a free context
+        for ctx in contexts:
+            if waiting < QUERIES and t >= waiting_from and not ctx.busy and t >= ctx.free_from:
+                ctx.busy = True
+                ctx.cells = walks[waiting]
+                ctx.position = 0
+                ctx.open = []
+                ctx.read_from = t + START_TO_READ
+                ctx.age = waiting
+                waiting += 1
+                waiting_from = t + REFILL
+
+        # retry a cell that lost its bank slot or would overrun the hold register
+        for cell in [c for c in inflight if c.table_edge == t - BANK_EDGE]:
+            ctx = contexts[cell.context]
+            if cell not in ctx.open:
+                continue
+            older = [c for c in ctx.open if c.rank < cell.rank]
+            overrun = any(c.last - cell.first + 1 > scheme['hold'] for c in older)
+            clash = reserved[cell.bank].get(cell.first) is not cell
+            if overrun or clash:
+                for victim in [c for c in ctx.open if c.rank >= cell.rank]:
+                    ctx.open.remove(victim)
+                    inflight.remove(victim)
+                    if reserved[victim.bank].get(victim.first) is victim:
+                        del reserved[victim.bank][victim.first]
+                    stats['retries'] += 1
+                ctx.position = cell.rank
+                ctx.read_from = t + 2
+
+        # reserve further words once the table word is registered
+        for cell in inflight:
+            if cell.table_edge == t - BANK_EDGE:
+                for k in range(1, len(cell.beats)):
+                    reserved[cell.bank][cell.first + k] = cell
+
+        # read the banks
+        for bank in range(BANKS):
+            cell = reserved[bank].pop(t, None)
+            if cell is not None and cell.beats:
+                cell.issued.append((t, cell.beats[t - cell.first]))
+                stats['reads'] += 1
+        inflight = [c for c in inflight if c.last >= t or c.table_edge >= t - 1]
+
+        # stop at the group size, counting finished cells and the oldest open cell
+        for ctx in contexts:
+            if not ctx.busy:
+                continue
+            count = 0
+            for cell in ctx.open:
+                count += sum(h for e, h in cell.issued if e <= t - STOP_EDGE)
+                if cell.last > t - STOP_EDGE:
+                    break
+            if count >= GROUP_SIZE:
+                stats['stops'] += 1
+                for cell in ctx.open:
+                    for edge in [e for e, c in reserved[cell.bank].items() if c is cell]:
+                        del reserved[cell.bank][edge]
+                ctx.position = len(ctx.cells)
+                ctx.open = []
+
+        # free a context whose remaining words end before its next query's first word
+        for ctx in contexts:
+            if not ctx.busy:
+                continue
+            ctx.open = [c for c in ctx.open if c.last >= t or c.table_edge >= t - 1]
+            credits_out = sum(1 for edge in returns if edge > t)
+            if ctx.position == len(ctx.cells) and credits_out < GROUP_BUFFER and all(
+                    c.table_edge < t - 1 and c.last <= t + RELEASE_AHEAD for c in ctx.open):
+                returns.append(t + CREDIT_RETURN)
+                ctx.busy = False
+                ctx.free_from = t + FREE_TO_START
+                done.append(max([t - 1] + [c.last for c in ctx.open]) + WRITE_EDGE)
+                ctx.open = []
+
+        # grant table reads, one per table, up to two cells open per context
+        keys = {'youngest': lambda c: -c.age, 'oldest': lambda c: c.age, 'round robin': lambda c: (c.number - t) % CONTEXTS}
+        taken = set()
+        for depth in range(scheme['requests']):
+            for ctx in sorted(contexts, key=keys[scheme['priority']]):
+                if not ctx.busy or t < ctx.read_from or ctx.position == len(ctx.cells):
+                    continue
+                if depth and not (ctx.open and ctx.open[-1].table_edge == t):
+                    continue
+                bank, beats = ctx.cells[ctx.position]
+                still_open = [c for c in ctx.open if c.last > t + 1 or c.table_edge >= t - 1]
+                late_busy = scheme['peek'] and any(
+                    c.table_edge == t - 1 and c.bank == bank and len(c.beats) >= 2 for c in inflight)
+                if len(still_open) >= 2 or (t + BANK_EDGE) in reserved[bank] or late_busy or bank in taken:
+                    continue
+                taken.add(bank)
+                cell = Cell(ctx.number, ctx.position, bank, beats, t)
+                ctx.open.append(cell)
+                inflight.append(cell)
+                ctx.position += 1
+                reserved[bank][cell.first] = cell
+        t += 1
+
+    return max(done), stats, walks
+
+
+def report(lanes, name, scheme, points, slots, centroids):
+    end, stats, walks = simulate(lanes, centroids, points, slots, scheme)
+    goal = GOAL[lanes]
+    beats = sum(len(b) for w in walks for _, b in w)
+    hits = [sum(sum(b) for _, b in w) for w in walks]
+    print(f"LANES = {lanes}, {name}")
+    print(f"  cycles, first centroid accepted to last group written: {end}")
+    print(f"  cycles per group: {end / QUERIES:.2f}, goal {goal}, margin {100 * (1 - end / goal):.1f}%")
+    print(f"  bank reads {stats['reads']} of {beats} in the walks, bank duty {100 * stats['reads'] / (BANKS * end):.1f}%,"
+          f" idle bank cycles {BANKS * end - stats['reads']}")
+    print(f"  table reads retried {stats['retries']}, queries stopped early {stats['stops']},"
+          f" hits per query {sum(hits) / QUERIES:.1f} (at most {max(hits)})")
+    return end
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--compare', action='store_true', help='also run the rejected arbitration schemes')
+    args = parser.parse_args()
+    rng = random.Random(SEED)
+    points = make_tile(rng)
+    centroids = make_centroids(rng)
+    slots = bin_tile(points)
+
+    print(f"tile of {POINTS} points, {QUERIES} centroids, radius {RADIUS}, group size {GROUP_SIZE}, seed {SEED}")
+    passed = True
+    for lanes in (8, 4):
+        end = report(lanes, 'chosen scheme', CHOSEN, points, slots, centroids)
+        limit = GOAL[lanes] * (1 - MARGIN) if lanes == 8 else GOAL[lanes]
+        passed &= end <= limit
+    if args.compare:
+        for name, scheme in VARIANTS.items():
+            report(8, name, scheme, points, slots, centroids)
+    print("PASS" if passed else "FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == '__main__':
+    raise SystemExit(main())
