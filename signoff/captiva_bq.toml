@@ -1,4 +1,4 @@
-include = ["signoff/captiva_bq.limits.toml"]
+include = ["signoff/captiva_bq.limits.toml", "signoff/captiva_bq.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,66 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results/3_grid.odb
+read_constraints $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $place_threads
+
+# place once by wire length, to stitch the chains by location
+global_placement -skip_io -density $place_density
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# place again, driven by timing, with the chains in
+global_placement -skip_io -timing_driven -density $place_density
+
+# Move each SRAM's clock gate beside the macro's clock pin, so that the tree reaches the macro at the gate.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(($macro_halo + $pin_edge_keepout + 0.5) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  set gate [$driver getInst]
+  set pin_box [$clock_pin getBBox]
+  if {[$pin_box xMin] > [[$inst getBBox] xMin]} {
+    set x [expr {[[$inst getBBox] xMax] + $reach}]
+  } else {
+    set x [expr {[[$inst getBBox] xMin] - $reach - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# repair slew, load and fanout, then legalise
+repair_design
+detailed_placement
+check_placement -verbose
+
+# repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# check supplies and constraints, then report
+global_connect
+check_supplies $reports/4_place_grid
+estimate_parasitics -placement
+check_constrained $reports/4_place_constrained.rpt
+report_worst_slack -max > $reports/4_place_wns.rpt
+report_tns > $reports/4_place_tns.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew capacitance fanout} \
+  -format full_clock_expanded > $reports/4_place_setup.rpt
+report_design_area > $reports/4_place_area.rpt
+foreach report {wns tns area} { puts [string trim [exec cat $reports/4_place_$report.rpt]] }
+
+# save the database, a DEF for the early sign-off and the netlist for equivalence
+write_db $results/4_place.odb
+write_def $results/4_place.def
+write_verilog -remove_cells [list $tap_cell] $results/4_place.v

@@ -1,0 +1,100 @@
+# Flow settings by stage
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours {R L SL}
+set cell_lefs [lmap vt $vt_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
+set site asap7sc7p5t
+
+# Liberty at the slow corner
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+set macro_lib_dir $platform_dir/lib/NLDM
+if {[info exists ::env(MACRO_LIB_DIR)]} { set macro_lib_dir $::env(MACRO_LIB_DIR) }
+foreach name $macro_masters { lappend slow_libs $macro_lib_dir/$name.lib }
+
+# cells that no step may add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
+
+# threads
+set threads 4
+set place_threads 8
+
+# die and core, sized for 52% at the first synthesis and 1.3 times taller than wide
+set core_margin 2.16
+set core_width 162.0
+set core_height 211.68
+set target_utilisation 52.0
+
+# columns from west to east, from the core's west edge
+set west_bank_x 27.4
+set east_bank_x 98.5
+set table_centre_x 73.7
+set clock_gap 4.32
+
+# keep-outs around macros and along their pin edges
+set macro_halo 2.16
+set pin_edge_keepout 4.0
+set row_min_width 4.32
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing_tracks 2
+
+# signal routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_offset 0.3
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset 0.5
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.192
+set m7_offset 1.0
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_offset 1.0
+set m8_pitch 5.4
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set macro_m5_offset 1.0
+
+# M9 straps under the bumps, one rail every 2.5 um, so that each bump footprint holds four of its own rail
+set m9_width 1.5
+set m9_spacing 1.0
+set m9_pitch 5.0
+set bump_pitch 50.0
+set bump_footprint 20.0
+
+# placement
+set place_density 0.62
+set scan_chains 8
+set lockup_latch DLLx1_ASAP7_75t_R
+set synchroniser_flops {*sync*stage* *stage1_q*}
+
+# grid estimate, before the workload's activity exists
+set estimate_activity 0.2
+set estimate_macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_64x256 3.0}
+set supply_volts 0.63
