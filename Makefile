@@ -1,0 +1,348 @@
+# Captiva-BQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all libs synth lane-synth eqcheck eqcheck-placed clean FORCE
+
+BUILD ?= build
+TOP := captiva_bq
+
+all: synth
+
+# Design sources, as design.json lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCK_PORTS := clk apb_pclk
+FUNC_SDC := constraints/captiva_bq_func.sdc
+SDC_FILES := constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc constraints/captiva_bq_shift.sdc
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Threshold flavours that synthesis may mix (L, R, SL)
+VT_MIX ?= L R SL
+
+# $(call std_libs,CORNER): the standard cell Liberty of every flavour in VT_MIX
+std_libs = $(foreach vt,$(VT_MIX),\
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+STD_LIBS_SS := $(call std_libs,SS)
+STD_LIBS_TT := $(call std_libs,TT)
+STD_LIBS_FF := $(call std_libs,FF)
+CELL_LEFS := $(foreach vt,$(VT_MIX),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# SRAM views, read from run-time copies without power
+SRAM_TYPES := fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+SRAM_LIBS := $(SRAM_TYPES:%=$(BUILD)/libs/%.lib)
+SRAM_LEFS := $(SRAM_TYPES:%=$(KIT_LEF_DIR)/%.lef)
+
+# Thread counts, pinned
+SYNTH_THREADS := 4
+EQCHECK_THREADS := 4
+EQCHECK_WALL_S := 3600
+
+include tools/tools.mk
+
+# Timing of a netlist with ideal clocks and no wires, by the open timer
+# $(call netlist_timing,TOP,NETLIST,SDC,LIBS,REPORT)
+netlist_timing = TIMING_TOP=$(1) TIMING_NETLIST=$(2) TIMING_SDC=$(3) TIMING_LIBS="$(4)" TIMING_REPORT=$(5) \
+	sta -no_splash -exit scripts/netlist_timing.tcl
+
+# Content stamps
+# A stage depends on a stamp that is rewritten only when the content of its
+# inputs or its settings change, so a touched file redoes nothing.
+# $(call stamp,FILES,SETTINGS), as the recipe of a stamp target
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+FORCE:
+
+# Synthesis, equivalence and SRAM views
+
+# SRAM Liberty without internal power and leakage
+libs: $(SRAM_LIBS)
+
+$(BUILD)/libs/inputs.sha256: FORCE
+	$(call stamp,scripts/strip_sram_power.py $(SRAM_TYPES:%=$(KIT_LIB_DIR)/%.lib))
+
+$(SRAM_LIBS): $(BUILD)/libs/inputs.sha256
+	@python3 scripts/strip_sram_power.py $(@D) $(KIT_LIB_DIR)/$(@F)
+
+# Whole design at the slow corner
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) tools/synth.tcl tools/tools.mk
+
+synth: $(SYNTH_DIR)/count.txt $(SYNTH_DIR)/timing.txt
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LIBS)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@$(call synthesize,$(TOP),$(FUNC_SDC),$(SYNTH_DIR),$(RTL_FILES))
+
+$(SYNTH_DIR)/count.txt: $(SYNTH_NETLIST) scripts/count_cells.py
+	@python3 scripts/count_cells.py --max-slvt-percent 25 --liberty $(STD_LIBS_SS) $(SRAM_LIBS) -- $< | tee $@
+	@$(call synthesis_summary,$(SYNTH_DIR)) | tee -a $@
+
+$(SYNTH_DIR)/timing.txt: $(SYNTH_NETLIST) scripts/netlist_timing.tcl
+	@$(call netlist_timing,$(TOP),$<,$(FUNC_SDC),$(STD_LIBS_SS) $(SRAM_LIBS),$@)
+
+# One distance lane alone, at the slow corner and the core period
+LANE_DIR := $(BUILD)/lane-synth
+LANE_SDC := constraints/bq_lane.sdc
+LANE_RTL := rtl/bq_pkg.sv rtl/bq_clock_gate.sv rtl/bq_lane.sv
+
+lane-synth: $(LANE_DIR)/count.txt $(LANE_DIR)/timing.txt
+
+$(LANE_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS))
+
+$(LANE_DIR)/bq_lane.v: $(LANE_DIR)/inputs.sha256
+	@$(call synthesize,bq_lane,$(LANE_SDC),$(LANE_DIR),$(LANE_RTL))
+
+$(LANE_DIR)/count.txt: $(LANE_DIR)/bq_lane.v scripts/count_cells.py
+	@python3 scripts/count_cells.py --max-slvt-percent 25 --liberty $(STD_LIBS_SS) -- $< | tee $@
+	@$(call synthesis_summary,$(LANE_DIR)) | tee -a $@
+
+$(LANE_DIR)/timing.txt: $(LANE_DIR)/bq_lane.v scripts/netlist_timing.tcl
+	@$(call netlist_timing,bq_lane,$<,$(LANE_SDC),$(STD_LIBS_SS),$@)
+
+# Synthesized netlist against the RTL
+EQ_DIR := $(BUILD)/eqcheck/synth
+
+eqcheck: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha256: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIBS) tools/eqcheck.tcl tools/eqcheck_job.yaml tools/tools.mk,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
+	@$(call equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
+
+# Floorplan, placement and layout
+.PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad picture clean-pnr
+
+PNR_DIR := $(BUILD)/pnr
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_REPORTS := $(PNR_DIR)/reports
+PNR_LOGS := $(PNR_DIR)/logs
+PLACED_ODB := $(PNR_RESULTS)/4_place.odb
+PLACED_DEF := $(PNR_RESULTS)/4_place.def
+PLACED_NETLIST := $(PNR_RESULTS)/4_place.v
+SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
+PLACED_PICTURE := $(PNR_DIR)/captiva_bq_placed.png
+PNR_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+
+# $(call pnr_stage,SCRIPT,LOG): one stage of the flow in a fresh session of the router
+pnr_stage = mkdir -p $(PNR_LOGS) && \
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) \
+	MACRO_LIB_DIR=$(BUILD)/libs $(ROUTER) $(1) 2>&1 | tee $(PNR_LOGS)/$(2).log
+
+# Each stage saves its database and restarts only when its own script,
+# the settings or the stage before it change.
+floorplan: $(PNR_RESULTS)/3_grid.odb
+place: $(PLACED_ODB) $(PLACED_PICTURE)
+
+$(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
+	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST),$(ROUTER_VERSION))
+
+$(PNR_RESULTS)/1_floorplan.odb $(PNR_RESULTS)/1_floorplan.def &: $(PNR_DIR)/floorplan.sha256
+	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
+
+$(PNR_DIR)/scan_swap.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/scan_swap.tcl,$(ROUTER_VERSION))
+
+$(PNR_RESULTS)/2_scan_swap.odb: $(PNR_RESULTS)/1_floorplan.odb $(PNR_DIR)/scan_swap.sha256
+	$(call pnr_stage,flow/scan_swap.tcl,2_scan_swap)
+
+$(PNR_DIR)/grid.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/pdn.tcl flow/bumps.csv,$(ROUTER_VERSION))
+
+$(PNR_RESULTS)/3_grid.odb: $(PNR_RESULTS)/2_scan_swap.odb $(PNR_DIR)/grid.sha256
+	$(call pnr_stage,flow/pdn.tcl,3_grid)
+
+$(PNR_DIR)/place.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(ROUTER_VERSION))
+
+$(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
+	$(call pnr_stage,flow/place.tcl,4_place)
+
+# Bump map and power sources, from the settings
+bumps:
+	python3 scripts/make_bumps.py
+
+# Static drop of the placed grid at an assumed activity, for sizing the straps
+grid-estimate: $(PLACED_ODB)
+	$(call pnr_stage,flow/grid_estimate.tcl,grid_estimate)
+
+# Layout picture of the placed design
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ \
+		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/picture.log
+	test -s $@
+
+picture: $(PLACED_PICTURE)
+
+# Floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS) $(PNR_RESULTS)/1_floorplan.def
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --floorplan-def $(PNR_RESULTS)/1_floorplan.def \
+		--chains $(SCAN_CHAINS) | tee $(PNR_REPORTS)/check_floorplan.txt
+
+# The check must fail on a layout with a flipped bank, a pin on the wrong edge and unbalanced chains.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@echo "check-floorplan-bad: expecting failures on $(BAD_CASE)"
+	@if $(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --chains $(BAD_CASE)/scan_chains.csv \
+		--bumps $(BAD_CASE)/bumps.csv --sources $(BAD_CASE)/sources.toml; then \
+		echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
+	else \
+		echo "check-floorplan-bad: the check failed, as it must"; \
+	fi
+
+# CI: synthesis through placement, then the floorplan check
+ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-bad
+	@grep -h -E '^(worst slack|tns|Design area)' $(PNR_REPORTS)/4_place_wns.rpt $(PNR_REPORTS)/4_place_tns.rpt \
+		$(PNR_REPORTS)/4_place_area.rpt
+	@echo "ci-flow: placed DEF $(PLACED_DEF), netlist $(PLACED_NETLIST)"
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+# End of floorplan, placement and layout
+
+# Placed netlist, with scan stitched, against the RTL
+# The placement block above sets PLACED_NETLIST and the rule that makes it.
+EQ_PLACED_DIR := $(BUILD)/eqcheck/placed
+
+eqcheck-placed: $(EQ_PLACED_DIR)/pass
+
+$(EQ_PLACED_DIR)/inputs.sha256: FORCE | $(PLACED_NETLIST)
+	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) $(SRAM_LIBS) tools/eqcheck.tcl tools/eqcheck_job.yaml tools/tools.mk,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
+
+$(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
+	@$(call equivalence,$(TOP),$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_PLACED_DIR))
+
+# Own sign-off checks
+# These cover what the sign-off command does not measure. Each fails on a
+# missing or unreadable input, and each *-bad-input target runs its check on
+# an input that the check must refuse, failing if the check passes.
+.PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty ir-full-duty-case slvt-share \
+	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input
+
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# The final layout once the router has written it, else the placed one
+ROUTED_DEF ?= $(BUILD)/route/$(TOP).def
+ROUTED_NETLIST ?= $(BUILD)/route/$(TOP).v
+CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF))
+CHECK_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
+
+checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share
+
+# Four-state reset check, on the RTL and on the final netlist
+RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' \
+	scripts/reset_xcheck --kit-models $(KIT_MODELS)
+
+reset-xcheck:
+	$(RESET_XCHECK) --design design.json --out $(CHECKS_DIR)/reset_xcheck/rtl
+
+reset-xcheck-netlist:
+	$(RESET_XCHECK) --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_xcheck/netlist
+
+# The bad input is a top whose grp_valid register has no reset.
+reset-xcheck-bad-input:
+	@echo "reset-xcheck-bad-input: expecting the check to fail"
+	@if $(RESET_XCHECK) --design tests/cases/reset_xcheck_bad/files.json --out $(CHECKS_DIR)/reset_xcheck/bad_input; then \
+		echo "reset-xcheck-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "reset-xcheck-bad-input: the check failed, as it must"; \
+	fi
+
+# Scan shift through every chain of the final netlist
+SCAN_SHIFT = CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' scripts/scan_shift --kit-models $(KIT_MODELS) --chains $(SCAN_CHAINS)
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_shift/netlist
+
+# The bad input is a copy of the netlist with the scan input of one flop of chain 3 left open.
+scan-shift-bad-input:
+	@echo "scan-shift-bad-input: expecting the check to fail"
+	@if $(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --cut 3 --out $(CHECKS_DIR)/scan_shift/bad_input; then \
+		echo "scan-shift-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "scan-shift-bad-input: the check failed, as it must"; \
+	fi
+
+# Clock tree report at each corner and mode
+# A routed layout is read with the sign-off run's parasitics where they exist,
+# else with its own extraction. A placed one has no tree, and its clock nets
+# get parasitics estimated from placement.
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-report-$(corner)-$(mode)))
+CLOCK_ROUTED = $(filter $(ROUTED_DEF),$(CHECK_DEF))
+
+# $(call clock_report,CORNER,MODE,SDC,REPORT)
+clock_report = mkdir -p $(dir $(4)) && \
+	CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_REPORT=$(4) CLOCK_DEF=$(CHECK_DEF) \
+	CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" CLOCK_LIBS="$(STD_LIBS_$(1)) $(SRAM_LIBS)" \
+	CLOCK_TREE_BUILT=$(if $(CLOCK_ROUTED),1,0) CLOCK_SPEF=$(if $(CLOCK_ROUTED),$(wildcard $(SIGNOFF_OUT)/parasitics/$(1).spef)) \
+	CLOCK_RCX=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	openroad -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(4:.txt=.log)
+
+clock-report: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clock-report-%:
+	$(call clock_report,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),constraints/$(TOP)_$(word 2,$(subst -, ,$*)).sdc,$(CHECKS_DIR)/clock_report/$*.txt)
+
+# The bad input is the functional SDC with a clock path slew limit of 1 ps.
+clock-report-bad-input:
+	@echo "clock-report-bad-input: expecting the check to fail"
+	@if $(call clock_report,SS,func,tests/cases/clock_report_bad/func_tight_slew.sdc,$(CHECKS_DIR)/clock_report/bad_input.txt); then \
+		echo "clock-report-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "clock-report-bad-input: the check failed, as it must"; \
+	fi
+
+# Static drop at 1.25 times full lane and bank duty, against the specification's 3% per rail
+# Each node's drop is split by the power within one bump pitch (50 um) of it.
+IR_FULL_DUTY = python3 scripts/ir_full_duty.py --limits signoff/captiva_bq.limits.toml --liberty $(firstword $(STD_LIBS_SS)) \
+	--limit-pct 3 --peak-factor 1.25 --window-um 50
+
+ir-full-duty:
+	$(IR_FULL_DUTY) --signoff-out $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_full_duty
+
+# A small hand-made sign-off output that passes, and one whose lanes go over 3% at full duty
+ir-full-duty-case:
+	$(IR_FULL_DUTY) --signoff-out tests/cases/ir_full_duty_pass --out $(CHECKS_DIR)/ir_full_duty/case
+
+ir-full-duty-bad-input:
+	@echo "ir-full-duty-bad-input: expecting the check to fail"
+	@if $(IR_FULL_DUTY) --signoff-out tests/cases/ir_full_duty_bad --out $(CHECKS_DIR)/ir_full_duty/bad_input; then \
+		echo "ir-full-duty-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "ir-full-duty-bad-input: the check failed, as it must"; \
+	fi
+
+# SLVT share of the final netlist's instances, at most the specification's 25%
+slvt-share:
+	python3 scripts/count_cells.py --max-slvt-percent 25 --liberty $(STD_LIBS_SS) $(SRAM_LIBS) -- $(CHECK_NETLIST)
+
+# End of own sign-off checks
+
+clean:
+	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/eqcheck
