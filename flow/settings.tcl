@@ -30,14 +30,14 @@ set place_threads 8
 
 # die and core, sized for 52% at the first synthesis and 1.3 times taller than wide
 set core_margin 2.16
-set core_width 162.0
-set core_height 211.68
+set core_width 157.68
+set core_height 205.2
 set target_utilisation 52.0
 
 # columns from west to east, from the core's west edge
-set west_bank_x 27.4
-set east_bank_x 98.5
-set table_centre_x 73.7
+set west_bank_x 26.7
+set east_bank_x 95.9
+set table_centre_x 71.7
 set clock_gap 4.32
 
 # keep-outs around macros and along their pin edges

@@ -3,7 +3,7 @@
 package bq_pkg;
 
   // sizing
-  parameter int LANES = 8;
+  parameter int LANES = 4;
   parameter int CONTEXTS = 4;
   parameter int BANKS = 4;
   parameter int SLOTS = 64;
