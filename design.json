@@ -21,24 +21,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "captiva_bq_tb",
-    "files": ["tb/bq_ref_pkg.sv", "tb/captiva_bq_tb.sv"],
+    "files": [
+      "tb/bq_ref_pkg.sv",
+      "tb/captiva_bq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=tiles",
+      "+test=apply",
+      "+test=apb",
+      "+test=edges",
+      "+test=resets",
+      "+test=crossing",
+      "+test=review"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/bq_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/captiva_bq_func.sdc"]},
-  "goal": {"figure": "bench_workload_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/captiva_bq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
