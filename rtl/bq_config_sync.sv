@@ -155,10 +155,13 @@ module bq_config_sync
   logic [3:0] square_bit;
   config_t pending;
   logic [RADIUS_SQ_BITS-1:0] square_addend;
+  logic [15:0] radius_bits;
 
   assign ack = take_state[1];
 
-  assign square_addend = pending.radius[square_bit] ? RADIUS_SQ_BITS'(pending.radius) : '0;
+  // widen the radius so that every value of square_bit indexes a real bit
+  assign radius_bits = 16'(pending.radius);
+  assign square_addend = radius_bits[square_bit] ? RADIUS_SQ_BITS'(pending.radius) : '0;
 
   always_ff @(posedge clk) begin
     if (take_state == TAKE_IDLE && req_sync) begin
