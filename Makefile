@@ -18,6 +18,8 @@ FUNC_SDC := constraints/captiva_bq_func.sdc
 SDC_FILES := constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc constraints/captiva_bq_shift.sdc
 
 # Kit views
+# The kit is found under the flow installation
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
@@ -346,3 +348,9 @@ slvt-share:
 
 clean:
 	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/eqcheck
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	bash scripts/install_deps.sh --model
+	$(MAKE) -C model/murphi MODEL_BUILD=$(abspath $(BUILD))/model
