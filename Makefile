@@ -354,3 +354,19 @@ clean:
 model:
 	bash scripts/install_deps.sh --model
 	$(MAKE) -C model/murphi MODEL_BUILD=$(abspath $(BUILD))/model
+
+# Testbench runs in the simulator, as design.json lists them
+.PHONY: bench
+BENCH_DIR := $(BUILD)/bench
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(RTL_FILES) sim/macros/*.v $(KIT_CELL_MODELS) tb/bq_ref_pkg.sv tb/captiva_bq_tb.sv > $(BENCH_DIR)/files.f
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr '= ' '-_'); \
+	  echo "bench: $$plusargs"; \
+	  $(SIMULATOR) -f $(BENCH_DIR)/files.f --top captiva_bq_tb --seed 1 $$plusargs +period_ns=0.937 > $(BENCH_DIR)/$$name.log 2>&1 || { tail -20 $(BENCH_DIR)/$$name.log; echo "bench: $$plusargs FAILED"; exit 1; }; \
+	  tail -1 $(BENCH_DIR)/$$name.log; \
+	done
