@@ -1,0 +1,64 @@
+Captiva-BQ runs
+===============
+
+Every run that reached a stage is a row here. WNS and TNS are setup slack at
+SS with 5% OCV and 28 ps uncertainty, in ps; hold is the worst hold slack at
+FF; overflow is the global router's; DRC is the router's violation count;
+area is standard cell area in um2 (macros add 9,914.5 um2). A dash means that
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - first synthesis, ``LANES`` = 8
+     - c12d561
+     - synthesis
+     - +29 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,495
+   * - first placement, ``LANES`` = 8
+     - c12d561
+     - global placement
+     - +36.7
+     - 0
+     - \-
+     - 0 (trial route)
+     - \-
+     - 8,881
+   * - synthesis, ``LANES`` = 4
+     - 448122a
+     - synthesis
+     - +30 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,749
+   * - placement, ``LANES`` = 4
+     - 448122a
+     - global placement
+     - +25.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,031
+
+Records
+-------
+
+- `first_synthesis.rst`: the cell count that set ``LANES``, and the lane alone
+  at SS (review finding R6)
+- `placement.rst`: the first placements on the designed floorplan
