@@ -6,7 +6,9 @@ and recomputing its budgets. Rows R1 to R13 come from the review of the plan,
 and S1 to S4 from the review of the grouping and configuration rules that
 followed it. Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
-checks every group in every run.
+checks every group in every run. The runs are ``workload``,
+``backpressure``, ``tiles``, ``apply``, ``apb``, ``edges``, ``resets``,
+``crossing`` and ``review``, as the Captiva-BQ testbench describes them.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +45,9 @@ checks every group in every run.
        acknowledge, pending register in the core, apply refused while
        unacknowledged.
      - ``+test=resets`` (apply, APB reset alone at minimum length, next tile
-       uses the applied values). ``+test=apb`` (second apply over every
-       ``clk`` phase around a tile start). Sign-off ``crossings``.
+       uses the applied values). ``+test=apply`` (second apply meeting the
+       tile end at each of 56 consecutive ``clk`` cycles). ``+test=crossing``.
+       Sign-off ``crossings``.
    * - R4
      - ``RADIUS`` = 16 applied at ``CELL_SHIFT`` = 4, then ``CELL_SHIFT`` = 3
        written. A hit two cells away is missed.
@@ -68,7 +71,8 @@ checks every group in every run.
      - The subtract moves into the bank read cycle, and the sum of squares
        and compare is split over E3 to E5. The hit count stays at E6.
      - ``make lane-synth`` (``bq_lane`` alone at SS and 0.937 ns with
-       uncertainty and derate), worst slack and SLVT share recorded in runs/
+       uncertainty and derate), worst slack and SLVT share recorded in runs/.
+       Routed ``slack`` at SS.
    * - R7
      - The kit limits M9 to 2 um width, so a wide landing pad under a bump
        fails DRC.
@@ -90,8 +94,8 @@ checks every group in every run.
      - medium
      - The bench prints lane and bank duty. The IR script scales their power
        to full duty and checks 3% at 1.25 times that.
-     - IR script on the first routed layout, with the duty of
-       ``+test=workload``
+     - ``make ir-full-duty`` on the sign-off run, with the duty of
+       ``+test=workload`` (lanes 72.3%, banks 36.1% at ``LANES`` = 4)
    * - R10
      - Four contexts with one open cell reach about 2.6 bank words per cycle
        and lose cycles at admission, about 9.5 cycles per group at 8 lanes.
@@ -100,16 +104,17 @@ checks every group in every run.
      - Waiting register at admission, two open cells per context in
        different banks, cycle-level model with 5% margin before the
        sequencer RTL.
-     - Cycle model. ``+test=workload`` at ``LANES`` 8 and 4 (cycles, bank
-       duty, idle cycles). ``+test=review`` (four centroids of one parity).
+     - Cycle model: 6.9% margin at ``LANES`` = 8, 27.5% at 4, with bank duty
+       and idle bank cycles. ``+test=workload`` at ``LANES`` 8 and 4 (cycles,
+       lane and bank duty). ``+test=review`` (four centroids of one parity).
    * - R11
      - A lost grant or a long cell pushes the first word's hit count past
        nine cycles after the table read.
      - medium
      - The bank slot is reserved with the table read and a loser retries its
        table read, so the hit count is always six edges after it.
-     - Bench assertion on every cell. ``+test=review`` (20-point cell with a
-       contended neighbour).
+     - Sequencer assertion on every cell's first bank read, in every run.
+       ``+test=review`` (20-point cell with a contended neighbour).
    * - R12
      - The 5,120-cycle goal fails if the cell count sets ``LANES`` to 4, and
        it includes pipeline fill.
@@ -117,7 +122,9 @@ checks every group in every run.
      - ``LANES`` = 8 unless the count says otherwise, and then the goal
        becomes 9,216. Cycles run from the first centroid accepted to the
        last group sent.
-     - ``signoff run --only bench,goals`` at the chosen ``LANES``
+     - ``signoff run --only bench,goals`` at ``LANES`` = 4. The workload
+       takes 5,396 cycles, within the relocked 9,216. The goal passes only
+       once the locked 5,120 is relocked.
    * - R13
      - The cell ceiling of 100,000 reads as the planned size and would let
        synthesis reach 150,000.
@@ -125,7 +132,8 @@ checks every group in every run.
      - None. It is a ceiling at twice the estimate, because synthesis
        settings alone move the count by half. The planned 50,000 is held by
        the count of the first synthesis, which sets ``LANES``.
-     - Cell count of the first ``make synth`` recorded in runs/
+     - Cell count of the first ``make synth`` recorded in runs/: 53,484
+       standard cells at ``LANES`` = 8 and 48,287 at 4, so ``LANES`` = 4.
    * - S1
      - The early stop counts hits of a newer open cell, reaches the group
        size, and points of the older cell that come earlier in walk order
@@ -141,21 +149,22 @@ checks every group in every run.
      - high
      - The tile ends only with the waiting register empty, its centroid
        given a context or queued as a replay.
-     - ``+test=tiles`` (last centroid of a tile held back by busy contexts).
-       ``make model``.
+     - ``+test=review`` (the output queue full while the tile's last
+       centroids wait). ``make model``.
    * - S3
      - A configuration written between two tiles reaches the core after the
        next tile's first point and misses that tile.
      - high
      - A pending configuration is taken only in IDLE before the first point.
        Software must see ``APPLY_BUSY`` at 0 before starting the tile's DMA.
-     - ``+test=apb`` (apply between tiles, DMA after ``APPLY_BUSY`` falls,
-       and DMA started while it is high)
+     - ``+test=apply`` (tiles started while ``APPLY_BUSY`` is high use one
+       configuration throughout). ``+test=tiles`` (apply between tiles).
    * - S4
      - A new configuration takes effect while the old tile's last words are
        in the lanes, which then use the new radius or group size.
      - high
      - The configuration is taken only once every group of the old tile has
        been written to its slot.
-     - ``+test=tiles`` (apply during grouping with a new radius and group
-       size, old groups checked against the old values)
+     - ``+test=tiles`` (apply during grouping, old groups checked against the
+       old values). ``+test=review`` (``RADIUS`` 1000 in force with an apply
+       of ``RADIUS`` 100 pending as the tile's last centroid reads).

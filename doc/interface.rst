@@ -7,7 +7,7 @@ within a radius of it. Points and centroids enter on two valid/ready streams,
 groups leave on a third, and software sets the grid, the radius and the tile
 sizes over APB. This document gives what you see at the ports and registers,
 in enough detail to write a testbench and a reference model from it. The
-internals are in the specification (Captiva-BQ plan).
+internals are in the Captiva-BQ specification.
 
 Ports
 -----
@@ -142,10 +142,13 @@ and ``index[i]`` in bits [11*i+10 : 11*i].
 A stream transfer takes place at every rising edge of ``clk`` at which valid
 and ready are both high. ``pt_ready`` and ``qry_ready`` come straight from
 flops, so they do not depend on ``pt_valid`` or ``qry_valid`` in the same
-cycle. A source may raise or
-drop valid in any cycle. Once ``grp_valid`` is high, it stays high and
-``grp_data`` stays unchanged until the group is taken, except across a core
-reset.
+cycle. A source may raise or drop valid in any cycle. Once ``grp_valid`` is
+high, it stays high and ``grp_data`` stays unchanged until the group is taken,
+except across a core reset.
+
+While centroids can be admitted, the block accepts one every other cycle,
+and two back to back when its waiting register is empty. Groups leave at most
+one every other cycle, whatever ``grp_ready`` does.
 
 Tiles
 -----
@@ -254,8 +257,11 @@ The APB port follows AMBA 3 APB. Each transfer has one wait state.
 ``apb_pready`` is a register that rises in the cycle after the one in which
 ``apb_psel`` and ``apb_penable`` are both high, and stays high for one
 cycle. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle.
-Registers are 32 bits wide at word offsets. Use word-aligned addresses. The
-response to an address with ``apb_paddr[1:0]`` nonzero is not specified.
+Registers are 32 bits wide at word offsets. ``apb_paddr[5:2]`` selects the
+register and ``apb_paddr[1:0]`` is ignored, so an unaligned address up to
+0x03C reaches the register of its word. Every address above 0x03C (0x03D to
+0x03F included) gets ``PSLVERR``, reads 0 and writes nothing.
+``apb_prdata[31:16]`` is always 0, and ``apb_prdata`` is 0 in a write.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +281,8 @@ response to an address with ``apb_paddr[1:0]`` nonzero is not specified.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``APPLY_BUSY``, an apply not yet acknowledged by the core.
+     - [0] ``APPLY_BUSY``, a configuration on its way to the core (see
+       Applying a configuration).
        [1] ``ENABLED``, ``ENABLE`` of the configuration in force.
        [4:2] ``PHASE``: 0 CLEAR, 1 IDLE, 2 COUNT, 3 PREFIX, 4 SCATTER,
        5 GROUPING.
@@ -354,8 +361,7 @@ response to an address with ``apb_paddr[1:0]`` nonzero is not specified.
 Bits outside the fields read 0 and are ignored on write. A field keeps the
 low bits of the written value, and values outside the stated range are stored
 and read back as written. They are refused only at apply. The counters wrap
-at 16 bits. Writes to RO registers are ignored without error. An access to an
-offset above 0x3C gets ``PSLVERR`` and reads 0.
+at 16 bits. Writes to RO registers are ignored without error.
 
 Applying a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +369,12 @@ Applying a configuration
 Writes to the RW registers change only the staging values. The configuration
 in force changes when you write ``CTRL`` with ``APPLY`` = 1. That write copies
 the staging values, including the ``ENABLE`` bit of the same write, to the
-core, and ``APPLY_BUSY`` stays high until the core has acknowledged them. The
-apply is refused with ``PSLVERR`` when:
+core. The core copies them within three ``clk`` cycles of seeing the request,
+takes 13 more cycles to square the radius, and then acknowledges.
+``APPLY_BUSY`` is high from the apply until that acknowledge has been seen
+and withdrawn. It is also high while a core that has been reset asks for its
+configuration again, if an apply has been accepted since the last APB reset
+(see Clocks and resets). The apply is refused with ``PSLVERR`` when:
 
 * ``APPLY_BUSY`` is set,
 * ``CELL_SHIFT`` > 12,
@@ -391,11 +401,15 @@ Status snapshot
 ~~~~~~~~~~~~~~~
 
 ``ERROR``, the five counters and ``STATUS`` bits 1 to 4 are a snapshot that
-the core sends across continuously. One round of the snapshot handshake passes
-four synchronisers, each adding up to three cycles of its own clock, so it
-lasts about 6 ``apb_pclk`` and 6 ``clk`` cycles. A value that you read
-reflects the core at most 16 ``apb_pclk`` cycles earlier. ``APPLY_BUSY`` is
-live.
+the core sends across continuously, so a value that you read is a few cycles
+old. One round of the snapshot handshake passes four synchronisers, each
+adding up to three cycles of its own clock, so it lasts about 6 ``apb_pclk``
+and 6 ``clk`` cycles. A value that you read reflects the core at most 16
+``apb_pclk`` cycles earlier. ``APPLY_BUSY`` is live.
+
+After a core reset the core waits 63 ``clk`` cycles before it sends the first
+new snapshot. Until that snapshot arrives, reads return the values from
+before the reset.
 
 Where requests meet
 -------------------
@@ -448,13 +462,19 @@ requests meet on one address or resource.
        ``grp_ready`` held low eventually holds ``qry_ready`` low.
    * - ``grp_ready`` low for any number of cycles, in any pattern
      - ``grp_valid`` and ``grp_data`` hold. Every group is sent exactly once,
-       in order. While the output is blocked, admission goes on until the 64
-       queue entries or the 64 result slots are used up. A tile whose
-       centroids fit in what is left still ends, and the next tile's points
-       are then accepted.
+       in order. While the output is blocked, admission goes on until exactly
+       68 accepted centroids wait to be sent: 2 groups in the output skid
+       buffer, 64 entries in the output queue, and 2 centroids in the input
+       and waiting registers. A tile whose centroids fit in what is left still
+       ends, and the next tile's points are then accepted.
    * - An apply while ``APPLY_BUSY`` is high, also during the automatic
-       resend after a core reset
+       resend after a core reset, and in the same cycle as that resend starts
      - Refused with ``PSLVERR``. Read ``APPLY_BUSY`` before you apply.
+   * - Both resets falling together within 0 to 3 ``apb_pclk`` cycles after
+       an accepted apply
+     - The request of that apply may already be on its way and can still be
+       taken. The core then starts either disabled or with the applied
+       configuration, and which one is free.
 
 Clocks and resets
 -----------------
@@ -485,9 +505,10 @@ taken then is discarded by the reset.
        the tile in progress is abandoned. The core's counters and ``ERROR``
        clear, and reads show them cleared once the next snapshot arrives.
        The core restarts in CLEAR with the default configuration (``ENABLE``
-       clear) in force. If an apply has been accepted since the last APB
-       reset, the APB side resends the last applied configuration, which then
-       takes effect in IDLE, and ``APPLY_BUSY`` is high while it is resent.
+       clear) in force, and asks for its configuration at once, not at the
+       end of CLEAR. If an apply has been accepted since the last APB reset,
+       the APB side resends the last applied configuration, which then takes
+       effect in IDLE, and ``APPLY_BUSY`` is high while it is resent.
        Otherwise ``pt_ready`` stays low until you apply. The APB registers
        keep their values, and an apply in progress completes and takes effect.
        The point source must restart with the count pass of a tile.
@@ -500,7 +521,9 @@ taken then is discarded by the reset.
        reset while the core drops its acknowledge. A later core reset then
        leaves the core disabled until you apply again.
    * - both
-     - As at power-up. The core is disabled until you apply.
+     - As at power-up. The core is disabled until you apply, except when
+       both resets closely follow an accepted apply (see Where requests
+       meet).
 
 An APB transfer that is under way or starts while the APB logic is in reset
 waits, and completes with its normal wait state after the release takes
@@ -528,4 +551,4 @@ The sustained workload is 512 centroids on a full tile of 2,048 points spread
 over the whole grid, with the radius at a full cell and ``grp_ready`` held
 high. It must complete, from the first centroid accepted to the last group
 sent, in at most 5,120 ``clk`` cycles (10 per group) with 8 distance lanes, or
-9,216 cycles (18 per group) with 4.
+9,216 cycles (18 per group) with 4. The block is built with 4 lanes.

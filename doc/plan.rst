@@ -61,14 +61,37 @@ leave as packed groups on the east edge.
      - wrappers of the macros, the clock gate and the two-flop synchroniser
      -
 
-With 8 lanes the units add up to about 50,000 cells. ``LANES`` is set at the
-first synthesis to the value whose cell count comes nearest 50,000. The RTL
-supports 8 lanes (two per bank, lane ``2b`` and ``2b+1`` on the two halves of
-bank ``b``) and 4 lanes (one per bank, each bank word taking two cycles). With
-4 lanes the throughput goal becomes 9,216 cycles (18 per group).
+With 8 lanes the units were planned at about 50,000 cells, and ``LANES`` is
+set to the value whose count at the first synthesis comes nearest that. The
+RTL supports 8 lanes (two per bank, lane ``2b`` and ``2b+1`` on the two halves
+of bank ``b``) and 4 lanes (one per bank, each bank word taking two beats of
+one slot each).
 
-The cell count of the first synthesis, and the value of ``LANES`` chosen from
-it, will be recorded here.
+The first synthesis, at SS with every register of the RTL kept, gave these
+counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - standard cells
+     - with the ten macros
+     - standard cell area (um2)
+   * - 8
+     - 53,484
+     - 53,494
+     - 7,495
+   * - 4
+     - 48,287
+     - 48,297
+     - 6,749
+
+A lane with its share of the collector and wiring therefore costs about 1,300
+cells, against the 4,000 planned, and 4 lanes come nearer 50,000. ``LANES`` is
+4. The throughput goal is then relocked at 9,216 cycles (18 per group). The
+locked sign-off limit on the workload still reads 5,120 cycles, the goal for
+8 lanes, until it is relocked.
 
 Binning
 -------
@@ -107,10 +130,11 @@ parity ``{y[0], x[0]}`` selects table and bank ``t``, and its table address is
 
 Both read-modify-write pipelines forward the entry in flight, because
 consecutive points often fall in one cell, and they drop ``pt_ready`` when the
-pipeline must stall. Each pass keeps a point counter per parity and drops every
-point past the 512th of its parity, so the counts always equal what the
-scatter pass writes. The scatter pass pulses ``ev_point_dropped`` and
-``ev_parity_drop`` for the status counters.
+pipeline must stall. Each pass keeps a point counter per parity, which counts
+only points whose cell lies in the grid, and drops every point past the 512th
+of its parity, so the counts always equal what the scatter pass writes. The
+scatter pass pulses ``ev_point_dropped`` and ``ev_parity_drop`` for the status
+counters.
 
 A table entry (``table_entry_t``) holds ``start`` (9 bits), ``count`` (10
 bits) and ``write_pointer`` (10 bits). Slot ``s`` of a parity lies in bank word
@@ -147,9 +171,10 @@ Every cycle each bank serves at most one context and each table one read. The
 bank is arbitrated when the table read is issued. The grant reserves that bank
 two edges later for the cell's first word, and a context that loses retries
 its table read, not its bank read. A context can have two cells open at once
-when they lie in different banks, so it can read two banks in one cycle. Lanes
-``2b`` and ``2b+1`` always take the two halves of bank ``b``, with the
-centroid of the context that won bank ``b``.
+when they lie in different banks, so it can read two banks in one cycle. With
+8 lanes, lanes ``2b`` and ``2b+1`` take the two halves of bank ``b``, and with
+4 lanes, lane ``b`` takes the slots of bank ``b`` one beat at a time, in each
+case with the centroid of the context that won bank ``b``.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +203,12 @@ centroid of the context that won bank ``b``.
      - the sequencer adds the count and stops the context at the group size
 
 A cell's first word therefore has its hit count six edges after its table
-read, within the fixed budget of nine cycles, and the testbench
-asserts this for every cell. Neither the SRAM paths nor the squarers gain a
-stage. The subtract shares the cycle of the bank read, and the sum of three
+read, within the fixed budget of nine cycles. With 4 lanes the word's second
+slot is read one beat later, so its count is complete one edge later, still
+well within the budget. An assertion in the sequencer checks in every
+simulation that each cell's first bank read comes exactly two edges after its
+table read, and the stages after it are fixed. Neither the SRAM paths nor the
+squarers gain a stage. The subtract shares the cycle of the bank read, and the sum of three
 squares with its compare is split over two cycles, because one cycle of it
 does not fit 0.937 ns at SS without far more than 25% SLVT.
 
@@ -197,20 +225,120 @@ The collector writes a finished group (count and 32 indices with the repeats
 filled in) to its result slot through ``group_valid`` and ``group_ready``, and
 keeps it until it is taken.
 
+Arbitration
+~~~~~~~~~~~
+
+A beat is one bank read: a whole word with 8 lanes, one slot with 4. The
+sequencer arbitrates by these rules.
+
+* When several contexts want one table in the same cycle, the youngest query
+  wins.
+* A context may request its next two cells in one cycle when they lie on
+  different tables.
+* A newer open cell may start at most two beats before the last beat of the
+  older open cell of its context.
+* The table word read in the previous cycle, taken straight from the macro
+  output, decides whether that cell's second beat takes the bank slot two
+  edges ahead. A grant therefore never lands on a slot that a known cell
+  still needs.
+* A context is freed up to four edges before its last bank read. That read
+  still lands before the first bank read of the next query in the context.
+* The collector buffers two finished groups for the result buffer, and the
+  sequencer releases a context only when it holds a credit for one of those
+  places.
+
 Throughput
 ~~~~~~~~~~
 
-Bank contention sets the throughput. On the dense workload a query reads
-about 23 bank words on average (29 for an interior centroid). Four contexts
-with one open cell each reach only about 2.6 words per cycle, and with the
-cycles lost at admission that comes to about 9.5 cycles per group, without
-margin against the 10 that the goal allows (512 groups in 5,120 cycles). The
-waiting register and the second open cell per context are there to recover
-that margin. A cycle-level model of admission and arbitration on the workload
-must show at least 5% margin at 8 lanes before the sequencer RTL is final.
+Bank contention sets the throughput. The first estimate was about 23 bank
+words per query on the dense workload (29 for an interior centroid), with four
+contexts of one open cell each reaching only about 2.6 words per cycle. With
+the cycles lost at admission that came to about 9.5 cycles per group at
+8 lanes, without margin against 10. The waiting register, the second open cell and the rules
+above recover that margin.
 
-The result of that model, and the workload cycles that ``+test=workload``
-measures, will be recorded here.
+The cycle-level model of admission and arbitration (``model/throughput.py``,
+seed 1) runs 512 centroids on a random dense tile of 2,048 points, with the
+radius at a full cell and group size 32. Its tile needs about 21 bank words
+per query. It had to show at least 5% margin at 8 lanes before the sequencer
+RTL was final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 14 14 18
+
+   * - arbitration
+     - ``LANES``
+     - cycles
+     - per group
+     - margin on the goal
+   * - chosen rules
+     - 8
+     - 4,767
+     - 9.31
+     - 6.9% on 5,120
+   * - chosen rules
+     - 4
+     - 6,683
+     - 13.05
+     - 27.5% on 9,216
+   * - oldest query first
+     - 8
+     - 5,021
+     - 9.81
+     - 1.9%
+   * - round robin between queries
+     - 8
+     - 4,906
+     - 9.58
+     - 4.2%
+   * - one table request per context and cycle
+     - 8
+     - 4,858
+     - 9.49
+     - 5.1%
+   * - newer cell only from the older cell's last word
+     - 8
+     - 5,231
+     - 10.22
+     - -2.2%
+   * - speculative table read, retried on a clash
+     - 8
+     - 5,723
+     - 11.18
+     - -11.8%
+
+With the chosen rules the banks are busy 57.5% of cycles at 8 lanes. Run
+``python3 model/throughput.py --compare`` to repeat the table.
+
+The testbench's sustained workload (``+test=workload``, run by sign-off's
+bench check) measures the built RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``LANES`` = 4
+     - ``LANES`` = 8
+   * - cycles, first centroid accepted to last group sent
+     - 5,396 (10.5 per group)
+     - 3,490
+   * - grouping window (power window)
+     - 5,615 to 10,671 ns
+     -
+   * - lane duty
+     - 72.3%
+     -
+   * - bank duty, in words
+     - 36.1%
+     -
+
+The duties are estimated from the reference model. The bench's tile needs
+about 15 bank words per query, against the first estimate of 23, because the
+exact box test skips more of its cells. With 4 lanes the workload takes
+41% fewer cycles than the relocked goal of 9,216 allows, but 5% more than the
+5,120 of the limit that is still locked.
 
 Scoreboard, result buffer and output order
 ------------------------------------------
@@ -232,14 +360,68 @@ is in order. A centroid equal to one still in the waiting register, or just
 dispatched, may miss and be computed again. Its group is the same, and only
 ``REPLAYS`` differs.
 
-These replay rules are model-checked in Murphi, at the smallest sizes at which
-requests collide, by ``make model``, which runs outside CI.
-
 ``bq_output`` is a two-entry skid buffer. ``grp_ready`` drives the load enable
 of the head registers (``grp_valid`` and ``grp_data``, 367 flops) through a
 buffer tree, because it must act at the edge where it is sampled. The ready
 towards the result buffer is a register. No other logic sees ``grp_ready``
 combinationally.
+
+Replay protocol models
+~~~~~~~~~~~~~~~~~~~~~~
+
+These replay rules are model-checked in Murphi with Rumur by ``make model``,
+which runs outside CI. One model has a rule for each message between
+admission, the scoreboard, the contexts, the result buffer and the output
+queue, and treats a message that a slot's state does not expect as an error.
+The other holds every register of the RTL that the protocol reads or writes,
+with one rule per clock cycle and only the RTL's stalls and bypasses. Both
+check ownership of slots, the data and order of every group sent, and
+deadlock. Both run at the smallest size at which requests collide: 2 query
+contexts, 3 slots, 2 scoreboard entries, an output queue of 3, 2 distinct
+centroids and 4 centroids per tile. They take about 35 s and 110 s on four
+threads.
+
+The models fixed these five rules, each of which has a counterexample without
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - rule
+     - failure without it
+   * - A hit keeps its slot pinned from the lookup until its replay is queued,
+       also while it waits.
+     - A miss dispatched in the cycle of the lookup replaces the hit's entry.
+       The slot's earlier groups have left, so the slot is offered to the next
+       miss while the replay still waits to read it.
+   * - A centroid equal to the miss dispatched in the cycle of its lookup is a
+       hit on the slot just allocated.
+     - Two equal centroids back to back both miss, the scoreboard holds the
+       centroid twice, and a one-hot lookup merges two slot numbers.
+   * - The free slot pipeline removes the slot allocated in the current cycle
+       from both of its stages.
+     - Two misses in consecutive cycles get the same slot.
+   * - The scoreboard is flushed only when the input and waiting registers
+       are empty.
+     - A centroid accepted before the tile end is computed on the next tile's
+       data.
+   * - There are more slots than scoreboard entries.
+     - With as many slots as entries every slot can be pinned while the queue
+       is empty, and the next miss waits for ever.
+
+The cycle model also checks these rules of the RTL as they stand. A slot's
+reference is dropped when its data has left the result memory, not when the
+read is issued. The result buffer reads a slot only when the output's
+registered ready is high and no read is in flight, so the output always takes
+the data in the next cycle. Group writes take the memory port ahead of reads.
+
+The models leave out timing between messages, the SRAM port and, in the
+cycle model, the configuration flush, which the message model covers. A
+context is reduced to three states (reading, draining, writing) of one or
+more cycles each. The cycle model relies on deadlock detection, because
+Rumur's liveness pass had proved only a fifth of its constraints after three
+minutes at this size.
 
 Memories
 --------
@@ -333,19 +515,24 @@ interface (Clocks and resets).
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An accepted apply loads the APB-side configuration shadow and raises ``req``.
-The core synchronises ``req``, copies the shadow into its pending register
-within three cycles, computes ``radius_sq`` with a sequential shift-add, and
-raises ``ack``. The APB side synchronises ``ack`` and drops ``req``, and the
-core drops ``ack`` when it sees ``req`` low. ``APPLY_BUSY`` is ``req`` or the
-synchronised ``ack``, and a new apply is refused while it is set, so the
-shadow never changes while the core may be copying it. The handshake has four
-phases, so a reset of either side alone cannot fake a request.
+An accepted apply loads the APB-side configuration shadow and raises ``req``
+one ``apb_pclk`` cycle later. The core synchronises ``req``, copies the shadow
+into its pending register within three cycles, computes ``radius_sq`` with a
+sequential shift-add in 13 further cycles, and raises ``ack``. The APB side
+synchronises ``ack`` and drops ``req``, and the core drops ``ack`` when it sees
+``req`` low. The handshake has four phases, so a reset of either side alone
+cannot fake a request.
 
 A core reset leaves the default configuration in force and sets
-``need_config``. Its synchronised copy makes the APB side raise ``req`` again
-when an apply has been accepted since the last APB reset, and the last applied
-values then take effect in IDLE.
+``need_config`` at once, not at the end of CLEAR. When an apply has been
+accepted since the last APB reset (``applied``), the synchronised
+``need_config`` makes the APB side raise ``req`` again, and the last applied
+values take effect in IDLE.
+
+``APPLY_BUSY`` is ``req | ack_sync | (need_config_sync & applied)``, and a new
+apply is refused while it is set. The shadow therefore never changes while
+the core may be copying it, and an apply in the same cycle as a resend is
+refused.
 
 The pending configuration takes effect only in IDLE, before the first point
 of a tile is accepted, because taking it later would change the cells of
@@ -359,7 +546,10 @@ while the old tile's last words are still in the pipeline (design review,
 S4). Taking it flushes the scoreboard.
 
 Status returns as a snapshot (``status_t``) under a second four-phase
-handshake (``sreq``, ``sack``) that repeats continuously.
+handshake (``sreq``, ``sack``) that repeats continuously, so a status value is
+a few cycles old. After a core reset the core waits 63 cycles before it offers
+the first new snapshot, because the APB side may still be copying the last one
+and acknowledging it.
 
 Ports
 -----
@@ -416,58 +606,68 @@ uncertainty and about 30 ps setup of the head flops at SS, leaves about
 flop. The 5% derate takes about 13 ps of that. Fanning out to 367 flops takes
 three levels of fanout-8 buffers. To keep their wires short, the skid buffer
 sits in a column against the east edge, between the result buffers, and the
-``grp_*`` pins occupy the middle of that edge beside it, so no head flop is
-more than about 50 um of wire from ``grp_ready``. On the output side, the
-327 ps cover the clock-to-output of a head flop and its wire to the pin.
+``grp_*`` pins occupy the middle of that edge beside it, with ``grp_ready`` at
+its centre, so no head flop is more than about 50 um of wire from
+``grp_ready``. On the output side, the 327 ps cover the clock-to-output of a
+head flop and its wire to the pin.
 
 Floorplan
 ---------
 
-The core is 1.3 times taller than wide and sized so that cells and macros fill
-52% of it at the first synthesis. The ten macros take 10,135 um2 (5,618 for
-the banks, 1,404 for the tables and 3,112 for the result buffers). With about
-5,900 um2 of standard cells for 50,000 cells, the total is about 16,000 um2,
-so the core is 16,000 / 0.52 = 30,800 um2, and with a height of 1.3 times the
-width that gives about 154 um by 200 um. Rounded to whole rows and sites this
-is a core of 153.792 x 200.88 um inside a 2.16 um margin, so the die is
-158.112 x 205.2 um.
+The outline is 1.3 times taller than wide, and the core is sized so that cells
+and macros fill 52% of it at the first synthesis. The ten macros take 10,135 um2 (5,618
+for the banks, 1,404 for the tables and 3,112 for the result buffers). With
+the 6,749 um2 of standard cells that the first synthesis gave at 4 lanes, the
+total is 16,884 um2, so the core must hold about 16,884 / 0.52 = 32,470 um2.
+Rounded to whole 0.432 um columns and 2.16 um rows, the core is 157.68 x
+205.2 um (32,356 um2) inside a 2.16 um margin, and the die is 162.0 x
+209.52 um, 1.293 times taller than wide (one more row would give 1.307).
+Cells and macros fill 52.2% of the core at synthesis and 55.5% once placed
+with taps and scan flops. Before the clock tree, the placed design has
++25.8 ps of worst slack at SS and no negative slack.
 
-The die size that follows from the measured cell area will be recorded here.
-
-The layout follows the data flow in five columns from west to east (x from
-the core's west edge, first estimate).
+The layout follows the data flow in five columns from west to east (x in the
+die, for the present settings).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 82
 
    * - x (um)
      - content
-   * - 0 to 26
+   * - 2.2 to 28.9
      - input registers, binning, admission and scoreboard, APB and crossings
        in the north-west
-   * - 26 to 43
+   * - 28.9 to 45.7
      - banks 0 (south) and 2 (north), mirrored so that their pins face east
-   * - 43 to 97
+   * - 45.7 to 98.1
      - lanes of banks 0 and 2 on the west side and of banks 1 and 3 on the
        east side, the sequencer in the middle, tables 0 and 1 at its south end
        and tables 2 and 3 at its north end
-   * - 97 to 114
+   * - 98.1 to 114.8
      - banks 1 (south) and 3 (north), pins facing west
-   * - 114 to 154
+   * - 114.8 to 159.8
      - result buffers in the south-east and north-east corners, pins facing
        west, the collector between them, the output skid buffer along the
        east edge
 
-Each macro's signal pins sit on its west edge, so a macro mirrored about the
-y axis (``MY``) faces east and one in ``R0`` faces west. Macro origins are
-snapped to 0.432 um in x and 2.16 um in y, so that their M4 pins sit on tracks
-and the rows end cleanly. The banks of a column sit against the south and
-north core edges with 32.6 um between them for the wires that cross the
-column. The tables of a pair sit back to back at the centre of the middle
-column, facing the lanes, with a gap of about 4.2 um between the north pair
-through which the clock enters. That leaves about 17 um between each bank and
-its table for the lanes.
+The floorplan script finds each macro by its master and wrapper and places it
+by these rules. Each macro's signal pins sit on its west edge, so a macro
+mirrored about the y axis (``MY``) faces east and one in ``R0`` faces west.
+
+* The bank columns start 26.7 um and 95.9 um from the core's west edge. In
+  each column one bank sits on the south core edge and one against the north
+  core edge.
+* The table pair is centred 71.7 um from the core's west edge, with 4.32 um
+  between the two tables for the clock, tables 0 and 2 facing west and 1
+  and 3 facing east. Tables 0 and 1 sit on the south core edge and 2 and 3
+  against the north one.
+* The result buffers sit against the east core edge, one in each corner.
+* Origins are snapped to 0.432 um in x and 2.16 um in y, so that the M4 pins
+  sit on tracks and the rows end cleanly. A macro against the north edge is
+  snapped down.
+
+For the present settings the script computes these positions.
 
 .. list-table::
    :header-rows: 1
@@ -478,91 +678,79 @@ its table for the lanes.
      - orientation
      - pins face
    * - ``u_bank0``
-     - (28.080, 2.16)
+     - (28.944, 2.160)
      - MY
      - east
    * - ``u_bank2``
-     - (28.080, 118.80)
+     - (28.944, 123.120)
      - MY
      - east
    * - ``u_bank1``
-     - (99.360, 2.16)
+     - (98.064, 2.160)
      - R0
      - west
    * - ``u_bank3``
-     - (99.360, 118.80)
+     - (98.064, 123.120)
      - R0
      - west
    * - ``u_table0``
-     - (61.776, 2.16)
+     - (63.504, 2.160)
      - R0
      - west
    * - ``u_table1``
-     - (74.304, 2.16)
+     - (76.032, 2.160)
      - MY
      - east
    * - ``u_table2``
-     - (61.776, 159.84)
+     - (63.504, 164.160)
      - R0
      - west
    * - ``u_table3``
-     - (74.304, 159.84)
+     - (76.032, 164.160)
      - MY
      - east
    * - ``u_result0``
-     - (122.688, 2.16)
+     - (126.576, 2.160)
      - R0
      - west
    * - ``u_result1``
-     - (122.688, 155.52)
+     - (126.576, 159.840)
      - R0
      - west
 
-Every macro has a 2.16 um halo, and its pin edge a further 4 um strip free of
-cells, so that the router can reach the pins. Pins are placed by script per
-edge, on M4 on the west and east edges and on M5 on the north edge. ``pt_*``
-take the west edge from 12% to 48% of the core height and ``qry_*`` from 48%
-to 84%. ``grp_*`` take the east edge between the result buffers, 98 um from
-y = 53.1 to 151.4 um, where even their 368 pins use only one M4 track in five.
-``clk`` and ``rst_n`` enter in the gap between the north tables, the APB pins
-sit in the north-west and the scan pins beside the north banks and tables.
+The banks of a column are 36.96 um apart for the wires that cross it, and the
+north tables leave a gap of 4.17 um through which the clock enters. Between a
+west bank and its table are 17.8 um for the lanes, and 13.7 um between a table
+and its east bank. Every macro has a 2.16 um halo, and along its pin edge a
+further 4 um strip free of cells, so that the router can reach the pins.
+
+Pins are placed by script per edge, on M4 on the west and east edges and on
+M5 on the north edge. ``pt_*`` take the west edge from 12% to 48% of the core
+height (y = 26.8 to 100.7 um) and ``qry_*`` from 48% to 84% (y = 100.7 to
+174.5 um). ``grp_*`` take the east edge between the result buffers, 102.6 um
+from y = 53.1 to 155.7 um, where their 368 pins use about one M4 track in six.
+``clk`` enters at x = 73.9 um in the gap between the north tables, with
+``rst_n`` beside it. The APB pins sit in the north-west (x = 4.2 to 24.8 um),
+and the scan pins beside the north banks and tables.
 
 Power grid and bumps
 --------------------
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
 M2 follow-pin rails, M5 and M7 vertical and M6 horizontal straps, and an M8
-and M9 mesh. The macros' M4 supply stripes join M5 straps over them. Strap
-widths and pitches are derived from the drop budget in the grid note, and the
-grid is never thinned to close timing.
+and M9 mesh. The macros' M4 supply stripes join M5 straps over them.
 
 Supply enters from the package's core bumps, VDD and VSS alternating on a
-50 um lattice over the block. Bumps of one rail are therefore 70.7 um apart on
-the diagonal and 100 um apart along a row or column. The lattice is centred
-on the die, which holds three columns (x = 29.056, 79.056 and 129.056 um) and
-four rows (y = 27.6, 77.6, 127.6 and 177.6 um), so six bumps per rail with
-VDD in the south-west corner. Inside the lattice the farthest points from a
-rail's bumps are the bumps of the other rail, 50 um away, and the farthest
-points of the core are its corners, about 80 um from the nearest bump of one
-rail. The bump map is a committed table of rail and centre for each bump.
+50 um lattice centred on the die. The die holds three columns and four rows of
+it, so each rail has six bumps, with VDD in the south-west corner. Bumps of
+one rail are 70.7 um apart on the diagonal and 100 um apart along a row or
+column. Inside the lattice the farthest points from a rail's bumps are the
+bumps of the other rail, 50 um away, and the farthest points of the core are
+its corners, about 83 um from the nearest bump of one rail. The bump map is a
+committed table of rail and centre for each bump, generated together with the
+sign-off source points from the flow settings.
 
-M9 straps may be at most 2 um wide, so a bump cannot land on one wide pad.
-M9 instead carries straps 1.5 um wide on a 5 um pitch, the rails alternating
-every 2.5 um, so each 20 um bump footprint covers four straps of its own
-rail. Every such strap inside a footprint is a source point for sign-off.
-
-Static drop is linear in current, so a 3% drop at 1.25 times peak power equals
-2.4% at peak, and sign-off applies 2.4% per rail at the SS corner
-(15.1 mV of 0.63 V). Peak draw is the grouping phase of the sustained
-workload, with each SRAM at exactly its specified power. The kit's SRAM
-Liberty carries about 3 mW of its own per macro, so the flow and sign-off read
-copies without internal power and leakage, and the macro figures above carry
-the whole of it. In the workload the lanes and banks work only part of the
-time, while the requirements' peak has them working every cycle. The
-testbench prints the lane and bank duty, and the project's own IR script
-scales the lanes' and banks' power to full duty and checks 3% (18.9 mV) at
-1.25 times that. All these power figures are estimates, because the SRAM
-figures are.
-
-The peak power from the workload, and the drop at 1.25 times peak on each
-rail, will be recorded here.
+The drop budget (2.4% per rail at peak draw, 15.1 mV at SS), how peak draw is
+defined and measured, the strap widths and pitches derived from them, the
+bump map and the first estimate of the drop are in the Captiva-BQ grid note.
+The grid is never thinned to close timing.
