@@ -544,6 +544,16 @@ correctly from a reset of either side alone. A core reset of 7.5 ns is
 therefore sufficient even though it is shorter than one ``apb_pclk``
 cycle.
 
+When both resets are asserted together, as at power-up, hold ``rst_n`` low
+until at least 5 ``apb_pclk`` cycles (50 ns) after ``apb_presetn`` fell. The
+APB side's request flop and the configuration shadow start in an unknown state
+at power-up, and the request is cleared only when the APB reset has taken
+effect, up to three ``apb_pclk`` cycles after the pin falls. A core that left
+reset earlier could see that unknown request and copy an unknown shadow. A
+four-state simulation of the netlist shows exactly this when ``rst_n`` is
+released after 8 ``clk`` cycles while ``apb_presetn`` is still being
+synchronised.
+
 Throughput
 ----------
 
