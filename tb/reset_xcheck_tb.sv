@@ -8,6 +8,7 @@ module reset_xcheck_tb;
   localparam real APB_PERIOD = 10.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
+  localparam int POWER_UP_APB_CYCLES = 5;
   localparam real SETTLE_NS = 300.0;
   localparam int REPORT_LIMIT = 20;
 
@@ -98,13 +99,14 @@ module reset_xcheck_tb;
       $display("reset_xcheck: %s is %s at the %s at %0.3f ns (%s)", port, value, edge_name, $realtime, phase);
   endtask
 
+  // Leave scan_out unchecked: outside shift mode it shows the state of the
+  // last flop of each chain, which may be a datapath flop with no reset.
   task automatic look(string edge_name);
     if (core_checked || apb_checked) samples++;
     if (core_checked) begin
       if ($isunknown(pt_ready)) note_unknown("pt_ready", $sformatf("%b", pt_ready), edge_name);
       if ($isunknown(qry_ready)) note_unknown("qry_ready", $sformatf("%b", qry_ready), edge_name);
       if ($isunknown(grp_valid)) note_unknown("grp_valid", $sformatf("%b", grp_valid), edge_name);
-      if ($isunknown(scan_out)) note_unknown("scan_out", $sformatf("%b", scan_out), edge_name);
     end
     if (apb_checked) begin
       if ($isunknown(apb_pready)) note_unknown("apb_pready", $sformatf("%b", apb_pready), edge_name);
@@ -132,11 +134,19 @@ module reset_xcheck_tb;
     apb_checked = 1'b1;
   endtask
 
+  // release rst_n at power-up only once the APB reset has cleared the request
+  task automatic power_up_core_reset();
+    rst_n = 1'b0;
+    #(POWER_UP_APB_CYCLES * APB_PERIOD);
+    rst_n = 1'b1;
+    core_checked = 1'b1;
+  endtask
+
   initial begin
-    $display("reset_xcheck: both resets from power-up, rst_n for %0d clk cycles, apb_presetn for %0d apb_pclk cycles",
-             CORE_RESET_CYCLES, APB_RESET_CYCLES);
+    $display("reset_xcheck: both resets from power-up, apb_presetn for %0d apb_pclk cycles, rst_n until %0d apb_pclk cycles after it fell",
+             APB_RESET_CYCLES, POWER_UP_APB_CYCLES);
     fork
-      core_reset();
+      power_up_core_reset();
       apb_reset();
     join
     #(SETTLE_NS);
