@@ -294,8 +294,11 @@ module captiva_bq_tb;
       int count;
       count = int'(word[GROUP_BITS-1 -: COUNT_BITS]);
       text = $sformatf("tag %0d count %0d [", word[OUTPUT_BITS-1 -: TAG_BITS], count);
-      for (int slot = 0; slot < MAX_GROUP; slot++)
-        text = {text, $sformatf(slot == 0 ? "%0d" : " %0d", word[slot * INDEX_BITS +: INDEX_BITS])};
+      for (int slot = 0; slot < MAX_GROUP; slot++) begin
+        if (slot > 0)
+          text = {text, " "};
+        text = {text, $sformatf("%0d", word[slot * INDEX_BITS +: INDEX_BITS])};
+      end
       return {text, "]"};
     endfunction
 
@@ -468,7 +471,9 @@ module captiva_bq_tb;
       apb_presetn = 1'b1;
     endtask
 
-    // both reset pins fall in the same instant, each held for its own length
+    // Both reset pins fall in the same instant, each held for its own length. rst_n also
+    // stays low for 5 apb_pclk cycles after the fall, so that the APB reset has cleared the
+    // configuration request before the core leaves reset.
     static task both_resets(int core_cycles = 8, int apb_cycles = 4);
       @(negedge apb_pclk);
       rst_n = 1'b0;
@@ -480,7 +485,11 @@ module captiva_bq_tb;
       core_config = default_config();
       fork
         begin
-          repeat (core_cycles) @(negedge clk);
+          fork
+            repeat (core_cycles) @(negedge clk);
+            repeat (5) @(negedge apb_pclk);
+          join
+          @(negedge clk);
           rst_n = 1'b1;
         end
         begin
@@ -833,6 +842,84 @@ module captiva_bq_tb;
     //--------------------------------------------------------------------------
     // back-pressure on every stream
 
+    static task wait_admission_stalled();
+      longint taken;
+      do begin
+        taken = queries_taken;
+        wait_cycles(300);
+      end while (queries_taken != taken);
+    endtask
+
+    // With the output blocked, admission stops with exactly 68 centroids waiting to be
+    // sent: 2 groups in the skid buffer, 64 queue entries, and the input and waiting
+    // registers.
+    static task expect_blocked_admission(string what);
+      wait_admission_stalled();
+      if (expected_queries.size() != 68 || query_queue.size() == 0 || qry_ready !== 1'b0)
+        bench_report::fail($sformatf("%s: %0d centroids outstanding with grp_ready low, %0d offered, qry_ready %b; expected 68",
+                                     what, expected_queries.size(), query_queue.size(), qry_ready));
+      bench_report::note($sformatf("%s: %0d centroids outstanding, %0d held back", what, expected_queries.size(), query_queue.size()));
+    endtask
+
+    static function void distinct_queries(tile_model tile, int count, inout bit used [logic [47:0]],
+                                             inout logic [55:0] queries [$]);
+      logic [47:0] position;
+      int first;
+      first = queries.size();
+      while (queries.size() < first + count) begin
+        position = near_point(tile.point_data(sequence_random.below(tile.points)), tile.config_value.radius / 2);
+        if (!used.exists(position)) begin
+          used[position] = 1'b1;
+          queries.push_back({8'(queries.size()), position});
+        end
+      end
+    endfunction
+
+    // A replay that waits for a place in the full output queue is dispatched in the cycle in
+    // which the head's data leave the result memory. When the replays cycle through 16
+    // centroids, that head and the replay share a slot, which gains and loses a reference in
+    // the same cycle. Distinct centroids ahead of the 16 move them over every slot, and a
+    // blocked output afterwards must still take 64 distinct centroids into the queue.
+    static task same_cycle_references();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] queries [$];
+      bit used [logic [47:0]];
+      int fillers [5] = '{0, 16, 30, 46, 50};
+
+      foreach (fillers[round]) begin
+        config_value = make_config(0, 0, 0, 4, 16, 8, 200, fillers[round] + 16 + 80);
+        apply_config(config_value);
+        tile = random_tile(60, 0);
+        start_tile(tile);
+        queries.delete();
+        used.delete();
+        distinct_queries(tile, fillers[round] + 16, used, queries);
+        for (int query = 0; query < 80; query++)
+          queries.push_back({8'(fillers[round] + 16 + query), queries[fillers[round] + query % 16][47:0]});
+        wait_points_sent();
+        ready_mode = READY_LOW;
+        push_queries(tile, queries);
+        wait_admission_stalled();
+        ready_mode = READY_TOGGLE;
+        wait_drained();
+      end
+
+      config_value = make_config(0, 0, 0, 4, 16, 8, 200, 80);
+      apply_config(config_value);
+      tile = random_tile(60, 0);
+      start_tile(tile);
+      queries.delete();
+      used.delete();
+      distinct_queries(tile, 80, used, queries);
+      wait_points_sent();
+      ready_mode = READY_LOW;
+      push_queries(tile, queries);
+      expect_blocked_admission("distinct centroids after same-cycle references");
+      ready_mode = READY_TOGGLE;
+      wait_drained();
+    endtask
+
     static task run_backpressure();
       ref_config_t config_value;
       tile_model tile;
@@ -890,6 +977,10 @@ module captiva_bq_tb;
         push_query(tile, {8'(query), queries[sequence_random.below(24)][47:0]});
       wait_drained();
 
+      // replays that gain and lose a reference to their slot in one cycle
+      bench_report::note("replays queued in the cycle their slot is read");
+      same_cycle_references();
+
       // long tile behind a blocked output
       config_value.tile_queries = 150;
       apply_config(config_value);
@@ -897,6 +988,7 @@ module captiva_bq_tb;
       random_tile_run(70, 5, 15);
       wait_points_sent();
       wait_cycles(2000);
+      expect_blocked_admission("long tile behind a blocked output");
       ready_mode = READY_TOGGLE;
       wait_drained();
       check_counters("grp_ready held low");
@@ -915,6 +1007,11 @@ module captiva_bq_tb;
       longint taken;
 
       power_up();
+
+      // a tile's last centroid in admission while the next tile is offered
+      bench_report::note("last centroid in admission while the next tile is offered");
+      flush_wait_case();
+
       config_value = make_config(100, -200, 50, 5, 20, 16, 500, 60);
       apply_config(config_value);
 
@@ -1769,6 +1866,207 @@ module captiva_bq_tb;
       wait_drained();
     endtask
 
+    //--------------------------------------------------------------------------
+    // counterexamples of the replay protocol models
+
+    static function logic [47:0] cell_corner(ref_config_t config_value, int cell_x, int cell_y, int cell_z);
+      int size;
+      size = 1 << config_value.cell_shift;
+      return make_point(config_value.origin_x + cell_x * size, config_value.origin_y + cell_y * size,
+                        config_value.origin_z + cell_z * size);
+    endfunction
+
+    // Points in the far quarter of a cell on every axis, so that a centroid on the cell's
+    // near corner reads them all and hits none of them.
+    static function void add_far_points(tile_model tile, int cell_x, int cell_y, int cell_z, int count);
+      logic [47:0] corner;
+      int size;
+      int low;
+      size = 1 << tile.config_value.cell_shift;
+      low = size - size / 4;
+      corner = cell_corner(tile.config_value, cell_x, cell_y, cell_z);
+      for (int point = 0; point < count; point++)
+        tile.add_point(box_point(coordinate(corner[15:0]) + low, coordinate(corner[15:0]) + size - 1,
+                                 coordinate(corner[31:16]) + low, coordinate(corner[31:16]) + size - 1,
+                                 coordinate(corner[47:32]) + low, coordinate(corner[47:32]) + size - 1));
+    endfunction
+
+    // Centroids of the replay cases, on a grid of cell size 16 and radius 16: four long
+    // queries of 100 points without a hit, one in each bank, a cluster of 12 points around
+    // the repeated centroid, and six clusters of 1 to 6 points around centroids whose groups
+    // all differ.
+    static function logic [47:0] long_centroid(int query);
+      return make_point(32 + 48 * (query % 2), 32 + 48 * (query / 2), 16);
+    endfunction
+
+    static function logic [47:0] repeated_centroid();
+      return make_point(168, 168, 40);
+    endfunction
+
+    static function logic [47:0] cluster_centroid(int cluster);
+      return make_point(24 + 32 * cluster, 216, 40);
+    endfunction
+
+    // misses that walk no cell, because every neighbour lies outside the grid
+    static function logic [47:0] outside_centroid(int query);
+      return make_point(-2000 - 40 * query, 100, 20);
+    endfunction
+
+    static function tile_model replay_tile();
+      tile_model tile;
+      tile = new_tile();
+      for (int query = 0; query < CONTEXTS; query++)
+        add_far_points(tile, 2 + 3 * (query % 2), 2 + 3 * (query / 2), 1, 100);
+      for (int point = 0; point < 12; point++)
+        tile.add_point(near_point(repeated_centroid(), 3));
+      for (int cluster = 0; cluster < 6; cluster++)
+        for (int point = 0; point <= cluster; point++)
+          tile.add_point(near_point(cluster_centroid(cluster), 2));
+      return tile;
+    endfunction
+
+    static task wait_groups(longint count, int limit = 100000);
+      int waited;
+      waited = 0;
+      while (groups_taken < count && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= limit)
+        bench_report::fail($sformatf("%0d of %0d groups sent after %0d cycles", groups_taken, count, limit));
+    endtask
+
+    // X is sent, its entry becomes the oldest of a full scoreboard, and a miss that
+    // waits for a context replaces it in the cycle in which the lookup of X advances.
+    // The waiting register must pin X's slot, or the next miss Z is given it.
+    static task replay_pin_case(ref_config_t config_value);
+      tile_model tile;
+      logic [47:0] repeated;
+      longint sent;
+
+      config_value.tile_queries = 19;
+      apply_config(config_value);
+      tile = replay_tile();
+      start_tile(tile);
+      repeated = repeated_centroid();
+      sent = groups_taken;
+      push_query(tile, {8'd100, repeated});
+      wait_groups(sent + 1);
+      for (int query = 0; query < 11; query++)
+        push_query(tile, {8'(101 + query), outside_centroid(query)});
+      wait_drained();
+
+      ready_mode = READY_LOW;
+      for (int query = 0; query < CONTEXTS; query++)
+        push_query(tile, {8'(112 + query), long_centroid(query)});
+      push_query(tile, {8'd116, outside_centroid(11)});
+      push_query(tile, {8'd117, repeated});
+      push_query(tile, {8'd118, cluster_centroid(5)});
+      wait_queries_sent();
+      wait_cycles(200);
+      ready_mode = READY_HIGH;
+      wait_drained();
+    endtask
+
+    // Three equal centroids back to back: the second is looked up while the first is
+    // dispatched, and must hit the slot just allocated.
+    static task replay_bypass_case(ref_config_t config_value);
+      tile_model tile;
+
+      config_value.tile_queries = 5;
+      apply_config(config_value);
+      tile = replay_tile();
+      start_tile(tile);
+      push_query(tile, {8'd120, cluster_centroid(2)});
+      wait_drained();
+      for (int query = 0; query < 3; query++)
+        push_query(tile, {8'(121 + query), repeated_centroid()});
+      wait_drained();
+      push_query(tile, {8'd124, repeated_centroid()});
+      model_replays_certain++;
+      wait_drained();
+    endtask
+
+    // Misses at full rate are dispatched in pairs of consecutive cycles, and the second of
+    // a pair must not be offered the slot that the first took.
+    static task replay_allocation_case(ref_config_t config_value);
+      tile_model tile;
+
+      config_value.tile_queries = 6;
+      apply_config(config_value);
+      tile = replay_tile();
+      start_tile(tile);
+      wait_points_sent();
+      ready_mode = READY_LOW;
+      for (int cluster = 0; cluster < 6; cluster++)
+        push_query(tile, {8'(130 + cluster), cluster_centroid(cluster)});
+      wait_queries_sent();
+      wait_cycles(300);
+      ready_mode = READY_HIGH;
+      wait_drained();
+    endtask
+
+    // More distinct centroids than slots behind a blocked output: qry_ready must fall, and
+    // every centroid must still complete once grp_ready returns.
+    static task replay_slots_case();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] queries [$];
+      bit used [logic [47:0]];
+
+      config_value = make_config(0, 0, 0, 4, 16, 16, 600, 90);
+      apply_config(config_value);
+      tile = random_tile(60, 5);
+      start_tile(tile);
+      distinct_queries(tile, 90, used, queries);
+      wait_points_sent();
+      ready_mode = READY_LOW;
+      push_queries(tile, queries);
+      wait_cycles(2000);
+      expect_blocked_admission("more distinct centroids than slots");
+      ready_mode = READY_TOGGLE;
+      wait_drained();
+    endtask
+
+    // The tile's last centroid waits in admission until a long query frees its context,
+    // while the next tile's points are offered. The tile must not end before it leaves
+    // admission, or it is computed on the next tile's tables. The second tile's last
+    // centroid arrives alone after every context has gone idle, so that it is still in
+    // admission when the reads of the tile are done.
+    static task flush_wait_case();
+      ref_config_t config_value;
+      tile_model tile;
+      tile_model second_tile;
+      tile_model third_tile;
+      logic [55:0] queries [$];
+
+      config_value = make_config(0, 0, 0, 4, 16, 32, 433, CONTEXTS + 1);
+      apply_config(config_value);
+      tile = replay_tile();
+      second_tile = random_tile(70, 0);
+      third_tile = random_tile(70, 0);
+      start_tile(tile);
+      start_tile(second_tile);
+      start_tile(third_tile);
+      for (int query = 0; query < CONTEXTS; query++)
+        push_query(tile, {8'(query), long_centroid(query)});
+      push_query(tile, {8'(CONTEXTS), repeated_centroid()});
+      wait_queries_sent();
+
+      random_queries(second_tile, CONTEXTS, 0, 0, queries);
+      push_queries(second_tile, queries);
+      wait_queries_sent();
+      wait_cycles(300);
+      push_query(second_tile, {8'd99, second_tile.point_data(7)});
+      wait_queries_sent();
+
+      queries.delete();
+      random_queries(third_tile, CONTEXTS + 1, 0, 0, queries);
+      push_queries(third_tile, queries);
+      wait_drained();
+      check_counters("last centroid in admission at the tile end");
+    endtask
+
     static task run_review();
       ref_config_t config_value;
       ref_config_t configs [2];
@@ -1780,6 +2078,18 @@ module captiva_bq_tb;
       longint taken;
 
       power_up();
+
+      // counterexamples of the replay protocol models
+      config_value = make_config(0, 0, 0, 4, 16, 32, 433, 1);
+      bench_report::note("looked-up hit pinned while its entry is replaced");
+      replay_pin_case(config_value);
+      bench_report::note("equal centroids back to back");
+      replay_bypass_case(config_value);
+      bench_report::note("misses in consecutive cycles");
+      replay_allocation_case(config_value);
+      bench_report::note("more distinct centroids than slots behind a blocked output");
+      replay_slots_case();
+      check_counters("replay cases");
 
       // four centroids of one parity in a row, on a dense tile
       bench_report::note("four centroids of one parity");
@@ -1885,6 +2195,8 @@ module captiva_bq_tb;
       core_low_edges++;
       core_high_edges = 0;
       if (core_low_edges == 5) begin
+        if (!core_reset_acted)
+          $asserton;
         core_reset_acted = 1'b1;
         expected_queries.delete();
         expected_tiles.delete();
@@ -2112,6 +2424,11 @@ module captiva_bq_tb;
     staging = default_config();
     latest_applied = default_config();
     core_config = default_config();
+
+    // The reset synchronisers start in any state, so for up to two edges the design can
+    // look released while its registers still hold their start values. Hold the design's
+    // assertions off until the first core reset has acted.
+    $assertoff;
 
     fork
       forever begin
