@@ -132,7 +132,8 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@$(call equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
 
 # Floorplan, placement and layout
-.PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad picture clean-pnr
+.PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad picture clean-pnr \
+	cts route eco gds handoff signoff-files route-picture
 
 PNR_DIR := $(BUILD)/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -144,11 +145,22 @@ PLACED_NETLIST := $(PNR_RESULTS)/4_place.v
 SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
 PLACED_PICTURE := $(PNR_DIR)/captiva_bq_placed.png
 PNR_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+SHIFT_SDC := constraints/captiva_bq_shift.sdc
+CTS_ODB := $(PNR_RESULTS)/5_cts.odb
+ROUTE_ODB := $(PNR_RESULTS)/6_route.odb
+
+# Final layout, as sign-off and the hand-off read it
+ROUTE_DIR := $(BUILD)/route
+ROUTED_DEF := $(ROUTE_DIR)/$(TOP).def
+ROUTED_NETLIST := $(ROUTE_DIR)/$(TOP).v
+FINAL_ODB := $(ROUTE_DIR)/$(TOP).odb
+ROUTED_PICTURE := $(ROUTE_DIR)/$(TOP)_routed.png
 
 # $(call pnr_stage,SCRIPT,LOG): one stage of the flow in a fresh session of the router
 pnr_stage = mkdir -p $(PNR_LOGS) && \
-	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) \
-	MACRO_LIB_DIR=$(BUILD)/libs $(ROUTER) $(1) 2>&1 | tee $(PNR_LOGS)/$(2).log
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) FLOW_ROUTE_DIR=$(ROUTE_DIR) \
+	FLOW_CTS_OPTIONS='$(ROUTER_CTS_OPTIONS)' MACRO_LIB_DIR=$(BUILD)/libs $(ROUTER) $(1) 2>&1 | tee $(PNR_LOGS)/$(2).log
 
 # Each stage saves its database and restarts only when its own script,
 # the settings or the stage before it change.
@@ -213,6 +225,102 @@ check-floorplan-bad:
 		echo "check-floorplan-bad: the check failed, as it must"; \
 	fi
 
+# Clock tree, with timing repaired in both modes at the slow and fast corners
+cts: $(CTS_ODB)
+
+$(PNR_DIR)/cts.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/cts.tcl,$(ROUTER_VERSION) $(ROUTER_CTS_OPTIONS))
+
+$(CTS_ODB): $(PLACED_ODB) $(PNR_DIR)/cts.sha256
+	$(call pnr_stage,flow/cts.tcl,5_cts)
+
+# Global and detailed routing, fill and the routed database
+route: $(ROUTE_ODB)
+
+$(PNR_DIR)/route.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/route.tcl,$(ROUTER_VERSION))
+
+$(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
+	$(call pnr_stage,flow/route.tcl,6_route)
+
+# The ECO on the routed database repairs what the extracted timing still misses, and writes the
+# final layout, netlist and constraints; with nothing to repair it changes nothing.
+eco: $(ROUTED_DEF)
+
+$(PNR_DIR)/eco.sha256: FORCE
+	$(call stamp,$(PNR_COMMON) flow/eco.tcl,$(ROUTER_VERSION))
+
+$(ROUTED_DEF) $(ROUTED_NETLIST) $(FINAL_ODB) &: $(ROUTE_ODB) $(PNR_DIR)/eco.sha256
+	$(call pnr_stage,flow/eco.tcl,7_eco)
+
+# Layout picture of the routed design
+route-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$@ PICTURE_HIDDEN="M8 M9 V8 V9" \
+		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/route_picture.log
+	test -s $@
+
+# GDS, merged with the kit's cell layouts
+GDS_DIR := $(BUILD)/gds
+FINAL_GDS := $(GDS_DIR)/$(TOP).gds
+CELL_GDS := $(foreach vt,$(VT_MIX),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+gds: $(FINAL_GDS)
+
+$(GDS_DIR)/inputs.sha256: FORCE | $(ROUTED_DEF)
+	$(call stamp,scripts/merge_gds.py $(ROUTED_DEF) $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS),$(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)'))
+
+$(FINAL_GDS): $(GDS_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTED_DEF) --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --gds $(CELL_GDS) --empty 'fakeram.*' --out $@ \
+		2>&1 | tee $(GDS_DIR)/merge_gds.log
+
+# Hand-off views: GDS, LEF abstract, netlist, constraints by mode, and Liberty and SPEF by corner
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+
+# $(call handoff_session,SCRIPT,CORNER,LOG): one view in a fresh session of the router
+handoff_session = mkdir -p $(HANDOFF_DIR) && \
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
+	FLOW_LIBS="$(STD_LIBS_$(2)) $(SRAM_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
+	FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
+	$(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF_DIR)/inputs.sha256: FORCE | $(FINAL_ODB)
+	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl,$(ROUTER_VERSION))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(ROUTED_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/inputs.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,abstract)
+
+# Each corner is written in a session of its own, since a session with several corners
+# gives the fast view the slow corner's clock-to-output delays.
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/inputs.sha256
+	$(call handoff_session,flow/timing_model.tcl,$*,timing_model_$*)
+
+# The files that sign-off reads, by signoff/captiva_bq.toml
+signoff-files: $(SYNTH_NETLIST) $(ROUTED_DEF) $(FINAL_GDS)
+	@ls -l $^
+
 # CI: synthesis through placement, then the floorplan check
 ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-bad
 	@grep -h -E '^(worst slack|tns|Design area)' $(PNR_REPORTS)/4_place_wns.rpt $(PNR_REPORTS)/4_place_tns.rpt \
@@ -220,7 +328,7 @@ ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-ba
 	@echo "ci-flow: placed DEF $(PLACED_DEF), netlist $(PLACED_NETLIST)"
 
 clean-pnr:
-	rm -rf $(PNR_DIR)
+	rm -rf $(PNR_DIR) $(ROUTE_DIR) $(GDS_DIR) $(HANDOFF_DIR)
 
 # End of floorplan, placement and layout
 

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# Give every port a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+
 # repair slew, load and fanout, then legalise
 repair_design
 detailed_placement

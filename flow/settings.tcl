@@ -19,7 +19,18 @@ foreach vt {RVT LVT SLVT} {
 }
 set macro_lib_dir $platform_dir/lib/NLDM
 if {[info exists ::env(MACRO_LIB_DIR)]} { set macro_lib_dir $::env(MACRO_LIB_DIR) }
-foreach name $macro_masters { lappend slow_libs $macro_lib_dir/$name.lib }
+set macro_libs [lmap name $macro_masters { string cat $macro_lib_dir/$name.lib }]
+lappend slow_libs {*}$macro_libs
+
+# Liberty at the fast corner, for hold
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_FF_nldm_211120.lib.gz INVBUF_%s_FF_nldm_220122.lib.gz OA_%s_FF_nldm_211120.lib.gz
+                 SEQ_%s_FF_nldm_220123.lib SIMPLE_%s_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+lappend fast_libs {*}$macro_libs
 
 # cells that no step may add
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
@@ -98,3 +109,33 @@ set synchroniser_flops {*sync*stage* *stage1_q*}
 set estimate_activity 0.2
 set estimate_macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_64x256 3.0}
 set supply_volts 0.63
+
+# clock tree, with wires estimated on M5 where the trunks will run
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_lead 40
+set sram_clock_gate ICGx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_pad_buffer BUFx4_ASAP7_75t_L
+set sram_lead_tolerance 12.0
+set sram_branch_delay 60.0
+set sram_branch_tries 6
+set apb_clock_delay_cell BUFx2_ASAP7_75t_R
+
+# repair after the tree, in ps
+set setup_margin 5
+set hold_margin 12
+
+# routing
+set route_threads 8
+set route_setup_limit -20.0
+set route_hold_limit -5.0
+
+# Fill each row with fillers of every flavour, since a row takes the implant of its neighbours.
+# Decap cells are left out, because their M1 breaks spacing to the routed wires.
+set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# ECO on the routed database, in ps
+set eco_hold_margin 5
+set eco_setup_margin 0

@@ -1,0 +1,28 @@
+# Abstract and constraints for the hand-off
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(HANDOFF_ODB)
+set ::clock_tree_built 1
+set out $::env(HANDOFF_DIR)
+set top $::env(HANDOFF_TOP)
+
+# write the LEF abstract, each routing layer blocked where the block uses it
+write_abstract_lef -bloat_occupied_layers $out/$top.lef
+
+# Write each mode's constraints as this layout resolves them, with the reference pins of the
+# port delays, on extracted parasitics of the slow corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/abstract.spef
+read_spef $results/abstract.spef
+foreach mode {func shift} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+}
+read_constraints $::env(FLOW_SDC) func
+read_constraints $::env(FLOW_SHIFT_SDC) shift
+foreach mode {func shift} {
+  write_sdc -mode $mode $out/${top}_$mode.sdc
+  puts "abstract: wrote $out/${top}_$mode.sdc"
+}

@@ -1,0 +1,76 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_fast_libraries
+read_db $results/5_cts.odb
+set ::clock_tree_built 1
+read_scenes $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+
+# route globally and count the overflow, with no report of an earlier run left to count
+file delete -force $reports/6_congestion.rpt $reports/6_route_drc.rpt
+global_route -guide_file $results/6_global.guide -congestion_report_file $reports/6_congestion.rpt -allow_congestion -verbose
+
+# The report lists each overflowing gcell and is written only where there are some.
+set overflow [count_markers $reports/6_congestion.rpt]
+puts "route: global route overflow on $overflow gcells"
+
+# time on the global routes and repair what they cost
+estimate_parasitics -global_routing
+report_timing_summary $reports/6_global
+set setup_slack [worst_slack_of max]
+set hold_slack [worst_slack_of min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_timing_summary $reports/6_global_repaired
+  set setup_slack [worst_slack_of max]
+  set hold_slack [worst_slack_of min]
+}
+
+# Stop before the detailed route unless the global route is clean and timing nearly met.
+if {$overflow > 0 || $setup_slack < $route_setup_limit || $hold_slack < $route_hold_limit} {
+  write_db $results/6_global.odb
+  error [format "route: stopped at the global route, overflow %d, setup %.1f ps, hold %.1f ps" \
+    $overflow $setup_slack $hold_slack]
+}
+
+# route in detail and count the router's violations
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+set violations [count_markers $reports/6_route_drc.rpt]
+puts "route: $violations violations after the detailed route"
+if {$violations > 0} {
+  write_db $results/6_route_unfinished.odb
+  error "route: stopped, the detailed route ended with $violations violations, see $reports/6_route_drc.rpt"
+}
+
+# ASAP7's technology LEF has no antenna rules, so this check finds nothing by construction.
+set antennas [check_antennas -report_file $reports/6_antenna.rpt]
+puts "route: $antennas antenna violations"
+
+# fill every row, keeping the taps, and connect the supplies of the fill
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+check_supplies $reports/6_route_grid
+
+# Save the database before extraction, which drops the router's patches.
+write_db $results/6_route.odb
+
+# time on extracted parasitics, from the kit's one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/6_route.spef
+read_spef $results/6_route.spef
+report_timing_summary $reports/6_route
+puts [format "route: setup %.1f ps, hold %.1f ps on the extracted layout" [worst_slack_of max] [worst_slack_of min]]

@@ -1,0 +1,26 @@
+# Timing model of one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(HANDOFF_ODB)
+set ::clock_tree_built 1
+set out $::env(HANDOFF_DIR)
+set top $::env(HANDOFF_TOP)
+set corner $::env(HANDOFF_CORNER)
+
+# Extract with the kit's one set of rules, so the SPEF of every corner holds the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/${top}_$corner.spef
+read_spef $out/${top}_$corner.spef
+
+# Read the functional constraints without the ports' driving cells, because the model would
+# count the clock port's driver into every arc and show hold at the level above as better.
+rename ::set_driving_cell ::timing_model_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_constraints $::env(FLOW_SDC)
+rename ::set_driving_cell {}
+rename ::timing_model_set_driving_cell ::set_driving_cell
+
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+puts "timing_model: wrote $out/${top}_$corner.lib and $out/${top}_$corner.spef"
