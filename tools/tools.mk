@@ -38,3 +38,8 @@ ROUTER := laypnr -no_splash -exit
 # without path delays and timing checks, since its cells are simulated without delays.
 CHECK_SIMULATE_RTL := poppy sim -f {files} --top {top} --seed 1
 CHECK_SIMULATE_GATES := poppy sim -nospecify -f {files} --top {top} --seed 1
+
+# Router options for the layout scripts
+# flow/cts.tcl appends these to clock_tree_synthesis. The router's tree builder spends
+# skew on timing unless it is bounded; the bound is in ps and includes its reserve for routing.
+ROUTER_CTS_OPTIONS := -max_skew 30
