@@ -478,3 +478,18 @@ bench:
 	  $(SIMULATOR) -f $(BENCH_DIR)/files.f --top captiva_bq_tb --seed 1 $$plusargs +period_ns=0.937 > $(BENCH_DIR)/$$name.log 2>&1 || { tail -20 $(BENCH_DIR)/$$name.log; echo "bench: $$plusargs FAILED"; exit 1; }; \
 	  tail -1 $(BENCH_DIR)/$$name.log; \
 	done
+
+# Whole sign-off: every level from a clean checkout to GDS, the sign-off
+# command, then the project's own checks and their bad inputs. A failure of
+# one step does not stop the next, so one run shows every miss.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) signoff-files handoff || status=1; \
+	signoff run signoff/$(TOP).toml 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	tail -1 $(BUILD)/signoff.log; \
+	exit $$status
