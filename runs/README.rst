@@ -56,9 +56,29 @@ the stage did not produce the figure.
      - \-
      - 8,031
 
+   * - tree and routing trials, ``LANES`` = 8
+     - c12d561 with the flow in progress
+     - detailed route
+     - +21.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - \-
+   * - full flow, ``LANES`` = 4
+     - c634426
+     - detailed route, GDS
+     - +14.8 (extracted), +23.7 (sign-off)
+     - 0
+     - +6.9 (extracted), +6.6 (sign-off)
+     - 0
+     - 0
+     - 7,884
+
 Records
 -------
 
 - `first_synthesis.rst`: the cell count that set ``LANES``, and the lane alone
   at SS (review finding R6)
 - `placement.rst`: the first placements on the designed floorplan
+- `route.rst`: clock tree, hold and routing, and the sign-off timing subset
