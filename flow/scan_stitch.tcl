@@ -61,6 +61,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {[llength $apb_flops] > [lindex $sizes 0]} { error "scan stitch: more apb_pclk flops than one chain holds" }
 puts "scan stitch: $total flops, [llength $apb_flops] on apb_pclk, chains of $base to [lindex $sizes 0]"
 
+# Move the last flop that is no synchroniser stage to the end of a list
+proc end_on_plain_flop {order what} {
+  if {![is_synchroniser [lindex $order end]]} { return $order }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    if {![is_synchroniser [lindex $order $index]]} break
+  }
+  if {$index < 0} { error "scan stitch: $what hold only synchroniser stages" }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
+}
+
 # Cut the core flops into strips from west to east. Each chain runs south down the west half
 # of its strip and back north up the east half, so that it starts and ends near its ports on the north edge.
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -72,6 +83,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain == 0} {
     set order [lmap flop [lsort -integer -decreasing -index 2 $apb_flops] { lindex $flop 0 }]
     set count [expr {$count - [llength $apb_flops]}]
+
+    # End the APB flops on one that is no synchroniser stage, since the lockup latch behind it
+    # would be a second load on a first stage.
+    set order [end_on_plain_flop $order "the apb_pclk flops"]
   }
   set strip [lrange $core_flops $taken [expr {$taken + $count - 1}]]
   incr taken $count
@@ -80,15 +95,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set east [lsort -integer -index 2 [lrange $strip $half end]]
   foreach flop [concat $west $east] { lappend order [lindex $flop 0] }
 
-  # Move the last flop that is no synchroniser stage to the end, since a chain must not end on one.
-  if {[is_synchroniser [lindex $order end]]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![is_synchroniser [lindex $order $index]]} break
-    }
-    if {$index < 0} { error "scan stitch: chain $chain holds only synchroniser stages" }
-    set last [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $last]]
-  }
+  # End the chain on a flop that is no synchroniser stage
+  set order [end_on_plain_flop $order "chain $chain"]
   lappend chains $order
 }
 
