@@ -483,10 +483,11 @@ bench:
 # command, then the project's own checks and their bad inputs. A failure of
 # one step does not stop the next, so one run shows every miss.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) signoff-files handoff || status=1; \
-	signoff run signoff/$(TOP).toml 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
