@@ -159,17 +159,41 @@ gives M8 and M9 no resistance, so the estimate gives them that of M7.
      - 1.20% (7.6 mV)
      - 1.13% (7.1 mV)
      - 2.4% (15.1 mV)
-   * - sign-off, workload at SS
-     -
-     -
+   * - sign-off, workload at SS, 44.5 mW
+     - 1.09% (6.9 mV)
+     - 1.01% (6.4 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times full duty
-     -
-     -
+   * - own check, 1.25 times full duty (56.1 mW)
+     - 1.41% (8.9 mV)
+     - 1.27% (8.0 mV)
+     - 3% (18.9 mV)
+   * - own check, bound: whole block scaled by the bank duty
+     - 3.78%
+     - 3.50%
      - 3% (18.9 mV)
 
-The worst spots of the estimate are the result buffers and the lane clock
-gates. The sign-off figures and the per-rail IR map at 1.25 times peak
-(``runs/ir_map.png``) are entered here from the sign-off run. Every figure in
-this note is an estimate, because the SRAM power is the requirements' figure
-and the SRAM views are typical only.
+The sign-off figures come from the whole sign-off run on commit 6fb6e7f
+(``signoff run signoff/captiva_bq.toml``, check ``ir``). The full-duty figures
+come from ``make ir-full-duty`` on that run's drop map and power. It scales the
+power of the lane cells by 100/72.3 and that of the bank wrappers' cells by
+100/36.1, the duties that the workload prints. The SRAM macros stay at their
+specified power, which is already the power at one access per cycle. The drop
+at each node is split into the part drawn by lane and bank cells within one
+bump pitch and the rest, and only the first part is scaled. Full duty then
+draws 44.9 mW, 1.009 times the workload's, because the SRAMs draw 28.2 mW of
+the 44.5 mW whatever the duty. The worst node of both rails is the leaf clock
+buffer clkbuf_leaf_99_clk at (52.8, 53.2) um, between bank 0 and the lanes.
+
+The bound row scales the whole block, SRAMs included, by the lowest duty
+(36.1%). It overstates the peak because the SRAM figures already count one
+access per cycle, and it is given only to show the margin of the method; it
+is over the 3% limit and is not the measured figure.
+
+.. image:: ../runs/ir_map.png
+   :width: 480
+   :alt: static drop at 1.25 times full-duty power, VDD left and VSS right
+
+The picture shows the drop at 1.25 times full-duty power, VDD on the left and
+VSS on the right, from blue (least) to red (most); the dark blocks are the
+macros. Every figure in this note is an estimate, because the SRAM power is
+the requirements' figure and the SRAM views are typical only.

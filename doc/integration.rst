@@ -184,8 +184,9 @@ figure at one access per cycle (4.0 mW for each coordinate bank, 1.5 mW for
 each cell table, 3.0 mW for each result buffer, 28.0 mW for the ten) and the
 SRAM views are typical only. A first estimate with every net toggling at an
 activity of 0.2, made on the placed block with 8 lanes, gave 49.4 mW at SS,
-28.0 mW of it in the SRAMs. The power of the sustained workload and the peak
-draw at full lane and bank duty come from the sign-off run (see Status).
+28.0 mW of it in the SRAMs. The sustained workload draws 44.5 mW at SS
+(28.2 mW in the SRAMs, 4.1 mW in the clock tree), and full lane and bank duty
+44.9 mW, in the whole sign-off run on commit 6fb6e7f.
 
 Scan
 ----
@@ -260,8 +261,13 @@ Status
    * - throughput goal
      - 9,216 cycles at 4 lanes, while the locked limit still reads 5,120
    * - clock tree, routing, GDS, hand-off views
-     - not signed off
+     - done; setup +23.7 ps at SS and hold +6.6 ps at FF at sign-off, no
+       router violation, DRC and LVS pass
    * - static drop
-     - first estimate only (Captiva-BQ grid note)
+     - 1.09% (VDD) and 1.01% (VSS) at the workload, 1.41% and 1.27% at
+       1.25 times full duty (Captiva-BQ grid note)
    * - full sign-off run
-     - not yet run to SIGNOFF PASS
+     - not signed off: the first whole run (commit 6fb6e7f) passed 26 checks
+       and failed crossings (a synchroniser's first stage fed the scan
+       lockup latch, fixed in the stitch since) and record; the throughput
+       goal is open

@@ -75,6 +75,16 @@ the stage did not produce the figure.
      - 0
      - 7,884
 
+   * - first whole sign-off
+     - 6fb6e7f
+     - sign-off, SIGNOFF FAIL (crossings, record)
+     - +23.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,884
+
 Records
 -------
 
@@ -82,3 +92,4 @@ Records
   at SS (review finding R6)
 - `placement.rst`: the first placements on the designed floorplan
 - `route.rst`: clock tree, hold and routing, and the sign-off timing subset
+- `signoff_first.rst`: the first whole sign-off run and the own checks on it

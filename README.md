@@ -4,25 +4,36 @@ Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins 
 
 <img src="doc/images/captiva_bq_placed.png" width="240" alt="placed layout">
 
-The picture shows the placed layout: banks west and east of the lanes and sequencer, tables at the sequencer's north and south ends, result buffers in the east corners.
+The picture shows the placed layout (commit 448122a): banks west and east of the lanes and sequencer, tables at the sequencer's north and south ends, result buffers in the east corners.
 
 ## Status
 
-The block is **not signed off**. It is placed, not yet routed; no whole `signoff` run has been made. Open items stand in `signoff/pending` with their figures.
+The block is **not signed off**. It is routed to GDS with its hand-off views, and the first whole `signoff` run (commit 6fb6e7f) passed 26 checks and failed two: crossings, where a synchroniser's first stage fed the scan lockup latch (the stitch is fixed since, commit 980049d), and record, which needs a recorded run. The throughput goal is open because the locked limit reads 5,120 cycles while four lanes are allowed 9,216 (`signoff/pending`). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
+Figures come from the first whole sign-off run on commit 6fb6e7f (`signoff run signoff/captiva_bq.toml`) and the project's own checks on that layout (`make checks`), unless the row names another source.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, core | 0.937 ns at SS, 5% OCV, 28 ps setup uncertainty | placed WNS +25.8 ps, TNS 0 (ideal clocks) | `make ci-flow`, commit 448122a |
-| cells | about 50,000, at most 100,000 | 48,297 at synthesis (`LANES` = 4); 53,484 with `LANES` = 8 | `make synth`, commits 448122a and c12d561 |
-| SLVT share | at most 25% of instances | 5.4% at synthesis, 1.3% placed | `make synth`, `make slvt-share` |
-| utilisation at start | 52% | 52.2% at synthesis, 55.5% placed with taps and scan | `make check-floorplan` |
-| outline | 1.3 times taller than wide | die 162.0 x 209.52 um (1.293) | `make check-floorplan` |
-| throughput, 512 centroids on a dense tile | 9,216 cycles with 4 lanes (5,120 with 8) | 5,396 cycles | `signoff run --only bench`, commit d9e5860 |
-| scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops | `make check-floorplan` |
-| static IR drop | 3% per rail at 1.25 times peak (2.4% at peak) | not measured yet (an early estimate: 1.2%) | `make grid-estimate` |
-| sign-off | SIGNOFF PASS | not run as a whole | |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0 ps or more at 0.937 ns | +23.7 ps (TT +109.2, FF +153.7) | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +6.6 ps at FF, +23.5 ps at SS | sign-off `slack` |
+| port registers against the mean clock arrival | within 47 ps | 6.8 ps | sign-off `clocks` |
+| cells | about 50,000, at most 100,000 | 48,297 at synthesis (`LANES` = 4; 53,484 with 8), 52,239 placed | `make synth`, sign-off `placement` |
+| SLVT share | at most 25% of instances | 1.0% | `make slvt-share` |
+| utilisation | 52% at the start | 52.2% at synthesis, 56.1% final | `make check-floorplan`, sign-off `placement` |
+| outline | 1.3 times taller than wide | die 162.0 x 209.52 um (1.293) | sign-off `placement` |
+| throughput, 512 centroids on a dense tile | 9,216 cycles with 4 lanes (locked: 5,120) | 5,396 cycles | sign-off `bench`, `goals` (open) |
+| static IR drop at the workload, per rail | 2.4% | 1.09% VDD, 1.01% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times full-duty peak | 3% | 1.41% VDD, 1.27% VSS (estimate) | `make ir-full-duty`, map in `runs/ir_map.png` |
+| power, sustained workload at SS | | 44.5 mW, 28.2 mW of it in the SRAMs (estimate) | sign-off `power` |
+| scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops, flushed | `make scan-shift` |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, record) | `signoff run` |
+
+Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates.
 
 ## Building and testing
 
@@ -32,6 +43,8 @@ The test command is `bash .ci/run`. It runs, in about 30 minutes:
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement and the floorplan and scan check
 - `make eqcheck-placed`: the placed netlist proved equal to the RTL
 - `signoff run signoff/captiva_bq.toml --early` on the placed DEF
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (`build/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), runs the sign-off command and then the project's own checks with their bad inputs (about 45 minutes, up to about 20 GB of memory).
 
 Other targets: `make bench` (every testbench run in the simulator), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts).
 
