@@ -20,10 +20,11 @@ synthesize = mkdir -p $(3) && \
 synthesis_summary = { grep -h -E 'FLOW-04[0-2]' $(1)/synth.log; grep -h -E '^(cells|area|worst slack|total negative slack)' $(1)/results.txt; }
 
 # Equivalence of a netlist with the RTL
+EQUIVALENCE_INPUTS := tools/eqcheck.tcl tools/eqcheck_job.yaml
 # $(call equivalence,TOP,NETLIST,STAGES_DIR,OUTPUT_DIR): OUTPUT_DIR/pass on a proof
 equivalence = mkdir -p $(4) && \
-	EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_STAGES=$(3) EQ_DIR=$(4) EQ_THREADS=$(EQCHECK_THREADS) \
-	EQ_RTL="$(RTL_FILES)" EQ_CLOCKS="$(CLOCK_PORTS)" EQ_LIBS="$(STD_LIBS_SS) $(SRAM_LIBS)" EQ_WALL_S=$(EQCHECK_WALL_S) \
+	EQ_TOP=$(1) EQ_NETLIST=$(2) EQ_STAGES=$(3) EQ_DIR=$(4) EQ_THREADS=$(EQUIVALENCE_THREADS) \
+	EQ_RTL="$(RTL_FILES)" EQ_CLOCKS="$(CLOCK_PORTS)" EQ_LIBS="$(STD_LIBS_SS) $(SRAM_LIBS)" EQ_WALL_S=$(EQUIVALENCE_WALL_S) \
 	tclsh tools/eqcheck.tcl 2>&1 | tee $(4)/eqcheck.log
 
 # Simulation
