@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all libs synth lane-synth eqcheck eqcheck-placed clean FORCE
+.PHONY: all libs synth lane-synth equivalence equivalence-placed clean FORCE
 
 BUILD ?= build
 TOP := captiva_bq
@@ -47,8 +47,8 @@ SRAM_LEFS := $(SRAM_TYPES:%=$(KIT_LEF_DIR)/%.lef)
 
 # Thread counts, pinned
 SYNTH_THREADS := 4
-EQCHECK_THREADS := 4
-EQCHECK_WALL_S := 3600
+EQUIVALENCE_THREADS := 4
+EQUIVALENCE_WALL_S := 3600
 
 include tools/tools.mk
 
@@ -121,12 +121,12 @@ $(LANE_DIR)/timing.txt: $(LANE_DIR)/bq_lane.v scripts/netlist_timing.tcl
 	@$(call netlist_timing,bq_lane,$<,$(LANE_SDC),$(STD_LIBS_SS),$@)
 
 # Synthesized netlist against the RTL
-EQ_DIR := $(BUILD)/eqcheck/synth
+EQ_DIR := $(BUILD)/equivalence/synth
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/inputs.sha256: FORCE | $(SYNTH_NETLIST)
-	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIBS) tools/eqcheck.tcl tools/eqcheck_job.yaml tools/tools.mk,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
+	$(call stamp,$(SYNTH_NETLIST) $(RTL_FILES) $(SRAM_LIBS) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@$(call equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
@@ -334,12 +334,12 @@ clean-pnr:
 
 # Placed netlist, with scan stitched, against the RTL
 # The placement block above sets PLACED_NETLIST and the rule that makes it.
-EQ_PLACED_DIR := $(BUILD)/eqcheck/placed
+EQ_PLACED_DIR := $(BUILD)/equivalence/placed
 
-eqcheck-placed: $(EQ_PLACED_DIR)/pass
+equivalence-placed: $(EQ_PLACED_DIR)/pass
 
 $(EQ_PLACED_DIR)/inputs.sha256: FORCE | $(PLACED_NETLIST)
-	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) $(SRAM_LIBS) tools/eqcheck.tcl tools/eqcheck_job.yaml tools/tools.mk,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
+	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) $(SRAM_LIBS) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(STD_LIBS_SS))
 
 $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 	@$(call equivalence,$(TOP),$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(EQ_PLACED_DIR))
@@ -455,7 +455,7 @@ slvt-share:
 # End of own sign-off checks
 
 clean:
-	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/eqcheck
+	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/equivalence
 
 # Protocol models, outside CI
 .PHONY: model

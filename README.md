@@ -41,7 +41,7 @@ The test command is `bash .ci/run`. It runs, in about 30 minutes:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants`
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement and the floorplan and scan check
-- `make eqcheck-placed`: the placed netlist proved equal to the RTL
+- `make equivalence-placed`: the placed netlist proved equal to the RTL
 - `signoff run signoff/captiva_bq.toml --early` on the placed DEF
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (`build/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), runs the sign-off command and then the project's own checks with their bad inputs (about 45 minutes, up to about 20 GB of memory).
