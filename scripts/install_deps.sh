@@ -30,7 +30,8 @@ fi
 
 # Check the machine's own EDA tools, which no package provides
 status=0
-for command in signoff gatesyn laypnr poppy eqcheck openroad verilator; do
+design_tools=$(grep -v '^#' "$(dirname "$0")/../tools/commands")
+for command in signoff openroad verilator $design_tools; do
   if command -v "$command" > /dev/null; then
     echo "install_deps: $command found"
   else
