@@ -85,6 +85,16 @@ the stage did not produce the figure.
      - 0
      - 7,884
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 980049d on. The runs above asked for one RTL
+change: synthesis warned that the squaring index of the configuration crossing
+could run past the radius's 13 bits, which made the equivalence check treat
+the RTL's unknown values as free, and commit d678946 widened the radius before
+the index. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded here with it.
+
 Records
 -------
 
