@@ -160,34 +160,37 @@ gives M8 and M9 no resistance, so the estimate gives them that of M7.
      - 1.13% (7.1 mV)
      - 2.4% (15.1 mV)
    * - sign-off, workload at SS, 44.5 mW
-     - 1.09% (6.9 mV)
-     - 1.01% (6.4 mV)
+     - 1.45% (9.1 mV)
+     - 1.14% (7.2 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times full duty (56.1 mW)
-     - 1.41% (8.9 mV)
-     - 1.27% (8.0 mV)
+   * - own check, 1.25 times full duty
+     - 1.82% (11.5 mV)
+     - 1.43% (9.0 mV)
      - 3% (18.9 mV)
    * - own check, bound: whole block scaled by the bank duty
-     - 3.78%
-     - 3.50%
+     - 5.01%
+     - 3.95%
      - 3% (18.9 mV)
 
-The sign-off figures come from the whole sign-off run on commit 6fb6e7f
-(``signoff run signoff/captiva_bq.toml``, check ``ir``). The full-duty figures
-come from ``make ir-full-duty`` on that run's drop map and power. It scales the
-power of the lane cells by 100/72.3 and that of the bank wrappers' cells by
-100/36.1, the duties that the workload prints. The SRAM macros stay at their
-specified power, which is already the power at one access per cycle. The drop
-at each node is split into the part drawn by lane and bank cells within one
-bump pitch and the rest, and only the first part is scaled. Full duty then
-draws 44.9 mW, 1.009 times the workload's, because the SRAMs draw 28.2 mW of
-the 44.5 mW whatever the duty. The worst node of both rails is the leaf clock
-buffer clkbuf_leaf_99_clk at (52.8, 53.2) um, between bank 0 and the lanes.
+The sign-off figures come from ``make signoff`` on a clean checkout of commit
+afb14b5 (check ``ir``). The full-duty figures come from ``make ir-full-duty``
+on that run's drop map and power. It scales the power of the lane cells by
+100/72.3 and that of the bank wrappers' cells by 100/36.1, the duties that the
+workload prints. The SRAM macros stay at their specified power, which is
+already the power at one access per cycle. The drop at each node is split into
+the part drawn by lane and bank cells within one bump pitch and the rest, and
+only the first part is scaled. Full duty then draws about 1% more than the
+workload, because the SRAMs draw 28.2 mW of the 44.5 mW whatever the duty. The
+worst VDD node lies at (117.5, 71.6) um, beside a leaf clock buffer between
+bank 1 and the collector; the worst VSS node is the leaf clock buffer
+clkbuf_leaf_41_clk at (52.8, 167.4) um, between bank 2 and the lanes. The
+first whole run, on a layout stitched differently (commit 6fb6e7f), gave
+1.09% and 1.01% at the workload.
 
 The bound row scales the whole block, SRAMs included, by the lowest duty
 (36.1%). It overstates the peak because the SRAM figures already count one
-access per cycle, and it is given only to show the margin of the method; it
-is over the 3% limit and is not the measured figure.
+access per cycle, and it is given only to show how much the method decides:
+it is over the 3% limit and is not the measured figure.
 
 .. image:: ../runs/ir_map.png
    :width: 480

@@ -185,8 +185,8 @@ each cell table, 3.0 mW for each result buffer, 28.0 mW for the ten) and the
 SRAM views are typical only. A first estimate with every net toggling at an
 activity of 0.2, made on the placed block with 8 lanes, gave 49.4 mW at SS,
 28.0 mW of it in the SRAMs. The sustained workload draws 44.5 mW at SS
-(28.2 mW in the SRAMs, 4.1 mW in the clock tree), and full lane and bank duty
-44.9 mW, in the whole sign-off run on commit 6fb6e7f.
+(28.2 mW in the SRAMs, 4.0 mW in the clock tree), and full lane and bank duty
+about 1% more, in the whole sign-off run on commit afb14b5.
 
 Scan
 ----
@@ -261,13 +261,12 @@ Status
    * - throughput goal
      - 9,216 cycles at 4 lanes, while the locked limit still reads 5,120
    * - clock tree, routing, GDS, hand-off views
-     - done; setup +23.7 ps at SS and hold +6.6 ps at FF at sign-off, no
+     - done; setup +16.9 ps at SS and hold +8.4 ps at FF at sign-off, no
        router violation, DRC and LVS pass
    * - static drop
-     - 1.09% (VDD) and 1.01% (VSS) at the workload, 1.41% and 1.27% at
+     - 1.45% (VDD) and 1.14% (VSS) at the workload, 1.82% and 1.43% at
        1.25 times full duty (Captiva-BQ grid note)
    * - full sign-off run
-     - not signed off: the first whole run (commit 6fb6e7f) passed 26 checks
-       and failed crossings (a synchroniser's first stage fed the scan
-       lockup latch, fixed in the stitch since) and record; the throughput
-       goal is open
+     - SIGNOFF OPEN on a clean checkout of commit afb14b5: 27 checks pass,
+       the throughput goal is open against the locked 5,120 cycles; not
+       signed off

@@ -85,6 +85,16 @@ the stage did not produce the figure.
      - 0
      - 7,884
 
+   * - ``make signoff``, clean checkout
+     - afb14b5
+     - sign-off, SIGNOFF OPEN (goals)
+     - +16.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,932
+
 RTL freeze
 ----------
 
@@ -103,3 +113,4 @@ Records
 - `placement.rst`: the first placements on the designed floorplan
 - `route.rst`: clock tree, hold and routing, and the sign-off timing subset
 - `signoff_first.rst`: the first whole sign-off run and the own checks on it
+- `signoff_clean.rst`: make signoff from a clean checkout, SIGNOFF OPEN

@@ -8,30 +8,30 @@ The picture shows the placed layout (commit 448122a): banks west and east of the
 
 ## Status
 
-The block is **not signed off**. It is routed to GDS with its hand-off views, and the first whole `signoff` run (commit 6fb6e7f) passed 26 checks and failed two: crossings, where a synchroniser's first stage fed the scan lockup latch (the stitch is fixed since, commit 980049d), and record, which needs a recorded run. The throughput goal is open because the locked limit reads 5,120 cycles while four lanes are allowed 9,216 (`signoff/pending`). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
+The block is **not signed off**: the last whole run gives SIGNOFF OPEN. `make signoff` on a clean checkout of commit afb14b5 rebuilt every stage to GDS and the hand-off views and ran the sign-off command: 27 checks passed and one stays open, the throughput goal, because the locked limit reads 5,120 cycles while four lanes are allowed 9,216 (`signoff/pending`). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures come from the first whole sign-off run on commit 6fb6e7f (`signoff run signoff/captiva_bq.toml`) and the project's own checks on that layout (`make checks`), unless the row names another source.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit afb14b5 (the sign-off command and the project's own checks on that layout), unless the row names another source. `runs/signoff.csv` holds the recorded figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 0 ps or more at 0.937 ns | +23.7 ps (TT +109.2, FF +153.7) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +6.6 ps at FF, +23.5 ps at SS | sign-off `slack` |
-| port registers against the mean clock arrival | within 47 ps | 6.8 ps | sign-off `clocks` |
-| cells | about 50,000, at most 100,000 | 48,297 at synthesis (`LANES` = 4; 53,484 with 8), 52,239 placed | `make synth`, sign-off `placement` |
-| SLVT share | at most 25% of instances | 1.0% | `make slvt-share` |
-| utilisation | 52% at the start | 52.2% at synthesis, 56.1% final | `make check-floorplan`, sign-off `placement` |
+| setup at SS, 5% OCV, 28 ps uncertainty | 0 ps or more at 0.937 ns | +16.9 ps (TT +103.5, FF +146.4) | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +8.4 ps at FF, +29.3 ps at SS | sign-off `slack` |
+| port registers against the mean clock arrival | within 47 ps | 4.6 ps | sign-off `clocks` |
+| cells | about 50,000, at most 100,000 | 48,297 at synthesis (`LANES` = 4; 53,484 with 8), 52,882 placed | `make synth`, sign-off `placement` |
+| SLVT share | at most 25% of instances | 0.8% | `make slvt-share` |
+| utilisation | 52% at the start | 52.2% at synthesis, 56.3% final | `make check-floorplan`, sign-off `placement` |
 | outline | 1.3 times taller than wide | die 162.0 x 209.52 um (1.293) | sign-off `placement` |
 | throughput, 512 centroids on a dense tile | 9,216 cycles with 4 lanes (locked: 5,120) | 5,396 cycles | sign-off `bench`, `goals` (open) |
-| static IR drop at the workload, per rail | 2.4% | 1.09% VDD, 1.01% VSS (estimate) | sign-off `ir` |
-| static IR drop at 1.25 times full-duty peak | 3% | 1.41% VDD, 1.27% VSS (estimate) | `make ir-full-duty`, map in `runs/ir_map.png` |
+| static IR drop at the workload, per rail | 2.4% | 1.45% VDD, 1.14% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times full-duty peak | 3% | 1.82% VDD, 1.43% VSS (estimate) | `make ir-full-duty`, map in `runs/ir_map.png` |
 | power, sustained workload at SS | | 44.5 mW, 28.2 mW of it in the SRAMs (estimate) | sign-off `power` |
 | scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops, flushed | `make scan-shift` |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock, LVS passes | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (crossings, record) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN (goals) | `signoff run` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates.
 
