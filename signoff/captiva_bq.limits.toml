@@ -62,15 +62,20 @@ load_ff = 5.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# peak draw is the sustained workload's grouping phase, at the slow corner
+# peak draw is the peak run's grouping window, at the slow corner
 [power]
 corner = "SS"
-workload = "test=workload"
-from_ns = "grouping_start_ns"
-to_ns = "grouping_end_ns"
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5, fakeram7_64x256 = 3.0 }
 
-# 512 centroids on a dense tile at one group per 10 cycles with 8 lanes
+# 512 centroids on a dense tile at one group per 18 cycles with 4 lanes
 [[goal]]
 figure = "bench_workload_cycles"
-max = 5120
+max = 9216
+
+# outline at RTL freeze, 162.0 x 209.52 um, from 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 33943
