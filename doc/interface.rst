@@ -404,8 +404,13 @@ Status snapshot
 the core sends across continuously, so a value that you read is a few cycles
 old. One round of the snapshot handshake passes four synchronisers, each
 adding up to three cycles of its own clock, so it lasts about 6 ``apb_pclk``
-and 6 ``clk`` cycles. A value that you read reflects the core at most 16
-``apb_pclk`` cycles earlier. ``APPLY_BUSY`` is live.
+and 6 ``clk`` cycles. The core loads every field of the snapshot in one
+``clk`` cycle, as it raises its request, and holds it until the acknowledge
+has come back. The APB side copies it only once the request has passed its
+synchroniser. A value that you read therefore reflects the core as it was at
+least 3 and at most 16 ``apb_pclk`` cycles before the edge that completes the
+transfer, and every field of one snapshot comes from the same ``clk`` cycle.
+``APPLY_BUSY`` is live.
 
 After a core reset the core waits 63 ``clk`` cycles before it sends the first
 new snapshot. Until that snapshot arrives, reads return the values from
