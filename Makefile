@@ -428,7 +428,8 @@ clock-report-bad-input:
 		echo "clock-report-bad-input: the check failed, as it must"; \
 	fi
 
-# Static drop at 1.25 times full lane and bank duty, against the specification's 3% per rail
+# Static drop at 1.25 times peak draw, against the specification's 3% per rail
+# The peak run's idle lane and bank cycles are filled in before the factor.
 # Each node's drop is split by the power within one bump pitch (50 um) of it.
 IR_FULL_DUTY = python3 scripts/ir_full_duty.py --limits signoff/captiva_bq.limits.toml --liberty $(firstword $(STD_LIBS_SS)) \
 	--limit-pct 3 --peak-factor 1.25 --window-um 50
@@ -436,7 +437,7 @@ IR_FULL_DUTY = python3 scripts/ir_full_duty.py --limits signoff/captiva_bq.limit
 ir-full-duty:
 	$(IR_FULL_DUTY) --signoff-out $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_full_duty
 
-# A small hand-made sign-off output that passes, and one whose lanes go over 3% at full duty
+# A small hand-made sign-off output that passes, and one whose lanes go over 3% at 1.25 times peak
 ir-full-duty-case:
 	$(IR_FULL_DUTY) --signoff-out tests/cases/ir_full_duty_pass --out $(CHECKS_DIR)/ir_full_duty/case
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Static drop at full lane and bank duty
+# Static drop at 1.25 times peak draw
 
 import argparse
 import csv
@@ -18,12 +18,14 @@ LANE = re.compile(r"^g_lane\[\d+\]\.u_lane\.")
 BANK = re.compile(r"^u_bank\d+\.")
 USAGE = """
 Reads the sign-off run's static drop maps (ir/NET.voltage.csv), its instance
-power (power/instances.tsv) and the workload run on the final netlist
-(activity/run.log, which prints FIGURE lane_duty_pct and bank_duty_pct).
-The power of every distance lane cell, and of the bank wrappers' cells, is
-scaled to full duty (100 / duty). The SRAM macros keep the figure of the
-limits' power.macro_mw, which is already the power at one access per cycle.
-The drop is then taken at the peak factor times that power and held to the
+power (power/instances.tsv) and the peak run on the final netlist that both
+come from (activity/run.log, which prints FIGURE peak_lane_duty_pct and
+peak_bank_duty_pct). The peak run keeps every lane and bank as busy as the
+design can, but not every cycle, so the power of the distance lane cells and
+of the bank wrappers' cells is scaled by what still idles (100 / duty). The
+SRAM macros keep the figure of the limits' power.macro_mw, which is already
+the power at one access per cycle, and every other cell keeps its power from
+the peak run. The drop is then taken at 1.25 times that power and held to the
 limit on each rail.
 
 Static drop is linear in current, so the drop map is scaled and not solved
@@ -31,17 +33,16 @@ again. The drop at each node is split into a lane and bank part and the rest
 in the ratio of the power that those cells and all others draw within a square
 of one bump pitch around the node, since the nearest bumps feed it. Only the
 first part is scaled. The figures are estimates, because the SRAM power is the
-requirements' figure and the SRAM views are typical only. The script also
-prints the scale of the whole block's power and the bound in which every
-current takes the larger duty factor.
+requirements' figure and the SRAM views are typical only.
 
-It writes a picture of each rail's drop at the peak factor (NET_full_duty.png,
-blue at none to red at the limit, white over it, with a scale bar along the
-bottom) and summary.txt in the output folder. It fails when a rail is over the
-limit, and when a sign-off output or figure is missing or unreadable.
+It writes one map per rail (NET_peak.png: the rail's name and factor in the
+title, blue at no drop to red at the limit and white over it, the worst node
+ringed, and a scale in mV) and summary.txt in the output folder. It fails when
+a rail is over the limit, when the log is not the peak run's, and when a
+sign-off output or figure is missing or unreadable.
 'make ir-full-duty-bad-input' runs it on tests/cases/ir_full_duty_bad, a small
-hand-made sign-off output whose drop at full duty is over the limit, where it
-must fail.
+hand-made sign-off output whose drop at 1.25 times peak is over the limit,
+where it must fail.
 """
 
 
@@ -63,7 +64,7 @@ def need(path, what):
 def bench_figures(path):
     """The run's FIGURE lines; a name printed twice keeps its last value."""
     figures = {}
-    for line in need(path, "workload log").read_text(errors="replace").splitlines():
+    for line in need(path, "peak run log").read_text(errors="replace").splitlines():
         found = re.match(r"^FIGURE\s+(\w+)\s+([-+]?[\d.]+(?:[eE][-+]?\d+)?)\s*$", line)
         if found:
             figures[found.group(1)] = float(found.group(2))
@@ -72,7 +73,7 @@ def bench_figures(path):
 
 def duty_factor(figures, name):
     if name not in figures:
-        raise CheckFailed(f"the workload printed no FIGURE {name}")
+        raise CheckFailed(f"the peak run printed no FIGURE {name}")
     duty = figures[name]
     if not 0 < duty <= 100:
         raise CheckFailed(f"FIGURE {name} is {duty:g}, outside 0 to 100")
@@ -175,6 +176,70 @@ def colour(share):
     return rgb.astype(numpy.uint8)
 
 
+# 5 x 7 glyphs, one string of five bits a row
+GLYPHS = {
+    " ": ["00000"] * 7,
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "B": ["11110", "10001", "10001", "11110", "10001", "10001", "11110"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
+    "D": ["11110", "10001", "10001", "10001", "10001", "10001", "11110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "F": ["11111", "10000", "10000", "11110", "10000", "10000", "10000"],
+    "G": ["01110", "10001", "10000", "10111", "10001", "10001", "01111"],
+    "H": ["10001", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "I": ["01110", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "K": ["10001", "10010", "10100", "11000", "10100", "10010", "10001"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "N": ["10001", "11001", "10101", "10011", "10001", "10001", "10001"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "P": ["11110", "10001", "10001", "11110", "10000", "10000", "10000"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "U": ["10001", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    "W": ["10001", "10001", "10001", "10101", "10101", "10101", "01010"],
+    "X": ["10001", "10001", "01010", "00100", "01010", "10001", "10001"],
+    "Y": ["10001", "10001", "01010", "00100", "00100", "00100", "00100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    ",": ["00000", "00000", "00000", "00000", "01100", "00100", "01000"],
+    "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
+    ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "-": ["00000", "00000", "00000", "11111", "00000", "00000", "00000"],
+    ":": ["00000", "01100", "01100", "00000", "01100", "01100", "00000"],
+}
+
+
+def text_strip(lines, width, size):
+    """Dark strip holding lines of white text, each glyph drawn size pixels to a dot."""
+    advance = 6 * size
+    strip = numpy.full((len(lines) * 9 * size + 2 * size, width, 3), 40, numpy.uint8)
+    for row, line in enumerate(lines):
+        for index, char in enumerate(line.upper()):
+            if char not in GLYPHS:
+                raise CheckFailed(f"no glyph for {char!r} in the picture's text")
+            left = size + index * advance
+            top = size + row * 9 * size
+            if left + 5 * size > width:
+                raise CheckFailed(f"the picture's text '{line}' is wider than the map")
+            dots = numpy.array([[bit == "1" for bit in rows] for rows in GLYPHS[char]])
+            block = dots.repeat(size, axis=0).repeat(size, axis=1)
+            strip[top:top + 7 * size, left:left + 5 * size][block] = 255
+    return strip
+
+
 def write_png(path, pixels):
     height, width, _ = pixels.shape
     raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
@@ -186,13 +251,13 @@ def write_png(path, pixels):
     Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def drop_picture(path, x, y, percent, limit):
-    """Worst drop in each square micron, north up, with empty squares filled from their neighbours."""
-    scale = 2
+def drop_picture(path, x, y, millivolts, limit_mv, worst, title):
+    """Worst drop in each square micron, north up, with the worst node ringed and a scale in mV."""
+    scale = 3
     columns = (x - x.min()).astype(int)
     rows = (y.max() - y).astype(int)
     image = numpy.full((rows.max() + 1, columns.max() + 1), -1.0)
-    numpy.maximum.at(image, (rows, columns), percent)
+    numpy.maximum.at(image, (rows, columns), millivolts)
     for _ in range(3):
         empty = image < 0
         if not empty.any():
@@ -201,22 +266,44 @@ def drop_picture(path, x, y, percent, limit):
         neighbours = numpy.max([padded[1 + dy:padded.shape[0] - 1 + dy, 1 + dx:padded.shape[1] - 1 + dx]
                                 for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
         image[empty] = neighbours[empty]
-    pixels = colour(image / limit)
+    pixels = colour(image / limit_mv)
     pixels[image < 0] = 40
-    bar = colour(numpy.tile(numpy.linspace(0, 1, image.shape[1]), (6, 1)))
-    pixels = numpy.concatenate([pixels, numpy.full((2, image.shape[1], 3), 40, numpy.uint8), bar])
-    write_png(path, pixels.repeat(scale, axis=0).repeat(scale, axis=1))
+    pixels = pixels.repeat(scale, axis=0).repeat(scale, axis=1)
+    height, width, _ = pixels.shape
+
+    # ring the worst node in black and white
+    centre_row, centre_column = (rows[worst] + 0.5) * scale, (columns[worst] + 0.5) * scale
+    grid_row, grid_column = numpy.mgrid[0:height, 0:width]
+    distance = numpy.hypot(grid_row - centre_row, grid_column - centre_column)
+    pixels[(distance >= 7) & (distance < 9)] = 0
+    pixels[(distance >= 9) & (distance < 11)] = 255
+
+    # scale bar from 0 to the limit, with its labels
+    bar = colour(numpy.tile(numpy.linspace(0, 1, width), (10, 1)))
+    labels = text_strip([""], width, 2)
+    for fraction in (0.0, 0.5, 1.0):
+        label = f"{fraction * limit_mv:.1f}"
+        strip = text_strip([label], 12 * len(label) + 4, 2)
+        left = int(round(fraction * (width - strip.shape[1])))
+        labels[:, left:left + strip.shape[1]] = strip[:labels.shape[0]]
+        bar[:, min(int(fraction * (width - 1)), width - 2):min(int(fraction * (width - 1)), width - 2) + 2] = 0
+    footer_text = f"MV, RED AT THE LIMIT {limit_mv:.1f} MV"
+    size = 2 if width >= 12 * max(len(line) for line in title + [footer_text]) + 4 else 1
+    heading = text_strip(title, width, size)
+    footer = text_strip([footer_text], width, size)
+    gap = numpy.full((4, width, 3), 40, numpy.uint8)
+    write_png(path, numpy.concatenate([heading, pixels, gap, bar, labels, footer]))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Static drop at full lane and bank duty, from the sign-off outputs.",
+    parser = argparse.ArgumentParser(description="Static drop at a multiple of peak draw, from the sign-off outputs.",
                                      epilog=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--signoff-out", required=True, help="the sign-off run's output folder")
-    parser.add_argument("--bench-log", help="workload log with the duty figures; default activity/run.log there")
+    parser.add_argument("--bench-log", help="peak run log with the duty figures; default activity/run.log there")
     parser.add_argument("--limits", required=True, help="limits file with power.macro_mw")
     parser.add_argument("--liberty", required=True, help="a Liberty file of the power corner, for its nominal voltage")
     parser.add_argument("--limit-pct", type=float, required=True, help="drop limit, percent of the supply")
-    parser.add_argument("--peak-factor", type=float, required=True, help="multiple of the full-duty power to judge")
+    parser.add_argument("--peak-factor", type=float, required=True, help="multiple of the peak power to judge")
     parser.add_argument("--window-um", type=float, required=True, help="side of the square that splits each node's drop")
     parser.add_argument("--out", required=True, help="folder for the pictures and summary.txt")
     options = parser.parse_args()
@@ -226,11 +313,16 @@ def main():
         out = Path(options.out)
         out.mkdir(parents=True, exist_ok=True)
 
-        # duty, supply and power
+        # duty of the peak run
         figures = bench_figures(options.bench_log or signoff / "activity" / "run.log")
-        factors = {"lane": duty_factor(figures, "lane_duty_pct"), "bank": duty_factor(figures, "bank_duty_pct"), "macro": 1.0, "rest": 1.0}
-        say(f"lane duty {figures['lane_duty_pct']:g}%, bank duty {figures['bank_duty_pct']:g}%, "
+        if "workload_cycles" in figures or "peak_start_ns" not in figures:
+            raise CheckFailed("the activity log is not the peak run's (it must print FIGURE peak_start_ns and no workload_cycles)")
+        factors = {"lane": duty_factor(figures, "peak_lane_duty_pct"), "bank": duty_factor(figures, "peak_bank_duty_pct"),
+                   "macro": 1.0, "rest": 1.0}
+        say(f"peak run: lane duty {figures['peak_lane_duty_pct']:g}%, bank duty {figures['peak_bank_duty_pct']:g}%, "
             f"so lane cells scale by {factors['lane']:.3f} and bank cells by {factors['bank']:.3f}")
+
+        # supply and power
         supply = nominal_voltage(options.liberty)
         power = instance_power(signoff / "power" / "instances.tsv", macro_power(options.limits))
         totals = {group: sum(watts for watts, kind in power.values() if kind == group) for group in factors}
@@ -238,18 +330,18 @@ def main():
             raise CheckFailed("no instance power belongs to a distance lane (g_lane[N].u_lane)")
         if not any(BANK.match(name) for name in power):
             raise CheckFailed("no instance belongs to a coordinate bank (u_bankN)")
-        workload = sum(totals.values())
+        measured = sum(totals.values())
         full = sum(totals[group] * factors[group] for group in factors)
-        say(f"workload power {workload * 1e3:.2f} mW: lanes {totals['lane'] * 1e3:.2f}, bank cells {totals['bank'] * 1e3:.3f}, "
+        say(f"peak run power {measured * 1e3:.2f} mW: lanes {totals['lane'] * 1e3:.2f}, bank cells {totals['bank'] * 1e3:.3f}, "
             f"macros {totals['macro'] * 1e3:.2f}, the rest {totals['rest'] * 1e3:.2f}")
-        say(f"full-duty power {full * 1e3:.2f} mW, {full / workload:.3f} times the workload's; "
+        say(f"with idle lane and bank cycles filled {full * 1e3:.2f} mW, {full / measured:.3f} times the run's; "
             f"judged at {options.peak_factor:g} times that, {options.peak_factor * full * 1e3:.2f} mW")
 
         # drop of each rail
         maps = sorted(signoff.glob("ir/*.voltage.csv"))
         if not maps:
             raise CheckFailed(f"{signoff / 'ir'} holds no drop map (NET.voltage.csv)")
-        bound = max(factors.values())
+        limit_mv = 10 * supply * options.limit_pct
         results = []
         for path in maps:
             rail = path.name.split(".")[0]
@@ -271,37 +363,43 @@ def main():
             near_before = window_sums(x, y, before, options.window_um)
             near_after = window_sums(x, y, after, options.window_um)
             local = numpy.where(near_before > 0, near_after / numpy.where(near_before > 0, near_before, 1), 1.0)
-            percent = 100 * drop * local * options.peak_factor / supply
-            worst = int(numpy.argmax(percent))
-            workload_worst = 100 * drop.max() / supply
-            passed = percent[worst] <= options.limit_pct
-            results.append((rail, workload_worst, 100 * drop.max() * full / workload * options.peak_factor / supply,
-                            percent[worst], 100 * drop.max() * bound * options.peak_factor / supply, passed))
-            say(f"{rail}: {len(names)} nodes, worst drop at the workload {1e3 * drop.max():.2f} mV ({workload_worst:.2f}%)")
+            millivolts = 1e3 * drop * local * options.peak_factor
+            worst = int(numpy.argmax(millivolts))
+            worst_pct = millivolts[worst] / (10 * supply)
+            run_pct = 100 * drop.max() / supply
+            passed = worst_pct <= options.limit_pct
+            results.append((rail, 1e3 * drop.max(), run_pct, millivolts[worst], worst_pct, names[worst], x[worst], y[worst], passed))
+            say(f"{rail}: {len(names)} nodes, worst drop in the peak run {1e3 * drop.max():.2f} mV ({run_pct:.2f}%)")
             say(f"{rail}: at {names[worst]} ({x[worst]:g}, {y[worst]:g}) the nearby power scales by {local[worst]:.3f}, "
-                f"so {options.peak_factor:g} times full duty drops {10 * supply * percent[worst]:.2f} mV "
-                f"({percent[worst]:.2f}% of {supply:g} V, limit {options.limit_pct:g}%): {'within' if passed else 'OVER'}")
+                f"so {options.peak_factor:g} times peak drops {millivolts[worst]:.2f} mV "
+                f"({worst_pct:.2f}% of {supply:g} V, limit {options.limit_pct:g}%): {'within' if passed else 'OVER'}")
 
-            picture = out / f"{rail}_full_duty.png"
-            drop_picture(picture, x, y, percent, options.limit_pct)
+            picture = out / f"{rail}_peak.png"
+            title = [f"{rail} STATIC DROP AT {options.peak_factor:g} X PEAK",
+                     f"WORST {millivolts[worst]:.2f} MV ({worst_pct:.2f}%), RINGED"]
+            drop_picture(picture, x, y, millivolts, limit_mv, worst, title)
             say(f"{rail}: map in {picture}")
 
         # summary
-        lines = [f"Static drop at {options.peak_factor:g} times full-duty power, an estimate that rests on the SRAM power figures",
-                 f"lane duty {figures['lane_duty_pct']:g}%, bank duty {figures['bank_duty_pct']:g}%, supply {supply:g} V, limit {options.limit_pct:g}%",
-                 "rail  workload %  block scale %  local split %  bound %  verdict"]
-        for rail, at_workload, block_scale, local_split, bounded, passed in results:
-            lines.append(f"{rail:5s} {at_workload:10.2f} {block_scale:14.2f} {local_split:14.2f} {bounded:8.2f}  {'PASS' if passed else 'FAIL'}")
+        lines = [f"Static drop at {options.peak_factor:g} times peak draw, an estimate that rests on the SRAM power figures",
+                 f"peak run lane duty {figures['peak_lane_duty_pct']:g}%, bank duty {figures['peak_bank_duty_pct']:g}%, "
+                 f"supply {supply:g} V, limit {options.limit_pct:g}% ({limit_mv:.2f} mV)",
+                 f"power {measured * 1e3:.2f} mW in the peak run, {full * 1e3:.2f} mW with idle lane and bank cycles filled, "
+                 f"judged at {options.peak_factor * full * 1e3:.2f} mW",
+                 "rail  run mV  run %  judged mV  judged %  worst node  verdict"]
+        for rail, run_mv, run_pct, judged_mv, judged_pct, node, node_x, node_y, passed in results:
+            lines.append(f"{rail:5s} {run_mv:6.2f} {run_pct:6.2f} {judged_mv:10.2f} {judged_pct:9.2f}  "
+                         f"{node} ({node_x:g}, {node_y:g})  {'PASS' if passed else 'FAIL'}")
         (out / "summary.txt").write_text("\n".join(lines) + "\n")
-        for line in lines[2:]:
+        for line in lines[3:]:
             say(line)
-        failed = [result[0] for result in results if not result[5]]
+        failed = [result[0] for result in results if not result[-1]]
         if failed:
-            raise CheckFailed(f"{', '.join(failed)} over {options.limit_pct:g}% at {options.peak_factor:g} times full-duty power (estimate)")
+            raise CheckFailed(f"{', '.join(failed)} over {options.limit_pct:g}% at {options.peak_factor:g} times peak (estimate)")
     except CheckFailed as error:
         say(f"FAIL, {error}")
         return 1
-    say(f"PASS, every rail within {options.limit_pct:g}% at {options.peak_factor:g} times full-duty power (estimate)")
+    say(f"PASS, every rail within {options.limit_pct:g}% at {options.peak_factor:g} times peak draw (estimate)")
     return 0
 
 
