@@ -455,6 +455,33 @@ slvt-share:
 
 # End of own sign-off checks
 
+# Worst setup and hold paths of the final layout by unit, the SRAM clock arrivals,
+# and the difference to sign-off. Each mode runs in a session of its own, because
+# the port delays that count from a reference pin can't be set twice on one port.
+CLOSURE_DIR := $(BUILD)/closure
+CLOSURE_CORNERS := SS TT FF
+CLOSURE_MODES := func shift
+CLOSURE_THREADS := 4
+CLOSURE_NETLIST ?= $(ROUTED_NETLIST)
+CLOSURE_DEF ?= $(ROUTED_DEF)
+CLOSURE_SPEF ?= $(HANDOFF_DIR)/$(TOP)_%.spef
+CLOSURE_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+CLOSURE_RUNS := $(foreach corner,$(CLOSURE_CORNERS),$(foreach mode,$(CLOSURE_MODES),closure-report-$(mode)-$(corner)))
+closure_mode = $(word 1,$(subst -, ,$*))
+closure_corner = $(word 2,$(subst -, ,$*))
+.PHONY: closure-report $(CLOSURE_RUNS)
+
+closure-report: $(CLOSURE_RUNS)
+	python3 scripts/closure_classes.py --runs $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
+		--signoff $(CLOSURE_SIGNOFF) --def $(CLOSURE_DEF) --out $(CLOSURE_DIR)/tables.rst
+
+$(CLOSURE_RUNS): closure-report-%: $(SRAM_LIBS)
+	@mkdir -p $(CLOSURE_DIR)
+	CLOSURE_TOP=$(TOP) CLOSURE_MODE=$(closure_mode) CLOSURE_CORNER=$(closure_corner) \
+		CLOSURE_LIBS="$(STD_LIBS_$(closure_corner)) $(SRAM_LIBS)" CLOSURE_NETLIST=$(CLOSURE_NETLIST) \
+		CLOSURE_SPEF=$(subst %,$(closure_corner),$(CLOSURE_SPEF)) CLOSURE_SDC=constraints/$(TOP)_$(closure_mode).sdc \
+		CLOSURE_OUT=$(CLOSURE_DIR) sta -threads $(CLOSURE_THREADS) -no_splash -exit scripts/closure_report.tcl 2>&1 | tee $(CLOSURE_DIR)/$*.log
+
 clean:
 	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/equivalence
 

@@ -114,3 +114,5 @@ Records
 - `route.rst`: clock tree, hold and routing, and the sign-off timing subset
 - `signoff_first.rst`: the first whole sign-off run and the own checks on it
 - `signoff_clean.rst`: make signoff from a clean checkout, SIGNOFF OPEN
+- `closure.rst`: the ten worst setup and hold paths of the routed block by
+  class, the SRAM clock arrivals at each corner, and the next changes

@@ -81,6 +81,9 @@ Open
   bank0, bank1, bank2, result0, table0 and table1, against the plan's
   40 ps; bank3, result1, table2 and table3 lead by 34 to 47 ps. Hold passes
   at sign-off regardless. A dedicated SRAM trunk is the next thing to try.
+  These leads are the clock step's own estimate from placement. Measured on
+  the routed layout with extracted parasitics, the SRAMs lead by 52 to 112 ps
+  on this layout and by 73 to 136 ps on the later one (`closure.rst`).
 - Hold at FF keeps 6.6 ps. Extraction took about 6 ps of the 12 ps margin
   kept in repair.
 - The timing models leave out the func-mode hold false paths between the
