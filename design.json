@@ -62,7 +62,8 @@
       "+test=edges",
       "+test=resets",
       "+test=crossing",
-      "+test=review"
+      "+test=review",
+      "+test=peak"
     ]
   },
   "spec": "doc/plan.rst",

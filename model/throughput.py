@@ -122,8 +122,10 @@ class Context:
         self.age = 0
 
 
-def simulate(lanes, centroids, points, slots, scheme):
-    walks = [walk(c, points, slots, lanes) for c in centroids]
+def simulate(lanes, centroids, points, slots, scheme, walks=None):
+    if walks is None:
+        walks = [walk(c, points, slots, lanes) for c in centroids]
+    queries = len(walks)
     contexts = [Context(n) for n in range(CONTEXTS)]
     reserved = [dict() for _ in range(BANKS)]
     inflight = []
@@ -131,13 +133,13 @@ def simulate(lanes, centroids, points, slots, scheme):
     waiting_from = FIRST_START
     done = []
     returns = []
-    stats = dict(reads=0, retries=0, stops=0)
+    stats = dict(reads=0, retries=0, stops=0, idle=0, two_open=0, bank_busy=0)
     t = 0
-    while len(done) < QUERIES or inflight:
+    while len(done) < queries or inflight:
 
         # start the waiting centroid in a free context
         for ctx in contexts:
-            if waiting < QUERIES and t >= waiting_from and not ctx.busy and t >= ctx.free_from:
+            if waiting < queries and t >= waiting_from and not ctx.busy and t >= ctx.free_from:
                 ctx.busy = True
                 ctx.cells = walks[waiting]
                 ctx.position = 0
@@ -216,6 +218,7 @@ def simulate(lanes, centroids, points, slots, scheme):
         for depth in range(scheme['requests']):
             for ctx in sorted(contexts, key=keys[scheme['priority']]):
                 if not ctx.busy or t < ctx.read_from or ctx.position == len(ctx.cells):
+                    stats['idle'] += not depth
                     continue
                 if depth and not (ctx.open and ctx.open[-1].table_edge == t):
                     continue
@@ -224,6 +227,8 @@ def simulate(lanes, centroids, points, slots, scheme):
                 late_busy = scheme['peek'] and any(
                     c.table_edge == t - 1 and c.bank == bank and len(c.beats) >= 2 for c in inflight)
                 if len(still_open) >= 2 or (t + BANK_EDGE) in reserved[bank] or late_busy or bank in taken:
+                    if not depth:
+                        stats['two_open' if len(still_open) >= 2 else 'bank_busy'] += 1
                     continue
                 taken.add(bank)
                 cell = Cell(ctx.number, ctx.position, bank, beats, t)
@@ -251,10 +256,59 @@ def report(lanes, name, scheme, points, slots, centroids):
     return end
 
 
+# lone queries on an idle block, against one cell
+def lone_queries():
+    print("lone queries with 4 lanes, two points in each cell")
+    cases = [
+        ('one cell', [(0, [0, 0])]),
+        ('two cells on two tables', [(0, [0, 0]), (1, [0, 0])]),
+        ('two cells on one table', [(0, [0, 0]), (0, [0, 0])]),
+    ]
+    schemes = [('chosen rules', CHOSEN), ('one table request per context', VARIANTS['one table request per context'])]
+    for scheme_name, scheme in schemes:
+        reference = None
+        for name, cells in cases:
+            end = simulate(4, None, None, None, scheme, walks=[cells])[0]
+            reference = end if reference is None else reference
+            print(f"  {scheme_name}, {name}: group written {end} cycles after the centroid, {end - reference:+d} on one cell")
+
+
+# peak tile: two points in every cell, centroids near the centres of inner cells
+def peak(rng, queries):
+    points = []
+    for cell in [(x, y, z) for z in range(GRID[2]) for y in range(GRID[1]) for x in range(GRID[0])]:
+        points += [tuple(CELL * c + rng.randrange(CELL) for c in cell) for _ in range(2)]
+    rng.shuffle(points)
+    slots = bin_tile(points)
+    centroids = []
+    while len(centroids) < queries:
+        parity = 3 * (len(centroids) // 2 % 2)
+        cell = (rng.choice(range(2 - (parity & 1), GRID[0] - 1, 2)), rng.choice(range(2 - (parity >> 1), GRID[1] - 1, 2)),
+                rng.choice(range(1, GRID[2] - 1)))
+        centroid = tuple(CELL * c + rng.choice((CELL // 2 - 1, CELL // 2)) for c in cell)
+        if centroid not in centroids:
+            centroids.append(centroid)
+    end, stats, walks = simulate(4, centroids, points, slots, CHOSEN)
+    load = [sum(len(b) for w in walks for bank, b in w if bank == n) for n in range(BANKS)]
+    cells = [len(w) for w in walks]
+    print(f"peak tile with 4 lanes: {queries} centroids, {min(cells)} to {max(cells)} cells each, two points in each cell")
+    print(f"  cycles, first centroid accepted to last group written: {end}")
+    print(f"  lane slots {stats['reads']}, lane duty {100 * stats['reads'] / (4 * end):.1f}%, busiest bank {max(load)} slots,"
+          f" table reads retried {stats['retries']}")
+    share = {key: 100 * stats[key] / (CONTEXTS * end) for key in ('idle', 'two_open', 'bank_busy')}
+    print(f"  context cycles without a table request {share['idle']:.1f}% (starting, ending or free),"
+          f" held by two open cells {share['two_open']:.1f}%, waiting for a bank {share['bank_busy']:.1f}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--compare', action='store_true', help='also run the rejected arbitration schemes')
+    parser.add_argument('--directed', action='store_true', help='run the lone queries and the peak tile instead')
     args = parser.parse_args()
+    if args.directed:
+        lone_queries()
+        peak(random.Random(SEED), 256)
+        return 0
     rng = random.Random(SEED)
     points = make_tile(rng)
     centroids = make_centroids(rng)

@@ -258,9 +258,9 @@ package bq_ref_pkg;
       return word;
     endfunction
 
-    // Count the bank words and lane slots that a walk reads up to its stop.
+    // Count the cells, bank words and lane slots that a walk reads up to its stop.
     // This estimates the design's activity, which the bench cannot see.
-    function void walk_reads(logic [47:0] centroid, output int words, output int slots);
+    function void walk_reads(logic [47:0] centroid, output int words, output int slots, output int cells);
       int centroid_x;
       int centroid_y;
       int centroid_z;
@@ -287,6 +287,7 @@ package bq_ref_pkg;
       radius = config_value.radius;
       words = 0;
       slots = 0;
+      cells = 0;
       hits = 0;
 
       for (int step = 0; step < WALK_CELLS && hits < config_value.group_size; step++) begin
@@ -300,6 +301,7 @@ package bq_ref_pkg;
                   box_distance(centroid_y, config_value.origin_y, cell_y) +
                   box_distance(centroid_z, config_value.origin_z, cell_z);
           if (cell_count[parity][address] > 0 && reach <= radius * radius) begin
+            cells++;
             first = cell_start[parity][address];
             last = first + cell_count[parity][address] - 1;
             for (int word = first >> 1; word <= last >> 1 && hits < config_value.group_size; word++) begin

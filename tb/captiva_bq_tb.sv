@@ -30,6 +30,7 @@ module captiva_bq_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_TOGGLE = 3;
+  localparam int READY_PERIODIC = 4;
 
   // phases as STATUS shows them
   localparam int PHASE_IDLE_CODE = 1;
@@ -40,6 +41,11 @@ module captiva_bq_tb;
   localparam int STALL_CYCLES = 20000;
   localparam int ERROR_LIMIT = 10;
   localparam int CLEAR_CYCLES = 256;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam int PEAK_QUERIES = 256;
+  localparam int PEAK_WINDOW_CYCLES = 2000;
+  localparam int MODEL_TWO_TABLES_EXTRA = 0;
+  localparam int MODEL_ONE_TABLE_EXTRA = 2;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -207,13 +213,17 @@ module captiva_bq_tb;
   tile_model expected_tiles [$];
   int ready_mode = READY_HIGH;
   int ready_pct = 50;
+  int ready_period = 10;
   longint groups_taken = 0;
   longint groups_full = 0;
   longint groups_empty = 0;
   longint first_query_cycle = -1;
+  longint last_query_cycle = -1;
   longint last_group_cycle = -1;
   realtime first_query_ns = 0;
+  realtime last_query_ns = 0;
   realtime last_group_ns = 0;
+  realtime group_times [$];
   longint walk_words = 0;
   longint walk_slots = 0;
 
@@ -237,6 +247,7 @@ module captiva_bq_tb;
   bit apb_request_check = 1'b1;
   logic [31:0] apb_response_data = '0;
   bit apb_response_error = 1'b0;
+  realtime apb_response_ns = 0;
 
   // tiles made so far
   int tile_count = 0;
@@ -840,6 +851,93 @@ module captiva_bq_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // peak draw
+
+    // Centroids sit within one unit of their cell's centre on every axis, so that the box
+    // distance to each of the 26 neighbours is at most 9 on an axis and 243 in all, within
+    // the squared radius of 256.
+    static function logic [47:0] peak_centroid(ref_config_t config_value, int parity);
+      int size;
+      int cell_x;
+      int cell_y;
+      int cell_z;
+      int x;
+      int y;
+      int z;
+      size = 1 << config_value.cell_shift;
+      cell_x = 2 * sequence_random.range(0, GRID_X / 2 - 2) + 2 - (parity & 1);
+      cell_y = 2 * sequence_random.range(0, GRID_Y / 2 - 2) + 2 - (parity >> 1);
+      cell_z = sequence_random.range(1, GRID_Z - 2);
+      x = config_value.origin_x + cell_x * size + size / 2 - sequence_random.below(2);
+      y = config_value.origin_y + cell_y * size + size / 2 - sequence_random.below(2);
+      z = config_value.origin_z + cell_z * size + size / 2 - sequence_random.below(2);
+      return make_point(x, y, z);
+    endfunction
+
+    static task run_peak();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] queries [$];
+      bit used [logic [47:0]];
+      logic [47:0] position;
+      int index [MAX_GROUP];
+      int hits;
+      int words;
+      int slots;
+      int cells;
+      longint cycles;
+      real bank_duty;
+      real lane_duty;
+
+      power_up();
+      config_value = default_config();
+      config_value.enable = 1'b1;
+      config_value.tile_queries = PEAK_QUERIES;
+      apply_config(config_value);
+
+      // Take a dense tile, and centroids that walk all 27 cells without reaching 32 hits.
+      // Their cells' parities run 0, 0, 3, 3, so that the bank that a query reads most
+      // (12 of its 27 words, the parity opposite its own in x and y) alternates between
+      // banks 3 and 0, and banks 1 and 2 share the rest evenly.
+      tile = dense_tile();
+      start_tile(tile);
+      while (queries.size() < PEAK_QUERIES) begin
+        position = peak_centroid(config_value, 3 * (queries.size() / 2 % 2));
+        if (!used.exists(position)) begin
+          used[position] = 1'b1;
+          queries.push_back({8'(queries.size()), position});
+        end
+      end
+      foreach (queries[query]) begin
+        hits = tile.find_group(queries[query][47:0], index);
+        tile.walk_reads(queries[query][47:0], words, slots, cells);
+        if (hits >= MAX_GROUP || cells != WALK_CELLS)
+          bench_report::fail($sformatf("bench: peak centroid %0d has %0d hits and walks %0d cells", query, hits, cells));
+      end
+      bench_report::note($sformatf("peak: %0d distinct centroids, each under %0d hits and walking %0d cells",
+                                   queries.size(), MAX_GROUP, WALK_CELLS));
+      walk_words = 0;
+      walk_slots = 0;
+      first_query_cycle = -1;
+      push_queries(tile, queries);
+      wait_drained();
+
+      // duties from the model's walk, as in the workload
+      cycles = last_group_cycle - first_query_cycle;
+      bank_duty = 100.0 * real'(walk_words) / real'(BANKS * cycles);
+      lane_duty = 100.0 * real'(walk_slots) / real'(LANES * cycles);
+      bench_report::note($sformatf("peak: %0d groups in %0d cycles, %0d bank words, %0d lane slots",
+                                   queries.size(), cycles, walk_words, walk_slots));
+      $display("FIGURE peak_start_ns %0.3f", first_query_ns);
+      $display("FIGURE peak_end_ns %0.3f", last_group_ns);
+      $display("FIGURE peak_lane_duty_pct %0.1f", lane_duty);
+      $display("FIGURE peak_bank_duty_pct %0.1f", bank_duty);
+      if (cycles < PEAK_WINDOW_CYCLES)
+        bench_report::fail($sformatf("peak window of %0d cycles, shorter than %0d", cycles, PEAK_WINDOW_CYCLES));
+      check_counters("peak");
+    endtask
+
+    //--------------------------------------------------------------------------
     // back-pressure on every stream
 
     static task wait_admission_stalled();
@@ -1265,6 +1363,92 @@ module captiva_bq_tb;
       wait_apply_idle();
     endtask
 
+    // A snapshot read at edge T shows the core as it was between 16 and 3 apb_pclk cycles
+    // before T, so GROUPS_SENT must lie between the groups sent by those two times. The
+    // interface does not say at which edge after a transfer the core counts it, so the old
+    // end allows two clk cycles more.
+    static task check_groups_sent(logic [31:0] value, inout realtime youngest, inout realtime oldest);
+      realtime newest_ns;
+      realtime oldest_ns;
+      int shown;
+      newest_ns = apb_response_ns - 3 * APB_PERIOD_NS;
+      oldest_ns = apb_response_ns - 16 * APB_PERIOD_NS - 2 * period_ns;
+      shown = int'(value[15:0]);
+      if (shown > group_times.size() || (shown > 0 && group_times[shown - 1] > newest_ns) ||
+          (shown < group_times.size() && group_times[shown] <= oldest_ns)) begin
+        bench_report::fail($sformatf("GROUPS_SENT %0d read at %0.3f ns; %0d groups were sent by %0.3f ns and %0d by %0.3f ns",
+                                     shown, apb_response_ns, group_count_at(oldest_ns), oldest_ns,
+                                     group_count_at(newest_ns), newest_ns));
+        return;
+      end
+      if (shown > 0 && apb_response_ns - group_times[shown - 1] < youngest)
+        youngest = apb_response_ns - group_times[shown - 1];
+      if (shown < group_times.size() && apb_response_ns - group_times[shown] > oldest)
+        oldest = apb_response_ns - group_times[shown];
+    endtask
+
+    static function int group_count_at(realtime time_ns);
+      int count;
+      count = 0;
+      while (count < group_times.size() && group_times[count] <= time_ns)
+        count++;
+      return count;
+    endfunction
+
+    // Read GROUPS_SENT and STATUS over and over while a group leaves every 10 clk cycles,
+    // about one in each apb_pclk cycle.
+    static task snapshot_age_case();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] queries [$];
+      logic [31:0] value;
+      longint taken;
+      realtime first_ns;
+      realtime youngest;
+      realtime oldest;
+      int reads;
+
+      config_value = make_config(0, 0, 0, 4, 16, 8, 400, 360);
+      apply_config(config_value);
+      tile = random_tile(60, 0);
+      start_tile(tile);
+      random_queries(tile, config_value.tile_queries, 0, 1, queries);
+      wait_points_sent();
+      ready_mode = READY_PERIODIC;
+      ready_period = 10;
+      taken = queries_taken;
+      push_queries(tile, queries);
+      while (queries_taken == taken)
+        wait_cycles(1);
+      first_ns = last_query_ns;
+      wait_apb(20);
+
+      youngest = 1.0e9;
+      oldest = 0;
+      reads = 0;
+      while (expected_queries.size() + query_queue.size() > 20) begin
+        read_register(REG_GROUPS_SENT, value);
+        check_groups_sent(value, youngest, oldest);
+        reads++;
+
+        // The tile is in GROUPING from before its first centroid until after its last.
+        if (reads % 4 == 0) begin
+          read_register(REG_STATUS, value);
+          if (apb_response_ns - 16 * APB_PERIOD_NS - 2 * period_ns > first_ns &&
+              (queries_taken < taken + config_value.tile_queries || last_query_ns > apb_response_ns - 3 * APB_PERIOD_NS) &&
+              value[4:0] !== {3'(PHASE_GROUPING_CODE), 1'b1, 1'b0})
+            bench_report::fail($sformatf("STATUS 0x%02h read at %0.3f ns in GROUPING", value, apb_response_ns));
+        end
+
+        // Vary the gap, so that reads meet every phase of the snapshot handshake.
+        wait_apb(sequence_random.below(4));
+      end
+      bench_report::note($sformatf("snapshot: %0d reads of GROUPS_SENT, newest group shown %0.1f apb_pclk cycles old, oldest unseen one %0.1f",
+                                   reads, youngest / APB_PERIOD_NS, oldest / APB_PERIOD_NS));
+      ready_mode = READY_HIGH;
+      wait_drained();
+    endtask
+
     static task run_apb();
       logic [11:0] unmapped [6];
       logic [31:0] value;
@@ -1437,6 +1621,11 @@ module captiva_bq_tb;
         push_query(tile, queries[query]);
       wait_drained();
       check_counters("registers");
+
+      // age of the status snapshot while groups leave
+      bench_report::note("status snapshot read while groups leave");
+      snapshot_age_case();
+      check_counters("status snapshot");
     endtask
 
     //--------------------------------------------------------------------------
@@ -2067,6 +2256,67 @@ module captiva_bq_tb;
       check_counters("last centroid in admission at the tile end");
     endtask
 
+    // Lone queries on an idle block, with radius 4 in cells of 16, so that each centroid
+    // reaches its own cell alone or with one face neighbour, each of two points. The
+    // throughput model's directed cases (model/throughput.py --directed) give the group of
+    // two cells on two tables in the same cycle as that of one cell, because both table
+    // reads issue together, and two cells on one table two cycles later. The tolerance is
+    // zero cycles, because nothing else runs and every count is exact, and the one-cell
+    // query of the same base cell cancels the fixed admission and output latency.
+    static task lone_query_case();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] query;
+      int bases [4][3] = '{'{2, 2, 1}, '{5, 4, 1}, '{8, 7, 1}, '{11, 9, 2}};
+      int offsets [3][3] = '{'{8, 8, 8}, '{15, 8, 8}, '{8, 8, 15}};
+      int model_extra [3] = '{0, MODEL_TWO_TABLES_EXTRA, MODEL_ONE_TABLE_EXTRA};
+      string names [3] = '{"one cell", "two cells on two tables", "two cells on one table"};
+      longint latency [3];
+      int words;
+      int slots;
+      int cells;
+
+      config_value = make_config(0, 0, 0, 4, 4, 32, 72, 13);
+      apply_config(config_value);
+      tile = new_tile();
+      foreach (bases[base]) begin
+        for (int point = 0; point < 2; point++) begin
+          tile.add_point(make_point(16 * bases[base][0] + 7 + point, 16 * bases[base][1] + 8, 16 * bases[base][2] + 8));
+          tile.add_point(make_point(16 * bases[base][0] + 16 + point, 16 * bases[base][1] + 8, 16 * bases[base][2] + 8));
+          tile.add_point(make_point(16 * bases[base][0] + 8, 16 * bases[base][1] + 8, 16 * bases[base][2] + 16 + point));
+        end
+      end
+      for (int point = tile.points; point < config_value.tile_points; point++)
+        tile.add_point(make_point(-100, -100, -100));
+      start_tile(tile);
+      wait_points_sent();
+
+      // Send a centroid that walks no cell first, because the first centroid of a tile can
+      // take one cycle more.
+      push_query(tile, {8'd99, make_point(-2000, 100, 20)});
+      wait_drained();
+
+      foreach (bases[base]) begin
+        foreach (offsets[kind]) begin
+          query = {8'(3 * base + kind), make_point(16 * bases[base][0] + offsets[kind][0], 16 * bases[base][1] + offsets[kind][1],
+                                                   16 * bases[base][2] + offsets[kind][2])};
+          tile.walk_reads(query[47:0], words, slots, cells);
+          if (cells != (kind == 0 ? 1 : 2) || slots != 2 * cells)
+            bench_report::fail($sformatf("bench: lone query %0d walks %0d cells of %0d slots", 3 * base + kind, cells, slots));
+          push_query(tile, query);
+          wait_drained();
+          latency[kind] = last_group_cycle - last_query_cycle;
+        end
+        bench_report::note($sformatf("lone queries in cell (%0d,%0d,%0d): %0d, %0d and %0d cycles from centroid to group",
+                                     bases[base][0], bases[base][1], bases[base][2], latency[0], latency[1], latency[2]));
+        for (int kind = 1; kind < 3; kind++)
+          if (latency[kind] != latency[0] + model_extra[kind])
+            bench_report::fail($sformatf("lone query of %s in cell (%0d,%0d,%0d) took %0d cycles, expected %0d as the model gives",
+                                         names[kind], bases[base][0], bases[base][1], bases[base][2], latency[kind],
+                                         latency[0] + model_extra[kind]));
+      end
+    endtask
+
     static task run_review();
       ref_config_t config_value;
       ref_config_t configs [2];
@@ -2132,6 +2382,10 @@ module captiva_bq_tb;
       early_stop_tile(4);
       early_stop_tile(40);
 
+      // lone queries of one and two cells against the throughput model
+      bench_report::note("lone queries of one and two cells");
+      lone_query_case();
+
       // output queue full while the tile's last centroids wait
       bench_report::note("output queue full with the last centroid waiting");
       config_value = make_config(0, 0, 0, 4, 16, 32, 300, 80);
@@ -2186,6 +2440,7 @@ module captiva_bq_tb;
     bit group_taken;
     int words;
     int slots;
+    int cells;
     logic [31:0] noise;
 
     cycle++;
@@ -2203,6 +2458,7 @@ module captiva_bq_tb;
         model_points_dropped = 0;
         model_parity_drops = 0;
         model_groups_sent = 0;
+        group_times.delete();
         model_tiles_done = 0;
         model_replays_certain = 0;
         model_replays_possible = 0;
@@ -2267,9 +2523,11 @@ module captiva_bq_tb;
           first_query_cycle = cycle;
           first_query_ns = $realtime;
         end
+        last_query_cycle = cycle;
+        last_query_ns = $realtime;
         expected_queries.push_back(query_queue[0]);
         expected_tiles.push_back(query_tiles[0]);
-        query_tiles[0].walk_reads(query_queue[0][47:0], words, slots);
+        query_tiles[0].walk_reads(query_queue[0][47:0], words, slots, cells);
         walk_words += words;
         walk_slots += slots;
         void'(query_queue.pop_front());
@@ -2299,6 +2557,7 @@ module captiva_bq_tb;
     if (group_taken) begin
       groups_taken++;
       model_groups_sent++;
+      group_times.push_back($realtime);
       progress_cycle = cycle;
       last_group_cycle = cycle;
       last_group_ns = $realtime;
@@ -2315,6 +2574,7 @@ module captiva_bq_tb;
       READY_HIGH: grp_ready <= 1'b1;
       READY_RANDOM: grp_ready <= ready_random.below(100) < ready_pct;
       READY_LOW: grp_ready <= 1'b0;
+      READY_PERIODIC: grp_ready <= cycle % ready_period == 0;
       default: grp_ready <= !grp_ready;
     endcase
 
@@ -2389,6 +2649,7 @@ module captiva_bq_tb;
         if (apb_pready === 1'b1 || apb_waited >= 400) begin
           apb_response_data = apb_prdata;
           apb_response_error = apb_pslverr;
+          apb_response_ns = $realtime;
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
           progress_cycle = cycle;
@@ -2437,7 +2698,7 @@ module captiva_bq_tb;
       end
       begin
         #3.3;
-        forever #5.0 apb_pclk = ~apb_pclk;
+        forever #(APB_PERIOD_NS / 2) apb_pclk = ~apb_pclk;
       end
     join_none
 
@@ -2452,6 +2713,7 @@ module captiva_bq_tb;
       "resets": bench::run_resets();
       "crossing": bench::run_crossing();
       "review": bench::run_review();
+      "peak": bench::run_peak();
       default: bench_report::fail($sformatf("unknown test %s", test_name));
     endcase
     bench_report::note($sformatf("%0d points and %0d centroids taken, %0d groups checked (%0d full, %0d empty), %0d cycles",
