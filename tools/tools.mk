@@ -34,6 +34,9 @@ VERILATE := poppy verilate
 # Place and route
 ROUTER := laypnr -no_splash -exit
 
+# Hand-off views: flow/abstract.tcl and flow/timing_model.tcl source this file
+ROUTER_VIEW_SETTINGS := tools/view_settings.tcl
+
 # Reset and scan shift checks
 # scripts/reset_xcheck and scripts/scan_shift fill in {files} and {top}. A netlist runs
 # without path delays and timing checks, since its cells are simulated without delays.
