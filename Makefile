@@ -133,7 +133,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 # Floorplan, placement and layout
 .PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad picture clean-pnr \
-	cts route eco gds handoff signoff-files route-picture
+	cts route eco gds handoff signoff-files route-picture readme-picture
 
 PNR_DIR := $(BUILD)/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -261,6 +261,12 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/route_picture.log
 	test -s $@
 
+# Small picture of the routed layout for the README, committed
+readme-picture: $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/images/captiva_bq_routed.png PICTURE_WIDTH=400 \
+		PICTURE_HIDDEN="M8 M9 V8 V9" openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/readme_picture.log
+	test -s doc/images/captiva_bq_routed.png
+
 # GDS, merged with the kit's cell layouts
 GDS_DIR := $(BUILD)/gds
 FINAL_GDS := $(GDS_DIR)/$(TOP).gds
@@ -279,27 +285,29 @@ $(FINAL_GDS): $(GDS_DIR)/inputs.sha256
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --gds $(CELL_GDS) --empty 'fakeram.*' --out $@ \
 		2>&1 | tee $(GDS_DIR)/merge_gds.log
 
-# Hand-off views: GDS, LEF abstract, netlist, constraints by mode, and Liberty and SPEF by corner
+# Hand-off views: GDS, LEF abstract, netlist, constraints by mode, Liberty and SPEF by corner,
+# the bump map and the grid note
 HANDOFF_DIR := $(BUILD)/handoff
+VIEWS_CHECK_DIR := $(BUILD)/checks/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst
 
 # $(call handoff_session,SCRIPT,CORNER,LOG): one view in a fresh session of the router
 handoff_session = mkdir -p $(HANDOFF_DIR) && \
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
 	FLOW_LIBS="$(STD_LIBS_$(2)) $(SRAM_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
 	FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
-	$(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
+	FLOW_VIEW_SETTINGS='$(ROUTER_VIEW_SETTINGS)' $(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(VIEWS_CHECK_DIR)/check_views.txt
 
 $(HANDOFF_DIR)/inputs.sha256: FORCE | $(FINAL_ODB)
-	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl $(ROUTER_VIEW_SETTINGS),$(ROUTER_VERSION))
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -316,6 +324,52 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/inputs.sha256
 # gives the fast view the slow corner's clock-to-output delays.
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/inputs.sha256
 	$(call handoff_session,flow/timing_model.tcl,$*,timing_model_$*)
+
+# Bump map with each bump's square footprint, which the settings give once for all bumps
+$(HANDOFF_DIR)/$(TOP)_bumps.csv: flow/bumps.csv flow/settings.tcl
+	@mkdir -p $(@D)
+	footprint=$$(awk '$$1 == "set" && $$2 == "bump_footprint" {print $$3}' flow/settings.tcl); \
+	test -n "$$footprint"; \
+	{ echo "# Bump map of $(TOP): rail, centre and footprint in um, from the die's lower left corner"; \
+	  awk -F, -v size=$$footprint 'BEGIN {OFS = ","} /^#/ {next} $$1 == "bump" {print "bump", "rail", "x_um", "y_um", "width_um", "height_um"; next} {print $$1, $$2, $$3, $$4, size, size}' flow/bumps.csv; \
+	} > $@
+
+$(HANDOFF_DIR)/grid.rst: doc/grid.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+# View check: the port arcs of each corner's view against the routed block's own timing at that
+# corner, the LEF's pin sides and supply pins, and each mode's constraints standing alone
+.PHONY: views-case views-bad-input
+CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --threads 4 --liberty-SS $(STD_LIBS_SS) $(SRAM_LIBS) \
+	--liberty-TT $(STD_LIBS_TT) $(SRAM_LIBS) --liberty-FF $(STD_LIBS_FF) $(SRAM_LIBS)
+
+$(VIEWS_CHECK_DIR)/check_views.txt: $(HANDOFF_FILES) $(ROUTED_NETLIST) $(SDC_FILES) scripts/check_views.py \
+	scripts/view_timing.tcl
+	@mkdir -p $(@D)
+	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --netlist $(ROUTED_NETLIST) --out $(@D) | tee $@
+
+# A small hand-made block whose views agree with its timing, and a copy of it whose fast-corner
+# Liberty has one hold arc 3 ps above the block's, beyond the 2 ps that the check allows
+VIEWS_CASE := tests/cases/views_pass
+CHECK_VIEWS_CASE = python3 scripts/check_views.py --top $(TOP) --netlist $(VIEWS_CASE)/views/$(TOP).v \
+	--common-sdc $(VIEWS_CASE)/common.sdc --func-sdc $(VIEWS_CASE)/func.sdc --shift-sdc $(VIEWS_CASE)/shift.sdc \
+	--grid-note $(VIEWS_CASE)/views/grid.rst --block-timing $(VIEWS_CASE)/block
+
+views-case:
+	$(CHECK_VIEWS_CASE) --views $(VIEWS_CASE)/views --out $(VIEWS_CHECK_DIR)/case
+
+views-bad-input:
+	@echo "views-bad-input: expecting the check to fail"
+	@rm -rf $(VIEWS_CHECK_DIR)/bad_input
+	@mkdir -p $(VIEWS_CHECK_DIR)/bad_input/views
+	@cp $(VIEWS_CASE)/views/* $(VIEWS_CHECK_DIR)/bad_input/views/
+	@cp tests/cases/views_shifted/$(TOP)_FF.lib $(VIEWS_CHECK_DIR)/bad_input/views/
+	@if $(CHECK_VIEWS_CASE) --views $(VIEWS_CHECK_DIR)/bad_input/views --out $(VIEWS_CHECK_DIR)/bad_input; then \
+		echo "views-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "views-bad-input: the check failed, as it must"; \
+	fi
 
 # The files that sign-off reads, by signoff/captiva_bq.toml
 signoff-files: $(SYNTH_NETLIST) $(ROUTED_DEF) $(FINAL_GDS)
@@ -516,7 +570,8 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-files handoff || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input; do \
+	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input \
+	  views-bad-input; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \

@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
 
+# Read the tool's own timing settings for views, where the Makefile names a file of them, so
+# that the port delays find the reference pins that sign-off finds.
+if {[info exists ::env(FLOW_VIEW_SETTINGS)] && $::env(FLOW_VIEW_SETTINGS) ne ""} {
+  source $::env(FLOW_VIEW_SETTINGS)
+}
+
 # write the LEF abstract, each routing layer blocked where the block uses it
 write_abstract_lef -bloat_occupied_layers $out/$top.lef
 

@@ -14,4 +14,6 @@ set options {}
 foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$options $::env(PICTURE_PNG)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width {*}$options $::env(PICTURE_PNG)

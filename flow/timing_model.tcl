@@ -8,6 +8,12 @@ set out $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
 set corner $::env(HANDOFF_CORNER)
 
+# Read the tool's own timing settings for views, where the Makefile names a file of them, so
+# that the model times the block as sign-off does.
+if {[info exists ::env(FLOW_VIEW_SETTINGS)] && $::env(FLOW_VIEW_SETTINGS) ne ""} {
+  source $::env(FLOW_VIEW_SETTINGS)
+}
+
 # Extract with the kit's one set of rules, so the SPEF of every corner holds the same parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -22,5 +28,7 @@ read_constraints $::env(FLOW_SDC)
 rename ::set_driving_cell {}
 rename ::timing_model_set_driving_cell ::set_driving_cell
 
+# The model leaves out the exceptions between clk and apb_pclk, which all name both clocks. No
+# port arc crosses between the two clocks, as the view check shows, so none is the tighter for it.
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 puts "timing_model: wrote $out/${top}_$corner.lib and $out/${top}_$corner.spef"
