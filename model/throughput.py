@@ -15,6 +15,8 @@ BANKS = 4
 SEED = 1
 GOAL = {8: 5120, 4: 9216}
 MARGIN = 0.05
+SHORT_BEATS = 24
+LONG_BEATS = 100
 
 # walk order (dz, dy, dx): own cell, faces, edges, corners
 OFFSETS = sorted(
@@ -133,7 +135,7 @@ def simulate(lanes, centroids, points, slots, scheme, walks=None):
     waiting_from = FIRST_START
     done = []
     returns = []
-    stats = dict(reads=0, retries=0, stops=0, idle=0, two_open=0, bank_busy=0)
+    stats = dict(reads=0, retries=0, stops=0, idle=0, two_open=0, bank_busy=0, starts=[])
     t = 0
     while len(done) < queries or inflight:
 
@@ -146,6 +148,7 @@ def simulate(lanes, centroids, points, slots, scheme, walks=None):
                 ctx.open = []
                 ctx.read_from = t + START_TO_READ
                 ctx.age = waiting
+                stats['starts'].append((t, ctx.number))
                 waiting += 1
                 waiting_from = t + REFILL
 
@@ -273,6 +276,32 @@ def lone_queries():
             print(f"  {scheme_name}, {name}: group written {end} cycles after the centroid, {end - reference:+d} on one cell")
 
 
+# A probe of one or two cells takes each context in turn: a short query holds that context
+# and long queries hold the others, on the two banks that the probe does not read, so the
+# probe starts when the short query ends and the next centroid starts when the probe ends.
+def context_probes():
+    print("probes of one cell, two cells on two tables and two on one table, in each context with 4 lanes")
+    probe_bank = 0
+    short = (probe_bank ^ 2, [0] * SHORT_BEATS)
+    long = (probe_bank ^ 3, [0] * LONG_BEATS)
+    cases = [
+        [(probe_bank, [0, 0])],
+        [(probe_bank, [0, 0]), (probe_bank ^ 1, [0, 0])],
+        [(probe_bank, [0, 0]), (probe_bank, [0, 0])],
+    ]
+    schemes = [('chosen rules', CHOSEN), ('one table request per context', VARIANTS['one table request per context'])]
+    for scheme_name, scheme in schemes:
+        for context in range(CONTEXTS):
+            held = []
+            for cells in cases:
+                walks = [[short] if number == context else [long] for number in range(CONTEXTS)] + [cells, []]
+                starts = simulate(4, None, None, None, scheme, walks=walks)[1]['starts']
+                assert starts[CONTEXTS][1] == context and starts[CONTEXTS + 1][1] == context
+                held.append(starts[CONTEXTS + 1][0] - starts[CONTEXTS][0])
+            print(f"  {scheme_name}, context {context}: next centroid started {held[0]}, {held[1]} and {held[2]} cycles"
+                  f" after the probe, {held[1] - held[0]:+d} and {held[2] - held[0]:+d} on one cell")
+
+
 # peak tile: two points in every cell, centroids near the centres of inner cells
 def peak(rng, queries):
     points = []
@@ -307,6 +336,7 @@ def main():
     args = parser.parse_args()
     if args.directed:
         lone_queries()
+        context_probes()
         peak(random.Random(SEED), 256)
         return 0
     rng = random.Random(SEED)

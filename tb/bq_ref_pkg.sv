@@ -275,8 +275,6 @@ package bq_ref_pkg;
       int first;
       int last;
       int hits;
-      longint reach;
-      longint radius;
 
       centroid_x = coordinate(centroid[15:0]);
       centroid_y = coordinate(centroid[31:16]);
@@ -284,7 +282,6 @@ package bq_ref_pkg;
       home_x = cell_of(centroid_x, config_value.origin_x, config_value.cell_shift);
       home_y = cell_of(centroid_y, config_value.origin_y, config_value.cell_shift);
       home_z = cell_of(centroid_z, config_value.origin_z, config_value.cell_shift);
-      radius = config_value.radius;
       words = 0;
       slots = 0;
       cells = 0;
@@ -294,29 +291,62 @@ package bq_ref_pkg;
         cell_x = home_x + WALK_DX[step];
         cell_y = home_y + WALK_DY[step];
         cell_z = home_z + WALK_DZ[step];
-        if (in_grid(cell_x, cell_y, cell_z)) begin
+        if (reads_cell(centroid_x, centroid_y, centroid_z, cell_x, cell_y, cell_z)) begin
           parity = parity_of(cell_x, cell_y);
           address = table_address(cell_x, cell_y, cell_z);
-          reach = box_distance(centroid_x, config_value.origin_x, cell_x) +
-                  box_distance(centroid_y, config_value.origin_y, cell_y) +
-                  box_distance(centroid_z, config_value.origin_z, cell_z);
-          if (cell_count[parity][address] > 0 && reach <= radius * radius) begin
-            cells++;
-            first = cell_start[parity][address];
-            last = first + cell_count[parity][address] - 1;
-            for (int word = first >> 1; word <= last >> 1 && hits < config_value.group_size; word++) begin
-              words++;
-              for (int half = 0; half < 2; half++) begin
-                if (2 * word + half >= first && 2 * word + half <= last) begin
-                  slots++;
-                  if (is_hit(slot_index[parity][2 * word + half], centroid_x, centroid_y, centroid_z))
-                    hits++;
-                end
+          cells++;
+          first = cell_start[parity][address];
+          last = first + cell_count[parity][address] - 1;
+          for (int word = first >> 1; word <= last >> 1 && hits < config_value.group_size; word++) begin
+            words++;
+            for (int half = 0; half < 2; half++) begin
+              if (2 * word + half >= first && 2 * word + half <= last) begin
+                slots++;
+                if (is_hit(slot_index[parity][2 * word + half], centroid_x, centroid_y, centroid_z))
+                  hits++;
               end
             end
           end
         end
       end
+    endfunction
+
+    // Return the banks of the cells that a walk reaches, one bit per parity, also past a
+    // stop at the group size. The cell table of a parity serves the same cells as its bank.
+    function int walk_banks(logic [47:0] centroid);
+      int centroid_x;
+      int centroid_y;
+      int centroid_z;
+      int cell_x;
+      int cell_y;
+      int cell_z;
+      int banks;
+
+      centroid_x = coordinate(centroid[15:0]);
+      centroid_y = coordinate(centroid[31:16]);
+      centroid_z = coordinate(centroid[47:32]);
+      banks = 0;
+      for (int step = 0; step < WALK_CELLS; step++) begin
+        cell_x = cell_of(centroid_x, config_value.origin_x, config_value.cell_shift) + WALK_DX[step];
+        cell_y = cell_of(centroid_y, config_value.origin_y, config_value.cell_shift) + WALK_DY[step];
+        cell_z = cell_of(centroid_z, config_value.origin_z, config_value.cell_shift) + WALK_DZ[step];
+        if (reads_cell(centroid_x, centroid_y, centroid_z, cell_x, cell_y, cell_z))
+          banks |= 1 << parity_of(cell_x, cell_y);
+      end
+      return banks;
+    endfunction
+
+    // a cell is read when it lies in the grid, holds points and is within the radius
+    function bit reads_cell(int centroid_x, int centroid_y, int centroid_z, int cell_x, int cell_y, int cell_z);
+      longint reach;
+      longint radius;
+      if (!in_grid(cell_x, cell_y, cell_z))
+        return 1'b0;
+      reach = box_distance(centroid_x, config_value.origin_x, cell_x) +
+              box_distance(centroid_y, config_value.origin_y, cell_y) +
+              box_distance(centroid_z, config_value.origin_z, cell_z);
+      radius = config_value.radius;
+      return cell_count[parity_of(cell_x, cell_y)][table_address(cell_x, cell_y, cell_z)] > 0 && reach <= radius * radius;
     endfunction
 
     // squared distance from a coordinate to a cell's span on one axis

@@ -46,6 +46,8 @@ module captiva_bq_tb;
   localparam int PEAK_WINDOW_CYCLES = 2000;
   localparam int MODEL_TWO_TABLES_EXTRA = 0;
   localparam int MODEL_ONE_TABLE_EXTRA = 2;
+  localparam int PROBE_SHORT_POINTS = 24;
+  localparam int PROBE_LONG_POINTS = 100;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -2125,6 +2127,19 @@ module captiva_bq_tb;
         bench_report::fail($sformatf("%0d of %0d groups sent after %0d cycles", groups_taken, count, limit));
     endtask
 
+    // wait until a number of centroids have been accepted, and give the edge of the last
+    static task wait_queries_accepted(longint count, output longint accepted_cycle, input int limit = 10000);
+      int waited;
+      waited = 0;
+      while (queries_taken < count && waited < limit) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (queries_taken != count)
+        bench_report::fail($sformatf("%0d centroids accepted, expected %0d within %0d cycles", queries_taken, count, limit));
+      accepted_cycle = last_query_cycle;
+    endtask
+
     // X is sent, its entry becomes the oldest of a full scoreboard, and a miss that
     // waits for a context replaces it in the cycle in which the lookup of X advances.
     // The waiting register must pin X's slot, or the next miss Z is given it.
@@ -2317,6 +2332,102 @@ module captiva_bq_tb;
       end
     endtask
 
+    // A probe of one or two cells runs in each context in turn, as in the throughput model's
+    // directed case. Admission gives a centroid the lowest free context, so a short query sent
+    // in place k of four takes context k, and long queries take the other three. All four read
+    // the two banks and tables that the probe does not, so the probe starts when the short
+    // query ends and then holds its context alone. Three centroids that walk no cell follow.
+    // The first waits for the probe's context, so the second is accepted as the probe starts
+    // and the third as the probe releases its context. The probe's group leaves behind the
+    // long queries' groups, which hide its own time at the output.
+    static task context_probe_case();
+      ref_config_t config_value;
+      tile_model tile;
+      logic [55:0] queries [$];
+      logic [55:0] probe;
+      int bases [CONTEXTS][3] = '{'{2, 2, 1}, '{5, 4, 1}, '{8, 7, 1}, '{11, 9, 2}};
+      int offsets [3][3] = '{'{8, 8, 8}, '{15, 8, 8}, '{8, 8, 15}};
+      int model_extra [3] = '{0, MODEL_TWO_TABLES_EXTRA, MODEL_ONE_TABLE_EXTRA};
+      string names [3] = '{"one cell", "two cells on two tables", "two cells on one table"};
+      longint held [CONTEXTS][3];
+      longint taken;
+      longint started;
+      longint released;
+      int scenario;
+      int serial;
+      bit long_query;
+      int words;
+      int slots;
+      int cells;
+
+      config_value = make_config(0, 0, 0, 4, 4, 32, CONTEXTS * (6 + PROBE_SHORT_POINTS + PROBE_LONG_POINTS), 8 * 3 * CONTEXTS);
+      apply_config(config_value);
+      tile = new_tile();
+
+      // probe cells as in the lone queries, short and long cells in the next row of y
+      foreach (bases[base]) begin
+        for (int point = 0; point < 2; point++) begin
+          tile.add_point(make_point(16 * bases[base][0] + 7 + point, 16 * bases[base][1] + 8, 16 * bases[base][2] + 8));
+          tile.add_point(make_point(16 * bases[base][0] + 16 + point, 16 * bases[base][1] + 8, 16 * bases[base][2] + 8));
+          tile.add_point(make_point(16 * bases[base][0] + 8, 16 * bases[base][1] + 8, 16 * bases[base][2] + 16 + point));
+        end
+        add_far_points(tile, bases[base][0], bases[base][1] + 1, bases[base][2], PROBE_SHORT_POINTS);
+        add_far_points(tile, bases[base][0] + 1, bases[base][1] + 1, bases[base][2], PROBE_LONG_POINTS);
+      end
+      start_tile(tile);
+      wait_points_sent();
+
+      serial = 0;
+      foreach (bases[base]) begin
+        foreach (offsets[kind]) begin
+          scenario = 3 * base + kind;
+          probe = {8'(8 * scenario + CONTEXTS), make_point(16 * bases[base][0] + offsets[kind][0],
+                   16 * bases[base][1] + offsets[kind][1], 16 * bases[base][2] + offsets[kind][2])};
+          tile.walk_reads(probe[47:0], words, slots, cells);
+          if (cells != (kind == 0 ? 1 : 2) || slots != 2 * cells)
+            bench_report::fail($sformatf("bench: probe %0d walks %0d cells of %0d slots", scenario, cells, slots));
+
+          // Place the short query at the probe's context and long ones elsewhere. Every
+          // centroid is new, because a replay would take no context.
+          queries.delete();
+          for (int place = 0; place < CONTEXTS; place++) begin
+            long_query = place != base;
+            queries.push_back({8'(8 * scenario + place),
+                               make_point(16 * (bases[base][0] + long_query) + 4 + serial % 6,
+                                          16 * (bases[base][1] + 1) + 4 + (serial / 6) % 6, 16 * bases[base][2] + 4 + serial / 36)});
+            serial++;
+            tile.walk_reads(queries[place][47:0], words, slots, cells);
+            if (cells != 1 || slots != (long_query ? PROBE_LONG_POINTS : PROBE_SHORT_POINTS) ||
+                (tile.walk_banks(queries[place][47:0]) & tile.walk_banks(probe[47:0])) != 0)
+              bench_report::fail($sformatf("bench: query in place %0d of probe %0d walks %0d cells of %0d slots, banks 0x%0h against 0x%0h",
+                                           place, scenario, cells, slots, tile.walk_banks(queries[place][47:0]),
+                                           tile.walk_banks(probe[47:0])));
+          end
+          queries.push_back(probe);
+          for (int follower = 0; follower < 3; follower++)
+            queries.push_back({8'(8 * scenario + CONTEXTS + 1 + follower), outside_centroid(3 * scenario + follower)});
+
+          // time the probe from its start to the release of its context
+          taken = queries_taken;
+          push_queries(tile, queries);
+          wait_queries_accepted(taken + CONTEXTS + 3, started);
+          wait_queries_accepted(taken + CONTEXTS + 4, released);
+          held[base][kind] = released - started;
+          wait_drained();
+        end
+        bench_report::note($sformatf("probes in context %0d, cell (%0d,%0d,%0d): %0d, %0d and %0d cycles from start to release",
+                                     base, bases[base][0], bases[base][1], bases[base][2], held[base][0], held[base][1], held[base][2]));
+      end
+
+      // The model gives the same times in every context, so context 0's one-cell probe is
+      // the reference of all twelve. The tolerance is zero cycles.
+      foreach (held[base])
+        foreach (held[base][kind])
+          if (held[base][kind] != held[0][0] + model_extra[kind])
+            bench_report::fail($sformatf("probe of %s in context %0d held it %0d cycles, expected %0d as the model gives",
+                                         names[kind], base, held[base][kind], held[0][0] + model_extra[kind]));
+    endtask
+
     static task run_review();
       ref_config_t config_value;
       ref_config_t configs [2];
@@ -2385,6 +2496,10 @@ module captiva_bq_tb;
       // lone queries of one and two cells against the throughput model
       bench_report::note("lone queries of one and two cells");
       lone_query_case();
+
+      // probes of one and two cells in each context
+      bench_report::note("probes in each context");
+      context_probe_case();
 
       // output queue full while the tile's last centroids wait
       bench_report::note("output queue full with the last centroid waiting");
