@@ -92,10 +92,12 @@ checks every group in every run. The runs are ``workload``,
      - In the workload banks and lanes work about 58% of cycles, while the
        requirements' peak has them busy every cycle.
      - medium
-     - The bench prints lane and bank duty. The IR script scales their power
-       to full duty and checks 3% at 1.25 times that.
-     - ``make ir-full-duty`` on the sign-off run, with the duty of
-       ``+test=workload`` (lanes 72.3%, banks 36.1% at ``LANES`` = 4)
+     - A peak run (``+test=peak``) has every query walk all 27 cells with
+       none ending early, and sign-off takes power and drop from it. The IR
+       script scales the lane and bank cells over the duty that the peak run
+       still leaves idle and checks 3% at 1.25 times that.
+     - sign-off ``power`` and ``ir`` on ``+test=peak`` (lanes 75.9%, banks
+       38.0% in words at ``LANES`` = 4), and ``make ir-full-duty`` on that run
    * - R10
      - Four contexts with one open cell reach about 2.6 bank words per cycle
        and lose cycles at admission, about 9.5 cycles per group at 8 lanes.
