@@ -116,3 +116,6 @@ Records
 - `signoff_clean.rst`: make signoff from a clean checkout, SIGNOFF OPEN
 - `closure.rst`: the ten worst setup and hold paths of the routed block by
   class, the SRAM clock arrivals at each corner, and the next changes
+- `handoff_views.rst`: the views' port arcs against the routed block, and the
+  router setting that brought them within 0.21 ps
+- `mutants.rst`: the tests that killed the two surviving mutants
