@@ -125,8 +125,8 @@ checks every group in every run. The runs are ``workload``,
        becomes 9,216. Cycles run from the first centroid accepted to the
        last group sent.
      - ``signoff run --only bench,goals`` at ``LANES`` = 4. The workload
-       takes 5,396 cycles, within the relocked 9,216. The goal passes only
-       once the locked 5,120 is relocked.
+       takes 5,396 cycles, within the relocked limit of 9,216, and the goal
+       passes.
    * - R13
      - The cell ceiling of 100,000 reads as the planned size and would let
        synthesis reach 150,000.

@@ -89,9 +89,8 @@ counts.
 
 A lane with its share of the collector and wiring therefore costs about 1,300
 cells, against the 4,000 planned, and 4 lanes come nearer 50,000. ``LANES`` is
-4. The throughput goal is then relocked at 9,216 cycles (18 per group). The
-locked sign-off limit on the workload still reads 5,120 cycles, the goal for
-8 lanes, until it is relocked.
+4. The throughput goal is then relocked at 9,216 cycles (18 per group), as
+the sign-off limits now state.
 
 Binning
 -------
@@ -325,7 +324,7 @@ bench check) measures the built RTL.
    * - cycles, first centroid accepted to last group sent
      - 5,396 (10.5 per group)
      - 3,490
-   * - grouping window (power window)
+   * - grouping window
      - 5,615 to 10,671 ns
      -
    * - lane duty
