@@ -1,58 +1,77 @@
-Captiva-BQ integration notes
+Captiva-BQ integration guide
 ============================
 
 Captiva-BQ is the ball-query grouping engine of the lidar perception NPU,
-which carries four of them. It is a flat ASAP7 block of about 48,000 standard
-cells at synthesis and ten SRAM macros, clocked at 1.067 GHz (0.937 ns), with its own power
-grid fed from the package's core bumps above it. The die is 162.0 x 209.52 um
-and the core sits inside it with a 2.16 um margin. Signals use M1 to M7, and
-M8 and M9 carry only the block's power mesh.
+which carries four of them. Each copy is one flat ASAP7 block, 162.0 x
+209.52 um, with about 48,000 standard cells at synthesis and ten SRAM macros,
+clocked at 1.067 GHz (0.937 ns). It has its own power grid, fed from the
+package's core bumps straight above it. Signals use M1 to M7, and M8 and M9
+carry only the block's power mesh, so you must not route top-level signals
+across the block on M8 or M9.
 
 What the block does at its ports and registers is specified in the Captiva-BQ
-interface, and its internals in the Captiva-BQ specification.
+interface, and its internals in the Captiva-BQ specification. This guide
+covers what you need to place four copies in the NPU and close them there.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed block and writes them to
-``build/handoff/``, one file per view, named after the block (``captiva_bq``)
-and, where it applies, the corner or mode.
+``make handoff`` builds every view from the routed, signed-off database and
+writes it to ``build/handoff/``, named after the block (``captiva_bq``) and,
+where it applies, the corner or mode. It ends with a check of the views
+against the routed block (see Timing at the top), whose report goes to
+``build/checks/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 56 26
+   :widths: 26 50 24
 
-   * - view
+   * - file
      - contents
      - corners or modes
-   * - GDS
-     - the routed block merged with the kit's standard cell layouts
+   * - ``captiva_bq.gds``
+     - the routed block merged with the kit's standard cell layouts. The kit
+       has no layout for the SRAM macros, so their instances are empty cells.
      -
-   * - LEF
-     - abstract of the block: outline, pins and obstructions
+   * - ``captiva_bq.lef``
+     - abstract: outline, signal pins on their edges, the M9 supply straps as
+       pins, and every routing layer blocked where the block uses it
      -
-   * - Liberty
-     - timing model of the block
+   * - ``captiva_bq_CORNER.lib``
+     - timing model of the ports, each corner written in a session of its own
      - SS, TT, FF
-   * - netlist
-     - final Verilog netlist, with the scan chains stitched
+   * - ``captiva_bq.v``
+     - routed netlist with the scan chains stitched
      -
-   * - SPEF
-     - parasitics extracted from the routed block
+   * - ``captiva_bq_CORNER.spef``
+     - parasitics of the routed block
      - SS, TT, FF
-   * - SDC
-     - the block's constraints
+   * - ``captiva_bq_MODE.sdc``
+     - the block's constraints, standalone, with the port delays as this
+       layout resolves them
      - ``func``, ``shift``
-   * - bump map
-     - rail and centre of every bump (``flow/bumps.csv``, committed)
+   * - ``captiva_bq_bumps.csv``
+     - rail, centre and footprint (20 x 20 um) of every bump, in um from the
+       die's lower left corner
+     -
+   * - ``grid.rst``
+     - the grid note
      -
 
-The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-(0.77 V, 0 C). Setup is closed at SS, and hold at SS and FF, with 5% on-chip
-variation.
+The routed netlist holds every cell with a logic function, the tie cells
+included, and no supply pins. It leaves out the physical-only cells, which are
+the tap cells (``TAPCELL_ASAP7_75t_R``) and the fillers (``FILLER*``). The
+kit has no decap cell, and the block uses none. Sign-off's LVS compares the
+GDS with the routed database itself, net by net, not with this netlist. An
+LVS at the top that compares against a netlist must take one with the supply
+connections and the physical-only cells, written from the routed database.
 
-Clocks and resets
------------------
+The SPEF files are equal, because the kit has one set of extraction rules for
+every corner. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C).
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -65,49 +84,75 @@ Clocks and resets
    * - ``apb_pclk``
      - 100 MHz, asynchronous to ``clk`` in functional operation. In scan
        shift it must be the same 100 MHz clock as ``clk``, in phase.
+
+Both clocks enter at the north edge. Inside the block, the clock tree reaches
+the ``clk`` registers 281 ps after the pin at SS (207 ps at TT, 170 ps at FF),
+with 22.5 ps of skew at SS, and the ``apb_pclk`` registers 268 ps after theirs
+at SS. Balance your tree to these latencies, which the Liberty views carry in
+their arcs.
+
+Every path between ``clk`` and ``apb_pclk`` ends in a two-flop synchroniser,
+or carries a word that a request and acknowledge handshake holds still until
+it is taken. The block's SDC bounds each such path to one core period and
+takes it out of hold. Do not time the two clocks as related in functional
+operation.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - port
+     - what you must provide
    * - ``rst_n``
-     - active low, held for at least 8 ``clk`` cycles with ``clk`` running
+     - active low, at least 8 ``clk`` cycles (7.5 ns) with ``clk`` running
    * - ``apb_presetn``
-     - active low, held for at least 4 ``apb_pclk`` cycles with ``apb_pclk``
+     - active low, at least 4 ``apb_pclk`` cycles (40 ns) with ``apb_pclk``
        running
 
-Both resets pass two-flop synchronisers inside the block, so they can come
-from any source and need not be released together. The SDC still times
-``rst_n`` with half a ``clk`` period outside and ``apb_presetn`` with the APB
-budget, so that the first synchroniser stage has a bound. Every path between
-``clk`` and ``apb_pclk`` ends in a synchroniser or in a word that a handshake
-holds still, and the SDC bounds each of them to one core period. Do not time
-the two clocks as related in functional operation.
+Each reset passes a two-flop synchroniser in its own domain, so it can come
+from any source and the two need not be released together. At power-up,
+assert both and hold ``rst_n`` low until at least 5 ``apb_pclk`` cycles
+(50 ns) after ``apb_presetn`` fell, because until the APB reset has taken
+effect the APB side's request flop and configuration shadow are unknown. After
+a core reset the block accepts its first point no sooner than 256 ``clk``
+cycles later. The interface (Clocks and resets) gives what each reset clears.
+
+The SDC times ``rst_n`` with half a ``clk`` period outside and
+``apb_presetn`` with the APB budget, so that the first synchroniser stage has
+a bound.
 
 Port budgets
 ------------
 
-Each budget is the delay outside the block, in functional mode, counted from
-the mean arrival of the port's clock at the block's registers. The registers
-at the ports are held within 5% of the period of that mean arrival (47 ps for
-``clk``), so the budget holds at each of them.
+Each budget is the delay that the block leaves outside it, counted from the
+mean arrival of the port's clock at the block's registers. The registers at
+the ports lie within 5% of the period of that mean arrival (4.6 ps at most,
+against 47 ps allowed for ``clk``), so the budget holds at each of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 22 22
+   :widths: 28 24 24 24
 
    * - ports
      - outside, in and out (ns)
-     - left inside
+     - left inside (ns)
      - clock
-   * - ``pt_*``, ``qry_*``
+   * - ``pt_*``, ``qry_*`` (west)
      - 0.420
-     - 0.517 ns
+     - 0.517
      - ``clk``
-   * - ``grp_*``
+   * - ``grp_*`` (east)
      - 0.610
-     - 0.327 ns
+     - 0.327
      - ``clk``
-   * - ``apb_*``
+   * - ``apb_*`` (north)
      - 5.0
-     - 5.0 ns
+     - 5.0
      - ``apb_pclk``
-   * - ``rst_n``, ``scan_*``
+   * - ``rst_n``, ``scan_*`` (north)
      - half the period
      - half the period
      - ``clk`` (``scan_in[0]`` on ``apb_pclk``)
@@ -118,12 +163,84 @@ budgets assume:
 * a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output,
 * 28 ps setup and 8 ps hold uncertainty, 5% derate on cells and nets, and 10%
   on the SRAMs, whose views are typical only,
-* no minimum delay outside (hold is checked with 0 ns at every port).
+* no minimum delay outside, so hold is checked with 0 ns at every port.
 
 Every stream input goes straight into a flop and every stream output comes
 straight from one, except ``grp_ready``. It drives the load enable of the
-output skid buffer's 367 head flops through a buffer tree, and the 0.327 ns
-left inside are spent on that tree and the enable muxes.
+output skid buffer's 367 head flops through a buffer tree, which spends the
+0.327 ns left inside. The stream budgets leave the NPU the wire and one
+register stage on each side at most, and the ``grp_*`` bus is the tight one.
+
+Timing at the top
+-----------------
+
+The block closes setup at SS with +16.9 ps and hold at FF with +8.4 ps, after
+the uncertainty above. Flat timing at a top comes out a few picoseconds worse
+for hold than the block alone (4 to 6 ps has been seen in this kit), so
+8.4 ps is what the block leaves you for flat hold. Do not spend it on a tree
+that arrives later at the block than the latencies above.
+
+The Liberty views are written from the functional SDC without the ports'
+driving cells, so no arc counts the clock port's driver, and each in a session
+with only its own corner loaded, so the fast view holds fast delays. Their
+clock-to-output arcs carry no derate, so derate them at the top as you derate
+the block's cells (5%).
+
+The timing model writer leaves out path exceptions that name ``-to``, which
+drops the cross-clock bounds and hold false paths. The views lose nothing by
+it, because those exceptions cover register-to-register paths only and no
+port path of the block crosses between ``clk`` and ``apb_pclk``. Each input
+relates only to the clock of its own input delay and each output only to the
+clock of its own output delay.
+
+``make handoff`` checks the views before you get them. Every port group's
+setup and hold arcs and clock-to-output arcs must lie within 2 ps of the
+routed block's own timing in OpenSTA at the same corner (plus, for
+clock-to-output, the error of reading the load table between its points).
+The 2 ps is a quarter of the hold uncertainty, and the views came within
+0.9 ps. The check also finds no port path between the clocks at any corner,
+the pins on the edges that the plan gives, the M9 supply pins under the
+bumps of their rail, and each SDC readable alone, with every port delay at its
+budget and counted from a register at the mean clock arrival. Only the
+functional mode is compared, at port slews of 0 and 40 ps and a 5 fF load, and
+the clock's own latency and pulse-width arcs are not compared.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 12 38
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - timed
+   * - ``func``
+     - ``clk`` 0.937 ns, ``apb_pclk`` 10 ns, asynchronous
+     - 0
+     - everything, setup at SS, hold at SS and FF
+   * - ``shift``
+     - ``clk`` and ``apb_pclk`` both 10 ns, one phase
+     - 1
+     - the scan chains and every port
+
+The block has full scan in 8 chains, from ``scan_in[n]`` to ``scan_out[n]``,
+of 1,162 or 1,163 flops each, stitched in placement order. To shift, the
+tester holds ``scan_en`` high and drives ``clk`` and ``apb_pclk`` from one
+100 MHz clock, in phase, for 1,163 cycles a load. ``scan_out`` is not
+specified while ``scan_en`` is low. No capture mode is constrained, so
+capture at speed is not signed off.
+
+Chain 0 begins with every ``apb_pclk`` flop, followed by a lockup latch
+(``DLLx1_ASAP7_75t_R``) that holds the last APB bit for half a period before
+the ``clk`` flops, so ``scan_in[0]`` is timed on ``apb_pclk``. No chain ends
+on a synchroniser's first stage. The clock gates take ``scan_en`` as their
+test enable, so every gated clock runs while the chains shift. Each scan flop
+has only an inverted output, through which the chain runs, so a chain with an
+odd number of flops returns its pattern inverted. Placement writes the order of
+every chain to ``scan_chains.csv`` (chain, position, instance, cell and
+clock), from which the tester's patterns are built.
 
 Pins
 ----
@@ -162,53 +279,68 @@ and the LEF gives each pin exactly.
      - north
      - x = 90.5 to 97.5
 
-Supply and bumps
-----------------
+Supply, bumps and drop
+----------------------
 
 The block has one supply, VDD and VSS, with no ring and no power switch. Its
 supply pins are the M9 straps of its mesh, and it takes its current from 12
-core bumps of the package, six a rail, alternating on a 50 um lattice over the
-die. The Captiva-BQ grid note gives the bump map, the 48 source points under
-the bumps, the straps and the drop budget. Do not route top-level signals
-across the block on M8 and M9.
+core bumps, six a rail, on a 50 um lattice centred on the die. The rails
+alternate like a chequerboard, with VDD at the south-west bump, whose centre
+is at (31.0, 29.76) um from the die's lower left corner. Each bump has a
+20 um footprint that covers four M9 straps of its own rail.
+
+You must place each copy so that its 12 bump centres fall on the package's
+core bump lattice, with each bump on a package bump of its own rail. The
+lattice therefore fixes the block's origin to a 50 um step in each direction.
+A step of 50 um in one direction alone swaps the rails, so with the lattice's
+VDD and VSS alternating the same way, the copy's x and y steps from a VDD
+bump must add up to an even multiple of 50 um. A copy mirrored east to west
+keeps its pattern, because the three columns are symmetric about the centre.
+A copy mirrored north to south swaps the rails of its four rows, so it needs
+an odd step instead. The M9 straps are lined up with the bumps in the LEF, so a
+copy that is off the lattice lands its bumps between straps of the wrong rail.
 
 The block is held to 3% static drop per rail at 1.25 times its peak draw,
-from its bumps to its cells. The drop in the package and bumps is not part of
-that figure and adds to it, so budget it at the top.
+measured from its bump centres to its cells, which is 2.4% (15.1 mV) at peak
+draw itself. That share is the block's alone. The drop in the package, the
+bumps and the NPU's own grid adds to it, and with four copies drawing peak
+power at once you must budget that at the top. The grid note gives the
+straps, the bumps and the worst drop on each rail.
 
 Power
 -----
 
-All power figures are estimates, because the SRAM power is the requirements'
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - activity, at SS
+     - power
+     - of it in the SRAMs
+   * - peak draw (``+test=peak``)
+     - 44.1 mW
+     - 28.2 mW
+   * - peak draw with every lane and bank busy each cycle, times 1.25
+     - 55.6 mW
+     - 35.2 mW
+   * - sustained workload (``+test=workload``)
+     - 44.5 mW
+     - 28.2 mW
+
+The peak run keeps the lanes busier (75.9% against 72.3%), but it sends a
+group every 17.8 cycles against every 10.5 in the workload, so the output
+side toggles less and the two draw nearly the same. The peak figures come from
+``make signoff`` on a clean checkout of commit 91b962f, and the workload
+figure from the one on commit afb14b5, whose power check took the workload.
+Plan the NPU's supply for 55.6 mW a copy, which is what the block's grid is
+signed off at.
+
+Every power figure is an estimate, because the SRAM power is the requirements'
 figure at one access per cycle (4.0 mW for each coordinate bank, 1.5 mW for
 each cell table, 3.0 mW for each result buffer, 28.0 mW for the ten) and the
-SRAM views are typical only. A first estimate with every net toggling at an
-activity of 0.2, made on the placed block with 8 lanes, gave 49.4 mW at SS,
-28.0 mW of it in the SRAMs. The sustained workload draws 44.5 mW at SS
-(28.2 mW in the SRAMs, 4.0 mW in the clock tree), and full lane and bank duty
-about 1% more, in the whole sign-off run on commit afb14b5.
+SRAM views are typical only.
 
-Scan
-----
-
-The block has full scan in 8 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-balanced to within one flop and stitched in placement order. Hold ``scan_en``
-high to shift and low in functional operation. ``scan_out`` is not specified
-while ``scan_en`` is low. Only shift is timed, in the ``shift`` mode with
-both clocks at 10 ns in one phase, and no capture mode is constrained.
-
-Chain 0 begins with every ``apb_pclk`` flop, followed by a lockup latch
-(``DLLx1_ASAP7_75t_R``) that holds the last APB bit for half a period before
-the ``clk`` flops, so ``scan_in[0]`` is timed on ``apb_pclk``. No chain ends on
-a synchroniser's first stage. The clock gates take ``scan_en`` as their test
-enable, so every gated clock runs while the chains shift. Each scan flop has
-only an inverted output, through which the chain runs, so a chain with an odd
-number of flops returns its pattern inverted. Placement writes the order of
-every chain (``scan_chains.csv``, with chain, position, instance, cell and
-clock), and ``make scan-shift`` shifts patterns through every chain of the
-final netlist.
-
-SRAM models
+SRAM macros
 -----------
 
 .. list-table::
@@ -234,39 +366,10 @@ SRAM models
 
 The ten macros are the kit's abstracts. They have a LEF and a Liberty view
 only, and the Liberty is typical only (0.7 V, 25 C, 218 ps clock to output),
-so the same view serves every corner with a 10% derate. The kit has no layout
-for them, so the GDS holds no layout inside the ten macro instances, and LVS
-cannot see into them. The flow reads copies of their Liberty without internal
-power and leakage, and the simulations use the project's own behavioural
-models with the macros' names and pins. Every timing, power and drop figure
-that rests on these views is an estimate. The memories that replace them must
-keep their names, pins, outlines and pin positions.
-
-Status
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - item
-     - state
-   * - synthesis
-     - done, 48,287 standard cells at ``LANES`` = 4
-   * - placement
-     - done, +25.8 ps worst slack at SS and no negative slack before the
-       clock tree
-   * - testbench on RTL (sign-off bench)
-     - passes, workload 5,396 cycles
-   * - throughput goal
-     - 9,216 cycles at 4 lanes, while the locked limit still reads 5,120
-   * - clock tree, routing, GDS, hand-off views
-     - done; setup +16.9 ps at SS and hold +8.4 ps at FF at sign-off, no
-       router violation, DRC and LVS pass
-   * - static drop
-     - 1.45% (VDD) and 1.14% (VSS) at the workload, 1.82% and 1.43% at
-       1.25 times full duty (Captiva-BQ grid note)
-   * - full sign-off run
-     - SIGNOFF OPEN on a clean checkout of commit afb14b5: 27 checks pass,
-       the throughput goal is open against the locked 5,120 cycles; not
-       signed off
+so the same view serves every corner with a 10% derate. The GDS holds no
+layout inside the macro instances, and LVS cannot see into them. The flow
+reads copies of their Liberty without internal power and leakage, and the
+simulations use the project's own behavioural models with the macros' names
+and pins. Every timing, power and drop figure that rests on these views is an
+estimate. The memories that replace them must keep their names, pins, outlines
+and pin positions, and the block must then be timed and signed off again.

@@ -95,6 +95,16 @@ the stage did not produce the figure.
      - 0
      - 7,932
 
+   * - closing ``make signoff --record``, clean checkout
+     - 91b962f
+     - sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,932
+
 RTL freeze
 ----------
 
@@ -119,3 +129,4 @@ Records
 - `handoff_views.rst`: the views' port arcs against the routed block, and the
   router setting that brought them within 0.21 ps
 - `mutants.rst`: the tests that killed the two surviving mutants
+- `signoff_closing.rst`: the closing make signoff, SIGNOFF PASS

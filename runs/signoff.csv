@@ -4,6 +4,10 @@ captiva_bq,bench_cycles,5396
 captiva_bq,bench_grouping_end_ns,10671
 captiva_bq,bench_grouping_start_ns,5614.97
 captiva_bq,bench_lane_duty_pct,72.3
+captiva_bq,bench_peak_bank_duty_pct,38
+captiva_bq,bench_peak_end_ns,9902.68
+captiva_bq,bench_peak_lane_duty_pct,75.9
+captiva_bq,bench_peak_start_ns,5636.52
 captiva_bq,bench_workload_cycles,5396
 captiva_bq,cell_area_um2,7932.35
 captiva_bq,core_area_um2,32355.9
@@ -13,7 +17,7 @@ captiva_bq,exceptions,5
 captiva_bq,hold_slack_ns,0.008414
 captiva_bq,max_delays_ns,0.937
 captiva_bq,period_ns,0.937
-captiva_bq,power_mw,44.5079
+captiva_bq,power_mw,44.148
 captiva_bq,setup_slack_ns,0.016893
 captiva_bq,synth_cells,47974
 captiva_bq,timed_endpoints,40188
