@@ -105,6 +105,16 @@ the stage did not produce the figure.
      - 0
      - 7,932
 
+   * - release 1.0, ``make signoff --release`` and ``make handoff``
+     - c285c0e
+     - sign-off and hand-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,932
+
 RTL freeze
 ----------
 
@@ -130,3 +140,4 @@ Records
   router setting that brought them within 0.21 ps
 - `mutants.rst`: the tests that killed the two surviving mutants
 - `signoff_closing.rst`: the closing make signoff, SIGNOFF PASS
+- `release-1.0.rst`: the release run and the hand-off files

@@ -4,15 +4,15 @@ Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins 
 
 <img src="doc/images/captiva_bq_routed.png" width="240" alt="routed layout">
 
-The picture shows the routed layout of commit 91b962f without the M8 and M9 power mesh (`make readme-picture`): coordinate banks west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends, result buffers in the east corners, stream pins west, group pins east, APB and scan pins north.
+The picture shows the routed layout of commit c285c0e (the same layout as 91b962f) without the M8 and M9 power mesh (`make readme-picture`): coordinate banks west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends, result buffers in the east corners, stream pins west, group pins east, APB and scan pins north.
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 91b962f rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command and then the project's own checks with their bad inputs: **SIGNOFF PASS**, 28 checks passed, none open, and every own check passed (`runs/signoff_closing.rst`). `signoff/pending` is empty. The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
+**Signed off and released as 1.0** (commit c285c0e). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command under the release bars and then the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS**, 29 checks passed with none open and `record` judged, every own check passed, and both commands exited 0 (`runs/release-1.0.rst`). `signoff/pending` is empty. The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 91b962f (the sign-off command and the project's own checks on that layout), unless the row names another source. `runs/signoff.csv` holds the recorded figures.
+Figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit c285c0e (the sign-off command and the project's own checks on that layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on commit 91b962f wrote to `runs/signoff.csv`, which the release run's `record` check compared.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of c
 | coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
 | hand-off views against the routed block | within 2 ps | within 0.9 ps, 98 items | `make handoff` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--release` | `signoff run` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
@@ -45,7 +45,7 @@ The test command is `bash .ci/run`. It took 9 minutes on a clean clone of commit
 - `make equivalence-placed`: the placed netlist proved equal to the RTL
 - `signoff run signoff/captiva_bq.toml --early` on the placed DEF
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the sign-off command and then the project's own checks with their bad inputs (about 65 minutes, up to about 20 GB of memory). `make handoff` builds the hand-off views in `build/handoff/` and checks them (`doc/integration.rst`).
+`make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views, runs the sign-off command and then the project's own checks with their bad inputs (about an hour on 15 cores, up to about 20 GB of memory). `make handoff` builds the hand-off views in `build/handoff/` and checks them (`doc/integration.rst`).
 
 Other targets: `make bench` (every testbench run in the simulator), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts), `make closure-report` (the worst paths of the routed block by class).
 
@@ -61,3 +61,17 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/integration.rst`: the guide for placing the block in the NPU
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release 1.0
+
+Release 1.0 is commit c285c0e, signed off by `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS, 29 checks, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.0.rst`).
+
+`make handoff` builds the hand-off in `build/handoff/` from the signed-off database and checks it against the routed block: the merged GDS, the LEF abstract, the Liberty timing model at SS, TT and FF, the routed netlist, SPEF at each corner, the standalone SDC of the `func` and `shift` modes, the bump map with rails, centres and footprints, and the grid note. `doc/integration.rst` is the guide for placing the block in the NPU.
+
+Open or listed at this release:
+
+- The SRAM macros are the kit's abstracts with typical-only timing views and no layout, so SRAM timing, power and drop are estimates and LVS does not see into them.
+- The SRAM clock pins lead the register mean by 73 to 136 ps at SS, against the plan's 40 ps; timing passes, and `runs/closure.rst` gives the next change.
+- Hold at FF keeps 8.4 ps, and flat hold at the NPU's top may come out a few ps worse.
+- The peak run reaches 75.9% lane duty, so the drop at 1.25 times peak rests on scaling the lanes' and banks' idle cycles.
+- No capture mode is constrained, so capture at speed is not signed off. The kit has no antenna rules, so antennas are not judged.
