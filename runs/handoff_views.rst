@@ -13,8 +13,9 @@ larger than the block's timing, by up to 12.7 ps:
 
 The router's timer counts the inputs of a gate that carry one signal as
 switching together, and OpenSTA, which sign-off uses, does not. The router's
-delay report shows it on one such gate ("Inputs that switch together: delay
--5.522"). The views were therefore pessimistic, never optimistic, but a top
+delay report shows the difference on such a gate (5.5 ps on one, excerpt in
+``tools/README.rst``). The views were therefore pessimistic, never optimistic,
+but a top
 timed with them would have lost up to 12.7 ps of hold that the block has.
 
 The view sessions now time each input on its own (``tools/view_settings.tcl``,
