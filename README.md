@@ -38,7 +38,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 9 minutes on a clean clone of commit 232f51a with an empty HOME, on this project's 15-core build machine, and runs:
+The test command is `bash .ci/run`. It took 10 minutes (589 s) on a clean clone of commit 82d7866 with an empty HOME, on this project's 15-core build machine, and runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement and the floorplan and scan check
