@@ -10,11 +10,18 @@ set usage {Usage: openroad -no_splash -exit scripts/clock_report.tcl, once for e
   CLOCK_RCX                  extraction rules, for a routed layout without CLOCK_SPEF
   CLOCK_RC                   wire settings, for a placed layout, whose parasitics are estimated
   CLOCK_REPORT               report file
+  CLOCK_SRAM_LEADS           target lead of each SRAM, a CSV with the header instance,lead_ps, optional
+  CLOCK_LEAD_TOLERANCE       largest allowed lead error in ps, optional, needs CLOCK_SRAM_LEADS
 It reports the insertion delay and skew of each clock. Where the SDC sets
 set_max_transition -clock_path, it reads the slew at every pin of the clock tree
-and fails where one is over. It also fails on a missing or unreadable input.
+and fails where one is over. It reports the loads, capacitance and slew of each
+clock port net, and the lead of each SRAM clock pin ahead of the mean of its
+clock's registers. Where CLOCK_LEAD_TOLERANCE is set, it fails on a lead that
+misses its target by more than that. It also fails on a missing or unreadable input.
 'make clock-report' runs the six corners and modes, and 'make clock-report-bad-input'
-runs it with tests/cases/clock_report_bad, whose limit no clock tree meets, where it must fail.}
+runs it with tests/cases/clock_report_bad, whose limit no clock tree meets, where it must fail.
+'make clock-report-lead-bad-input' runs it with tests/cases/clock_report_bad_lead, whose
+targets are 60 ps off, where it must fail.}
 
 proc say {text} { puts "clock_report: $text" }
 
@@ -30,6 +37,8 @@ proc usage_fail {text} {
 
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 
+proc is_number {text} { regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)$} $text }
+
 # inputs
 foreach name {CLOCK_CORNER CLOCK_MODE CLOCK_DEF CLOCK_LEFS CLOCK_LIBS CLOCK_SDC CLOCK_REPORT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { usage_fail "$name is not set" }
@@ -42,6 +51,44 @@ foreach file [concat $::env(CLOCK_DEF) $::env(CLOCK_LEFS) $::env(CLOCK_LIBS) $::
   if {![file isfile $file]} { fail "$file is missing" }
 }
 say "corner $corner, mode $mode, layout $::env(CLOCK_DEF)"
+
+# SRAM lead targets and tolerance
+set lead_file ""
+set lead_tolerance ""
+if {[info exists ::env(CLOCK_SRAM_LEADS)]} { set lead_file [string trim $::env(CLOCK_SRAM_LEADS)] }
+if {[info exists ::env(CLOCK_LEAD_TOLERANCE)]} { set lead_tolerance [string trim $::env(CLOCK_LEAD_TOLERANCE)] }
+if {$lead_tolerance ne "" && (![is_number $lead_tolerance] || $lead_tolerance < 0)} {
+  fail "CLOCK_LEAD_TOLERANCE is '$lead_tolerance', not a tolerance in ps"
+}
+if {$lead_tolerance ne "" && $lead_file eq ""} { fail "CLOCK_LEAD_TOLERANCE is set, but CLOCK_SRAM_LEADS names no targets" }
+set lead_targets {}
+if {$lead_file ne ""} {
+  if {![file isfile $lead_file]} { fail "$lead_file is missing" }
+  set stream [open $lead_file]
+  set text [read $stream]
+  close $stream
+  set header ""
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {$header eq ""} {
+      set header $line
+      if {$header ne "instance,lead_ps"} { fail "$lead_file:$number: the header is '$line', not 'instance,lead_ps'" }
+      continue
+    }
+    set fields [lmap field [split $line ,] { string trim $field }]
+    lassign $fields instance lead
+    if {[llength $fields] != 2 || $instance eq "" || ![is_number $lead]} {
+      fail "$lead_file:$number: '$line' is not an instance and a lead in ps"
+    }
+    if {[dict exists $lead_targets $instance]} { fail "$lead_file:$number: $instance has a second target" }
+    dict set lead_targets $instance $lead
+  }
+  if {![dict size $lead_targets]} { fail "$lead_file holds no targets" }
+  say "[dict size $lead_targets] SRAM lead targets from $lead_file"
+}
 
 # The kit's clock gates have a conditional fall arc that disables their default arc once ENA
 # or SE is constant. Read them without that condition, or the gates that scan_en holds open
@@ -72,6 +119,20 @@ if {[catch {
 } message]} { fail "the layout cannot be read: $message" }
 set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} { fail "$::env(CLOCK_DEF) holds no placed design" }
+
+# match the macros with their lead targets
+set macro_instances {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macro_instances [string map {\\ {}} [$inst getName]] 1 }
+}
+if {$lead_file ne ""} {
+  foreach instance [dict keys $lead_targets] {
+    if {![dict exists $macro_instances $instance]} { fail "$lead_file names $instance, which is no macro of $::env(CLOCK_DEF)" }
+  }
+  foreach instance [dict keys $macro_instances] {
+    if {![dict exists $lead_targets $instance]} { fail "$lead_file gives the macro $instance no target" }
+  }
+}
 
 # parasitics
 if {$spef ne ""} {
@@ -193,12 +254,9 @@ foreach check {setup hold} {
   }
 }
 
-set macro_instances {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { dict set macro_instances [string map {\\ {}} [$inst getName]] 1 }
-}
-
 # insertion delay and skew of each clock
+set register_mean {}
+set macro_arrivals {}
 foreach clock $clocks {
   set registers {}
   set macros {}
@@ -206,8 +264,10 @@ foreach clock $clocks {
     if {[is_gate $pin]} continue
     set times [arrivals $pin]
     if {![dict exists $times $clock max]} continue
-    if {[dict exists $macro_instances [string map {\\ {}} [get_full_name [$pin instance]]]]} {
+    set instance [string map {\\ {}} [get_full_name [$pin instance]]]
+    if {[dict exists $macro_instances $instance]} {
       lappend macros [dict get $times $clock max]
+      dict lappend macro_arrivals $instance [list $clock [dict get $times $clock max] [get_full_name $pin]]
     } else {
       lappend registers [list [dict get $times $clock max] [get_full_name $pin]]
     }
@@ -222,6 +282,7 @@ foreach clock $clocks {
   lassign [lindex $registers 0] earliest first
   lassign [lindex $registers end] latest last
   set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers { lindex $entry 0 }]] / [llength $registers]}]
+  dict set register_mean $clock $mean
   set setup_skew [expr {[dict exists $skew setup $clock] ? [dict get $skew setup $clock] : "none"}]
   set hold_skew [expr {[dict exists $skew hold $clock] ? [dict get $skew hold $clock] : "none"}]
   set summary "$clock: [llength $registers] registers, insertion [ps $earliest] to [ps $latest] ps, mean [ps $mean] ps, spread [ps [expr {$latest - $earliest}]] ps, skew $setup_skew ps for setup and $hold_skew ps for hold"
@@ -273,6 +334,94 @@ if {[dict size $slew_limit]} {
   lappend lines "The SDC sets no clock path slew limit, so slews are reported and not judged."
 }
 lappend lines {} [string trim $slack_text]
+
+# load and slew of each clock port net
+lappend lines {}
+set scene [sta::cmd_scene]
+foreach clock $clocks {
+  foreach source [[sta::find_clock $clock] sources] {
+    set name [get_full_name $source]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      incr failures
+      say "FAIL, the port $name of $clock has no net of its own name"
+      lappend lines "$clock port net: no net named $name"
+      continue
+    }
+    set loads [lmap pin [get_pins -quiet -of_objects $net] { if {![$pin is_load]} continue; set pin }]
+    if {![llength $loads]} {
+      incr failures
+      say "FAIL, the port net $name of $clock has no loads"
+      lappend lines "$clock port net $name: no loads"
+      continue
+    }
+    set worst 0.0
+    foreach pin $loads {
+      set vertex [lindex [$pin vertices] 0]
+      set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+      if {$slew >= $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set femto [lmap kind {capacitance pin_capacitance wire_capacitance} { format %.1f [expr {[$net $kind $scene max] * 1e15}] }]
+    set line "$clock port net $name: [llength $loads] load[expr {[llength $loads] == 1 ? {} : {s}}], [lindex $femto 0] fF (pins [lindex $femto 1] fF, wire [lindex $femto 2] fF), worst slew [ps $worst] ps at $worst_pin"
+    say $line
+    lappend lines $line
+  }
+}
+
+# SRAM clock leads ahead of the register mean
+lappend lines {}
+set macro_clocks [lsort -unique [lmap entry [concat {*}[dict values $macro_arrivals]] { lindex $entry 0 }]]
+set means [join [lmap clock $macro_clocks {
+  expr {[dict exists $register_mean $clock] ? "$clock [ps [dict get $register_mean $clock]] ps" : "$clock none"}
+}] {, }]
+if {$lead_file eq ""} {
+  lappend lines "SRAM clock leads ahead of the register mean ($means), not judged because CLOCK_SRAM_LEADS is not set"
+} elseif {$lead_tolerance eq ""} {
+  lappend lines "SRAM clock leads ahead of the register mean ($means), targets from $lead_file, not judged because CLOCK_LEAD_TOLERANCE is not set"
+} else {
+  lappend lines "SRAM clock leads ahead of the register mean ($means), targets from $lead_file, tolerance $lead_tolerance ps"
+}
+set missed 0
+foreach instance [lsort [dict keys $macro_instances]] {
+  set reached [expr {[dict exists $macro_arrivals $instance] ? [dict get $macro_arrivals $instance] : {}}]
+  if {[llength $reached] != 1} {
+    incr failures
+    say "FAIL, [llength $reached] clocks reach the clock pins of the macro $instance"
+    lappend lines "  $instance: reached by [llength $reached] clocks, so no lead"
+    continue
+  }
+  lassign [lindex $reached 0] clock arrival pin
+  if {![dict exists $register_mean $clock]} {
+    incr failures
+    say "FAIL, $clock has no registers, so $instance has no lead"
+    lappend lines "  $pin: no $clock registers, so no lead"
+    continue
+  }
+  set lead [expr {([dict get $register_mean $clock] - $arrival) * 1e12}]
+  set line "  $pin: arrival [ps $arrival] ps, lead [format %.1f $lead] ps"
+  if {$lead_file ne ""} {
+    set target [dict get $lead_targets $instance]
+    set difference [expr {$lead - $target}]
+    append line ", target [format %.1f $target] ps, difference [format %+.1f $difference] ps"
+    if {$lead_tolerance ne "" && abs($difference) > $lead_tolerance} {
+      incr missed
+      append line ", over the tolerance"
+    }
+  }
+  say [string trim $line]
+  lappend lines $line
+}
+if {$missed} {
+  incr failures
+  say "FAIL, $missed of [dict size $macro_instances] SRAM clock leads miss their targets by more than $lead_tolerance ps"
+} elseif {$lead_tolerance ne ""} {
+  say "[dict size $macro_instances] SRAM clock leads within $lead_tolerance ps of their targets"
+} else {
+  say "[dict size $macro_instances] SRAM clock leads reported, not judged"
+}
 
 # write the report
 file mkdir [file dirname $::env(CLOCK_REPORT)]

@@ -6,11 +6,14 @@ import csv
 import hashlib
 import json
 import re
+import statistics
 import sys
 from pathlib import Path
 
 
 SRAM_SLACKS = ["read_setup_ps", "write_setup_ps", "read_hold_ps", "write_hold_ps"]
+ENDPOINT_COLUMNS = ["check", "slack_ps", "startpoint", "endpoint", "start_unit", "end_unit"]
+REPAIR_PREFIXES = ["hold", "rebuffer", "split", "wire", "load_slew"]
 
 
 def say(text):
@@ -22,12 +25,15 @@ def fail(text):
     sys.exit(1)
 
 
-def read_table(path, columns):
+def read_table(path, columns, empty=False):
     if not path.is_file():
         fail(f"{path} is missing")
     with path.open(newline="") as stream:
-        rows = list(csv.DictReader(stream, delimiter="\t"))
-    if not rows:
+        reader = csv.DictReader(stream, delimiter="\t")
+        rows = list(reader)
+        if set(columns) - set(reader.fieldnames or []):
+            fail(f"{path} lacks the columns {sorted(set(columns) - set(reader.fieldnames or []))}")
+    if not rows and not empty:
         fail(f"{path} holds no rows")
     for row in rows:
         if set(columns) - set(row) or None in row.values():
@@ -60,8 +66,46 @@ def list_table(header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}".rstrip() for cell in row[1:])
     return lines + [""]
+
+
+def read_leads(path, instances):
+    """Target lead of each SRAM instance, from a CSV with the header instance,lead_ps and # comments."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    targets = {}
+    header = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if header is None:
+            header = line
+            if header != "instance,lead_ps":
+                fail(f"{path}:{number}: the header is '{line}', not 'instance,lead_ps'")
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 2 or not fields[0] or not re.fullmatch(r"[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)", fields[1]):
+            fail(f"{path}:{number}: '{line}' is not an instance and a lead in ps")
+        if fields[0] in targets:
+            fail(f"{path}:{number}: {fields[0]} has a second target")
+        targets[fields[0]] = float(fields[1])
+    if not targets:
+        fail(f"{path} holds no targets")
+    for instance in sorted(set(targets) - set(instances)):
+        fail(f"{path} names {instance}, which is no SRAM of the runs")
+    for instance in sorted(set(instances) - set(targets)):
+        fail(f"{path} gives the SRAM {instance} no target")
+    return targets
+
+
+def class_table(rows):
+    """Rows grouped by the folded units at both ends, worst class first."""
+    classes = {}
+    for row in sorted(rows, key=lambda row: row["slack"]):
+        classes.setdefault(f"{fold(row['start_unit'])} to {fold(row['end_unit'])}", []).append(row)
+    return classes
 
 
 def literal(name):
@@ -79,18 +123,21 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--setup-corner", default="SS")
     parser.add_argument("--hold-corner", default="FF")
+    parser.add_argument("--endpoint-hold-corners", nargs="+", default=["FF", "SS"],
+                        help="corners whose hold endpoints under the threshold are tabled")
     parser.add_argument("--clock-mode", default="func", help="mode whose SRAM clock arrivals are tabled")
+    parser.add_argument("--leads", type=Path, help="target lead of each SRAM, a CSV of instance,lead_ps")
     parser.add_argument("--signoff", type=Path, required=True, help="report.json of the sign-off run")
     parser.add_argument("--def", dest="layout", type=Path, help="routed DEF, to see that sign-off judged the same layout")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText tables")
     args = parser.parse_args()
 
-    for corner in (args.setup_corner, args.hold_corner):
+    for corner in (args.setup_corner, args.hold_corner, *args.endpoint_hold_corners):
         if corner not in args.corners:
             fail(f"corner {corner} is not among {args.corners}")
 
     # Read the runs
-    paths, summaries, clocks, sram_slacks = {}, {}, {}, {}
+    paths, summaries, clocks, sram_slacks, endpoints, repairs = {}, {}, {}, {}, {}, {}
     for mode in args.modes:
         for corner in args.corners:
             folder = args.runs / f"{mode}_{corner}"
@@ -100,8 +147,27 @@ def main():
                 row["slack"] = number(row, "slack_ps", table)
                 paths.setdefault((mode, corner, row["check"]), []).append(row)
             table = folder / "summary.tsv"
-            row = read_table(table, ["setup_ps", "hold_ps"])[0]
-            summaries[mode, corner] = {check: number(row, f"{check}_ps", table) for check in ("setup", "hold")}
+            summary = read_table(table, ["setup_ps", "hold_ps", "setup_below_ps", "setup_endpoints_below",
+                                         "hold_below_ps", "hold_endpoints_below"])[0]
+            summaries[mode, corner] = {check: number(summary, f"{check}_ps", table) for check in ("setup", "hold")}
+            for check in ("setup", "hold"):
+                threshold = number(summary, f"{check}_below_ps", table)
+                count = number(summary, f"{check}_endpoints_below", table)
+                endpoint_table = folder / f"endpoints_{check}.tsv"
+                rows = read_table(endpoint_table, ENDPOINT_COLUMNS, empty=True)
+                if len(rows) != count:
+                    fail(f"{endpoint_table} holds {len(rows)} endpoints, where the run counted {count:.0f}")
+                for row in rows:
+                    row["slack"] = number(row, "slack_ps", endpoint_table)
+                    if row["check"] != check or row["slack"] >= threshold:
+                        fail(f"{endpoint_table} has a row outside {check} slack under {threshold} ps: {row}")
+                endpoints[mode, corner, check] = (threshold, rows)
+            table = folder / "repair_cells.tsv"
+            rows = read_table(table, ["prefix", "instances", "buffers", "inverters"])
+            repairs[mode, corner] = {row["prefix"]: [int(number(row, name, table)) for name in ("instances", "buffers", "inverters")]
+                                     for row in rows}
+            if sorted(repairs[mode, corner]) != sorted(REPAIR_PREFIXES):
+                fail(f"{table} counts {sorted(repairs[mode, corner])}, not {sorted(REPAIR_PREFIXES)}")
             table = folder / "sram_clock.tsv"
             rows = read_table(table, ["clock_pin", "late_ps", "register_late_ps"] + SRAM_SLACKS)
             clocks[mode, corner] = {
@@ -118,10 +184,7 @@ def main():
             rows = paths.get((mode, corner, check))
             if not rows:
                 fail(f"no {check} paths in mode {mode} at {corner}")
-            classes = {}
-            for row in sorted(rows, key=lambda row: row["slack"]):
-                name = f"{fold(row['start_unit'])} to {fold(row['end_unit'])}"
-                classes.setdefault(name, []).append(row)
+            classes = class_table(rows)
             table = []
             for name, members in classes.items():
                 worst = members[0]
@@ -135,19 +198,59 @@ def main():
             lines += list_table(["class", "paths", "slack (ps)", "worst path"], table, [22, 6, 22, 50])
             say(f"{check} {mode} {corner}: {len(rows)} paths in {len(classes)} classes, worst {rows[0]['slack']:.1f} ps")
 
+    # Group every endpoint under the threshold by class
+    for check, corners in (("setup", [args.setup_corner]), ("hold", args.endpoint_hold_corners)):
+        for corner in corners:
+            for mode in args.modes:
+                threshold, rows = endpoints[mode, corner, check]
+                title = f"{check.capitalize()} endpoints under {threshold:+.1f} ps, {mode} mode, {corner}"
+                lines += [title, "^" * len(title), ""]
+                if not rows:
+                    lines += [f"No endpoint has {check} slack under {threshold:+.1f} ps.", ""]
+                    say(f"{check} endpoints {mode} {corner}: none under {threshold:+.1f} ps")
+                    continue
+                classes = class_table(rows)
+                table = [[name, str(len(members)), f"{members[0]['slack']:.1f}",
+                          f"{statistics.median(row['slack'] for row in members):.1f}"]
+                         for name, members in classes.items()]
+                lines += list_table(["class", "endpoints", "worst slack (ps)", "median slack (ps)"], table, [50, 10, 15, 15])
+                say(f"{check} endpoints {mode} {corner}: {len(rows)} under {threshold:+.1f} ps in {len(classes)} classes")
+
+    # Count the buffers that repair added
+    first = repairs[args.modes[0], args.corners[0]]
+    for key, counts in repairs.items():
+        if counts != first:
+            fail(f"the buffer counts of run {key[0]} {key[1]} differ from those of {args.modes[0]} {args.corners[0]}")
+    table = [[f"``{prefix}*``", *(str(count) for count in first[prefix])] for prefix in REPAIR_PREFIXES]
+    repair_total = [sum(first[prefix][index] for prefix in REPAIR_PREFIXES if prefix != "hold") for index in range(3)]
+    table.append(["repair other than hold", *(str(count) for count in repair_total)])
+    lines += ["Buffers added by repair", "^" * len("Buffers added by repair"), ""]
+    lines += list_table(["instance names", "instances", "buffers", "inverters"], table)
+    say(f"{first['hold'][0]} hold buffers, {repair_total[0]} other repair instances "
+        f"({repair_total[1]} buffers, {repair_total[2]} inverters)")
+
     # Table the SRAM clock arrivals
     mode = args.clock_mode
     pins = sorted(clocks[mode, args.corners[0]])
     for corner in args.corners:
         if sorted(clocks[mode, corner]) != pins:
             fail(f"the SRAM clock pins at {corner} differ from those at {args.corners[0]}")
+    targets = read_leads(args.leads, [pin.rsplit("/", 1)[0] for pin in pins]) if args.leads else None
     header = ["clock pin"] + [f"{corner} arrival, lead (ps)" for corner in args.corners]
+    if targets:
+        header += ["target lead (ps)", f"lead less target, {args.setup_corner} (ps)"]
     table = [["clk registers, mean"] + [f"{clocks[mode, corner][pins[0]][1]:.1f}" for corner in args.corners]]
+    if targets:
+        table[0] += ["", ""]
     for pin in pins:
         cells = []
         for corner in args.corners:
             arrival, mean = clocks[mode, corner][pin]
             cells.append(f"{arrival:.1f}, {mean - arrival:.1f}")
+        if targets:
+            target = targets[pin.rsplit("/", 1)[0]]
+            arrival, mean = clocks[mode, args.setup_corner][pin]
+            cells += [f"{target:.1f}", ps(mean - arrival - target)]
         table.append([literal(pin)] + cells)
     lines += [f"SRAM clock arrival, {mode} mode", "^" * len(f"SRAM clock arrival, {mode} mode"), ""]
     lines += list_table(header, table)

@@ -9,9 +9,13 @@ set usage {Usage: sta -no_splash -exit scripts/closure_report.tcl, once for each
   CLOSURE_SDC                constraints of the mode
   CLOSURE_OUT                report folder; this run writes MODE_CORNER/ in it
   CLOSURE_PATHS              paths for each check, 10 unless set
+  CLOSURE_SETUP_BELOW        setup slack in ps under which every endpoint is listed, 25 unless set
+  CLOSURE_HOLD_BELOW         hold slack in ps under which every endpoint is listed, 14 unless set
 It writes the worst setup and hold paths, one for each endpoint, with the unit
-at each end, and the clock arrival at each SRAM against the mean of the clk
-registers. scripts/closure_classes.py groups the runs into tables.}
+at each end, every endpoint whose slack is under the threshold of its check,
+the clock arrival at each SRAM against the mean of the clk registers, and the
+count of buffers that repair added. scripts/closure_classes.py groups the runs
+into tables.}
 
 proc say {text} { puts "closure_report: $text" }
 
@@ -32,6 +36,13 @@ set mode $::env(CLOSURE_MODE)
 set spef $::env(CLOSURE_SPEF)
 set path_count [expr {[info exists ::env(CLOSURE_PATHS)] ? $::env(CLOSURE_PATHS) : 10}]
 if {![string is integer -strict $path_count] || $path_count < 1} { fail "CLOSURE_PATHS is $path_count, not a count" }
+set below {}
+foreach {check name default} {setup CLOSURE_SETUP_BELOW 25 hold CLOSURE_HOLD_BELOW 14} {
+  set value $default
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} { set value [string trim $::env($name)] }
+  if {![regexp {^[-+]?([0-9]+\.?[0-9]*|\.[0-9]+)$} $value]} { fail "$name is '$value', not a slack in ps" }
+  dict set below $check $value
+}
 foreach file [concat $::env(CLOSURE_LIBS) $::env(CLOSURE_NETLIST) $spef $::env(CLOSURE_SDC)] {
   if {![file isfile $file]} { fail "$file is missing" }
 }
@@ -107,15 +118,6 @@ if {[catch { read_sdc $::env(CLOSURE_SDC) } message]} { fail "$::env(CLOSURE_SDC
 if {[llength [get_clocks -quiet clk]] != 1} { fail "$::env(CLOSURE_SDC) defines no clock clk" }
 say "constraints $::env(CLOSURE_SDC)"
 
-# Write the summary
-set worst_setup [worst_slack -max]
-set worst_hold [worst_slack -min]
-set summary [open $out/summary.tsv w]
-puts $summary "mode\tcorner\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps"
-puts $summary [join [list $mode $corner $worst_setup [total_negative_slack -max] $worst_hold [total_negative_slack -min]] \t]
-close $summary
-say "worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
-
 # The unit of a path end: the top-level instance, a port, or an SRAM
 set sram_pattern fakeram*
 proc unit {pin} {
@@ -126,6 +128,57 @@ proc unit {pin} {
   if {[string match $::sram_pattern [get_property $instance ref_name]]} { append first " (SRAM)" }
   return $first
 }
+
+# {startpoint endpoint start_unit end_unit start_clock end_clock} of a path end
+proc path_fields {end} {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  set clocks [lmap side {startpoint_clock endpoint_clock} {
+    set clock [get_property $end $side]
+    expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}
+  }]
+  return [list [get_full_name $start] [get_full_name $finish] [unit $start] [unit $finish] {*}$clocks]
+}
+
+# Time the design
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+
+# List every endpoint under the threshold of its check
+# The group count is the number of endpoints, so that no path group is cut short.
+set endpoint_total [sta::endpoint_count]
+set below_count {}
+foreach {check delay} {setup max hold min} {
+  set threshold [dict get $below $check]
+  set worst {}
+  foreach end [find_timing_paths -path_delay $delay -slack_max $threshold -group_path_count $endpoint_total \
+      -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$slack >= $threshold} continue
+    set fields [path_fields $end]
+    set endpoint [lindex $fields 1]
+    if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
+      dict set worst $endpoint [list $slack {*}$fields]
+    }
+  }
+  set table [open $out/endpoints_$check.tsv w]
+  puts $table "mode\tcorner\tcheck\tslack_ps\tstartpoint\tendpoint\tstart_unit\tend_unit\tstart_clock\tend_clock"
+  foreach entry [lsort -real -index 0 [dict values $worst]] {
+    puts $table [join [list $mode $corner $check {*}$entry] \t]
+  }
+  close $table
+  dict set below_count $check [dict size $worst]
+  say "[dict size $worst] of $endpoint_total endpoints under $threshold ps of $check slack"
+}
+
+# Write the summary
+set summary [open $out/summary.tsv w]
+puts $summary [join {mode corner setup_ps setup_tns_ps hold_ps hold_tns_ps setup_below_ps setup_endpoints_below
+  hold_below_ps hold_endpoints_below} \t]
+puts $summary [join [list $mode $corner $worst_setup [total_negative_slack -max] $worst_hold [total_negative_slack -min] \
+  [dict get $below setup] [dict get $below_count setup] [dict get $below hold] [dict get $below_count hold]] \t]
+close $summary
+say "worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps"
 
 # Report the worst paths, each endpoint once
 set table [open $out/paths.tsv w]
@@ -138,14 +191,8 @@ foreach {check delay} {setup max hold min} {
   set endpoints {}
   foreach entry [lrange $ranked 0 [expr {$path_count - 1}]] {
     lassign $entry slack end
-    set start [get_property $end startpoint]
     set finish [get_property $end endpoint]
-    set clocks [lmap side {startpoint_clock endpoint_clock} {
-      set clock [get_property $end $side]
-      expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}
-    }]
-    puts $table [join [list $mode $corner $check [incr rank] $slack [get_full_name $start] [get_full_name $finish] \
-      [unit $start] [unit $finish] {*}$clocks] \t]
+    puts $table [join [list $mode $corner $check [incr rank] $slack {*}[path_fields $end]] \t]
     lappend endpoints [expr {[$finish is_top_level_port] ? [get_ports [get_full_name $finish]] : [get_pins [get_full_name $finish]]}]
   }
 
@@ -230,4 +277,22 @@ foreach entry [lsort -index 0 $srams] {
 }
 close $clock_table
 say "[llength $srams] SRAM clock pins against the mean late arrival of [llength $registers] clk registers, [format %.1f [sta::time_sta_ui $late]] ps"
+
+# Count the buffers that repair added, by the prefix of their names
+set repair_table [open $out/repair_cells.tsv w]
+puts $repair_table "prefix\tinstances\tbuffers\tinverters"
+foreach prefix {hold rebuffer split wire load_slew} {
+  set instances [get_cells -quiet ${prefix}*]
+  set buffers 0
+  set inverters 0
+  foreach instance $instances {
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL"} continue
+    if {[$cell is_buffer]} { incr buffers }
+    if {[$cell is_inverter]} { incr inverters }
+  }
+  puts $repair_table [join [list $prefix [llength $instances] $buffers $inverters] \t]
+  say "[llength $instances] instances named $prefix*, $buffers buffers and $inverters inverters"
+}
+close $repair_table
 say "reports in $out"
