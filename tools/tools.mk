@@ -46,4 +46,6 @@ CHECK_SIMULATE_GATES := poppy sim -nospecify -f {files} --top {top} --seed 1
 # Router options for the layout scripts
 # flow/cts.tcl appends these to clock_tree_synthesis. The router's tree builder spends
 # skew on timing unless it is bounded; the bound is in ps and includes its reserve for routing.
-ROUTER_CTS_OPTIONS := -max_skew 30
+# It also takes the SDC's clock path slew limit as the aim of its leaves unless given one, so
+# the leaves keep the libraries' 37.5 ps.
+ROUTER_CTS_OPTIONS := -max_skew 30 -max_slew 37.5
