@@ -144,7 +144,7 @@ PLACED_DEF := $(PNR_RESULTS)/4_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/4_place.v
 SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
 PLACED_PICTURE := $(PNR_DIR)/captiva_bq_placed.png
-PNR_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+PNR_COMMON := flow/settings.tcl flow/setup.tcl flow/sram_leads.csv $(SDC_FILES)
 SHIFT_SDC := constraints/captiva_bq_shift.sdc
 CTS_ODB := $(PNR_RESULTS)/5_cts.odb
 ROUTE_ODB := $(PNR_RESULTS)/6_route.odb
@@ -262,9 +262,9 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 	test -s $@
 
 # Small picture of the routed layout for the README, committed
-readme-picture: $(ROUTED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/images/captiva_bq_routed.png PICTURE_WIDTH=400 \
-		PICTURE_HIDDEN="M8 M9 V8 V9" openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/readme_picture.log
+readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/captiva_bq_routed.png
 
 # GDS, merged with the kit's cell layouts
@@ -403,7 +403,8 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 # missing or unreadable input, and each *-bad-input target runs its check on
 # an input that the check must refuse, failing if the check passes.
 .PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty ir-full-duty-case slvt-share \
-	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input
+	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input clock-report-lead-bad-input \
+	ir-full-duty-bad-input
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -460,12 +461,17 @@ CLOCK_MODES := func shift
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-report-$(corner)-$(mode)))
 CLOCK_ROUTED = $(filter $(ROUTED_DEF),$(CHECK_DEF))
 
-# $(call clock_report,CORNER,MODE,SDC,REPORT)
+# SRAM lead targets, judged at SS only
+CLOCK_SRAM_LEADS ?= flow/sram_leads.csv
+CLOCK_LEAD_TOLERANCE_SS := 15
+
+# $(call clock_report,CORNER,MODE,SDC,REPORT[,LEADS])
 clock_report = mkdir -p $(dir $(4)) && \
 	CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_REPORT=$(4) CLOCK_DEF=$(CHECK_DEF) \
 	CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" CLOCK_LIBS="$(STD_LIBS_$(1)) $(SRAM_LIBS)" \
 	CLOCK_TREE_BUILT=$(if $(CLOCK_ROUTED),1,0) CLOCK_SPEF=$(if $(CLOCK_ROUTED),$(wildcard $(SIGNOFF_OUT)/parasitics/$(1).spef)) \
 	CLOCK_RCX=$(PLATFORM_DIR)/rcx_patterns.rules CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	CLOCK_SRAM_LEADS=$(or $(5),$(CLOCK_SRAM_LEADS)) CLOCK_LEAD_TOLERANCE=$(CLOCK_LEAD_TOLERANCE_$(1)) \
 	openroad -no_splash -exit scripts/clock_report.tcl 2>&1 | tee $(4:.txt=.log)
 
 clock-report: $(CLOCK_RUNS)
@@ -480,6 +486,17 @@ clock-report-bad-input:
 		echo "clock-report-bad-input: FAIL, the check passed a bad input"; exit 1; \
 	else \
 		echo "clock-report-bad-input: the check failed, as it must"; \
+	fi
+
+# The bad input is a target file 60 ps short of the flow's for every SRAM.
+clock-report-lead-bad-input:
+	@echo "clock-report-lead-bad-input: expecting the check to fail"
+	@if $(call clock_report,SS,func,constraints/$(TOP)_func.sdc,$(CHECKS_DIR)/clock_report/lead_bad_input.txt,tests/cases/clock_report_bad_lead/leads.csv); then \
+		echo "clock-report-lead-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	elif ! grep -q "SRAM clock leads miss their targets" $(CHECKS_DIR)/clock_report/lead_bad_input.log; then \
+		echo "clock-report-lead-bad-input: FAIL, the check failed, but not on the leads"; exit 1; \
+	else \
+		echo "clock-report-lead-bad-input: the check failed, as it must"; \
 	fi
 
 # Static drop at 1.25 times peak draw, against the specification's 3% per rail
@@ -520,6 +537,9 @@ CLOSURE_NETLIST ?= $(ROUTED_NETLIST)
 CLOSURE_DEF ?= $(ROUTED_DEF)
 CLOSURE_SPEF ?= $(HANDOFF_DIR)/$(TOP)_%.spef
 CLOSURE_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+CLOSURE_SETUP_BELOW := 25
+CLOSURE_HOLD_BELOW := 14
+CLOSURE_SRAM_LEADS ?= flow/sram_leads.csv
 CLOSURE_RUNS := $(foreach corner,$(CLOSURE_CORNERS),$(foreach mode,$(CLOSURE_MODES),closure-report-$(mode)-$(corner)))
 closure_mode = $(word 1,$(subst -, ,$*))
 closure_corner = $(word 2,$(subst -, ,$*))
@@ -527,13 +547,15 @@ closure_corner = $(word 2,$(subst -, ,$*))
 
 closure-report: $(CLOSURE_RUNS)
 	python3 scripts/closure_classes.py --runs $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
-		--signoff $(CLOSURE_SIGNOFF) --def $(CLOSURE_DEF) --out $(CLOSURE_DIR)/tables.rst
+		--signoff $(CLOSURE_SIGNOFF) --def $(CLOSURE_DEF) $(if $(CLOSURE_SRAM_LEADS),--leads $(CLOSURE_SRAM_LEADS)) \
+		--out $(CLOSURE_DIR)/tables.rst
 
 $(CLOSURE_RUNS): closure-report-%: $(SRAM_LIBS)
 	@mkdir -p $(CLOSURE_DIR)
 	CLOSURE_TOP=$(TOP) CLOSURE_MODE=$(closure_mode) CLOSURE_CORNER=$(closure_corner) \
 		CLOSURE_LIBS="$(STD_LIBS_$(closure_corner)) $(SRAM_LIBS)" CLOSURE_NETLIST=$(CLOSURE_NETLIST) \
 		CLOSURE_SPEF=$(subst %,$(closure_corner),$(CLOSURE_SPEF)) CLOSURE_SDC=constraints/$(TOP)_$(closure_mode).sdc \
+		CLOSURE_SETUP_BELOW=$(CLOSURE_SETUP_BELOW) CLOSURE_HOLD_BELOW=$(CLOSURE_HOLD_BELOW) \
 		CLOSURE_OUT=$(CLOSURE_DIR) sta -threads $(CLOSURE_THREADS) -no_splash -exit scripts/closure_report.tcl 2>&1 | tee $(CLOSURE_DIR)/$*.log
 
 clean:
@@ -570,8 +592,8 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-files handoff || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input ir-full-duty-bad-input \
-	  views-bad-input; do \
+	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
+	  clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \

@@ -6,6 +6,9 @@ create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock path slew, twice the aim of the tree's leaves, for its trunks and the SRAM clock pins
+set_max_transition -clock_path 75 [all_clocks]
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]

@@ -3,8 +3,8 @@ Captiva-BQ design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R13 come from the review of the plan,
-and S1 to S4 from the review of the grouping and configuration rules that
-followed it. Every fix is part of the Captiva-BQ specification or interface.
+S1 to S4 from the review of the grouping and configuration rules that
+followed it, and C1 to C5 from the review of the clock rework of release 1.1. Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
 checks every group in every run. The runs are ``workload``,
 ``backpressure``, ``tiles``, ``apply``, ``apb``, ``edges``, ``resets``,
@@ -170,3 +170,52 @@ checks every group in every run. The runs are ``workload``,
      - ``+test=tiles`` (apply during grouping, old groups checked against the
        old values). ``+test=review`` (``RADIUS`` 1000 in force with an apply
        of ``RADIUS`` 100 pending as the tile's last centroid reads).
+   * - C1
+     - One insertion read three ways on the 1.0 layout (clock report 308.2 ps at
+       SS, worst-path record 309.7 ps on the hand-off parasitics, sign-off's
+       ``clock_latency_ns`` 281.2 ps), so a 270 ps target and 15 ps lead
+       windows could be met or missed by the choice of figure.
+     - high
+     - Every insertion, lead and skew figure comes from the clock report (late
+       arrival at the rising-edge ``clk`` registers, clock gates and SRAMs left
+       out, on sign-off's parasitics), before and after. Sign-off's figure is
+       quoted beside it by name. The flow measures leads the same way.
+     - ``make clock-report`` at each corner and mode on the 1.0 and 1.1
+       layouts, in the 1.1 clock record.
+   * - C2
+     - The hold target is out of reach of the planned steps. The APB inputs
+       (8.5 ps at FF) do not share the ``clk`` port net, a shorter delay chain
+       returns about 3 ps, and removing the ``grp_ready`` hold buffers costs
+       more hold than the port net returns.
+     - high
+     - Repair margins set so that sign-off lands at +14 ps, hold buffers on the
+       APB inputs, ``grp_ready`` hold buffers kept unless hold at FF stays at
+       +14 ps without them, setup and hold of that class budgeted together.
+     - Sign-off ``slack`` at FF and SS in both modes. Worst hold by class in
+       the 1.1 worst-path record.
+   * - C3
+     - The setup target is blocked by paths the plan does not touch. The lane
+       squarer path sits at 21.0 ps, and the flow repaired setup only to 5 ps
+       (clock step) and 0 ps (routing, ECO).
+     - high
+     - Every endpoint under +25 ps listed first. Every squarer full adder sum
+       with several loads split on every build. Setup repair margins raised,
+       and SLVT share and power checked afterwards.
+     - Sign-off ``slack`` at SS in both modes, SLVT share, power at peak.
+   * - C4
+     - No constraint sets a clock path slew limit, so the clock report only
+       prints slews (235.7 ps at SS on the port net).
+     - medium
+     - A clock path slew limit of 75 ps, derived in the specification and no
+       higher than 100 ps at SS, in both modes' constraints. The clock report
+       judges it at every corner and mode.
+     - ``make clock-report`` at SS, TT and FF in both modes, and
+       ``make clock-report-bad-input``.
+   * - C5
+     - Refreshing the worst-path record would change what the 1.0 release
+       record cites, and the plan relied on a release tag that main does not
+       carry.
+     - medium
+     - The 1.0 worst-path record stays, and 1.1 writes its own. Releases are
+       named by commit.
+     - The 1.1 and 1.0 release records each cite their own files.

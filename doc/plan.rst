@@ -491,11 +491,217 @@ Timing is closed at SS (0.63 V, 100 C) with 5% OCV and hold also at FF, with
 28 ps setup and 8 ps hold uncertainty, and at most 25% of instances SLVT.
 
 The core clock is one eighth of the 8,533 MT/s LPDDR5X rate that the tile DMA
-follows. It enters at the north edge above the sequencer. The SRAM clock pins
-are taken from a tree level about 40 ps ahead of the register leaves. That
-covers the macros' 50 ps hold without a wall of hold buffers. The read data
-paths gain those 40 ps, and the address and write data paths into the macros
-lose them. Lanes, banks and tables have clock gates.
+follows. It enters at the north edge, through the gap between tables 2 and 3.
+Lanes, banks and tables have clock gates.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` port drives the root of the register tree alone, a ``BUFx16f``
+that the tree builder places beside the pin, so the port net is short. Release
+1.0 hung the ten SRAM branches on the port net as well, which gave it 11 loads
+and 47.4 fF with a 200 ps slew at SS and made the whole tree start late. The
+clock step now fails if the port net has any other load. The tree's leaves aim
+at 37.5 ps of slew at the register clock pins.
+
+Both modes' constraints limit the slew on every clock path pin to 75 ps, twice
+the leaves' aim. The limit holds the trunk nets, which drive long wires to a
+few large buffers, and the SRAM clock pins, which at 25 fF each are the
+heaviest clock loads in the block. Each SRAM clock gate is therefore an
+``ICGx8DC``. The limit binds at SS, where slews are longest, and the clock
+report judges it at every corner and mode.
+
+Each SRAM is clocked ahead of the ``clk`` register mean by a lead of its own.
+A longer lead gives its read paths as much setup as it takes from its address
+and write data paths, so the lead that balances the two setups is
+
+.. math::
+
+   L_{eq} = L_0 + (W_0 - R_0) / 2
+
+where :math:`L_0` is the lead of release 1.0 and :math:`R_0` and
+:math:`W_0` are its worst read and write setup slacks at SS. A shorter lead
+costs write hold at FF, where the lead is a fraction :math:`k` of that at SS.
+To keep 20 ps of write hold at FF, 6 ps above the 14 ps target, so that the
+macro inputs need no wall of hold buffers, the lead must be at least
+
+.. math::
+
+   L_{min} = L_0 - (H_0 - 20) / k
+
+with :math:`H_0` the worst write hold at FF. Each lead is the larger of the
+two, rounded to the nearest 5 ps. The figures are those of the 1.0 layout on
+sign-off's parasitics, in ps: the leads from the clock report at SS and FF,
+and the slacks from the worst-path report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - :math:`L_0`
+     - :math:`R_0`
+     - :math:`W_0`
+     - :math:`H_0`
+     - :math:`k`
+     - :math:`L_{eq}`
+     - :math:`L_{min}`
+     - lead
+   * - bank 0
+     - 83.9
+     - 136.7
+     - 66.1
+     - 45.8
+     - 0.67
+     - 48.6
+     - 45.2
+     - 50
+   * - bank 1
+     - 87.2
+     - 131.9
+     - 73.2
+     - 48.3
+     - 0.68
+     - 57.9
+     - 45.4
+     - 60
+   * - bank 2
+     - 136.3
+     - 156.8
+     - 34.5
+     - 109.1
+     - 0.78
+     - 75.2
+     - 22.3
+     - 75
+   * - bank 3
+     - 98.8
+     - 132.9
+     - 48.6
+     - 77.3
+     - 0.72
+     - 56.6
+     - 19.7
+     - 55
+   * - result 0
+     - 71.1
+     - 521.4
+     - 191.8
+     - 20.8
+     - 0.62
+     - -93.7
+     - 69.8
+     - 70
+   * - result 1
+     - 96.8
+     - 556.2
+     - 135.1
+     - 51.2
+     - 0.72
+     - -113.8
+     - 53.7
+     - 55
+   * - table 0
+     - 76.9
+     - 64.4
+     - 60.2
+     - 57.3
+     - 0.63
+     - 74.8
+     - 18.1
+     - 75
+   * - table 1
+     - 80.4
+     - 60.0
+     - 57.6
+     - 58.0
+     - 0.65
+     - 79.2
+     - 21.6
+     - 80
+   * - table 2
+     - 133.8
+     - 138.8
+     - 42.5
+     - 108.5
+     - 0.78
+     - 85.7
+     - 20.5
+     - 85
+   * - table 3
+     - 110.2
+     - 86.6
+     - 47.5
+     - 84.5
+     - 0.74
+     - 90.7
+     - 23.0
+     - 90
+
+The flow reads the leads from ``flow/sram_leads.csv``. A lead is measured as
+the clock report measures it: the mean late arrival of the rising edge at the
+``clk`` register clock pins, clock gates and SRAMs left out, minus the late
+arrival at the SRAM's clock pin.
+
+Each SRAM clock gate stands on the row nearest its macro's clock pin and hangs
+behind a branch buffer of its own. The branches of the five macros in the
+north half of the die hang on one ``BUFx16f`` trunk and those of the south
+half on another. Each trunk taps the root's net where it passes nearest its
+group, so the register tree carries no SRAM load and no net takes all ten. A
+branch longer than 100 um gets a repeater halfway. Three steps set a lead: a
+``BUFx2`` pad ahead of the gate adds about 30 ps, the branch buffer's size
+(``BUFx4f`` to ``BUFx16f``) moves it by a few ps, and a branch that is still
+late on the strongest size taps the root's net itself. The clock step sets
+the leads on placement parasitics, the routing step again on the global
+routes, and the ECO stage on the extracted layout in up to five rounds, until
+each lies within 8 ps of its target. At sign-off each lead must lie within
+15 ps of its target at SS. A later SRAM clock also gives its clock gate's
+enable path the time by which the branch moves.
+
+Legalising alone left the gates of bank 3, table 3 and result 1 45 to 80 um
+from their pins, so the clock step moves each gate to the row point nearest
+its pin first. Result 1's pin sits at the north end of its west edge, in a
+channel too narrow for rows, so its gate stands 36 um away, and that wire
+sets the macro pin's slew.
+
+The ``apb_pclk`` tree is delayed by ``BUFx2`` cells at its port until its
+register mean lies within half a buffer of the core mean. In the shift mode
+the tester drives both clocks in one phase, so a core tree later than the APB
+tree would need hold buffers on every crossing bit. The chain follows the
+core mean, so a shorter core tree needs fewer buffers, and every buffer that
+goes returns about 1 ps of hold derate to the APB inputs.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Sign-off must find at least +25 ps of setup at SS and +14 ps of hold at FF and
+SS, in both modes, after uncertainty. The flow repairs beyond that because
+each later stage sees more wire. Setup repair aims at 30 ps after the clock
+tree (placement parasitics), at 27 ps on the global routes and at 25.5 ps in
+the ECO stage on extracted parasitics. Hold repair aims at 16, 15 and 15.5 ps
+at the same stages. After the setup repair of the clock step, the slack beyond
+its 30 ps margin goes back as power, because release 1.0 ended 0.1 mW under
+the power that the larger tree and the hold buffers of this release add. The ECO extraction agreed with sign-off within 0.1 ps on
+hold in release 1.0, and read setup a little worse, because its wires are
+heavier. Release 1.0 repaired to 5 ps of setup and 12 ps of hold and ended at
+16.9 and 8.4 ps. At most 25% of instances may be SLVT, and repair adds none.
+
+The ``grp_ready`` paths into ``u_output`` need both targets at once: 25 ps of
+setup and 14 ps of hold, 39 ps of the window between the two checks. In
+release 1.0 they had 16.0 ps of setup and 12.9 ps of hold at FF, 28.9 ps in
+all. Their reference register and the capturing flops share no tree below the
+root, so the late and early derates on both clock paths (5% each way on about
+300 ps) cost the window about 60 ps. The shorter tree returns about 10 ps of
+that. The hold buffers that 1.0 put on these paths stay unless hold at FF
+stays at 14 ps or more without them. The APB inputs gain little from the core
+tree, because they are clocked by ``apb_pclk``. Their hold buffers are the
+plain fix there, since their 5 ns budget leaves nanoseconds of setup.
+
+In each lane's squarer the carry-save adders end in ``FAx1`` cells, the kit's
+only full adder, whose sum output is weak: in lane 3 of release 1.0 one sum
+drove three loads (4.1 fF) with a 148 ps slew, and that stage took 128 ps of a
+path with 21.0 ps of slack. The clock step therefore splits every squarer sum
+with two or more loads: the load with the least slack stays on the adder and
+the others move behind a ``BUFx2``.
 
 Full scan uses 8 chains balanced to within one flop and stitched by placement.
 The ``apb_pclk`` flops sit at the head of one chain, followed by a lockup

@@ -11,165 +11,172 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
-
-# Take the SRAM clock gates off the clock before the tree is built, because the builder would
-# balance the macros against the registers, and they must be clocked ahead of them. Each gate
-# drives its macro's clock pin alone (25 fF), which the ICGx1 of the wrapper drives with a slew
-# of 400 ps at the slow corner, so it takes a stronger gate of the same function.
-set gate_master [[ord::get_db] findMaster $sram_clock_gate]
 set dbu [$block getDbUnitsPerMicron]
-set sram_gates {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-  set gate [$driver getInst]
-  [$gate findITerm CLK] disconnect
-  $gate swapMaster $gate_master
-  lappend sram_gates [list $gate $inst]
-}
-puts "cts: [llength $sram_gates] SRAM clock gates taken off [$clock_net getName]"
-
-# build the tree
-set tree_options {}
-if {[info exists ::env(FLOW_CTS_OPTIONS)]} { set tree_options $::env(FLOW_CTS_OPTIONS) }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
-
-# Collect the tree nets that only buffers separate from the clock port, with their drivers.
-proc ungated_tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [list [$output getNet] $inst [$output getMTerm]]
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
+set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
 
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Give each SRAM clock gate a buffer of its own on an early net of the tree, the port's own net
-# among them, so that the macro is clocked near the lead ahead of the register mean. The buffer
-# stands midway between the net's driver and the gate, so that the long wire loads no branch of
-# the register tree much and no stage drives the whole way. Each gate tries its nearest early
-# nets in turn, all gates at once, and keeps the one whose measured lead comes closest; a lead
-# that is too long can be padded later and one that is too short cannot, so a short one counts
-# twice.
+# Split the sum loads of the squarers' full adders
+# The kit's only full adder drives its sum output weakly, so where a sum has several loads the
+# one with the least slack stays on the adder and the others move behind a buffer.
 estimate_parasitics -placement
-set register_mean [mean_register_arrival clk func_slow]
-set target [expr {$register_mean - $sram_clock_lead}]
-puts [format "cts: register mean arrival %.1f ps at the slow corner, SRAM clock target %.1f ps" $register_mean $target]
-
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set early_nets [list [list $clock_net [list [$port_box xMin] [$port_box yMin]]]]
-foreach entry [ungated_tree_nets $clock_net] {
-  lassign $entry net driver mterm
-  set arrival [clock_arrival [get_pins "[$driver getName]/[$mterm getName]"] func_slow]
-  if {$arrival ne "" && $arrival < $target - $sram_branch_delay} { lappend early_nets [list $net [centre $driver]] }
+set square_registers [get_cells g_lane*.u_lane.square_e4*]
+set square_inputs [lmap pin [get_pins -of_objects $square_registers -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  set pin
+}]
+set split_count 0
+foreach cell [get_fanin -to $square_inputs -only_cells] {
+  if {[catch { get_property $cell ref_name } master] || ![string match FAx1* $master]} continue
+  set sum [lindex [lmap pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $pin lib_pin_name] ne "SN"} continue
+    set pin
+  }] 0]
+  set loads [get_pins -of_objects [get_nets -of_objects $sum] -filter "direction == input"]
+  if {[llength $loads] < 2} continue
+  set loads [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack_max] < [get_property $b slack_max] ? -1 : 1}
+  }}} $loads]
+  insert_buffer -buffer_cell $adder_split_buffer -load_pins [lrange $loads 1 end] \
+    -buffer_name adder_split_buffer -net_name adder_split
+  incr split_count
 }
-puts "cts: [llength $early_nets] early nets to hang the SRAM branches on"
+foreach cell [get_cells adder_split_buffer*] { set_dont_touch $cell }
+puts "cts: $split_count full adder sums split in [llength $square_registers] squarer registers' fan-in"
+if {$split_count == 0} { error "cts: no squarer full adder found to split" }
 
+# Take the SRAM clock gates off the clock before the tree is built, because the builder would
+# balance the macros against the registers, and they must be clocked ahead of them. Each gate
+# drives its macro's 25 fF clock pin alone, which needs a stronger gate than the wrapper's.
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+dict for {macro lead} $sram_leads {
+  set gate [sram_gate $macro]
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $gate_master
+}
+puts "cts: [dict size $sram_leads] SRAM clock gates taken off clk"
+
+# Move each SRAM clock gate to the row point nearest its macro's clock pin. Some pins face
+# channels too narrow for rows, where legalising alone can leave the gate 80 um away.
+set rows [lmap row [$block getRows] { $row getBBox }]
+dict for {macro lead} $sram_leads {
+  set gate [sram_gate $macro]
+  set pin_box [[[$block findInst $macro] findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set best {}
+  foreach box $rows {
+    set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set y [$box yMin]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+  }
+  lassign $best distance x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s clock gate %.1f um from its pin" $macro [expr {$distance / double($dbu)}]]
+}
+detailed_placement
+
+# build the tree
+set tree_options {}
+if {[info exists ::env(FLOW_CTS_OPTIONS)]} { set tree_options $::env(FLOW_CTS_OPTIONS) }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+
+# The port net must drive the tree's root alone, and the builder places the root at the pin.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads [llength [$port_net getITerms]]
+if {$port_loads != 1} { error "cts: the clk port net drives $port_loads loads" }
+set root [[lindex [$port_net getITerms] 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+puts "cts: [$root getName] ([[$root getMaster] getName]) at [centre $root] is the root"
+
+# The point of a net's pin box nearest to a place, where a branch can tap it with a short stub
+proc tap_point {net x y} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+    [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+}
+
+# Feed the SRAM branches from two trunk buffers on the root's net, one for the macros in the
+# north half of the die and one for those in the south half. Each taps the root's net where it
+# passes nearest its group, so the register tree carries no branch and no net takes all ten.
+estimate_parasitics -placement
+puts [format "cts: register mean arrival %.1f ps at the slow corner before the SRAM branches" \
+  [mean_register_arrival clk func_slow late]]
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set groups {north {} south {}}
+dict for {macro lead} $sram_leads {
+  lassign [centre [$block findInst $macro]] x y
+  dict lappend groups [expr {$y > $die_middle ? "north" : "south"}] $macro
+}
+set trunk_master [[ord::get_db] findMaster $sram_trunk_buffer]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-foreach entry $sram_gates {
-  lassign $entry gate macro
-  set name [$gate getName]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_[$macro getName]"]
-  set net [odb::dbNet_create $block "sram_clock_[$macro getName]"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$gate findITerm CLK] connect $net
-  dict set sram_buffer $name $buffer
+dict for {group macros} $groups {
+  if {![llength $macros]} continue
+  set xs {}
+  set ys {}
+  foreach macro $macros {
+    lassign [centre [sram_gate $macro]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  lassign [tap_point $root_net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] trunk_x trunk_y
+  set trunk [odb::dbInst_create $block $trunk_master "sram_trunk_buffer_$group"]
+  set trunk_net [odb::dbNet_create $block "sram_trunk_$group"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm Y] connect $trunk_net
+  $trunk setLocation $trunk_x $trunk_y
+  $trunk setPlacementStatus PLACED
 
-  # order the early nets by their distance from the gate
+  # hang each gate behind a buffer of its own beside the trunk buffer
+  foreach macro $macros {
+    set gate [sram_gate $macro]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$macro"]
+    set branch_net [odb::dbNet_create $block "sram_clock_$macro"]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $branch_net
+    [$gate findITerm CLK] connect $branch_net
+    $buffer setLocation $trunk_x $trunk_y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: $group SRAM trunk at [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}] feeds [join $macros {, }]"
+}
+foreach cell [get_cells sram_trunk_buffer_*] { set_dont_touch $cell }
+
+# Split a long branch with a repeater halfway, so that its wire keeps to the clock slew limit.
+dict for {macro lead} $sram_leads {
+  set gate [sram_gate $macro]
+  set buffer [$block findInst "sram_clock_buffer_$macro"]
   lassign [centre $gate] x y
-  set ranked {}
-  foreach candidate $early_nets {
-    lassign $candidate net location
-    lassign $location driver_x driver_y
-    lappend ranked [list $net $location [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-  }
-  dict set choices $name [lrange [lsort -integer -index 2 $ranked] 0 [expr {$sram_branch_tries - 1}]]
+  lassign [centre $buffer] buffer_x buffer_y
+  if {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) < $sram_repeat_distance} continue
+  set middle [list [expr {($x + $buffer_x) / 2.0 / $dbu}] [expr {($y + $buffer_y) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$gate getName]/CLK] -location $middle \
+    -buffer_name sram_repeater -net_name sram_repeat_clock
+  puts "cts: $macro branch repeated at $middle"
 }
+foreach cell [get_cells sram_clock_buffer_*] { set_dont_touch $cell }
+foreach cell [get_cells -quiet sram_repeater*] { set_dont_touch $cell }
+dict for {macro lead} $sram_leads { set_dont_touch [get_cells [[sram_gate $macro] getName]] }
 
-proc hang_branch {gate choice} {
-  lassign $choice net location
-  lassign $location driver_x driver_y
-  lassign [centre $gate] x y
-  set buffer [dict get $::sram_buffer [$gate getName]]
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect $net
-  $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-}
-
-set best {}
-for {set try 0} {$try < $sram_branch_tries} {incr try} {
-  foreach entry $sram_gates {
-    lassign $entry gate macro
-    set tried [dict get $choices [$gate getName]]
-    hang_branch $gate [lindex $tried [expr {min($try, [llength $tried] - 1)}]]
-  }
-  estimate_parasitics -placement
-  foreach entry $sram_gates {
-    lassign $entry gate macro
-    set name [$gate getName]
-    set tried [dict get $choices $name]
-    if {$try >= [llength $tried]} continue
-    set lead [expr {$register_mean - [clock_arrival [get_pins "[$macro getName]/clk"] func_slow]}]
-    set error [expr {$lead - $sram_clock_lead}]
-    set score [expr {$error < 0 ? -2.0 * $error : ($error > $sram_lead_tolerance ? $error - $sram_lead_tolerance : 0.0)}]
-    if {![dict exists $best $name] || $score < [lindex [dict get $best $name] 0]} {
-      dict set best $name [list $score [lindex $tried $try]]
-    }
-  }
-}
-foreach entry $sram_gates {
-  lassign $entry gate macro
-  set choice [lindex [dict get $best [$gate getName]] 1]
-  hang_branch $gate $choice
-  dict set tap [$gate getName] $choice
-}
-estimate_parasitics -placement
-
-# Pad a branch that still leads by more than the tolerance with buffers ahead of its gate,
-# as happens where the port's own net lies nearest.
-foreach entry $sram_gates {
-  lassign $entry gate macro
-  set pin [get_pins "[$macro getName]/clk"]
-  for {set pads 0} {$pads < 3} {incr pads} {
-    set lead [expr {$register_mean - [clock_arrival $pin func_slow]}]
-    if {$lead < $sram_clock_lead + $sram_lead_tolerance} break
-    set clock_pin [get_pins "[$gate getName]/CLK"]
-    insert_buffer -buffer_cell $sram_pad_buffer -load_pins $clock_pin -buffer_name sram_pad_buffer -net_name sram_pad_clock
-    estimate_parasitics -placement
-  }
-}
-
-# report the lead of each macro at both corners
-set fast_mean [mean_register_arrival clk func_fast]
-foreach entry $sram_gates {
-  lassign $entry gate macro
-  set pin [get_pins "[$macro getName]/clk"]
-  set slow_lead [expr {$register_mean - [clock_arrival $pin func_slow]}]
-  set fast_lead [expr {$fast_mean - [clock_arrival $pin func_fast]}]
-  set net [lindex [dict get $tap [$gate getName]] 0]
-  puts [format "cts: %-18s from %-20s lead %5.1f ps slow, %5.1f ps fast" [$macro getName] \
-    [$net getName] $slow_lead $fast_lead]
-}
+# Set each lead on placement parasitics first. The routing step sets them again on the global
+# routes, since placement misses much of the tree's wire.
+detailed_placement
+trim_sram_leads $sram_leads {estimate_parasitics -placement} 4
 
 # Delay the APB clock to the core clock's mean arrival with buffers at its port. The tester
 # drives both clocks in one phase in the shift mode, where the crossings are timed as
@@ -188,6 +195,7 @@ while 1 {
   incr delay_count
   estimate_parasitics -placement
 }
+foreach cell [get_cells -quiet apb_clock_delay*] { set_dont_touch $cell }
 puts [format "cts: apb_pclk delayed by %d buffers, %.1f ps behind clk at the slow corner" $delay_count $gap]
 
 # Time the design with the tree: propagated clocks, and port delays from the registers' mean arrival
@@ -204,15 +212,18 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# repair setup, then hold at both corners and in both modes
+# Repair setup, give the slack beyond the margin back as power, then repair hold at both corners
+# and in both modes.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
 # report
 estimate_parasitics -placement
+trim_sram_leads $sram_leads {estimate_parasitics -placement} 0
 report_timing_summary $reports/5_cts
 report_cts -out_file $reports/5_cts_tree.rpt
 foreach scene {func_slow func_fast} {

@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 set block [ord::get_db_block]
+set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
 
 # Write the final database, the DEF for sign-off and the netlist without physical cells.
 proc write_final {} {
@@ -29,35 +30,30 @@ proc extract {spef} {
   read_spef $spef
 }
 
-# Write the routed layout as it stands first, because extraction drops the router's patches.
-write_final
+# The SRAM clock leads that miss their targets by more than the ECO's tolerance
+proc leads_off {} {
+  lassign [sram_lead_errors $::sram_leads] mean errors
+  llength [lmap {macro error} $errors { if {abs($error) <= $::eco_lead_tolerance} continue; set macro }]
+}
 
-# time the routed layout on extracted parasitics
-extract $results/7_eco_before.spef
-report_timing_summary $reports/7_eco_before
-set setup_slack [worst_slack_of max]
-set hold_slack [worst_slack_of min]
-puts [format "eco: setup %.1f ps, hold %.1f ps on the routed layout" $setup_slack $hold_slack]
-
-if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
-  # note every cell's master and place, to find what the repair changes
+# Run one round of edits on the routed layout: take out the fill, make the edits, legalise only
+# new and resized cells, route again every net whose pins changed or moved, fill, and extract.
+proc eco_round {name edits} {
+  set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-
-  # repair on the extracted parasitics, with the fill taken out to give room
-  file delete -force $reports/7_eco_drc.rpt
+  file delete -force $::reports/7_${name}_drc.rpt
   remove_fillers
   global_route -start_incremental
-  if {$setup_slack < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set edited_nets [uplevel #0 $edits]
 
-  # Lock the cells that the repair left alone, so that legalising moves only new and resized ones.
+  # Lock the cells that the edits left alone, so that legalising moves only new and resized ones.
   set untouched {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend untouched $inst
@@ -69,38 +65,74 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < 0} {
   # take up the wires of every net whose pins changed or moved, and route them again
   set touched {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  foreach net_name $edited_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} { dict set touched $net_name $net }
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [llength [dict keys $touched]] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-  set violations [count_markers $reports/7_eco_drc.rpt]
-  puts "eco: $violations violations after the detailed route"
+  puts "eco: $name, [llength [dict keys $touched]] nets routed again"
+  global_route -end_incremental -congestion_report_file $::reports/7_${name}_congestion.rpt
+  detailed_route -output_drc $::reports/7_${name}_drc.rpt -verbose 1
+  set violations [count_markers $::reports/7_${name}_drc.rpt]
+  puts "eco: $name, $violations violations after the detailed route"
   if {$violations > 0} {
-    write_db $results/7_eco_unfinished.odb
-    error "eco: stopped, the detailed route ended with $violations violations, see $reports/7_eco_drc.rpt"
+    write_db $::results/7_eco_unfinished.odb
+    error "eco: stopped, the detailed route ended with $violations violations, see $::reports/7_${name}_drc.rpt"
   }
-  set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
-  puts "eco: $antennas antenna violations"
+  set antennas [check_antennas -report_file $::reports/7_${name}_antenna.rpt]
+  puts "eco: $name, $antennas antenna violations"
 
-  # fill again and connect the new cells
-  filler_placement $filler_cells
+  # fill again, connect the new cells and time the result
+  filler_placement $::filler_cells
   check_placement -verbose
   global_connect
-  check_supplies $reports/7_eco_grid
+  check_supplies $::reports/7_${name}_grid
+  extract $::results/7_${name}.spef
+  report_timing_summary $::reports/7_${name}
+}
+
+# Write the routed layout as it stands first, because extraction drops the router's patches.
+write_final
+
+# time the routed layout on extracted parasitics, with the SRAM clock leads
+extract $results/7_eco_before.spef
+report_timing_summary $reports/7_eco_before
+set setup_slack [worst_slack_of max]
+set hold_slack [worst_slack_of min]
+puts [format "eco: setup %.1f ps, hold %.1f ps on the routed layout" $setup_slack $hold_slack]
+puts "eco: [leads_off] SRAM clock leads off their targets by more than $eco_lead_tolerance ps"
+set edited 0
+
+# Repair timing to the margins, with one step on each lead that is off.
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [leads_off] > 0} {
+  eco_round eco_timing {
+    set nets [trim_sram_leads $sram_leads {} 1]
+    if {[worst_slack_of max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set nets
+  }
+  incr edited
+}
+
+# Step the leads again on the extracted layout until they lie within the tolerance.
+for {set round 1} {$round <= $eco_lead_rounds && [leads_off] > 0} {incr round} {
+  eco_round eco_leads_$round { trim_sram_leads $sram_leads {} 1 }
+  incr edited
+}
+
+if {$edited} {
   write_db $results/7_eco.odb
   write_final
-
-  extract $results/7_eco_after.spef
-  report_timing_summary $reports/7_eco_after
   puts [format "eco: setup %.1f ps, hold %.1f ps after the ECO" [worst_slack_of max] [worst_slack_of min]]
 }
+trim_sram_leads $sram_leads {} 0

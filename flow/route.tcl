@@ -13,34 +13,45 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 
 # route globally and count the overflow, with no report of an earlier run left to count
-file delete -force $reports/6_congestion.rpt $reports/6_route_drc.rpt
+file delete -force $reports/6_congestion.rpt $reports/6_congestion_repair.rpt $reports/6_route_drc.rpt
 global_route -guide_file $results/6_global.guide -congestion_report_file $reports/6_congestion.rpt -allow_congestion -verbose
 
 # The report lists each overflowing gcell and is written only where there are some.
 set overflow [count_markers $reports/6_congestion.rpt]
 puts "route: global route overflow on $overflow gcells"
 
-# time on the global routes and repair what they cost
+# Set the SRAM clock leads again on the global routes, rerouting each change before it is timed
+set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
+global_route -start_incremental
+trim_sram_leads $sram_leads {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} 10
+
+# time on the global routes and repair to the margins that sign-off must keep
 estimate_parasitics -global_routing
 report_timing_summary $reports/6_global
 set setup_slack [worst_slack_of max]
 set hold_slack [worst_slack_of min]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
+if {$setup_slack < $route_setup_margin || $hold_slack < $route_hold_margin} {
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_timing_summary $reports/6_global_repaired
-  set setup_slack [worst_slack_of max]
-  set hold_slack [worst_slack_of min]
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 }
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_timing_summary $reports/6_global_repaired
+set setup_slack [worst_slack_of max]
+set hold_slack [worst_slack_of min]
+trim_sram_leads $sram_leads {estimate_parasitics -global_routing} 0
+incr overflow [count_markers $reports/6_congestion_repair.rpt]
+write_db $results/6_global.odb
 
 # Stop before the detailed route unless the global route is clean and timing nearly met.
 if {$overflow > 0 || $setup_slack < $route_setup_limit || $hold_slack < $route_hold_limit} {
-  write_db $results/6_global.odb
   error [format "route: stopped at the global route, overflow %d, setup %.1f ps, hold %.1f ps" \
     $overflow $setup_slack $hold_slack]
 }

@@ -110,32 +110,42 @@ set estimate_activity 0.2
 set estimate_macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_64x256 3.0}
 set supply_volts 0.63
 
+# squarer full adder sums with several loads
+set adder_split_buffer BUFx2_ASAP7_75t_L
+
 # clock tree, with wires estimated on M5 where the trunks will run
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set sram_clock_lead 40
-set sram_clock_gate ICGx4_ASAP7_75t_L
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
+set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_pad_buffer BUFx4_ASAP7_75t_L
-set sram_lead_tolerance 12.0
-set sram_branch_delay 60.0
-set sram_branch_tries 6
+set sram_branch_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set sram_pad_buffer BUFx2_ASAP7_75t_L
+set sram_pad_delay 32.0
+set sram_repeat_distance 100.0
+set sram_lead_tolerance 5.0
 set apb_clock_delay_cell BUFx2_ASAP7_75t_R
 
 # repair after the tree, in ps
-set setup_margin 5
-set hold_margin 12
+set setup_margin 30
+set hold_margin 16
+set recover_power_percent 100
 
 # routing
 set route_threads 8
 set route_setup_limit -20.0
 set route_hold_limit -5.0
+set route_setup_margin 27
+set route_hold_margin 15
 
 # Fill each row with fillers of every flavour, since a row takes the implant of its neighbours.
 # Decap cells are left out, because their M1 breaks spacing to the routed wires.
 set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ECO on the routed database, in ps
-set eco_hold_margin 5
-set eco_setup_margin 0
+set eco_hold_margin 15.5
+set eco_setup_margin 25.5
+set eco_lead_tolerance 8.0
+set eco_lead_rounds 5

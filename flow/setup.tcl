@@ -75,27 +75,27 @@ proc free_scan_enable {} {
   set_false_path -from [get_ports scan_en]
 }
 
-# The clock arrival at a pin in a scene, midway between early and late, in ps
-proc clock_arrival {pin scene {edge rise}} {
+# The clock arrival at a pin in a scene, midway between early and late or the late one, in ps
+proc clock_arrival {pin scene {edge rise} {side mid}} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   set mark [expr {$edge eq "rise" ? "^" : "v"}]
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) (\S)\) r (\S+):(\S+)} $line -> clock sign early late] && $sign eq $mark && $early ne "---"} {
-      return [expr {($early + $late) / 2.0}]
+      return [expr {$side eq "late" ? $late : ($early + $late) / 2.0}]
     }
   }
   return ""
 }
 
 # The mean clock arrival at the registers of a clock in a scene, macros and clock gates left out
-proc mean_register_arrival {clock scene} {
+proc mean_register_arrival {clock scene {side mid}} {
   set total 0.0
   set count 0
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set inst [$pin instance]
     if {[get_property $inst is_macro]} continue
     if {[string match ICG* [get_property $inst ref_name]]} continue
-    set arrival [clock_arrival $pin $scene]
+    set arrival [clock_arrival $pin $scene rise $side]
     if {$arrival eq ""} continue
     set total [expr {$total + $arrival}]
     incr count
@@ -170,4 +170,122 @@ proc count_markers {report} {
   set count [llength [regexp -all -inline {violation type} [exec cat $report]]]
   if {$count == 0} { error "$report is not empty but lists no violation" }
   return $count
+}
+
+# SRAM clock leads as a dict of macro instance and lead in ps, from a file of instance,lead_ps lines
+proc read_sram_leads {file} {
+  set leads {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line] || $line eq "instance,lead_ps"} continue
+    lassign [split $line ,] name lead
+    if {![string is double -strict $lead]} { error "$file: no lead in '$line'" }
+    dict set leads $name $lead
+  }
+  close $stream
+  if {![dict size $leads]} { error "$file holds no lead" }
+  return $leads
+}
+
+# The clock gate that drives a macro's clock pin
+proc sram_gate {macro} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $macro]
+  if {$inst eq "NULL"} { error "no SRAM instance $macro" }
+  [[[$inst findITerm clk] getNet] getFirstOutput] getInst
+}
+
+# Each SRAM's lead at the slow corner minus its target, from late arrivals, with the register mean
+proc sram_lead_errors {leads} {
+  set mean [mean_register_arrival clk func_slow late]
+  set errors {}
+  dict for {macro target} $leads {
+    set arrival [clock_arrival [get_pins $macro/clk] func_slow rise late]
+    if {$arrival eq ""} { error "$macro/clk has no clock arrival" }
+    dict set errors $macro [expr {$mean - $arrival - $target}]
+  }
+  list $mean $errors
+}
+
+# Add a pad buffer ahead of each SRAM clock gate whose lead is too long by half a pad or more, and
+# take one out where it is too short by as much. Smaller errors move the branch buffer one size
+# along the list a round, and a branch that is late on the strongest size taps the root's net,
+# until every lead lies within the tolerance. Returns the nets whose pins changed.
+proc trim_sram_leads {leads estimate rounds} {
+  set block [ord::get_db_block]
+  set changed_nets {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    eval $estimate
+    lassign [sram_lead_errors $leads] mean errors
+    set changes 0
+    dict for {macro error} $errors {
+      set gate [sram_gate $macro]
+      set gate_cell [get_cells [$gate getName]]
+      set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+      set branch [$block findInst "sram_clock_buffer_$macro"]
+      set size [lsearch $::sram_branch_sizes [[$branch getMaster] getName]]
+      set feed [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
+      set feed [$feed getName]
+      puts [format "sram lead: %-18s %6.1f ps off target, register mean %.1f ps" $macro $error $mean]
+      unset_dont_touch $gate_cell
+      # A pad moves a lead by a large step, so pads go in or out only where the branch sizes
+      # cannot cover the error, which keeps the steps from swinging the lead to and fro.
+      set slower [expr {$size < [llength $::sram_branch_sizes] - 1}]
+      set faster [expr {$size > 0}]
+      set has_pad [string match sram_pad_buffer* [$driver getName]]
+      set pad_half [expr {$::sram_pad_delay / 2.0}]
+      set pad_far [expr {0.75 * $::sram_pad_delay}]
+      if {$error > $::sram_lead_tolerance && $error > $pad_half && ($error > $pad_far || !$slower)} {
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$gate getLocation] gate_x gate_y
+        insert_buffer -buffer_cell $::sram_pad_buffer -load_pins [get_pins [$gate getName]/CLK] \
+          -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+          -buffer_name sram_pad_buffer -net_name sram_pad_clock
+        set pad [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+        set_dont_touch [get_cells [$pad getName]]
+        lappend changed_nets [[[$pad findITerm A] getNet] getName] [[[$gate findITerm CLK] getNet] getName]
+        incr changes
+      } elseif {$error < -$pad_half && $has_pad && ($error < -$pad_far || !$faster)} {
+        # remove_buffers strips every buffer when it is given none, so name exactly one
+        set pad [get_cells [$driver getName]]
+        if {[llength $pad] != 1} { error "pad [$driver getName] not found" }
+        unset_dont_touch $pad
+        remove_buffers $pad
+        lappend changed_nets [[[$gate findITerm CLK] getNet] getName]
+        incr changes
+      } elseif {($error > $::sram_lead_tolerance && $slower) || ($error < -$::sram_lead_tolerance && $faster)} {
+        set size [expr {$error > 0 ? $size + 1 : $size - 1}]
+        set branch_cell [get_cells [$branch getName]]
+        unset_dont_touch $branch_cell
+        $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes $size]]
+        set_dont_touch $branch_cell
+        lappend changed_nets [[[$branch findITerm A] getNet] getName] [[[$branch findITerm Y] getNet] getName]
+        incr changes
+      } elseif {$error < -$::sram_lead_tolerance && [string match sram_trunk_buffer* $feed]} {
+        # A branch that is late on the strongest buffer skips its trunk and taps the root's net.
+        set trunk [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
+        set trunk_net [[$branch findITerm A] getNet]
+        set root_net [[$trunk findITerm A] getNet]
+        set branch_cell [get_cells [$branch getName]]
+        unset_dont_touch $branch_cell
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $root_net
+        set_dont_touch $branch_cell
+        lappend changed_nets [$trunk_net getName] [$root_net getName]
+        puts "sram lead: $macro now taps [$root_net getName]"
+        incr changes
+      }
+      set_dont_touch $gate_cell
+    }
+    if {!$changes} break
+  }
+  eval $estimate
+  lassign [sram_lead_errors $leads] mean errors
+  dict for {macro error} $errors {
+    set branch [$block findInst "sram_clock_buffer_$macro"]
+    puts [format "sram lead: %-18s lead %5.1f ps, target %5.1f ps, %+5.1f ps, %s" $macro \
+      [expr {[dict get $leads $macro] + $error}] [dict get $leads $macro] $error [[$branch getMaster] getName]]
+  }
+  lsort -unique $changed_nets
 }
