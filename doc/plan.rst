@@ -497,8 +497,11 @@ Lanes, banks and tables have clock gates.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` port drives the root of the register tree alone, a ``BUFx16f``
-that the tree builder places beside the pin, so the port net is short. Release
+The ``clk`` port drives the root of the register tree alone, a ``BUFx24``
+that the tree builder places beside the pin, so the port net is short. The
+root's net runs about 95 um from the north edge to the tree's first level and
+also feeds both SRAM trunks, and with a ``BUFx16f`` its far end reached 81 ps
+of slew at SS. Release
 1.0 hung the ten SRAM branches on the port net as well, which gave it 11 loads
 and 47.4 fF with a 200 ps slew at SS and made the whole tree start late. The
 clock step now fails if the port net has any other load. The tree's leaves aim

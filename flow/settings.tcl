@@ -116,7 +116,7 @@ set adder_split_buffer BUFx2_ASAP7_75t_L
 # clock tree, with wires estimated on M5 where the trunks will run
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set sram_trunk_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
@@ -148,4 +148,4 @@ set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FI
 set eco_hold_margin 15.5
 set eco_setup_margin 25.5
 set eco_lead_tolerance 8.0
-set eco_lead_rounds 5
+set eco_lead_rounds 8

@@ -263,7 +263,8 @@ proc trim_sram_leads {leads estimate rounds} {
         lappend changed_nets [[[$branch findITerm A] getNet] getName] [[[$branch findITerm Y] getNet] getName]
         incr changes
       } elseif {$error < -$::sram_lead_tolerance && [string match sram_trunk_buffer* $feed]} {
-        # A branch that is late on the strongest buffer skips its trunk and taps the root's net.
+        # A branch that is late on the strongest buffer skips its trunk and taps the root's net,
+        # on a middle size, since the trunk's delay is larger than the whole range of sizes.
         set trunk [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
         set trunk_net [[$branch findITerm A] getNet]
         set root_net [[$trunk findITerm A] getNet]
@@ -271,6 +272,7 @@ proc trim_sram_leads {leads estimate rounds} {
         unset_dont_touch $branch_cell
         [$branch findITerm A] disconnect
         [$branch findITerm A] connect $root_net
+        $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes [expr {[llength $::sram_branch_sizes] / 2}]]]
         set_dont_touch $branch_cell
         lappend changed_nets [$trunk_net getName] [$root_net getName]
         puts "sram lead: $macro now taps [$root_net getName]"
