@@ -118,10 +118,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_gate ICGx8DC_ASAP7_75t_L
-set sram_trunk_buffer BUFx16f_ASAP7_75t_L
+set sram_trunk_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_branch_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set sram_pad_buffer BUFx2_ASAP7_75t_L
 set sram_pad_delay 32.0
 set sram_repeat_distance 100.0
