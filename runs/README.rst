@@ -5,7 +5,9 @@ Every run that reached a stage is a row here. WNS and TNS are setup slack at
 SS with 5% OCV and 28 ps uncertainty, in ps; hold is the worst hold slack at
 FF; overflow is the global router's; DRC is the router's violation count;
 area is standard cell area in um2 (macros add 9,914.5 um2). A dash means that
-the stage did not produce the figure.
+the stage did not produce the figure. Figures marked (flow) are the flow's own,
+on its extraction after the ECO, where sign-off did not run; its area there
+is the router's design area less the macros.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +117,86 @@ the stage did not produce the figure.
      - 0
      - 7,932
 
+   * - rebuild of release 1.0, ``make signoff`` on a clean checkout, the 1.0 baseline of the clock rework
+     - c285c0e
+     - sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,932
+
+   * - clock rework, attempt 1: SRAM branches on the register tree's early nets
+     - b8dbd58 with the flow in progress
+     - ECO
+     - +38.4 (flow)
+     - 0
+     - +19.8 (flow)
+     - 0
+     - 0
+     - 8,400 (flow)
+
+   * - clock rework, attempt 2: two SRAM trunks on the root's net
+     - b8dbd58 with the flow in progress
+     - ECO
+     - +36.8 (flow)
+     - 0
+     - +20.1 (flow)
+     - 0
+     - 0
+     - \-
+
+   * - clock rework, attempt 3: gates at their pins, root taps, ECO lead rounds, write-hold floor 20 ps
+     - b8dbd58 with the flow in progress
+     - ECO, sign-off ``slack`` and ``power``
+     - +47.0
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 8,389 (flow)
+
+   * - clock rework, attempt 4: power recovery, ``BUFx2`` pads, hold margins 16 and 15 ps
+     - b8dbd58 with the flow in progress
+     - ECO, sign-off ``slack`` and ``power``
+     - +40.9
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 8,367 (flow)
+
+   * - clock rework, attempt 5: pads beyond the branch sizes, eight ECO rounds
+     - 8222375 with the flow in progress
+     - ECO, sign-off ``slack`` and ``power``
+     - +44.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 8,367 (flow)
+
+   * - clock rework, ``BUFx24`` root
+     - d231021
+     - ECO
+     - +39.5 (flow)
+     - 0
+     - +17.9 (flow)
+     - 0
+     - 0
+     - 8,387 (flow)
+
+   * - clock rework, branch sizes down to ``BUFx2``, ``BUFx12f`` trunks
+     - d1104db
+     - ECO
+     - +37.3 (flow)
+     - 0
+     - +18.1 (flow)
+     - 0
+     - 0
+     - 8,388 (flow)
+
 RTL freeze
 ----------
 
@@ -141,3 +223,6 @@ Records
 - `mutants.rst`: the tests that killed the two surviving mutants
 - `signoff_closing.rst`: the closing make signoff, SIGNOFF PASS
 - `release-1.0.rst`: the release run and the hand-off files
+- `clock-1.1.rst`: the clock rework of release 1.1, its attempts and the
+  figures before and after
+- `closure-1.1.rst`: the worst paths of the 1.1 layout by class
