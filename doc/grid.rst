@@ -125,30 +125,31 @@ Measured drop
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 44.1 mW
-     - 1.43% (9.0 mV)
-     - 1.14% (7.2 mV)
+   * - sign-off, peak run at SS, 44.3 mW
+     - 1.35% (8.5 mV)
+     - 1.55% (9.8 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 55.6 mW
-     - 1.79% (11.3 mV)
-     - 1.42% (9.0 mV)
+   * - own check, 1.25 times peak, 55.8 mW
+     - 1.73% (10.9 mV)
+     - 1.97% (12.4 mV)
      - 3% (18.9 mV)
 
-The figures come from ``make signoff`` on a clean checkout of commit
-91b962f (sign-off's ``ir`` check, and ``make ir-full-duty`` on its
-drop maps and power). The SRAMs draw 28.2 mW of the peak run's 44.1 mW
-whatever the duty, and the lane cells only 0.9 mW, so filling in the lanes'
-and banks' idle cycles adds 0.8%. The worst VDD node lies at (117.5, 71.6) um,
-between bank 1 and the collector, and the worst VSS node is a leaf clock
-buffer at (52.8, 167.4) um, between bank 2 and the lanes. Both are far from
-the limit, so the peak run settles the question of the grid at peak, and no
-bound that scales the whole block is needed.
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit d1104db, the layout of release 1.1 (sign-off's ``ir``
+check, and ``make ir-full-duty`` on its drop maps and power). The SRAMs draw
+28.2 mW of the peak run's 44.3 mW whatever the duty, and filling in the
+lanes' and banks' idle cycles adds 0.8%. The worst VDD node lies at
+(52.4, 66.2) um, in the lanes west of the sequencer. The worst VSS node lies
+at (52.8, 193.3) um, beside the clock tree's root and the north SRAM trunk,
+which switch every cycle. Release 1.0 read 1.43% and 1.14% at peak, with its
+worst VSS node at a leaf clock buffer. Both rails are far from the limit, so the peak run settles the question of the
+grid at peak, and no bound that scales the whole block is needed.
 
-.. image:: ../runs/ir_VDD_peak.png
+.. image:: ../runs/ir_VDD_peak-1.1.png
    :width: 240
    :alt: VDD static drop at 1.25 times peak
 
-.. image:: ../runs/ir_VSS_peak.png
+.. image:: ../runs/ir_VSS_peak-1.1.png
    :width: 240
    :alt: VSS static drop at 1.25 times peak
 

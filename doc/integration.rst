@@ -86,10 +86,18 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 281 ps after the pin at SS (207 ps at TT, 170 ps at FF),
-with 22.5 ps of skew at SS, and the ``apb_pclk`` registers 268 ps after theirs
-at SS. Balance your tree to these latencies, which the Liberty views carry in
-their arcs.
+the ``clk`` registers 233 ps after the pin at SS (178 ps at TT, 147 ps at FF),
+with 21.3 ps of skew at SS, and the ``apb_pclk`` registers 247 ps after theirs
+at SS. These are sign-off's mean clock arrivals at the registers
+(``clock_latency_ns`` and its figures by corner), which the Liberty views carry
+in their arcs. Balance your tree to them. The project's clock report, which
+takes the late arrival alone, reads 251.9 ps at SS for ``clk``.
+
+Both modes' SDC limit the slew on every clock path pin to 75 ps
+(``set_max_transition -clock_path``). Inside the block the worst clock pin
+reaches 72.7 ps at SS. Keep the edge that your tree delivers to the ``clk`` and
+``apb_pclk`` pins well under that limit, because the block's root and the
+APB delay chain add their own slew to it.
 
 Every path between ``clk`` and ``apb_pclk`` ends in a two-flop synchroniser,
 or carries a word that a request and acknowledge handshake holds still until
@@ -174,10 +182,10 @@ register stage on each side at most, and the ``grp_*`` bus is the tight one.
 Timing at the top
 -----------------
 
-The block closes setup at SS with +16.9 ps and hold at FF with +8.4 ps, after
+The block closes setup at SS with +42.8 ps and hold at FF with +17.9 ps, after
 the uncertainty above. Flat timing at a top comes out a few picoseconds worse
 for hold than the block alone (4 to 6 ps has been seen in this kit), so
-8.4 ps is what the block leaves you for flat hold. Do not spend it on a tree
++17.9 ps is what the block leaves you for flat hold. Do not spend it on a tree
 that arrives later at the block than the latencies above.
 
 The Liberty views are written from the functional SDC without the ports'
@@ -198,12 +206,28 @@ setup and hold arcs and clock-to-output arcs must lie within 2 ps of the
 routed block's own timing in OpenSTA at the same corner (plus, for
 clock-to-output, the error of reading the load table between its points).
 The 2 ps is a quarter of the hold uncertainty, and the views came within
-0.9 ps. The check also finds no port path between the clocks at any corner,
+0.7 ps on the 1.1 layout (0.9 ps on 1.0). The check also finds no port path between the clocks at any corner,
 the pins on the edges that the plan gives, the M9 supply pins under the
 bumps of their rail, and each SDC readable alone, with every port delay at its
 budget and counted from a register at the mean clock arrival. Only the
 functional mode is compared, at port slews of 0 and 40 ps and a 5 fF load, and
 the clock's own latency and pulse-width arcs are not compared.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 reworks the block's clock structure, and its ports, pins, modes
+and budgets are those of 1.0. What changes for you:
+
+* The ``clk`` latency falls from 281 to 233 ps at SS (207 to 178 ps at TT,
+  170 to 147 ps at FF), and the ``apb_pclk`` latency from 268 to 247 ps at SS.
+  Balance your tree to the new figures.
+* Hold at FF rises from +8.4 to +17.9 ps and setup at SS from +16.9 to
+  +42.8 ps, so the block leaves you more room for flat hold.
+* Both modes' SDC set a 75 ps clock path slew limit. A top that reads the
+  block's SDC inherits it on the block's clock pins.
+* The Liberty views are written and checked as in 1.0, from the new layout.
+  Their clock-to-output arcs carry the shorter latency.
 
 Modes and scan
 --------------
@@ -318,10 +342,10 @@ Power
      - power
      - of it in the SRAMs
    * - peak draw (``+test=peak``)
-     - 44.1 mW
+     - 44.3 mW
      - 28.2 mW
    * - peak draw with every lane and bank busy each cycle, times 1.25
-     - 55.6 mW
+     - 55.8 mW
      - 35.2 mW
    * - sustained workload (``+test=workload``)
      - 44.5 mW
@@ -330,9 +354,10 @@ Power
 The peak run keeps the lanes busier (75.9% against 72.3%), but it sends a
 group every 17.8 cycles against every 10.5 in the workload, so the output
 side toggles less and the two draw nearly the same. The peak figures come from
-``make signoff`` on a clean checkout of commit 91b962f, and the workload
-figure from the one on commit afb14b5, whose power check took the workload.
-Plan the NPU's supply for 55.6 mW a copy, which is what the block's grid is
+``make signoff`` on a clean checkout of commit d1104db (release 1.1), and the
+workload figure from the one on commit afb14b5 (the 1.0 layout), whose power
+check took the workload. The workload was not run again on the 1.1 layout.
+Plan the NPU's supply for 55.8 mW a copy, which is what the block's grid is
 signed off at.
 
 Every power figure is an estimate, because the SRAM power is the requirements'

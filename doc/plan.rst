@@ -682,8 +682,8 @@ each later stage sees more wire. Setup repair aims at 30 ps after the clock
 tree (placement parasitics), at 27 ps on the global routes and at 25.5 ps in
 the ECO stage on extracted parasitics. Hold repair aims at 16, 15 and 15.5 ps
 at the same stages. After the setup repair of the clock step, the slack beyond
-its 30 ps margin goes back as power, because release 1.0 ended 0.1 mW under
-the power that the larger tree and the hold buffers of this release add. The ECO extraction agreed with sign-off within 0.1 ps on
+its 30 ps margin goes back as power, so that the higher margins cost no more
+area and power than they need. The ECO extraction agreed with sign-off within 0.1 ps on
 hold in release 1.0, and read setup a little worse, because its wires are
 heavier. Release 1.0 repaired to 5 ps of setup and 12 ps of hold and ended at
 16.9 and 8.4 ps. At most 25% of instances may be SLVT, and repair adds none.
@@ -691,11 +691,14 @@ heavier. Release 1.0 repaired to 5 ps of setup and 12 ps of hold and ended at
 The ``grp_ready`` paths into ``u_output`` need both targets at once: 25 ps of
 setup and 14 ps of hold, 39 ps of the window between the two checks. In
 release 1.0 they had 16.0 ps of setup and 12.9 ps of hold at FF, 28.9 ps in
-all. Their reference register and the capturing flops share no tree below the
-root, so the late and early derates on both clock paths (5% each way on about
-300 ps) cost the window about 60 ps. The shorter tree returns about 10 ps of
-that. The hold buffers that 1.0 put on these paths stay unless hold at FF
-stays at 14 ps or more without them. The APB inputs gain little from the core
+all. Their port delay counts from a reference register, and the part of the
+tree that it shares with the capturing flops (the port net, the root and the
+second level, 37.9 ps at SS in 1.0) is derated late on one side and early on
+the other with no reconvergence credit. The port net alone took 22.1 ps of
+it. A short port net and a shorter tree return that time to both checks, so
+the window holds both targets without taking hold buffers off these paths.
+The hold buffers that hold repair puts on them stay unless hold at FF stays at
+14 ps or more without them. The APB inputs gain little from the core
 tree, because they are clocked by ``apb_pclk``. Their hold buffers are the
 plain fix there, since their 5 ns budget leaves nanoseconds of setup.
 
