@@ -2,39 +2,45 @@
 
 Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block clocked at 1.067 GHz (0.937 ns), with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
 
-<img src="doc/images/captiva_bq_routed.png" width="240" alt="routed layout">
+<img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.1">
 
-The picture shows the routed layout of commit c285c0e (the same layout as 91b962f) without the M8 and M9 power mesh (`make readme-picture`): coordinate banks west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends, result buffers in the east corners, stream pins west, group pins east, APB and scan pins north.
+The picture shows the routed layout of release 1.1 (commit d1104db, `make readme-picture`): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
 
 ## Status
 
-**Signed off and released as 1.0** (commit c285c0e). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command under the release bars and then the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS**, 29 checks passed with none open and `record` judged, every own check passed, and both commands exited 0 (`runs/release-1.0.rst`). `signoff/pending` is empty. The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
+**Signed off and released as 1.1** (commit d743c55). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command under the release bars and then the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS**, 29 checks passed with none open and `record` judged, every own check passed, and both commands exited 0 (`runs/release-1.1.rst`). `signoff/pending` is empty. Release 1.1 reworks the clock structure of the routed block and leaves the RTL of 1.0 as it was. Two of its own targets are missed: clock network power and total power at peak, each by under 1% (below). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit c285c0e (the sign-off command and the project's own checks on that layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on commit 91b962f wrote to `runs/signoff.csv`, which the release run's `record` check compared.
+Figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit d743c55 (the sign-off command and the project's own checks on that layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d1104db, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | 0 ps or more at 0.937 ns | +16.9 ps (TT +103.5, FF +146.4) | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | 0 ps or more | +8.4 ps at FF, +29.3 ps at SS | sign-off `slack` |
-| port registers against the mean clock arrival | within 47 ps | 4.6 ps | sign-off `clocks` |
+| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more at 0.937 ns, both modes | +42.8 ps (TT +120.8, FF +159.0), shift +4,010 ps | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +17.9 ps at FF, +44.5 ps at SS (shift +35.2) | sign-off `slack` |
+| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 251.9 ps, spread 13.3 ps (sign-off's mean arrival 233.1 ps) | `make clock-report` |
+| clock path slew | 75 ps at every corner and mode | 72.7 ps at SS, 63.2 at TT, 58.5 at FF | `make clock-report` |
+| SRAM clock leads at SS | within 15 ps of each derived lead | within -4.9 to +8.2 ps | `make clock-report` |
+| port registers against the mean clock arrival | within 47 ps | 6.2 ps | sign-off `clocks` |
 | throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | sign-off `bench`, `goals` |
 | die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um, 1.293 times taller than wide) | sign-off `placement`, `goals` |
-| cells | about 50,000, at most 100,000 | 47,974 at synthesis, 52,882 placed | `make synth`, sign-off `placement` |
-| SLVT share | at most 25% of instances | 0.8% | `make slvt-share` |
-| utilisation | 52% at the start | 52.2% at synthesis, 56.3% final | `make check-floorplan`, sign-off `placement` |
-| power at peak draw, SS | | 44.1 mW, 28.2 mW of it in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
-| static IR drop at peak draw, per rail | 2.4% | 1.43% VDD, 1.14% VSS (estimate) | sign-off `ir` |
-| static IR drop at 1.25 times peak, per rail | 3% | 1.79% VDD, 1.42% VSS (estimate) | `make ir-full-duty`, maps in `runs/` |
+| cells | about 50,000, at most 100,000 | 47,974 at synthesis, 54,175 placed | `make synth`, sign-off `placement` |
+| SLVT share | at most 25% of instances | 0.9% | `make slvt-share` |
+| utilisation | 52% at the start | 52.2% at synthesis, 56.6% final | `make check-floorplan`, sign-off `placement` |
+| clock network power at peak draw, SS | below 1.0's 4.02 mW | **4.05 mW, missed** (best 4.02 mW, below) | sign-off `power` on `+test=peak` |
+| power at peak draw, SS | no higher than 1.0's 44.1 mW | **44.25 mW, missed** (best 44.17 mW), 28.2 mW of it in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
+| static IR drop at peak draw, per rail | 2.4% | 1.35% VDD, 1.55% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times peak, per rail | 3% | 1.73% VDD, 1.97% VSS (estimate) | `make ir-full-duty`, maps in `runs/` |
 | scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops, flushed | `make scan-shift` |
 | routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views against the routed block | within 2 ps | within 0.9 ps, 98 items | `make handoff` |
+| hand-off views against the routed block | within 2 ps | within 0.7 ps, 98 items | `make handoff` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `--release` | `signoff run` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
+
+The two power targets are missed after three attempts aimed at them (`runs/clock-1.1.rst`). The best figures, 4.02 mW and 44.17 mW, came from a trial layout whose root left the clock slew limit no margin. The register tree draws what it drew in 1.0. The excess comes from the SRAM clock gates and root that the slew limit asks for, and from the hold buffers that the +14 ps hold target asks for.
 
 ## Building and testing
 
@@ -55,12 +61,32 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking, peak draw and the grid's derivations
+- `doc/plan.rst`: the specification, with floorplan, clocking, the clock tree and its SRAM leads, timing margins, peak draw and the grid's derivations
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `doc/integration.rst`: the guide for placing the block in the NPU
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release 1.1
+
+Release 1.1 is commit d743c55, signed off by `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS, 29 checks, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.1.rst`). Its layout is that of commit d1104db, whose record run wrote `runs/signoff.csv`. Release 1.0 stays buildable from commit c285c0e.
+
+Release 1.1 reworks the clock structure of the routed block, with the RTL, floorplan and grid of 1.0 (`runs/clock-1.1.rst`):
+
+- The `clk` port net drives the tree's root alone (1 load and 6.6 fF, against 11 loads and 46.8 fF), and the register mean insertion at SS falls from 308.2 to 251.9 ps, with a spread of 13.3 ps against 20.9 ps.
+- Each SRAM has its own clock lead, derived in `doc/plan.rst`, and every lead lies within 8.2 ps of its target at SS, against 71 to 136 ps of lead in 1.0.
+- Both modes limit clock path slew to 75 ps, and every clock pin meets it at every corner.
+- Setup at SS rises from +16.9 to +42.8 ps and hold at FF from +8.4 to +17.9 ps.
+- The clock latency that the NPU's tree must balance to changes (`doc/integration.rst`, Changes since release 1.0).
+
+Open or listed at this release:
+
+- Clock network power at peak (4.05 mW) and total power at peak (44.25 mW) miss their targets of 4.02 and 44.1 mW, after three attempts aimed at them.
+- The SRAM macros are the kit's abstracts with typical-only timing views and no layout, so SRAM timing, power and drop are estimates and LVS does not see into them.
+- The SRAM leads are judged at SS only.
+- The peak run reaches 75.9% lane duty, so the drop at 1.25 times peak rests on scaling the lanes' and banks' idle cycles.
+- No capture mode is constrained, so capture at speed is not signed off. The kit has no antenna rules, so antennas are not judged.
 
 ## Release 1.0
 
