@@ -44,7 +44,7 @@ The two power targets are missed after three attempts aimed at them (`runs/clock
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 10 minutes (589 s) on a clean clone of commit 82d7866 with an empty HOME, on this project's 15-core build machine, and runs:
+The test command is `bash .ci/run`. It took 8.5 minutes (505 s, 6 steps passed) on a clean clone of commit 816917c with an empty HOME, on this project's 15-core build machine, and runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement and the floorplan and scan check
