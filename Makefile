@@ -186,7 +186,7 @@ $(PNR_RESULTS)/3_grid.odb: $(PNR_RESULTS)/2_scan_swap.odb $(PNR_DIR)/grid.sha256
 	$(call pnr_stage,flow/pdn.tcl,3_grid)
 
 $(PNR_DIR)/place.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(ROUTER_VERSION))
 
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,4_place)
@@ -238,7 +238,7 @@ $(CTS_ODB): $(PLACED_ODB) $(PNR_DIR)/cts.sha256
 route: $(ROUTE_ODB)
 
 $(PNR_DIR)/route.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/route.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/route.tcl flow/decaps.tcl,$(ROUTER_VERSION))
 
 $(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
 	$(call pnr_stage,flow/route.tcl,6_route)

@@ -20,7 +20,7 @@ proc write_final {} {
   file mkdir $route_dir
   write_db $route_dir/captiva_bq.odb
   write_def $route_dir/captiva_bq.def
-  write_verilog -remove_cells [concat $::filler_cells [list $::tap_cell]] $route_dir/captiva_bq.v
+  write_verilog -remove_cells [concat $::filler_cells $::decap_masters [list $::tap_cell]] $route_dir/captiva_bq.v
 }
 
 proc extract {spef} {
@@ -45,7 +45,11 @@ proc eco_round {name edits} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   file delete -force $::reports/7_${name}_drc.rpt
-  remove_fillers
+  # Take out the fillers alone. The decaps stay fixed where the routing step put them, and new
+  # cells go into the sites that it kept free.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::filler_cells} { odb::dbInst_destroy $inst }
+  }
   global_route -start_incremental
   set edited_nets [uplevel #0 $edits]
 
@@ -136,3 +140,4 @@ if {$edited} {
   puts [format "eco: setup %.1f ps, hold %.1f ps after the ECO" [worst_slack_of max] [worst_slack_of min]]
 }
 trim_sram_leads $sram_leads {} 0
+report_decaps $reports/7_eco_decaps.rpt

@@ -119,6 +119,11 @@ proc cut_rows_within {x1 y1 x2 y2} {
     set west_sites [expr {max(0, ($x1 - [$box xMin]) / $step)}]
     set east_start [expr {[$box xMin] + (($x2 - [$box xMin] + $step - 1) / $step) * $step}]
     set east_sites [expr {max(0, ([$box xMax] - $east_start) / $step)}]
+    # Drop a piece narrower than the narrowest row, as between two pin edges that face each
+    # other, where the placer would string logic along a sliver that no spare group fits into.
+    set min_sites [expr {round($::row_min_width * [[ord::get_db_block] getDbUnitsPerMicron]) / $step}]
+    if {$west_sites < $min_sites} { set west_sites 0 }
+    if {$east_sites < $min_sites} { set east_sites 0 }
     odb::dbRow_destroy $row
     if {$west_sites > 0} {
       odb::dbRow_create $block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step

@@ -51,6 +51,10 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# place the spare groups in the free sites and fix them
+source [file join [file dirname [info script]] spares.tcl]
+check_placement -verbose
+
 # check supplies and constraints, then report
 global_connect
 check_supplies $reports/4_place_grid

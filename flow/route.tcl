@@ -56,6 +56,11 @@ if {$overflow > 0 || $setup_slack < $route_setup_limit || $hold_slack < $route_h
     $overflow $setup_slack $hold_slack]
 }
 
+# place decaps in the free sites, so that the detailed route sees their M1
+source [file join [file dirname [info script]] decaps.tcl]
+check_placement -verbose
+global_connect
+
 # route in detail and count the router's violations
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 set violations [count_markers $reports/6_route_drc.rpt]
@@ -74,6 +79,7 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 check_supplies $reports/6_route_grid
+report_decaps $reports/6_route_decaps.rpt
 
 # Save the database before extraction, which drops the router's patches.
 write_db $results/6_route.odb

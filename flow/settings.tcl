@@ -54,7 +54,9 @@ set clock_gap 4.32
 # keep-outs around macros and along their pin edges
 set macro_halo 2.16
 set pin_edge_keepout 4.0
-set row_min_width 4.32
+# The narrowest row piece kept. The 3.47 um channels between banks 1 and 3 and the result
+# buffers hold rows for the result buffers' clock gates, and slivers between two pin edges go.
+set row_min_width 3.24
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -110,6 +112,18 @@ set estimate_activity 0.2
 set estimate_macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_64x256 3.0}
 set supply_volts 0.63
 
+# spare cells, a group for a late fix of the control logic, in kind, master and count; the
+# plan derives the mix and the spread
+set spare_group {nand2 NAND2x1 4 nor2 NOR2x1 4 aoi22 AOI22x1 2 oai22 OAI22x1 2 xor2 XOR2x1 2 xnor2 XNOR2x1 2
+  inv1 INVx1 2 inv3 INVx3 2 buf2 BUFx2 1 buf4 BUFx4 1 flop SDFHx1 2}
+set spare_flavour L
+set spare_min_percent 1.0
+set spare_count_margin 1.15
+set spare_max_distance 30.0
+set spare_group_spread 4.0
+set spare_gate_keepout 3.0
+set spare_label_radius 12.0
+
 # squarer full adder sums with several loads
 set adder_split_buffer BUFx2_ASAP7_75t_L
 
@@ -140,8 +154,21 @@ set route_hold_limit -5.0
 set route_setup_margin 27
 set route_hold_margin 15
 
+# Decaps go in after the repair at global route, ahead of the detailed route, which then sees
+# their M1. Each takes the flavour of its west neighbour, and fillers take the gaps left over.
+set decap_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
+set decap_masters [concat {*}[lmap vt $vt_flavours { lmap name $decap_cells { string cat ${name}_ASAP7_75t_$vt } }]]
+
+# Sites kept free of decaps for the ECO's hold buffers: release 1.1's ECO count in each unit,
+# times the factor, in chunks of eight sites (a BUFx4 and one site); and a margin round each
+# spare group in x and y, in um, for the wiring of a metal-only fix. The plan derives both.
+set eco_hold_counts {admission 171 apb 7 binning 133 collector 241 config 50 lane0 26 lane1 5 lane2 54
+  lane3 21 output 112 result 111 sequencer 105}
+set eco_hold_chunk_sites 8
+set eco_hold_reserve_factor 1.5
+set spare_decap_keepout {1.08 0.54}
+
 # Fill each row with fillers of every flavour, since a row takes the implant of its neighbours.
-# Decap cells are left out, because their M1 breaks spacing to the routed wires.
 set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # ECO on the routed database, in ps

@@ -12,6 +12,187 @@ set flow_libs $slow_libs
 if {[info exists ::env(FLOW_LIBS)]} { set flow_libs $::env(FLOW_LIBS) }
 foreach lib $flow_libs { read_liberty $lib }
 
+# Physical cells, which carry no logic: taps, fillers and decaps
+proc is_physical {master} {
+  expr {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+        || [string match DECAP* [$master getName]]}
+}
+
+# The top-level unit that an instance name belongs to, or "" for a cell that synthesis renamed
+proc unit_of_name {name} {
+  if {[regexp {^spare_([a-z]+[0-9]*)_} $name -> unit]} { return $unit }
+  if {[regexp {^g_lane\\\[([0-9]+)\\\]\.} $name -> lane]} { return lane$lane }
+  if {[regexp {^u_(apb|config|binning|admission|sequencer|collector|result|output)\.} $name -> unit]} { return $unit }
+  return ""
+}
+
+# The unit of every standard cell as a dict. A cell that synthesis renamed takes the unit of the
+# nearest named cell through the signal nets, the lower unit name first on a tie. Nets of more than
+# 64 pins (clock, reset, scan enable) are not followed.
+proc cell_units {} {
+  set block [ord::get_db_block]
+  set units {}
+  set frontier {}
+  set nets_of {}
+  foreach inst [$block getInsts] {
+    if {[is_physical [$inst getMaster]]} continue
+    set name [$inst getName]
+    set unit [unit_of_name $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getITermCount] <= 64} {
+        lappend nets $net
+      }
+    }
+    dict set nets_of $name $nets
+    if {$unit ne ""} {
+      dict set units $name $unit
+      lappend frontier [list $unit $name]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach item [lsort -index 0 $frontier] {
+      lassign $item unit name
+      foreach net [dict get $nets_of $name] {
+        foreach iterm [$net getITerms] {
+          set neighbour [[$iterm getInst] getName]
+          if {[dict exists $units $neighbour] || ![dict exists $nets_of $neighbour]} continue
+          dict set units $neighbour $unit
+          lappend next [list $unit $neighbour]
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # Give a cell that no net leads to the unit of the nearest named cell, searched in 10 um bins.
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set named {}
+  dict for {name unit} $units {
+    set box [[$block findInst $name] getBBox]
+    dict lappend named "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" [list [$box xMin] [$box yMin] $unit]
+  }
+  foreach name [dict keys $nets_of] {
+    if {[dict exists $units $name]} continue
+    set box [[$block findInst $name] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best {}
+    for {set ring 0} {$ring < 40 && $best eq ""} {incr ring} {
+      for {set i [expr {-$ring}]} {$i <= $ring} {incr i} {
+        for {set j [expr {-$ring}]} {$j <= $ring} {incr j} {
+          if {max(abs($i), abs($j)) != $ring} continue
+          set key "[expr {$x / $bin + $i}],[expr {$y / $bin + $j}]"
+          if {![dict exists $named $key]} continue
+          foreach candidate [dict get $named $key] {
+            lassign $candidate cx cy unit
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0] || ($distance == [lindex $best 0] && $unit < [lindex $best 1])} {
+              set best [list $distance $unit]
+            }
+          }
+        }
+      }
+    }
+    dict set units $name [lindex $best 1]
+  }
+  return $units
+}
+
+# The instances of every row as a dict of the row's bottom edge and a list of x, end and name,
+# sorted by x. Macros are left out, since rows stop at their halos.
+proc row_contents {} {
+  set block [ord::get_db_block]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $height} {
+      dict lappend rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  dict map {y cells} $rows { lsort -integer -index 0 $cells }
+}
+
+# The unit of a place in a row: that of the nearest cell with a unit in its row, else the nearest
+# one in the rows above and below
+proc row_unit {contents units y x} {
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set best {}
+  for {set step 0} {$step < 200} {incr step} {
+    set dy [expr {$step * $height}]
+    if {$best ne "" && $dy >= [lindex $best 0]} break
+    foreach row_y [lsort -unique [list [expr {$y - $dy}] [expr {$y + $dy}]]] {
+      if {![dict exists $contents $row_y]} continue
+      set cells [dict get $contents $row_y]
+      set at [lsearch -sorted -bisect -integer -index 0 $cells $x]
+      for {set side 0} {$side < 2} {incr side} {
+        set index [expr {$side ? $at + 1 : $at}]
+        set direction [expr {$side ? 1 : -1}]
+        while {$index >= 0 && $index < [llength $cells]} {
+          lassign [lindex $cells $index] x0 x1 name
+          if {[dict exists $units $name] && [dict get $units $name] ne ""} {
+            set distance [expr {$dy + ($x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0))}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [dict get $units $name]] }
+            break
+          }
+          incr index $direction
+        }
+      }
+    }
+  }
+  lindex $best 1
+}
+
+# Write the decaps by unit, in cells and area, with the area that fill alone holds, and the unit
+# of every standard cell and decap as a table beside the report.
+proc report_decaps {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set units [cell_units]
+  set table [open [file rootname $file].units.csv w]
+  puts $table "instance,unit"
+  dict for {name unit} $units { puts $table "$name,$unit" }
+  set counts {}
+  set areas {}
+  set fill {}
+  set contents [row_contents]
+  dict for {y cells} $contents {
+    foreach cell $cells {
+      lassign $cell x0 x1 name
+      set master [[$block findInst $name] getMaster]
+      if {[string match DECAP* [$master getName]]} {
+        set unit [row_unit $contents $units $y $x0]
+        puts $table "$name,$unit"
+        dict incr counts $unit
+        dict set areas $unit [expr {[value_or $areas $unit 0.0] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      } elseif {[string match FILLER* [$master getName]]} {
+        set unit [row_unit $contents $units $y $x0]
+        dict set fill $unit [expr {[value_or $fill $unit 0.0] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  close $table
+  set stream [open $file w]
+  puts $stream [format "%-10s %8s %10s %10s" unit decaps decap_um2 fill_um2]
+  foreach unit [lsort [dict keys [dict merge $counts $fill]]] {
+    puts $stream [format "%-10s %8d %10.1f %10.1f" [expr {$unit eq "" ? "none" : $unit}] [value_or $counts $unit 0] \
+      [value_or $areas $unit 0.0] [value_or $fill $unit 0.0]]
+  }
+  puts $stream [format "%-10s %8d %10.1f %10.1f" total [tcl::mathop::+ 0 {*}[dict values $counts]] \
+    [tcl::mathop::+ 0.0 {*}[dict values $areas]] [tcl::mathop::+ 0.0 {*}[dict values $fill]]]
+  close $stream
+  puts [string trim [exec cat $file]]
+}
+
+proc value_or {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
 # Read constraints and fail on any pattern that matches nothing, since such a line constrains less than it says.
 proc read_constraints {sdc {mode ""}} {
   set ::unmatched {}
