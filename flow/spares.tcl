@@ -104,17 +104,23 @@ while 1 {
 
 # Give each group to the unit that holds the most cell area around it. Then, while a unit's count
 # lies more than one group from its share by area, move the group whose change costs the least
-# local area from a unit above its share to one below it.
-set local_radius [expr {$spare_label_radius * $dbu}]
-set around {}
-foreach centre $all_centres index [lsearch -all $all_centres *] {
+# local area from a unit above its share to one below it that has cells within reach of the group.
+proc area_around {bins centre radius} {
+  set around {}
   dict for {key value} $bins {
     lassign $key unit bin_x bin_y
     lassign $value sum sum_x sum_y
-    if {[manhattan [expr {$sum_x / $sum}] [expr {$sum_y / $sum}] {*}$centre] <= $local_radius} {
-      dict set around $index $unit [expr {[value_or [value_or $around $index {}] $unit 0.0] + $sum}]
+    if {[manhattan [expr {$sum_x / $sum}] [expr {$sum_y / $sum}] {*}$centre] <= $radius} {
+      dict set around $unit [expr {[value_or $around $unit 0.0] + $sum}]
     }
   }
+  return $around
+}
+set around {}
+set within_reach {}
+foreach centre $all_centres index [lsearch -all $all_centres *] {
+  dict set around $index [area_around $bins $centre [expr {$spare_label_radius * $dbu}]]
+  dict set within_reach $index [area_around $bins $centre [expr {$spare_max_distance * $dbu}]]
 }
 set labels {}
 set counts {}
@@ -137,14 +143,15 @@ for {set move 0} {$move < 2 * $groups} {incr move} {
   set best {}
   dict for {index label} $labels {
     set local [dict get $around $index]
+    set reachable [dict get $within_reach $index]
     if {$under} {
-      if {$label eq $unit || [count_error $label] <= 0} continue
+      if {$label eq $unit || [count_error $label] <= 0 || [value_or $reachable $unit 0.0] == 0.0} continue
       set from $label
       set to $unit
     } else {
       if {$label ne $unit} continue
       set to [lindex [lsort -real -decreasing -index 1 [lmap candidate [lsort [dict keys $unit_area]] {
-        if {$candidate eq $unit || [count_error $candidate] >= 0} continue
+        if {$candidate eq $unit || [count_error $candidate] >= 0 || [value_or $reachable $candidate 0.0] == 0.0} continue
         list $candidate [value_or $local $candidate 0.0]
       }]] 0 0]
       if {$to eq ""} continue
