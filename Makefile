@@ -132,7 +132,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@$(call equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
 
 # Floorplan, placement and layout
-.PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad picture clean-pnr \
+.PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad check-floorplan-offchain-bad picture clean-pnr \
 	cts route eco gds handoff signoff-files route-picture readme-picture
 
 PNR_DIR := $(BUILD)/pnr
@@ -223,6 +223,23 @@ check-floorplan-bad:
 		echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
 		echo "check-floorplan-bad: the check failed, as it must"; \
+	fi
+
+# The check must fail on a functional flop off its chain, and report the spare flops apart.
+OFFCHAIN_CASE := tests/cases/floorplan_offchain
+check-floorplan-offchain-bad:
+	@echo "check-floorplan-offchain-bad: expecting a failure on $(OFFCHAIN_CASE)"
+	@if output=$$($(CHECK_FLOORPLAN) --def $(OFFCHAIN_CASE)/placed.def --chains $(OFFCHAIN_CASE)/scan_chains.csv \
+		--bumps $(OFFCHAIN_CASE)/bumps.csv --sources $(OFFCHAIN_CASE)/sources.toml); then \
+		echo "$$output"; echo "check-floorplan-offchain-bad: the check passed a bad layout"; exit 1; \
+	fi; \
+	echo "$$output"; \
+	if ! grep -q '^check_floorplan: FAIL every flop scanned: .*u_collector\.count_q' <<< "$$output"; then \
+		echo "check-floorplan-offchain-bad: the check failed, but not on the off-chain flop"; exit 1; \
+	elif ! grep -q '^check_floorplan: NOTE spare flops: 2 .*spare_collector_1_flop_0, spare_sequencer_0_flop_0' <<< "$$output"; then \
+		echo "check-floorplan-offchain-bad: the check did not report the spare flops apart"; exit 1; \
+	else \
+		echo "check-floorplan-offchain-bad: the check failed on the off-chain flop, as it must"; \
 	fi
 
 # Clock tree, with timing repaired in both modes at the slow and fast corners
@@ -376,7 +393,7 @@ signoff-files: $(SYNTH_NETLIST) $(ROUTED_DEF) $(FINAL_GDS)
 	@ls -l $^
 
 # CI: synthesis through placement, then the floorplan check
-ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-bad
+ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-bad check-floorplan-offchain-bad
 	@grep -h -E '^(worst slack|tns|Design area)' $(PNR_REPORTS)/4_place_wns.rpt $(PNR_REPORTS)/4_place_tns.rpt \
 		$(PNR_REPORTS)/4_place_area.rpt
 	@echo "ci-flow: placed DEF $(PLACED_DEF), netlist $(PLACED_NETLIST)"
@@ -404,7 +421,7 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 # an input that the check must refuse, failing if the check passes.
 .PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty ir-full-duty-case slvt-share \
 	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input clock-report-lead-bad-input \
-	ir-full-duty-bad-input
+	ir-full-duty-bad-input check-spares check-spares-bad-input
 
 CHECKS_DIR := $(BUILD)/checks
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
@@ -416,7 +433,7 @@ ROUTED_NETLIST ?= $(BUILD)/route/$(TOP).v
 CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF))
 CHECK_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
 
-checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share
+checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares
 
 # Four-state reset check, on the RTL and on the final netlist
 RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' \
@@ -524,6 +541,70 @@ ir-full-duty-bad-input:
 slvt-share:
 	python3 scripts/count_cells.py --max-slvt-percent 25 --liberty $(STD_LIBS_SS) $(SRAM_LIBS) -- $(CHECK_NETLIST)
 
+# Spare cells of the routed layout against placement, the flow's settings and the chains
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --placed-def $(PLACED_DEF)
+SPARES_DIR := $(CHECKS_DIR)/spares
+
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	$(CHECK_SPARES) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) | tee $(SPARES_DIR)/check_spares.txt
+
+# $(call spares_bad,KIND,ITEM): the check on a copy of the routed layout with one fault of
+# KIND must fail, and on ITEM. The copy of the DEF is removed once it has been read.
+define spares_bad
+	@echo "check-spares-bad-input: expecting the check to fail on $(2) ($(1))"
+	@python3 tests/cases/spares_bad/mutate.py --kind $(1) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) \
+		--out $(SPARES_DIR)/bad_$(1)
+	@if $(CHECK_SPARES) --def $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF)) \
+		--chains $(SPARES_DIR)/bad_$(1)/$(notdir $(SCAN_CHAINS)) > $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
+		echo "check-spares-bad-input: FAIL, the check passed the $(1) input"; exit 1; \
+	elif ! grep "^check_spares: FAIL $(2):" $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
+		echo "check-spares-bad-input: FAIL, the check failed the $(1) input, but not on $(2)"; exit 1; \
+	else \
+		echo "check-spares-bad-input: the check failed on $(2), as it must"; \
+	fi
+	@rm -f $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF))
+endef
+
+# The bad inputs are one spare moved by a site, one spare gate input on VSS and one spare flop in chain 0.
+check-spares-bad-input:
+	$(call spares_bad,moved,placement kept)
+	$(call spares_bad,rail,tie-offs)
+	$(call spares_bad,chain,off the chains)
+
+# Rebuild comparison
+# Two clean builds of one commit must write the same routed DEF. Set COMPARE_A
+# and COMPARE_B to the two files.
+.PHONY: compare-layouts compare-layouts-bad-input
+COMPARE_LAYOUTS = python3 scripts/compare_layouts.py
+COMPARE_DIR := $(BUILD)/compare_layouts
+COMPARE_A ?=
+COMPARE_B ?=
+
+compare-layouts:
+	$(if $(and $(COMPARE_A),$(COMPARE_B)),,$(error compare-layouts: set COMPARE_A and COMPARE_B to the two routed DEFs))
+	@mkdir -p $(COMPARE_DIR)
+	$(COMPARE_LAYOUTS) $(COMPARE_A) $(COMPARE_B) | tee $(COMPARE_DIR)/compare.txt
+
+# The bad input is the routed DEF with one standard cell moved east by one site.
+compare-layouts-bad-input:
+	@echo "compare-layouts-bad-input: expecting the comparison to fail"
+	@test -s $(ROUTED_DEF) || { echo "compare-layouts-bad-input: FAIL, no routed DEF $(ROUTED_DEF)"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	@python3 tests/cases/compare_layouts_bad/move_cell.py $(ROUTED_DEF) $(COMPARE_DIR)/moved.def | tee $(COMPARE_DIR)/moved.txt
+	@cell=$$(sed -n 's/^move_cell: moved \([^ ]*\) .*/\1/p' $(COMPARE_DIR)/moved.txt); \
+	test -n "$$cell"; \
+	if $(COMPARE_LAYOUTS) $(ROUTED_DEF) $(COMPARE_DIR)/moved.def > $(COMPARE_DIR)/bad_input.txt; then \
+		cat $(COMPARE_DIR)/bad_input.txt; echo "compare-layouts-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	fi; \
+	cat $(COMPARE_DIR)/bad_input.txt; \
+	rm -f $(COMPARE_DIR)/moved.def; \
+	if ! grep -qF "FIRST DIFFERENCE in COMPONENTS, component $$cell (" $(COMPARE_DIR)/bad_input.txt; then \
+		echo "compare-layouts-bad-input: FAIL, the comparison failed, but not on $$cell"; exit 1; \
+	else \
+		echo "compare-layouts-bad-input: the comparison failed on $$cell, as it must"; \
+	fi
+
 # End of own sign-off checks
 
 # Worst setup and hold paths of the final layout by unit, the SRAM clock arrivals,
@@ -593,7 +674,7 @@ signoff:
 	$(MAKE) signoff-files handoff || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
-	  clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input; do \
+	  clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \

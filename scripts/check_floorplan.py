@@ -36,6 +36,9 @@ class Checker:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print(f"check_floorplan: NOTE {name}: {detail}")
+
 
 def read_settings(path):
     values = {}
@@ -322,6 +325,10 @@ def check_grid(checker, settings, stripes, bumps_path, sources_path):
                    else f"{count} sources, {per_bump:.0f} a bump, each on an M9 strap of its rail")
 
 
+def named(names, shown=4):
+    return ", ".join(names[:shown]) + (f" and {len(names) - shown} more" if len(names) > shown else "")
+
+
 def check_scan(checker, settings, components, nets, chains_path):
     drivers = {net: instance for (instance, pin), net in nets.items()
                if pin == "Y" and re.match(r"(BUF|INV|HB)", components.get(instance, ("",))[0])}
@@ -361,11 +368,24 @@ def check_scan(checker, settings, components, nets, chains_path):
     plain_flops = sorted(name for name, c in components.items() if re.match(r"DFF|DHL|DLL", c[0])
                          and name != "scan_lockup_latch")
     in_chains = [row["instance"] for row in rows if row["cell"].startswith("SDFH")]
-    missing = scan_flops - set(in_chains)
     twice = len(in_chains) - len(set(in_chains))
-    checker.result("every flop scanned", not plain_flops and not missing and not twice,
-                   f"{len(plain_flops)} flops without scan, {len(missing)} scan flops off the chains, {twice} twice"
-                   if plain_flops or missing or twice else f"{len(scan_flops)} scan flops, each on one chain")
+
+    # Spare flops have their data and scan inputs tied and stay off the chains by design.
+    spares = sorted(name for name in scan_flops - set(in_chains) if name.startswith("spare_"))
+    missing = sorted(scan_flops - set(in_chains) - set(spares))
+    unscanned = []
+    if plain_flops:
+        unscanned.append(f"{len(plain_flops)} flops without scan ({named(plain_flops)})")
+    if missing:
+        unscanned.append(f"{len(missing)} scan flops off the chains ({named(missing)})")
+    if twice:
+        unscanned.append(f"{twice} scan flops twice on the chains")
+    checker.result("every flop scanned", not unscanned, ", ".join(unscanned) or
+                   f"{len(scan_flops) - len(spares)} scan flops, each on one chain"
+                   + (f", besides {len(spares)} spare flops" if spares else ""))
+    if spares:
+        checker.note("spare flops", f"{len(spares)} spare scan flops off the chains, not counted as faults: "
+                     + ", ".join(spares))
 
     faults = []
     for index, chain in chains.items():

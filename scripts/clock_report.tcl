@@ -285,7 +285,8 @@ foreach clock $clocks {
   dict set register_mean $clock $mean
   set setup_skew [expr {[dict exists $skew setup $clock] ? [dict get $skew setup $clock] : "none"}]
   set hold_skew [expr {[dict exists $skew hold $clock] ? [dict get $skew hold $clock] : "none"}]
-  set summary "$clock: [llength $registers] registers, insertion [ps $earliest] to [ps $latest] ps, mean [ps $mean] ps, spread [ps [expr {$latest - $earliest}]] ps, skew $setup_skew ps for setup and $hold_skew ps for hold"
+  set spare_flops [llength [lsearch -all -glob [lmap entry $registers { lindex $entry 1 }] {spare_*}]]
+  set summary "$clock: [llength $registers] registers ($spare_flops spare flops among them, counted in the mean), insertion [ps $earliest] to [ps $latest] ps, mean [ps $mean] ps, spread [ps [expr {$latest - $earliest}]] ps, skew $setup_skew ps for setup and $hold_skew ps for hold"
   if {[llength $macros]} {
     append summary ", [llength $macros] macros at [ps [tcl::mathfunc::min {*}$macros]] to [ps [tcl::mathfunc::max {*}$macros]] ps"
   }
