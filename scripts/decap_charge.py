@@ -18,7 +18,7 @@ def read_units(path):
     units = {}
     with path.open() as stream:
         for row in csv.DictReader(stream):
-            units[row["instance"]] = row["unit"] or "none"
+            units[row["instance"].replace("\\", "")] = row["unit"] or "none"
     if not units:
         fail(f"{path} holds no instance")
     return units
