@@ -9,16 +9,16 @@ captiva_bq,bench_peak_end_ns,9902.68
 captiva_bq,bench_peak_lane_duty_pct,75.9
 captiva_bq,bench_peak_start_ns,5636.52
 captiva_bq,bench_workload_cycles,5396
-captiva_bq,cell_area_um2,8031.26
+captiva_bq,cell_area_um2,8093.36
 captiva_bq,core_area_um2,32355.9
 captiva_bq,die_area_um2,33942.2
 captiva_bq,excepted_endpoints,370
 captiva_bq,exceptions,5
-captiva_bq,hold_slack_ns,0.017873
+captiva_bq,hold_slack_ns,0.015401
 captiva_bq,max_delays_ns,0.937
 captiva_bq,period_ns,0.937
-captiva_bq,power_mw,44.2518
-captiva_bq,setup_slack_ns,0.042837
+captiva_bq,power_mw,44.3551
+captiva_bq,setup_slack_ns,0.04104
 captiva_bq,synth_cells,47974
 captiva_bq,timed_endpoints,40188
-captiva_bq,wire_length_um,420444
+captiva_bq,wire_length_um,414785
