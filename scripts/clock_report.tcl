@@ -402,7 +402,8 @@ foreach instance [lsort [dict keys $macro_instances]] {
     continue
   }
   set lead [expr {([dict get $register_mean $clock] - $arrival) * 1e12}]
-  set line "  $pin: arrival [ps $arrival] ps, lead [format %.1f $lead] ps"
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set line "  $pin: arrival [ps $arrival] ps, slew [ps [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] ps, lead [format %.1f $lead] ps"
   if {$lead_file ne ""} {
     set target [dict get $lead_targets $instance]
     set difference [expr {$lead - $target}]
