@@ -386,6 +386,21 @@ def draw(arguments):
             text(middle.x, middle.y + (offset if edge == "south" else -offset), label)
         say(f"{len(pins)} pins on the {edge} edge: {label}")
 
+    # Mark each spare group at the middle of its cells
+    groups = collections.defaultdict(list)
+    for name, component in components.items():
+        match = re.match(r"spare_([a-z]+\d*_\d+)_", name)
+        if match:
+            box = place(component, macros, dbu)
+            groups[match.group(1)].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    painter.setPen(pen("#000000", 1))
+    painter.setBrush(pya.QBrush(pya.QColor("#ffffff")))
+    marker = font_px * 0.55
+    for points in groups.values():
+        middle = at(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        painter.drawRect(pya.QRectF(middle.x - marker / 2, middle.y - marker / 2, marker, marker))
+    say(f"{len(groups)} spare groups marked")
+
     # Write the title and legend
     title = pya.QFont(font)
     title.setPixelSize(round(font_px * 1.25))
@@ -400,6 +415,8 @@ def draw(arguments):
     y = top
     entries = [(unit, "cells") for unit in legend_units]
     entries += [("buffers, clock cells", "grey"), ("clock tree", "clock"), ("SRAM macro", "macro"), ("signal pins", "pin")]
+    if groups:
+        entries.append(("spare group", "spare"))
     for label, kind in entries:
         swatch = pya.QRectF(x, y - font_px * 0.45, font_px * 1.2, font_px * 0.9)
         if kind == "cells" or kind == "grey":
@@ -408,6 +425,10 @@ def draw(arguments):
             painter.setPen(pen("#000000", 1.2))
             painter.setBrush(pya.QBrush(pya.QColor("#eeeeee")))
             painter.drawRect(swatch)
+        elif kind == "spare":
+            painter.setPen(pen("#000000", 1))
+            painter.setBrush(pya.QBrush(pya.QColor("#ffffff")))
+            painter.drawRect(pya.QRectF(swatch.center().x - marker / 2, y - marker / 2, marker, marker))
         elif kind == "clock":
             painter.setPen(pen(CLOCK_COLOUR, 1.1))
             painter.drawLine(pya.QLineF(swatch.left, y, swatch.right, y))
