@@ -125,31 +125,34 @@ Measured drop
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 44.3 mW
-     - 1.35% (8.5 mV)
-     - 1.55% (9.8 mV)
+   * - sign-off, peak run at SS, 44.4 mW
+     - 1.46% (9.2 mV)
+     - 1.23% (7.7 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 55.8 mW
-     - 1.73% (10.9 mV)
-     - 1.97% (12.4 mV)
+   * - own check, 1.25 times peak, 55.9 mW
+     - 1.85% (11.7 mV)
+     - 1.65% (10.4 mV)
      - 3% (18.9 mV)
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit d1104db, the layout of release 1.1 (sign-off's ``ir``
+checkout of commit 0a48487, the layout of release 1.2 (sign-off's ``ir``
 check, and ``make ir-full-duty`` on its drop maps and power). The SRAMs draw
-28.2 mW of the peak run's 44.3 mW whatever the duty, and filling in the
+28.2 mW of the peak run's 44.4 mW whatever the duty, and filling in the
 lanes' and banks' idle cycles adds 0.8%. The worst VDD node lies at
-(52.4, 66.2) um, in the lanes west of the sequencer. The worst VSS node lies
-at (52.8, 193.3) um, beside the clock tree's root and the north SRAM trunk,
-which switch every cycle. Release 1.0 read 1.43% and 1.14% at peak, with its
-worst VSS node at a leaf clock buffer. Both rails are far from the limit, so the peak run settles the question of the
-grid at peak, and no bound that scales the whole block is needed.
+(117.6, 75.3) um, at a leaf clock buffer against bank 1's east halo. The
+worst VSS node at peak lies at (117.6, 122.6) um, at a leaf clock buffer
+against bank 3's south-east corner, and at 1.25 times peak at
+(117.2, 206.8) um, at an SRAM clock pad buffer in the channel beside result
+buffer 1, whose rows are new in 1.2. Release 1.1 read 1.35% and
+1.55% at peak. Both rails are far from the limit, so the peak run settles the
+question of the grid at peak, and no bound that scales the whole block is
+needed.
 
-.. image:: ../runs/ir_VDD_peak-1.1.png
+.. image:: ../runs/ir_VDD_peak-1.2.png
    :width: 240
    :alt: VDD static drop at 1.25 times peak
 
-.. image:: ../runs/ir_VSS_peak-1.1.png
+.. image:: ../runs/ir_VSS_peak-1.2.png
    :width: 240
    :alt: VSS static drop at 1.25 times peak
 

@@ -58,10 +58,10 @@ against the routed block (see Timing at the top), whose report goes to
      - the grid note
      -
 
-The routed netlist holds every cell with a logic function, the tie cells
-included, and no supply pins. It leaves out the physical-only cells, which are
-the tap cells (``TAPCELL_ASAP7_75t_R``) and the fillers (``FILLER*``). The
-kit has no decap cell, and the block uses none. Sign-off's LVS compares the
+The routed netlist holds every cell with a logic function, the tie cells and
+spare cells included, and no supply pins. It leaves out the physical-only
+cells, which are the tap cells (``TAPCELL_ASAP7_75t_R``), the decaps
+(``DECAP*``) and the fillers (``FILLER*``). Sign-off's LVS compares the
 GDS with the routed database itself, net by net, not with this netlist. An
 LVS at the top that compares against a netlist must take one with the supply
 connections and the physical-only cells, written from the routed database.
@@ -86,16 +86,16 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 233 ps after the pin at SS (178 ps at TT, 147 ps at FF),
-with 21.3 ps of skew at SS, and the ``apb_pclk`` registers 247 ps after theirs
+the ``clk`` registers 221 ps after the pin at SS (170 ps at TT, 141 ps at FF),
+with 18.2 ps of skew at SS, and the ``apb_pclk`` registers 221 ps after theirs
 at SS. These are sign-off's mean clock arrivals at the registers
 (``clock_latency_ns`` and its figures by corner), which the Liberty views carry
 in their arcs. Balance your tree to them. The project's clock report, which
-takes the late arrival alone, reads 251.9 ps at SS for ``clk``.
+takes the late arrival alone, reads 240.0 ps at SS for ``clk``.
 
 Both modes' SDC limit the slew on every clock path pin to 75 ps
 (``set_max_transition -clock_path``). Inside the block the worst clock pin
-reaches 72.7 ps at SS. Keep the edge that your tree delivers to the ``clk`` and
+reaches 67.4 ps at SS. Keep the edge that your tree delivers to the ``clk`` and
 ``apb_pclk`` pins well under that limit, because the block's root and the
 APB delay chain add their own slew to it.
 
@@ -182,10 +182,10 @@ register stage on each side at most, and the ``grp_*`` bus is the tight one.
 Timing at the top
 -----------------
 
-The block closes setup at SS with +42.8 ps and hold at FF with +17.9 ps, after
+The block closes setup at SS with +41.0 ps and hold at FF with +15.4 ps, after
 the uncertainty above. Flat timing at a top comes out a few picoseconds worse
 for hold than the block alone (4 to 6 ps has been seen in this kit), so
-+17.9 ps is what the block leaves you for flat hold. Do not spend it on a tree
++15.4 ps is what the block leaves you for flat hold. Do not spend it on a tree
 that arrives later at the block than the latencies above.
 
 The Liberty views are written from the functional SDC without the ports'
@@ -206,12 +206,64 @@ setup and hold arcs and clock-to-output arcs must lie within 2 ps of the
 routed block's own timing in OpenSTA at the same corner (plus, for
 clock-to-output, the error of reading the load table between its points).
 The 2 ps is a quarter of the hold uncertainty, and the views came within
-0.7 ps on the 1.1 layout (0.9 ps on 1.0). The check also finds no port path between the clocks at any corner,
-the pins on the edges that the plan gives, the M9 supply pins under the
+0.61 ps on the 1.2 layout (0.7 ps on 1.1, 0.9 ps on 1.0). The check also
+finds no port path between the clocks at any corner, and checks the pins on
+the edges that the plan gives, the M9 supply pins under the
 bumps of their rail, and each SDC readable alone, with every port delay at its
 budget and counted from a register at the mean clock arrival. Only the
 functional mode is compared, at port slews of 0 and 40 ps and a 5 fF load, and
 the clock's own latency and pulse-width arcs are not compared.
+
+Metal-only changes
+------------------
+
+The base layers of release 1.2 carry spare cells for a late functional fix in
+metal alone. Spare groups of 24 cells (four ``NAND2x1`` and four ``NOR2x1``,
+two each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``INVx1`` and
+``INVx3``, one ``BUFx2``, one ``BUFx4`` and two ``SDFHx1``, all LVT) are
+spread so that every standard cell lies within 30 um of a whole group. Each
+group has its own ``TIELOx1`` and ``TIEHIx1``, and its cells are named
+``spare_<unit>_<group>_<cell>`` (``spare_sequencer_3_aoi22_1``), with the
+ties ``..._tielo`` and ``..._tiehi`` on the nets ``..._lo`` and ``..._hi``.
+Every spare input is on a tie net of its group and every output is open. A
+spare flop's data, scan enable and scan input are tied low, it is in no scan
+chain, and its clock pin already hangs on a ``clk`` leaf of the tree. The
+specification's Spare cells section gives the mix and the spread, and ``make
+check-spares`` lists every group by unit.
+
+A fix must start from the routed database that a clean build of the release
+commit gives (``make eco`` on a fresh checkout writes
+``build/route/captiva_bq.odb``), never from a stored copy. Two clean builds
+of 1.2 gave the same routed layout, compared instance by instance and wire by
+wire by ``make compare-layouts``, with the thread counts that the flow pins
+(synthesis 4, placement 8, global and detailed routing 8, the other steps 4).
+A build with other thread counts can differ.
+
+Rewire the spares and change wires and vias only. A metal-only change must
+not add, remove, move, resize or refill any cell, the decaps and fillers
+included, because sign-off's ``frozen`` check with ``base_layers`` compares
+every cell and its place with the start database. The sites next to each
+spare group hold fillers only, with no metal but the rails, so the router can
+reach the spare pins on M1 and M2. Disconnect a spare input from its tie net
+before you connect it to the fix, and leave the unused inputs tied.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds spare cells and decaps to the base layers, with the RTL,
+ports, pins, modes, budgets, outline and grid of 1.1. What changes for you:
+
+* The routed netlist holds 720 spare cells and 60 tie cells more (see
+  Metal-only changes). The 60 spare flops hang on ``clk`` leaves and are in no
+  chain, so each chain keeps its 1,162 or 1,163 flops.
+* The GDS holds 36,066 decaps (7,579 um2) in the free sites. They are
+  physical-only and stay out of the netlist.
+* The ``clk`` latency falls from 233.1 to 221.3 ps at SS (177.5 to 169.9 ps
+  at TT, 146.7 to 141.2 ps at FF), and the ``apb_pclk`` latency from 247.1
+  to 221.5 ps at SS. Balance your tree to the new figures.
+* Setup at SS is +41.0 ps (+42.8 in 1.1) and hold at FF +15.4 ps (+17.9).
+* A later functional fix comes as a metal-only change on this release's base
+  layers.
 
 Changes since release 1.0
 -------------------------
@@ -342,10 +394,10 @@ Power
      - power
      - of it in the SRAMs
    * - peak draw (``+test=peak``)
-     - 44.3 mW
+     - 44.4 mW
      - 28.2 mW
    * - peak draw with every lane and bank busy each cycle, times 1.25
-     - 55.8 mW
+     - 55.9 mW
      - 35.2 mW
    * - sustained workload (``+test=workload``)
      - 44.5 mW
@@ -354,10 +406,10 @@ Power
 The peak run keeps the lanes busier (75.9% against 72.3%), but it sends a
 group every 17.8 cycles against every 10.5 in the workload, so the output
 side toggles less and the two draw nearly the same. The peak figures come from
-``make signoff`` on a clean checkout of commit d1104db (release 1.1), and the
+``make signoff`` on a clean checkout of commit 0a48487 (release 1.2), and the
 workload figure from the one on commit afb14b5 (the 1.0 layout), whose power
-check took the workload. The workload was not run again on the 1.1 layout.
-Plan the NPU's supply for 55.8 mW a copy, which is what the block's grid is
+check took the workload. The workload was not run again on the 1.1 or 1.2
+layout. Plan the NPU's supply for 55.9 mW a copy, which is what the block's grid is
 signed off at.
 
 Every power figure is an estimate, because the SRAM power is the requirements'

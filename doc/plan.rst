@@ -944,6 +944,303 @@ from y = 53.1 to 155.7 um, where their 368 pins use about one M4 track in six.
 ``rst_n`` beside it. The APB pins sit in the north-west (x = 4.2 to 24.8 um),
 and the scan pins beside the north banks and tables.
 
+Spare cells
+-----------
+
+A block in chip integration must take a late functional fix in metal alone,
+so spare cells are placed in the base layers. A typical late fix of this
+design's control logic is a changed compare, an extra enable term, a
+qualified flag or one more state bit. One spare group holds what the largest
+of these needs, and the groups are spread so that any cell has a whole group
+close by.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - the two-input terms of a compare, an enable or a flag, in either
+       polarity without an inverter
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - a two-way select in one stage, such as the next-state mux of a new
+       state bit or an enable with a hold term
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+     - two bits of a changed equality or magnitude compare
+   * - ``INVx1``, ``INVx3``
+     - 2 each
+     - polarity, and a stronger drive for a net with several loads
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater for a long net to the fix, in two drives
+   * - ``SDFHx1``
+     - 2
+     - one more state bit and a registered flag. The kit's plain flop has no
+       scan twin, so the spare flop is the scan flop that the design uses.
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the tie-offs of the group's own inputs
+
+A group is thus 24 spare cells and two ties, all in LVT, the flavour of the
+design's flops. Spare gate inputs are tied through the group's ties (NAND2,
+OAI22 and XNOR2 high, the others low) and never to a rail, and outputs are
+left unloaded. A spare flop's data, scan enable and scan input are tied low,
+and it is in no scan chain. Its clock pin is on ``clk``, because an unclocked
+register fails the constraint checks. The tree builder hangs the spare flops
+on ``clk`` leaves like any other register, and the clock report's register
+mean counts them.
+
+The placement step adds the groups once placement, its repairs and
+legalisation are done, before the clock tree. The spread aims at 30 um
+(Manhattan) from every other standard cell to the farthest cell of its
+nearest group, less 4 um for a group's own spread. It starts from the number
+of groups that makes 1.15% of the placed cells (1% with a margin for the cells
+that later steps add) and adds groups until the centres reach every cell. The centres come from a
+farthest-point cover of the placed cells, each then moved to the middle of
+the cells it covers and kept on one of them. Each group then goes
+to the unit that holds the most cell area within 12 um of it, and groups move
+between units until each unit's count lies within one of its share of the
+standard cell area, each only to a unit with cells within 30 um of it. Synthesis renames most gates, so a renamed cell belongs
+to the unit of the nearest named register through the netlist, nets of more
+than 64 pins not followed. Each group's cells take the free sites nearest its
+first flop, never within 3 um of the row points beside the SRAM clock pins,
+where the clock step puts the SRAM clock gates. They are named
+``spare_<unit>_<group>_<cell>`` (``spare_result_2_xor2_1``), placed with a
+firm status, and the gates and ties are ``dont_touch``. The flops are not,
+since a ``dont_touch`` flop stops the tree builder. No later step may move,
+size or remove a spare, and ``make check-spares`` shows on the routed layout
+that none did.
+
+The placement of release 1.2 gave 30 groups, 720 spare cells (1.41% of the
+51,205 standard cells placed at that step), and 28.5 um as the worst distance
+from a cell to a whole group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - unit
+     - cell area (um2)
+     - share
+     - groups by share
+     - groups
+   * - ``admission``
+     - 895.8
+     - 11.6%
+     - 3.49
+     - 3
+   * - ``apb``
+     - 91.7
+     - 1.2%
+     - 0.36
+     - 1
+   * - ``binning``
+     - 825.3
+     - 10.7%
+     - 3.22
+     - 3
+   * - ``collector``
+     - 1,723.7
+     - 22.4%
+     - 6.72
+     - 6
+   * - ``config``
+     - 419.3
+     - 5.5%
+     - 1.64
+     - 2
+   * - ``lane0`` to ``lane3``
+     - 163.1 to 193.3
+     - 2.1 to 2.5%
+     - 0.64 to 0.75
+     - 1, 1, 0, 1
+   * - ``output``
+     - 467.9
+     - 6.1%
+     - 1.82
+     - 2
+   * - ``result``
+     - 1,085.7
+     - 14.1%
+     - 4.23
+     - 5
+   * - ``sequencer``
+     - 1,476.0
+     - 19.2%
+     - 5.76
+     - 5
+
+The rows between two pin edges that face each other (table 3 and bank 3, and
+table 1 and bank 1) left slivers 1.3 um wide, too narrow for a spare flop,
+where the placer strung logic 40 um from any place that a group fits. Row
+pieces narrower than 3.24 um are now dropped. The 3.47 um channels beside the
+result buffers, which the former 4.32 um minimum dropped, now hold rows, so
+``u_result1``'s clock gate stands 7.6 um from its pin instead of 36.1 um.
+The clock gates of ``u_bank3`` and ``u_table3``, which stood in the sliver,
+move to 20.3 and 28.5 um from their pins.
+
+Decaps
+------
+
+Decap cells (``DECAPx10`` down to ``DECAPx1``) fill the free sites after the
+repair at global route and before the detailed route, so that the router sees
+their M1. The kit's decaps have the fillers' class (``CORE SPACER``), and
+added after routing their M1 broke spacing to the wires. Each gap takes the
+largest decaps that fit, in the flavour of its west neighbour, and fillers
+take what is left. The ECO rounds take out the fillers alone, so the decaps
+never move, and each round fills its gaps with fillers again.
+
+Two kinds of free sites are kept out of the decaps.
+
+* Hold buffers of the ECO. The ECO of release 1.1 added 1,036 hold buffers
+  (``BUFx2`` and ``BUFx4``, at most 7 sites wide) after the detailed route.
+  Each unit keeps 1.5 times its share of them in free chunks of 8 sites,
+  spread evenly over its gaps.
+* Wiring of a metal-only fix. A margin of 1.08 um (20 sites) east and west of
+  each spare group and two rows above and below it holds only fillers, whose
+  only metal is the rails, so that the router can reach the spare pins on M1
+  and M2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - unit
+     - hold buffers of the release 1.1 ECO
+     - sites kept
+   * - ``admission``
+     - 171
+     - 2,052
+   * - ``apb``
+     - 7
+     - 84
+   * - ``binning``
+     - 133
+     - 1,596
+   * - ``collector``
+     - 241
+     - 2,892
+   * - ``config``
+     - 50
+     - 600
+   * - ``lane0``
+     - 26
+     - 312
+   * - ``lane1``
+     - 5
+     - 60
+   * - ``lane2``
+     - 54
+     - 648
+   * - ``lane3``
+     - 21
+     - 252
+   * - ``output``
+     - 112
+     - 1,344
+   * - ``result``
+     - 111
+     - 1,332
+   * - ``sequencer``
+     - 105
+     - 1,260
+
+The decaps of the final layout, by the unit of the nearest cell, stand below
+beside each unit's share of the peak run's power and the charge that it draws
+from the supply each cycle (power times 0.937 ns over 0.63 V, at SS). The
+figures come from the record run of release 1.2 (a clean checkout of commit
+0a48487), from the flow's decap report and sign-off's power by instance
+(``scripts/decap_charge.py``). The decaps take 7,579 um2, 23% of the core,
+and fillers the remaining 878 um2 of free sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - unit
+     - decaps
+     - decap area (um2)
+     - peak power (mW)
+     - charge a cycle (pC)
+   * - ``admission``
+     - 3,004
+     - 465.5
+     - 1.61
+     - 2.40
+   * - ``apb``
+     - 2,358
+     - 688.7
+     - 0.06
+     - 0.08
+   * - ``binning``
+     - 3,281
+     - 592.7
+     - 1.47
+     - 2.18
+   * - ``collector``
+     - 6,742
+     - 1,329.6
+     - 3.88
+     - 5.77
+   * - ``config``
+     - 2,364
+     - 520.2
+     - 0.64
+     - 0.95
+   * - ``lane0``
+     - 1,238
+     - 277.2
+     - 0.58
+     - 0.86
+   * - ``lane1``
+     - 589
+     - 114.9
+     - 0.41
+     - 0.61
+   * - ``lane2``
+     - 674
+     - 113.4
+     - 0.53
+     - 0.79
+   * - ``lane3``
+     - 699
+     - 139.1
+     - 0.49
+     - 0.73
+   * - ``output``
+     - 2,885
+     - 664.2
+     - 1.17
+     - 1.74
+   * - ``result``
+     - 4,660
+     - 952.9
+     - 2.22
+     - 3.31
+   * - ``sequencer``
+     - 7,572
+     - 1,720.3
+     - 3.13
+     - 4.65
+   * - SRAM macros, at their specified power
+     - 0
+     - 0.0
+     - 28.00
+     - 41.64
+   * - total
+     - 36,066
+     - 7,578.6
+     - 44.19
+     - 65.72
+
+Sign-off does not analyse dynamic drop, and this project does not either, so
+no droop figure is given. The static drop is in the Captiva-BQ grid note.
+
 Power grid and bumps
 --------------------
 

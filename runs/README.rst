@@ -197,6 +197,76 @@ is the router's design area less the macros.
      - 0
      - 8,388 (flow)
 
+   * - release 1.1 record run, ``make signoff --record``, clean checkout
+     - d1104db
+     - sign-off, SIGNOFF PASS
+     - +42.8
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 8,031
+
+   * - release 1.1, ``make signoff --release`` and ``make handoff``
+     - d743c55
+     - sign-off, SIGNOFF PASS, hand-off
+     - +42.8
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 8,031
+
+   * - spares at placement on the 1.1 floorplan
+     - 85c5a85 with the flow in progress
+     - placement, stopped at the spare distance
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - spares and decaps, slivers dropped
+     - 3ecb356
+     - sign-off, SIGNOFF PASS
+     - +41.1
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 8,094
+
+   * - spare groups only to units within 30 um
+     - d3ee7ef
+     - ECO
+     - +36.2 (flow)
+     - 0
+     - +15.7 (flow)
+     - 0
+     - 0
+     - \-
+
+   * - release 1.2 record run, ``make signoff --record``, clean checkout
+     - 0a48487
+     - sign-off, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 8,093
+
+   * - release run on the 1.2 layout, ``make signoff --release`` and ``make handoff``
+     - 2c9193d
+     - sign-off, SIGNOFF PASS, hand-off
+     - +41.0
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 8,093
+
 RTL freeze
 ----------
 
@@ -226,3 +296,8 @@ Records
 - `clock-1.1.rst`: the clock rework of release 1.1, its attempts and the
   figures before and after
 - `closure-1.1.rst`: the worst paths of the 1.1 layout by class
+- `release-1.1.rst`: the release run of 1.1 and its hand-off files
+- `base-1.2.rst`: the spare cells and decaps of release 1.2, the runs that
+  settled them and the layout against 1.1's
+- `release-1.2.rst`: the release run of 1.2, the rebuild comparison and the
+  hand-off files
