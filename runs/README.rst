@@ -267,6 +267,16 @@ is the router's design area less the macros.
      - 0
      - 8,093
 
+   * - release 1.2, ``make signoff --release`` and ``make handoff``
+     - 6e50979
+     - sign-off, SIGNOFF PASS, hand-off
+     - +41.0
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 8,093
+
 RTL freeze
 ----------
 

@@ -51,6 +51,12 @@ Runs
        compare-layouts``: 133,195 components, 56,149 nets, 1,158,104 wire
        segments). Its hand-off carried the 1.1 grid note, which that commit
        still held.
+   * - release run of 1.2, the same commands, clean checkout
+     - 6e50979
+     - SIGNOFF PASS, 29 checks, ``record`` 25 of 25, every own check and bad
+       input as it must be, hand-off with the 1.2 grid note, 44 minutes.
+       Routed DEF and database equal to the record run's
+       (``runs/release-1.2.rst``).
 
 Global route
 ------------
@@ -166,12 +172,25 @@ commit 7812209, run on the record build, gives each macro pin's slew at SS.
 
 Every SRAM lead stays within -4.6 to +5.3 ps of its target at SS.
 
+Sign-off's ``structure``, ``equiv``, ``rtl`` and ``gatesim`` checks passed
+with the spare cells in the netlist and no entry for them in the
+configuration, so ``signoff/captiva_bq.toml`` gained no ``[[allow]]`` or
+``[[inserted]]`` for spares. The early sign-off of the placed layout and the
+placed netlist's equivalence proof passed with them too.
+
 What failed or went unchecked
 -----------------------------
 
 - The first placement broke the 30 um distance in the slivers, and the first
   evening of groups by unit named two groups after units with no cell near
   them. Both are fixed above, and the spare check fails on the second.
+- The spare placement snaps a cell to the site grid counted from the start
+  of its free interval. An interval that starts at the edge of a clock gate
+  keep-out is not on the grid, so a spare placed there would stand off the
+  grid. None did in this layout (the placement check after the spares and
+  sign-off's ``placement`` found every cell legal), but the flow would not
+  stop it. The fix changes the flow, so it waits for a release that may
+  change the base layers.
 - Decaps are never taken out: an ECO round removes the fillers alone and
   refills with fillers. No round of this release had to move a decap.
 - The decaps' capacitance and the dynamic drop are not analysed, by

@@ -8,11 +8,11 @@ The picture shows the routed layout of release 1.2 (the record run of commit 0a4
 
 ## Status
 
-**Release 1.2 candidate, SIGNOFF PASS under the release bars.** On a clean checkout of commit 2c9193d, which holds the 1.2 layout and its record, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command under the release bars and then the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS**, 29 checks passed with none open and `record` judged, every own check passed, and both commands exited 0, in 53 minutes. Its hand-off still carried the 1.1 grid note, so release 1.2 is to be cut from a commit that holds the 1.2 documents. `signoff/pending` is empty. Release 1.2 adds spare cells and decaps to the base layers of 1.1, with the RTL, floorplan outline and grid as they were, so that the next functional fix can be made in metal alone. Two of its own targets stay missed: clock network power and total power at peak (below). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
+**Signed off and released as 1.2** (commit 6e50979). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage from the RTL to GDS and the hand-off views, ran the sign-off command under the release bars and then the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS**, 29 checks passed with none open and `record` judged, every own check passed, and both commands exited 0 (`runs/release-1.2.rst`). `signoff/pending` is empty. Release 1.2 adds spare cells and decaps to the base layers of 1.1, with the RTL, floorplan outline and grid as they were, so that the next functional fix can be made in metal alone. Two of its own targets stay missed: clock network power and total power at peak (below). The RTL is frozen from commit 980049d on: a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-Figures for 1.2 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 2c9193d (the sign-off command and the project's own checks on that layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 0a48487, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.1 are those of its release run on commit d743c55 (`runs/release-1.1.rst`).
+Figures for 1.2 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 6e50979 (the sign-off command and the project's own checks on that layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 0a48487, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.1 are those of its release run on commit d743c55 (`runs/release-1.1.rst`).
 
 | target | limit | 1.2 | 1.1 | source |
 |---|---|---|---|---|
@@ -27,7 +27,7 @@ Figures for 1.2 come from the release run, `make signoff SIGNOFF_FLAGS=--release
 | cells | about 50,000, at most 100,000 | 47,974 at synthesis, 54,422 placed | 47,974, 54,175 | `make synth`, sign-off `placement` |
 | spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 720 in 30 groups (1.32%), worst 28.8 um, fixed where placed | none | `make check-spares` |
 | decaps | in the free sites before the detailed route | 36,066 cells, 7,579 um2 (23% of the core) | none | `build/pnr/reports/7_eco_decaps.rpt` |
-| rebuild | two clean builds give the same routed database | record and release runs equal, every cell and wire | equal | `make compare-layouts` |
+| rebuild | two clean builds give the same routed database | record run and both release runs equal, every cell and wire | equal | `make compare-layouts` |
 | SLVT share | at most 25% of instances | 1.1% | 0.9% | `make slvt-share` |
 | utilisation | 52% at the start | 52.2% at synthesis, 56.8% final | 52.2%, 56.6% | `make check-floorplan`, sign-off `placement` |
 | clock network power at peak draw, SS | below 1.0's 4.02 mW | **4.09 mW, missed** | **4.05 mW, missed** | sign-off `power` on `+test=peak` |
@@ -47,7 +47,7 @@ The two power targets stay missed, as after the three attempts of 1.1 aimed at t
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 8.5 minutes (505 s, 6 steps passed) on a clean clone of commit 816917c with an empty HOME, on this project's 15-core build machine, and runs:
+The test command is `bash .ci/run`. It took 6.8 minutes (405 s, 6 steps passed) on a clean clone of commit 6e50979 with an empty HOME, on this project's 15-core build machine while a release run shared it, and runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement with the spare cells, and the floorplan and scan check with its two bad cases
@@ -73,7 +73,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 ## Release 1.2
 
-Release 1.2 has the layout of commit 0a48487, whose record run wrote `runs/signoff.csv`, and its release run on commit 2c9193d passed under the release bars (`runs/base-1.2.rst`). Release 1.1 stays buildable from commit d743c55.
+Release 1.2 is commit 6e50979, signed off by `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS, 29 checks, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.2.rst`). Its layout is that of commit 0a48487, whose record run wrote `runs/signoff.csv`. An earlier release run on commit 2c9193d passed as well, but its hand-off carried the 1.1 grid note (`runs/base-1.2.rst`). Release 1.1 stays buildable from commit d743c55.
 
 Release 1.2 readies the base layers for a late fix made in metal alone, with the RTL, outline and grid of 1.1 (`doc/plan.rst`, Spare cells and Decaps):
 
