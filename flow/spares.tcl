@@ -232,9 +232,11 @@ proc nearest_place {x y width} {
     if {$best ne "" && $dy >= [lindex $best 0]} continue
     foreach interval $intervals {
       lassign $interval start end
-      if {$end - $start < $width} continue
-      set place [expr {min(max($x - $width / 2, $start), $end - $width)}]
-      set place [expr {$start + (($place - $start) / $site_width) * $site_width}]
+      # Snap to the site grid that every row shares, since a keep-out edge can start an interval off it.
+      set first [expr {(($start + $site_width - 1) / $site_width) * $site_width}]
+      set last [expr {(($end - $width) / $site_width) * $site_width}]
+      if {$last < $first} continue
+      set place [expr {(min(max($x - $width / 2, $first), $last) / $site_width) * $site_width}]
       set cost [expr {abs($place + $width / 2 - $x) + $dy}]
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $place $row_y] }
     }
