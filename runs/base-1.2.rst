@@ -189,8 +189,9 @@ What failed or went unchecked
   keep-out is not on the grid, so a spare placed there would stand off the
   grid. None did in this layout (the placement check after the spares and
   sign-off's ``placement`` found every cell legal), but the flow would not
-  stop it. The fix changes the flow, so it waits for a release that may
-  change the base layers.
+  have stopped it. Commit 01b11a8 snaps to the grid that all rows share. A
+  flow from placement to the ECO with it gave a routed DEF equal to the
+  release's, so the 1.2 layout rebuilds unchanged with the fix.
 - Decaps are never taken out: an ECO round removes the fillers alone and
   refills with fillers. No round of this release had to move a decap.
 - The decaps' capacitance and the dynamic drop are not analysed, by
