@@ -47,7 +47,7 @@ The two power targets stay missed, as after the three attempts of 1.1 aimed at t
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 6.8 minutes (405 s, 6 steps passed) on a clean clone of commit 6e50979 with an empty HOME, on this project's 15-core build machine while a release run shared it, and runs:
+The test command is `bash .ci/run`. It took 8 minutes (476 s, 6 steps passed) on a clean clone of commit 732682b with an empty HOME, on this project's 15-core build machine, and runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement with the spare cells, and the floorplan and scan check with its two bad cases
