@@ -9,10 +9,29 @@ SHELL := /bin/bash
 BUILD ?= build
 TOP := captiva_bq
 
+# Layout that synthesis, the checks, the views and sign-off work on: the released
+# base, or the metal-only change on it (LAYOUT=eco), whose files lie under $(BUILD)/eco
+LAYOUT ?= base
+ifeq ($(LAYOUT),eco)
+ifneq ($(BUILD),build)
+$(error LAYOUT=eco reads eco/design.json, which names its patched copies under build/eco)
+endif
+LAYOUT_DIR := $(BUILD)/eco
+DESIGN_FILE := eco/design.json
+SIGNOFF_NAME := $(TOP)_eco
+else ifeq ($(LAYOUT),base)
+LAYOUT_DIR := $(BUILD)
+DESIGN_FILE := design.json
+SIGNOFF_NAME := $(TOP)
+else
+$(error LAYOUT is base or eco, not $(LAYOUT))
+endif
+
 all: synth
 
-# Design sources, as design.json lists them
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Design sources, as the design file lists them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 CLOCK_PORTS := clk apb_pclk
 FUNC_SDC := constraints/captiva_bq_func.sdc
 SDC_FILES := constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc constraints/captiva_bq_shift.sdc
@@ -81,13 +100,13 @@ $(SRAM_LIBS): $(BUILD)/libs/inputs.sha256
 	@python3 scripts/strip_sram_power.py $(@D) $(KIT_LIB_DIR)/$(@F)
 
 # Whole design at the slow corner
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(LAYOUT_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) tools/synth.tcl tools/tools.mk
 
 synth: $(SYNTH_DIR)/count.txt $(SYNTH_DIR)/timing.txt
 
-$(SYNTH_DIR)/inputs.sha256: FORCE | $(SRAM_LIBS)
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES) | $(SRAM_LIBS)
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -121,7 +140,7 @@ $(LANE_DIR)/timing.txt: $(LANE_DIR)/bq_lane.v scripts/netlist_timing.tcl
 	@$(call netlist_timing,bq_lane,$<,$(LANE_SDC),$(STD_LIBS_SS),$@)
 
 # Synthesized netlist against the RTL
-EQ_DIR := $(BUILD)/equivalence/synth
+EQ_DIR := $(LAYOUT_DIR)/equivalence/synth
 
 equivalence: $(EQ_DIR)/pass
 
@@ -150,7 +169,7 @@ CTS_ODB := $(PNR_RESULTS)/5_cts.odb
 ROUTE_ODB := $(PNR_RESULTS)/6_route.odb
 
 # Final layout, as sign-off and the hand-off read it
-ROUTE_DIR := $(BUILD)/route
+ROUTE_DIR := $(LAYOUT_DIR)/route
 ROUTED_DEF := $(ROUTE_DIR)/$(TOP).def
 ROUTED_NETLIST := $(ROUTE_DIR)/$(TOP).v
 FINAL_ODB := $(ROUTE_DIR)/$(TOP).odb
@@ -167,6 +186,7 @@ pnr_stage = mkdir -p $(PNR_LOGS) && \
 floorplan: $(PNR_RESULTS)/3_grid.odb
 place: $(PLACED_ODB) $(PLACED_PICTURE)
 
+ifeq ($(LAYOUT),base)
 $(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
 	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST),$(ROUTER_VERSION))
 
@@ -190,6 +210,7 @@ $(PNR_DIR)/place.sha256: FORCE
 
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,4_place)
+endif
 
 # Bump map and power sources, from the settings
 bumps:
@@ -242,6 +263,8 @@ check-floorplan-offchain-bad:
 		echo "check-floorplan-offchain-bad: the check failed on the off-chain flop, as it must"; \
 	fi
 
+# The stages from the floorplan to the routed layout build the base alone.
+ifeq ($(LAYOUT),base)
 # Clock tree, with timing repaired in both modes at the slow and fast corners
 cts: $(CTS_ODB)
 
@@ -269,6 +292,7 @@ $(PNR_DIR)/eco.sha256: FORCE
 
 $(ROUTED_DEF) $(ROUTED_NETLIST) $(FINAL_ODB) &: $(ROUTE_ODB) $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,flow/eco.tcl,7_eco)
+endif
 
 # Layout picture of the routed design
 route-picture: $(ROUTED_PICTURE)
@@ -285,7 +309,7 @@ readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	test -s doc/images/captiva_bq_routed.png
 
 # GDS, merged with the kit's cell layouts
-GDS_DIR := $(BUILD)/gds
+GDS_DIR := $(LAYOUT_DIR)/gds
 FINAL_GDS := $(GDS_DIR)/$(TOP).gds
 CELL_GDS := $(foreach vt,$(VT_MIX),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -304,8 +328,8 @@ $(FINAL_GDS): $(GDS_DIR)/inputs.sha256
 
 # Hand-off views: GDS, LEF abstract, netlist, constraints by mode, Liberty and SPEF by corner,
 # the bump map and the grid note
-HANDOFF_DIR := $(BUILD)/handoff
-VIEWS_CHECK_DIR := $(BUILD)/checks/views
+HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+VIEWS_CHECK_DIR := $(LAYOUT_DIR)/checks/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
@@ -423,8 +447,8 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input clock-report-lead-bad-input \
 	ir-full-duty-bad-input check-spares check-spares-bad-input
 
-CHECKS_DIR := $(BUILD)/checks
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+CHECKS_DIR := $(LAYOUT_DIR)/checks
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The final layout once the router has written it, else the placed one
@@ -440,7 +464,7 @@ RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='
 	scripts/reset_xcheck --kit-models $(KIT_MODELS)
 
 reset-xcheck:
-	$(RESET_XCHECK) --design design.json --out $(CHECKS_DIR)/reset_xcheck/rtl
+	$(RESET_XCHECK) --design $(DESIGN_FILE) --out $(CHECKS_DIR)/reset_xcheck/rtl
 
 reset-xcheck-netlist:
 	$(RESET_XCHECK) --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/reset_xcheck/netlist
@@ -545,17 +569,21 @@ slvt-share:
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --placed-def $(PLACED_DEF)
 SPARES_DIR := $(CHECKS_DIR)/spares
 
+# On the change, the check reads the patch list and holds each listed pin's old net to the base.
+SPARES_PATCH_ARGS = $(if $(filter eco,$(LAYOUT)),--base-def $(BASE_ROUTED_DEF) --patch $(ECO_PATCH))
+SPARES_MUTATE_ARGS = $(if $(filter eco,$(LAYOUT)),--patch $(ECO_PATCH))
+
 check-spares:
 	@mkdir -p $(SPARES_DIR)
-	$(CHECK_SPARES) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) | tee $(SPARES_DIR)/check_spares.txt
+	$(CHECK_SPARES) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) $(SPARES_PATCH_ARGS) | tee $(SPARES_DIR)/check_spares.txt
 
 # $(call spares_bad,KIND,ITEM): the check on a copy of the routed layout with one fault of
 # KIND must fail, and on ITEM. The copy of the DEF is removed once it has been read.
 define spares_bad
 	@echo "check-spares-bad-input: expecting the check to fail on $(2) ($(1))"
 	@python3 tests/cases/spares_bad/mutate.py --kind $(1) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) \
-		--out $(SPARES_DIR)/bad_$(1)
-	@if $(CHECK_SPARES) --def $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF)) \
+		$(SPARES_MUTATE_ARGS) --out $(SPARES_DIR)/bad_$(1)
+	@if $(CHECK_SPARES) --def $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF)) $(SPARES_PATCH_ARGS) \
 		--chains $(SPARES_DIR)/bad_$(1)/$(notdir $(SCAN_CHAINS)) > $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
 		echo "check-spares-bad-input: FAIL, the check passed the $(1) input"; exit 1; \
 	elif ! grep "^check_spares: FAIL $(2):" $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
@@ -566,11 +594,14 @@ define spares_bad
 	@rm -f $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF))
 endef
 
-# The bad inputs are one spare moved by a site, one spare gate input on VSS and one spare flop in chain 0.
+# The bad inputs are one spare moved by a site, one spare gate input on VSS and one spare flop in
+# chain 0. On the change these fall on spares that the patch uses, and a fourth puts the first
+# spare input that the patch rewires back on its tie net.
 check-spares-bad-input:
 	$(call spares_bad,moved,placement kept)
 	$(call spares_bad,rail,tie-offs)
 	$(call spares_bad,chain,off the chains)
+	$(if $(filter eco,$(LAYOUT)),$(call spares_bad,patch_tied,patch applied))
 
 # Rebuild comparison
 # Two clean builds of one commit must write the same routed DEF. Set COMPARE_A
@@ -610,7 +641,7 @@ compare-layouts-bad-input:
 # Worst setup and hold paths of the final layout by unit, the SRAM clock arrivals,
 # and the difference to sign-off. Each mode runs in a session of its own, because
 # the port delays that count from a reference pin can't be set twice on one port.
-CLOSURE_DIR := $(BUILD)/closure
+CLOSURE_DIR := $(LAYOUT_DIR)/closure
 CLOSURE_CORNERS := SS TT FF
 CLOSURE_MODES := func shift
 CLOSURE_THREADS := 4
@@ -648,15 +679,15 @@ model:
 	bash scripts/install_deps.sh --model
 	$(MAKE) -C model/murphi MODEL_BUILD=$(abspath $(BUILD))/model
 
-# Testbench runs in the simulator, as design.json lists them
+# Testbench runs in the simulator, as the design file lists them
 .PHONY: bench
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(LAYOUT_DIR)/bench
 KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-bench:
+bench: $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(RTL_FILES) sim/macros/*.v $(KIT_CELL_MODELS) tb/bq_ref_pkg.sv tb/captiva_bq_tb.sv > $(BENCH_DIR)/files.f
-	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	@printf '%s\n' $(RTL_FILES) sim/macros/*.v $(KIT_CELL_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr '= ' '-_'); \
 	  echo "bench: $$plusargs"; \
@@ -664,19 +695,120 @@ bench:
 	  tail -1 $(BENCH_DIR)/$$name.log; \
 	done
 
-# Whole sign-off: every level from a clean checkout to GDS, the sign-off
-# command, then the project's own checks and their bad inputs. A failure of
-# one step does not stop the next, so one run shows every miss.
-.PHONY: signoff
+# Metal-only change on the released base (release 1.3)
+# The RTL and testbench changes are patches that make applies to copies under
+# $(BUILD)/eco. The layout change rewires spare cells of the rebuilt base,
+# routes only the nets whose pins change, and holds every other wire.
+# make LAYOUT=eco builds and checks it; the base rules above stay as released.
+ECO_DIR := $(BUILD)/eco
+BASE_ROUTED_DEF := $(BUILD)/route/$(TOP).def
+BASE_ROUTED_NETLIST := $(BUILD)/route/$(TOP).v
+BASE_FINAL_ODB := $(BUILD)/route/$(TOP).odb
+BASE_GDS := $(BUILD)/gds/$(TOP).gds
+ECO_BASE_DIGESTS := runs/base-1.2.sha256
+ECO_PATCH := eco/patch.csv
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+
+# The patch routes on M2 to M6, keeps a halo round every clock wire, and uses 8 threads.
+ECO_LAYERS := M2-M6
+ECO_CLOCK_HALO_UM := 0.1
+ECO_THREADS := 8
+
+.PHONY: eco-sources eco-base eco-patch-list eco-layout eco-formal eco-formal-bad-input
+
+ifeq ($(LAYOUT),eco)
+# Patched copies of the RTL and the testbench
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call stamp,$(wildcard rtl/*.sv tb/*) eco/rtl.patch eco/tb.patch)
+
+$(RTL_FILES) $(BENCH_FILES) &: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	cp -r rtl tb $(ECO_DIR)/
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/tb.patch
+	touch $(RTL_FILES) $(BENCH_FILES)
+
+eco-sources: $(RTL_FILES) $(BENCH_FILES)
+
+# The base is the release's layout as this checkout rebuilds it, never a stored one. It must
+# have the digests that a clean build of the release gave, or the change stops here.
+$(ECO_DIR)/base.sha256: FORCE
+	@$(MAKE) --no-print-directory LAYOUT=base eco gds
+	@echo "eco: checking the rebuilt base against $(ECO_BASE_DIGESTS)"
+	@cd $(dir $(BASE_ROUTED_DEF)) && sha256sum --check --strict $(abspath $(ECO_BASE_DIGESTS)) || \
+		{ echo "eco: FAIL, the rebuilt base differs from the release's digests"; exit 1; }
+	$(call stamp,$(BASE_ROUTED_DEF) $(BASE_FINAL_ODB) $(BASE_ROUTED_NETLIST) $(BASE_GDS))
+
+eco-base: $(ECO_DIR)/base.sha256
+
+# The patch list, derived again from the base and held to the committed one
+$(ECO_DIR)/patch/patch.csv: $(ECO_DIR)/base.sha256 eco/derive_patch.py $(ECO_PATCH)
+	@mkdir -p $(@D)
+	python3 eco/derive_patch.py --netlist $(BASE_ROUTED_NETLIST) --def $(BASE_ROUTED_DEF) \
+		--liberty $(STD_LIBS_SS) --out $@.new | tee $(@D)/derive_patch.log
+	@cmp -s $@.new $(ECO_PATCH) || { diff $(ECO_PATCH) $@.new | head -20; \
+		echo "eco: FAIL, $(ECO_PATCH) is not the list that eco/derive_patch.py derives from the base"; exit 1; }
+	mv $@.new $@
+
+eco-patch-list: $(ECO_DIR)/patch/patch.csv
+
+# Rewire the spares and route the changed nets, with every other net held
+$(ECO_DIR)/layout.sha256: FORCE
+	$(call stamp,eco/route_patch.tcl,$(ROUTER_VERSION) $(ECO_LAYERS) $(ECO_CLOCK_HALO_UM) $(ECO_THREADS))
+
+$(ECO_LAYOUT_DIR)/routed_scratch.def $(ECO_LAYOUT_DIR)/changed_nets.txt &: $(ECO_DIR)/patch/patch.csv $(ECO_DIR)/layout.sha256
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_BASE_ODB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_DIR)/patch/patch.csv ECO_OUT=$(ECO_LAYOUT_DIR) \
+		ECO_LAYERS=$(ECO_LAYERS) ECO_CLOCK_HALO=$(ECO_CLOCK_HALO_UM) ECO_THREADS=$(ECO_THREADS) \
+		$(ROUTER) eco/route_patch.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/route_patch.log
+
+# The patched DEF is the base's, with the changed nets' entries from the routing session
+$(ROUTED_DEF): $(ECO_LAYOUT_DIR)/routed_scratch.def eco/splice_def.py
+	@mkdir -p $(@D)
+	python3 eco/splice_def.py --base $(BASE_ROUTED_DEF) --routed $< --changed $(ECO_LAYOUT_DIR)/changed_nets.txt \
+		--out $@ | tee $(ECO_LAYOUT_DIR)/splice_def.log
+
+$(FINAL_ODB) $(ROUTED_NETLIST) &: $(ROUTED_DEF) eco/finish.tcl
+	ECO_DEF=$(ROUTED_DEF) ECO_ODB=$(FINAL_ODB) ECO_NETLIST=$(ROUTED_NETLIST) \
+		$(ROUTER) eco/finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
+
+eco: $(ROUTED_DEF) $(FINAL_ODB) $(ROUTED_NETLIST)
+endif
+
+# Whole sign-off: the released base, then the change on it, each from a clean
+# checkout to GDS, the sign-off command, then the project's own checks and their
+# bad inputs. A failure of one step does not stop the next, so one run shows
+# every miss; only a change whose layout stage fails is not signed off.
+.PHONY: signoff signoff-level
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_LOG := $(LAYOUT_DIR)/signoff.log
+LEVEL_FILES := signoff-files
+LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
+	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input
+ifeq ($(LAYOUT),eco)
+LEVEL_FILES := eco-layout signoff-files
+LEVEL_CHECKS += $(ECO_CHECKS)
+endif
+
 signoff:
 	@status=0; \
-	$(MAKE) signoff-files handoff || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
-	for target in checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
-	  clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input; do \
-	  echo "signoff: make $$target"; \
+	$(MAKE) --no-print-directory LAYOUT=base signoff-level || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco signoff-level || status=1; \
+	tail -1 $(BUILD)/signoff.log; \
+	tail -1 $(ECO_DIR)/signoff.log; \
+	exit $$status
+
+signoff-level:
+	@status=0; \
+	$(MAKE) $(LEVEL_FILES) handoff || status=1; \
+	if [ $$status -ne 0 ] && [ "$(LAYOUT)" = eco ]; then \
+		echo "signoff: the change's layout stage failed, so $(SIGNOFF_CONFIG) is not run" | tee $(SIGNOFF_LOG); exit 1; \
+	fi; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	for target in $(LEVEL_CHECKS); do \
+	  echo "signoff: make LAYOUT=$(LAYOUT) $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
-	tail -1 $(BUILD)/signoff.log; \
+	tail -1 $(SIGNOFF_LOG); \
 	exit $$status
