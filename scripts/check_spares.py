@@ -20,6 +20,16 @@ every input to a tie cell of its own group, unloaded outputs, clocked flops
 that no chain holds, the share of the standard cells, the groups of each unit
 against its cell area, and the distance from every cell to a whole group.
 Any input that is missing or can't be read fails the check.
+
+With --patch, the DEF is a layout patched in metal alone, and the patch list
+(instance,master,pin,old_net,new_net,reason) names every pin that the patch
+changes. Each listed pin must be on its new net, and the spares that the list
+names are reported apart. Their other pins, and every pin of the other spares,
+stay tied to their own group or unloaded. With --base-def, the released routed
+DEF, those pins must keep exactly their released nets, and each old net of the
+list is checked against it. The distance from every cell to a whole unused
+group is reported for the next change, but not held to spare_max_distance,
+which placement met.
 """
 
 UNITS = ("apb", "config", "binning", "admission", "sequencer", "collector", "result", "output")
@@ -28,6 +38,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+\d*(?:_\d+)?)$")
 TIES = {"tielo": "TIELOx1", "tiehi": "TIEHIx1"}
 RAILS = ("VDD", "VSS")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+SCAN_PINS = ("SE", "SI")
 MAX_FANOUT_PINS = 64
 SHOWN = 4
 
@@ -184,7 +195,7 @@ class Layout:
             match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
             if not match:
                 raise InputError(f"{path}: unreadable special net '{statement.strip()[:80]}'")
-            self.special[match.group(1)] = connections(match.group(2))
+            self.special[match.group(1).replace("\\", "")] = connections(match.group(2))
         if len(self.special) != declared:
             raise InputError(f"{path}: {len(self.special)} special nets read, {declared} declared")
 
@@ -197,6 +208,9 @@ class Layout:
             if not match:
                 raise InputError(f"{path}: unreadable net '{statement.strip()[:80]}'")
             name, rest = match.groups()
+            name = name.replace("\\", "")
+            if name in self.nets:
+                raise InputError(f"{path}: net {name} is declared twice once escapes are dropped")
             self.nets[name] = connections(rest)
             use = re.search(r"\+\s*USE\s+(\w+)", rest)
             self.net_use[name] = use.group(1) if use else "SIGNAL"
@@ -340,7 +354,8 @@ def rail_of(layout, instance, pin):
     return None
 
 
-def check_connections(checker, layout, masters, groups):
+def check_connections(checker, layout, masters, groups, patch=None):
+    listed = patch.pins if patch else {}
     if not groups:
         for name in ("tie-offs", "outputs unloaded", "flop clocks"):
             checker.result(name, False, "no spare groups to check")
@@ -362,6 +377,8 @@ def check_connections(checker, layout, masters, groups):
             if cell in TIES:
                 continue
             for pin, (direction, use) in sorted(pins.items()):
+                if (name, pin) in listed and use != "CLOCK":
+                    continue
                 rail = rail_of(layout, name, pin)
                 net = layout.pin_net.get((name, pin))
                 if direction == "OUTPUT":
@@ -395,18 +412,20 @@ def check_connections(checker, layout, masters, groups):
                     named = some([" ".join(source) for source in sources], 2) or "nothing"
                     tie_faults.append(f"{name} {pin} on {net}, driven by {named}, not by a tie cell of its group")
                     continue
-                strangers = sorted({instance for instance, _ in layout.nets[net] if instance not in own})
+                strangers = sorted({instance for instance, pin in layout.nets[net] if instance not in own
+                                    and listed.get((instance, pin), {}).get("new_net") != net})
                 if strangers:
                     shared[net] = strangers
                     continue
                 tied += 1
     tie_faults += [f"tie net {net} also reaches {some(strangers, 2)}" for net, strangers in sorted(shared.items())]
+    apart = " besides the listed pins" if listed else ""
     checker.result("tie-offs", not tie_faults,
                    f"{counted(tie_faults, 'fault')}: {some(tie_faults)}" if tie_faults else
-                   f"{tied} spare inputs, each on a net driven by a tie cell of its own group, none on a rail")
+                   f"{tied} spare inputs{apart}, each on a net driven by a tie cell of its own group, none on a rail")
     checker.result("outputs unloaded", not output_faults,
                    f"{counted(output_faults, 'spare output')} loaded: {some(output_faults)}" if output_faults else
-                   "no spare output has a load")
+                   f"no spare output{apart} has a load")
     checker.result("flop clocks", flops and not clock_faults,
                    "no spare flops found" if not flops else
                    f"{counted(clock_faults, 'spare flop')} not clocked from clk: {some(clock_faults)}"
@@ -452,7 +471,7 @@ def clock_fault(layout, masters, net):
     return "a loop"
 
 
-def check_chains(checker, path, spares, flops):
+def check_chains(checker, path, spares, flops, layout=None, masters=None, groups=None, patch=None):
     if not path.is_file():
         checker.result("off the chains", False, f"chain order {path} not found")
         return
@@ -466,9 +485,225 @@ def check_chains(checker, path, spares, flops):
     found = [f"{row['instance']} (chain {row['chain']} position {row['position']})" for row in rows
              if row["instance"] in spares or row["instance"].startswith("spare_")]
     chains = len({row["chain"] for row in rows})
-    checker.result("off the chains", not found,
-                   f"{counted(found, 'spare')} in the chains: {some(found)}" if found else
-                   f"none of {len(flops)} spare flops in {chains} chains of {len(rows)} cells")
+
+    # keep a used flop's scan pins tied and its output off every scan input
+    used = sorted(name for name in flops if patch and name in patch.spares)
+    stitched = {row["instance"] for row in rows}
+    wired = []
+    for name in used:
+        unit, group, _ = group_of(name)
+        ties = tie_nets(layout, masters, groups[(unit, group)])
+        for pin in SCAN_PINS:
+            net = net_of(layout, name, pin)
+            if net and net not in ties and not rail_of(layout, name, pin):
+                wired.append(f"{name} {pin} on {net}, not on its tie net")
+        for pin, (direction, _) in masters[layout.components[name][0]][2].items():
+            net = layout.pin_net.get((name, pin))
+            if direction == "OUTPUT" and net:
+                wired += [f"{name} {pin} drives {instance} {load}" for instance, load in layout.nets[net]
+                          if instance in stitched and load in SCAN_PINS]
+    detail = f"none of {len(flops)} spare flops in {chains} chains of {len(rows)} cells"
+    if patch:
+        detail += f", and {counted(used, 'used flop')} with tied scan pins and no scan load"
+    faults = [f"{counted(found, 'spare')} in the chains: {some(found)}"] if found else []
+    faults += [f"{counted(wired, 'used flop pin')} wired for scan: {some(wired)}"] if wired else []
+    checker.result("off the chains", not faults, ", ".join(faults) if faults else detail)
+
+
+# Patch list
+
+PATCH_FIELDS = ["instance", "master", "pin", "old_net", "new_net", "reason"]
+
+
+class Patch:
+    def __init__(self, path):
+        self.path = path
+        if not path.is_file():
+            raise InputError(f"patch list {path} not found")
+        lines = [(number, line) for number, line in enumerate(path.read_text().splitlines(), 1)
+                 if line.strip() and not line.lstrip().startswith("#")]
+        records = []
+        for number, line in lines:
+            try:
+                records.append((number, [field.strip() for field in next(csv.reader([line], strict=True))]))
+            except csv.Error as error:
+                raise InputError(f"{path} line {number} can't be read: {error}")
+        if not records or records[0][1] != PATCH_FIELDS:
+            found = ",".join(records[0][1]) if records else "nothing"
+            raise InputError(f"{path} starts with {found}, not the header {','.join(PATCH_FIELDS)}")
+
+        # keep one row a pin, with unquoted commas allowed in the reason, which comes last
+        self.rows = []
+        self.pins = {}
+        self.faults = []
+        for number, fields in records[1:]:
+            if len(fields) < len(PATCH_FIELDS):
+                raise InputError(f"{path} line {number} has {len(fields)} fields, not {len(PATCH_FIELDS)}")
+            row = dict(zip(PATCH_FIELDS, fields[:5]), reason=",".join(fields[5:]).strip(), line=number)
+            label = f"line {number}"
+            if not row["instance"] or not row["master"] or not row["pin"]:
+                self.faults.append(f"{label} lacks an instance, master or pin")
+                continue
+            if not row["reason"]:
+                self.faults.append(f"{label} ({row['instance']} {row['pin']}) gives no reason")
+            key = (row["instance"], row["pin"])
+            if key in self.pins:
+                self.faults.append(f"{label} lists {' '.join(key)} again, first on line {self.pins[key]['line']}")
+                continue
+            self.pins[key] = row
+            self.rows.append(row)
+        if not self.rows and not self.faults:
+            raise InputError(f"{path} lists no pins")
+        self.spares = defaultdict(list)
+        for row in self.rows:
+            if row["instance"].startswith("spare_"):
+                self.spares[row["instance"]].append(row)
+
+
+def group_of(name):
+    match = SPARE_NAME.match(name)
+    return (match.group(1), int(match.group(2)), match.group(3)) if match else None
+
+
+def tie_nets(layout, masters, members):
+    nets = set()
+    for cell in TIES:
+        name = members.get(cell)
+        if name not in layout.components:
+            continue
+        pins = masters.get(layout.components[name][0], (0, 0, {}, False))[2]
+        for pin, (direction, _) in pins.items():
+            if direction == "OUTPUT" and (name, pin) in layout.pin_net:
+                nets.add(layout.pin_net[(name, pin)])
+    return nets
+
+
+def net_of(layout, instance, pin):
+    return rail_of(layout, instance, pin) or layout.pin_net.get((instance, pin), "")
+
+
+def check_patch_list(checker, patch, layout, base, masters, groups):
+    faults = list(patch.faults)
+    touched = set()
+    for row in patch.rows:
+        instance, master, pin = row["instance"], row["master"], row["pin"]
+        old, new = row["old_net"], row["new_net"]
+        label = f"line {row['line']} ({instance} {pin})"
+        touched.update(net for net in (old, new) if net)
+
+        # compare the instance and pin with the layouts
+        component = layout.components.get(instance)
+        if component is None:
+            faults.append(f"{label}: no such instance in {layout.path.name}")
+            continue
+        if component[0] != master:
+            faults.append(f"{label}: master {master}, but the layout has {component[0]}")
+            continue
+        if master not in masters:
+            faults.append(f"{label}: no LEF defines {master}")
+            continue
+        if pin not in masters[master][2]:
+            faults.append(f"{label}: {master} has no signal pin {pin}")
+            continue
+        direction, use = masters[master][2][pin]
+        if base is not None:
+            if base.components.get(instance, (None,))[0] != master:
+                faults.append(f"{label}: {instance} is no {master} in the released layout")
+                continue
+            if net_of(base, instance, pin) != old:
+                faults.append(f"{label}: old net {old or 'none'}, but the released layout has "
+                              f"{net_of(base, instance, pin) or 'none'}")
+
+        # hold the nets to what a spare and a metal-only change allow
+        if not new and direction != "OUTPUT":
+            faults.append(f"{label}: input left open")
+        if new and (new.upper() in RAILS or new in layout.special):
+            faults.append(f"{label}: new net {new} is a rail")
+        if new == old:
+            faults.append(f"{label}: old and new net are both {old or 'none'}")
+        if instance.startswith("spare_"):
+            unit, group, cell = group_of(instance) or (None, None, None)
+            if (unit, group) not in groups:
+                faults.append(f"{label}: {instance} belongs to no spare group")
+            elif cell in TIES:
+                faults.append(f"{label}: tie cells keep their nets")
+            elif direction == "OUTPUT" and old:
+                faults.append(f"{label}: a spare output has no old net, not {old}")
+            elif direction != "OUTPUT" and use != "CLOCK" and \
+                    old not in tie_nets(base or layout, masters, groups[(unit, group)]):
+                faults.append(f"{label}: old net {old or 'none'} is no tie net of spare_{unit}_{group}")
+
+    cells = {row["instance"] for row in patch.rows}
+    ties = set().union(*(tie_nets(base or layout, masters, members) for members in groups.values()))
+    figures = (f"{counted(patch.rows, 'pin')} of {counted(len(patch.spares), 'spare')} and "
+               f"{counted(len(cells) - len(patch.spares), 'other cell')}, {counted(touched, 'net')} touched "
+               f"({counted(touched & ties, 'tie net')}")
+    if base is not None:
+        figures += f", {len([net for net in touched if net not in base.nets])} new)"
+        figures += ", old nets as in the released layout"
+    else:
+        figures += "), old nets of the spares against their tie nets only"
+    checker.result("patch list", patch.rows and not faults,
+                   f"{counted(faults, 'fault')}: {some(faults)}" if faults else figures)
+
+
+# Report each used spare and hold every listed pin to its new net.
+def check_patch_applied(checker, patch, layout, masters):
+    faults = []
+    for row in patch.rows:
+        instance, pin, new = row["instance"], row["pin"], row["new_net"]
+        if instance not in layout.components:
+            faults.append(f"{instance} missing")
+            continue
+        found = net_of(layout, instance, pin)
+        if found != new:
+            faults.append(f"{instance} {pin} on {found or 'nothing'}, not {new or 'nothing'}")
+    for net in sorted({row["new_net"] for row in patch.rows if row["new_net"]}):
+        count = len(drivers(layout, masters, net))
+        if count != 1 and net in layout.nets:
+            faults.append(f"{net} has {count} drivers")
+
+    used_groups = {group_of(name)[:2] for name in patch.spares if group_of(name)}
+    say(f"used spares: {counted(len(patch.spares), 'spare')} of {counted(len(used_groups), 'group')}")
+    for name, rows in sorted(patch.spares.items()):
+        master = layout.components.get(name, ("missing",))[0]
+        listed = []
+        for row in rows:
+            found = net_of(layout, name, row["pin"])
+            was = f"was {row['old_net']}" if row["old_net"] else "was unloaded"
+            where = found or "nothing"
+            if found != row["new_net"]:
+                where += f", listed {row['new_net'] or 'nothing'}"
+            listed.append(f"{row['pin']} on {where} ({was})")
+        kept = sorted(set(masters.get(master, (0, 0, {}, False))[2]) - {row["pin"] for row in rows})
+        say(f"  {name} {master}: {'; '.join(listed)}" + (f"; {', '.join(kept)} kept" if kept else ""))
+    others = [row for row in patch.rows if row["instance"] not in patch.spares]
+    if others:
+        say(f"other cells in the patch: {counted(len({row['instance'] for row in others}), 'cell')}")
+    for row in others:
+        say(f"  {row['instance']} {row['master']}: {row['pin']} on "
+            f"{net_of(layout, row['instance'], row['pin']) or 'nothing'} (was {row['old_net'] or 'open'})")
+
+    checker.result("patch applied", patch.rows and not faults,
+                   f"{counted(faults, 'fault')}: {some(faults)}" if faults else
+                   f"every one of {counted(patch.rows, 'listed pin')} on its new net, each net with one driver")
+
+
+# Hold every spare pin that the list leaves alone to its net in the released layout.
+def check_unlisted(checker, patch, layout, base, masters):
+    faults = []
+    checked = 0
+    for name, (master, *_) in sorted(spares_of(base).items()):
+        for pin in sorted(masters.get(master, (0, 0, {}, False))[2]):
+            if (name, pin) in patch.pins:
+                continue
+            checked += 1
+            before, after = net_of(base, name, pin), net_of(layout, name, pin)
+            if before != after:
+                faults.append(f"{name} {pin} on {after or 'nothing'}, released on {before or 'nothing'}")
+    checker.result("unlisted pins kept", checked and not faults,
+                   f"{counted(faults, 'spare pin')} changed but not listed: {some(faults)}" if faults else
+                   f"{checked} spare pins that the list leaves alone, each on its net of the released layout")
 
 
 # Units of the standard cells
@@ -546,7 +781,23 @@ def cell_units(layout, masters, cells, centres):
 
 # Count, proportion, region and distance
 
-def check_layout_share(checker, settings, layout, masters, groups):
+# Worst and mean distance from the cells to the nearest group
+def farthest(cells, centres, reach, limit):
+    worst = (-1.0, None)
+    total = 0.0
+    beyond = 0
+    for name in cells:
+        x, y = centres[name]
+        u, v = x + y, x - y
+        nearest = min(max(u - low_u, high_u - u, v - low_v, high_v - v) for low_u, high_u, low_v, high_v in reach)
+        total += nearest
+        beyond += nearest > limit
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    return worst[0], worst[1], total / len(cells), beyond
+
+
+def check_layout_share(checker, settings, layout, masters, groups, used=()):
     units_dbu = layout.units
     standard = {name: c for name, c in layout.components.items() if is_standard(c[0], masters)}
     unknown = sorted({c[0] for c in standard.values() if c[0] not in masters})
@@ -636,30 +887,52 @@ def check_layout_share(checker, settings, layout, masters, groups):
     if not members:
         checker.result("spare distance", False, "no spare groups")
         return
-    reach = []
-    for points in members.values():
+    reach = {}
+    for key, points in members.items():
         sums = [x + y for x, y in points]
         differences = [x - y for x, y in points]
-        reach.append((min(sums), max(sums), min(differences), max(differences)))
+        reach[key] = (min(sums), max(sums), min(differences), max(differences))
     limit = settings["max_distance"]
-    worst = (-1.0, None)
-    total_distance = 0.0
-    beyond = 0
-    for name in cells:
-        x, y = centres[name]
-        u, v = x + y, x - y
-        nearest = min(max(u - low_u, high_u - u, v - low_v, high_v - v) for low_u, high_u, low_v, high_v in reach)
-        total_distance += nearest
-        beyond += nearest > limit
-        if nearest > worst[0]:
-            worst = (nearest, name)
-    worst_distance, worst_name = worst
+    worst_distance, worst_name, mean, beyond = farthest(cells, centres, reach.values(), limit)
     x, y = centres[worst_name]
     figures = (f"worst {worst_distance:.1f} um from {worst_name} ({units[worst_name]}, at {x:.1f}, {y:.1f}), "
-               f"mean {total_distance / len(cells):.1f} um, at most {limit:g} um")
+               f"mean {mean:.1f} um, at most {limit:g} um")
     if beyond:
         figures = f"{counted(beyond, 'cell')} farther than {limit:g} um from a whole group, {figures}"
     checker.result("spare distance", not beyond, figures)
+    if used:
+        report_pool(settings, gates, used, reach, cells, centres, units)
+
+
+# Spares left for the next change. The distance to a whole unused group is a record only,
+# because a patch that uses the one group near some cells would otherwise fail, though the
+# rest of that group is still there.
+def report_pool(settings, gates, used, reach, cells, centres, units):
+    left = defaultdict(int)
+    size = defaultdict(int)
+    taken = defaultdict(int)
+    for name in gates:
+        unit, group, cell = group_of(name)
+        size[(unit, group)] += 1
+        if name in used:
+            taken[(unit, group)] += 1
+        else:
+            left[re.sub(r"_\d+$", "", cell)] += 1
+    say(f"pool left: {sum(left.values())} of {len(gates)} spares unused, by kind "
+        + ", ".join(f"{kind} {count}" for kind, count in sorted(left.items())))
+    partial = [f"spare_{unit}_{group} {size[(unit, group)] - count} of {size[(unit, group)]}"
+               for (unit, group), count in sorted(taken.items())]
+    whole = {key: extent for key, extent in reach.items() if not taken[key]}
+    say(f"pool left: unused by group {', '.join(partial)}, and {len(whole)} of {len(reach)} groups whole")
+    if not whole:
+        say("pool left: no whole group remains")
+        return
+    limit = settings["max_distance"]
+    worst_distance, worst_name, mean, beyond = farthest(cells, centres, whole.values(), limit)
+    x, y = centres[worst_name]
+    say(f"pool left: worst {worst_distance:.1f} um from {worst_name} ({units[worst_name]}, at {x:.1f}, {y:.1f}) "
+        f"to a whole unused group, mean {mean:.1f} um, {counted(beyond, 'cell')} beyond {limit:g} um; "
+        f"recorded, not held to the limit")
 
 
 def main():
@@ -670,7 +943,11 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="chain order from the stitch")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
+    parser.add_argument("--patch", type=Path, help="pins that a metal-only patch rewires, with --def the patched DEF")
+    parser.add_argument("--base-def", type=Path, help="released routed DEF that the patch starts from")
     args = parser.parse_args()
+    if args.base_def and not args.patch:
+        parser.error("--base-def needs --patch")
     start = time.monotonic()
     checker = Checker()
 
@@ -702,6 +979,19 @@ def main():
         placed = Layout(args.placed_def)
     except (InputError, OSError, UnicodeDecodeError) as error:
         checker.result("placed DEF", False, str(error))
+    patch = base = None
+    if args.patch:
+        try:
+            say(f"reading {args.patch}")
+            patch = Patch(args.patch)
+        except (InputError, OSError, UnicodeDecodeError) as error:
+            checker.result("patch list", False, str(error))
+    if args.base_def:
+        try:
+            say(f"reading {args.base_def}")
+            base = Layout(args.base_def)
+        except (InputError, OSError, UnicodeDecodeError) as error:
+            checker.result("released DEF", False, str(error))
     say(f"{len(routed.components)} components, {len(routed.nets)} nets, {len(spares_of(routed))} spares")
     if settings is None:
         checker.result("spare groups", False, "not checked without the spare settings")
@@ -713,9 +1003,16 @@ def main():
         check_placement(checker, placed, routed)
     else:
         checker.result("placement kept", False, "not checked without the placed DEF")
-    flops = check_connections(checker, routed, masters, groups)
-    check_chains(checker, args.chains, set(spares_of(routed)), flops)
-    check_layout_share(checker, settings, routed, masters, groups)
+    if patch is not None:
+        check_patch_list(checker, patch, routed, base, masters, groups)
+        check_patch_applied(checker, patch, routed, masters)
+        if base is not None:
+            check_unlisted(checker, patch, routed, base, masters)
+    elif args.patch:
+        checker.result("patch applied", False, "not checked without a readable patch list")
+    flops = check_connections(checker, routed, masters, groups, patch)
+    check_chains(checker, args.chains, set(spares_of(routed)), flops, routed, masters, groups, patch)
+    check_layout_share(checker, settings, routed, masters, groups, set(patch.spares) if patch else ())
     finish()
 
 
