@@ -639,8 +639,9 @@ compare-layouts-bad-input:
 # End of own sign-off checks
 
 # Worst setup and hold paths of the final layout by unit, the SRAM clock arrivals,
-# and the difference to sign-off. Each mode runs in a session of its own, because
-# the port delays that count from a reference pin can't be set twice on one port.
+# the hold buffer census and the difference to sign-off. Each mode runs in a session
+# of its own, because the port delays that count from a reference pin can't be set
+# twice on one port.
 CLOSURE_DIR := $(LAYOUT_DIR)/closure
 CLOSURE_CORNERS := SS TT FF
 CLOSURE_MODES := func shift
@@ -655,12 +656,26 @@ CLOSURE_SRAM_LEADS ?= flow/sram_leads.csv
 CLOSURE_RUNS := $(foreach corner,$(CLOSURE_CORNERS),$(foreach mode,$(CLOSURE_MODES),closure-report-$(mode)-$(corner)))
 closure_mode = $(word 1,$(subst -, ,$*))
 closure_corner = $(word 2,$(subst -, ,$*))
-.PHONY: closure-report $(CLOSURE_RUNS)
 
-closure-report: $(CLOSURE_RUNS)
+# The census of the hold buffers needs no parasitics, and whether a path is timed is the
+# same at every corner. The timer confirms the census of a sample of the buffers.
+CLOSURE_HOLD_CELLS := hold*
+CLOSURE_HOLD_CORNER := FF
+CLOSURE_HOLD_SAMPLE := 100
+CLOSURE_CENSUS_RUNS := $(CLOSURE_MODES:%=closure-hold-census-%)
+HOLD_CENSUS_BAD_DIR := $(CLOSURE_DIR)/hold_census_bad
+.PHONY: closure-report $(CLOSURE_RUNS) $(CLOSURE_CENSUS_RUNS) closure-hold-census-bad-input
+
+# $(call hold_census,MODE,NETLIST,OUT): the hold buffer census of one mode, in OUT/hold_MODE
+hold_census = CLOSURE_TOP=$(TOP) CLOSURE_MODE=$(1) CLOSURE_LIBS="$(STD_LIBS_$(CLOSURE_HOLD_CORNER)) $(SRAM_LIBS)" \
+	CLOSURE_NETLIST=$(2) CLOSURE_SDC=constraints/$(TOP)_$(1).sdc CLOSURE_HOLD_CELLS='$(CLOSURE_HOLD_CELLS)' \
+	CLOSURE_HOLD_SAMPLE=$(CLOSURE_HOLD_SAMPLE) CLOSURE_OUT=$(3) \
+	sta -threads $(CLOSURE_THREADS) -no_splash -exit scripts/hold_census.tcl
+
+closure-report: $(CLOSURE_RUNS) $(CLOSURE_CENSUS_RUNS)
 	python3 scripts/closure_classes.py --runs $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
 		--signoff $(CLOSURE_SIGNOFF) --def $(CLOSURE_DEF) $(if $(CLOSURE_SRAM_LEADS),--leads $(CLOSURE_SRAM_LEADS)) \
-		--out $(CLOSURE_DIR)/tables.rst
+		--hold-census func shift --hold-cells '$(CLOSURE_HOLD_CELLS)' --out $(CLOSURE_DIR)/tables.rst
 
 $(CLOSURE_RUNS): closure-report-%: $(SRAM_LIBS)
 	@mkdir -p $(CLOSURE_DIR)
@@ -669,6 +684,30 @@ $(CLOSURE_RUNS): closure-report-%: $(SRAM_LIBS)
 		CLOSURE_SPEF=$(subst %,$(closure_corner),$(CLOSURE_SPEF)) CLOSURE_SDC=constraints/$(TOP)_$(closure_mode).sdc \
 		CLOSURE_SETUP_BELOW=$(CLOSURE_SETUP_BELOW) CLOSURE_HOLD_BELOW=$(CLOSURE_HOLD_BELOW) \
 		CLOSURE_OUT=$(CLOSURE_DIR) sta -threads $(CLOSURE_THREADS) -no_splash -exit scripts/closure_report.tcl 2>&1 | tee $(CLOSURE_DIR)/$*.log
+
+$(CLOSURE_CENSUS_RUNS): closure-hold-census-%: $(SRAM_LIBS)
+	@mkdir -p $(CLOSURE_DIR)
+	$(call hold_census,$*,$(CLOSURE_NETLIST),$(CLOSURE_DIR)) 2>&1 | tee $(CLOSURE_DIR)/hold-census-$*.log
+
+# The bad input is the routed netlist with the output of one hold buffer moved onto a net without loads.
+closure-hold-census-bad-input: $(SRAM_LIBS)
+	@echo "closure-hold-census-bad-input: expecting the census to fail"
+	@test -s $(CLOSURE_NETLIST) || { echo "closure-hold-census-bad-input: FAIL, no routed netlist $(CLOSURE_NETLIST)"; exit 1; }
+	@rm -rf $(HOLD_CENSUS_BAD_DIR)
+	@mkdir -p $(HOLD_CENSUS_BAD_DIR)
+	@python3 tests/cases/hold_census_bad/cut_output.py $(CLOSURE_NETLIST) $(HOLD_CENSUS_BAD_DIR)/$(TOP).v | tee $(HOLD_CENSUS_BAD_DIR)/cut.txt
+	@buffer=$$(sed -n 's/^cut_output: cut \([^ ]*\) .*/\1/p' $(HOLD_CENSUS_BAD_DIR)/cut.txt); \
+	test -n "$$buffer"; \
+	if $(call hold_census,func,$(HOLD_CENSUS_BAD_DIR)/$(TOP).v,$(HOLD_CENSUS_BAD_DIR)) > $(HOLD_CENSUS_BAD_DIR)/census.log 2>&1; then \
+		echo "closure-hold-census-bad-input: FAIL, the census passed a bad input"; exit 1; \
+	elif ! grep -qF "hold_census: FAIL, $$buffer drives nothing" $(HOLD_CENSUS_BAD_DIR)/census.log; then \
+		tail -5 $(HOLD_CENSUS_BAD_DIR)/census.log; \
+		echo "closure-hold-census-bad-input: FAIL, the census failed, but not on $$buffer"; exit 1; \
+	else \
+		grep -F "hold_census: FAIL" $(HOLD_CENSUS_BAD_DIR)/census.log; \
+		echo "closure-hold-census-bad-input: the census failed on $$buffer, as it must"; \
+	fi
+	@rm -f $(HOLD_CENSUS_BAD_DIR)/$(TOP).v
 
 clean:
 	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/equivalence
@@ -785,7 +824,8 @@ SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_LOG := $(LAYOUT_DIR)/signoff.log
 LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
-	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input
+	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
+	closure-hold-census-bad-input
 ifeq ($(LAYOUT),eco)
 LEVEL_FILES := eco-layout signoff-files
 LEVEL_CHECKS += $(ECO_CHECKS)

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import hashlib
 import json
 import re
@@ -14,6 +15,19 @@ from pathlib import Path
 SRAM_SLACKS = ["read_setup_ps", "write_setup_ps", "read_hold_ps", "write_hold_ps"]
 ENDPOINT_COLUMNS = ["check", "slack_ps", "startpoint", "endpoint", "start_unit", "end_unit"]
 REPAIR_PREFIXES = ["hold", "rebuffer", "split", "wire", "load_slew"]
+CENSUS_COLUMNS = ["buffer", "cell", "endpoints", "endpoint_kinds", "timed_kinds", "start_units", "end_units",
+                  "first_endpoint"]
+CENSUS_SHARED = ["cell", "endpoints", "endpoint_kinds", "start_units", "end_units", "first_endpoint"]
+FUNCTIONAL_KINDS = {"D", "latch D", "clock gate enable", "SRAM input", "output port"}
+SHIFT_KINDS = {"SI", "scan port"}
+CENSUS_CLASSES = [
+    "functional only",
+    "scan shift only",
+    "both",
+    "functional pins, hold timed in shift mode only",
+    "other timed paths only",
+    "no timed hold path",
+]
 
 
 def say(text):
@@ -108,6 +122,61 @@ def class_table(rows):
     return classes
 
 
+def kinds(text):
+    return {kind for kind in text.split(", ") if kind}
+
+
+def census_class(func_row, shift_row):
+    """Which paths a hold buffer serves: functional ones timed in the functional mode, shift ones in the shift mode."""
+    functional = bool(kinds(func_row["timed_kinds"]) & FUNCTIONAL_KINDS)
+    shift = bool(kinds(shift_row["timed_kinds"]) & SHIFT_KINDS)
+    if functional and shift:
+        return "both"
+    if functional:
+        return "functional only"
+    if shift:
+        return "scan shift only"
+    if kinds(shift_row["timed_kinds"]) & FUNCTIONAL_KINDS:
+        return "functional pins, hold timed in shift mode only"
+    if kinds(func_row["timed_kinds"]) | kinds(shift_row["timed_kinds"]):
+        return "other timed paths only"
+    return "no timed hold path"
+
+
+def layout_components(path, pattern):
+    """{name: master} of the DEF components whose names match the pattern."""
+    found = {}
+    inside = False
+    with path.open() as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                return found
+            fields = line.split()
+            if len(fields) >= 3 and fields[0] == "-":
+                name = fields[1].replace("\\", "")
+                if fnmatch.fnmatchcase(name, pattern):
+                    found[name] = fields[2]
+    fail(f"{path} has no complete COMPONENTS section")
+
+
+def census_table(members, labels, classes):
+    """Rows of buffer counts by label and class, largest first, and a row of all buffers. A buffer counts
+    once in the row of each of its labels."""
+    counts = {}
+    for name, member_class in classes.items():
+        for label in labels(members[name]):
+            row = counts.setdefault(label, {})
+            row[member_class] = row.get(member_class, 0) + 1
+    present = [name for name in CENSUS_CLASSES if name in classes.values()]
+    rows = sorted(counts.items(), key=lambda item: (-sum(item[1].values()), item[0]))
+    table = [[label, *(str(row.get(name, 0)) for name in present), str(sum(row.values()))] for label, row in rows]
+    table.append(["all buffers", *(str(list(classes.values()).count(name)) for name in present), str(len(classes))])
+    return present, table
+
+
 def literal(name):
     return f"``{name}``"
 
@@ -129,6 +198,9 @@ def main():
     parser.add_argument("--leads", type=Path, help="target lead of each SRAM, a CSV of instance,lead_ps")
     parser.add_argument("--signoff", type=Path, required=True, help="report.json of the sign-off run")
     parser.add_argument("--def", dest="layout", type=Path, help="routed DEF, to see that sign-off judged the same layout")
+    parser.add_argument("--hold-census", nargs=2, metavar=("FUNCTIONAL", "SHIFT"),
+                        help="functional and shift modes of the hold buffer census, in the runs' hold_MODE folders")
+    parser.add_argument("--hold-cells", default="hold*", help="name pattern of the hold buffers")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText tables")
     args = parser.parse_args()
 
@@ -228,6 +300,94 @@ def main():
     lines += list_table(["instance names", "instances", "buffers", "inverters"], table)
     say(f"{first['hold'][0]} hold buffers, {repair_total[0]} other repair instances "
         f"({repair_total[1]} buffers, {repair_total[2]} inverters)")
+
+    # Take the census of the hold buffers
+    if args.hold_census:
+        census = {}
+        samples = {}
+        for mode in args.hold_census:
+            table = args.runs / f"hold_{mode}" / "buffers.tsv"
+            rows = read_table(table, CENSUS_COLUMNS)
+            census[mode] = {row["buffer"]: row for row in rows}
+            if len(census[mode]) != len(rows):
+                fail(f"{table} lists a buffer twice")
+            for row in rows:
+                if not kinds(row["endpoint_kinds"]) or int(number(row, "endpoints", table)) < 1:
+                    fail(f"{table}: {row['buffer']} reaches no endpoint")
+                if not kinds(row["timed_kinds"]) <= kinds(row["endpoint_kinds"]):
+                    fail(f"{table}: {row['buffer']} is timed to kinds outside its fan-out")
+            samples[mode] = read_table(args.runs / f"hold_{mode}" / "sample.tsv",
+                                       ["buffer", "timed_endpoints", "timed_kinds"])
+        functional, shift = (census[mode] for mode in args.hold_census)
+        if sorted(functional) != sorted(shift):
+            fail(f"the census of mode {args.hold_census[0]} and of mode {args.hold_census[1]} list other buffers")
+        for name, row in functional.items():
+            for column in CENSUS_SHARED:
+                if row[column] != shift[name][column]:
+                    fail(f"{name}: {column} is '{row[column]}' in mode {args.hold_census[0]}, "
+                         f"'{shift[name][column]}' in mode {args.hold_census[1]}")
+        if args.hold_cells == "hold*" and len(functional) != first["hold"][0]:
+            fail(f"the census lists {len(functional)} hold buffers, the runs count {first['hold'][0]}")
+        holder = "netlist"
+        if args.layout:
+            if not args.layout.is_file():
+                fail(f"{args.layout} is missing")
+            placed = layout_components(args.layout, args.hold_cells)
+            if placed != {name: row["cell"] for name, row in functional.items()}:
+                missing = sorted(set(functional) - set(placed))[:3]
+                extra = sorted(set(placed) - set(functional))[:3]
+                fail(f"the layout holds {len(placed)} cells named {args.hold_cells}, the netlist {len(functional)}; "
+                     f"such as {missing} only in the netlist and {extra} only in the layout, or another cell")
+            say(f"the layout places the same {len(placed)} hold buffers as the netlist")
+            holder = "layout"
+        classes = {name: census_class(row, shift[name]) for name, row in functional.items()}
+
+        title = "Hold buffers by the paths they serve"
+        lines += [title, "^" * len(title), ""]
+        lines += [f"The {holder} holds {len(classes)} hold buffers (cells named ``{args.hold_cells}``). "
+                  f"A buffer serves a path that runs through it to a timing endpoint: functional paths end at D pins, SRAM inputs, "
+                  f"clock gate enables and output ports and count where mode {args.hold_census[0]} times their hold, "
+                  f"shift paths end at SI pins and scan ports and count where mode {args.hold_census[1]} times it.", ""]
+        table = [[name, str(list(classes.values()).count(name)),
+                  f"{100.0 * list(classes.values()).count(name) / len(classes):.1f}"]
+                 for name in CENSUS_CLASSES if name in classes.values()]
+        table.append(["all", str(len(classes)), "100.0"])
+        lines += list_table(["class", "buffers", "share (%)"], table, [50, 15, 15])
+
+        title = "Hold buffers by endpoint kind and mode"
+        lines += [title, "^" * len(title), ""]
+        lines += ["Each row counts the buffers through which the mode times hold paths to endpoints of the kind. "
+                  "A buffer with endpoints of several kinds counts in each of their rows.", ""]
+        table = []
+        for kind in sorted(set().union(*(kinds(row["endpoint_kinds"]) for row in functional.values()))):
+            reached = sum(kind in kinds(row["endpoint_kinds"]) for row in functional.values())
+            timed = [sum(kind in kinds(census[mode][name]["timed_kinds"]) for name in functional)
+                     for mode in args.hold_census]
+            table.append([kind, str(reached), *(str(count) for count in timed)])
+        header = ["endpoint kind", "buffers reaching it", *(f"timed in {mode}" for mode in args.hold_census)]
+        lines += list_table(header, table)
+
+        present, table = census_table(functional, lambda row: [row["endpoint_kinds"]], classes)
+        title = "Hold buffers by endpoint kind and class"
+        lines += [title, "^" * len(title), ""]
+        lines += list_table(["endpoint kinds", *present, "buffers"], table)
+
+        for end, column in (("end", "end_units"), ("start", "start_units")):
+            def units(row):
+                return sorted({fold(unit) for unit in row[column].split(", ") if unit}) or ["none"]
+
+            present, table = census_table(functional, units, classes)
+            title = f"Hold buffers by the unit at the {end} of their paths"
+            lines += [title, "^" * len(title), ""]
+            if end == "start":
+                lines += ["A buffer whose paths start in several units counts in the row of each.", ""]
+            lines += list_table([f"{end} unit", *present, "buffers"], table)
+
+        checked = ", ".join(f"{len(samples[mode])} in mode {mode}" for mode in args.hold_census)
+        lines += [f"The timer listed the timed paths through a sample of the buffers ({checked}) and agreed with "
+                  f"the census on each.", ""]
+        for name in CENSUS_CLASSES:
+            say(f"hold buffers, {name}: {list(classes.values()).count(name)}")
 
     # Table the SRAM clock arrivals
     mode = args.clock_mode
