@@ -812,7 +812,27 @@ $(FINAL_ODB) $(ROUTED_NETLIST) &: $(ROUTED_DEF) eco/finish.tcl
 		$(ROUTER) eco/finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
 
 eco: $(ROUTED_DEF) $(FINAL_ODB) $(ROUTED_NETLIST)
+
+# The patched counters' proof joins the change's own checks
+checks: eco-formal
 endif
+
+# Proof of the patched counters: stop at all ones, clear when a configuration takes effect
+# and at a core reset, hold without an event, and the other three counters still wrap
+ECO_FORMAL_DIR := $(ECO_DIR)/formal
+
+eco-formal:
+	@$(MAKE) --no-print-directory LAYOUT=eco eco-sources
+	eco/formal/run.sh $(ECO_DIR)/rtl $(ECO_FORMAL_DIR)/patched
+
+# The release 1.2 counters wrap and ignore a configuration taking effect, so the proof must
+# end on a counterexample (exit 1). An error or an undecided proof (exit 2) fails the target.
+eco-formal-bad-input:
+	@status=0; eco/formal/run.sh rtl $(ECO_FORMAL_DIR)/release-1.2 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "eco-formal-bad-input: FAIL, expected a counterexample on rtl/, got exit $$status"; exit 1; \
+	fi; \
+	echo "eco-formal-bad-input: the release 1.2 RTL fails the proof, as it must"
 
 # Whole sign-off: the released base, then the change on it, each from a clean
 # checkout to GDS, the sign-off command, then the project's own checks and their
@@ -826,6 +846,7 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
+ECO_CHECKS := eco-formal-bad-input
 ifeq ($(LAYOUT),eco)
 LEVEL_FILES := eco-layout signoff-files
 LEVEL_CHECKS += $(ECO_CHECKS)
