@@ -815,6 +815,85 @@ eco: $(ROUTED_DEF) $(FINAL_ODB) $(ROUTED_NETLIST)
 
 # The patched counters' proof joins the change's own checks
 checks: eco-formal
+
+# Clock pins of the metal-only change against the base
+# Both layouts are extracted here with the kit's rules and never read with the sign-off
+# parasitics, so that a move comes from the layout and not from two different extractions.
+# The SRAM leads are reported but not judged, because the sign-off check judges them on the
+# sign-off parasitics, and this comparison holds every SRAM clock pin to the tolerance anyway.
+ECO_CLOCK_DIR := $(ECO_DIR)/clock
+ECO_CLOCK_TOLERANCE_PS := 0.5
+ECO_CLOCK_JOBS := 4
+ECO_CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)-$(mode)))
+ECO_CLOCK_INPUTS := scripts/clock_report.tcl $(SDC_FILES) $(SRAM_LIBS) $(CLOCK_SRAM_LEADS) $(PLATFORM_DIR)/rcx_patterns.rules
+ECO_CLOCK_BASE := $(ECO_CLOCK_RUNS:%=$(ECO_CLOCK_DIR)/base/%.csv)
+ECO_CLOCK_PATCHED := $(ECO_CLOCK_RUNS:%=$(ECO_CLOCK_DIR)/patched/%.csv)
+COMPARE_CLOCK_PINS = python3 scripts/compare_clock_pins.py --tolerance-ps $(ECO_CLOCK_TOLERANCE_PS)
+
+.PHONY: eco-clock-compare clock-pins-bad-input
+
+# $(call clock_pins,DEF,DIR,CORNER-MODE): the clock report of one corner and mode on one
+# thread, with its pin table DIR/CORNER-MODE.csv; the log is shown only when it fails
+define clock_pins
+	@echo "clock-pins: $(3) of $(1) started"
+	@mkdir -p $(2)
+	@CLOCK_CORNER=$(word 1,$(subst -, ,$(3))) CLOCK_MODE=$(word 2,$(subst -, ,$(3))) \
+		CLOCK_SDC=constraints/$(TOP)_$(word 2,$(subst -, ,$(3))).sdc CLOCK_REPORT=$(2)/$(3).txt CLOCK_DEF=$(1) \
+		CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" CLOCK_LIBS="$(STD_LIBS_$(word 1,$(subst -, ,$(3)))) $(SRAM_LIBS)" \
+		CLOCK_TREE_BUILT=1 CLOCK_SPEF= CLOCK_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+		CLOCK_SRAM_LEADS=$(CLOCK_SRAM_LEADS) CLOCK_PINS=$(2)/$(3).csv \
+		openroad -threads 1 -no_splash -exit scripts/clock_report.tcl > $(2)/$(3).log 2>&1 || \
+		{ grep '^clock_report:' $(2)/$(3).log; echo "clock-pins: FAIL, $(3) of $(1), log in $(2)/$(3).log"; exit 1; }
+	@grep -h '^clock_report: \(clock pin table\|PASS\)' $(2)/$(3).log
+endef
+
+# Each layout's stamp takes the content of its DEF, so a rebuilt but equal layout redoes nothing.
+$(ECO_CLOCK_DIR)/base/inputs.sha256: FORCE
+	$(call stamp,$(BASE_ROUTED_DEF) $(ECO_CLOCK_INPUTS),$(STD_LIBS_SS) $(STD_LIBS_TT) $(STD_LIBS_FF) $(shell openroad -version))
+
+$(ECO_CLOCK_DIR)/patched/inputs.sha256: FORCE
+	$(call stamp,$(ROUTED_DEF) $(ECO_CLOCK_INPUTS),$(STD_LIBS_SS) $(STD_LIBS_TT) $(STD_LIBS_FF) $(shell openroad -version))
+
+$(ECO_CLOCK_BASE): $(ECO_CLOCK_DIR)/base/%.csv: $(ECO_CLOCK_DIR)/base/inputs.sha256
+	$(call clock_pins,$(BASE_ROUTED_DEF),$(@D),$*)
+
+$(ECO_CLOCK_PATCHED): $(ECO_CLOCK_DIR)/patched/%.csv: $(ECO_CLOCK_DIR)/patched/inputs.sha256
+	$(call clock_pins,$(ROUTED_DEF),$(@D),$*)
+
+# Run four reports at a time, unless an outer make already shares out its jobs.
+eco_clock_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	$(if $(findstring --jobserver,$(MAKEFLAGS)),,-j $(ECO_CLOCK_JOBS))
+
+# Every clock pin's arrival and slew at each corner and mode, patched against base
+eco-clock-compare:
+	@test -s $(BASE_ROUTED_DEF) || { echo "eco-clock-compare: FAIL, no base DEF $(BASE_ROUTED_DEF)"; exit 1; }
+	@test -s $(ROUTED_DEF) || { echo "eco-clock-compare: FAIL, no patched DEF $(ROUTED_DEF)"; exit 1; }
+	@$(eco_clock_make) $(ECO_CLOCK_BASE) $(ECO_CLOCK_PATCHED)
+	$(COMPARE_CLOCK_PINS) --base $(ECO_CLOCK_DIR)/base --changed $(ECO_CLOCK_DIR)/patched | tee $(ECO_CLOCK_DIR)/compare.txt
+
+# The bad input is the base's tables with the rising slew of one pin 1 ps higher at SS in func.
+clock-pins-bad-input:
+	@echo "clock-pins-bad-input: expecting the comparison to fail"
+	@test -s $(BASE_ROUTED_DEF) || { echo "clock-pins-bad-input: FAIL, no base DEF $(BASE_ROUTED_DEF)"; exit 1; }
+	@$(eco_clock_make) $(ECO_CLOCK_BASE)
+	@rm -rf $(ECO_CLOCK_DIR)/bad_input
+	@python3 tests/cases/clock_pins_bad/shift_slew.py $(ECO_CLOCK_DIR)/base $(ECO_CLOCK_DIR)/bad_input \
+		--run SS-func --shift-ps 1 | tee $(ECO_CLOCK_DIR)/bad_input.txt
+	@pin=$$(sed -n 's/^shift_slew: shifted \([^ ]*\) .*/\1/p' $(ECO_CLOCK_DIR)/bad_input.txt); \
+	test -n "$$pin"; \
+	if $(COMPARE_CLOCK_PINS) --base $(ECO_CLOCK_DIR)/base --changed $(ECO_CLOCK_DIR)/bad_input > $(ECO_CLOCK_DIR)/bad_input_compare.txt; then \
+		cat $(ECO_CLOCK_DIR)/bad_input_compare.txt; echo "clock-pins-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	fi; \
+	cat $(ECO_CLOCK_DIR)/bad_input_compare.txt; \
+	if ! grep -F "SS-func: $$pin (" $(ECO_CLOCK_DIR)/bad_input_compare.txt | grep -F "rise_slew_ps moved" > /dev/null; then \
+		echo "clock-pins-bad-input: FAIL, the comparison failed, but not on $$pin"; exit 1; \
+	else \
+		echo "clock-pins-bad-input: the comparison failed on $$pin, as it must"; \
+	fi
+
+# The change's layout stage ends with the clock pins held to the base
+eco-layout: eco
+	@$(MAKE) --no-print-directory LAYOUT=eco eco-clock-compare
 endif
 
 # Proof of the patched counters: stop at all ones, clear when a configuration takes effect
@@ -846,7 +925,7 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
-ECO_CHECKS := eco-formal-bad-input
+ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input
 ifeq ($(LAYOUT),eco)
 LEVEL_FILES := eco-layout signoff-files
 LEVEL_CHECKS += $(ECO_CHECKS)

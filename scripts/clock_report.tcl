@@ -12,12 +12,17 @@ set usage {Usage: openroad -no_splash -exit scripts/clock_report.tcl, once for e
   CLOCK_REPORT               report file
   CLOCK_SRAM_LEADS           target lead of each SRAM, a CSV with the header instance,lead_ps, optional
   CLOCK_LEAD_TOLERANCE       largest allowed lead error in ps, optional, needs CLOCK_SRAM_LEADS
+  CLOCK_PINS                 table of every clock tree pin to write, a .csv file, optional
 It reports the insertion delay and skew of each clock. Where the SDC sets
 set_max_transition -clock_path, it reads the slew at every pin of the clock tree
 and fails where one is over. It reports the loads, capacitance and slew of each
 clock port net, and the lead of each SRAM clock pin ahead of the mean of its
 clock's registers. Where CLOCK_LEAD_TOLERANCE is set, it fails on a lead that
-misses its target by more than that. It also fails on a missing or unreadable input.
+misses its target by more than that. Where CLOCK_PINS is set, it writes one row for each
+clock tree pin and each clock that reaches it, sorted by pin and clock, with the late
+arrival of the rising and falling transition at the pin after the clock edge that
+launches it, and the late rising and falling slew, in ps. A pin without all four
+figures fails the run and leaves no table. It also fails on a missing or unreadable input.
 'make clock-report' runs the six corners and modes, and 'make clock-report-bad-input'
 runs it with tests/cases/clock_report_bad, whose limit no clock tree meets, where it must fail.
 'make clock-report-lead-bad-input' runs it with tests/cases/clock_report_bad_lead, whose
@@ -89,6 +94,12 @@ if {$lead_file ne ""} {
   if {![dict size $lead_targets]} { fail "$lead_file holds no targets" }
   say "[dict size $lead_targets] SRAM lead targets from $lead_file"
 }
+
+# clock pin table
+set pins_file ""
+if {[info exists ::env(CLOCK_PINS)]} { set pins_file [string trim $::env(CLOCK_PINS)] }
+if {$pins_file ne "" && [file extension $pins_file] ne ".csv"} { fail "CLOCK_PINS is '$pins_file', not a .csv file" }
+if {$pins_file ne "" && [catch { file delete $pins_file } message]} { fail "$pins_file cannot be replaced: $message" }
 
 # The kit's clock gates have a conditional fall arc that disables their default arc once ENA
 # or SE is constant. Read them without that condition, or the gates that scan_en holds open
@@ -423,6 +434,77 @@ if {$missed} {
   say "[dict size $macro_instances] SRAM clock leads within $lead_tolerance ps of their targets"
 } else {
   say "[dict size $macro_instances] SRAM clock leads reported, not judged"
+}
+
+# {clock {rise seconds fall seconds}}: late arrival of each transition at a pin after the clock edge that launches it
+proc transition_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {\s[v^]max (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock edge]} continue
+      # The waveform is in seconds, as the arrival is.
+      set edge_time [lindex [[sta::find_clock $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+      set time [expr {[$path arrival] - $edge_time}]
+      if {![dict exists $found $clock $transition] || $time > [dict get $found $clock $transition]} {
+        dict set found $clock $transition $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# table of every clock tree pin
+if {$pins_file ne ""} {
+  package require csv
+  set rows {}
+  set incomplete {}
+  foreach pin $tree_pins {
+    set name [get_full_name $pin]
+    set vertex [lindex [$pin vertices] 0]
+    set times [transition_arrivals $pin]
+    set slews [lmap transition {rise fall} { $vertex slew $transition max }]
+    if {![dict size $times]} {
+      lappend incomplete "$name (no clock arrives)"
+      continue
+    }
+    # A slew that the delay calculator never set reads as a huge or negative number.
+    foreach slew $slews transition {rise fall} {
+      if {!($slew >= 0.0 && $slew < 1.0)} { lappend incomplete "$name (no $transition slew)" }
+    }
+    dict for {clock edges} $times {
+      set figures {}
+      foreach transition {rise fall} {
+        if {![dict exists $edges $transition]} {
+          lappend incomplete "$name (no $transition arrival from $clock)"
+          continue
+        }
+        lappend figures [format %.3f [expr {[dict get $edges $transition] * 1e12}]]
+      }
+      if {[llength $figures] != 2} continue
+      lappend rows [list $name $clock {*}$figures {*}[lmap slew $slews { format %.3f [expr {$slew * 1e12}] }]]
+    }
+  }
+  if {[llength $incomplete]} {
+    incr failures
+    say "FAIL, the clock pin table lacks [llength $incomplete] figures, so $pins_file is not written"
+    foreach entry [lrange [lsort $incomplete] 0 19] { say "  missing: $entry" }
+  } else {
+    # sort by pin, then clock
+    set rows [lsort -ascii -index 1 $rows]
+    set rows [lsort -ascii -index 0 $rows]
+    file mkdir [file dirname $pins_file]
+    set stream [open $pins_file.new w]
+    puts $stream [csv::join {pin clock rise_arrival_ps fall_arrival_ps rise_slew_ps fall_slew_ps}]
+    foreach row $rows { puts $stream [csv::join $row] }
+    close $stream
+    file rename -force $pins_file.new $pins_file
+    set pin_count [llength [lsort -unique [lmap row $rows { lindex $row 0 }]]]
+    say "clock pin table of $pin_count pins in [llength $rows] rows in $pins_file"
+  }
 }
 
 # write the report
