@@ -438,26 +438,31 @@ def main():
         say(f"{prefix}: carry nets " + ", ".join(f"{k}{'+' if h else '-'}:{n}" for _, _, k, n, h in sorted(found, key=lambda f: f[2])))
         if not found:
             fail(f"{prefix}: no net of the carry chain carries the carry into a middle bit")
-        _, _, split, carry, carry_high = found[0]
+        split = found[0][2]
         low_cone = set()
         for i in range(split):
             low_cone |= set(netlist.cone(ds[i], stops)[0])
-        carry_loads = [(c, p) for c, p in loads.get(carry, []) if c not in low_cone]
+        # every net of the chain that carries this carry, in either polarity, hands its loads
+        # above the low bits to the fast carry
+        carry_loads = []
+        for _, _, k, net, high in found:
+            if k == split:
+                carry_loads += [(c, p, net, high) for c, p in loads.get(net, []) if c not in low_cone]
         if not carry_loads:
-            fail(f"{prefix}: the carry net {carry} feeds nothing above bit {split}")
+            fail(f"{prefix}: the carry into bit {split} feeds nothing above the low bits")
         event_nets = sorted(n for n in {cells[c][1][p] for c in cone for p in cells[c][1] if p not in OUTPUTS}
                             if only(n, event_flop) and netlist.evaluate(n, {event_q: mask}, mask) == (0 if not event_high else mask))
         if not event_nets:
             fail(f"{prefix}: no net of the counter's logic carries the event itself")
-        say(f"{prefix}: carry into bit {split} on {carry} ({'high' if carry_high else 'low'} when set), "
-            f"{len(carry_loads)} loads above the low bits; event on {event_nets[0]}")
+        say(f"{prefix}: carry into bit {split}, {len(carry_loads)} loads above the low bits on "
+            f"{', '.join(sorted({n for _, _, n, _ in carry_loads}))}; event on {event_nets[0]}")
         q_pos = {}
         for i in range(WIDTH):
             for cell, pin in loads.get(qn[i], []):
                 if cells[cell][0].startswith("INV"):
                     q_pos[i] = [n for p, n in cells[cell][1].items() if p in OUTPUTS][0]
                     break
-        plan[short] = {"q": q_pos, "carry": (split, carry, carry_high), "carry_loads": carry_loads, "event_net": event_nets[0],
+        plan[short] = {"q": q_pos, "split": split, "carry_loads": carry_loads, "event_net": event_nets[0],
                        "event_high": event_high, "bits": bits, "qn": qn, "d": ds, "event_flop": event_flop, "event_q": event_q,
                        "reset_pins": reset_pins, "event_pins": moved_event, "cone": cone}
         say(f"{prefix}: event register {event_flop}, {len(cone)} cells in the next-state logic, "
@@ -579,9 +584,10 @@ def main():
         event_net = step["event_net"]
         if step["event_high"]:
             fail(f"{event_q} is the event itself; the patch expects the register's negated output")
-        split, carry, carry_high = step["carry"]
+        split = step["split"]
         low = ones_tree(short, "low", list(range(split)), step)
-        high = ones_tree(short, "high", list(range(split, WIDTH)), step)
+        high_node = ones_tree(short, "high", list(range(split, WIDTH)), step)
+        high = high_node
 
         # the event, stopped while every bit is one, into the start of the carry chain
         gated = f"eco_{short}_event"
@@ -604,22 +610,27 @@ def main():
         # The chain is too long to wait for the tree, so its upper half takes a carry of its own:
         # the event, the low bits all one and the high bits not all one.
         carry_loads = step["carry_loads"]
-        carry_near = centre([places[cell] for cell, _ in carry_loads])
-        halves = f"eco_{short}_halves"
-        fast = f"eco_{short}_carry{split}" + ("" if carry_high else "_n")
-        if carry_high:
-            take_spare("NAND2", centre([low["near"], high["near"]]), f"{short}: not (low bits all one, high bits not)",
-                       [need(short, low, "pos"), need(short, high, "neg")], halves)
-            take_spare("NOR2", carry_near, f"{short}: carry into bit {split}, none while every bit is one",
-                       [event_q, halves], fast)
-        else:
-            take_spare("NOR2", centre([low["near"], high["near"]]), f"{short}: low bits all one, high bits not",
-                       [need(short, low, "neg"), need(short, high, "pos")], halves)
-            take_spare("NAND2", carry_near, f"{short}: no carry into bit {split}, or every bit one",
-                       [event_net, halves], fast)
-        for cell, pin in carry_loads:
-            rows.append((cell, cells[cell][0], pin, carry, fast,
-                         f"{short}: the upper half of the carry chain takes the fast carry into bit {split}"))
+        for carry_high in (True, False):
+            moved = [(cell, pin, net) for cell, pin, net, h in carry_loads if h is carry_high]
+            if not moved:
+                continue
+            carry_near = centre([places[cell] for cell, _, _ in moved])
+            halves = f"eco_{short}_halves" + ("" if carry_high else "_n")
+            fast = f"eco_{short}_carry{split}" + ("" if carry_high else "_n")
+            if carry_high:
+                take_spare("NAND2", centre([low["near"], carry_near]),
+                           f"{short}: not (low bits all one, high bits not)",
+                           [need(short, low, "pos"), need(short, high_node, "neg")], halves)
+                take_spare("NOR2", carry_near, f"{short}: carry into bit {split}, none while every bit is one",
+                           [event_q, halves], fast)
+            else:
+                take_spare("NOR2", centre([low["near"], carry_near]), f"{short}: low bits all one, high bits not",
+                           [need(short, low, "neg"), need(short, high_node, "pos")], halves)
+                take_spare("NAND2", carry_near, f"{short}: no carry into bit {split}, or every bit one",
+                           [event_net, halves], fast)
+            for cell, pin, net in moved:
+                rows.append((cell, cells[cell][0], pin, net, fast,
+                             f"{short}: the upper half of the carry chain takes the fast carry into bit {split}"))
 
     # Give each gate the spare that keeps the sum of distances least
     names = sorted(pool)
