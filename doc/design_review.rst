@@ -4,7 +4,11 @@ Captiva-BQ design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R13 come from the review of the plan,
 S1 to S4 from the review of the grouping and configuration rules that
-followed it, and C1 to C5 from the review of the clock rework of release 1.1. Every fix is part of the Captiva-BQ specification or interface.
+followed it, and C1 to C5 from the review of the clock rework of release 1.1.
+I1 was found by reading the interface specification after release 1.2, and it
+is the reason for the one RTL change after the freeze. E1 to E5 come from the
+review of the plan for that change, which is made in metal alone (release 1.3).
+Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
 checks every group in every run. The runs are ``workload``,
 ``backpressure``, ``tiles``, ``apply``, ``apb``, ``edges``, ``resets``,
@@ -219,3 +223,71 @@ checks every group in every run. The runs are ``workload``,
      - The 1.0 worst-path record stays, and 1.1 writes its own. Releases are
        named by commit.
      - The 1.1 and 1.0 release records each cite their own files.
+   * - I1
+     - ``POINTS_DROPPED`` and ``PARITY_DROPS`` wrap at 16 bits and clear only
+       at a core reset. A wrong origin or cell size drops all 2,048 points of a
+       tile, so 32 such tiles read as 0 drops, and a driver that reads the
+       counters once per lidar frame cannot tell a clean frame from a storm of
+       drops. Saturation alone does not help, since a counter stuck at 0xFFFF
+       reads 0xFFFF in every later frame.
+     - high
+     - The two counters count since the configuration in force took effect,
+       as ``ERROR.PARITY_OVERFLOW`` does, and stop at 0xFFFF. Taking effect
+       clears them in the cycle in which it clears ``ERROR`` and wins over a
+       drop in that cycle. ``GROUPS_SENT``, ``REPLAYS`` and ``TILES_DONE``
+       keep wrapping. Made in metal alone on the 1.2 base layers.
+     - ``+test=drop_frames`` and ``+test=drop_reset`` on the patched RTL and
+       in sign-off ``gatesim``. ``make LAYOUT=eco eco-formal``, and
+       ``make eco-formal-bad-input`` on the 1.2 RTL.
+   * - E1
+     - With saturation and no re-arm, a frame with a wrong origin drops 81,920
+       points and stops the counter at 0xFFFF. Once the origin is fixed every
+       later frame still reads 0xFFFF until a core reset.
+     - high
+     - The counters clear when a configuration takes effect (and at a core
+       reset) and stop at 0xFFFF. The other three counters are unchanged.
+     - ``+test=drop_frames`` (saturate, apply, a clean tile reads 0, a storm
+       saturates again). The counter proof, which fails on the 1.2 RTL.
+   * - E2
+     - A ``[frozen]`` table that lists the layers the patch may use fails on
+       the patch's own wires and holds nothing on M4 to M7, where the clock
+       wires run. Each used spare input also leaves its group's tie net, which
+       is routed again but was not counted.
+     - high
+     - ``layers`` names every layer that the patch may not touch (V6, M7, V7,
+       M8, V8 and M9), with the reason. The patch list names the tie nets it
+       reroutes, and ``nets_rerouted`` must equal the patch's nets and tie
+       nets.
+     - Sign-off ``frozen`` with its figures in the 1.3 release run.
+   * - E3
+     - The layout comparison reads DEF only and stops at the first
+       difference, and the layers below M1 exist only in the merged GDS, so
+       neither the unchanged base layers nor the list of changed masks could
+       be shown.
+     - medium
+     - A layer-by-layer XOR of the 1.2 and 1.3 merged GDS counts the changed
+       shapes on each layer and fails on any change below M1. The DEF
+       comparison stays for the rebuild.
+     - ``make LAYOUT=eco compare-gds`` on the release run's GDS, and
+       ``compare-gds-bad-input`` (a base-layer shape added, a cell moved).
+   * - E4
+     - Unchanged clock nets do not mean unchanged clock figures, because
+       extraction adds coupling from new wires beside them. The worst clock
+       pin of 1.2, the ``apb_pclk`` root at 67.4 ps at SS from a weak driver,
+       lies in the north-west beside the counters and their nearest spares.
+     - medium
+     - The patch is routed with a halo round every clock wire. The change's
+       layout stage runs the clock report on the base and the patched layout
+       with one extraction, and stops if any clock pin's slew or arrival moves
+       by more than 0.5 ps.
+     - ``make LAYOUT=eco eco-layout`` at every corner and mode, in the 1.3
+       change record, and ``clock-pins-bad-input``.
+   * - E5
+     - CI left out mutants and coverage of the change. The patch edits
+       ``bq_config_sync.sv``, whose mutant draw changes and which had a
+       survivor in 1.2, so a new survivor or an unreached saturation branch
+       would pass every landing.
+     - medium
+     - CI runs ``lock,design,bench,mutants,coverage`` of the change's
+       configuration too, with the new runs kept short.
+     - CI time measured on a clean clone, in the README.

@@ -336,12 +336,14 @@ register and ``apb_paddr[1:0]`` is ignored, so an unaligned address up to
      - ``POINTS_DROPPED``
      - RO
      - 0
-     - [15:0] points outside the grid in scatter passes
+     - [15:0] points outside the grid in scatter passes since the
+       configuration in force took effect, stopping at 0xFFFF
    * - 0x30
      - ``PARITY_DROPS``
      - RO
      - 0
-     - [15:0] points dropped for parity overflow in scatter passes
+     - [15:0] points dropped for parity overflow in scatter passes since the
+       configuration in force took effect, stopping at 0xFFFF
    * - 0x34
      - ``GROUPS_SENT``
      - RO
@@ -360,8 +362,16 @@ register and ``apb_paddr[1:0]`` is ignored, so an unaligned address up to
 
 Bits outside the fields read 0 and are ignored on write. A field keeps the
 low bits of the written value, and values outside the stated range are stored
-and read back as written. They are refused only at apply. The counters wrap
-at 16 bits. Writes to RO registers are ignored without error.
+and read back as written. They are refused only at apply. Writes to RO
+registers are ignored without error.
+
+``POINTS_DROPPED`` and ``PARITY_DROPS`` count the drops since the
+configuration in force took effect, or since a core reset, and stop at
+0xFFFF. A drop that finds a counter at 0xFFFF leaves it there, so 0xFFFF means
+65,535 drops or more. ``GROUPS_SENT``, ``REPLAYS`` and ``TILES_DONE`` wrap at
+16 bits and clear only at a core reset, so you read them as differences. In
+release 1.2 the two drop counters also wrapped at 16 bits and cleared only at a
+core reset.
 
 Applying a configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +401,10 @@ which they were written.
 An acknowledged configuration waits in the core and takes effect in IDLE,
 once every centroid of the previous tile has its group written to its result
 slot and before the first point of the next tile is accepted. Taking effect
-clears ``ERROR`` and flushes the scoreboard. You must see ``APPLY_BUSY`` return
+clears ``ERROR``, ``POINTS_DROPPED`` and ``PARITY_DROPS`` and flushes the
+scoreboard. The clear wins over a drop in the same cycle. If you apply the
+configuration at each frame boundary, the two drop counters therefore give the
+drops of each frame. You must see ``APPLY_BUSY`` return
 to 0 before you start the DMA of the tile that is to use the new values. A
 configuration with ``ENABLE`` clear takes effect in the same way and then
 holds ``pt_ready`` and ``qry_ready`` low, while groups already admitted are
