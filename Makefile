@@ -152,7 +152,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 # Floorplan, placement and layout
 .PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad check-floorplan-offchain-bad picture clean-pnr \
-	cts route eco gds handoff signoff-files route-picture readme-picture
+	cts route eco gds handoff views signoff-files route-picture readme-picture
 
 PNR_DIR := $(BUILD)/pnr
 PNR_RESULTS := $(PNR_DIR)/results
@@ -338,14 +338,23 @@ HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst
 
+# The view sessions' own files go with the layout's
+VIEWS_RESULTS := $(if $(filter eco,$(LAYOUT)),$(LAYOUT_DIR)/views/results,$(PNR_RESULTS))
+VIEWS_REPORTS := $(if $(filter eco,$(LAYOUT)),$(LAYOUT_DIR)/views/reports,$(PNR_REPORTS))
+
 # $(call handoff_session,SCRIPT,CORNER,LOG): one view in a fresh session of the router
 handoff_session = mkdir -p $(HANDOFF_DIR) && \
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
 	FLOW_LIBS="$(STD_LIBS_$(2)) $(SRAM_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
-	FLOW_RESULTS=$(PNR_RESULTS) FLOW_REPORTS=$(PNR_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
+	FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_REPORTS=$(VIEWS_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
 	FLOW_VIEW_SETTINGS='$(ROUTER_VIEW_SETTINGS)' $(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
 
-handoff: $(HANDOFF_FILES) $(VIEWS_CHECK_DIR)/check_views.txt
+# views builds and checks the views of the layout that LAYOUT names, and handoff those of the
+# latest release, the metal-only change of release 1.3, in build/eco/handoff.
+views: $(HANDOFF_FILES) $(VIEWS_CHECK_DIR)/check_views.txt
+
+handoff:
+	@$(MAKE) --no-print-directory LAYOUT=eco views
 
 $(HANDOFF_DIR)/inputs.sha256: FORCE | $(FINAL_ODB)
 	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl $(ROUTER_VIEW_SETTINGS),$(ROUTER_VERSION))
@@ -891,6 +900,31 @@ clock-pins-bad-input:
 		echo "clock-pins-bad-input: the comparison failed on $$pin, as it must"; \
 	fi
 
+# The change's views against the base's: the same LEF abstract, and each corner's Liberty model
+# with the same arcs, whose largest change is reported
+COMPARE_VIEWS = python3 scripts/compare_views.py --top $(TOP)
+BASE_HANDOFF_DIR := $(BUILD)/handoff
+
+views-against-base: $(HANDOFF_FILES)
+	@test -s $(BASE_HANDOFF_DIR)/$(TOP).lef || { echo "views-against-base: FAIL, no base views in $(BASE_HANDOFF_DIR)"; exit 1; }
+	$(COMPARE_VIEWS) --base $(BASE_HANDOFF_DIR) --changed $(HANDOFF_DIR) | tee $(VIEWS_CHECK_DIR)/against_base.txt
+
+# The bad input is the base's views with one line of the abstract changed.
+views-against-base-bad-input:
+	@echo "views-against-base-bad-input: expecting the comparison to fail"
+	@rm -rf $(VIEWS_CHECK_DIR)/against_base_bad
+	@mkdir -p $(VIEWS_CHECK_DIR)/against_base_bad
+	@cp $(BASE_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP)_*.lib $(VIEWS_CHECK_DIR)/against_base_bad/
+	@sed -i '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $(VIEWS_CHECK_DIR)/against_base_bad/$(TOP).lef
+	@if $(COMPARE_VIEWS) --base $(BASE_HANDOFF_DIR) --changed $(VIEWS_CHECK_DIR)/against_base_bad > $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; then \
+		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	elif ! grep -q "FAIL, the LEF abstracts differ" $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; then \
+		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: FAIL, the comparison failed, but not on the abstract"; exit 1; \
+	else \
+		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: the comparison failed on the abstract, as it must"; \
+	fi
+	@rm -f $(VIEWS_CHECK_DIR)/against_base_bad/*.lib
+
 # The change's layout stage ends with the clock pins held to the base
 eco-layout: eco
 	@$(MAKE) --no-print-directory LAYOUT=eco eco-clock-compare
@@ -925,7 +959,7 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
-ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input
+ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input views-against-base views-against-base-bad-input
 ifeq ($(LAYOUT),eco)
 LEVEL_FILES := eco-layout signoff-files
 LEVEL_CHECKS += $(ECO_CHECKS)
@@ -941,7 +975,7 @@ signoff:
 
 signoff-level:
 	@status=0; \
-	$(MAKE) $(LEVEL_FILES) handoff || status=1; \
+	$(MAKE) $(LEVEL_FILES) views || status=1; \
 	if [ $$status -ne 0 ] && [ "$(LAYOUT)" = eco ]; then \
 		echo "signoff: the change's layout stage failed, so $(SIGNOFF_CONFIG) is not run" | tee $(SIGNOFF_LOG); exit 1; \
 	fi; \
