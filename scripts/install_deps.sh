@@ -9,6 +9,7 @@ declare -A packages=(
   [python3]=python3
   [sha256sum]=coreutils
   [gcc]=gcc
+  [patch]=patch
 )
 if [ "${1:-}" = "--model" ]; then
   packages[rumur]=rumur
@@ -31,7 +32,7 @@ fi
 # Check the machine's own EDA tools, which no package provides
 status=0
 design_tools=$(grep -v '^#' "$(dirname "$0")/../tools/commands")
-for command in signoff openroad verilator $design_tools; do
+for command in signoff openroad verilator sby $design_tools; do
   if command -v "$command" > /dev/null; then
     echo "install_deps: $command found"
   else
