@@ -6,24 +6,27 @@
  ``tiles``, ``apply``, ``apb``, ``edges``, ``resets``, ``crossing``,
 -``review`` and ``peak``. Together they take about 8 seconds in Verilator.
 +``review``, ``peak``, ``drop_frames`` and ``drop_reset``. Together they take
-+about 12 seconds in Verilator, of which the two drop runs take 5.
++about 12 seconds in Verilator, of which the two drop runs take 6.5.
  
  The project's simulator runs the same files and plusargs, in four states,
  and can start the design from a random state (see tools/README.rst). The
-@@ -156,6 +157,25 @@
+@@ -156,6 +157,28 @@
         Every centroid therefore walks all 27 cells and stays under 32 hits,
         which the bench checks in the model before it starts. The run prints
         the figures below and fails on a window shorter than 2,000 cycles.
 +   * - ``+test=drop_frames``
-+     - ``POINTS_DROPPED`` at its limit and cleared by an apply. Every tile
-+       has 2,048 points and two centroids, the second a certain replay of
-+       the first. 32 tiles bring the counter to 65,534, which it must read
-+       exactly. A tile with 1,520 more points outside the grid and 16
-+       parity drops must leave it at 0xFFFF, with ``PARITY_DROPS`` at 16,
-+       ``ERROR`` set and the other counters counting. The same
++     - ``POINTS_DROPPED`` at its limit, cleared by an apply and taken to its
++       limit again. Every tile has 2,048 points and two centroids, the second
++       a certain replay of the first. 32 tiles bring the counter to 65,534,
++       which it must read exactly. A tile with 1,520 more points outside the
++       grid and 16 parity drops must leave it at 0xFFFF, with ``PARITY_DROPS``
++       at 16, ``ERROR`` set and the other counters counting. The same
 +       configuration is then applied, and both counters and ``ERROR`` must
-+       read 0, also after a clean tile. A last tile must read its own drops,
-+       1,528 and 5.
++       read 0, also after a clean tile. The next tile must read its own drops,
++       1,528 and 5. A second storm of 31 tiles then brings ``POINTS_DROPPED``
++       to 65,016, and one more tile like the one that reached the limit must
++       leave it at 0xFFFF again, with ``PARITY_DROPS`` at 21. The run takes
++       about 334,000 cycles.
 +   * - ``+test=drop_reset``
 +     - ``PARITY_DROPS`` at its limit and cleared by a core reset. 42 tiles
 +       of 512 kept points and 1,536 parity drops, the first with 7 of them
@@ -36,7 +39,7 @@
  
  Checks in every run
  -------------------
-@@ -176,6 +196,12 @@
+@@ -176,6 +199,12 @@
  * ``STATUS``, ``ERROR`` and the counters match the model once the core is idle.
    ``REPLAYS`` must lie between the replays that are certain and the repeats
    that were sent.
@@ -49,7 +52,7 @@
  
  Figures of the workload
  -----------------------
-@@ -366,6 +392,13 @@
+@@ -366,6 +395,15 @@
    first word cannot be seen at the ports. An assertion in the RTL checks it.
  * The order in which centroids repeated within a few cycles are computed or
    replayed is free, so ``REPLAYS`` is checked as a range, not a value.
@@ -59,9 +62,11 @@
 +* A configuration takes effect in IDLE, so a drop in the same cycle cannot be
 +  produced at the ports. The property proof of the counters in
 +  ``bq_config_sync`` covers that cycle and the wrap of the other three.
-+* Neither drop run saturates a counter a second time after it was cleared,
-+  because one storm takes 150,000 to 225,000 cycles. ``drop_frames`` shows
-+  instead that counting starts again from 0.
++* ``PARITY_DROPS`` reaches its limit only in ``drop_reset``, once, and is
++  cleared there by a core reset. Taking it to the limit again after an apply
++  would add 43 tiles (about 224,000 cycles) to ``drop_frames`` and carry the
++  run past the watchdog's 400,000 cycles. An apply is therefore seen to
++  clear ``PARITY_DROPS`` from 16, not from 0xFFFF.
  * Unaligned APB addresses are not driven, because their response is not
    specified.
 --- a/tb/bq_ref_pkg.sv
@@ -224,7 +229,7 @@
        end
        expect_register(REG_GROUPS_SENT, 32'(model_groups_sent & 16'hffff), {what, ": GROUPS_SENT"});
        expect_register(REG_TILES_DONE, 32'(model_tiles_done & 16'hffff), {what, ": TILES_DONE"});
-@@ -2542,6 +2537,158 @@
+@@ -2542,6 +2537,165 @@
        sweep_tile_end(configs, 16, 4, 1);
        check_counters("review cases");
      endtask
@@ -346,6 +351,13 @@
 +      // counting starts again from zero
 +      drop_tiles(1, PARITY_POINTS + 3, 5, 1528);
 +      check_drops("tile after the clean tile", 1528, 5, 1'b1);
++
++      // a second storm takes POINTS_DROPPED back to its limit
++      bench_report::note("second storm of points outside the grid");
++      drop_tiles(31, 0, 0, 2048);
++      check_drops("second storm under the limit", 65016, 5, 1'b1);
++      drop_tiles(1, PARITY_POINTS, 16, 1520);
++      check_drops("held at the limit again", 65535, 21, 1'b1);
 +    endtask
 +
 +    // PARITY_DROPS stops at 0xFFFF, and a core reset clears both counters
@@ -383,7 +395,7 @@
    endclass
  
    //--------------------------------------------------------------------------
-@@ -2570,15 +2717,12 @@
+@@ -2570,15 +2724,12 @@
          core_reset_acted = 1'b1;
          expected_queries.delete();
          expected_tiles.delete();
@@ -400,7 +412,7 @@
        end
      end else begin
        core_low_edges = 0;
-@@ -2829,6 +2973,8 @@
+@@ -2829,6 +2980,8 @@
        "crossing": bench::run_crossing();
        "review": bench::run_review();
        "peak": bench::run_peak();
