@@ -925,6 +925,58 @@ views-against-base-bad-input:
 	fi
 	@rm -f $(VIEWS_CHECK_DIR)/against_base_bad/*.lib
 
+# The masks of the change against the base's, layer by layer
+# GDS comparison of a metal-only change
+# Compares the released GDS with the changed one layer by layer. Any change
+# below M1 fails; set GDS_ALLOWED_LAYERS (such as "M2 V2 M3") to fail on a
+# change of any other layer as well.
+.PHONY: compare-gds compare-gds-bad-input
+COMPARE_GDS_THREADS ?= 4
+COMPARE_GDS = $(PYTHON_EXE) scripts/compare_gds.py --tech $(KLAYOUT_TECH) --top $(TOP) --threads $(COMPARE_GDS_THREADS)
+COMPARE_GDS_DIR := $(ECO_DIR)/compare_gds
+COMPARE_GDS_BAD_DIR := $(COMPARE_GDS_DIR)/bad
+GDS_BASE ?= $(BASE_GDS)
+GDS_CHANGED ?= $(FINAL_GDS)
+# The patch may change M1 to M6 and the vias between them (doc/plan.rst, Metal-only changes).
+GDS_ALLOWED_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+
+compare-gds:
+	@mkdir -p $(COMPARE_GDS_DIR)
+	$(COMPARE_GDS) --base $(GDS_BASE) --changed $(GDS_CHANGED) \
+		$(if $(GDS_ALLOWED_LAYERS),--allowed-layers "$(GDS_ALLOWED_LAYERS)") \
+		--out $(COMPARE_GDS_DIR)/compare_gds.txt 2>&1 | tee $(COMPARE_GDS_DIR)/compare_gds.log
+
+# $(call compare_gds_bad,KIND): the comparison of the base GDS with a copy that has one
+# fault of KIND must fail, on exactly the base layers that mutate.py names. The copy
+# is removed once it has been compared, because each one is as large as the GDS.
+define compare_gds_bad
+	@echo "compare-gds-bad-input: expecting the comparison to fail on the $(1) input"
+	@mkdir -p $(COMPARE_GDS_BAD_DIR)
+	@$(PYTHON_EXE) tests/cases/compare_gds_bad/mutate.py --kind $(1) --gds $(GDS_BASE) --top $(TOP) \
+		--out $(COMPARE_GDS_BAD_DIR)/$(1).gds | tee $(COMPARE_GDS_BAD_DIR)/$(1)_mutate.log \
+		|| { rm -f $(COMPARE_GDS_BAD_DIR)/$(1).gds; exit 1; }
+	@status=0; \
+	$(COMPARE_GDS) --base $(GDS_BASE) --changed $(COMPARE_GDS_BAD_DIR)/$(1).gds \
+		--out $(COMPARE_GDS_BAD_DIR)/$(1).txt > $(COMPARE_GDS_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
+	rm -f $(COMPARE_GDS_BAD_DIR)/$(1).gds; \
+	grep "^compare_gds: FAIL" $(COMPARE_GDS_BAD_DIR)/$(1).log || true; \
+	expected=$$(sed -n 's/^compare_gds_bad: expected base layers: //p' $(COMPARE_GDS_BAD_DIR)/$(1)_mutate.log); \
+	failed=$$(sed -n 's/^compare_gds: failed base layers: //p' $(COMPARE_GDS_BAD_DIR)/$(1).log); \
+	if [ $$status -eq 0 ]; then \
+		echo "compare-gds-bad-input: FAIL, the comparison passed the $(1) input"; exit 1; \
+	elif [ -z "$$expected" ] || [ "$$failed" != "$$expected" ]; then \
+		echo "compare-gds-bad-input: FAIL, the $(1) input failed on base layers '$$failed', not on '$$expected'"; exit 1; \
+	else \
+		echo "compare-gds-bad-input: the comparison failed on $$failed, as it must"; \
+	fi
+endef
+
+# The bad inputs are one rectangle added on Active and one logic cell moved one site east.
+compare-gds-bad-input:
+	@test -s $(GDS_BASE) || { echo "compare-gds-bad-input: FAIL, no GDS $(GDS_BASE)"; exit 1; }
+	$(call compare_gds_bad,shape)
+	$(call compare_gds_bad,moved)
+
 # The change's layout stage ends with the clock pins held to the base
 eco-layout: eco
 	@$(MAKE) --no-print-directory LAYOUT=eco eco-clock-compare
@@ -959,7 +1011,8 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
-ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input views-against-base views-against-base-bad-input
+ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input views-against-base views-against-base-bad-input \
+	compare-gds compare-gds-bad-input
 ifeq ($(LAYOUT),eco)
 LEVEL_FILES := eco-layout signoff-files
 LEVEL_CHECKS += $(ECO_CHECKS)
