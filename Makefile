@@ -802,7 +802,7 @@ eco-patch-list: $(ECO_DIR)/patch/patch.csv
 
 # Rewire the spares and route the changed nets, with every other net held
 $(ECO_DIR)/layout.sha256: FORCE
-	$(call stamp,eco/route_patch.tcl,$(ROUTER_VERSION) $(ECO_LAYERS) $(ECO_CLOCK_HALO_UM) $(ECO_THREADS))
+	$(call stamp,eco/route_patch.tcl eco/patch_rows.tcl,$(ROUTER_VERSION) $(ECO_LAYERS) $(ECO_CLOCK_HALO_UM) $(ECO_THREADS))
 
 $(ECO_LAYOUT_DIR)/routed_scratch.def $(ECO_LAYOUT_DIR)/changed_nets.txt &: $(ECO_DIR)/patch/patch.csv $(ECO_DIR)/layout.sha256
 	@mkdir -p $(ECO_LAYOUT_DIR)
@@ -816,9 +816,12 @@ $(ROUTED_DEF): $(ECO_LAYOUT_DIR)/routed_scratch.def eco/splice_def.py
 	python3 eco/splice_def.py --base $(BASE_ROUTED_DEF) --routed $< --changed $(ECO_LAYOUT_DIR)/changed_nets.txt \
 		--out $@ | tee $(ECO_LAYOUT_DIR)/splice_def.log
 
-$(FINAL_ODB) $(ROUTED_NETLIST) &: $(ROUTED_DEF) eco/finish.tcl
-	ECO_DEF=$(ROUTED_DEF) ECO_ODB=$(FINAL_ODB) ECO_NETLIST=$(ROUTED_NETLIST) \
-		$(ROUTER) eco/finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
+# The patched database is the base's with the list's rewiring and the changed nets' wires,
+# and must write the patched DEF again exactly
+$(FINAL_ODB) $(ROUTED_NETLIST) &: $(ROUTED_DEF) eco/finish.tcl eco/patch_rows.tcl
+	ECO_BASE_ODB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_DIR)/patch/patch.csv ECO_DEF=$(ROUTED_DEF) \
+		ECO_CHANGED_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt ECO_ODB=$(FINAL_ODB) ECO_NETLIST=$(ROUTED_NETLIST) \
+		ECO_CHECK_DEF=$(ECO_LAYOUT_DIR)/database_check.def $(ROUTER) eco/finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
 
 eco: $(ROUTED_DEF) $(FINAL_ODB) $(ROUTED_NETLIST)
 

@@ -81,7 +81,7 @@ def main():
     routed_nets = section(routed, "NETS", args.routed)
     routed_special = section(routed, "SPECIALNETS", args.routed)
     base_items, base_order = entries(base_nets.group(2), args.base, "NETS")
-    routed_items, _ = entries(routed_nets.group(2), args.routed, "NETS")
+    routed_items, routed_order = entries(routed_nets.group(2), args.routed, "NETS")
     special_items, _ = entries(routed_special.group(2), args.routed, "SPECIALNETS")
 
     # Held nets are all there; a special net's entry lists no connections, so those of
@@ -101,17 +101,22 @@ def main():
             fail(f"changed net {name} is not a routed net of the routing session")
         if "+ ROUTED" not in routed_items[name] and len(connections(routed_items[name])) > 1:
             fail(f"changed net {name} has no wires")
+    # The DEF lists nets sorted by their written names, so the new nets go in by that order.
+    raw = {}
+    for items in (base_items, routed_items):
+        for name, entry in items.items():
+            raw[name] = re.match(r"\s*- (\S+)", entry).group(1)
+    if [raw[name] for name in base_order] != sorted(raw[name] for name in base_order):
+        fail(f"the nets of {args.base} are not sorted by name")
+    added = [name for name in routed_order if name in changed and name not in base_items]
     kept = 0
     lines = []
-    for name in base_order:
+    for name in sorted(base_order + added, key=lambda n: raw[n]):
         if name in changed:
             lines.append(routed_items[name])
         else:
             lines.append(base_items[name])
             kept += 1
-    added = [name for name in changed if name not in base_items]
-    for name in added:
-        lines.append(routed_items[name])
     body = "".join(f"{entry}\n" if entry.startswith("    ") else f"    {entry.lstrip()}\n" for entry in lines)
     count = len(base_order) + len(added)
     new_section = f"NETS {count} ;\n{body}END NETS\n"
