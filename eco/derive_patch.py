@@ -28,6 +28,7 @@ FLAG_FLOP = r"^u_config\.parity_error"
 OUTPUTS = ("Y", "QN", "Q", "H", "L", "CON", "SN")
 PATTERNS = 4096
 SUBSTITUTE_PENALTY_UM = 4.0
+POOL_RADIUS_UM = 40.0
 
 
 def say(text):
@@ -631,6 +632,27 @@ def main():
             for cell, pin, net in moved:
                 rows.append((cell, cells[cell][0], pin, net, fast,
                              f"{short}: the upper half of the carry chain takes the fast carry into bit {split}"))
+
+    # Count the gates against the pool near the counters before any is chosen
+    two_input = {"NAND2", "NOR2", "AOI22", "OAI22"}
+    needed = {"two-input": sum(1 for n in nodes if n[0] in two_input),
+              "inverter": sum(1 for n in nodes if n[0] in ("INV", "INV3"))}
+    groups_near = {}
+    for name, spare in pool.items():
+        distance = math.dist(middle, spare["place"])
+        if distance <= POOL_RADIUS_UM:
+            kind = "two-input" if spare["kind"] in ("nand2", "nor2", "aoi22", "oai22") else (
+                "inverter" if spare["kind"] in ("inv1", "inv3", "xor2", "xnor2") else "other")
+            groups_near.setdefault(spare["group"], {}).setdefault(kind, 0)
+            groups_near[spare["group"]][kind] += 1
+    near_total = {kind: sum(g.get(kind, 0) for g in groups_near.values()) for kind in needed}
+    say(f"pool within {POOL_RADIUS_UM:.0f} um of the counters: {len(groups_near)} groups ("
+        + ", ".join(sorted(groups_near)) + f"), {near_total['two-input']} two-input gates and "
+        f"{near_total['inverter']} inverters (XOR2 and XNOR2 count as inverters)")
+    say(f"the patch needs {needed['two-input']} two-input gates and {needed['inverter']} inverters")
+    for kind in needed:
+        if needed[kind] > near_total[kind]:
+            fail(f"the pool near the counters has {near_total[kind]} {kind} cells, the patch needs {needed[kind]}")
 
     # Give each gate the spare that keeps the sum of distances least
     names = sorted(pool)
