@@ -305,6 +305,7 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 # Small picture of the routed layout for the README, committed
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+		$(if $(filter eco,$(LAYOUT)),--patch $(ECO_PATCH)) \
 		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/captiva_bq_routed.png
 

@@ -18,6 +18,7 @@ PALETTE = ["#4e79a7", "#f28e2b", "#59a14f", "#e15759", "#b07aa1", "#edc948", "#7
            "#9c755f", "#8cd17d", "#a0cbe8", "#ffbe7d", "#d4a6c8", "#86bcb6"]
 GREY = "#c8c8c8"
 CLOCK_COLOUR = "#000000"
+USED_SPARE_COLOUR = "#ff2020"
 
 
 def say(text):
@@ -36,6 +37,7 @@ def parse_arguments(argv):
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width-px", type=int, default=600)
+    parser.add_argument("--patch", help="patch list of a metal-only change, whose spares are marked apart")
     arguments = parser.parse_args(argv)
     for path in [arguments.def_path] + arguments.lef:
         if not os.path.isfile(path) or not os.access(path, os.R_OK):
@@ -401,6 +403,31 @@ def draw(arguments):
         painter.drawRect(pya.QRectF(middle.x - marker / 2, middle.y - marker / 2, marker, marker))
     say(f"{len(groups)} spare groups marked")
 
+    # Mark each spare that a metal-only patch uses
+    used = set()
+    if arguments.patch:
+        try:
+            with open(arguments.patch) as handle:
+                for line in handle:
+                    name = line.split(",", 1)[0]
+                    if name.startswith("spare_"):
+                        used.add(name)
+        except OSError as error:
+            fail(f"cannot read {arguments.patch}: {error}")
+        if not used:
+            fail(f"{arguments.patch} names no spare cell")
+        missing = sorted(name for name in used if name not in components)
+        if missing:
+            fail(f"{len(missing)} spares of the patch list are not in the layout, such as {missing[0]}")
+        painter.setPen(pen("#000000", 0.8))
+        painter.setBrush(pya.QBrush(pya.QColor(USED_SPARE_COLOUR)))
+        dot = font_px * 0.35
+        for name in sorted(used):
+            box = place(components[name], macros, dbu)
+            middle = at((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            painter.drawEllipse(pya.QRectF(middle.x - dot / 2, middle.y - dot / 2, dot, dot))
+        say(f"{len(used)} spares that the patch uses marked")
+
     # Write the title and legend
     title = pya.QFont(font)
     title.setPixelSize(round(font_px * 1.25))
@@ -417,6 +444,8 @@ def draw(arguments):
     entries += [("buffers, clock cells", "grey"), ("clock tree", "clock"), ("SRAM macro", "macro"), ("signal pins", "pin")]
     if groups:
         entries.append(("spare group", "spare"))
+    if used:
+        entries.append(("spare in the 1.3 patch", "used"))
     for label, kind in entries:
         swatch = pya.QRectF(x, y - font_px * 0.45, font_px * 1.2, font_px * 0.9)
         if kind == "cells" or kind == "grey":
@@ -429,6 +458,11 @@ def draw(arguments):
             painter.setPen(pen("#000000", 1))
             painter.setBrush(pya.QBrush(pya.QColor("#ffffff")))
             painter.drawRect(pya.QRectF(swatch.center().x - marker / 2, y - marker / 2, marker, marker))
+        elif kind == "used":
+            painter.setPen(pen("#000000", 0.8))
+            painter.setBrush(pya.QBrush(pya.QColor(USED_SPARE_COLOUR)))
+            painter.drawEllipse(pya.QRectF(swatch.center().x - font_px * 0.175, y - font_px * 0.175,
+                                           font_px * 0.35, font_px * 0.35))
         elif kind == "clock":
             painter.setPen(pen(CLOCK_COLOUR, 1.1))
             painter.drawLine(pya.QLineF(swatch.left, y, swatch.right, y))
