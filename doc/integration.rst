@@ -182,8 +182,8 @@ register stage on each side at most, and the ``grp_*`` bus is the tight one.
 Timing at the top
 -----------------
 
-The block closes setup at SS with +41.0 ps and hold at FF with +15.4 ps, after
-the uncertainty above. Flat timing at a top comes out a few picoseconds worse
+The block of release 1.3 closes setup at SS with +40.1 ps and hold at FF with
++15.4 ps, after the uncertainty above (+41.0 and +15.4 ps in 1.2). Flat timing at a top comes out a few picoseconds worse
 for hold than the block alone (4 to 6 ps has been seen in this kit), so
 +15.4 ps is what the block leaves you for flat hold. Do not spend it on a tree
 that arrives later at the block than the latencies above.
@@ -245,7 +245,46 @@ included, because sign-off's ``frozen`` check with ``base_layers`` compares
 every cell and its place with the start database. The sites next to each
 spare group hold fillers only, with no metal but the rails, so the router can
 reach the spare pins on M1 and M2. Disconnect a spare input from its tie net
-before you connect it to the fix, and leave the unused inputs tied.
+before you connect it to the fix, and leave the unused inputs tied. Release
+1.3 was made this way (the specification's Metal-only changes section), and a
+later fix starts from the 1.3 layout as ``make LAYOUT=eco eco`` rebuilds it.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the two drop counters in metal alone, on the base layers
+of 1.2. ``POINTS_DROPPED`` and ``PARITY_DROPS`` now count the drops since the
+configuration in force took effect, or since a core reset, and stop at 0xFFFF.
+Taking effect clears them together with ``ERROR``. If your driver applies the
+configuration at each frame boundary, it reads each frame's drops, and 0xFFFF
+means 65,535 or more. The other three counters still wrap and clear at a core
+reset only. Ports, the other registers and the snapshot timing are as in 1.2.
+What changes for you:
+
+* The masks that change are M2, M3, M4, M5 and M6 and the vias V1 to V5. M1
+  gains shapes only inside existing M1, and every layer below M1, M7, the
+  grid's M8 and M9 and the vias V6 to V8 are those of 1.2, shape for shape
+  (``make LAYOUT=eco compare-gds``). Every cell keeps its master, place and
+  orientation: 48 spare cells are rewired, and no cell is added or removed.
+* The LEF abstract is the same file as 1.2's (``views-against-base``).
+* The Liberty models keep every pin and arc. Their largest change is the
+  ``clk`` to ``scan_out[0]`` arc, up to 69.4 ps slower at SS (461.8 to
+  531.2 ps at a 40 ps clock slew and 11.5 fF), because the last flop of scan
+  chain 0 is a bit of ``POINTS_DROPPED`` and now also drives the patch. This
+  output is timed in scan shift only, against 5 ns. The setup and hold
+  constraints of the APB inputs move by up to 23.1 ps at SS
+  (``apb_pwdata[15]``), because new wires run beside their input nets in the
+  north-west corner, and the ``apb_pclk`` minimum period from 999.3 to
+  1011.5 ps. 35 pins move by more than 1 ps at SS, all of them APB or scan
+  pins. The ``grp_*``, ``pt_*`` and ``qry_*`` arcs move by less than 1 ps.
+* The clock latencies are those of 1.2: ``clk`` 221.3 ps at SS (169.9 ps at
+  TT, 141.3 ps at FF) and ``apb_pclk`` 221.6 ps at SS. No clock pin's slew or
+  arrival moved by more than 0.25 ps at any corner.
+* 672 spares are left for the next change. The four groups beside the
+  counters (``spare_config_0``, ``spare_config_1``, ``spare_apb_0`` and
+  ``spare_admission_0``) are used in part, so the next fix in the north-west
+  corner reaches farther: the worst distance from a cell to a whole unused
+  group is 67.4 um.
 
 Changes since release 1.1
 -------------------------

@@ -1241,6 +1241,87 @@ and fillers the remaining 878 um2 of free sites.
 Sign-off does not analyse dynamic drop, and this project does not either, so
 no droop figure is given. The static drop is in the Captiva-BQ grid note.
 
+Metal-only changes
+------------------
+
+A functional change after release is made in metal alone on the released base
+layers. The released RTL, testbench, constraints, flow and
+``signoff/captiva_bq.toml`` stay as they are, so ``make`` rebuilds the released
+layout exactly. The change lives in ``eco/``. Its RTL and testbench changes are
+patches that ``make LAYOUT=eco`` applies to copies under ``build/eco``, and
+``signoff/captiva_bq_eco.toml`` signs it off with the block's limits and a
+``[frozen]`` table against the rebuilt base. The layout stage stops unless the
+rebuilt base has the routed DEF and database digests that a clean build of the
+release gave (``runs/base-1.2.sha256``).
+
+The patch comes from the released netlist and the patched RTL, not from a new
+synthesis, which would add cells. ``eco/derive_patch.py`` finds the changed
+registers by name and their next-state logic, the event, reset and
+configuration-take nets by structure and by evaluating the cells' Liberty
+functions, and builds the new function from the spare gates nearest the
+registers. It checks the patched next-state function of every changed bit
+against the new behaviour on random states before it writes the list
+``eco/patch.csv``, one row per changed pin. The layout stage derives the list
+again from the rebuilt base and stops if it differs from the committed one.
+A spare NOR2 or NAND2 may be stood in for by an AOI22 or OAI22 with its
+inputs paired or its second pair held, and an inverter by an XOR2 or XNOR2
+with one input held.
+
+``eco/route_patch.tcl`` rewires the listed pins on the rebuilt database, takes
+the wires off every net whose pins changed, and turns the wires of every other
+net into special wiring, which the router keeps and routes around. A halo of
+0.1 um round every clock wire keeps the new wires off the clock nets, and is
+taken out before the final violation count. ``eco/splice_def.py`` then copies
+the routed changed nets into the base DEF, so every other line of the layout
+stays exactly as released. No cell is added, removed, moved, resized or
+refilled, and no repair runs.
+
+Release 1.3: the drop counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 makes ``POINTS_DROPPED`` and ``PARITY_DROPS`` clear when a
+configuration takes effect and stop at 0xFFFF (review row I1). In the released
+netlist each counter bit's next state is the AND of the negated core reset
+with the sum bit of a ripple carry chain, which starts from the event register
+and passes 15 gates. The patch does three things for each counter:
+
+* The clear. One NAND2 of the negated core reset and the negated
+  configuration take gives the clear, which takes the place of the reset at
+  the two bits of each counter whose gate reads the reset itself. An INVx3 for
+  each counter drives the negated clear into the other 19 reset pins, in place
+  of the negated reset.
+* The stop at all ones. A tree of NOR2 and NAND2 finds the low nine bits all
+  one (depth 4) and the high seven bits all one (depth 3), from the registers'
+  outputs and their existing inverters. An OAI22 of the two halves and the
+  event gives the negated event unless every bit is one, and an inverter the
+  event. The start of the carry chain takes these in place of the event.
+* A fast carry. Waiting for the tree at the start of the chain missed setup at
+  SS by 177 ps. The nets that carry the carry into bit 9, in either polarity,
+  therefore give their loads above the low bits to a carry of their own: the
+  event with the low nine bits all one and the high seven not all one, two
+  gates after the trees. Only the low bits wait for the gated event.
+
+This takes 48 spares: 37 two-input gates and 11 inverters. The four groups
+within 40 um of the counters (``spare_config_1``, ``spare_config_0``,
+``spare_apb_0`` and ``spare_admission_0``) hold 48 two-input gates and 32
+inverters, so the patch was counted against them before routing, and the
+spares are then chosen by least total distance to where each gate is needed.
+
+The patch changes 212 pins (158 on spares, 54 on cells of 1.2) and routes
+the nets whose pins change: its 48 new nets, and 50 existing nets that gain or
+lose a pin. These are 43 signal nets (the counters' register outputs and the
+inverters after them, the events, the carries into bit 9, the core reset's
+buffered copies ``net1054``, ``net1609`` and ``net1612``, and the negated take)
+and 7 tie nets of the four spare groups, whose inputs the patch takes over. In release 1.2 the core reset's copy
+``net1054`` and the negated take cross the north-west quarter on M6, and a
+route that kept them lower would remove their M6 shapes. The patch therefore
+routes on M2 to M6 (M1 only inside the cells' pin access), and M7, the grid's
+M8 and M9 and the vias V6, V7 and V8 are held by the ``[frozen]`` table. The
+router keeps to M2 and M3 near the pins, but M2 and M3 round the counters are
+full of held wires, so the longer runs to the ``spare_apb_0`` and
+``spare_config_0`` groups go on M4 and M5: of 1.72 mm of new wire, 0.13 mm is
+on M2, 0.45 mm on M3, 0.24 mm on M4, 0.82 mm on M5 and 0.08 mm on M6.
+
 Power grid and bumps
 --------------------
 

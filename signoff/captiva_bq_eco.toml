@@ -96,6 +96,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch's 48 new nets, the 43 signal nets whose pins it changes and the 7 tie nets that its
+# spares leave (eco/patch.csv), and no other net
+[[goal]]
+figure = "nets_rerouted"
+min = 98
+max = 98
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.025
