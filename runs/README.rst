@@ -277,6 +277,36 @@ is the router's design area less the macros.
      - 0
      - 8,093
 
+   * - 1.3 patch, event gated at the start of the carry chain
+     - 888d339
+     - change's layout, sign-off ``slack``
+     - -177.4
+     - -593.4
+     - +15.4
+     - \-
+     - 0
+     - 8,093
+
+   * - 1.3 patch, fast carry into bit 9 from the positive carry net
+     - working tree on b70c24a
+     - change's layout, sign-off ``slack``
+     - -19.7
+     - -35.1
+     - +15.4
+     - \-
+     - 0
+     - 8,093
+
+   * - 1.3 patch, fast carry for both polarities
+     - e17ea40
+     - change's layout, sign-off, SIGNOFF FAIL (record: no row yet)
+     - +40.1
+     - 0
+     - +15.4
+     - \-
+     - 0
+     - 8,093
+
 RTL freeze
 ----------
 
@@ -286,6 +316,12 @@ could run past the radius's 13 bits, which made the equivalence check treat
 the RTL's unknown values as free, and commit d678946 widened the radius before
 the index. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded here with it.
+
+Release 1.3 changes the RTL once more, for review row I1 (found by reading the
+interface specification): ``POINTS_DROPPED`` and ``PARITY_DROPS`` clear when a
+configuration takes effect and stop at 0xFFFF. The change is a patch in
+``eco/`` on a copy of the frozen RTL, made in metal alone on the 1.2 layout
+(`eco-1.3.rst`).
 
 Records
 -------
@@ -311,3 +347,7 @@ Records
   settled them and the layout against 1.1's
 - `release-1.2.rst`: the release run of 1.2, the rebuild comparison and the
   hand-off files
+- `eco-1.3.rst`: the drop counter change of release 1.3 in metal alone, its
+  attempts, the patch list, the layers, nets, clock pins and masks it changes
+- `closure-1.3.rst`: the worst paths of the 1.3 layout by class, and the
+  census of the hold buffers by mode and class
