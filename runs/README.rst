@@ -307,6 +307,26 @@ is the router's design area less the macros.
      - 0
      - 8,093
 
+   * - release 1.3 record run, ``make signoff --record``, clean checkout
+     - d25ba63
+     - sign-off of base and change, SIGNOFF PASS
+     - +40.1
+     - 0
+     - +15.4
+     - \-
+     - 0
+     - 8,093
+
+   * - release 1.3, ``make signoff --release`` and ``make handoff``
+     - 24f3dfc
+     - sign-off of base and change, SIGNOFF PASS, hand-off
+     - +40.1
+     - 0
+     - +15.4
+     - \-
+     - 0
+     - 8,093
+
 RTL freeze
 ----------
 
@@ -349,5 +369,7 @@ Records
   hand-off files
 - `eco-1.3.rst`: the drop counter change of release 1.3 in metal alone, its
   attempts, the patch list, the layers, nets, clock pins and masks it changes
+- `release-1.3.rst`: the release run of 1.3, the rebuild and the hand-off
+  files
 - `closure-1.3.rst`: the worst paths of the 1.3 layout by class, and the
   census of the hold buffers by mode and class
