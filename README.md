@@ -47,7 +47,7 @@ The two power targets stay missed, as after the three attempts of 1.1 aimed at t
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 10 minutes (569 s, 8 steps passed) on a clean clone of commit 0df7569 with an empty HOME, on this project's 15-core build machine while the record run of d25ba63 was running beside it; the change's own source checks took 144 s of it. It runs:
+The test command is `bash .ci/run`. It took 7.5 minutes (448 s, 8 steps passed) on a clean clone of commit c71e269 with an empty HOME, on this project's 15-core build machine; the change's own source checks took 112 s of it. It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make LAYOUT=eco eco-sources`, then `signoff run signoff/captiva_bq_eco.toml --only lock,design,bench,mutants,coverage`: the same on the patched RTL and testbench of the 1.3 change
