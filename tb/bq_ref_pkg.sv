@@ -106,6 +106,7 @@ package bq_ref_pkg;
     int choice;
     int queries_pushed;
     bit centroid_seen [logic [47:0]];
+    longint dma_position;
 
     function new(ref_config_t config_value, int id);
       this.config_value = config_value;
@@ -114,6 +115,7 @@ package bq_ref_pkg;
       alternative = null;
       choice = -1;
       queries_pushed = 0;
+      dma_position = -1;
     endfunction
 
     function void add_point(logic [47:0] data);
@@ -363,6 +365,64 @@ package bq_ref_pkg;
       else
         distance = 0;
       return distance * distance;
+    endfunction
+  endclass
+
+  // largest value of POINTS_DROPPED and PARITY_DROPS
+  localparam int DROP_COUNT_LIMIT = 65535;
+
+  // ERROR and the drop counters, from the tiles run since the configuration in force took effect
+  class drop_record;
+    tile_model tiles [$];
+
+    function void clear();
+      tiles.delete();
+    endfunction
+
+    function void add(tile_model tile);
+      tiles.push_back(tile);
+    endfunction
+
+    // An accepted apply takes effect after every tile whose first point the block has
+    // already taken, and ahead of every tile whose DMA has not reached the block yet.
+    function void take(longint points_consumed);
+      tile_model later [$];
+      foreach (tiles[index])
+        if (tiles[index].dma_position < 0 || tiles[index].dma_position >= points_consumed)
+          later.push_back(tiles[index]);
+      tiles = later;
+    endfunction
+
+    function int points_dropped();
+      longint total;
+      total = 0;
+      foreach (tiles[index])
+        total += tiles[index].outside_drops;
+      return total > DROP_COUNT_LIMIT ? DROP_COUNT_LIMIT : int'(total);
+    endfunction
+
+    function int parity_drops();
+      longint total;
+      total = 0;
+      foreach (tiles[index])
+        total += tiles[index].parity_drops;
+      return total > DROP_COUNT_LIMIT ? DROP_COUNT_LIMIT : int'(total);
+    endfunction
+
+    function bit parity_error();
+      foreach (tiles[index])
+        if (tiles[index].parity_drops > 0)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A tile started while an apply is on its way can run before or after the apply takes
+    // effect, so the counts are known again only once a later apply or a core reset clears it.
+    function bit exact();
+      foreach (tiles[index])
+        if (tiles[index].alternative != null)
+          return 1'b0;
+      return 1'b1;
     endfunction
   endclass
 

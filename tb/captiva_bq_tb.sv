@@ -186,19 +186,17 @@ module captiva_bq_tb;
   bit applied_since_apb_reset = 1'b0;
 
   // counters as the core must show them
-  int model_points_dropped = 0;
-  int model_parity_drops = 0;
+  drop_record model_drops = new();
   int model_groups_sent = 0;
   int model_tiles_done = 0;
   int model_replays_certain = 0;
   int model_replays_possible = 0;
-  bit model_error = 1'b0;
-  bit model_drops_exact = 1'b1;
 
   //--------------------------------------------------------------------------
   // stream sources, expected groups and workload figures
 
   logic [47:0] point_queue [$];
+  longint points_pushed = 0;
   int point_gap_pct = 0;
   int withdraw_pct = 0;
   bit idle_noise = 1'b0;
@@ -440,7 +438,7 @@ module captiva_bq_tb;
         latest_applied = staging;
         applied_since_apb_reset = 1'b1;
         core_config = staging;
-        model_error = 1'b0;
+        model_drops.take(points_pushed - point_queue.size());
       end
     endtask
 
@@ -663,25 +661,22 @@ module captiva_bq_tb;
 
     // push part of the DMA sequence, both passes counted from 0
     static function void push_dma(tile_model tile, int first, int count);
+      if (first == 0 && tile.dma_position < 0)
+        tile.dma_position = points_pushed;
       for (int position = first; position < first + count; position++)
         point_queue.push_back(tile.point_data(position % tile.points));
+      points_pushed += count;
     endfunction
 
     static task start_tile(tile_model tile, bit push = 1'b1);
       if (tile.points != tile.config_value.tile_points)
         bench_report::fail($sformatf("bench: tile %0d has %0d points for TILE_POINTS %0d", tile.id, tile.points, tile.config_value.tile_points));
       tile.build();
-      if (tile.alternative != null) begin
+      if (tile.alternative != null)
         tile.alternative.build();
-        if (tile.alternative.outside_drops != tile.outside_drops || tile.alternative.parity_drops != tile.parity_drops)
-          model_drops_exact = 1'b0;
-      end
       if (push)
         push_dma(tile, 0, 2 * tile.points);
-      model_points_dropped += tile.outside_drops;
-      model_parity_drops += tile.parity_drops;
-      if (tile.parity_drops > 0)
-        model_error = 1'b1;
+      model_drops.add(tile);
       bench_report::note($sformatf("tile %0d: %0d points, %0d outside, %0d parity drops, %s", tile.id, tile.points,
                      tile.outside_drops, tile.parity_drops, config_text(tile.config_value)));
     endtask
@@ -753,10 +748,10 @@ module captiva_bq_tb;
       read_register(REG_STATUS, value);
       if (value[0] !== 1'b0 || value[1] !== core_config.enable || value[4:2] !== 3'(PHASE_IDLE_CODE))
         bench_report::fail($sformatf("%s: STATUS 0x%02h, expected busy 0, enabled %0d, phase IDLE", what, value, core_config.enable));
-      expect_register(REG_ERROR, {31'd0, model_error}, {what, ": ERROR"});
-      if (model_drops_exact) begin
-        expect_register(REG_POINTS_DROPPED, 32'(model_points_dropped & 16'hffff), {what, ": POINTS_DROPPED"});
-        expect_register(REG_PARITY_DROPS, 32'(model_parity_drops & 16'hffff), {what, ": PARITY_DROPS"});
+      expect_register(REG_ERROR, {31'd0, model_drops.parity_error()}, {what, ": ERROR"});
+      if (model_drops.exact()) begin
+        expect_register(REG_POINTS_DROPPED, 32'(model_drops.points_dropped()), {what, ": POINTS_DROPPED"});
+        expect_register(REG_PARITY_DROPS, 32'(model_drops.parity_drops()), {what, ": PARITY_DROPS"});
       end
       expect_register(REG_GROUPS_SENT, 32'(model_groups_sent & 16'hffff), {what, ": GROUPS_SENT"});
       expect_register(REG_TILES_DONE, 32'(model_tiles_done & 16'hffff), {what, ": TILES_DONE"});
@@ -2542,6 +2537,165 @@ module captiva_bq_tb;
       sweep_tile_end(configs, 16, 4, 1);
       check_counters("review cases");
     endtask
+
+    //--------------------------------------------------------------------------
+    // drop counters at their limit
+
+    // point inside cell (x, y, z) of 16 units, with the origin at 0
+    static function logic [47:0] cell_point(int cell_x, int cell_y, int cell_z);
+      return box_point(16 * cell_x, 16 * cell_x + 15, 16 * cell_y, 16 * cell_y + 15, 16 * cell_z, 16 * cell_z + 15);
+    endfunction
+
+    // The kept points fill parity 0 up to 512 first and then parities 1 to 3, each parity
+    // in one cell next to the origin. The parity drops follow them in one cell of parity 0,
+    // and the points outside the grid are mixed in at random places.
+    static function tile_model drop_tile(int kept, int parity_dropped, int outside);
+      tile_model tile;
+      logic [47:0] in_grid_points [$];
+      int parity;
+      int drop_x;
+      int drop_y;
+      int drop_z;
+      int left;
+
+      // Keep each parity in one cell. Points of one table that change cell from one to the
+      // next stall the count pass once a point, which a storm cannot afford.
+      for (int point = 0; point < kept; point++) begin
+        parity = point < PARITY_POINTS ? 0 : 1 + (point - PARITY_POINTS) % 3;
+        in_grid_points.push_back(cell_point(parity & 1, parity >> 1, 0));
+      end
+
+      // parity drops in one cell
+      drop_x = 2 * sequence_random.below(8);
+      drop_y = 2 * sequence_random.below(8);
+      drop_z = sequence_random.below(4);
+      for (int point = 0; point < parity_dropped; point++)
+        in_grid_points.push_back(cell_point(drop_x, drop_y, drop_z));
+
+      // merge the points outside, keeping the order of the others
+      tile = new_tile();
+      left = outside;
+      while (in_grid_points.size() > 0 || left > 0) begin
+        if (sequence_random.below(in_grid_points.size() + left) < left) begin
+          tile.add_point(box_point(-2000, 2000, -2000, 2000, 16 * GRID_Z, 4000));
+          left--;
+        end else begin
+          tile.add_point(in_grid_points.pop_front());
+        end
+      end
+      return tile;
+    endfunction
+
+    // Send a centroid, wait for its group, then send it again, so that the repeat is
+    // certain to be replayed.
+    static task replay_pair(tile_model tile);
+      logic [47:0] position;
+      longint target;
+      position = make_point(8, 8, 8);
+      push_query(tile, {8'd0, position});
+      target = groups_taken + expected_queries.size() + query_queue.size();
+      wait_groups(target);
+      push_query(tile, {8'd1, position});
+      model_replays_certain++;
+    endtask
+
+    // Tiles of one kind back to back, the next tile's DMA offered while the last one groups
+    static task drop_tiles(int count, int kept, int parity_dropped, int outside);
+      tile_model tile;
+      tile_model next;
+      tile = drop_tile(kept, parity_dropped, outside);
+      start_tile(tile);
+      for (int number = 0; number < count; number++) begin
+        next = null;
+        if (number + 1 < count) begin
+          next = drop_tile(kept, parity_dropped, outside);
+          start_tile(next);
+        end
+        replay_pair(tile);
+        tile = next;
+      end
+      wait_drained();
+    endtask
+
+    // hold the model to the values that the case is built for, then read the registers
+    static task check_drops(string what, int points_dropped, int parity_drops, bit parity_error);
+      if (model_drops.points_dropped() != points_dropped || model_drops.parity_drops() != parity_drops ||
+          model_drops.parity_error() != parity_error || !model_drops.exact())
+        bench_report::fail($sformatf("bench: %s: model gives POINTS_DROPPED %0d PARITY_DROPS %0d ERROR %0d, case is built for %0d %0d %0d",
+                                     what, model_drops.points_dropped(), model_drops.parity_drops(), model_drops.parity_error(),
+                                     points_dropped, parity_drops, parity_error));
+      check_counters(what);
+    endtask
+
+    // POINTS_DROPPED stops at 0xFFFF, and a configuration taking effect clears both counters
+    static task run_drop_frames();
+      ref_config_t config_value;
+
+      power_up();
+      config_value = make_config(0, 0, 0, 4, 16, 32, 2048, 2);
+      apply_config(config_value);
+
+      // 65,534 points outside the grid
+      bench_report::note("storm of points outside the grid");
+      drop_tiles(31, 0, 0, 2048);
+      drop_tiles(1, 2, 0, 2046);
+      check_drops("one below the limit", 65534, 0, 1'b0);
+
+      // the limit is reached and held, while PARITY_DROPS and the other counters go on
+      drop_tiles(1, PARITY_POINTS, 16, 1520);
+      check_drops("held at the limit", 65535, 16, 1'b1);
+
+      // taking effect clears both counters and ERROR
+      bench_report::note("the same configuration applied again");
+      apply_config(config_value);
+      check_drops("configuration taken", 0, 0, 1'b0);
+      drop_tiles(1, 2048, 0, 0);
+      check_drops("clean tile", 0, 0, 1'b0);
+
+      // counting starts again from zero
+      drop_tiles(1, PARITY_POINTS + 3, 5, 1528);
+      check_drops("tile after the clean tile", 1528, 5, 1'b1);
+
+      // a second storm takes POINTS_DROPPED back to its limit
+      bench_report::note("second storm of points outside the grid");
+      drop_tiles(31, 0, 0, 2048);
+      check_drops("second storm under the limit", 65016, 5, 1'b1);
+      drop_tiles(1, PARITY_POINTS, 16, 1520);
+      check_drops("held at the limit again", 65535, 21, 1'b1);
+    endtask
+
+    // PARITY_DROPS stops at 0xFFFF, and a core reset clears both counters
+    static task run_drop_reset();
+      ref_config_t config_value;
+
+      power_up();
+      config_value = make_config(0, 0, 0, 4, 16, 32, 2048, 2);
+      apply_config(config_value);
+
+      // 64,505 parity drops, with a few points outside the grid
+      bench_report::note("storm of parity drops");
+      drop_tiles(1, PARITY_POINTS, 1529, 7);
+      drop_tiles(41, PARITY_POINTS, 1536, 0);
+      check_drops("storm under the limit", 7, 64505, 1'b1);
+
+      // the limit is reached and held for 506 more drops
+      drop_tiles(1, PARITY_POINTS, 1536, 0);
+      check_drops("held at the limit", 7, 65535, 1'b1);
+
+      // An APB reset first, so that the core reset is followed by no resend. The counters
+      // then read 0 because of the core reset alone, as no configuration takes effect.
+      bench_report::note("APB reset, then a core reset with PARITY_DROPS at its limit");
+      apb_reset(4);
+      check_drops("APB reset", 7, 65535, 1'b1);
+      core_reset(8);
+      check_drops("core reset", 0, 0, 1'b0);
+
+      // the first drop of each kind after the reset, in a short tile
+      config_value.tile_points = PARITY_POINTS + 8;
+      apply_config(config_value);
+      drop_tiles(1, PARITY_POINTS + 6, 1, 1);
+      check_drops("first drops after the reset", 1, 1, 1'b1);
+    endtask
   endclass
 
   //--------------------------------------------------------------------------
@@ -2570,15 +2724,12 @@ module captiva_bq_tb;
         core_reset_acted = 1'b1;
         expected_queries.delete();
         expected_tiles.delete();
-        model_points_dropped = 0;
-        model_parity_drops = 0;
+        model_drops.clear();
         model_groups_sent = 0;
         group_times.delete();
         model_tiles_done = 0;
         model_replays_certain = 0;
         model_replays_possible = 0;
-        model_error = 1'b0;
-        model_drops_exact = 1'b1;
       end
     end else begin
       core_low_edges = 0;
@@ -2829,6 +2980,8 @@ module captiva_bq_tb;
       "crossing": bench::run_crossing();
       "review": bench::run_review();
       "peak": bench::run_peak();
+      "drop_frames": bench::run_drop_frames();
+      "drop_reset": bench::run_drop_reset();
       default: bench_report::fail($sformatf("unknown test %s", test_name));
     endcase
     bench_report::note($sformatf("%0d points and %0d centroids taken, %0d groups checked (%0d full, %0d empty), %0d cycles",
