@@ -9,23 +9,10 @@ SHELL := /bin/bash
 BUILD ?= build
 TOP := captiva_bq
 
-# Layout that synthesis, the checks, the views and sign-off work on: the released
-# base, or the metal-only change on it (LAYOUT=eco), whose files lie under $(BUILD)/eco
-LAYOUT ?= base
-ifeq ($(LAYOUT),eco)
-ifneq ($(BUILD),build)
-$(error LAYOUT=eco reads eco/design.json, which names its patched copies under build/eco)
-endif
-LAYOUT_DIR := $(BUILD)/eco
-DESIGN_FILE := eco/design.json
-SIGNOFF_NAME := $(TOP)_eco
-else ifeq ($(LAYOUT),base)
+# Layout that synthesis, the checks, the views and sign-off work on
 LAYOUT_DIR := $(BUILD)
 DESIGN_FILE := design.json
 SIGNOFF_NAME := $(TOP)
-else
-$(error LAYOUT is base or eco, not $(LAYOUT))
-endif
 
 all: synth
 
@@ -186,7 +173,6 @@ pnr_stage = mkdir -p $(PNR_LOGS) && \
 floorplan: $(PNR_RESULTS)/3_grid.odb
 place: $(PLACED_ODB) $(PLACED_PICTURE)
 
-ifeq ($(LAYOUT),base)
 $(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
 	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST),$(ROUTER_VERSION))
 
@@ -210,7 +196,6 @@ $(PNR_DIR)/place.sha256: FORCE
 
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,4_place)
-endif
 
 # Bump map and power sources, from the settings
 bumps:
@@ -263,8 +248,6 @@ check-floorplan-offchain-bad:
 		echo "check-floorplan-offchain-bad: the check failed on the off-chain flop, as it must"; \
 	fi
 
-# The stages from the floorplan to the routed layout build the base alone.
-ifeq ($(LAYOUT),base)
 # Clock tree, with timing repaired in both modes at the slow and fast corners
 cts: $(CTS_ODB)
 
@@ -292,7 +275,6 @@ $(PNR_DIR)/eco.sha256: FORCE
 
 $(ROUTED_DEF) $(ROUTED_NETLIST) $(FINAL_ODB) &: $(ROUTE_ODB) $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,flow/eco.tcl,7_eco)
-endif
 
 # Layout picture of the routed design
 route-picture: $(ROUTED_PICTURE)
@@ -305,7 +287,6 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 # Small picture of the routed layout for the README, committed
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
-		$(if $(filter eco,$(LAYOUT)),--patch $(ECO_PATCH)) \
 		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/captiva_bq_routed.png
 
@@ -339,9 +320,8 @@ HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst
 
-# The view sessions' own files go with the layout's
-VIEWS_RESULTS := $(if $(filter eco,$(LAYOUT)),$(LAYOUT_DIR)/views/results,$(PNR_RESULTS))
-VIEWS_REPORTS := $(if $(filter eco,$(LAYOUT)),$(LAYOUT_DIR)/views/reports,$(PNR_REPORTS))
+VIEWS_RESULTS := $(PNR_RESULTS)
+VIEWS_REPORTS := $(PNR_REPORTS)
 
 # $(call handoff_session,SCRIPT,CORNER,LOG): one view in a fresh session of the router
 handoff_session = mkdir -p $(HANDOFF_DIR) && \
@@ -350,12 +330,9 @@ handoff_session = mkdir -p $(HANDOFF_DIR) && \
 	FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_REPORTS=$(VIEWS_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
 	FLOW_VIEW_SETTINGS='$(ROUTER_VIEW_SETTINGS)' $(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
 
-# views builds and checks the views of the layout that LAYOUT names, and handoff those of the
-# latest release, the metal-only change of release 1.3, in build/eco/handoff.
 views: $(HANDOFF_FILES) $(VIEWS_CHECK_DIR)/check_views.txt
 
-handoff:
-	@$(MAKE) --no-print-directory LAYOUT=eco views
+handoff: views
 
 $(HANDOFF_DIR)/inputs.sha256: FORCE | $(FINAL_ODB)
 	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl $(ROUTER_VIEW_SETTINGS),$(ROUTER_VERSION))
@@ -579,9 +556,12 @@ slvt-share:
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --placed-def $(PLACED_DEF)
 SPARES_DIR := $(CHECKS_DIR)/spares
 
-# On the change, the check reads the patch list and holds each listed pin's old net to the base.
-SPARES_PATCH_ARGS = $(if $(filter eco,$(LAYOUT)),--base-def $(BASE_ROUTED_DEF) --patch $(ECO_PATCH))
-SPARES_MUTATE_ARGS = $(if $(filter eco,$(LAYOUT)),--patch $(ECO_PATCH))
+# On a metal-only change, the check reads the patch list and holds each listed pin's old net to
+# the base's routed DEF (SPARES_PATCH and SPARES_BASE_DEF).
+SPARES_PATCH ?=
+SPARES_BASE_DEF ?=
+SPARES_PATCH_ARGS = $(if $(SPARES_PATCH),--base-def $(SPARES_BASE_DEF) --patch $(SPARES_PATCH))
+SPARES_MUTATE_ARGS = $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
 
 check-spares:
 	@mkdir -p $(SPARES_DIR)
@@ -611,7 +591,7 @@ check-spares-bad-input:
 	$(call spares_bad,moved,placement kept)
 	$(call spares_bad,rail,tie-offs)
 	$(call spares_bad,chain,off the chains)
-	$(if $(filter eco,$(LAYOUT)),$(call spares_bad,patch_tied,patch applied))
+	$(if $(SPARES_PATCH),$(call spares_bad,patch_tied,patch applied))
 
 # Rebuild comparison
 # Two clean builds of one commit must write the same routed DEF. Set COMPARE_A
@@ -744,106 +724,70 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 	  tail -1 $(BENCH_DIR)/$$name.log; \
 	done
 
-# Metal-only change on the released base (release 1.3)
-# The RTL and testbench changes are patches that make applies to copies under
-# $(BUILD)/eco. The layout change rewires spare cells of the rebuilt base,
-# routes only the nets whose pins change, and holds every other wire.
-# make LAYOUT=eco builds and checks it; the base rules above stay as released.
-ECO_DIR := $(BUILD)/eco
-BASE_ROUTED_DEF := $(BUILD)/route/$(TOP).def
-BASE_ROUTED_NETLIST := $(BUILD)/route/$(TOP).v
-BASE_FINAL_ODB := $(BUILD)/route/$(TOP).odb
-BASE_GDS := $(BUILD)/gds/$(TOP).gds
-ECO_BASE_DIGESTS := runs/base-1.2.sha256
-ECO_PATCH := eco/patch.csv
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+# Counter proof
+# POINTS_DROPPED and PARITY_DROPS stop at all ones, clear when a configuration takes effect
+# and at a core reset, and hold without an event; the other three counters still wrap.
+COUNTER_PROOF_DIR := $(CHECKS_DIR)/counter_proof
 
-# The patch routes on M2 to M6, keeps a halo round every clock wire, and uses 8 threads.
-ECO_LAYERS := M2-M6
-ECO_CLOCK_HALO_UM := 0.1
-ECO_THREADS := 8
+checks: counter-proof
 
-.PHONY: eco-sources eco-base eco-patch-list eco-layout eco-formal eco-formal-bad-input
+counter-proof:
+	formal/run_counters.sh rtl/bq_config_sync.sv $(COUNTER_PROOF_DIR)/rtl
 
-ifeq ($(LAYOUT),eco)
-# Patched copies of the RTL and the testbench
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call stamp,$(wildcard rtl/*.sv tb/*) eco/rtl.patch eco/tb.patch)
+# The release 1.2 counters wrap and ignore a configuration taking effect, so the proof must
+# end on a counterexample (exit 1). An error or an undecided proof (exit 2) fails the target.
+counter-proof-bad-input:
+	@status=0; formal/run_counters.sh tests/cases/counters_1.2/bq_config_sync.sv $(COUNTER_PROOF_DIR)/release-1.2 || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "counter-proof-bad-input: FAIL, expected a counterexample on the release 1.2 counters, got exit $$status"; exit 1; \
+	fi; \
+	echo "counter-proof-bad-input: the release 1.2 counters fail the proof, as it must"
 
-$(RTL_FILES) $(BENCH_FILES) &: $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	cp -r rtl tb $(ECO_DIR)/
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
-	patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/tb.patch
-	touch $(RTL_FILES) $(BENCH_FILES)
+# Metal-only changes on the released layers
+# A change in metal alone starts from the release's layout as a checkout of the release commit
+# rebuilds it, held to the digests that the release's record run gave. The checks below then
+# hold the change to that base: the masks layer by layer, every clock pin, the spares and the
+# views. doc/integration.rst (Metal-only changes) gives the order.
+BASE_DIGESTS ?= runs/base-1.4.sha256
+METAL_DIR := $(CHECKS_DIR)/metal_only
+.PHONY: base-digests base-digests-bad-input clock-pins clock-pins-compare clock-pins-bad-input \
+	views-against-release views-against-release-bad-input lef-against-1.3 lef-against-1.3-bad-input \
+	compare-gds compare-gds-bad-input
 
-eco-sources: $(RTL_FILES) $(BENCH_FILES)
+# The routed DEF and database of this build against the release's digests
+base-digests:
+	@test -s $(BASE_DIGESTS) || { echo "base-digests: FAIL, no digest file $(BASE_DIGESTS)"; exit 1; }
+	@cd $(ROUTE_DIR) && sha256sum --check --strict $(abspath $(BASE_DIGESTS)) || \
+		{ echo "base-digests: FAIL, the layout in $(ROUTE_DIR) differs from $(BASE_DIGESTS)"; exit 1; }
+	@echo "base-digests: the layout in $(ROUTE_DIR) has the digests of $(BASE_DIGESTS)"
 
-# The base is the release's layout as this checkout rebuilds it, never a stored one. It must
-# have the digests that a clean build of the release gave, or the change stops here.
-$(ECO_DIR)/base.sha256: FORCE
-	@$(MAKE) --no-print-directory LAYOUT=base eco gds
-	@echo "eco: checking the rebuilt base against $(ECO_BASE_DIGESTS)"
-	@cd $(dir $(BASE_ROUTED_DEF)) && sha256sum --check --strict $(abspath $(ECO_BASE_DIGESTS)) || \
-		{ echo "eco: FAIL, the rebuilt base differs from the release's digests"; exit 1; }
-	$(call stamp,$(BASE_ROUTED_DEF) $(BASE_FINAL_ODB) $(BASE_ROUTED_NETLIST) $(BASE_GDS))
+# The bad input is this build's own digests with the DEF's changed in its last character.
+base-digests-bad-input:
+	@echo "base-digests-bad-input: expecting the check to fail"
+	@mkdir -p $(METAL_DIR)
+	@cd $(ROUTE_DIR) && sha256sum $(TOP).def $(TOP).odb | sed '1s/^\(.\{63\}\)./\1x/' > $(abspath $(METAL_DIR))/bad_digests.sha256
+	@if $(MAKE) --no-print-directory base-digests BASE_DIGESTS=$(METAL_DIR)/bad_digests.sha256 > $(METAL_DIR)/bad_digests.log 2>&1; then \
+		cat $(METAL_DIR)/bad_digests.log; echo "base-digests-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	elif ! grep -q "$(TOP).def: FAILED" $(METAL_DIR)/bad_digests.log; then \
+		cat $(METAL_DIR)/bad_digests.log; echo "base-digests-bad-input: FAIL, the check failed, but not on the DEF"; exit 1; \
+	else \
+		echo "base-digests-bad-input: the check failed on the DEF, as it must"; \
+	fi
 
-eco-base: $(ECO_DIR)/base.sha256
-
-# The patch list, derived again from the base and held to the committed one
-$(ECO_DIR)/patch/patch.csv: $(ECO_DIR)/base.sha256 eco/derive_patch.py $(ECO_PATCH)
-	@mkdir -p $(@D)
-	python3 eco/derive_patch.py --netlist $(BASE_ROUTED_NETLIST) --def $(BASE_ROUTED_DEF) \
-		--liberty $(STD_LIBS_SS) --out $@.new | tee $(@D)/derive_patch.log
-	@cmp -s $@.new $(ECO_PATCH) || { diff $(ECO_PATCH) $@.new | head -20; \
-		echo "eco: FAIL, $(ECO_PATCH) is not the list that eco/derive_patch.py derives from the base"; exit 1; }
-	mv $@.new $@
-
-eco-patch-list: $(ECO_DIR)/patch/patch.csv
-
-# Rewire the spares and route the changed nets, with every other net held
-$(ECO_DIR)/layout.sha256: FORCE
-	$(call stamp,eco/route_patch.tcl eco/patch_rows.tcl,$(ROUTER_VERSION) $(ECO_LAYERS) $(ECO_CLOCK_HALO_UM) $(ECO_THREADS))
-
-$(ECO_LAYOUT_DIR)/routed_scratch.def $(ECO_LAYOUT_DIR)/changed_nets.txt &: $(ECO_DIR)/patch/patch.csv $(ECO_DIR)/layout.sha256
-	@mkdir -p $(ECO_LAYOUT_DIR)
-	ECO_BASE_ODB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_DIR)/patch/patch.csv ECO_OUT=$(ECO_LAYOUT_DIR) \
-		ECO_LAYERS=$(ECO_LAYERS) ECO_CLOCK_HALO=$(ECO_CLOCK_HALO_UM) ECO_THREADS=$(ECO_THREADS) \
-		$(ROUTER) eco/route_patch.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/route_patch.log
-
-# The patched DEF is the base's, with the changed nets' entries from the routing session
-$(ROUTED_DEF): $(ECO_LAYOUT_DIR)/routed_scratch.def eco/splice_def.py
-	@mkdir -p $(@D)
-	python3 eco/splice_def.py --base $(BASE_ROUTED_DEF) --routed $< --changed $(ECO_LAYOUT_DIR)/changed_nets.txt \
-		--out $@ | tee $(ECO_LAYOUT_DIR)/splice_def.log
-
-# The patched database is the base's with the list's rewiring and the changed nets' wires,
-# and must write the patched DEF again exactly
-$(FINAL_ODB) $(ROUTED_NETLIST) &: $(ROUTED_DEF) eco/finish.tcl eco/patch_rows.tcl
-	ECO_BASE_ODB=$(BASE_FINAL_ODB) ECO_PATCH=$(ECO_DIR)/patch/patch.csv ECO_DEF=$(ROUTED_DEF) \
-		ECO_CHANGED_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt ECO_ODB=$(FINAL_ODB) ECO_NETLIST=$(ROUTED_NETLIST) \
-		ECO_CHECK_DEF=$(ECO_LAYOUT_DIR)/database_check.def $(ROUTER) eco/finish.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/finish.log
-
-eco: $(ROUTED_DEF) $(FINAL_ODB) $(ROUTED_NETLIST)
-
-# The patched counters' proof joins the change's own checks
-checks: eco-formal
-
-# Clock pins of the metal-only change against the base
-# Both layouts are extracted here with the kit's rules and never read with the sign-off
+# Clock pins of a change against the base
+# Each layout is extracted here with the kit's rules and never read with the sign-off
 # parasitics, so that a move comes from the layout and not from two different extractions.
-# The SRAM leads are reported but not judged, because the sign-off check judges them on the
-# sign-off parasitics, and this comparison holds every SRAM clock pin to the tolerance anyway.
-ECO_CLOCK_DIR := $(ECO_DIR)/clock
-ECO_CLOCK_TOLERANCE_PS := 0.5
-ECO_CLOCK_JOBS := 4
-ECO_CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)-$(mode)))
-ECO_CLOCK_INPUTS := scripts/clock_report.tcl $(SDC_FILES) $(SRAM_LIBS) $(CLOCK_SRAM_LEADS) $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_CLOCK_BASE := $(ECO_CLOCK_RUNS:%=$(ECO_CLOCK_DIR)/base/%.csv)
-ECO_CLOCK_PATCHED := $(ECO_CLOCK_RUNS:%=$(ECO_CLOCK_DIR)/patched/%.csv)
-COMPARE_CLOCK_PINS = python3 scripts/compare_clock_pins.py --tolerance-ps $(ECO_CLOCK_TOLERANCE_PS)
-
-.PHONY: eco-clock-compare clock-pins-bad-input
+# The SRAM leads are reported but not judged, because sign-off judges them on its own
+# parasitics, and this comparison holds every SRAM clock pin to the tolerance anyway.
+# CLOCK_PINS_BASE names the base's tables, which clock-pins writes in the base's checkout.
+CLOCK_PINS_DIR := $(METAL_DIR)/clock_pins
+CLOCK_PINS_BASE ?=
+CLOCK_PINS_TOLERANCE_PS := 0.5
+CLOCK_PINS_JOBS := 4
+CLOCK_PINS_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)-$(mode)))
+CLOCK_PINS_INPUTS := scripts/clock_report.tcl $(SDC_FILES) $(SRAM_LIBS) $(CLOCK_SRAM_LEADS) $(PLATFORM_DIR)/rcx_patterns.rules
+CLOCK_PINS_TABLES := $(CLOCK_PINS_RUNS:%=$(CLOCK_PINS_DIR)/layout/%.csv)
+COMPARE_CLOCK_PINS = python3 scripts/compare_clock_pins.py --tolerance-ps $(CLOCK_PINS_TOLERANCE_PS)
 
 # $(call clock_pins,DEF,DIR,CORNER-MODE): the clock report of one corner and mode on one
 # thread, with its pin table DIR/CORNER-MODE.csv; the log is shown only when it fails
@@ -860,107 +804,125 @@ define clock_pins
 	@grep -h '^clock_report: \(clock pin table\|PASS\)' $(2)/$(3).log
 endef
 
-# Each layout's stamp takes the content of its DEF, so a rebuilt but equal layout redoes nothing.
-$(ECO_CLOCK_DIR)/base/inputs.sha256: FORCE
-	$(call stamp,$(BASE_ROUTED_DEF) $(ECO_CLOCK_INPUTS),$(STD_LIBS_SS) $(STD_LIBS_TT) $(STD_LIBS_FF) $(shell openroad -version))
+# The tables' stamp takes the content of the DEF, so a rebuilt but equal layout redoes nothing.
+$(CLOCK_PINS_DIR)/layout/inputs.sha256: FORCE
+	$(call stamp,$(ROUTED_DEF) $(CLOCK_PINS_INPUTS),$(STD_LIBS_SS) $(STD_LIBS_TT) $(STD_LIBS_FF) $(shell openroad -version))
 
-$(ECO_CLOCK_DIR)/patched/inputs.sha256: FORCE
-	$(call stamp,$(ROUTED_DEF) $(ECO_CLOCK_INPUTS),$(STD_LIBS_SS) $(STD_LIBS_TT) $(STD_LIBS_FF) $(shell openroad -version))
-
-$(ECO_CLOCK_BASE): $(ECO_CLOCK_DIR)/base/%.csv: $(ECO_CLOCK_DIR)/base/inputs.sha256
-	$(call clock_pins,$(BASE_ROUTED_DEF),$(@D),$*)
-
-$(ECO_CLOCK_PATCHED): $(ECO_CLOCK_DIR)/patched/%.csv: $(ECO_CLOCK_DIR)/patched/inputs.sha256
+$(CLOCK_PINS_TABLES): $(CLOCK_PINS_DIR)/layout/%.csv: $(CLOCK_PINS_DIR)/layout/inputs.sha256
 	$(call clock_pins,$(ROUTED_DEF),$(@D),$*)
 
 # Run four reports at a time, unless an outer make already shares out its jobs.
-eco_clock_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-	$(if $(findstring --jobserver,$(MAKEFLAGS)),,-j $(ECO_CLOCK_JOBS))
+clock_pins_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	$(if $(findstring --jobserver,$(MAKEFLAGS)),,-j $(CLOCK_PINS_JOBS))
 
-# Every clock pin's arrival and slew at each corner and mode, patched against base
-eco-clock-compare:
-	@test -s $(BASE_ROUTED_DEF) || { echo "eco-clock-compare: FAIL, no base DEF $(BASE_ROUTED_DEF)"; exit 1; }
-	@test -s $(ROUTED_DEF) || { echo "eco-clock-compare: FAIL, no patched DEF $(ROUTED_DEF)"; exit 1; }
-	@$(eco_clock_make) $(ECO_CLOCK_BASE) $(ECO_CLOCK_PATCHED)
-	$(COMPARE_CLOCK_PINS) --base $(ECO_CLOCK_DIR)/base --changed $(ECO_CLOCK_DIR)/patched | tee $(ECO_CLOCK_DIR)/compare.txt
+# Every clock pin's arrival and slew at each corner and mode of this layout
+clock-pins:
+	@test -s $(ROUTED_DEF) || { echo "clock-pins: FAIL, no routed DEF $(ROUTED_DEF)"; exit 1; }
+	@$(clock_pins_make) $(CLOCK_PINS_TABLES)
 
-# The bad input is the base's tables with the rising slew of one pin 1 ps higher at SS in func.
-clock-pins-bad-input:
+# This layout's tables against the base's
+clock-pins-compare: clock-pins
+	$(if $(CLOCK_PINS_BASE),,$(error clock-pins-compare: set CLOCK_PINS_BASE to the base's clock pin tables))
+	$(COMPARE_CLOCK_PINS) --base $(CLOCK_PINS_BASE) --changed $(CLOCK_PINS_DIR)/layout | tee $(CLOCK_PINS_DIR)/compare.txt
+
+# The bad input is this layout's tables with the rising slew of one pin 1 ps higher at SS in func.
+clock-pins-bad-input: clock-pins
 	@echo "clock-pins-bad-input: expecting the comparison to fail"
-	@test -s $(BASE_ROUTED_DEF) || { echo "clock-pins-bad-input: FAIL, no base DEF $(BASE_ROUTED_DEF)"; exit 1; }
-	@$(eco_clock_make) $(ECO_CLOCK_BASE)
-	@rm -rf $(ECO_CLOCK_DIR)/bad_input
-	@python3 tests/cases/clock_pins_bad/shift_slew.py $(ECO_CLOCK_DIR)/base $(ECO_CLOCK_DIR)/bad_input \
-		--run SS-func --shift-ps 1 | tee $(ECO_CLOCK_DIR)/bad_input.txt
-	@pin=$$(sed -n 's/^shift_slew: shifted \([^ ]*\) .*/\1/p' $(ECO_CLOCK_DIR)/bad_input.txt); \
+	@rm -rf $(CLOCK_PINS_DIR)/bad_input
+	@python3 tests/cases/clock_pins_bad/shift_slew.py $(CLOCK_PINS_DIR)/layout $(CLOCK_PINS_DIR)/bad_input \
+		--run SS-func --shift-ps 1 | tee $(CLOCK_PINS_DIR)/bad_input.txt
+	@pin=$$(sed -n 's/^shift_slew: shifted \([^ ]*\) .*/\1/p' $(CLOCK_PINS_DIR)/bad_input.txt); \
 	test -n "$$pin"; \
-	if $(COMPARE_CLOCK_PINS) --base $(ECO_CLOCK_DIR)/base --changed $(ECO_CLOCK_DIR)/bad_input > $(ECO_CLOCK_DIR)/bad_input_compare.txt; then \
-		cat $(ECO_CLOCK_DIR)/bad_input_compare.txt; echo "clock-pins-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	if $(COMPARE_CLOCK_PINS) --base $(CLOCK_PINS_DIR)/layout --changed $(CLOCK_PINS_DIR)/bad_input > $(CLOCK_PINS_DIR)/bad_input_compare.txt; then \
+		cat $(CLOCK_PINS_DIR)/bad_input_compare.txt; echo "clock-pins-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
 	fi; \
-	cat $(ECO_CLOCK_DIR)/bad_input_compare.txt; \
-	if ! grep -F "SS-func: $$pin (" $(ECO_CLOCK_DIR)/bad_input_compare.txt | grep -F "rise_slew_ps moved" > /dev/null; then \
+	cat $(CLOCK_PINS_DIR)/bad_input_compare.txt; \
+	if ! grep -F "SS-func: $$pin (" $(CLOCK_PINS_DIR)/bad_input_compare.txt | grep -F "rise_slew_ps moved" > /dev/null; then \
 		echo "clock-pins-bad-input: FAIL, the comparison failed, but not on $$pin"; exit 1; \
 	else \
 		echo "clock-pins-bad-input: the comparison failed on $$pin, as it must"; \
 	fi
 
-# The change's views against the base's: the same LEF abstract, and each corner's Liberty model
-# with the same arcs, whose largest change is reported
+# Views against a release's: the same LEF abstract, and each corner's Liberty model with the
+# same arcs, whose largest changes are reported. RELEASE_HANDOFF_DIR names the release's views.
 COMPARE_VIEWS = python3 scripts/compare_views.py --top $(TOP)
-BASE_HANDOFF_DIR := $(BUILD)/handoff
+RELEASE_HANDOFF_DIR ?=
 
-views-against-base: $(HANDOFF_FILES)
-	@test -s $(BASE_HANDOFF_DIR)/$(TOP).lef || { echo "views-against-base: FAIL, no base views in $(BASE_HANDOFF_DIR)"; exit 1; }
-	$(COMPARE_VIEWS) --base $(BASE_HANDOFF_DIR) --changed $(HANDOFF_DIR) | tee $(VIEWS_CHECK_DIR)/against_base.txt
+views-against-release: $(HANDOFF_FILES)
+	$(if $(RELEASE_HANDOFF_DIR),,$(error views-against-release: set RELEASE_HANDOFF_DIR to the release's hand-off views))
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(COMPARE_VIEWS) --base $(RELEASE_HANDOFF_DIR) --changed $(HANDOFF_DIR) | tee $(VIEWS_CHECK_DIR)/against_release.txt
 
-# The bad input is the base's views with one line of the abstract changed.
-views-against-base-bad-input:
-	@echo "views-against-base-bad-input: expecting the comparison to fail"
-	@rm -rf $(VIEWS_CHECK_DIR)/against_base_bad
-	@mkdir -p $(VIEWS_CHECK_DIR)/against_base_bad
-	@cp $(BASE_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP)_*.lib $(VIEWS_CHECK_DIR)/against_base_bad/
-	@sed -i '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $(VIEWS_CHECK_DIR)/against_base_bad/$(TOP).lef
-	@if $(COMPARE_VIEWS) --base $(BASE_HANDOFF_DIR) --changed $(VIEWS_CHECK_DIR)/against_base_bad > $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; then \
-		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
-	elif ! grep -q "FAIL, the LEF abstracts differ" $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; then \
-		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: FAIL, the comparison failed, but not on the abstract"; exit 1; \
+# The bad input is this build's views with one line of the abstract changed.
+views-against-release-bad-input: $(HANDOFF_FILES)
+	@echo "views-against-release-bad-input: expecting the comparison to fail"
+	@rm -rf $(VIEWS_CHECK_DIR)/against_release_bad
+	@mkdir -p $(VIEWS_CHECK_DIR)/against_release_bad
+	@cp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_*.lib $(VIEWS_CHECK_DIR)/against_release_bad/
+	@sed -i '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $(VIEWS_CHECK_DIR)/against_release_bad/$(TOP).lef
+	@if $(COMPARE_VIEWS) --base $(HANDOFF_DIR) --changed $(VIEWS_CHECK_DIR)/against_release_bad > $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; then \
+		cat $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; echo "views-against-release-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	elif ! grep -q "FAIL, the LEF abstracts differ" $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; then \
+		cat $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; echo "views-against-release-bad-input: FAIL, the comparison failed, but not on the abstract"; exit 1; \
 	else \
-		cat $(VIEWS_CHECK_DIR)/against_base_bad/compare.txt; echo "views-against-base-bad-input: the comparison failed on the abstract, as it must"; \
+		cat $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; echo "views-against-release-bad-input: the comparison failed on the abstract, as it must"; \
 	fi
-	@rm -f $(VIEWS_CHECK_DIR)/against_base_bad/*.lib
+	@rm -f $(VIEWS_CHECK_DIR)/against_release_bad/*.lib
 
-# The masks of the change against the base's, layer by layer
-# GDS comparison of a metal-only change
-# Compares the released GDS with the changed one layer by layer. Any change
-# below M1 fails; set GDS_ALLOWED_LAYERS (such as "M2 V2 M3") to fail on a
-# change of any other layer as well.
-.PHONY: compare-gds compare-gds-bad-input
+# The LEF abstract must be release 1.3's, so that the NPU's floorplan of the block stays as it is.
+# runs/lef-1.3.sha256 holds the digest of the abstract that a build of the 1.3 release commit gives.
+LEF_1_3_DIGEST := runs/lef-1.3.sha256
+
+# $(call lef_against,LEF): the LEF's digest against release 1.3's
+lef_against = test -s $(LEF_1_3_DIGEST) && test -s $(1) && \
+	expected=$$(awk '{print $$1}' $(LEF_1_3_DIGEST)) && actual=$$(sha256sum < $(1) | awk '{print $$1}') && \
+	if [ "$$actual" = "$$expected" ]; then echo "lef-against-1.3: $(1) equals release 1.3's abstract ($$expected)"; \
+	else echo "lef-against-1.3: FAIL, $(1) has digest $$actual, release 1.3's abstract $$expected"; false; fi
+
+lef-against-1.3: $(HANDOFF_DIR)/$(TOP).lef
+	@$(call lef_against,$<)
+
+# The bad input is the abstract with its size changed.
+lef-against-1.3-bad-input: $(HANDOFF_DIR)/$(TOP).lef
+	@echo "lef-against-1.3-bad-input: expecting the comparison to fail"
+	@mkdir -p $(METAL_DIR)
+	@sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $< > $(METAL_DIR)/lef_bad.lef
+	@! cmp -s $< $(METAL_DIR)/lef_bad.lef
+	@if ($(call lef_against,$(METAL_DIR)/lef_bad.lef)); then \
+		echo "lef-against-1.3-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
+	else \
+		echo "lef-against-1.3-bad-input: the comparison failed, as it must"; \
+	fi
+
+# The masks of a change against the base's, layer by layer
+# Any change below M1 fails; GDS_ALLOWED_LAYERS names the other layers that the change may
+# alter, and a change of any layer outside it fails as well.
 COMPARE_GDS_THREADS ?= 4
 COMPARE_GDS = $(PYTHON_EXE) scripts/compare_gds.py --tech $(KLAYOUT_TECH) --top $(TOP) --threads $(COMPARE_GDS_THREADS)
-COMPARE_GDS_DIR := $(ECO_DIR)/compare_gds
+COMPARE_GDS_DIR := $(METAL_DIR)/compare_gds
 COMPARE_GDS_BAD_DIR := $(COMPARE_GDS_DIR)/bad
-GDS_BASE ?= $(BASE_GDS)
+GDS_BASE ?=
 GDS_CHANGED ?= $(FINAL_GDS)
-# The patch may change M1 to M6 and the vias between them (doc/plan.rst, Metal-only changes).
 GDS_ALLOWED_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 
 compare-gds:
+	$(if $(GDS_BASE),,$(error compare-gds: set GDS_BASE to the base's GDS))
 	@mkdir -p $(COMPARE_GDS_DIR)
 	$(COMPARE_GDS) --base $(GDS_BASE) --changed $(GDS_CHANGED) \
 		$(if $(GDS_ALLOWED_LAYERS),--allowed-layers "$(GDS_ALLOWED_LAYERS)") \
 		--out $(COMPARE_GDS_DIR)/compare_gds.txt 2>&1 | tee $(COMPARE_GDS_DIR)/compare_gds.log
 
-# $(call compare_gds_bad,KIND): the comparison of the base GDS with a copy that has one
+# $(call compare_gds_bad,KIND): the comparison of this build's GDS with a copy that has one
 # fault of KIND must fail, on exactly the base layers that mutate.py names. The copy
 # is removed once it has been compared, because each one is as large as the GDS.
 define compare_gds_bad
 	@echo "compare-gds-bad-input: expecting the comparison to fail on the $(1) input"
 	@mkdir -p $(COMPARE_GDS_BAD_DIR)
-	@$(PYTHON_EXE) tests/cases/compare_gds_bad/mutate.py --kind $(1) --gds $(GDS_BASE) --top $(TOP) \
+	@$(PYTHON_EXE) tests/cases/compare_gds_bad/mutate.py --kind $(1) --gds $(FINAL_GDS) --top $(TOP) \
 		--out $(COMPARE_GDS_BAD_DIR)/$(1).gds | tee $(COMPARE_GDS_BAD_DIR)/$(1)_mutate.log \
 		|| { rm -f $(COMPARE_GDS_BAD_DIR)/$(1).gds; exit 1; }
 	@status=0; \
-	$(COMPARE_GDS) --base $(GDS_BASE) --changed $(COMPARE_GDS_BAD_DIR)/$(1).gds \
+	$(COMPARE_GDS) --base $(FINAL_GDS) --changed $(COMPARE_GDS_BAD_DIR)/$(1).gds \
 		--out $(COMPARE_GDS_BAD_DIR)/$(1).txt > $(COMPARE_GDS_BAD_DIR)/$(1).log 2>&1 || status=$$?; \
 	rm -f $(COMPARE_GDS_BAD_DIR)/$(1).gds; \
 	grep "^compare_gds: FAIL" $(COMPARE_GDS_BAD_DIR)/$(1).log || true; \
@@ -977,36 +939,13 @@ endef
 
 # The bad inputs are one rectangle added on Active and one logic cell moved one site east.
 compare-gds-bad-input:
-	@test -s $(GDS_BASE) || { echo "compare-gds-bad-input: FAIL, no GDS $(GDS_BASE)"; exit 1; }
+	@test -s $(FINAL_GDS) || { echo "compare-gds-bad-input: FAIL, no GDS $(FINAL_GDS)"; exit 1; }
 	$(call compare_gds_bad,shape)
 	$(call compare_gds_bad,moved)
 
-# The change's layout stage ends with the clock pins held to the base
-eco-layout: eco
-	@$(MAKE) --no-print-directory LAYOUT=eco eco-clock-compare
-endif
-
-# Proof of the patched counters: stop at all ones, clear when a configuration takes effect
-# and at a core reset, hold without an event, and the other three counters still wrap
-ECO_FORMAL_DIR := $(ECO_DIR)/formal
-
-eco-formal:
-	@$(MAKE) --no-print-directory LAYOUT=eco eco-sources
-	eco/formal/run.sh $(ECO_DIR)/rtl $(ECO_FORMAL_DIR)/patched
-
-# The release 1.2 counters wrap and ignore a configuration taking effect, so the proof must
-# end on a counterexample (exit 1). An error or an undecided proof (exit 2) fails the target.
-eco-formal-bad-input:
-	@status=0; eco/formal/run.sh rtl $(ECO_FORMAL_DIR)/release-1.2 || status=$$?; \
-	if [ $$status -ne 1 ]; then \
-	  echo "eco-formal-bad-input: FAIL, expected a counterexample on rtl/, got exit $$status"; exit 1; \
-	fi; \
-	echo "eco-formal-bad-input: the release 1.2 RTL fails the proof, as it must"
-
-# Whole sign-off: the released base, then the change on it, each from a clean
-# checkout to GDS, the sign-off command, then the project's own checks and their
-# bad inputs. A failure of one step does not stop the next, so one run shows
-# every miss; only a change whose layout stage fails is not signed off.
+# Whole sign-off: from a clean checkout to GDS and the views, the sign-off command, then the
+# project's own checks and their bad inputs. A failure of one step does not stop the next,
+# so one run shows every miss.
 .PHONY: signoff signoff-level
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -1015,30 +954,17 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
-ECO_CHECKS := eco-formal-bad-input clock-pins-bad-input views-against-base views-against-base-bad-input \
-	compare-gds compare-gds-bad-input
-ifeq ($(LAYOUT),eco)
-LEVEL_FILES := eco-layout signoff-files
-LEVEL_CHECKS += $(ECO_CHECKS)
-endif
+LEVEL_CHECKS += counter-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
+	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory LAYOUT=base signoff-level || status=1; \
-	$(MAKE) --no-print-directory LAYOUT=eco signoff-level || status=1; \
-	tail -1 $(BUILD)/signoff.log; \
-	tail -1 $(ECO_DIR)/signoff.log; \
-	exit $$status
+signoff: signoff-level
 
 signoff-level:
 	@status=0; \
 	$(MAKE) $(LEVEL_FILES) views || status=1; \
-	if [ $$status -ne 0 ] && [ "$(LAYOUT)" = eco ]; then \
-		echo "signoff: the change's layout stage failed, so $(SIGNOFF_CONFIG) is not run" | tee $(SIGNOFF_LOG); exit 1; \
-	fi; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	for target in $(LEVEL_CHECKS); do \
-	  echo "signoff: make LAYOUT=$(LAYOUT) $$target"; \
+	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	tail -1 $(SIGNOFF_LOG); \
