@@ -284,9 +284,14 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_LOGS)/route_picture.log
 	test -s $@
 
-# Small picture of the routed layout for the README, committed
+# Small picture of the routed layout for the README, committed, with the register groups'
+# clock gates marked
+PICTURE_MARK := .*u_[a-z_]*clock_gate[a-z_]*\.u_icg
+PICTURE_MARK_LABEL := register group clock gate
+
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
+		--mark '$(PICTURE_MARK)' --mark-label '$(PICTURE_MARK_LABEL)' \
 		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/captiva_bq_routed.png
 
@@ -592,6 +597,31 @@ check-spares-bad-input:
 	$(call spares_bad,rail,tie-offs)
 	$(call spares_bad,chain,off the chains)
 	$(if $(SPARES_PATCH),$(call spares_bad,patch_tied,patch applied))
+
+# The check with a patch list, on a copy of this layout with one spare input rewired, must
+# pass, and fail on the patch once that input is back on its tie net.
+SPARES_PATCH_DIR := $(SPARES_DIR)/patch
+.PHONY: check-spares-patch check-spares-patch-bad-input
+
+check-spares-patch:
+	@mkdir -p $(SPARES_PATCH_DIR)
+	python3 tests/cases/spares_patch/make_patch.py --def $(ROUTED_DEF) --out $(SPARES_PATCH_DIR)
+	$(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) --chains $(SCAN_CHAINS) \
+		--base-def $(ROUTED_DEF) --patch $(SPARES_PATCH_DIR)/patch.csv | tee $(SPARES_PATCH_DIR)/check_spares.txt
+
+check-spares-patch-bad-input: check-spares-patch
+	@echo "check-spares-patch-bad-input: expecting the check to fail on patch applied"
+	@python3 tests/cases/spares_bad/mutate.py --kind patch_tied --def $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) \
+		--chains $(SCAN_CHAINS) --patch $(SPARES_PATCH_DIR)/patch.csv --out $(SPARES_PATCH_DIR)/bad
+	@if $(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/bad/$(notdir $(ROUTED_DEF)) --chains $(SPARES_PATCH_DIR)/bad/$(notdir $(SCAN_CHAINS)) \
+		--base-def $(ROUTED_DEF) --patch $(SPARES_PATCH_DIR)/patch.csv > $(SPARES_PATCH_DIR)/bad/check_spares.txt; then \
+		echo "check-spares-patch-bad-input: FAIL, the check passed the bad input"; exit 1; \
+	elif ! grep "^check_spares: FAIL patch applied:" $(SPARES_PATCH_DIR)/bad/check_spares.txt; then \
+		echo "check-spares-patch-bad-input: FAIL, the check failed, but not on patch applied"; exit 1; \
+	else \
+		echo "check-spares-patch-bad-input: the check failed on patch applied, as it must"; \
+	fi
+	@rm -f $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) $(SPARES_PATCH_DIR)/bad/$(notdir $(ROUTED_DEF))
 
 # Rebuild comparison
 # Two clean builds of one commit must write the same routed DEF. Set COMPARE_A
@@ -955,7 +985,8 @@ LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input
 LEVEL_CHECKS += counter-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
-	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input
+	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
+	check-spares-patch-bad-input
 
 signoff: signoff-level
 

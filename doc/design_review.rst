@@ -7,7 +7,9 @@ S1 to S4 from the review of the grouping and configuration rules that
 followed it, and C1 to C5 from the review of the clock rework of release 1.1.
 I1 was found by reading the interface specification after release 1.2, and it
 is the reason for the one RTL change after the freeze. E1 to E5 come from the
-review of the plan for that change, which is made in metal alone (release 1.3).
+review of the plan for that change, which was made in metal alone (release 1.3;
+their ``make LAYOUT=eco`` targets are those of the 1.3 commit). F1 to F5 come
+from the review of the power recovery plan of release 1.4.
 Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
 checks every group in every run. The runs are ``workload``,
@@ -236,9 +238,10 @@ checks every group in every run. The runs are ``workload``,
        clears them in the cycle in which it clears ``ERROR`` and wins over a
        drop in that cycle. ``GROUPS_SENT``, ``REPLAYS`` and ``TILES_DONE``
        keep wrapping. Made in metal alone on the 1.2 base layers.
-     - ``+test=drop_frames`` and ``+test=drop_reset`` on the patched RTL and
-       in sign-off ``gatesim``. ``make LAYOUT=eco eco-formal``, and
-       ``make eco-formal-bad-input`` on the 1.2 RTL.
+     - ``+test=drop_frames`` and ``+test=drop_reset``, also in sign-off
+       ``gatesim``. ``make counter-proof`` on ``rtl/`` in ``make checks``, and
+       ``make counter-proof-bad-input`` on the 1.2 counters. Made in metal in
+       1.3 and in the RTL from 1.4.
    * - E1
      - With saturation and no re-arm, a frame with a wrong origin drops 81,920
        points and stops the counter at 0xFFFF. Once the origin is fixed every

@@ -233,11 +233,12 @@ check-spares`` lists every group by unit.
 
 A fix must start from the routed database that a clean build of the release
 commit gives (``make eco`` on a fresh checkout writes
-``build/route/captiva_bq.odb``), never from a stored copy. Two clean builds
-of 1.2 gave the same routed layout, compared instance by instance and wire by
-wire by ``make compare-layouts``, with the thread counts that the flow pins
-(synthesis 4, placement 8, global and detailed routing 8, the other steps 4).
-A build with other thread counts can differ.
+``build/route/captiva_bq.odb``), never from a stored copy, and ``make
+base-digests`` must then find the digests of ``runs/base-1.4.sha256``. Two
+clean builds of a release give the same routed layout, compared instance by
+instance and wire by wire by ``make compare-layouts``, with the thread counts
+that the flow pins (synthesis 4, placement 8, global and detailed routing 8,
+the other steps 4). A build with other thread counts can differ.
 
 Rewire the spares and change wires and vias only. A metal-only change must
 not add, remove, move, resize or refill any cell, the decaps and fillers
@@ -245,9 +246,17 @@ included, because sign-off's ``frozen`` check with ``base_layers`` compares
 every cell and its place with the start database. The sites next to each
 spare group hold fillers only, with no metal but the rails, so the router can
 reach the spare pins on M1 and M2. Disconnect a spare input from its tie net
-before you connect it to the fix, and leave the unused inputs tied. Release
-1.3 was made this way (the specification's Metal-only changes section), and a
-later fix starts from the 1.3 layout as ``make LAYOUT=eco eco`` rebuilds it.
+before you connect it to the fix, and leave the unused inputs tied. Then hold
+the change to the base with the checks that the specification's Metal-only
+changes section lists: the masks layer by layer (``make compare-gds``), every
+clock pin within 0.5 ps (``make clock-pins-compare``), the spares with the
+patch list (``make check-spares SPARES_PATCH=...``) and the views
+(``make views-against-release``).
+
+Release 1.3 was made this way on the base layers of 1.2. It builds from its
+own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
+change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
+base layers, so a later fix starts from the 1.4 layout.
 
 Changes in release 1.3
 ----------------------

@@ -1246,40 +1246,47 @@ Metal-only changes
 
 A functional change after release is made in metal alone on the released base
 layers. The released RTL, testbench, constraints, flow and
-``signoff/captiva_bq.toml`` stay as they are, so ``make`` rebuilds the released
-layout exactly. The change lives in ``eco/``. Its RTL and testbench changes are
-patches that ``make LAYOUT=eco`` applies to copies under ``build/eco``, and
-``signoff/captiva_bq_eco.toml`` signs it off with the block's limits and a
-``[frozen]`` table against the rebuilt base. The layout stage stops unless the
-rebuilt base has the routed DEF and database digests that a clean build of the
-release gave (``runs/base-1.2.sha256``).
+``signoff/captiva_bq.toml`` stay as they are, so ``make`` on the release
+commit rebuilds the released layout exactly. The change starts from that
+rebuilt layout, never from a stored copy, and ``make base-digests`` stops it
+unless the routed DEF and database have the digests that the release's record
+run gave (``runs/base-1.4.sha256`` for release 1.4). The change's RTL and
+testbench edits, its patch list and its own sign-off configuration (with a
+``[frozen]`` table against the rebuilt base) live beside the release's files
+in the change's commit.
 
-The patch comes from the released netlist and the patched RTL, not from a new
-synthesis, which would add cells. ``eco/derive_patch.py`` finds the changed
-registers by name and their next-state logic, the event, reset and
-configuration-take nets by structure and by evaluating the cells' Liberty
-functions, and builds the new function from the spare gates nearest the
-registers. It checks the patched next-state function of every changed bit
-against the new behaviour on random states before it writes the list
-``eco/patch.csv``, one row per changed pin. The layout stage derives the list
-again from the rebuilt base and stops if it differs from the committed one.
-A spare NOR2 or NAND2 may be stood in for by an AOI22 or OAI22 with its
-inputs paired or its second pair held, and an inverter by an XOR2 or XNOR2
-with one input held.
+The patch comes from the released netlist and the changed RTL, not from a new
+synthesis, which would add cells. Each changed pin is one row of a patch list
+(instance, master, pin, old net, new net, reason). A spare NOR2 or NAND2 may
+be stood in for by an AOI22 or OAI22 with its inputs paired or its second pair
+held, and an inverter by an XOR2 or XNOR2 with one input held. The router then
+rewires the listed pins, takes the wires off every net whose pins changed, and
+keeps the wires of every other net as special wiring, with a halo round every
+clock wire. No cell is added, removed, moved, resized or refilled, and no
+repair runs.
 
-``eco/route_patch.tcl`` rewires the listed pins on the rebuilt database, takes
-the wires off every net whose pins changed, and turns the wires of every other
-net into special wiring, which the router keeps and routes around. A halo of
-0.1 um round every clock wire keeps the new wires off the clock nets, and is
-taken out before the final violation count. ``eco/splice_def.py`` then copies
-the routed changed nets into the base DEF, so every other line of the layout
-stays exactly as released. No cell is added, removed, moved, resized or
-refilled, and no repair runs.
+The project's own checks of such a change are generic and stay in the
+Makefile, each failing on its bad input in ``make signoff``:
+
+* ``make base-digests`` holds the rebuilt base to the release's digests.
+* ``make compare-gds GDS_BASE=...`` compares the masks layer by layer. Any
+  change below M1 fails, and so does a change outside ``GDS_ALLOWED_LAYERS``.
+* ``make clock-pins-compare CLOCK_PINS_BASE=...`` holds every clock pin's
+  arrival and slew at each corner and mode to the base within 0.5 ps, on the
+  kit's extraction of both layouts.
+* ``make check-spares SPARES_PATCH=... SPARES_BASE_DEF=...`` holds each
+  listed pin's old net to the base, every unlisted spare pin to its net there,
+  and every listed pin to its new net.
+* ``make views-against-release RELEASE_HANDOFF_DIR=...`` compares the LEF
+  abstract and each corner's Liberty arcs with the release's views.
+
+Release 1.3 was made this way on the layers of 1.2 and builds from its own
+commit (24f3dfc). Release 1.4 carries the same counter behaviour in the RTL.
 
 Release 1.3: the drop counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 makes ``POINTS_DROPPED`` and ``PARITY_DROPS`` clear when a
+Release 1.3 made ``POINTS_DROPPED`` and ``PARITY_DROPS`` clear when a
 configuration takes effect and stop at 0xFFFF (review row I1). In the released
 netlist each counter bit's next state is the AND of the negated core reset
 with the sum bit of a ripple carry chain, which starts from the event register

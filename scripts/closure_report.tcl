@@ -13,8 +13,8 @@ set usage {Usage: sta -no_splash -exit scripts/closure_report.tcl, once for each
   CLOSURE_HOLD_BELOW         hold slack in ps under which every endpoint is listed, 14 unless set
 It writes the worst setup and hold paths, one for each endpoint, with the unit
 at each end, every endpoint whose slack is under the threshold of its check,
-the clock arrival at each SRAM against the mean of the clk registers, and the
-count of buffers that repair added. scripts/closure_classes.py groups the runs
+the clock arrival at each SRAM against the mean of the clk registers, the
+slack of every clock gate's enable, and the count of buffers that repair added. scripts/closure_classes.py groups the runs
 into tables.}
 
 proc say {text} { puts "closure_report: $text" }
@@ -277,6 +277,37 @@ foreach entry [lsort -index 0 $srams] {
 }
 close $clock_table
 say "[llength $srams] SRAM clock pins against the mean late arrival of [llength $registers] clk registers, [format %.1f [sta::time_sta_ui $late]] ps"
+
+# Time the enable of every register group's clock gate
+# The gate's clock pin sits earlier in the tree than the registers that launch its enable,
+# so these paths have less time than register to register. The SRAM gates' enables come
+# from their wrappers and are listed too.
+set gate_table [open $out/gate_enables.tsv w]
+puts $gate_table [join {mode corner gate setup_ps hold_ps startpoint gate_clock_late_ps register_late_ps} \t]
+set gate_count 0
+foreach instance [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  set enable [get_pins -quiet [get_full_name $instance]/ENA]
+  set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
+  if {$enable eq "" || $clock_pin eq ""} { fail "clock gate [get_full_name $instance] has no ENA or CLK pin" }
+  set fields {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -to $enable -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend fields none
+      if {$delay eq "max"} { set start none }
+      continue
+    }
+    lappend fields [get_property [lindex $ends 0] slack]
+    if {$delay eq "max"} { set start [get_full_name [get_property [lindex $ends 0] startpoint]] }
+  }
+  set times [arrivals $clock_pin]
+  set gate_late [expr {[dict exists $times max] ? [sta::time_sta_ui [dict get $times max]] : "none"}]
+  puts $gate_table [join [list $mode $corner [get_full_name $instance] {*}$fields $start $gate_late [sta::time_sta_ui $late]] \t]
+  incr gate_count
+}
+close $gate_table
+if {!$gate_count} { fail "no clock gate found in mode $mode" }
+say "$gate_count clock gate enables timed"
 
 # Count the buffers that repair added, by the prefix of their names
 set repair_table [open $out/repair_cells.tsv w]

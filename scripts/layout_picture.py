@@ -18,7 +18,7 @@ PALETTE = ["#4e79a7", "#f28e2b", "#59a14f", "#e15759", "#b07aa1", "#edc948", "#7
            "#9c755f", "#8cd17d", "#a0cbe8", "#ffbe7d", "#d4a6c8", "#86bcb6"]
 GREY = "#c8c8c8"
 CLOCK_COLOUR = "#000000"
-USED_SPARE_COLOUR = "#ff2020"
+MARK_COLOUR = "#ff2020"
 
 
 def say(text):
@@ -37,7 +37,8 @@ def parse_arguments(argv):
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width-px", type=int, default=600)
-    parser.add_argument("--patch", help="patch list of a metal-only change, whose spares are marked apart")
+    parser.add_argument("--mark", help="regular expression of instance names to mark with a dot, such as new clock gates")
+    parser.add_argument("--mark-label", default="marked cell", help="legend text of the marked instances")
     arguments = parser.parse_args(argv)
     for path in [arguments.def_path] + arguments.lef:
         if not os.path.isfile(path) or not os.access(path, os.R_OK):
@@ -403,30 +404,24 @@ def draw(arguments):
         painter.drawRect(pya.QRectF(middle.x - marker / 2, middle.y - marker / 2, marker, marker))
     say(f"{len(groups)} spare groups marked")
 
-    # Mark each spare that a metal-only patch uses
+    # Mark the instances that the pattern names
     used = set()
-    if arguments.patch:
+    if arguments.mark:
         try:
-            with open(arguments.patch) as handle:
-                for line in handle:
-                    name = line.split(",", 1)[0]
-                    if name.startswith("spare_"):
-                        used.add(name)
-        except OSError as error:
-            fail(f"cannot read {arguments.patch}: {error}")
+            pattern = re.compile(arguments.mark)
+        except re.error as error:
+            fail(f"cannot read the pattern {arguments.mark}: {error}")
+        used = {name for name in components if pattern.fullmatch(name.replace("\\", ""))}
         if not used:
-            fail(f"{arguments.patch} names no spare cell")
-        missing = sorted(name for name in used if name not in components)
-        if missing:
-            fail(f"{len(missing)} spares of the patch list are not in the layout, such as {missing[0]}")
+            fail(f"no instance matches {arguments.mark}")
         painter.setPen(pen("#000000", 0.8))
-        painter.setBrush(pya.QBrush(pya.QColor(USED_SPARE_COLOUR)))
-        dot = font_px * 0.35
+        painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
+        dot = font_px * 0.45
         for name in sorted(used):
             box = place(components[name], macros, dbu)
             middle = at((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             painter.drawEllipse(pya.QRectF(middle.x - dot / 2, middle.y - dot / 2, dot, dot))
-        say(f"{len(used)} spares that the patch uses marked")
+        say(f"{len(used)} instances marked as {arguments.mark_label}")
 
     # Write the title and legend
     title = pya.QFont(font)
@@ -445,7 +440,7 @@ def draw(arguments):
     if groups:
         entries.append(("spare group", "spare"))
     if used:
-        entries.append(("spare in the 1.3 patch", "used"))
+        entries.append((arguments.mark_label, "used"))
     for label, kind in entries:
         swatch = pya.QRectF(x, y - font_px * 0.45, font_px * 1.2, font_px * 0.9)
         if kind == "cells" or kind == "grey":
@@ -460,7 +455,7 @@ def draw(arguments):
             painter.drawRect(pya.QRectF(swatch.center().x - marker / 2, y - marker / 2, marker, marker))
         elif kind == "used":
             painter.setPen(pen("#000000", 0.8))
-            painter.setBrush(pya.QBrush(pya.QColor(USED_SPARE_COLOUR)))
+            painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
             painter.drawEllipse(pya.QRectF(swatch.center().x - font_px * 0.175, y - font_px * 0.175,
                                            font_px * 0.35, font_px * 0.35))
         elif kind == "clock":
