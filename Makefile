@@ -795,7 +795,9 @@ base-digests:
 base-digests-bad-input:
 	@echo "base-digests-bad-input: expecting the check to fail"
 	@mkdir -p $(METAL_DIR)
-	@cd $(ROUTE_DIR) && sha256sum $(TOP).def $(TOP).odb | sed '1s/^\(.\{63\}\)./\1x/' > $(abspath $(METAL_DIR))/bad_digests.sha256
+	@cd $(ROUTE_DIR) && sha256sum $(TOP).def $(TOP).odb | \
+		awk 'NR == 1 {$$1 = substr($$1, 1, 63) (substr($$1, 64, 1) == "0" ? "1" : "0")} {print $$1 "  " $$2}' \
+		> $(abspath $(METAL_DIR))/bad_digests.sha256
 	@if $(MAKE) --no-print-directory base-digests BASE_DIGESTS=$(METAL_DIR)/bad_digests.sha256 > $(METAL_DIR)/bad_digests.log 2>&1; then \
 		cat $(METAL_DIR)/bad_digests.log; echo "base-digests-bad-input: FAIL, the check passed a bad input"; exit 1; \
 	elif ! grep -q "$(TOP).def: FAILED" $(METAL_DIR)/bad_digests.log; then \
