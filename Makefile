@@ -174,7 +174,7 @@ floorplan: $(PNR_RESULTS)/3_grid.odb
 place: $(PLACED_ODB) $(PLACED_PICTURE)
 
 $(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
-	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl $(SYNTH_NETLIST),$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/pins.csv $(SYNTH_NETLIST),$(ROUTER_VERSION))
 
 $(PNR_RESULTS)/1_floorplan.odb $(PNR_RESULTS)/1_floorplan.def &: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)

@@ -822,6 +822,12 @@ its centre, so no head flop is more than about 50 um of wire from
 ``grp_ready``. On the output side, the 327 ps cover the clock-to-output of a
 head flop and its wire to the pin.
 
+The pins stand where release 1.3 has them, so that the NPU's floorplan of the
+block does not change between releases. ``flow/pins.csv`` gives each pin's
+layer, centre and size. ``scripts/pins_from_def.py`` wrote it from the 1.3
+floorplan, whose pins were placed in the regions above, and the floorplan
+script places every port from it and stops if a port is missing.
+
 Floorplan
 ---------
 

@@ -149,52 +149,24 @@ foreach name $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Place a port on a track of the north or east edge.
-proc place_port {name edge position} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set track [expr {round(($position - 0.012) / 0.048) * 0.048 + 0.012}]
-  if {$edge eq "north"} {
-    set location [list $track [expr {double([[$block getDieArea] yMax]) / $dbu}]]
-    place_pin -pin_name $name -layer $::pin_layer_vertical -location $location -pin_size {0.024 0.5} -force_to_die_boundary
-  } else {
-    set location [list [expr {double([[$block getDieArea] xMax]) / $dbu}] $track]
-    place_pin -pin_name $name -layer $::pin_layer_horizontal -location $location -pin_size {0.5 0.024} -force_to_die_boundary
-  }
+# Place every pin where release 1.3 has it, so that the NPU's floorplan and wiring of the block
+# stay as they are. flow/pins.csv comes from the 1.3 floorplan, whose pins were placed by
+# the regions that the specification's Ports section gives.
+set pin_table [open [file join [file dirname [info script]] pins.csv]]
+set placed_pins {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin,*" $line]} continue
+  lassign [split $line ,] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
 }
-
-# Place the clock and core reset in the gap between the north tables, and the scan ports beside them.
-place_port clk north $centre_x
-place_port rst_n north [expr {$centre_x + 0.96}]
-
-set scan_west_start [expr {$west_x + $bank_width + $macro_halo + 2.0}]
-set scan_east_start [expr {$table_east_x + $table_width + $macro_halo + 2.0}]
-place_port scan_en north $scan_west_start
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set start [expr {$chain < $scan_chains / 2 ? $scan_west_start : $scan_east_start}]
-  set x [expr {$start + 2.0 + ($chain % ($scan_chains / 2)) * 2.0}]
-  place_port "scan_in\[$chain\]" north $x
-  place_port "scan_out\[$chain\]" north [expr {$x + 0.96}]
+close $pin_table
+set ports [lmap bterm [$block getBTerms] { $bterm getName }]
+set missing [lmap name $ports { expr {$name in $placed_pins ? [continue] : $name} }]
+if {[llength $missing] || [llength $placed_pins] != [llength $ports]} {
+  error "floorplan: [llength $placed_pins] pins in flow/pins.csv for [llength $ports] ports, missing [lrange $missing 0 4]"
 }
-
-# Put grp_ready midway along the group output, since it enables every head flop of the skid buffer.
-set group_south [expr {$core_bottom + $result_height + $macro_halo + 2.0}]
-set group_north [expr {$result_north_y - $macro_halo - 2.0}]
-place_port grp_ready east [expr {($group_south + $group_north) / 2}]
-
-# constrain the streams west, the group output east between the result buffers, APB north-west
-proc port_names {pattern} { lmap port [get_ports $pattern] { get_full_name $port } }
-set stream_south [expr {$core_bottom + 0.12 * $core_height}]
-set stream_middle [expr {$core_bottom + 0.48 * $core_height}]
-set stream_north [expr {$core_bottom + 0.84 * $core_height}]
-set_io_pin_constraint -region "left:$stream_south-$stream_middle" -pin_names [port_names pt_*]
-set_io_pin_constraint -region "left:$stream_middle-$stream_north" -pin_names [port_names qry_*]
-set_io_pin_constraint -region "right:$group_south-$group_north" -pin_names [port_names grp_*]
-set apb_west [expr {$core_left + 2.0}]
-set apb_east [expr {$west_x - $macro_halo - 2.0}]
-set_io_pin_constraint -region "top:$apb_west-$apb_east" -pin_names [port_names apb_*]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $core_margin
+puts "floorplan: [llength $placed_pins] pins placed as in release 1.3"
 
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
