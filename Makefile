@@ -149,6 +149,8 @@ PLACED_ODB := $(PNR_RESULTS)/4_place.odb
 PLACED_DEF := $(PNR_RESULTS)/4_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/4_place.v
 SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
+# The clock step orders the chains again by clock arrival and writes the order that the layout keeps.
+SCAN_CHAINS_FINAL := $(PNR_RESULTS)/scan_chains_final.csv
 PLACED_PICTURE := $(PNR_DIR)/captiva_bq_placed.png
 PNR_COMMON := flow/settings.tcl flow/setup.tcl flow/sram_leads.csv $(SDC_FILES)
 SHIFT_SDC := constraints/captiva_bq_shift.sdc
@@ -252,9 +254,9 @@ check-floorplan-offchain-bad:
 cts: $(CTS_ODB)
 
 $(PNR_DIR)/cts.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/cts.tcl,$(ROUTER_VERSION) $(ROUTER_CTS_OPTIONS))
+	$(call stamp,$(PNR_COMMON) flow/cts.tcl flow/scan_order.tcl,$(ROUTER_VERSION) $(ROUTER_CTS_OPTIONS))
 
-$(CTS_ODB): $(PLACED_ODB) $(PNR_DIR)/cts.sha256
+$(CTS_ODB) $(SCAN_CHAINS_FINAL) &: $(PLACED_ODB) $(PNR_DIR)/cts.sha256
 	$(call pnr_stage,flow/cts.tcl,5_cts)
 
 # Global and detailed routing, fill and the routed database
@@ -323,7 +325,8 @@ HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst
+	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst \
+	$(HANDOFF_DIR)/$(TOP)_scan_chains.csv
 
 VIEWS_RESULTS := $(PNR_RESULTS)
 VIEWS_REPORTS := $(PNR_REPORTS)
@@ -366,6 +369,11 @@ $(HANDOFF_DIR)/$(TOP)_bumps.csv: flow/bumps.csv flow/settings.tcl
 	{ echo "# Bump map of $(TOP): rail, centre and footprint in um, from the die's lower left corner"; \
 	  awk -F, -v size=$$footprint 'BEGIN {OFS = ","} /^#/ {next} $$1 == "bump" {print "bump", "rail", "x_um", "y_um", "width_um", "height_um"; next} {print $$1, $$2, $$3, $$4, size, size}' flow/bumps.csv; \
 	} > $@
+
+# Scan chain order of the layout, as the clock step wrote it, for the tester's patterns
+$(HANDOFF_DIR)/$(TOP)_scan_chains.csv: $(SCAN_CHAINS_FINAL)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_DIR)/grid.rst: doc/grid.rst
 	@mkdir -p $(@D)
@@ -437,7 +445,7 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 # an input that the check must refuse, failing if the check passes.
 .PHONY: checks reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty ir-full-duty-case slvt-share \
 	reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input clock-report-lead-bad-input \
-	ir-full-duty-bad-input check-spares check-spares-bad-input
+	ir-full-duty-bad-input check-spares check-spares-bad-input check-floorplan-final check-floorplan-final-bad-input
 
 CHECKS_DIR := $(LAYOUT_DIR)/checks
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
@@ -449,7 +457,7 @@ ROUTED_NETLIST ?= $(BUILD)/route/$(TOP).v
 CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF))
 CHECK_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
 
-checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares
+checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares check-floorplan-final
 
 # Four-state reset check, on the RTL and on the final netlist
 RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' \
@@ -471,7 +479,7 @@ reset-xcheck-bad-input:
 	fi
 
 # Scan shift through every chain of the final netlist
-SCAN_SHIFT = CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' scripts/scan_shift --kit-models $(KIT_MODELS) --chains $(SCAN_CHAINS)
+SCAN_SHIFT = CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' scripts/scan_shift --kit-models $(KIT_MODELS) --chains $(SCAN_CHAINS_FINAL)
 
 scan-shift:
 	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan_shift/netlist
@@ -570,16 +578,16 @@ SPARES_MUTATE_ARGS = $(if $(SPARES_PATCH),--patch $(SPARES_PATCH))
 
 check-spares:
 	@mkdir -p $(SPARES_DIR)
-	$(CHECK_SPARES) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) $(SPARES_PATCH_ARGS) | tee $(SPARES_DIR)/check_spares.txt
+	$(CHECK_SPARES) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS_FINAL) $(SPARES_PATCH_ARGS) | tee $(SPARES_DIR)/check_spares.txt
 
 # $(call spares_bad,KIND,ITEM): the check on a copy of the routed layout with one fault of
 # KIND must fail, and on ITEM. The copy of the DEF is removed once it has been read.
 define spares_bad
 	@echo "check-spares-bad-input: expecting the check to fail on $(2) ($(1))"
-	@python3 tests/cases/spares_bad/mutate.py --kind $(1) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) \
+	@python3 tests/cases/spares_bad/mutate.py --kind $(1) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS_FINAL) \
 		$(SPARES_MUTATE_ARGS) --out $(SPARES_DIR)/bad_$(1)
 	@if $(CHECK_SPARES) --def $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF)) $(SPARES_PATCH_ARGS) \
-		--chains $(SPARES_DIR)/bad_$(1)/$(notdir $(SCAN_CHAINS)) > $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
+		--chains $(SPARES_DIR)/bad_$(1)/$(notdir $(SCAN_CHAINS_FINAL)) > $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
 		echo "check-spares-bad-input: FAIL, the check passed the $(1) input"; exit 1; \
 	elif ! grep "^check_spares: FAIL $(2):" $(SPARES_DIR)/bad_$(1)/check_spares.txt; then \
 		echo "check-spares-bad-input: FAIL, the check failed the $(1) input, but not on $(2)"; exit 1; \
@@ -606,14 +614,14 @@ SPARES_PATCH_DIR := $(SPARES_DIR)/patch
 check-spares-patch:
 	@mkdir -p $(SPARES_PATCH_DIR)
 	python3 tests/cases/spares_patch/make_patch.py --def $(ROUTED_DEF) --out $(SPARES_PATCH_DIR)
-	$(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) --chains $(SCAN_CHAINS) \
+	$(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) --chains $(SCAN_CHAINS_FINAL) \
 		--base-def $(ROUTED_DEF) --patch $(SPARES_PATCH_DIR)/patch.csv | tee $(SPARES_PATCH_DIR)/check_spares.txt
 
 check-spares-patch-bad-input: check-spares-patch
 	@echo "check-spares-patch-bad-input: expecting the check to fail on patch applied"
 	@python3 tests/cases/spares_bad/mutate.py --kind patch_tied --def $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) \
-		--chains $(SCAN_CHAINS) --patch $(SPARES_PATCH_DIR)/patch.csv --out $(SPARES_PATCH_DIR)/bad
-	@if $(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/bad/$(notdir $(ROUTED_DEF)) --chains $(SPARES_PATCH_DIR)/bad/$(notdir $(SCAN_CHAINS)) \
+		--chains $(SCAN_CHAINS_FINAL) --patch $(SPARES_PATCH_DIR)/patch.csv --out $(SPARES_PATCH_DIR)/bad
+	@if $(CHECK_SPARES) --def $(SPARES_PATCH_DIR)/bad/$(notdir $(ROUTED_DEF)) --chains $(SPARES_PATCH_DIR)/bad/$(notdir $(SCAN_CHAINS_FINAL)) \
 		--base-def $(ROUTED_DEF) --patch $(SPARES_PATCH_DIR)/patch.csv > $(SPARES_PATCH_DIR)/bad/check_spares.txt; then \
 		echo "check-spares-patch-bad-input: FAIL, the check passed the bad input"; exit 1; \
 	elif ! grep "^check_spares: FAIL patch applied:" $(SPARES_PATCH_DIR)/bad/check_spares.txt; then \
@@ -622,6 +630,27 @@ check-spares-patch-bad-input: check-spares-patch
 		echo "check-spares-patch-bad-input: the check failed on patch applied, as it must"; \
 	fi
 	@rm -f $(SPARES_PATCH_DIR)/$(notdir $(ROUTED_DEF)) $(SPARES_PATCH_DIR)/bad/$(notdir $(ROUTED_DEF))
+
+# Floorplan and scan targets on the final layout, with the chain order of the clock step
+FLOORPLAN_FINAL_DIR := $(CHECKS_DIR)/floorplan_final
+
+check-floorplan-final:
+	@mkdir -p $(FLOORPLAN_FINAL_DIR)
+	$(CHECK_FLOORPLAN) --def $(ROUTED_DEF) --floorplan-def $(PNR_RESULTS)/1_floorplan.def \
+		--chains $(SCAN_CHAINS_FINAL) | tee $(FLOORPLAN_FINAL_DIR)/check_floorplan.txt
+
+# The bad input is the placement's chain order, which the final layout no longer keeps.
+check-floorplan-final-bad-input:
+	@echo "check-floorplan-final-bad-input: expecting the check to fail on the chain order"
+	@mkdir -p $(FLOORPLAN_FINAL_DIR)
+	@if $(CHECK_FLOORPLAN) --def $(ROUTED_DEF) --chains $(SCAN_CHAINS) > $(FLOORPLAN_FINAL_DIR)/bad_input.txt; then \
+		echo "check-floorplan-final-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	elif ! grep '^check_floorplan: FAIL chain order:' $(FLOORPLAN_FINAL_DIR)/bad_input.txt; then \
+		cat $(FLOORPLAN_FINAL_DIR)/bad_input.txt; \
+		echo "check-floorplan-final-bad-input: FAIL, the check failed, but not on the chain order"; exit 1; \
+	else \
+		echo "check-floorplan-final-bad-input: the check failed on the chain order, as it must"; \
+	fi
 
 # Rebuild comparison
 # Two clean builds of one commit must write the same routed DEF. Set COMPARE_A
@@ -985,7 +1014,7 @@ SIGNOFF_LOG := $(LAYOUT_DIR)/signoff.log
 LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
-	closure-hold-census-bad-input
+	closure-hold-census-bad-input check-floorplan-final-bad-input
 LEVEL_CHECKS += counter-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
 	check-spares-patch-bad-input

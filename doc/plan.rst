@@ -709,9 +709,18 @@ path with 21.0 ps of slack. The clock step therefore splits every squarer sum
 with two or more loads: the load with the least slack stays on the adder and
 the others move behind a ``BUFx2``.
 
-Full scan uses 8 chains balanced to within one flop and stitched by placement.
-The ``apb_pclk`` flops sit at the head of one chain, followed by a lockup
-latch (``DLLx1``). No chain ends on a synchroniser's first stage.
+Full scan uses 8 chains balanced to within one flop. The ``apb_pclk`` flops
+sit at the head of one chain, followed by a lockup latch (``DLLx1``). No chain
+ends on a synchroniser's first stage. The chains are stitched by location
+after the first global placement and ordered again in the clock step, once the
+tree stands and before hold repair. A scan input gains as hold what the
+launching flop's clock lags its own, and a step between two leaves also loses
+the OCV credit of the path below their common buffer. The flops of one clock
+leaf therefore follow each other, and each chain passes from leaf to leaf in
+falling clock arrival at FF: the next leaf is the nearest one whose mean
+arrival lies within 1 ps of the latest leaf left, about the spread of arrivals
+within one leaf. The clock step writes the final chain list, which the scan
+shift test, the spare check and the floorplan and scan check read.
 
 Resets
 ~~~~~~

@@ -206,8 +206,15 @@ read_constraints $::env(FLOW_SHIFT_SDC) shift
 set_scene func_slow
 estimate_parasitics -placement
 
-# legalise the new clock cells, then repair slew and load
+# legalise the new clock cells
 detailed_placement
+estimate_parasitics -placement
+
+# Order the scan chains by clock arrival before hold repair, since a scan input fed from a flop
+# clocked later than its own gains that skew as hold.
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# repair slew and load, the new scan wires too
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -29,13 +29,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc is_synchroniser {inst} {
-  foreach pattern $::synchroniser_flops {
-    if {[string match -nocase $pattern [$inst getName]]} { return 1 }
-  }
-  return 0
-}
-
 # sort the scan flops by clock
 set apb_flops {}
 set core_flops {}
@@ -60,17 +53,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {[llength $apb_flops] > [lindex $sizes 0]} { error "scan stitch: more apb_pclk flops than one chain holds" }
 puts "scan stitch: $total flops, [llength $apb_flops] on apb_pclk, chains of $base to [lindex $sizes 0]"
-
-# Move the last flop that is no synchroniser stage to the end of a list
-proc end_on_plain_flop {order what} {
-  if {![is_synchroniser [lindex $order end]]} { return $order }
-  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-    if {![is_synchroniser [lindex $order $index]]} break
-  }
-  if {$index < 0} { error "scan stitch: $what hold only synchroniser stages" }
-  set last [lindex $order $index]
-  return [concat [lreplace $order $index $index] [list $last]]
-}
 
 # Cut the core flops into strips from west to east. Each chain runs south down the west half
 # of its strip and back north up the east half, so that it starts and ends near its ports on the north edge.

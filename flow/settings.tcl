@@ -142,6 +142,10 @@ set sram_repeat_distance 100.0
 set sram_lead_tolerance 5.0
 set apb_clock_delay_cell BUFx2_ASAP7_75t_R
 
+# Scan order after the tree: the largest step up the clock, in ps at the fast corner, from one
+# clock leaf to the next along a chain, about the spread of arrivals within one leaf
+set scan_order_window 1.0
+
 # repair after the tree, in ps
 set setup_margin 30
 set hold_margin 16

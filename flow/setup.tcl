@@ -193,6 +193,26 @@ proc value_or {dictionary key default} {
   return $default
 }
 
+# A flop of a synchroniser, by name
+proc is_synchroniser {inst} {
+  foreach pattern $::synchroniser_flops {
+    if {[string match -nocase $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Move the last flop that is no synchroniser stage to the end of a scan chain, since a chain
+# must not end on a synchroniser stage
+proc end_on_plain_flop {order what} {
+  if {![is_synchroniser [lindex $order end]]} { return $order }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    if {![is_synchroniser [lindex $order $index]]} break
+  }
+  if {$index < 0} { error "$what hold only synchroniser stages" }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
+}
+
 # Read constraints and fail on any pattern that matches nothing, since such a line constrains less than it says.
 proc read_constraints {sdc {mode ""}} {
   set ::unmatched {}

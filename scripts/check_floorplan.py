@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of the placed Captiva-BQ."""
+"""Floorplan and scan check of the placed or routed Captiva-BQ."""
 
 import argparse
 import csv
@@ -173,7 +173,9 @@ def check_utilisation(checker, settings, core, floorplan_components, components,
         start = 100 * area / core_area
         checker.result("utilisation at synthesis", abs(start - target) <= 2.0,
                        f"{start:.1f}% of the core, target {target:.0f}% within 2 points")
-    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values() if c[0] in sizes)
+    # Decaps and fillers of a routed layout only fill what is left free.
+    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
+               if c[0] in sizes and not c[0].startswith(("DECAP", "FILLER")))
     placed = 100 * area / core_area
     checker.result("utilisation placed", placed <= 70.0, f"{placed:.1f}% of the core with taps and scan, at most 70%")
 
@@ -421,9 +423,9 @@ def check_scan(checker, settings, components, nets, chains_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", type=Path, required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", type=Path, required=True, help="placed or routed DEF")
     parser.add_argument("--floorplan-def", type=Path, help="DEF of the floorplan, with the synthesized cells")
-    parser.add_argument("--chains", type=Path, required=True, help="chain order from the stitch")
+    parser.add_argument("--chains", type=Path, required=True, help="chain order that the layout keeps")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
     parser.add_argument("--bumps", type=Path, default=ROOT / "flow/bumps.csv")

@@ -940,7 +940,7 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="routed DEF")
     parser.add_argument("--placed-def", type=Path, required=True, help="DEF of placement, where the spares were fixed")
-    parser.add_argument("--chains", type=Path, required=True, help="chain order from the stitch")
+    parser.add_argument("--chains", type=Path, required=True, help="final chain order from the clock step")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
     parser.add_argument("--patch", type=Path, help="pins that a metal-only patch rewires, with --def the patched DEF")
