@@ -783,6 +783,25 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 	  tail -1 $(BENCH_DIR)/$$name.log; \
 	done
 
+# Share of the clk edges that each register group's clock gate passes, in the windows of the
+# peak and workload runs, from a probe that wraps the testbench
+.PHONY: gate-duty
+GATE_DUTY_DIR := $(LAYOUT_DIR)/gate_duty
+GATE_DUTY_RUNS := peak workload
+
+gate-duty: $(RTL_FILES) $(BENCH_FILES) sim/gate_duty.sv
+	@mkdir -p $(GATE_DUTY_DIR)
+	@printf '%s\n' $(RTL_FILES) sim/macros/*.v $(KIT_CELL_MODELS) $(BENCH_FILES) sim/gate_duty.sv > $(GATE_DUTY_DIR)/files.f
+	@for run in $(GATE_DUTY_RUNS); do \
+	  echo "gate-duty: +test=$$run"; \
+	  log=$(GATE_DUTY_DIR)/$$run.log; \
+	  $(SIMULATOR) -f $(GATE_DUTY_DIR)/files.f --top bq_gate_duty --seed 1 +test=$$run +period_ns=0.937 > $$log 2>&1 || \
+	    { tail -20 $$log; echo "gate-duty: FAIL, +test=$$run did not run"; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log || { tail -20 $$log; echo "gate-duty: FAIL, +test=$$run did not pass"; exit 1; }; \
+	  grep -q '^gate_duty: window' $$log || { grep '^gate_duty' $$log; echo "gate-duty: FAIL, no duty from +test=$$run"; exit 1; }; \
+	  grep '^gate_duty:' $$log; \
+	done
+
 # Counter proof
 # POINTS_DROPPED and PARITY_DROPS stop at all ones, clear when a configuration takes effect
 # and at a core reset, and hold without an event; the other three counters still wrap.

@@ -63,7 +63,9 @@
       "+test=resets",
       "+test=crossing",
       "+test=review",
-      "+test=peak"
+      "+test=peak",
+      "+test=drop_frames",
+      "+test=drop_reset"
     ]
   },
   "spec": "doc/plan.rst",

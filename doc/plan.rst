@@ -492,7 +492,8 @@ Timing is closed at SS (0.63 V, 100 C) with 5% OCV and hold also at FF, with
 
 The core clock is one eighth of the 8,533 MT/s LPDDR5X rate that the tile DMA
 follows. It enters at the north edge, through the gap between tables 2 and 3.
-Lanes, banks and tables have clock gates.
+Lanes, banks, tables and seven register groups have clock gates (see Clock
+gating).
 
 Clock tree
 ~~~~~~~~~~
@@ -731,6 +732,122 @@ synchronous reset, because ASAP7 scan flops have no asynchronous reset.
 Datapath registers and the configuration shadow have no reset, and the clock
 must run during reset. What each reset does and its minimum length are in the
 interface (Clocks and resets).
+
+Clock gating
+~~~~~~~~~~~~
+
+A register costs its clock pin and its share of the leaf buffers in every
+cycle, whether it loads or not. Besides the lanes and the SRAMs, seven register
+groups that idle for long stretches while the block groups therefore have a
+``bq_clock_gate`` of their own. Binning and grouping take turns on a tile, so
+the binning pipeline stands still during grouping, and the configuration, the
+event counters, the output queue, the scoreboard's keys and the output's spare
+entry load only on rare events.
+
+A gate's enable is the OR of every condition under which a register of its
+group can change, and of the core reset (``core_reset``, which the units
+call ``reset``). The reset term is needed because the scan flops have
+no asynchronous reset, and a register behind a closed gate would keep its
+value through a core reset. A register whose own load condition is narrower
+than its gate's enable keeps that condition and holds on the gate's other
+edges. The output's spare entry keeps no condition of its own. It loads on
+every edge that its gate passes, including those in reset, where
+``spare_valid`` marks nothing. When you add a register to a gated group, add
+its load condition to the gate's enable, or the register misses the edges on
+which it should change.
+
+The binning gate follows the phase. In CLEAR and GROUPING no point is in
+flight, so every gated binning register either holds or would reload a value
+that no valid bit marks, and an assertion in ``bq_binning`` checks this in every
+bench run. The valid bits, the phase, the sweep counter and the other control
+flops of binning stay on the free clock.
+
+Each enable is formed from registers through a few gates, because a gate takes
+its clock earlier in the tree than the registers behind it. The gates' test
+enable is ``scan_en``, so a shift clocks every flop.
+
+The table gives each gate's flops in the synthesized netlist and the share of
+``clk`` edges that it passes in the bench's windows, from the first centroid
+taken to the last group sent (``make gate-duty``): 4,553 cycles in the peak run
+and 5,396 in the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 26 16 7 7 8
+
+   * - gate
+     - registers
+     - enable
+     - at a core reset
+     - flops
+     - peak
+     - workload
+   * - ``u_binning.u_clock_gate``
+     - ``head_point``, ``skid_point``, the ``s1_``, ``s2_`` and ``s3_``
+       stages, ``same_addr``, ``m_forward``, ``m_table``, ``m_addr``,
+       ``m_slot_data``, ``last_entry``, ``m_slot_hold``, the ``b1_`` data,
+       ``last_slot_data``, ``next_index``, ``parity_count``, ``prefix_sum``,
+       ``remaining``
+     - ``reset | (phase != PHASE_CLEAR & phase != PHASE_GROUPING)``
+     - ``next_index``, ``parity_count``, ``prefix_sum`` and ``remaining``
+       clear
+     - 691
+     - 0.0%
+     - 0.0%
+   * - ``u_config.u_counter_clock_gate``
+     - ``tiles_done``, ``groups_sent``, ``replays``, ``points_dropped``,
+       ``parity_drops``, ``parity_error``
+     - ``core_reset | cfg_take | ev_tile_done | ev_group_sent | ev_replay |
+       ev_point_dropped | ev_parity_drop``
+     - all clear
+     - 81
+     - 5.6%
+     - 9.5%
+   * - ``u_config.u_config_clock_gate``
+     - ``cfg``, ``cfg_pending``, ``pending``, ``snapshot``
+     - ``core_reset | cfg_take | take_load | take_square | snapshot_load``,
+       with ``take_load`` = ``take_state == TAKE_IDLE & req_sync``,
+       ``take_square`` = ``take_state == TAKE_SQUARE`` and ``snapshot_load``
+       = ``~sreq & ~sack_sync & status_ready``
+     - ``cfg`` takes its defaults and ``cfg_pending`` clears, while
+       ``pending`` and ``snapshot`` hold
+     - 326
+     - 1.6%
+     - 1.6%
+   * - ``u_sequencer.u_config_clock_gate``
+     - ``cell_size``, ``cell_mask``, ``far_limit``
+     - ``reset | cfg_updated``, where ``cfg_updated`` is
+       ``core_reset | cfg_take`` one cycle late
+     - the copies follow the default configuration
+     - 39
+     - 0.0%
+     - 0.0%
+   * - ``u_output.u_clock_gate``
+     - ``spare_data``
+     - ``reset | in_fire``, with ``in_fire`` = ``in_valid & in_ready``
+     - takes data that ``spare_valid`` does not mark
+     - 366
+     - 5.6%
+     - 9.5%
+   * - ``u_result.u_clock_gate``
+     - ``queue``
+     - ``reset | queue_push``
+     - holds
+     - 896
+     - 5.6%
+     - 9.5%
+   * - ``u_admission.u_scoreboard.u_clock_gate``
+     - ``key``, ``slot``
+     - ``reset | insert``
+     - holds
+     - 864
+     - 5.6%
+     - 9.5%
+
+The seven gates hold 3,263 of the 9,302 flops. The configuration gate also
+opens for the status snapshot, which the core reloads about once every 63
+cycles. ``cfg`` therefore keeps its load condition behind it, because a gate of
+its own would save less at peak than the gate itself draws.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

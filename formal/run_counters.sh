@@ -15,8 +15,8 @@ job=counters
 # copy the RTL under proof and the job
 echo "counter_proof: $config_sync, job in $output_dir"
 mkdir -p "$output_dir"
-for file in "$rtl_dir/bq_pkg.sv" "$rtl_dir/bq_synchronizer.sv" "$config_sync" \
-    "$formal_dir/bq_counter_properties.sv" "$formal_dir/$job.sby"; do
+for file in "$rtl_dir/bq_pkg.sv" "$rtl_dir/bq_synchronizer.sv" "$rtl_dir/bq_clock_gate.sv" "$config_sync" \
+    "$formal_dir/icg_model.sv" "$formal_dir/bq_counter_properties.sv" "$formal_dir/$job.sby"; do
   if ! cp "$file" "$output_dir/"; then
     echo "counter_proof: FAIL error, cannot copy $file"
     exit 2

@@ -5,6 +5,7 @@ module bq_admission
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic qry_valid,
   output logic qry_ready,
@@ -89,6 +90,7 @@ module bq_admission
   bq_scoreboard u_scoreboard (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .lookup_key  (in_centroid),
     .lookup_hit  (table_hit),
     .lookup_slot (table_slot),

@@ -5,6 +5,7 @@ module bq_binning
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic pt_valid,
   output logic pt_ready,
@@ -53,6 +54,21 @@ module bq_binning
 
   assign scattering = phase == PHASE_SCATTER;
 
+  // Gate the pipeline, its counters and its data in CLEAR and GROUPING, where
+  // no point is in flight and every gated register holds or reloads a value
+  // that no valid bit marks.
+  logic pipeline_on;
+  logic pipeline_clk;
+
+  assign pipeline_on = (phase != PHASE_CLEAR) & (phase != PHASE_GROUPING);
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (reset | pipeline_on),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
   // Hold the input in a register and a skid entry, so that pt_ready can be a
   // register. The data enables use pt_ready rather than pt_valid, which keeps
   // the late valid input off their fanout, and the valid bits mark what came.
@@ -65,7 +81,7 @@ module bq_binning
 
   assign accept = pt_valid & pt_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (pop) begin
       head_point <= skid_valid ? skid_point : pt_data;
     end else if (!head_valid) begin
@@ -117,7 +133,7 @@ module bq_binning
   assign pop = advance & head_valid;
 
   // subtract the origin, on 17 bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s1_point <= head_point;
       s1_index <= next_index;
@@ -138,7 +154,7 @@ module bq_binning
   assign cell_z = s1_diff_z >>> cfg.cell_shift;
   assign cell_outside = (|cell_x[CELL_BITS-1:4]) | (|cell_y[CELL_BITS-1:4]) | (|cell_z[CELL_BITS-1:2]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       s2_point <= s1_point;
       s2_index <= s1_index;
@@ -166,7 +182,7 @@ module bq_binning
   end
 
   // number the points of each pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       next_index <= '0;
     end else if (phase == PHASE_IDLE || phase == PHASE_PREFIX) begin
@@ -184,7 +200,7 @@ module bq_binning
   assign s3_parity_full = parity_count[s3_parity][PARITY_COUNT_BITS-1];
   assign s3_kept = s3_valid & ~s3_outside & ~s3_parity_full;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       parity_count <= '0;
     end else if (phase == PHASE_IDLE || phase == PHASE_PREFIX) begin
@@ -248,7 +264,7 @@ module bq_binning
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       same_addr <= s2_addr == s3_addr;
     end
@@ -310,7 +326,7 @@ module bq_binning
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (advance) begin
       m_forward <= s3_forward;
       m_table <= s3_parity;
@@ -320,7 +336,7 @@ module bq_binning
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (m_valid && m_first) begin
       last_entry <= table_next[m_table];
       m_slot_hold <= slot_now[m_table];
@@ -353,7 +369,7 @@ module bq_binning
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!m_hold) begin
       b1_forward <= bank_forward;
       b1_table <= m_table;
@@ -371,7 +387,7 @@ module bq_binning
   // sum the counts of all four tables side by side
   logic [BANKS-1:0][9:0] prefix_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset || phase != PHASE_PREFIX) begin
       prefix_sum <= '0;
     end else if (sweep[0]) begin
@@ -510,15 +526,19 @@ module bq_binning
     if (reset) begin
       accept_late <= 1'b0;
       pass_load <= 1'b0;
-      remaining <= '0;
     end else begin
       accept_late <= accept;
       pass_load <= phase_next == PHASE_IDLE || phase_next == PHASE_PREFIX;
-      if (pass_load) begin
-        remaining <= cfg.tile_points;
-      end else begin
-        remaining <= remaining - PASS_BITS'(accept_late);
-      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    if (reset) begin
+      remaining <= '0;
+    end else if (pass_load) begin
+      remaining <= cfg.tile_points;
+    end else begin
+      remaining <= remaining - PASS_BITS'(accept_late);
     end
   end
 
@@ -567,6 +587,8 @@ module bq_binning
     if (!reset) begin
       assert (!(accept && phase != PHASE_IDLE && phase != PHASE_COUNT && phase != PHASE_SCATTER));
       assert (!(b1_valid && scattering && m_valid && !m_hold && !bank_forward && b1_table == m_table));
+      assert (pipeline_on || (pipeline_empty && !accept_late && !pass_load))
+        else $error("binning registers would change while their clock is gated");
     end
   end
 

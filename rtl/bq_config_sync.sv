@@ -12,8 +12,10 @@ module bq_config_sync
 
   input  logic clk,
   input  logic core_reset,
+  input  logic scan_en,
   output config_t cfg,
   output logic cfg_pending,
+  output logic cfg_updated,
   input  logic cfg_take,
   input  phase_t phase,
   input  logic ev_point_dropped,
@@ -163,8 +165,24 @@ module bq_config_sync
   assign radius_bits = 16'(pending.radius);
   assign square_addend = radius_bits[square_bit] ? RADIUS_SQ_BITS'(pending.radius) : '0;
 
-  always_ff @(posedge clk) begin
-    if (take_state == TAKE_IDLE && req_sync) begin
+  // gate the configuration and snapshot registers between their loads
+  logic take_load;
+  logic take_square;
+  logic snapshot_load;
+  logic config_clk;
+
+  assign take_load = (take_state == TAKE_IDLE) & req_sync;
+  assign take_square = take_state == TAKE_SQUARE;
+
+  bq_clock_gate u_config_clock_gate (
+    .clk       (clk),
+    .enable    (core_reset | cfg_take | take_load | take_square | snapshot_load),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (take_load) begin
       pending.enable <= shadow.enable;
       pending.origin_x <= shadow.origin_x;
       pending.origin_y <= shadow.origin_y;
@@ -175,7 +193,7 @@ module bq_config_sync
       pending.group_size <= shadow.group_size;
       pending.tile_points <= shadow.tile_points;
       pending.tile_queries <= shadow.tile_queries;
-    end else if (take_state == TAKE_SQUARE) begin
+    end else if (take_square) begin
       pending.radius_sq <= {pending.radius_sq[RADIUS_SQ_BITS-2:0], 1'b0} + square_addend;
     end
   end
@@ -210,7 +228,7 @@ module bq_config_sync
   end
 
   // pending copy and configuration in force
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (core_reset) begin
       cfg_pending <= 1'b0;
       cfg.enable <= 1'b0;
@@ -228,12 +246,18 @@ module bq_config_sync
         cfg <= pending;
         cfg_pending <= 1'b0;
       end
-      if (take_state == TAKE_IDLE && req_sync) begin
+      if (take_load) begin
         cfg_pending <= 1'b0;
-      end else if (take_state == TAKE_SQUARE && square_bit == '0) begin
+      end else if (take_square && square_bit == '0) begin
         cfg_pending <= 1'b1;
       end
     end
+  end
+
+  // Flag the cycle after the configuration in force may have changed, which
+  // is when the sequencer's copies of it load.
+  always_ff @(posedge clk) begin
+    cfg_updated <= core_reset | cfg_take;
   end
 
   // event counters and the parity error flag
@@ -243,8 +267,17 @@ module bq_config_sync
   logic [15:0] groups_sent;
   logic [15:0] replays;
   logic parity_error;
+  logic counter_clk;
 
-  always_ff @(posedge clk) begin
+  // gate the counters between events
+  bq_clock_gate u_counter_clock_gate (
+    .clk       (clk),
+    .enable    (core_reset | cfg_take | ev_tile_done | ev_group_sent | ev_replay | ev_point_dropped | ev_parity_drop),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (core_reset) begin
       tiles_done <= '0;
       points_dropped <= '0;
@@ -294,8 +327,12 @@ module bq_config_sync
   end
 
   // load the snapshot and offer it
-  always_ff @(posedge clk) begin
-    if (!sreq && !sack_sync && status_ready) begin
+  // The snapshot keeps its own load condition behind the gate, because the APB
+  // side may still be copying it while the core is in reset.
+  assign snapshot_load = ~sreq & ~sack_sync & status_ready;
+
+  always_ff @(posedge config_clk) begin
+    if (snapshot_load) begin
       snapshot.parity_error <= parity_error;
       snapshot.enable <= cfg.enable;
       snapshot.phase <= phase;
@@ -310,7 +347,7 @@ module bq_config_sync
   always_ff @(posedge clk) begin
     if (core_reset) begin
       sreq <= 1'b0;
-    end else if (!sreq && !sack_sync && status_ready) begin
+    end else if (snapshot_load) begin
       sreq <= 1'b1;
     end else if (sreq && sack_sync) begin
       sreq <= 1'b0;

@@ -5,6 +5,7 @@ module bq_output
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic in_valid,
   input  logic [OUTPUT_BITS-1:0] in_data,
@@ -45,12 +46,20 @@ module bq_output
     end
   end
 
-  // spare entry, loaded on every transfer so that its data enable does not
-  // depend on grp_ready
-  always_ff @(posedge clk) begin
-    if (in_fire) begin
-      spare_data <= in_data;
-    end
+  // Load the spare entry on every transfer, so that its data enable does not
+  // depend on grp_ready. Its gate opens in reset as well, where the entry
+  // takes data that spare_valid does not mark.
+  logic spare_clk;
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (reset | in_fire),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module bq_result_buffer
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic queue_push,
   input  logic [TAG_BITS-1:0] queue_tag,
@@ -86,10 +87,23 @@ module bq_result_buffer
   assign issue = head_valid & head_done & ~read_pending & out_ready & ~group_valid;
   assign head_open = ~head_valid | issue;
 
-  always_ff @(posedge clk) begin
+  // clock the queue entries only on a push
+  logic queue_clk;
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (reset | queue_push),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue[write_pointer[POINTER_BITS-1:0]] <= {queue_tag, queue_slot};
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (head_open && !queue_empty) begin
       head <= queue[read_pointer[POINTER_BITS-1:0]];
     end

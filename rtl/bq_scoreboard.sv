@@ -5,6 +5,7 @@ module bq_scoreboard
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
 
   input  logic [POINT_BITS-1:0] lookup_key,
   output logic lookup_hit,
@@ -38,7 +39,17 @@ module bq_scoreboard
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the keys and slots only on an insert
+  logic entry_clk;
+
+  bq_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (reset | insert),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (insert) begin
       key[oldest] <= insert_key;
       slot[oldest] <= insert_slot;

@@ -5,7 +5,9 @@ module bq_sequencer
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  config_t cfg,
+  input  logic cfg_updated,
   input  logic start_valid,
   input  logic [CONTEXT_BITS-1:0] start_context,
   input  logic [POINT_BITS-1:0] start_centroid,
@@ -138,12 +140,21 @@ module bq_sequencer
     end
   endfunction
 
-  // configuration figures held in registers
+  // configuration figures held in registers, clocked only after the
+  // configuration in force may have changed
   logic [OFFSET_BITS-1:0] cell_size;
   logic [OFFSET_BITS-1:0] cell_mask;
   logic [OFFSET_BITS-1:0] far_limit;
+  logic config_clk;
 
-  always_ff @(posedge clk) begin
+  bq_clock_gate u_config_clock_gate (
+    .clk       (clk),
+    .enable    (reset | cfg_updated),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     cell_size <= OFFSET_BITS'(1) << cfg.cell_shift;
     cell_mask <= (OFFSET_BITS'(1) << cfg.cell_shift) - OFFSET_BITS'(1);
     far_limit <= (OFFSET_BITS'(1) << cfg.cell_shift) - cfg.radius;

@@ -84,6 +84,7 @@ module captiva_bq
   // configuration and status crossings
   config_t cfg;
   logic cfg_pending;
+  logic cfg_updated;
   logic cfg_take;
   status_t core_status;
   phase_t phase;
@@ -102,8 +103,10 @@ module captiva_bq
     .apb_status       (apb_status),
     .clk              (clk),
     .core_reset       (core_reset),
+    .scan_en          (scan_en),
     .cfg              (cfg),
     .cfg_pending      (cfg_pending),
+    .cfg_updated      (cfg_updated),
     .cfg_take         (cfg_take),
     .phase            (phase),
     .ev_point_dropped (ev_point_dropped),
@@ -144,6 +147,7 @@ module captiva_bq
   bq_binning u_binning (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .pt_valid         (pt_valid),
     .pt_ready         (pt_ready),
     .pt_data          (pt_data),
@@ -189,6 +193,7 @@ module captiva_bq
   bq_admission u_admission (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .qry_valid       (qry_valid),
     .qry_ready       (qry_ready),
     .qry_data        (qry_data),
@@ -223,7 +228,9 @@ module captiva_bq
   bq_sequencer u_sequencer (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .cfg              (cfg),
+    .cfg_updated      (cfg_updated),
     .start_valid      (start_valid),
     .start_context    (start_context),
     .start_centroid   (start_centroid),
@@ -310,6 +317,7 @@ module captiva_bq
   bq_result_buffer u_result (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .queue_push      (queue_push),
     .queue_tag       (queue_tag),
     .queue_slot      (queue_slot),
@@ -335,6 +343,7 @@ module captiva_bq
   bq_output u_output (
     .clk           (clk),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .in_valid      (out_valid),
     .in_data       (out_data),
     .in_ready      (out_ready),
