@@ -821,6 +821,27 @@ counter-proof-bad-input:
 	fi; \
 	echo "counter-proof-bad-input: the release 1.2 counters fail the proof, as it must"
 
+# Clock gate proofs
+# Every register group gate opens in a core reset and on exactly the enable of the
+# gating table, every gate takes scan_en as test enable, and each gated unit keeps
+# the registers of the same unit clocked on every edge.
+.PHONY: gate-proof gate-proof-bad-input
+GATE_PROOF_DIR := $(CHECKS_DIR)/gate_proof
+
+checks: gate-proof
+
+gate-proof:
+	formal/run_gates.sh $(GATE_PROOF_DIR)/rtl
+
+# Binning without the core reset in its gate's enable must end on a counterexample
+# (exit 1). An error or an undecided proof (exit 2) fails the target.
+gate-proof-bad-input:
+	@status=0; formal/run_gates.sh $(GATE_PROOF_DIR)/reset-bad tests/cases/gate_reset_bad/bq_binning.sv || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "gate-proof-bad-input: FAIL, expected a counterexample on binning without its reset term, got exit $$status"; exit 1; \
+	fi; \
+	echo "gate-proof-bad-input: binning without its reset term fails the proof, as it must"
+
 # Metal-only changes on the released layers
 # A change in metal alone starts from the release's layout as a checkout of the release commit
 # rebuilds it, held to the digests that the release's record run gave. The checks below then
@@ -1034,7 +1055,7 @@ LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
 	closure-hold-census-bad-input check-floorplan-final-bad-input
-LEVEL_CHECKS += counter-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
+LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
 	check-spares-patch-bad-input
 

@@ -754,7 +754,16 @@ edges. The output's spare entry keeps no condition of its own. It loads on
 every edge that its gate passes, including those in reset, where
 ``spare_valid`` marks nothing. When you add a register to a gated group, add
 its load condition to the gate's enable, or the register misses the edges on
-which it should change.
+which it should change. The lanes' gates and the SRAM wrappers' gates are older and
+carry no reset term, since the lane datapath registers have no reset and the
+macros need none.
+
+``make gate-proof`` (in ``make checks``) proves by k-induction that each of the
+seven gates is open in every core reset cycle and has exactly the enable of
+the table below, that every gate in the block takes ``scan_en`` as its test
+enable, and that each gated unit keeps the register state of a copy whose
+registers see every clock edge. Binning without its reset term fails the proof
+(``make gate-proof-bad-input``).
 
 The binning gate follows the phase. In CLEAR and GROUPING no point is in
 flight, so every gated binning register either holds or would reload a value
