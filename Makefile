@@ -194,7 +194,7 @@ $(PNR_RESULTS)/3_grid.odb: $(PNR_RESULTS)/2_scan_swap.odb $(PNR_DIR)/grid.sha256
 	$(call pnr_stage,flow/pdn.tcl,3_grid)
 
 $(PNR_DIR)/place.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/vt_recover.tcl,$(ROUTER_VERSION))
 
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,4_place)
@@ -254,7 +254,7 @@ check-floorplan-offchain-bad:
 cts: $(CTS_ODB)
 
 $(PNR_DIR)/cts.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/cts.tcl flow/scan_order.tcl,$(ROUTER_VERSION) $(ROUTER_CTS_OPTIONS))
+	$(call stamp,$(PNR_COMMON) flow/cts.tcl flow/scan_order.tcl flow/vt_recover.tcl,$(ROUTER_VERSION) $(ROUTER_CTS_OPTIONS))
 
 $(CTS_ODB) $(SCAN_CHAINS_FINAL) &: $(PLACED_ODB) $(PNR_DIR)/cts.sha256
 	$(call pnr_stage,flow/cts.tcl,5_cts)
@@ -263,7 +263,7 @@ $(CTS_ODB) $(SCAN_CHAINS_FINAL) &: $(PLACED_ODB) $(PNR_DIR)/cts.sha256
 route: $(ROUTE_ODB)
 
 $(PNR_DIR)/route.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/route.tcl flow/decaps.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/route.tcl flow/decaps.tcl flow/vt_recover.tcl,$(ROUTER_VERSION))
 
 $(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
 	$(call pnr_stage,flow/route.tcl,6_route)
@@ -273,7 +273,7 @@ $(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
 eco: $(ROUTED_DEF)
 
 $(PNR_DIR)/eco.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/eco.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/eco.tcl flow/vt_recover.tcl,$(ROUTER_VERSION))
 
 $(ROUTED_DEF) $(ROUTED_NETLIST) $(FINAL_ODB) &: $(ROUTE_ODB) $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,flow/eco.tcl,7_eco)
@@ -597,11 +597,12 @@ define spares_bad
 	@rm -f $(SPARES_DIR)/bad_$(1)/$(notdir $(ROUTED_DEF))
 endef
 
-# The bad inputs are one spare moved by a site, one spare gate input on VSS and one spare flop in
-# chain 0. On the change these fall on spares that the patch uses, and a fourth puts the first
-# spare input that the patch rewires back on its tie net.
+# The bad inputs are one spare moved by a site, one spare in another flavour, one spare gate input
+# on VSS and one spare flop in chain 0. On the change these fall on spares that the patch uses, and
+# a fifth puts the first spare input that the patch rewires back on its tie net.
 check-spares-bad-input:
 	$(call spares_bad,moved,placement kept)
+	$(call spares_bad,flavour,spare flavour)
 	$(call spares_bad,rail,tie-offs)
 	$(call spares_bad,chain,off the chains)
 	$(if $(SPARES_PATCH),$(call spares_bad,patch_tied,patch applied))

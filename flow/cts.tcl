@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] vt_recover.tcl]
 
 read_fast_libraries
 read_db $results/4_place.odb
@@ -219,11 +220,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Repair setup, give the slack beyond the margin back as power, then repair hold at both corners
-# and in both modes.
+# Repair setup, give the slack beyond the margin back as power and leakage, then repair hold at
+# both corners and in both modes.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+recover_leakage 5_cts $setup_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

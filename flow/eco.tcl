@@ -1,6 +1,7 @@
 # Routed ECO
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] vt_recover.tcl]
 
 read_fast_libraries
 read_db $results/6_route.odb
@@ -40,9 +41,10 @@ proc leads_off {} {
 # new and resized cells, route again every net whose pins changed or moved, fill, and extract.
 proc eco_round {name edits} {
   set block [ord::get_db_block]
+  # A change of flavour keeps the footprint and every pin shape, so it moves no cell and no wire.
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint_of [[$inst getMaster] getName]] [$inst getLocation]]
   }
   file delete -force $::reports/7_${name}_drc.rpt
   # Take out the fillers alone. The decaps stay fixed where the routing step put them, and new
@@ -57,7 +59,7 @@ proc eco_round {name edits} {
   set untouched {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [footprint_of [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend untouched $inst
@@ -70,7 +72,7 @@ proc eco_round {name edits} {
   set touched {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [list [footprint_of [[$inst getMaster] getName]] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -122,6 +124,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [leads
   eco_round eco_timing {
     set nets [trim_sram_leads $sram_leads {} 1]
     if {[worst_slack_of max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
+    recover_leakage 7_eco $eco_leakage_margin $eco_hold_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
     set nets
   }

@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] vt_recover.tcl]
 
 read_db $results/3_grid.odb
 read_constraints $::env(FLOW_SDC)
@@ -50,6 +51,10 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# move cells with slack to spare to slower flavours
+estimate_parasitics -placement
+recover_leakage 4_place $place_leakage_margin $hold_margin
 
 # place the spare groups in the free sites and fix them
 source [file join [file dirname [info script]] spares.tcl]

@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] vt_recover.tcl]
 
 read_fast_libraries
 read_db $results/5_cts.odb
@@ -38,6 +39,7 @@ set hold_slack [worst_slack_of min]
 if {$setup_slack < $route_setup_margin || $hold_slack < $route_hold_margin} {
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin
+  recover_leakage 6_global $route_setup_margin $route_hold_margin
   repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 }
 detailed_placement

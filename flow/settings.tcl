@@ -107,6 +107,17 @@ set scan_chains 8
 set lockup_latch DLLx1_ASAP7_75t_R
 set synchroniser_flops {*sync*stage* *stage1_q*}
 
+# leakage recovery after each setup repair, LVT to RVT and SLVT to LVT
+# A batch lets a path take one move for each 10 ps of its slack beyond the margin, about what
+# RVT adds to a small cell at SS. Placement times ideal clocks and repairs to zero slack, and the
+# tree then takes about 42 ps from the worst endpoints (clock gate enables), so the step there
+# keeps the clock step's 30 ps and that. The clock cells' names check the trace of the clock network.
+set leakage_moves {L R SL L}
+set leakage_move_cost 10.0
+set leakage_batch_size 1000
+set place_leakage_margin 75
+set clock_cell_names {clkbuf* clkload* sram_trunk_buffer_* sram_clock_buffer_* sram_repeater* sram_pad_buffer* apb_clock_delay*}
+
 # grid estimate, before the workload's activity exists
 set estimate_activity 0.2
 set estimate_macro_mw {fakeram_256x128 4.0 fakeram7_256x32 1.5 fakeram7_64x256 3.0}
@@ -180,3 +191,7 @@ set eco_hold_margin 15.5
 set eco_setup_margin 25.5
 set eco_lead_tolerance 8.0
 set eco_lead_rounds 8
+
+# The ECO round's hold buffers and new wires took 1.7 ps from the paths that the leakage step had
+# left at the setup margin, and no setup repair follows, so the step there keeps 28 ps.
+set eco_leakage_margin 28.0

@@ -15,10 +15,12 @@ USAGE = """
 Reads the routed DEF, the placed DEF, the chain order and the flow's spare
 settings (spare_group, spare_flavour, spare_max_distance, spare_min_percent),
 and checks the spare groups that placement fixed: their names and mix, that
-the routed layout keeps each spare where placement fixed it, the tie-offs of
-every input to a tie cell of its own group, unloaded outputs, clocked flops
-that no chain holds, the share of the standard cells, the groups of each unit
-against its cell area, and the distance from every cell to a whole group.
+the routed layout keeps each spare where placement fixed it, that every spare
+and tie keeps the master that placement gave it, in the flavour that
+spare_flavour sets, the tie-offs of every input to a tie cell of its own
+group, unloaded outputs, clocked flops that no chain holds, the share of the
+standard cells, the groups of each unit against its cell area, and the
+distance from every cell to a whole group.
 Any input that is missing or can't be read fails the check.
 
 With --patch, the DEF is a layout patched in metal alone, and the patch list
@@ -35,6 +37,8 @@ which placement met.
 UNITS = ("apb", "config", "binning", "admission", "sequencer", "collector", "result", "output")
 UNIT_PATH = re.compile(rf"^(?:u_({'|'.join(UNITS)})|g_lane\[(\d+)\]\.u_lane)\.")
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_([a-z]+\d*(?:_\d+)?)$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+FLAVOUR_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 TIES = {"tielo": "TIELOx1", "tiehi": "TIEHIx1"}
 RAILS = ("VDD", "VSS")
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
@@ -328,6 +332,33 @@ def check_placement(checker, placed, routed):
                    "no spares to compare" if not placed_spares else
                    f"{counted(faults, 'fault')}: {some(faults)}" if faults else
                    f"every one of {len(placed_spares)} spares keeps its master, place and orientation, FIXED")
+
+
+# Flavour
+
+def check_flavour(checker, settings, placed, routed):
+    wanted = settings["flavour"]
+    routed_spares = spares_of(routed)
+    placed_spares = spares_of(placed)
+    found = defaultdict(int)
+    faults = []
+    for name, (master, *_) in sorted(routed_spares.items()):
+        flavour = FLAVOUR.search(master)
+        flavour = flavour.group(1) if flavour else "none"
+        found[FLAVOUR_NAMES.get(flavour, flavour)] += 1
+        wrong = [] if flavour == wanted else [FLAVOUR_NAMES.get(flavour, "no flavour")]
+        if name in placed_spares and placed_spares[name][0] != master:
+            wrong.append(f"placed as {placed_spares[name][0]}")
+        if wrong:
+            faults.append(f"{name} is {master}, {' and '.join(wrong)}")
+    missing = sorted(set(placed_spares) - set(routed_spares))
+    faults += [f"{name} placed as {placed_spares[name][0]}, missing from the routed DEF" for name in missing]
+    mix = ", ".join(f"{flavour} {count}" for flavour, count in sorted(found.items()))
+    checker.result("spare flavour", routed_spares and placed_spares and not faults,
+                   "no spares to compare" if not routed_spares or not placed_spares else
+                   f"{counted(faults, 'fault')} against {FLAVOUR_NAMES.get(wanted, wanted)}: {some(faults)}" if faults else
+                   f"{len(routed_spares)} spares and ties ({mix}), the flavour that spare_flavour {wanted} sets, "
+                   f"each on the master that placement gave it")
 
 
 # Connections
@@ -797,7 +828,7 @@ def farthest(cells, centres, reach, limit):
     return worst[0], worst[1], total / len(cells), beyond
 
 
-def check_layout_share(checker, settings, layout, masters, groups, used=()):
+def check_layout_share(checker, settings, layout, masters, groups, used=(), share_layout=None):
     units_dbu = layout.units
     standard = {name: c for name, c in layout.components.items() if is_standard(c[0], masters)}
     unknown = sorted({c[0] for c in standard.values() if c[0] not in masters})
@@ -834,6 +865,21 @@ def check_layout_share(checker, settings, layout, masters, groups, used=()):
     unit_area = defaultdict(float)
     for name in cells:
         unit_area[units[name]] += areas[name]
+    routed_area = dict(unit_area)
+
+    # The flow gives groups to units by their share of the placed cells, since the spares are
+    # fixed at placement; the tree, repair and hold buffers later grow the units unevenly.
+    if share_layout is not None:
+        placed_cells = {name: c for name, c in share_layout.components.items()
+                        if is_standard(c[0], masters) and c[0] in masters and c[2] is not None
+                        and not name.startswith("spare_")}
+        placed_centres = {name: centre(c, masters, share_layout.units) for name, c in placed_cells.items()}
+        placed_units, *_ = cell_units(share_layout, masters, set(placed_cells), placed_centres)
+        unit_area = defaultdict(float)
+        for name, c in placed_cells.items():
+            unit_area[placed_units[name]] += masters[c[0]][0] * masters[c[0]][1]
+        say(f"shares from the {len(placed_cells)} placed standard cells of {share_layout.path.name}; "
+            f"routed area in the last column")
     total = sum(unit_area.values())
     count = len(groups)
     actual = defaultdict(int)
@@ -841,7 +887,7 @@ def check_layout_share(checker, settings, layout, masters, groups, used=()):
         actual[unit] += 1
 
     # compare the groups of each unit with its area
-    say(f"{'unit':<10} {'area um2':>10} {'share':>7} {'expected':>9} {'groups':>7} {'spares':>7}")
+    say(f"{'unit':<10} {'area um2':>10} {'share':>7} {'expected':>9} {'groups':>7} {'spares':>7} {'routed um2':>11}")
     faults = []
     spare_cells = defaultdict(int)
     for name in spares:
@@ -851,13 +897,14 @@ def check_layout_share(checker, settings, layout, masters, groups, used=()):
     for unit in sorted(set(unit_area) | set(actual)):
         expected = count * unit_area[unit] / total
         say(f"{unit:<10} {unit_area[unit]:>10.1f} {100 * unit_area[unit] / total:>6.1f}% {expected:>9.2f} "
-            f"{actual[unit]:>7} {spare_cells[unit]:>7}")
+            f"{actual[unit]:>7} {spare_cells[unit]:>7} {routed_area.get(unit, 0.0):>11.1f}")
         if abs(actual[unit] - expected) > 1.0:
             faults.append(f"{unit} {actual[unit]} against {expected:.2f}")
     checker.result("groups by unit", count and not faults,
                    "no spare groups" if not count else
                    f"off by more than one group: {some(faults)}" if faults else
-                   f"{count} groups, each unit within one group of its share of {total:.0f} um2")
+                   f"{count} groups, each unit within one group of its share of {total:.0f} um2"
+                   + (" placed" if share_layout is not None else ""))
 
     # Check that each group lies in its unit's region: within the distance limit of a cell of the unit.
     members = defaultdict(list)
@@ -1001,8 +1048,10 @@ def main():
     groups = check_groups(checker, settings, routed, masters, design_units)
     if placed is not None:
         check_placement(checker, placed, routed)
+        check_flavour(checker, settings, placed, routed)
     else:
         checker.result("placement kept", False, "not checked without the placed DEF")
+        checker.result("spare flavour", False, "not checked without the placed DEF")
     if patch is not None:
         check_patch_list(checker, patch, routed, base, masters, groups)
         check_patch_applied(checker, patch, routed, masters)
@@ -1012,7 +1061,8 @@ def main():
         checker.result("patch applied", False, "not checked without a readable patch list")
     flops = check_connections(checker, routed, masters, groups, patch)
     check_chains(checker, args.chains, set(spares_of(routed)), flops, routed, masters, groups, patch)
-    check_layout_share(checker, settings, routed, masters, groups, set(patch.spares) if patch else ())
+    check_layout_share(checker, settings, routed, masters, groups, set(patch.spares) if patch else (),
+                       share_layout=placed)
     finish()
 
 

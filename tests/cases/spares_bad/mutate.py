@@ -69,6 +69,21 @@ def moved(text, used):
     return text[:position] + str(x + int(step.group(1))) + text[position + len(match.group(3)):]
 
 
+# Give the first spare, or the first that the patch uses, the same cell in another flavour.
+def flavour(text, used):
+    start, found = spare_components(text)
+    match = ([match for match in found if match.group(1) in used] or found)[0]
+    master = match.group(2)
+    swapped = re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_R", master)
+    if swapped == master:
+        swapped = re.sub(r"_ASAP7_75t_(SL|R)$", "_ASAP7_75t_L", master)
+    if swapped == master:
+        fail(f"{match.group(1)} is {master}, which has no flavour to swap")
+    position = start + match.start(2)
+    say(f"swapping {match.group(1)} from {master} to {swapped}")
+    return text[:position] + swapped + text[position + len(master):]
+
+
 # Take the first input of a spare gate that sits on a tie net and put it on VSS. With a patch,
 # take an input that the patch leaves tied on a spare that it uses, where there is one.
 def rail(text, used, listed):
@@ -144,7 +159,7 @@ def patch_tied(text, patch):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of the routed DEF and chain order with one spare fault")
-    parser.add_argument("--kind", choices=("moved", "rail", "chain", "patch_tied"), required=True)
+    parser.add_argument("--kind", choices=("moved", "flavour", "rail", "chain", "patch_tied"), required=True)
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="routed DEF")
     parser.add_argument("--chains", type=Path, required=True, help="chain order")
     parser.add_argument("--out", type=Path, required=True, help="folder for the bad copies")
@@ -174,6 +189,8 @@ def main():
 
     if args.kind == "moved":
         text = moved(text, used)
+    elif args.kind == "flavour":
+        text = flavour(text, used)
     elif args.kind == "rail":
         text = rail(text, used, listed)
     elif args.kind == "chain":
