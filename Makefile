@@ -759,6 +759,46 @@ closure-hold-census-bad-input: $(SRAM_LIBS)
 	fi
 	@rm -f $(HOLD_CENSUS_BAD_DIR)/$(TOP).v
 
+# Power census
+# Peak power of the routed layout by class, from sign-off's power by instance, with the same split
+# for the sustained workload, whose activity comes from the bench run on the routed netlist. The
+# timer runs again on sign-off's activity and must come within CENSUS_TOLERANCE_PCT of its total, and
+# the bench's peak run on the routed netlist within CENSUS_PATH_TOLERANCE_PCT.
+CENSUS_DIR := $(LAYOUT_DIR)/power_census
+CENSUS_NETLIST ?= $(CLOSURE_NETLIST)
+CENSUS_SIGNOFF ?= $(SIGNOFF_OUT)
+CENSUS_TESTS := peak workload
+CENSUS_THREADS := 4
+CENSUS_TOLERANCE_PCT := 0.1
+CENSUS_PATH_TOLERANCE_PCT := 0.5
+CENSUS_BAD_DIR := $(CENSUS_DIR)/bad_input
+POWER_CENSUS = CENSUS_SIMULATE_GATES='$(CENSUS_SIMULATE_GATES)' CENSUS_SIMULATE_WINDOW='$(CENSUS_SIMULATE_WINDOW)' \
+	python3 scripts/power_census.py --limits signoff/$(SIGNOFF_NAME).limits.toml --signoff-config signoff/$(SIGNOFF_NAME).toml \
+	--netlist $(CENSUS_NETLIST) --liberty $(STD_LIBS_SS) --sram-liberty $(SRAM_LIBS) --hold-census $(CLOSURE_DIR) \
+	--design $(DESIGN_FILE) --packages $(filter %_pkg.sv,$(RTL_FILES)) --kit-models $(KIT_MODELS) \
+	--clock-ports $(CLOCK_PORTS) --tolerance-pct $(CENSUS_TOLERANCE_PCT) --path-tolerance-pct $(CENSUS_PATH_TOLERANCE_PCT) --timer 'sta -threads $(CENSUS_THREADS) -no_splash -exit'
+.PHONY: power-census power-census-bad-input
+
+power-census: $(CLOSURE_CENSUS_RUNS) $(SRAM_LIBS)
+	@mkdir -p $(CENSUS_DIR)
+	$(POWER_CENSUS) --signoff-out $(CENSUS_SIGNOFF) --tests $(CENSUS_TESTS) --out $(CENSUS_DIR) 2>&1 | tee $(CENSUS_DIR)/census.log
+
+# The bad input is sign-off's output with its table of power by instance cut short at a line.
+power-census-bad-input: $(SRAM_LIBS)
+	@echo "power-census-bad-input: expecting the census to fail"
+	@test -s $(CENSUS_SIGNOFF)/power/instances.tsv || { echo "power-census-bad-input: FAIL, no sign-off table $(CENSUS_SIGNOFF)/power/instances.tsv"; exit 1; }
+	@rm -rf $(CENSUS_BAD_DIR)
+	@python3 tests/cases/power_census_bad/cut_table.py $(CENSUS_SIGNOFF) $(CENSUS_BAD_DIR)/signoff | tee $(CENSUS_BAD_DIR).txt
+	@if $(POWER_CENSUS) --signoff-out $(CENSUS_BAD_DIR)/signoff --tests --out $(CENSUS_BAD_DIR)/census > $(CENSUS_BAD_DIR)/census.log 2>&1; then \
+		echo "power-census-bad-input: FAIL, the census passed a bad input"; exit 1; \
+	elif ! grep -q "^power_census: FAIL, agreement:" $(CENSUS_BAD_DIR)/census.log; then \
+		tail -5 $(CENSUS_BAD_DIR)/census.log; \
+		echo "power-census-bad-input: FAIL, the census failed, but not on the agreement with sign-off"; exit 1; \
+	else \
+		grep "^power_census: FAIL" $(CENSUS_BAD_DIR)/census.log; \
+		echo "power-census-bad-input: the census failed on the agreement with sign-off, as it must"; \
+	fi
+
 clean:
 	rm -rf $(BUILD)/libs $(SYNTH_DIR) $(LANE_DIR) $(BUILD)/equivalence
 
