@@ -43,6 +43,13 @@ ROUTER_VIEW_SETTINGS := tools/view_settings.tcl
 CHECK_SIMULATE_RTL := poppy sim -f {files} --top {top} --seed 1
 CHECK_SIMULATE_GATES := poppy sim -nospecify -f {files} --top {top} --seed 1
 
+# Gate-level runs of the power census
+# scripts/power_census.py fills in {files}, {top} and {plusargs}, and for the second run of a test
+# {saif}, {scope}, {from_ps} and {to_ps}: that run stops at the window's end and writes the toggles
+# of the block's nets from the window's start, in ticks of the bench's 1 ps precision.
+CENSUS_SIMULATE_GATES := poppy sim -nospecify -f {files} --top {top} --seed 1 --threads 4 {plusargs}
+CENSUS_SIMULATE_WINDOW := --activity {saif} --activity-scope {scope} --activity-from {from_ps} -timeout {to_ps}
+
 # Router options for the layout scripts
 # flow/cts.tcl appends these to clock_tree_synthesis. The router's tree builder spends
 # skew on timing unless it is bounded; the bound is in ps and includes its reserve for routing.
