@@ -5,8 +5,29 @@ set result [open $::env(VIEWS_RESULT) w]
 puts "view_timing: $role session, $::env(VIEWS_SCENE)"
 set started [clock seconds]
 
+# The kit's clock gates have a conditional fall arc that disables their default arc once ENA
+# or SE is constant. Read them without that condition, as sign-off times them, or every gate
+# passes no rising edge to its registers in shift mode.
+set libs {}
+foreach lib $::env(VIEWS_LIBS) {
+  if {[file extension $lib] eq ".lib"} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {[regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      set folder [file rootname $::env(VIEWS_RESULT)]_liberty
+      file mkdir $folder
+      set lib [file join $folder [file tail $lib]]
+      set stream [open $lib w]
+      puts -nonewline $stream $text
+      close $stream
+    }
+  }
+  lappend libs $lib
+}
+
 # Read the routed block with its parasitics
-foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
+foreach lib $libs { read_liberty $lib }
 read_verilog $::env(VIEWS_NETLIST)
 link_design $::env(VIEWS_TOP)
 read_spef $::env(VIEWS_SPEF)
