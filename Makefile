@@ -287,9 +287,9 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 	test -s $@
 
 # Small picture of the routed layout for the README, committed, with the register groups'
-# clock gates marked
-PICTURE_MARK := .*u_[a-z_]*clock_gate[a-z_]*\.u_icg
-PICTURE_MARK_LABEL := register group clock gate
+# clock gates of release 1.4 marked
+PICTURE_MARK := (u_binning|u_config|u_sequencer|u_output|u_result|u_admission\.u_scoreboard)\.u_[a-z_]*clock_gate\.u_icg
+PICTURE_MARK_LABEL := group clock gate
 
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \

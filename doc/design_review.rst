@@ -294,3 +294,66 @@ checks every group in every run. The runs are ``workload``,
      - CI runs ``lock,design,bench,mutants,coverage`` of the change's
        configuration too, with the new runs kept short.
      - CI time measured on a clean clone, in the README.
+   * - F1
+     - A leakage step that judges cells by setup slack alone moves the clock
+       network to RVT, since the timer sees no data path through the tree,
+       its root, the SRAM trunks, branches, pads and gates, or the spares.
+       RVT lengthens a ``BUFx8`` from 38.1 to 48.2 ps at SS, which would take
+       the insertion past 270 ps, the worst clock pin past 75 ps and the
+       SS-to-FF ratio behind the SRAM leads from 1.79 to 1.96.
+     - high
+     - The step moves only cells with a finite setup slack, in batches with
+       the timer updated after each, and traces the clock network from the
+       clock ports. The clock network, the ``apb_pclk`` delay chain, the
+       spares and their ties and every ``dont_touch`` cell keep their
+       flavour, and the stage fails if any of them changed. Leakage was
+       0.2 mW at SS in 1.0, so the step returns at most about 0.17 mW.
+     - Each stage's leakage report (moved cells, kept cells by kind, leakage
+       by flavour before and after); power by class and leakage by flavour in
+       the 1.4 power record; the clock report at every corner; the spare
+       check's ``spare flavour`` item with its bad input.
+   * - F2
+     - Scan order against hold. A chain that feeds a scan input from a flop
+       of an earlier clock takes the skew from every SI hold check between
+       leaves, and the SI check is timed in functional mode too. The worst
+       shift hold at FF was +15.4 ps in 1.3.
+     - high
+     - The clock step orders the chains again after the tree: flops of one
+       leaf together, and from leaf to leaf in falling clock arrival within a
+       1 ps window, nearest first.
+     - Shift-only and all hold buffers before and after, hold at FF and SS in
+       both modes, and the worst SI paths, in the 1.4 closure report.
+   * - F3
+     - Gated registers miss a core reset. The scan flops have no
+       asynchronous reset, so a gate opened only on the load condition gives
+       a counter no edge during a core reset in mid-grouping.
+     - high
+     - Every register group gate's enable includes the core reset, as the
+       gating table lists, and its test enable is ``scan_en``.
+     - Bench runs ``resets``, ``drop_reset`` and ``crossing``; sign-off
+       ``gatesim`` from random starts; the four-state reset check;
+       ``make gate-proof`` and its bad input (binning without its reset term).
+   * - F4
+     - Integration assumed unchanged on the LEF alone. New gate levels,
+       reordered chains and flavour swaps move the ``clk`` latency that the
+       NPU balances its tree to (221.3 ps at SS, 169.9 at TT, 141.3 at FF in
+       1.3).
+     - medium
+     - The ``clk`` latency is held within 10 ps of 1.3's at each corner, and
+       the pins are placed from the 1.3 floorplan so that the LEF abstract
+       stays 1.3's. The integration note gives 1.4's latencies and the
+       Liberty arcs that change most.
+     - Sign-off ``clock_latency_ns`` and the clock report by corner;
+       ``make lef-against-1.3``; the view comparison against 1.3.
+   * - F5
+     - Reordered chains unchecked. The stitch writes its chain list at
+       placement, and the floorplan and scan check, the scan shift test and
+       the spare check read that file; after a reorder they would judge an
+       order that the layout no longer has.
+     - medium
+     - The clock step writes the final chain list. The scan shift test, the
+       spare check and the floorplan and scan check of the final layout read
+       it in ``make signoff``; CI keeps checking the placement list.
+     - ``scan-shift``, ``check-spares`` and ``check-floorplan-final``, each
+       with its bad input (the last fails on the placement's order), in the
+       record and release runs.

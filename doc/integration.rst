@@ -57,6 +57,10 @@ against the routed block (see Timing at the top), whose report goes to
    * - ``grid.rst``
      - the grid note
      -
+   * - ``captiva_bq_scan_chains.csv``
+     - the order of every scan chain (chain, position, instance, cell,
+       clock), as the clock step wrote it, from ``scan_in`` to ``scan_out``
+     -
 
 The routed netlist holds every cell with a logic function, the tie cells and
 spare cells included, and no supply pins. It leaves out the physical-only
@@ -86,12 +90,13 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 221 ps after the pin at SS (170 ps at TT, 141 ps at FF),
-with 18.2 ps of skew at SS, and the ``apb_pclk`` registers 221 ps after theirs
-at SS. These are sign-off's mean clock arrivals at the registers
-(``clock_latency_ns`` and its figures by corner), which the Liberty views carry
-in their arcs. Balance your tree to them. The project's clock report, which
-takes the late arrival alone, reads 240.0 ps at SS for ``clk``.
+the ``clk`` registers 233 ps after the pin at SS (176 ps at TT, 145 ps at FF),
+with 22.4 ps of skew at SS, and the ``apb_pclk`` registers 245 ps after theirs
+at SS (172 ps at TT, 129 ps at FF). These are sign-off's mean clock arrivals
+at the registers (``clock_latency_ns``, the later of the two, and its figures
+by corner), which the Liberty views carry in their arcs. Balance your tree to
+them. The project's clock report, which takes the late arrival alone, reads
+245.3 ps at SS for ``clk``.
 
 Both modes' SDC limit the slew on every clock path pin to 75 ps
 (``set_max_transition -clock_path``). Inside the block the worst clock pin
@@ -257,6 +262,44 @@ Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
 base layers, so a later fix starts from the 1.4 layout.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new set of masks with the RTL of 1.3 and clock gates for
+seven register groups, flavour swaps for leakage and scan chains ordered by
+clock arrival. Ports, pins, modes, budgets, outline, grid and bump map are
+those of 1.3. What changes for you:
+
+* The registers behave as in 1.3, now from the RTL: ``POINTS_DROPPED`` and
+  ``PARITY_DROPS`` count the drops since the configuration in force took
+  effect, or since a core reset, and stop at 0xFFFF (``doc/interface.rst``).
+* The LEF abstract is the same file as 1.3's, byte for byte
+  (``make lef-against-1.3`` holds it to ``runs/lef-1.3.sha256``). The pins
+  are placed from the 1.3 floorplan, so your floorplan and wiring of the block
+  stay as they are.
+* The ``clk`` latency is 233.4 ps at SS, 176.2 ps at TT and 144.7 ps at FF
+  (1.3: 221.3, 169.9 and 141.3 ps), and the ``apb_pclk`` latency 245.3 ps at
+  SS, 171.7 ps at TT and 129.1 ps at FF (1.3: 221.6 ps at SS). Balance your
+  tree to the new figures. The ``clk`` latency at SS moved by 12.1 ps, more
+  than the 10 ps that the release aimed at.
+* The Liberty models keep every pin and arc, with new values throughout,
+  because every path of the block was placed and routed again. The largest
+  changes are the ``clk`` to ``qry_ready`` output arc at SS, 692.7 to
+  901.8 ps at the table's largest load (92 fF), and the setup constraints of
+  the APB inputs, which fall by up to 125 ps at TT (``apb_penable``, 312.0 to
+  186.7 ps). 546 pins move by more than 1 ps at SS. Every arc stays within its
+  budget (``make views``).
+* The scan chains have a new order: each chain keeps its ports, its length
+  (1,162 or 1,163 flops) and the ``apb_pclk`` head with its lockup latch, but
+  the flops follow the clock tree's leaves. The hand-off now carries the
+  order (``captiva_bq_scan_chains.csv``). Regenerate your scan patterns from
+  it.
+* Peak power at SS falls from 44.36 to 40.07 mW, 3.08 mW of it in the clock
+  network (4.09 in 1.3), and leakage from 0.265 to 0.208 mW
+  (``runs/power-1.4.rst``).
+* A later functional fix comes as a metal-only change on the 1.4 base layers
+  (Metal-only changes, above).
 
 Changes in release 1.3
 ----------------------

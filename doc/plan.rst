@@ -858,6 +858,70 @@ opens for the status snapshot, which the core reloads about once every 63
 cycles. ``cfg`` therefore keeps its load condition behind it, because a gate of
 its own would save less at peak than the gate itself draws.
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Synthesis and timing repair reach for LVT and SLVT cells wherever a path is
+short of time, and many of those paths end up with slack to spare once the
+layout settles. After each setup repair (placement, the clock step, global
+routing and the ECO), ``flow/vt_recover.tcl`` therefore moves cells with slack
+beyond that stage's repair margin from LVT to RVT and from SLVT to LVT, same
+footprint. It takes the cells with the most slack first, in batches of at most
+1,000, and allows a path one move for each 10 ps of its slack beyond the
+margin, about what RVT adds to a small cell at SS. After each batch the timer
+is updated in every scene of the stage, and the moves near any endpoint that
+fell under the margin, or below where it was, are put back.
+
+The step moves only cells that the timer sees on a data path with a finite
+setup slack. The clock network, traced from the ``clk`` and ``apb_pclk``
+ports through buffers, inverters and gates, the ``apb_pclk`` delay chain, the
+spares and their ties, and every ``dont_touch`` cell keep their flavour,
+because RVT there would lengthen the insertion, the clock slews and the ratio
+of SS to FF delays on which the SRAM leads rest. The stage fails if any of
+them changed, and the spare check proves the spares' flavour against
+placement.
+
+The margins are those of the stage's repair, with two exceptions. Placement
+times ideal clocks and the tree then takes about 42 ps from the worst
+endpoints (clock gate enables), so the step keeps 75 ps there. The ECO's own
+hold buffers and rerouted nets took 1.7 ps from a margin of 25.5 ps, so it
+keeps 28 ps. Each stage writes ``reports/STAGE_leakage.rpt`` with the cells
+moved and kept and the leakage by flavour. On the 1.4 layout (flow leakage at
+SS, in uW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin (ps)
+     - moved LVT to RVT, SLVT to LVT
+     - leakage before
+     - leakage after
+   * - placement
+     - 75
+     - 2,644, 87
+     - 219.7
+     - 200.2
+   * - clock step
+     - 30
+     - 5,375, 76
+     - 247.1
+     - 205.3
+   * - global route
+     - 27
+     - 5,784, 40
+     - 234.1
+     - 183.5
+   * - ECO
+     - 28
+     - 467, 12
+     - 183.7
+     - 179.4
+
+Repair between the stages takes part of each saving back, which is why every
+stage runs the step. Sign-off reads 0.208 mW of leakage at SS on this layout,
+against 0.291 mW on the same RTL and flow without the step.
+
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 

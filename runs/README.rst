@@ -373,3 +373,5 @@ Records
   files
 - `closure-1.3.rst`: the worst paths of the 1.3 layout by class, and the
   census of the hold buffers by mode and class
+- `power-1.4.rst`: the power of the 1.2 base layout by class at peak and in
+  the sustained workload, and the levers of release 1.4 sized from it
