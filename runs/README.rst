@@ -327,6 +327,66 @@ is the router's design area less the macros.
      - 0
      - 8,093
 
+   * - 1.4, the 1.3 RTL on the 1.4 flow without levers
+     - b4e42f3
+     - routed, sign-off ``timing,power,clocks``
+     - +41.1
+     - 0
+     - +14.8
+     - \-
+     - \-
+     - \-
+
+   * - 1.4, scan order alone (1.3 RTL)
+     - working tree on 4bad228
+     - routed, sign-off ``slack`` and ``power``
+     - +32.6
+     - 0
+     - +16.1
+     - \-
+     - \-
+     - \-
+
+   * - 1.4, leakage recovery alone (1.3 RTL)
+     - working tree on 4bad228
+     - routed, sign-off ``timing,power``
+     - +32.1
+     - 0
+     - +16.2
+     - \-
+     - \-
+     - \-
+
+   * - 1.4, clock gating alone
+     - working tree on d3be25a
+     - routed, sign-off ``power``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - 1.4, clock gating and scan order
+     - d3be25a
+     - routed, sign-off ``timing,power,clocks``
+     - +45.0
+     - 0
+     - +15.2
+     - \-
+     - \-
+     - \-
+
+   * - 1.4, all three levers
+     - ddf969b
+     - routed, sign-off ``timing,power,clocks``
+     - +34.1
+     - 0
+     - +15.3
+     - \-
+     - \-
+     - 8,396
+
 RTL freeze
 ----------
 
@@ -373,5 +433,6 @@ Records
   files
 - `closure-1.3.rst`: the worst paths of the 1.3 layout by class, and the
   census of the hold buffers by mode and class
-- `power-1.4.rst`: the power of the 1.2 base layout by class at peak and in
-  the sustained workload, and the levers of release 1.4 sized from it
+- `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
+  peak and in the sustained workload, the levers of release 1.4 sized from the
+  first and each lever's attempts
