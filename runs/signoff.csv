@@ -9,19 +9,19 @@ captiva_bq,bench_peak_end_ns,9902.68
 captiva_bq,bench_peak_lane_duty_pct,75.9
 captiva_bq,bench_peak_start_ns,5636.52
 captiva_bq,bench_workload_cycles,5396
-captiva_bq,cell_area_um2,8093.36
+captiva_bq,cell_area_um2,8037.21
 captiva_bq,core_area_um2,32355.9
 captiva_bq,die_area_um2,33942.2
 captiva_bq,excepted_endpoints,370
 captiva_bq,exceptions,5
-captiva_bq,hold_slack_ns,0.015401
+captiva_bq,hold_slack_ns,0.015293
 captiva_bq,max_delays_ns,0.937
 captiva_bq,period_ns,0.937
-captiva_bq,power_mw,44.3551
-captiva_bq,setup_slack_ns,0.04104
-captiva_bq,synth_cells,47974
-captiva_bq,timed_endpoints,40188
-captiva_bq,wire_length_um,414785
+captiva_bq,power_mw,40.0664
+captiva_bq,setup_slack_ns,0.034141
+captiva_bq,synth_cells,47736
+captiva_bq,timed_endpoints,40206
+captiva_bq,wire_length_um,419722
 captiva_bq_eco,bench_bank_duty_pct,36.1
 captiva_bq_eco,bench_cycles,5396
 captiva_bq_eco,bench_grouping_end_ns,10671
