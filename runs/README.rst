@@ -433,6 +433,8 @@ Records
   files
 - `closure-1.3.rst`: the worst paths of the 1.3 layout by class, and the
   census of the hold buffers by mode and class
+- `closure-1.4.rst`: the worst paths of the 1.4 layout by class, the hold
+  buffer census by mode and class, and the clock gates' enables
 - `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
   peak and in the sustained workload, the levers of release 1.4 sized from the
   first and each lever's attempts
