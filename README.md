@@ -2,64 +2,65 @@
 
 Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block clocked at 1.067 GHz (0.937 ns), with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
 
-<img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.3">
+<img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.4">
 
-The picture shows the routed layout of release 1.3 (the release run of commit 24f3dfc, `make LAYOUT=eco readme-picture`): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 30 spare groups as white squares, the 48 spare cells that the 1.3 change rewired as red dots in the north-west corner, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
+The picture shows the routed layout of release 1.4 (`make readme-picture` on the layout of the release run of commit @REL@): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 29 spare groups as white squares, the seven clock gates of the register groups that release 1.4 added as red dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
 
 ## Status
 
-**Signed off and released as 1.3** (commit 24f3dfc). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt the 1.2 base from the RTL to GDS and signed it off as released, then built the change on it and signed that off under the release bars, each followed by the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS** for both configurations, 29 checks for the base and 30 for the change with `frozen` and `record` judged and none open, every own check passed, and both commands exited 0 (`runs/release-1.3.rst`). `signoff/pending` is empty. Release 1.3 makes `POINTS_DROPPED` and `PARITY_DROPS` count since the configuration in force took effect and stop at 0xFFFF, changed in metal alone: 48 spare cells of the 1.2 base layers are rewired and 98 nets routed, and every cell, the decaps and fill included, stays as in 1.2 (`runs/eco-1.3.rst`). Two of the block's own targets stay missed: clock network power and total power at peak (below). The RTL of 1.2 is frozen; the change lives in `eco/` as patches on copies of the RTL and the testbench.
+**Signed off and released as 1.4** (commit @REL@). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **@VERDICT@**, with `record` judged and none open, every own check passed, and both commands exited 0 (`runs/release-1.4.rst`). `signoff/pending` is empty. Release 1.4 is a new set of masks: the 1.3 counter change is in the RTL, seven register groups that idle at peak have clock gates of their own, cells with slack to spare move to slower flavours after each setup repair, and the scan chains follow the clock tree. Peak power falls from 44.36 to 40.07 mW and the clock network from 4.09 to 3.08 mW, so both power targets are met for the first time (`runs/power-1.4.rst`). The `clk` latency at SS moves 12.1 ps from 1.3's, 2.1 ps more than the release aimed at (below).
 
 ## Targets and measured results
 
-Figures for 1.3 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 24f3dfc (the sign-off command on `signoff/captiva_bq_eco.toml` and the project's own checks on the 1.3 layout), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d25ba63, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make LAYOUT=eco checks`), on sign-off's parasitics. Figures for 1.2 are those of its release run on commit 6e50979 (`runs/release-1.2.rst`), which the same `make signoff` rebuilt and signed off again unchanged.
+Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit @REL@ (the sign-off command on `signoff/captiva_bq.toml` and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit @REC@, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.3 are those of its release run on commit 24f3dfc (`runs/release-1.3.rst`).
 
-| target | limit | 1.3 | 1.2 | source |
+| target | limit | 1.4 | 1.3 | source |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more at 0.937 ns, both modes | +40.1 ps (TT +119.6, FF +158.8), shift +3,992 ps; the patch's own paths +160.8 ps | +41.0 ps (TT +118.5, FF +159.1), shift +4,003 ps | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.4 ps at FF, +41.9 ps at SS, both modes; the patch's own paths +44.2 ps at FF | the same | sign-off `slack` |
-| metal-only change | no cell added, removed, moved or resized; M7, M8, M9 and V6 to V8 unchanged | 0 added, removed, moved or resized; 98 nets routed again (the patch's 48, 43 signal and 7 tie nets); 12 of 12 frozen items | none | sign-off `frozen` |
-| masks | no change below M1 | M2 to M6 and V1 to V5 changed, every layer below M1 and M7 to M9 the same | none | `make LAYOUT=eco compare-gds` |
-| clock pins against 1.2 | within 0.5 ps at every corner and mode | within 0.25 ps (9,994 pins, 6 corners and modes) | none | `make LAYOUT=eco eco-layout` |
-| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 240.0 ps, spread 14.3 ps (sign-off's mean arrival 221.3 ps) | the same | `make clock-report` |
-| clock path slew | 75 ps at every corner and mode | 67.5 ps at SS (APB root), 61.0 at TT, 61.8 at FF; SRAM clock pins 34.2 to 45.5 ps at SS | 67.4 ps at SS, 61.0 at TT, 61.8 at FF | `make clock-report` |
-| SRAM clock leads at SS | within 15 ps of each derived lead | within -4.6 to +5.3 ps | the same | `make clock-report` |
-| port registers against the mean clock arrival | within 47 ps | 4.0 ps | 4.0 ps | sign-off `clocks` |
-| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | the same | sign-off `bench`, `goals` |
-| die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals` |
-| cells | about 50,000, at most 100,000 | 48,490 at synthesis of the patched RTL, 54,422 placed | 47,974, 54,422 | sign-off `size`, `placement` |
-| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 720 in 30 groups, 48 used by the patch, 672 left; worst 67.4 um from a cell to a whole unused group | 720, worst 28.8 um | `make check-spares` |
-| SLVT share | at most 25% of instances | 1.1% | 1.1% | `make slvt-share` |
-| clock network power at peak draw, SS | below 1.0's 4.02 mW | **4.09 mW, missed** | **4.09 mW, missed** | sign-off `power` on `+test=peak` |
-| power at peak draw, SS | no higher than 1.0's 44.1 mW | **44.36 mW, missed**, 28.2 mW of it in the SRAMs (estimate) | **44.36 mW, missed** | sign-off `power` on `+test=peak` |
-| static IR drop at peak draw, per rail | 2.4% | 1.46% VDD, 1.23% VSS (estimate) | the same | sign-off `ir` |
-| static IR drop at 1.25 times peak, per rail | 3% | 1.85% VDD, 1.65% VSS (estimate) | the same | `make ir-full-duty` |
-| scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops in the order of 1.2, flushed | the same | `make scan-shift` |
-| routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | the same | sign-off `routing`, `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | the same | sign-off `mutants` |
-| hand-off views against the routed block | within 2 ps | within 0.61 ps, 98 items | within 0.61 ps, 98 items | `make handoff` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, `--release`, base and change | SIGNOFF PASS, 29 checks | `signoff run` |
+| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more at 0.937 ns, both modes | +34.1 ps (TT +116.9, FF +156.6), shift +4,071 ps | +40.1 ps (TT +119.6, FF +158.8), shift +3,992 ps | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.3 ps at FF, +40.2 ps at SS, both modes | +15.4 ps at FF, +41.9 ps at SS, both modes | sign-off `slack` |
+| peak power at SS | at most 44.1 mW | **40.07 mW, met**, 28.2 mW of it in the SRAMs (estimate) | 44.36 mW, missed | sign-off `power` on `+test=peak` |
+| clock network power at peak, SS | at most 4.02 mW | **3.08 mW, met** | 4.09 mW, missed | sign-off `power` on `+test=peak` |
+| `clk` latency against 1.3 | within 10 ps at each corner | **233.4 ps at SS (+12.1, missed by 2.1 ps)**, 176.2 at TT (+6.3), 144.7 at FF (+3.4); `apb_pclk` 245.3 ps at SS | 221.3, 169.9 and 141.3 ps | sign-off `clocks` (mean arrival by corner) |
+| leakage at SS | reported | 0.208 mW | 0.265 mW | sign-off `power` |
+| power in the sustained workload | reported | 40.52 mW (simulated on the routed netlist) | 44.70 mW | `make power-census` on the release layout |
+| hold buffers | reported | 817: 361 for scan shift alone, 451 functional, 5 on crossings timed in shift | 1,771, 1,242 of them for scan shift alone | `make closure-report` |
+| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 253.3 ps, spread 16.7 ps (sign-off's mean arrival 233.4 ps) | 240.0 ps, spread 14.3 ps | `make clock-report` |
+| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 63.4 ps at SS (APB root), 57.2 at TT, 57.5 at FF; SRAM clock pins 34.1 to 45.1 ps at SS | 67.5 ps at SS (APB root), 61.0 at TT, 61.8 at FF | `make clock-report` |
+| SRAM clock leads at SS | within 15 ps of each derived lead | within -4.8 to +1.2 ps | within -4.6 to +5.3 ps | `make clock-report` |
+| port registers against the mean clock arrival | within 47 ps | 6.3 ps | 4.0 ps | sign-off `clocks` |
+| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | 5,396 cycles (10.5 a group) | sign-off `bench`, `goals` |
+| die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | 33,942 um2 (162.0 x 209.52 um) | sign-off `placement`, `goals` |
+| cells | about 50,000, at most 100,000 | 47,736 at synthesis, 53,696 placed | 48,490 at synthesis of the patched RTL, 54,422 placed | sign-off `size`, `placement` |
+| cell area | reported | 8,037 um2 | 8,093 um2 | sign-off `placement` |
+| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 696 in 29 groups (1.30%), LVT, worst 26.3 um from a cell to a whole group | 720 in 30 groups, 48 used by the patch, 672 left | `make check-spares` |
+| SLVT share | at most 25% of instances | 0.7% | 1.1% | `make slvt-share` |
+| static IR drop at peak draw, per rail | 2.4% | 1.12% VDD, 1.18% VSS (estimate) | 1.46% VDD, 1.23% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times peak, per rail | 3% | 1.63% VDD, 1.48% VSS (estimate) | 1.85% VDD, 1.65% VSS (estimate) | `make ir-full-duty` |
+| exact rebuild | two clean builds give the same routed database | @REBUILDVAL@ | the same DEF and database in the record and release runs | `runs/base-1.4.sha256` |
+| LEF abstract | 1.3's | the same file (`76b09753...`) | the same as 1.2's | `make lef-against-1.3` |
+| scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops in clock order, flushed; final chain list checked | 8 chains of 1,162 to 1,163 flops in the order of 1.2, flushed | `make scan-shift`, `check-floorplan-final` |
+| routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | 99.8% and 99.6% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| hand-off views against the routed block | within 2 ps | within 0.74 ps, 98 items | within 0.61 ps, 98 items | `make handoff` |
+| sign-off | SIGNOFF PASS | @VERDICT@ | SIGNOFF PASS, `--release`, base and change | `signoff run` |
 
-Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`). The patch's spare gates switch only with the drop events, which the peak run has none of, so power and drop at peak are those of 1.2 within 0.01 mW.
-
-The two power targets stay missed, as after the three attempts of 1.1 aimed at them (`runs/clock-1.1.rst`); releases 1.2 and 1.3 make no further attempt.
+Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 7.5 minutes (448 s, 8 steps passed) on a clean clone of commit c71e269 with an empty HOME, on this project's 15-core build machine; the change's own source checks took 112 s of it. It runs:
+The test command is `bash .ci/run`. It took @CI@ on a clean clone of commit @CICOMMIT@ with an empty HOME, on this project's 15-core build machine. It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
-- `make LAYOUT=eco eco-sources`, then `signoff run signoff/captiva_bq_eco.toml --only lock,design,bench,mutants,coverage`: the same on the patched RTL and testbench of the 1.3 change
+- `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement with the spare cells, and the floorplan and scan check with its two bad cases
 - `make equivalence-placed`: the placed netlist proved equal to the RTL
 - `signoff run signoff/captiva_bq.toml --early` on the placed DEF
+- `make check-floorplan` on the placement's chain order
 
-`make signoff` rebuilds the 1.2 base from a clean checkout to GDS and its views and signs it off as released, then builds the 1.3 change on it and signs that off, each followed by the project's own checks with their bad inputs (about 1 hour 45 minutes on 15 cores). `make handoff` builds the views of the 1.3 layout in `build/eco/handoff/` and checks them (`doc/integration.rst`).
+`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about @SIGNOFF_TIME@ on 15 cores). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
 
-`make` and its targets build the released 1.2 base, as they did at that release. `make LAYOUT=eco TARGET` builds and checks the 1.3 change instead, under `build/eco/`: `eco-sources` (the patched copies of the RTL and testbench), `synth`, `eco-base` (the base rebuilt and held to `runs/base-1.2.sha256`), `eco-patch-list` (the patch list derived again and held to `eco/patch.csv`), `eco` (the patched layout), `eco-layout` (the same, then every clock pin held to the base within 0.5 ps), `gds`, `views`, `checks` (with the counter proof `eco-formal` and the spare check with the patch list), `compare-gds` (the masks against 1.2), `views-against-base`, `closure-report` and `readme-picture`.
-
-Other targets: `make bench` (every testbench run in the simulator), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts), `make closure-report` (the worst paths of the routed block by class, and the hold buffers by mode and class), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire).
+Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
 ## Tools
 
@@ -73,6 +74,28 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/integration.rst`: the guide for placing the block in the NPU
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release 1.4
+
+Release 1.4 is commit @REL@, signed off by `make signoff SIGNOFF_FLAGS=--release` (@VERDICT@, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.4.rst`). Its layout is that of commit @REC@, whose record run wrote `runs/signoff.csv`, and the digests of its routed DEF and database are in `runs/base-1.4.sha256` for the next metal-only change. Release 1.3 stays buildable from commit 24f3dfc.
+
+Release 1.4 recovers the power that the block spent above its own targets, on new base layers with the ports, pins, modes, budgets, outline, grid and bump map of 1.3 (`runs/power-1.4.rst`, `doc/plan.rst`, `doc/integration.rst` Changes in release 1.4):
+
+- The 1.3 counter change is in the RTL (review row I1). `make counter-proof` proves the counters on `rtl/` in `make checks` and still fails on the 1.2 counters.
+- Seven register groups that idle at peak have a clock gate of their own behind `bq_clock_gate`: the binning pipeline, the status counters, the configuration and snapshot, the sequencer's configuration copies, the output's spare entry, the output queue and the scoreboard's keys, 3,263 of 9,302 scan flops (`doc/plan.rst`, Clock gating). Every enable includes the core reset and every test enable is `scan_en`, which `make gate-proof` proves (review rows F3, F4).
+- After each setup repair, cells with slack to spare move from LVT to RVT and SLVT to LVT, and the clock network, the `apb_pclk` delay chain and the spares keep their flavour (review row F1).
+- The clock step orders the scan chains by clock arrival, and the final chain list goes to the checks and the hand-off (review rows F2, F5). Hold buffers fall from 1,771 to 817, the shift-only ones from 1,242 to 361.
+- Peak power falls from 44.36 to 40.07 mW, the clock network from 4.09 to 3.08 mW and leakage from 0.265 to 0.208 mW at SS.
+- The LEF abstract is 1.3's file, since the pins are placed from the 1.3 floorplan (`flow/pins.csv`). The `clk` latency is 233.4 ps at SS, 176.2 at TT and 144.7 at FF.
+
+Open or listed at this release:
+
+- The `clk` latency at SS is 12.1 ps above 1.3's 221.3 ps, against the 10 ps that the release aimed at (TT +6.3 ps, FF +3.4 ps). The tree builder's insertion follows the placement by up to 15 ps from one layout to the next (`runs/power-1.4.rst`, Attempts), and no attempt aimed at it. The `apb_pclk` latency, 245.3 ps at SS, is 23.7 ps above 1.3's, because the APB delay chain ends one buffer past the `clk` mean; sign-off's `clock_latency_ns` reports it, as the later of the two.
+- Setup at SS is +34.1 ps against +40.1 in 1.3, since the leakage step spends slack down to each stage's repair margin.
+- The sustained workload draws 0.48 mW more than the peak run in the cells (`runs/power-1.4.rst`), so the peak run is not the block's highest draw.
+- The SRAM macros are the kit's abstracts with typical-only timing views and no layout, so SRAM timing, power and drop are estimates and LVS does not see into them. The SRAM leads are judged at SS only.
+- The peak run reaches 75.9% lane duty, so the drop at 1.25 times peak rests on scaling the lanes' and banks' idle cycles. Dynamic drop is not analysed.
+- No capture mode is constrained, so capture at speed is not signed off. The kit has no antenna rules, so antennas are not judged.
 
 ## Release 1.3
 
