@@ -339,10 +339,12 @@ checks every group in every run. The runs are ``workload``,
        NPU balances its tree to (221.3 ps at SS, 169.9 at TT, 141.3 at FF in
        1.3).
      - medium
-     - The ``clk`` latency is held within 10 ps of 1.3's at each corner, and
-       the pins are placed from the 1.3 floorplan so that the LEF abstract
-       stays 1.3's. The integration note gives 1.4's latencies and the
-       Liberty arcs that change most.
+     - A target holds the ``clk`` latency within 10 ps of 1.3's at each
+       corner, and the pins are placed from the 1.3 floorplan so that the LEF
+       abstract stays 1.3's. The integration note gives 1.4's latencies and
+       the Liberty arcs that change most. On the 1.4 layout the latency meets
+       the target at TT and FF and misses it at SS by 2.1 ps, which the
+       README lists.
      - Sign-off ``clock_latency_ns`` and the clock report by corner;
        ``make lef-against-1.3``; the view comparison against 1.3.
    * - F5
