@@ -385,7 +385,27 @@ is the router's design area less the macros.
      - +15.3
      - \-
      - \-
-     - 8,396
+     - 8,037
+
+   * - release 1.4 record run, ``make signoff --record``, clean checkout
+     - a5e4a4c
+     - sign-off, SIGNOFF PASS
+     - +34.1
+     - 0
+     - +15.3
+     - \-
+     - 0
+     - 8,037
+
+   * - release 1.4, ``make signoff --release`` and ``make handoff``
+     - 914d861
+     - sign-off, SIGNOFF PASS, hand-off
+     - +34.1
+     - 0
+     - +15.3
+     - \-
+     - 0
+     - 8,037
 
 RTL freeze
 ----------
@@ -435,6 +455,8 @@ Records
   census of the hold buffers by mode and class
 - `closure-1.4.rst`: the worst paths of the 1.4 layout by class, the hold
   buffer census by mode and class, and the clock gates' enables
+- `release-1.4.rst`: the release run of 1.4, the rebuild and the hand-off
+  files
 - `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
   peak and in the sustained workload, the levers of release 1.4 sized from the
   first and each lever's attempts

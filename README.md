@@ -4,15 +4,15 @@ Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins 
 
 <img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.4">
 
-The picture shows the routed layout of release 1.4 (`make readme-picture` on the layout of the release run of commit @REL@): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 29 spare groups as white squares, the seven clock gates of the register groups that release 1.4 added as red dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
+The picture shows the routed layout of release 1.4 (`make readme-picture` on the layout of the release run of commit 914d861): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 29 spare groups as white squares, the seven clock gates of the register groups that release 1.4 added as red dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
 
 ## Status
 
-**Signed off and released as 1.4** (commit @REL@). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **@VERDICT@**, with `record` judged and none open, every own check passed, and both commands exited 0 (`runs/release-1.4.rst`). `signoff/pending` is empty. Release 1.4 is a new set of masks: the 1.3 counter change is in the RTL, seven register groups that idle at peak have clock gates of their own, cells with slack to spare move to slower flavours after each setup repair, and the scan chains follow the clock tree. Peak power falls from 44.36 to 40.07 mW and the clock network from 4.09 to 3.08 mW, so both power targets are met for the first time (`runs/power-1.4.rst`). The `clk` latency at SS moves 12.1 ps from 1.3's, 2.1 ps more than the release aimed at (below).
+**Signed off and released as 1.4** (commit 914d861). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks**, with `record` judged and none open, every own check passed, and both commands exited 0 (`runs/release-1.4.rst`). `signoff/pending` is empty. Release 1.4 is a new set of masks: the 1.3 counter change is in the RTL, seven register groups that idle at peak have clock gates of their own, cells with slack to spare move to slower flavours after each setup repair, and the scan chains follow the clock tree. Peak power falls from 44.36 to 40.07 mW and the clock network from 4.09 to 3.08 mW, so both power targets are met for the first time (`runs/power-1.4.rst`). The `clk` latency at SS moves 12.1 ps from 1.3's, 2.1 ps more than the release aimed at (below).
 
 ## Targets and measured results
 
-Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit @REL@ (the sign-off command on `signoff/captiva_bq.toml` and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit @REC@, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.3 are those of its release run on commit 24f3dfc (`runs/release-1.3.rst`).
+Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 914d861 (the sign-off command on `signoff/captiva_bq.toml` and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit a5e4a4c, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.3 are those of its release run on commit 24f3dfc (`runs/release-1.3.rst`).
 
 | target | limit | 1.4 | 1.3 | source |
 |---|---|---|---|---|
@@ -36,14 +36,14 @@ Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release
 | SLVT share | at most 25% of instances | 0.7% | 1.1% | `make slvt-share` |
 | static IR drop at peak draw, per rail | 2.4% | 1.12% VDD, 1.18% VSS (estimate) | 1.46% VDD, 1.23% VSS (estimate) | sign-off `ir` |
 | static IR drop at 1.25 times peak, per rail | 3% | 1.63% VDD, 1.48% VSS (estimate) | 1.85% VDD, 1.65% VSS (estimate) | `make ir-full-duty` |
-| exact rebuild | two clean builds give the same routed database | @REBUILDVAL@ | the same DEF and database in the record and release runs | `runs/base-1.4.sha256` |
+| exact rebuild | two clean builds give the same routed database | the same routed DEF and database in the working build, the record run and the release run (`56957dc8...`, `00f19c98...`) | the same DEF and database in the record and release runs | `runs/base-1.4.sha256` |
 | LEF abstract | 1.3's | the same file (`76b09753...`) | the same as 1.2's | `make lef-against-1.3` |
 | scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops in clock order, flushed; final chain list checked | 8 chains of 1,162 to 1,163 flops in the order of 1.2, flushed | `make scan-shift`, `check-floorplan-final` |
 | routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | sign-off `routing`, `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.8% and 99.6% | 99.8% and 99.6% | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 | hand-off views against the routed block | within 2 ps | within 0.74 ps, 98 items | within 0.61 ps, 98 items | `make handoff` |
-| sign-off | SIGNOFF PASS | @VERDICT@ | SIGNOFF PASS, `--release`, base and change | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, `--release`, base and change | `signoff run` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
@@ -58,7 +58,7 @@ The test command is `bash .ci/run`. It took @CI@ on a clean clone of commit @CIC
 - `signoff run signoff/captiva_bq.toml --early` on the placed DEF
 - `make check-floorplan` on the placement's chain order
 
-`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about @SIGNOFF_TIME@ on 15 cores). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
+`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour on 15 cores: 57 minutes in the release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
 
 Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
@@ -77,7 +77,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 ## Release 1.4
 
-Release 1.4 is commit @REL@, signed off by `make signoff SIGNOFF_FLAGS=--release` (@VERDICT@, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.4.rst`). Its layout is that of commit @REC@, whose record run wrote `runs/signoff.csv`, and the digests of its routed DEF and database are in `runs/base-1.4.sha256` for the next metal-only change. Release 1.3 stays buildable from commit 24f3dfc.
+Release 1.4 is commit 914d861, signed off by `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS, 29 checks, nothing open) and followed by `make handoff` on a clean checkout (`runs/release-1.4.rst`). Its layout is that of commit a5e4a4c, whose record run wrote `runs/signoff.csv`, and the digests of its routed DEF and database are in `runs/base-1.4.sha256` for the next metal-only change. Release 1.3 stays buildable from commit 24f3dfc.
 
 Release 1.4 recovers the power that the block spent above its own targets, on new base layers with the ports, pins, modes, budgets, outline, grid and bump map of 1.3 (`runs/power-1.4.rst`, `doc/plan.rst`, `doc/integration.rst` Changes in release 1.4):
 
