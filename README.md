@@ -22,7 +22,7 @@ Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release
 | clock network power at peak, SS | at most 4.02 mW | **3.08 mW, met** | 4.09 mW, missed | sign-off `power` on `+test=peak` |
 | `clk` latency against 1.3 | within 10 ps at each corner | **233.4 ps at SS (+12.1, missed by 2.1 ps)**, 176.2 at TT (+6.3), 144.7 at FF (+3.4); `apb_pclk` 245.3 ps at SS | 221.3, 169.9 and 141.3 ps | sign-off `clocks` (mean arrival by corner) |
 | leakage at SS | reported | 0.208 mW | 0.265 mW | sign-off `power` |
-| power in the sustained workload | reported | 40.52 mW (simulated on the routed netlist) | 44.70 mW | `make power-census` on the release layout |
+| power in the sustained workload | reported | 40.52 mW (simulated on the routed netlist) | 44.70 mW | `make power-census` on the same layout in the working build |
 | hold buffers | reported | 817: 361 for scan shift alone, 451 functional, 5 on crossings timed in shift | 1,771, 1,242 of them for scan shift alone | `make closure-report` |
 | `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 253.3 ps, spread 16.7 ps (sign-off's mean arrival 233.4 ps) | 240.0 ps, spread 14.3 ps | `make clock-report` |
 | clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 63.4 ps at SS (APB root), 57.2 at TT, 57.5 at FF; SRAM clock pins 34.1 to 45.1 ps at SS | 67.5 ps at SS (APB root), 61.0 at TT, 61.8 at FF | `make clock-report` |
@@ -49,7 +49,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took @CI@ on a clean clone of commit @CICOMMIT@ with an empty HOME, on this project's 15-core build machine. It runs:
+The test command is `bash .ci/run`. It took 8.3 minutes (498 s, 7 steps passed) on a clean clone of commit f9a1b9d with an empty HOME, on this project's 15-core build machine. It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
