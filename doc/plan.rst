@@ -1223,7 +1223,12 @@ that none did.
 
 The placement of release 1.2 gave 30 groups, 720 spare cells (1.41% of the
 51,205 standard cells placed at that step), and 28.5 um as the worst distance
-from a cell to a whole group.
+from a cell to a whole group. That of release 1.4 gave 29 groups, 696 spare
+cells (1.36% of 51,218), and 26.3 um on the routed layout. The check judges
+each unit's group count against its share of the placed cells, which the
+flow balances, because the tree, repair and hold buffers grow the units
+unevenly after placement (the sequencer by a sixth in 1.4). The table gives
+the shares of 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -455,6 +455,11 @@ Records
   census of the hold buffers by mode and class
 - `closure-1.4.rst`: the worst paths of the 1.4 layout by class, the hold
   buffer census by mode and class, and the clock gates' enables
+- `lef-1.3.sha256`: the digest of the LEF abstract that a build of the 1.3
+  release commit (24f3dfc) gives, which ``make lef-against-1.3`` holds the
+  hand-off abstract to
+- `base-1.4.sha256`: the digests of the 1.4 routed DEF and database from the
+  record run, which ``make base-digests`` holds a rebuild to
 - `release-1.4.rst`: the release run of 1.4, the rebuild and the hand-off
   files
 - `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
