@@ -21,7 +21,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 CLOCK_PORTS := clk apb_pclk
 FUNC_SDC := constraints/captiva_bq_func.sdc
-SDC_FILES := constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc constraints/captiva_bq_shift.sdc
+SDC_FILES := constraints/captiva_bq_grades.sdc constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc \
+	constraints/captiva_bq_shift.sdc
+
+# Speed grades: the one layout is closed at the 1.2 GHz grade and signed off at both.
+# constraints/captiva_bq_grades.sdc gives each grade's period; SPEED_GRADE picks one.
+LAYOUT_GRADE := 1200
+GRADES := 1067 1200
+export SPEED_GRADE := $(LAYOUT_GRADE)
 
 # Kit views
 # The kit is found under the flow installation
@@ -94,7 +101,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SRAM_LIBS) tools/synth.tcl tools/tool
 synth: $(SYNTH_DIR)/count.txt $(SYNTH_DIR)/timing.txt
 
 $(SYNTH_DIR)/inputs.sha256: FORCE $(RTL_FILES) | $(SRAM_LIBS)
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS) grade $(LAYOUT_GRADE))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@$(call synthesize,$(TOP),$(FUNC_SDC),$(SYNTH_DIR),$(RTL_FILES))
@@ -137,6 +144,24 @@ $(EQ_DIR)/inputs.sha256: FORCE | $(SYNTH_NETLIST)
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 	@$(call equivalence,$(TOP),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR))
 
+# Design file of the 1.2 GHz grade, generated from design.json
+.PHONY: design-grades design-grades-bad-input
+GRADE_DESIGN := designs/captiva_bq_1200.json
+
+design-grades:
+	python3 scripts/grade_design.py --check --out $(GRADE_DESIGN)
+
+# The check must refuse a grade design file whose core period was left at the other grade's.
+design-grades-bad-input:
+	@echo "design-grades-bad-input: expecting the check to fail"
+	@mkdir -p $(BUILD)/checks/design_grades
+	@sed 's/"period_ns": 0.833/"period_ns": 0.937/' $(GRADE_DESIGN) > $(BUILD)/checks/design_grades/captiva_bq_1200.json
+	@if python3 scripts/grade_design.py --check --out $(BUILD)/checks/design_grades/captiva_bq_1200.json; then \
+		echo "design-grades-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		echo "design-grades-bad-input: the check failed, as it must"; \
+	fi
+
 # Floorplan, placement and layout
 .PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad check-floorplan-offchain-bad picture clean-pnr \
 	cts route eco gds handoff views signoff-files route-picture readme-picture
@@ -176,7 +201,7 @@ floorplan: $(PNR_RESULTS)/3_grid.odb
 place: $(PLACED_ODB) $(PLACED_PICTURE)
 
 $(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
-	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/pins.csv $(SYNTH_NETLIST),$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/pins.csv $(SYNTH_NETLIST),$(ROUTER_VERSION) grade $(LAYOUT_GRADE))
 
 $(PNR_RESULTS)/1_floorplan.odb $(PNR_RESULTS)/1_floorplan.def &: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
@@ -457,7 +482,7 @@ ROUTED_NETLIST ?= $(BUILD)/route/$(TOP).v
 CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF))
 CHECK_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
 
-checks: reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares check-floorplan-final
+checks: design-grades reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares check-floorplan-final
 
 # Four-state reset check, on the RTL and on the final netlist
 RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' \
@@ -1098,7 +1123,7 @@ LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-
 	closure-hold-census-bad-input check-floorplan-final-bad-input
 LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
-	check-spares-patch-bad-input
+	check-spares-patch-bad-input design-grades-bad-input
 
 signoff: signoff-level
 

@@ -1,6 +1,9 @@
 # Captiva-BQ functional mode
 
-set core_period 937
+# The core period is the speed grade's; the port budgets stay in ps at every grade,
+# since the wires and logic outside the block do not get faster with its clock.
+source [file join [file dirname [info script]] captiva_bq_grades.sdc]
+set core_period $grade_period
 set apb_period 10000
 set scan_enable 0
 set stream_budget 420

@@ -32,8 +32,9 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend fast_libs {*}$macro_libs
 
-# cells that no step may add
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* *_ASAP7_75t_SL}
+# cells that no step may add; SLVT may go where the 1.2 GHz paths need it, and the leakage
+# step after each setup repair takes it back where the slack allows
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
 # threads
 set threads 4

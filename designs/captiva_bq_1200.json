@@ -1,0 +1,93 @@
+{
+  "top": "captiva_bq",
+  "files": [
+    "rtl/bq_pkg.sv",
+    "rtl/bq_synchronizer.sv",
+    "rtl/bq_clock_gate.sv",
+    "rtl/bq_sram_bank.sv",
+    "rtl/bq_sram_table.sv",
+    "rtl/bq_sram_result.sv",
+    "rtl/bq_apb_registers.sv",
+    "rtl/bq_config_sync.sv",
+    "rtl/bq_binning.sv",
+    "rtl/bq_scoreboard.sv",
+    "rtl/bq_admission.sv",
+    "rtl/bq_sequencer.sv",
+    "rtl/bq_lane.sv",
+    "rtl/bq_collector.sv",
+    "rtl/bq_result_buffer.sv",
+    "rtl/bq_output.sv",
+    "rtl/captiva_bq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "captiva_bq_tb",
+    "files": [
+      "tb/bq_ref_pkg.sv",
+      "tb/captiva_bq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=tiles",
+      "+test=apply",
+      "+test=apb",
+      "+test=edges",
+      "+test=resets",
+      "+test=crossing",
+      "+test=review",
+      "+test=peak",
+      "+test=drop_frames",
+      "+test=drop_reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/bq_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/captiva_bq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
