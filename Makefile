@@ -713,6 +713,20 @@ compare-layouts-bad-input:
 
 # End of own sign-off checks
 
+# Worst setup path by class at a stage of the flow, in the functional mode at SS, with each
+# class's shortfall against the 25 ps margin and each SRAM's lead and read and write slack
+.PHONY: speed-classes
+CLASSES_STAGE ?= 6_global
+CLASSES_PARASITICS ?= global_routing
+CLASSES_DIR ?= $(PNR_REPORTS)/classes_$(CLASSES_STAGE)
+
+speed-classes:
+	@mkdir -p $(CLASSES_DIR)
+	CLASSES_ODB=$(PNR_RESULTS)/$(CLASSES_STAGE).odb CLASSES_OUT=$(CLASSES_DIR) CLASSES_PARASITICS=$(CLASSES_PARASITICS) \
+		FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) MACRO_LIB_DIR=$(BUILD)/libs FLOW_RESULTS=$(PNR_RESULTS) \
+		FLOW_REPORTS=$(CLASSES_DIR) FLOW_ROUTE_DIR=$(ROUTE_DIR) \
+		$(ROUTER) scripts/speed_classes.tcl 2>&1 | tee $(CLASSES_DIR)/speed_classes.log
+
 # Worst setup and hold paths of the final layout by unit, the SRAM clock arrivals,
 # the hold buffer census and the difference to sign-off. Each mode runs in a session
 # of its own, because the port delays that count from a reference pin can't be set

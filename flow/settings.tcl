@@ -132,7 +132,7 @@ set spare_flavour L
 set spare_min_percent 1.0
 set spare_count_margin 1.15
 set spare_max_distance 30.0
-set spare_group_spread 4.0
+set spare_group_spread 7.0
 set spare_gate_keepout 3.0
 set spare_label_radius 12.0
 
