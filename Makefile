@@ -474,6 +474,10 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 
 CHECKS_DIR := $(LAYOUT_DIR)/checks
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
+# A check that depends on a grade's power or design file takes SIGNOFF_NAME, and writes to a
+# folder with the grade's suffix (none for captiva_bq, _1200 for captiva_bq_1200).
+GRADE_SUFFIX := $(patsubst $(TOP)%,%,$(SIGNOFF_NAME))
+GRADE_DESIGN_FILE := $(if $(GRADE_SUFFIX),designs/$(SIGNOFF_NAME).json,$(DESIGN_FILE))
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # The final layout once the router has written it, else the placed one
@@ -568,11 +572,11 @@ clock-report-lead-bad-input:
 # Static drop at 1.25 times peak draw, against the specification's 3% per rail
 # The peak run's idle lane and bank cycles are filled in before the factor.
 # Each node's drop is split by the power within one bump pitch (50 um) of it.
-IR_FULL_DUTY = python3 scripts/ir_full_duty.py --limits signoff/captiva_bq.limits.toml --liberty $(firstword $(STD_LIBS_SS)) \
+IR_FULL_DUTY = python3 scripts/ir_full_duty.py --limits signoff/$(SIGNOFF_NAME).limits.toml --liberty $(firstword $(STD_LIBS_SS)) \
 	--limit-pct 3 --peak-factor 1.25 --window-um 50
 
 ir-full-duty:
-	$(IR_FULL_DUTY) --signoff-out $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_full_duty
+	$(IR_FULL_DUTY) --signoff-out $(SIGNOFF_OUT) --out $(CHECKS_DIR)/ir_full_duty$(GRADE_SUFFIX)
 
 # A small hand-made sign-off output that passes, and one whose lanes go over 3% at 1.25 times peak
 ir-full-duty-case:
@@ -803,7 +807,7 @@ closure-hold-census-bad-input: $(SRAM_LIBS)
 # for the sustained workload, whose activity comes from the bench run on the routed netlist. The
 # timer runs again on sign-off's activity and must come within CENSUS_TOLERANCE_PCT of its total, and
 # the bench's peak run on the routed netlist within CENSUS_PATH_TOLERANCE_PCT.
-CENSUS_DIR := $(LAYOUT_DIR)/power_census
+CENSUS_DIR := $(LAYOUT_DIR)/power_census$(GRADE_SUFFIX)
 CENSUS_NETLIST ?= $(CLOSURE_NETLIST)
 CENSUS_SIGNOFF ?= $(SIGNOFF_OUT)
 CENSUS_TESTS := peak workload
@@ -814,7 +818,7 @@ CENSUS_BAD_DIR := $(CENSUS_DIR)/bad_input
 POWER_CENSUS = CENSUS_SIMULATE_GATES='$(CENSUS_SIMULATE_GATES)' CENSUS_SIMULATE_WINDOW='$(CENSUS_SIMULATE_WINDOW)' \
 	python3 scripts/power_census.py --limits signoff/$(SIGNOFF_NAME).limits.toml --signoff-config signoff/$(SIGNOFF_NAME).toml \
 	--netlist $(CENSUS_NETLIST) --liberty $(STD_LIBS_SS) --sram-liberty $(SRAM_LIBS) --hold-census $(CLOSURE_DIR) \
-	--design $(DESIGN_FILE) --packages $(filter %_pkg.sv,$(RTL_FILES)) --kit-models $(KIT_MODELS) \
+	--design $(GRADE_DESIGN_FILE) --packages $(filter %_pkg.sv,$(RTL_FILES)) --kit-models $(KIT_MODELS) \
 	--clock-ports $(CLOCK_PORTS) --tolerance-pct $(CENSUS_TOLERANCE_PCT) --path-tolerance-pct $(CENSUS_PATH_TOLERANCE_PCT) --timer 'sta -threads $(CENSUS_THREADS) -no_splash -exit'
 .PHONY: power-census power-census-bad-input
 
@@ -1129,8 +1133,10 @@ compare-gds-bad-input:
 # so one run shows every miss.
 .PHONY: signoff signoff-level
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-SIGNOFF_LOG := $(LAYOUT_DIR)/signoff.log
+# Both grades are signed off on the one layout, one configuration after the other. The checks
+# that depend on a grade's power run again for every grade but the first.
+SIGNOFF_NAMES := $(TOP) $(TOP)_1200
+GRADE_CHECKS := ir-full-duty
 LEVEL_FILES := signoff-files
 LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
 	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
@@ -1144,10 +1150,18 @@ signoff: signoff-level
 signoff-level:
 	@status=0; \
 	$(MAKE) $(LEVEL_FILES) views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LAYOUT_DIR)/signoff_$$name.log || status=1; \
+	done; \
 	for target in $(LEVEL_CHECKS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
-	tail -1 $(SIGNOFF_LOG); \
+	for name in $(filter-out $(TOP),$(SIGNOFF_NAMES)); do \
+	  for target in $(GRADE_CHECKS); do \
+	    echo "signoff: make $$target SIGNOFF_NAME=$$name"; \
+	    $(MAKE) $$target SIGNOFF_NAME=$$name || { echo "signoff: $$target of $$name FAILED"; status=1; }; \
+	  done; \
+	done; \
+	for name in $(SIGNOFF_NAMES); do tail -1 $(LAYOUT_DIR)/signoff_$$name.log; done; \
 	exit $$status
