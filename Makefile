@@ -340,15 +340,23 @@ $(FINAL_GDS): $(GDS_DIR)/inputs.sha256
 		--lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --gds $(CELL_GDS) --empty 'fakeram.*' --out $@ \
 		2>&1 | tee $(GDS_DIR)/merge_gds.log
 
-# Hand-off views: GDS, LEF abstract, netlist, constraints by mode, Liberty and SPEF by corner,
-# the bump map and the grid note
+# Hand-off views: GDS, LEF abstract, netlist, SPEF by corner, the bump map, the grid note and the
+# scan chains, written once, and the Liberty by corner and constraints by mode of each speed grade
 HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 VIEWS_CHECK_DIR := $(LAYOUT_DIR)/checks/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib)
+
+# The 1.067 GHz grade keeps the file names of the releases before it, so that views can be
+# compared with theirs, and the other grade's files carry the grade, as its sign-off level does.
+HANDOFF_STEM_1067 := $(TOP)
+HANDOFF_STEM_1200 := $(TOP)_1200
+grade_libs = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_STEM_$(1))_%.lib)
+grade_sdcs = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(HANDOFF_STEM_$(1))_%.sdc)
+
+HANDOFF_LIBS := $(foreach grade,$(GRADES),$(call grade_libs,$(grade)))
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(call grade_sdcs,$(grade)))
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
-HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
 HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst \
 	$(HANDOFF_DIR)/$(TOP)_scan_chains.csv
@@ -356,19 +364,31 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
 VIEWS_RESULTS := $(PNR_RESULTS)
 VIEWS_REPORTS := $(PNR_REPORTS)
 
-# $(call handoff_session,SCRIPT,CORNER,LOG): one view in a fresh session of the router
+# $(call handoff_session,SCRIPT,CORNER,GRADE,LOG[,SETTINGS]): one view in a fresh session of the
+# router, at one speed grade unless GRADE is empty
+# The grade is set in the session's own environment, since the Makefile exports the layout's.
 handoff_session = mkdir -p $(HANDOFF_DIR) && \
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
+	$(if $(3),SPEED_GRADE=$(3) HANDOFF_STEM=$(HANDOFF_STEM_$(3))) $(5) \
 	FLOW_LIBS="$(STD_LIBS_$(2)) $(SRAM_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
 	FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_REPORTS=$(VIEWS_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
-	FLOW_VIEW_SETTINGS='$(ROUTER_VIEW_SETTINGS)' $(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(3).log
+	FLOW_VIEW_SETTINGS='$(ROUTER_VIEW_SETTINGS)' $(ROUTER) $(1) 2>&1 | tee $(HANDOFF_DIR)/$(4).log
 
-views: $(HANDOFF_FILES) $(VIEWS_CHECK_DIR)/check_views.txt
+views: $(HANDOFF_FILES) $(GRADES:%=$(VIEWS_CHECK_DIR)/%/check_views.txt)
 
 handoff: views
 
-$(HANDOFF_DIR)/inputs.sha256: FORCE | $(FINAL_ODB)
-	$(call stamp,$(FINAL_ODB) $(PNR_COMMON) flow/abstract.tcl flow/timing_model.tcl $(ROUTER_VIEW_SETTINGS),$(ROUTER_VERSION))
+# Stamps: the abstract reads the layout alone, the constraints and timing models the SDC too
+HANDOFF_LAYOUT := $(FINAL_ODB) flow/settings.tcl flow/setup.tcl flow/sram_leads.csv $(ROUTER_VIEW_SETTINGS)
+
+$(HANDOFF_DIR)/abstract.sha256: FORCE | $(FINAL_ODB)
+	$(call stamp,$(HANDOFF_LAYOUT) flow/abstract.tcl,$(ROUTER_VERSION))
+
+$(HANDOFF_DIR)/constraints.sha256: FORCE | $(FINAL_ODB)
+	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/abstract.tcl,$(ROUTER_VERSION) $(GRADES))
+
+$(HANDOFF_DIR)/models.sha256: FORCE | $(FINAL_ODB)
+	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/timing_model.tcl,$(ROUTER_VERSION) $(GRADES))
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -378,13 +398,25 @@ $(HANDOFF_DIR)/$(TOP).v: $(ROUTED_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/inputs.sha256
-	$(call handoff_session,flow/abstract.tcl,SS,abstract)
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,,abstract,HANDOFF_LEF=$@)
 
-# Each corner is written in a session of its own, since a session with several corners
-# gives the fast view the slow corner's clock-to-output delays.
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/inputs.sha256
-	$(call handoff_session,flow/timing_model.tcl,$*,timing_model_$*)
+$(call grade_sdcs,1067) &: $(HANDOFF_DIR)/constraints.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,1067,constraints_1067)
+
+$(call grade_sdcs,1200) &: $(HANDOFF_DIR)/constraints.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,1200,constraints_1200)
+
+# Each Liberty is written in a session of its own, one corner at one grade, since a session with
+# several corners gives the fast view the slow corner's clock-to-output delays. Each session
+# extracts the corner's parasitics, and the hand-off takes the SPEF of the 1.067 GHz session.
+# The 1.2 GHz models have a rule of their own, which make takes before the pattern that their
+# names also match.
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/models.sha256
+	$(call handoff_session,flow/timing_model.tcl,$*,1067,timing_model_1067_$*,HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef)
+
+$(call grade_libs,1200): $(HANDOFF_DIR)/$(HANDOFF_STEM_1200)_%.lib: $(HANDOFF_DIR)/models.sha256
+	$(call handoff_session,flow/timing_model.tcl,$*,1200,timing_model_1200_$*,HANDOFF_SPEF=$(VIEWS_RESULTS)/timing_model_1200_$*.spef)
 
 # Bump map with each bump's square footprint, which the settings give once for all bumps
 $(HANDOFF_DIR)/$(TOP)_bumps.csv: flow/bumps.csv flow/settings.tcl
@@ -404,26 +436,30 @@ $(HANDOFF_DIR)/grid.rst: doc/grid.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-# View check: the port arcs of each corner's view against the routed block's own timing at that
-# corner, the LEF's pin sides and supply pins, and each mode's constraints standing alone
+# View check of each speed grade: the port arcs of each corner's view against the routed block's
+# own timing at that corner and grade, the LEF's pin sides and supply pins, and each mode's
+# constraints standing alone
 .PHONY: views-case views-bad-input
 CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --threads 4 --liberty-SS $(STD_LIBS_SS) $(SRAM_LIBS) \
 	--liberty-TT $(STD_LIBS_TT) $(SRAM_LIBS) --liberty-FF $(STD_LIBS_FF) $(SRAM_LIBS)
 
-$(VIEWS_CHECK_DIR)/check_views.txt: $(HANDOFF_FILES) $(ROUTED_NETLIST) $(SDC_FILES) scripts/check_views.py \
+$(VIEWS_CHECK_DIR)/%/check_views.txt: $(HANDOFF_FILES) $(ROUTED_NETLIST) $(SDC_FILES) scripts/check_views.py \
 	scripts/view_timing.tcl
 	@mkdir -p $(@D)
-	$(CHECK_VIEWS) --views $(HANDOFF_DIR) --netlist $(ROUTED_NETLIST) --out $(@D) | tee $@
+	$(CHECK_VIEWS) --grade $* --stem $(HANDOFF_STEM_$*) --views $(HANDOFF_DIR) --netlist $(ROUTED_NETLIST) \
+		--out $(@D) | tee $@
 
-# A small hand-made block whose views agree with its timing, and a copy of it whose fast-corner
-# Liberty has one hold arc 3 ps above the block's, beyond the 2 ps that the check allows
+# A small hand-made block whose views agree with its timing at 0.937 ns, a copy of it whose
+# fast-corner Liberty has one hold arc 3 ps above the block's, beyond the 2 ps that the check
+# allows, and its views checked at the 1.2 GHz grade
+.PHONY: views-grade-bad-input
 VIEWS_CASE := tests/cases/views_pass
 CHECK_VIEWS_CASE = python3 scripts/check_views.py --top $(TOP) --netlist $(VIEWS_CASE)/views/$(TOP).v \
 	--common-sdc $(VIEWS_CASE)/common.sdc --func-sdc $(VIEWS_CASE)/func.sdc --shift-sdc $(VIEWS_CASE)/shift.sdc \
 	--grid-note $(VIEWS_CASE)/views/grid.rst --block-timing $(VIEWS_CASE)/block
 
 views-case:
-	$(CHECK_VIEWS_CASE) --views $(VIEWS_CASE)/views --out $(VIEWS_CHECK_DIR)/case
+	$(CHECK_VIEWS_CASE) --grade 1067 --views $(VIEWS_CASE)/views --out $(VIEWS_CHECK_DIR)/case
 
 views-bad-input:
 	@echo "views-bad-input: expecting the check to fail"
@@ -431,10 +467,23 @@ views-bad-input:
 	@mkdir -p $(VIEWS_CHECK_DIR)/bad_input/views
 	@cp $(VIEWS_CASE)/views/* $(VIEWS_CHECK_DIR)/bad_input/views/
 	@cp tests/cases/views_shifted/$(TOP)_FF.lib $(VIEWS_CHECK_DIR)/bad_input/views/
-	@if $(CHECK_VIEWS_CASE) --views $(VIEWS_CHECK_DIR)/bad_input/views --out $(VIEWS_CHECK_DIR)/bad_input; then \
+	@if $(CHECK_VIEWS_CASE) --grade 1067 --views $(VIEWS_CHECK_DIR)/bad_input/views --out $(VIEWS_CHECK_DIR)/bad_input; then \
 		echo "views-bad-input: FAIL, the check passed a bad input"; exit 1; \
 	else \
 		echo "views-bad-input: the check failed, as it must"; \
+	fi
+
+views-grade-bad-input:
+	@echo "views-grade-bad-input: expecting the check to fail on the clock period"
+	@rm -rf $(VIEWS_CHECK_DIR)/grade_bad_input
+	@mkdir -p $(VIEWS_CHECK_DIR)/grade_bad_input
+	@if $(CHECK_VIEWS_CASE) --grade 1200 --views $(VIEWS_CASE)/views --out $(VIEWS_CHECK_DIR)/grade_bad_input \
+		> $(VIEWS_CHECK_DIR)/grade_bad_input/check_views.txt; then \
+		cat $(VIEWS_CHECK_DIR)/grade_bad_input/check_views.txt; echo "views-grade-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	elif ! grep -q 'FAIL func SDC clock periods: clk at 937 ps' $(VIEWS_CHECK_DIR)/grade_bad_input/check_views.txt; then \
+		cat $(VIEWS_CHECK_DIR)/grade_bad_input/check_views.txt; echo "views-grade-bad-input: FAIL, the check failed, but not on the period"; exit 1; \
+	else \
+		grep 'FAIL' $(VIEWS_CHECK_DIR)/grade_bad_input/check_views.txt; echo "views-grade-bad-input: the check failed on the period, as it must"; \
 	fi
 
 # The files that sign-off reads, by signoff/captiva_bq.toml

@@ -18,9 +18,13 @@ Views
 
 ``make handoff`` builds every view from the routed, signed-off database and
 writes it to ``build/handoff/``, named after the block (``captiva_bq``) and,
-where it applies, the corner or mode. It ends with a check of the views
-against the routed block (see Timing at the top), whose report goes to
-``build/checks/views/``.
+where it applies, the corner or mode. The timing models and constraints are
+written once for each speed grade. Those of the 1.067 GHz grade keep the names
+of earlier releases, and those of the 1.2 GHz grade carry the grade
+(``captiva_bq_1200_SS.lib``). Every other view serves both grades. The hand-off
+ends with a check of each grade's views against the routed block (see Timing
+at the top), whose report goes to ``build/checks/views/1067/`` and
+``build/checks/views/1200/``.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +42,12 @@ against the routed block (see Timing at the top), whose report goes to
        pins, and every routing layer blocked where the block uses it
      -
    * - ``captiva_bq_CORNER.lib``
-     - timing model of the ports, each corner written in a session of its own
+     - timing model of the ports at 1.067 GHz, each corner written in a
+       session of its own (library ``captiva_bq_CORNER``)
+     - SS, TT, FF
+   * - ``captiva_bq_1200_CORNER.lib``
+     - the same at 1.2 GHz (library ``captiva_bq_1200_CORNER``). The cell is
+       ``captiva_bq`` in both grades' models.
      - SS, TT, FF
    * - ``captiva_bq.v``
      - routed netlist with the scan chains stitched
@@ -47,8 +56,12 @@ against the routed block (see Timing at the top), whose report goes to
      - parasitics of the routed block
      - SS, TT, FF
    * - ``captiva_bq_MODE.sdc``
-     - the block's constraints, standalone, with the port delays as this
-       layout resolves them
+     - the block's constraints at 1.067 GHz, standalone, with the port delays
+       as this layout resolves them
+     - ``func``, ``shift``
+   * - ``captiva_bq_1200_MODE.sdc``
+     - the same at 1.2 GHz. Scan shift runs at 100 MHz in both grades, so the
+       two ``shift`` files are equal.
      - ``func``, ``shift``
    * - ``captiva_bq_bumps.csv``
      - rail, centre and footprint (20 x 20 um) of every bump, in um from the
@@ -206,18 +219,18 @@ port path of the block crosses between ``clk`` and ``apb_pclk``. Each input
 relates only to the clock of its own input delay and each output only to the
 clock of its own output delay.
 
-``make handoff`` checks the views before you get them. Every port group's
-setup and hold arcs and clock-to-output arcs must lie within 2 ps of the
-routed block's own timing in OpenSTA at the same corner (plus, for
-clock-to-output, the error of reading the load table between its points).
+``make handoff`` checks each grade's views before you get them. Every port
+group's setup and hold arcs and clock-to-output arcs must lie within 2 ps of
+the routed block's own timing in OpenSTA at the same corner and grade (plus,
+for clock-to-output, the error of reading the load table between its points).
 The 2 ps is a quarter of the hold uncertainty, and the views came within
-0.61 ps on the 1.2 layout (0.7 ps on 1.1, 0.9 ps on 1.0). The check also
-finds no port path between the clocks at any corner, and checks the pins on
-the edges that the plan gives, the M9 supply pins under the
-bumps of their rail, and each SDC readable alone, with every port delay at its
-budget and counted from a register at the mean clock arrival. Only the
-functional mode is compared, at port slews of 0 and 40 ps and a 5 fF load, and
-the clock's own latency and pulse-width arcs are not compared.
+0.61 ps on the 1.2 layout (0.7 ps on 1.1, 0.9 ps on 1.0). The check also finds
+no port path between the clocks at any corner, and checks the pins on the
+edges that the plan gives, the M9 supply pins under the bumps of their rail,
+and each SDC readable alone, with the grade's clock periods and every port
+delay at its budget, counted from a register at the mean clock arrival. Only
+the functional mode is compared, at port slews of 0 and 40 ps and a 5 fF load,
+and the clock's own latency and pulse-width arcs are not compared.
 
 Metal-only changes
 ------------------

@@ -13,15 +13,24 @@ if {[info exists ::env(FLOW_VIEW_SETTINGS)] && $::env(FLOW_VIEW_SETTINGS) ne ""}
   source $::env(FLOW_VIEW_SETTINGS)
 }
 
-# write the LEF abstract, each routing layer blocked where the block uses it
-write_abstract_lef -bloat_occupied_layers $out/$top.lef
+# Write the LEF abstract, each routing layer blocked where the block uses it. It holds no
+# timing, so one file serves every speed grade.
+if {[info exists ::env(HANDOFF_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  puts "abstract: wrote $::env(HANDOFF_LEF)"
+}
+if {![info exists ::env(HANDOFF_STEM)]} {
+  exit 0
+}
 
-# Write each mode's constraints as this layout resolves them, with the reference pins of the
-# port delays, on extracted parasitics of the slow corner.
+# Write each mode's constraints of one speed grade as this layout resolves them, with the
+# reference pins of the port delays, on extracted parasitics of the slow corner. The
+# constraints take the grade from SPEED_GRADE.
+set stem $::env(HANDOFF_STEM)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/abstract.spef
-read_spef $results/abstract.spef
+write_spef $results/abstract_$stem.spef
+read_spef $results/abstract_$stem.spef
 foreach mode {func shift} {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
@@ -29,6 +38,6 @@ foreach mode {func shift} {
 read_constraints $::env(FLOW_SDC) func
 read_constraints $::env(FLOW_SHIFT_SDC) shift
 foreach mode {func shift} {
-  write_sdc -mode $mode $out/${top}_$mode.sdc
-  puts "abstract: wrote $out/${top}_$mode.sdc"
+  write_sdc -mode $mode $out/${stem}_$mode.sdc
+  puts "abstract: wrote $out/${stem}_$mode.sdc at speed grade $::env(SPEED_GRADE)"
 }

@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Timing model of one corner and speed grade
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 set top $::env(HANDOFF_TOP)
 set corner $::env(HANDOFF_CORNER)
+set stem $::env(HANDOFF_STEM)
 
 # Read the tool's own timing settings for views, where the Makefile names a file of them, so
 # that the model times the block as sign-off does.
@@ -15,13 +16,17 @@ if {[info exists ::env(FLOW_VIEW_SETTINGS)] && $::env(FLOW_VIEW_SETTINGS) ne ""}
 }
 
 # Extract with the kit's one set of rules, so the SPEF of every corner holds the same parasitics.
+# Every grade's session extracts, because a session that only reads the SPEF gives models up to
+# 0.15 ps apart from one that extracted it, and the hand-off keeps the SPEF of one grade alone.
+set spef $::env(HANDOFF_SPEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/${top}_$corner.spef
-read_spef $out/${top}_$corner.spef
+write_spef $spef
+read_spef $spef
 
-# Read the functional constraints without the ports' driving cells, because the model would
-# count the clock port's driver into every arc and show hold at the level above as better.
+# Read the functional constraints of the speed grade in SPEED_GRADE without the ports' driving
+# cells, because the model would count the clock port's driver into every arc and show hold at
+# the level above as better.
 rename ::set_driving_cell ::timing_model_set_driving_cell
 proc ::set_driving_cell {args} {}
 read_constraints $::env(FLOW_SDC)
@@ -30,5 +35,5 @@ rename ::timing_model_set_driving_cell ::set_driving_cell
 
 # The model leaves out the exceptions between clk and apb_pclk, which all name both clocks. No
 # port arc crosses between the two clocks, as the view check shows, so none is the tighter for it.
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-puts "timing_model: wrote $out/${top}_$corner.lib and $out/${top}_$corner.spef"
+write_timing_model -library_name ${stem}_$corner -cell_name $top $out/${stem}_$corner.lib
+puts "timing_model: wrote $out/${stem}_$corner.lib at speed grade $::env(SPEED_GRADE) on $spef"

@@ -259,7 +259,7 @@ def read_view_liberty(path, top):
             axes.append((variable, numbers(template.complex[f"index_{number}"][0][0], path, "index")))
         templates[template.args[0]] = axes
     cells = [cell for cell in library.children("cell") if cell.args == [top]]
-    if len(cells) != 1:
+    if len(cells) != 1 or len(library.children("cell")) != 1:
         raise ParseError(f"{path}: no single cell {top}")
 
     pins = {}
@@ -285,7 +285,7 @@ def read_view_liberty(path, top):
             entry["arcs"].append({"type": kind, "related": related, "early": "sdf_cond" in timing.attrs,
                                   "tables": tables, "line": timing.line})
         view[name] = entry
-    return view
+    return library.args[0] if library.args else None, view
 
 
 # LEF, netlist, bump map
@@ -388,14 +388,32 @@ def read_bumps(path):
 
 # Project constraints
 
-def read_project_sdc(common_path, mode_paths):
+def read_grade_values(path, grade):
+    # Values of one speed grade from a table of the form "1067 { set grade_period 937 }"
+    table = {}
+    for raw in Path(path).read_text().splitlines():
+        if match := re.fullmatch(r"\s*(\d+) \{ set (\w+) ([\d.]+) \}\s*", raw):
+            table.setdefault(match.group(1), {})[match.group(2)] = float(match.group(3))
+    if not table:
+        return {}
+    if grade is None:
+        raise ParseError(f"{path} gives values by speed grade ({' '.join(sorted(table))}): name one with --grade")
+    if grade not in table:
+        raise ParseError(f"{path} has no speed grade {grade}, only {' '.join(sorted(table))}")
+    return table[grade]
+
+
+def read_project_sdc(common_path, mode_paths, grade):
     # Port groups, their clocks and budgets, from the plain statements of the common SDC
     text = Path(common_path).read_text()
     collections, clocks, expressions, groups, derates, unparsed = {}, {}, {}, {}, {}, []
+    periods = {}
     load = None
     for number, raw in enumerate(text.splitlines(), 1):
         line = raw.strip()
-        if match := re.fullmatch(r"set (\w+) \[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]", line):
+        if match := re.fullmatch(r"create_clock -name (\w+) -period \$(\w+) \[get_ports \{?(\w+)\}?\]", line):
+            periods[match.group(1)] = match.group(2)
+        elif match := re.fullmatch(r"set (\w+) \[get_ports (?:\{([^}]*)\}|([^\]\s]+))\]", line):
             collections[match.group(1)] = (match.group(2) or match.group(3)).split()
         elif match := re.fullmatch(r"set (\w+) \[at_mean_arrival (\w+)\]", line):
             clocks[match.group(1)] = match.group(2)
@@ -423,17 +441,27 @@ def read_project_sdc(common_path, mode_paths):
             if group["direction"] != direction or group["clock"] != clocks[clock]:
                 unparsed.append(f"{common_path} line {number}")
             group["values"][side] = value
+    # Each mode's values, with those that a sourced file gives by speed grade
     budgets = {}
     for mode, path in mode_paths.items():
         values = {}
-        for raw in Path(path).read_text().splitlines():
+        for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
             if match := re.fullmatch(r"\s*set (\w+) ([\d.]+)\s*", raw):
                 values[match.group(1)] = float(match.group(2))
+            elif match := re.fullmatch(r"\s*set (\w+) \$(\w+)\s*", raw):
+                if match.group(2) in values:
+                    values[match.group(1)] = values[match.group(2)]
+                else:
+                    unparsed.append(f"{path} line {number}")
+            elif match := re.fullmatch(r"\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*", raw):
+                sourced = (Path(path).parent / match.group(1)).resolve()
+                if sourced != Path(common_path).resolve():
+                    values.update(read_grade_values(sourced, grade))
         for name, (factor, source) in expressions.items():
             if source in values:
                 values[name] = factor * values[source]
         budgets[mode] = values
-    return groups, budgets, load, derates, unparsed
+    return groups, budgets, load, derates, unparsed, periods
 
 
 def resolve_value(text, values):
@@ -444,7 +472,8 @@ def resolve_value(text, values):
 
 def read_written_sdc(path):
     # Port delays and the objects named, from a constraints file that write_sdc wrote
-    delays, names, faults = {}, {"ports": set(), "pins": set(), "clocks_used": set(), "clocks_made": set()}, []
+    delays, faults = {}, []
+    names = {"ports": set(), "pins": set(), "clocks_used": set(), "clocks_made": set(), "periods": {}}
     statement = ""
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         if raw.lstrip().startswith("#") or not raw.strip():
@@ -468,6 +497,9 @@ def read_written_sdc(path):
             made = re.search(r"-name (\S+)", line)
             if made:
                 names["clocks_made"].add(made.group(1))
+            period = re.search(r"-period (-?[\d.]+)", line)
+            if made and period:
+                names["periods"][made.group(1)] = float(period.group(1))
         if command in ("set_input_delay", "set_output_delay"):
             match = re.fullmatch(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max)"
                                  r"(?: -add_delay)?(?: -reference_pin \[get_pins \{([^}]+)\}\])? \[get_ports \{([^}]+)\}\]", line)
@@ -484,6 +516,8 @@ def read_written_sdc(path):
 def run_sessions(args, out, ports_file, references):
     base = {"VIEWS_NETLIST": str(args.netlist), "VIEWS_TOP": args.top, "VIEWS_PORTS": str(ports_file),
             "VIEWS_PATH_LIMIT": str(PATH_LIMIT)}
+    if args.grade:
+        base["SPEED_GRADE"] = args.grade
     sessions = {}
     for corner in CORNERS:
         sessions[f"arcs_{corner}"] = {
@@ -494,7 +528,7 @@ def run_sessions(args, out, ports_file, references):
         sessions[f"constraints_{mode}"] = {
             "VIEWS_ROLE": "constraints", "VIEWS_SCENE": f"{mode} at SS", "VIEWS_LIBS": " ".join(args.liberty_SS),
             "VIEWS_SPEF": str(args.views / f"{args.top}_SS.spef"),
-            "VIEWS_HANDOFF_SDC": str(args.views / f"{args.top}_{mode}.sdc"),
+            "VIEWS_HANDOFF_SDC": str(args.views / f"{args.stem}_{mode}.sdc"),
             "VIEWS_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(references[mode]))}
     running = {}
     for name, settings in sessions.items():
@@ -573,8 +607,9 @@ def read_session(path):
 
 def check_files(checker, args):
     names = [f"{args.top}.gds", f"{args.top}.lef", f"{args.top}.v", f"{args.top}_bumps.csv", "grid.rst"]
-    names += [f"{args.top}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"{args.top}_{mode}.sdc" for mode in MODES]
+    names += [f"{args.top}_{corner}.spef" for corner in CORNERS]
+    names += [f"{args.stem}_{corner}.lib" for corner in CORNERS]
+    names += [f"{args.stem}_{mode}.sdc" for mode in MODES]
     missing = [name for name in names if not (args.views / name).is_file() or (args.views / name).stat().st_size == 0]
     checker.result("files", not missing, f"missing or empty: {' '.join(missing)}" if missing
                    else f"{len(names)} views in {args.views}")
@@ -877,10 +912,35 @@ def check_constraints(checker, args, mode, delays, names, faults, netlist_ports,
                        + "; ".join(spread))
 
 
+def check_clock_periods(checker, args, mode, written, periods, values):
+    # Each clock at the period that the project SDC gives it in this mode and grade
+    faults, found = [], []
+    for clock, variable in sorted(periods.items()):
+        want = values.get(variable)
+        have = written.get(clock)
+        if want is None:
+            faults.append(f"{clock}: no value of ${variable} in the project SDC")
+        elif have is None:
+            faults.append(f"{clock}: no create_clock")
+        elif abs(have - want) > 0.001:
+            faults.append(f"{clock} at {have:g} ps, the project SDC's {want:g} ps")
+        else:
+            found.append(f"{clock} {have:g} ps")
+    faults += [f"{clock} is no clock of the project SDC" for clock in sorted(set(written) - set(periods))]
+    if not periods:
+        faults.append("no clock period in the project SDC")
+    grade = f" at speed grade {args.grade}" if args.grade else ""
+    checker.result(f"{mode} SDC clock periods", not faults, "; ".join(faults[:4]) if faults else
+                   f"{', '.join(found)}, as the project SDC gives them{grade}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views against the routed block.")
     parser.add_argument("--views", type=Path, required=True, help="folder of the hand-off views")
     parser.add_argument("--top", default="captiva_bq")
+    parser.add_argument("--stem", help="name of the grade's Liberty and SDC files before _CORNER or _MODE, the top's "
+                                       "name unless given")
+    parser.add_argument("--grade", help="speed grade of the views, for the project SDC and the block timing")
     parser.add_argument("--netlist", type=Path, required=True, help="routed netlist of the block")
     parser.add_argument("--common-sdc", type=Path, default=ROOT / "constraints/captiva_bq_common.sdc")
     parser.add_argument("--func-sdc", type=Path, default=ROOT / "constraints/captiva_bq_func.sdc")
@@ -895,12 +955,15 @@ def main():
     parser.add_argument("--block-timing", type=Path, help="read the sessions' results from this folder")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
+    args.stem = args.stem or args.top
     for name in ("views", "netlist", "common_sdc", "func_sdc", "shift_sdc", "grid_note", "out"):
         setattr(args, name, getattr(args, name).resolve())
     for corner in CORNERS:
         setattr(args, f"liberty_{corner}", [str(Path(path).resolve()) for path in getattr(args, f"liberty_{corner}")])
     args.out.mkdir(parents=True, exist_ok=True)
     checker = Checker()
+    print(f"{NAME}: views {args.stem} of {args.top} in {args.views}"
+          + (f", speed grade {args.grade}" if args.grade else ""), flush=True)
 
     if not check_files(checker, args):
         print(f"{NAME}: FAIL, views are missing")
@@ -912,9 +975,10 @@ def main():
         netlist_ports, instances = read_netlist_ports(args.netlist, args.top)
         size, lef_pins, lef_unparsed = read_lef(args.views / f"{args.top}.lef", args.top)
         bumps = read_bumps(args.views / f"{args.top}_bumps.csv")
-        liberties = {corner: read_view_liberty(args.views / f"{args.top}_{corner}.lib", args.top) for corner in CORNERS}
-        groups, budgets, load, derates, sdc_unparsed = read_project_sdc(
-            args.common_sdc, {"func": args.func_sdc, "shift": args.shift_sdc})
+        libraries = {corner: read_view_liberty(args.views / f"{args.stem}_{corner}.lib", args.top) for corner in CORNERS}
+        liberties = {corner: view for corner, (_, view) in libraries.items()}
+        groups, budgets, load, derates, sdc_unparsed, periods = read_project_sdc(
+            args.common_sdc, {"func": args.func_sdc, "shift": args.shift_sdc}, args.grade)
     except (ParseError, OSError, ValueError) as error:
         checker.result("read", False, str(error))
         print(f"{NAME}: FAIL, {checker.failures} of {checker.items} items")
@@ -933,6 +997,9 @@ def main():
     check_lef(checker, args, size, lef_pins, lef_unparsed, bumps)
     for corner in CORNERS:
         check_liberty_types(checker, corner, liberties[corner])
+    wrong = [f"{corner} is {name}" for corner, (name, _) in libraries.items() if name != f"{args.stem}_{corner}"]
+    checker.result("Liberty names", not wrong, f"libraries {'; '.join(wrong)}, not {args.stem}_CORNER" if wrong else
+                   f"libraries {' '.join(f'{args.stem}_{corner}' for corner in CORNERS)}, each with the one cell {args.top}")
 
     # Ports of each group, with their clock
     port_info, unmatched = {}, []
@@ -951,7 +1018,7 @@ def main():
     ports_file.write_text("".join(f"{{{name}}} {direction} {clock}\n" for name, (direction, clock, _) in port_info.items()))
 
     # Run or read the block timing
-    written = {mode: read_written_sdc(args.views / f"{args.top}_{mode}.sdc") for mode in MODES}
+    written = {mode: read_written_sdc(args.views / f"{args.stem}_{mode}.sdc") for mode in MODES}
     references = {mode: {(entry[2], entry[4]) for entries in written[mode][0].values() for entry in entries if entry[4]}
                   for mode in MODES}
     timing_dir = args.block_timing or args.out
@@ -989,6 +1056,7 @@ def main():
 
     for mode in MODES:
         delays, names, faults = written[mode]
+        check_clock_periods(checker, args, mode, names["periods"], periods, budgets[mode])
         found = results.get(f"constraints_{mode}")
         check_constraints(checker, args, mode, delays, names, faults, netlist_ports, instances, port_info, groups,
                           budgets, found[0] if found else None, found[1] if found else [])
@@ -1000,6 +1068,10 @@ def main():
             handle.write(f"{corner} {group} {kind} {count} {least:+.2f} {most:+.2f} {worst[2]}: view {worst[3]:.2f} "
                          f"block {worst[4]:.2f}\n")
     print(f"{NAME}: wrote {args.out / 'summary.txt'}")
+    if rows:
+        corner, group, kind, _, least, most, worst = max(rows, key=lambda row: max(abs(row[4]), abs(row[5])))
+        print(f"{NAME}: largest difference {least if abs(least) > abs(most) else most:+.2f} ps, "
+              f"{corner} {group} {kind} (worst against its limit: {worst[2]})")
     if checker.failures:
         print(f"{NAME}: FAIL, {checker.failures} of {checker.items} items")
         sys.exit(1)

@@ -1,6 +1,7 @@
 # View check case, functional mode
 
-set core_period 937
+source [file join [file dirname [info script]] grades.sdc]
+set core_period $grade_period
 set apb_period 10000
 set stream_budget 420
 set group_budget 610
