@@ -1192,7 +1192,7 @@ LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-
 	closure-hold-census-bad-input check-floorplan-final-bad-input
 LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
-	check-spares-patch-bad-input design-grades-bad-input
+	check-spares-patch-bad-input design-grades-bad-input views-grade-bad-input
 
 signoff: signoff-level
 

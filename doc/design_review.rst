@@ -9,7 +9,8 @@ I1 was found by reading the interface specification after release 1.2, and it
 is the reason for the one RTL change after the freeze. E1 to E5 come from the
 review of the plan for that change, which was made in metal alone (release 1.3;
 their ``make LAYOUT=eco`` targets are those of the 1.3 commit). F1 to F5 come
-from the review of the power recovery plan of release 1.4.
+from the review of the power recovery plan of release 1.4, and G1 to G4 from
+the review of the 1.2 GHz speed grade of release 1.5.
 Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
 checks every group in every run. The runs are ``workload``,
@@ -359,3 +360,54 @@ checks every group in every run. The runs are ``workload``,
      - ``scan-shift``, ``check-spares`` and ``check-floorplan-final``, each
        with its bad input (the last fails on the placement's order), in the
        record and release runs.
+   * - G1
+     - SRAM leads cannot close the SRAM paths. Every SRAM slack loses 104 ps
+       at 0.833 ns on the read and the write side alike, so a balancing lead
+       moves little; at 1.4's figures tables 2, 0, 3 and bank 3 are 70 to
+       81 ps short of +25 ps when balanced, and the SRAM gates' enables (gate
+       clock 117 to 135 ps early) fall to about -68 ps.
+     - high
+     - Each macro gets its own budget at 0.833 ns. The logic on both sides is
+       made faster inside its stages (the sequencer's grant and
+       ``table_ce``, the bank addresses and write data, binning's
+       read-modify-write of the tables, the SRAM gates' enables), with no
+       stage added on an SRAM path; the leads are derived again.
+     - The trial's SRAM path table at 0.833 ns by macro (read, write, gate
+       enable) in the speed record; the same table on the 1.5 layout in the
+       closure record; the clock report's leads.
+   * - G2
+     - The output head redesign moves the shortfall to the outputs. The
+       budget left out the +25 ps margin and about 12 ps of derate on the
+       clock path that the mean-arrival reference does not return, and a
+       select mux on all 367 outputs adds 30 to 50 ps.
+     - high
+     - Both directions are budgeted at 170 ps less the derate; ``grp_ready``
+       reaches only a few pins and each output launches beside its pin; a
+       mux, if used, has its data flops and a select copy beside it, and the
+       "outputs straight from a flop" rule changes in the specification and
+       the integration note. The change is taken only when a trial placement
+       shows both directions at +25 ps or better.
+     - The ``grp_`` output and ``grp_ready`` paths in the speed record and the
+       1.5 closure record; the locked bench; equivalence.
+   * - G3
+     - The lanes are about 100 ps short, not 34. The routed squarer path kept
+       +21.0 ps at 0.937 ns in 1.0, about 108 ps short of +25 ps at
+       0.833 ns, and ``bq_lane`` registers whole squares at E4, so the
+       multipliers' final adders sit in the worst stage.
+     - medium
+     - The squares are kept in carry-save form at E4 and completed at E5 with
+       the sum of the three squares, adding no stage; E4 and E5 are
+       synthesized alone at 0.833 ns with their SLVT count before the change
+       is taken.
+     - ``make lane-synth`` at 0.833 ns before and after, in the speed record;
+       the lanes' class in the speed and closure records; mutants and
+       coverage of ``bq_lane``.
+   * - G4
+     - Useful skew listed against bounds that leave it about 4 ps: the
+       register spread (20.9 ps), the SRAM leads within 15 ps, the port
+       registers within 41 ps of the mean and the scan order by clock
+       arrival.
+     - medium
+     - Useful skew is not a lever; the clock bounds stand.
+     - The clock report's spread, leads and port register figures on the
+       1.5 layout.

@@ -490,8 +490,10 @@ Clocks, resets and modes
 Timing is closed at SS (0.63 V, 100 C) with 5% OCV and hold also at FF, with
 28 ps setup and 8 ps hold uncertainty, and at most 25% of instances SLVT.
 
-The core clock is one eighth of the 8,533 MT/s LPDDR5X rate that the tile DMA
-follows. It enters at the north edge, through the gap between tables 2 and 3.
+The core clock is one eighth of the LPDDR5X rate that the tile DMA follows:
+0.937 ns at 8,533 MT/s, and 0.833 ns at 9,600 MT/s in the faster speed grade
+(see Speed grades). The table gives the slower grade's period. The clock
+enters at the north edge, through the gap between tables 2 and 3.
 Lanes, banks, tables and seven register groups have clock gates (see Clock
 gating).
 
@@ -687,7 +689,9 @@ its 30 ps margin goes back as power, so that the higher margins cost no more
 area and power than they need. The ECO extraction agreed with sign-off within 0.1 ps on
 hold in release 1.0, and read setup a little worse, because its wires are
 heavier. Release 1.0 repaired to 5 ps of setup and 12 ps of hold and ended at
-16.9 and 8.4 ps. At most 25% of instances may be SLVT, and repair adds none.
+16.9 and 8.4 ps. At most 25% of instances may be SLVT. Up to release 1.4
+repair added none; from release 1.5 every repair step may use SLVT where the
+0.833 ns paths need it, and the leakage step takes it back elsewhere.
 
 The ``grp_ready`` paths into ``u_output`` need both targets at once: 25 ps of
 setup and 14 ps of hold, 39 ps of the window between the two checks. In
@@ -722,6 +726,83 @@ falling clock arrival at FF: the next leaf is the nearest one whose mean
 arrival lies within 1 ps of the latest leaf left, about the spread of arrivals
 within one leaf. The clock step writes the final chain list, which the scan
 shift test, the spare check and the floorplan and scan check read.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built once and sold at two speed grades, one eighth of the two
+LPDDR5X rates that the NPU supports. The layout is closed against the faster
+grade's constraints and signed off at both, each with its own configuration
+and limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - sign-off configuration
+     - SRAM power at one access a cycle (bank, table, result)
+   * - 1.067 GHz
+     - 0.937 ns
+     - ``signoff/captiva_bq.toml``
+     - 4.0, 1.5 and 3.0 mW
+   * - 1.2 GHz
+     - 0.833 ns
+     - ``signoff/captiva_bq_1200.toml``
+     - 4.5, 1.6875 and 3.375 mW
+
+Both grades read the same SDC files. ``constraints/captiva_bq_grades.sdc`` is
+the one place that holds each grade's period, and ``SPEED_GRADE`` (1067 or
+1200) picks it, as a Tcl or environment variable. Each sign-off configuration
+sets it for the functional mode, and the flow closes at 1200, its default.
+Everything else stays in picoseconds at both grades: uncertainties, margins,
+port budgets (the wires and logic outside the block do not get faster with
+its clock), hold, the shift mode at 10 ns and the clock tree's bounds. The
+1.2 GHz grade's design file, ``designs/captiva_bq_1200.json``, is
+``design.json`` with ``clk`` at 0.833 ns, so that its bench runs and its
+power are taken at that clock. ``scripts/grade_design.py`` writes it.
+
+The budgets follow from the period, in ps, at SS with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 1.067 GHz
+     - 1.2 GHz
+   * - register to register, after 28 ps uncertainty and 25 ps margin
+     - 884
+     - 780
+   * - SRAM read side after the macro's 240 ps (218 ps and its 10% derate), before the lead
+     - 644
+     - 540
+   * - stream ports inside the block, after 420 ps outside and 28 ps uncertainty
+     - 489
+     - 385
+   * - ``grp_*`` inside the block, after 610 ps outside, 28 ps uncertainty and 25 ps margin
+     - 274
+     - 170
+   * - port registers from the mean clock arrival, 5% of the period
+     - 47
+     - 41
+   * - ``rst_n``, ``scan_en`` and core scan inputs, half the period
+     - 468.5
+     - 416.5
+
+The ``grp_*`` budget also loses about 12 ps of derate on the launching or
+capturing clock path, which the mean-arrival reference does not return, so
+the output head keeps its logic beside the pins (see Ports). An SRAM lead only
+moves slack between the macro's read and write sides, and both lose the
+104 ps by which the period shrinks, so the logic on both sides is made faster
+rather than the leads moved (see Memories). Useful skew is not used: the
+register spread bound, the SRAM leads, the port register bound and the scan
+order by clock arrival leave it about 4 ps.
+
+Power rises with the clock. The slower grade keeps release 1.4's targets on
+the same layout (at most 44.1 mW at peak and 4.02 mW in the clock network),
+so SLVT cells and larger sizes go only where the 0.833 ns paths need them. The
+static drop per rail stays within 3% at 1.25 times each grade's own peak,
+2.4% at peak in sign-off.
 
 Resets
 ~~~~~~
