@@ -22,26 +22,3 @@ captiva_bq,setup_slack_ns,0.034141
 captiva_bq,synth_cells,47736
 captiva_bq,timed_endpoints,40206
 captiva_bq,wire_length_um,419722
-captiva_bq_eco,bench_bank_duty_pct,36.1
-captiva_bq_eco,bench_cycles,5396
-captiva_bq_eco,bench_grouping_end_ns,10671
-captiva_bq_eco,bench_grouping_start_ns,5614.97
-captiva_bq_eco,bench_lane_duty_pct,72.3
-captiva_bq_eco,bench_peak_bank_duty_pct,38
-captiva_bq_eco,bench_peak_end_ns,9902.68
-captiva_bq_eco,bench_peak_lane_duty_pct,75.9
-captiva_bq_eco,bench_peak_start_ns,5636.52
-captiva_bq_eco,bench_workload_cycles,5396
-captiva_bq_eco,cell_area_um2,8093.36
-captiva_bq_eco,core_area_um2,32355.9
-captiva_bq_eco,die_area_um2,33942.2
-captiva_bq_eco,excepted_endpoints,370
-captiva_bq_eco,exceptions,5
-captiva_bq_eco,hold_slack_ns,0.015401
-captiva_bq_eco,max_delays_ns,0.937
-captiva_bq_eco,period_ns,0.937
-captiva_bq_eco,power_mw,44.3552
-captiva_bq_eco,setup_slack_ns,0.040076
-captiva_bq_eco,synth_cells,48490
-captiva_bq_eco,timed_endpoints,40188
-captiva_bq_eco,wire_length_um,416127
