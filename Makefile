@@ -116,12 +116,13 @@ $(SYNTH_DIR)/timing.txt: $(SYNTH_NETLIST) scripts/netlist_timing.tcl
 # One distance lane alone, at the slow corner and the core period
 LANE_DIR := $(BUILD)/lane-synth
 LANE_SDC := constraints/bq_lane.sdc
+LANE_SDC_FILES := constraints/captiva_bq_grades.sdc $(LANE_SDC)
 LANE_RTL := rtl/bq_pkg.sv rtl/bq_clock_gate.sv rtl/bq_lane.sv
 
 lane-synth: $(LANE_DIR)/count.txt $(LANE_DIR)/timing.txt
 
 $(LANE_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS))
+	$(call stamp,$(LANE_RTL) $(LANE_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTHESIS_VERSION) $(VT_MIX) $(STD_LIBS_SS) grade $(SPEED_GRADE))
 
 $(LANE_DIR)/bq_lane.v: $(LANE_DIR)/inputs.sha256
 	@$(call synthesize,bq_lane,$(LANE_SDC),$(LANE_DIR),$(LANE_RTL))

@@ -1,7 +1,8 @@
 # Distance lane alone
 
 # Clock
-create_clock -name clk -period 937 [get_ports clk]
+source [file join [file dirname [info script]] captiva_bq_grades.sdc]
+create_clock -name clk -period $grade_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,5 +30,7 @@ set_input_delay -clock clk -max 150 $register_inputs
 set_input_delay -clock clk -min 0 $register_inputs
 
 # Hit and index registers, read by the collector
-set_output_delay -clock clk -max 468 [get_ports {hit index[*]}]
+# The collector takes half the period, as the core reset and scan ports do.
+set collector_budget [expr {0.5 * $grade_period}]
+set_output_delay -clock clk -max $collector_budget [get_ports {hit index[*]}]
 set_output_delay -clock clk -min 0 [get_ports {hit index[*]}]
