@@ -247,3 +247,71 @@ worst read and write setup at SS and write hold at FF:
 Banks 0 and 1 keep 70 ps more on the read side than on the write side, so a
 lead derived again at this period moves slack to their writes, unlike the
 tables, whose read and write sides lie within 4 ps of each other.
+
+RTL change 1: the lanes' carry-save squares
+-------------------------------------------
+
+The trial's lane squarer path (``difference_e3[18]`` to ``square_e4[49]`` of
+lane 3, 29.6 ps short) holds a whole 14-bit multiplier with its final adder,
+because ``bq_lane`` registered whole squares at E4. ``make lane-synth``
+synthesizes ``bq_lane`` alone at SS with ideal clocks, 28 ps uncertainty and
+5% derate, at the grade's period (0.833 ns); the hit and index outputs take
+half the period, 416.5 ps.
+
+After the change each axis leaves E4 as a 26-bit sum row and a 25-bit carry
+row, reduced by a Wallace tree from 14 rows of partial products of a 13-bit
+magnitude. E5 adds the six rows and the complement of ``radius_sq`` in four
+levels of carry-save adders and takes the compare from the sign of one 29-bit
+addition. Hit and index keep their cycles, and no stage is added.
+
+.. list-table:: Lane alone at SS, 0.833 ns, ideal clocks (slack in ps)
+   :header-rows: 1
+
+   * - stage or figure
+     - before
+     - after
+   * - bank read data to E3
+     - +56.9
+     - +61.3
+   * - register inputs to E3
+     - +131.0
+     - +135.1
+   * - E3 to E4 (squares)
+     - +66.6
+     - +99.1
+   * - E4 to E5 (sum and compare)
+     - +109.0
+     - +71.6
+   * - ``radius_sq`` to E5
+     - +119.0
+     - +264.3
+   * - cells
+     - 1,181
+     - 1,743
+   * - area (um2)
+     - 163.5
+     - 231.9
+   * - registers (of them E4)
+     - 169 (94)
+     - 241 (166)
+   * - SLVT cells (share)
+     - 179 (15.2%)
+     - 116 (6.7%)
+   * - latest path by synthesis's estimate
+     - E3 to E4
+     - bank read data to E3
+
+Synthesis spends the slack beyond its estimate's 25 ps margin on area and
+leakage, so the figures show the SLVT that each stage needed more than the
+room that is left. Three other seeds gave E3 to E4 +64.1 to +69.8 ps before
+and +86.2 to +96.0 ps after, and E4 to E5 +67.8 to +78.0 ps after. With RVT
+cells alone the two stages read +41.5 and +98.6 ps before, and +78.7 and
++75.7 ps after. Nine carry bits of each lane (bits 2, 24 and 25 of each
+carry row) never change, and synthesis ties those flops low.
+
+The locked bench passes, coverage stays at 99.8% of lines and 99.6% of
+branches with nothing in ``bq_lane`` unreached, the mutants pass (one mutant
+was drawn in ``bq_lane``, and the bench caught it), and the synthesized
+netlist is proved equal to the RTL. A comparison of the old and new lanes
+cycle by cycle over 568,000 cycles from three seeds found no difference; it
+was a scratch bench and is not kept.

@@ -57,13 +57,27 @@ def design_files(design_json):
     return files
 
 
-def macro_models(signoff_toml):
-    """The simulation models of the macros, from the sign-off configuration."""
+def read_configuration(signoff_toml, seen=()):
+    """The macro tables of a sign-off configuration and of every file that it includes."""
+    if str(signoff_toml) in seen:
+        raise CheckFailed(f"{signoff_toml} includes itself")
     try:
         config = tomllib.loads(read_text(signoff_toml, "sign-off configuration"))
     except tomllib.TOMLDecodeError as error:
         raise CheckFailed(f"{signoff_toml} cannot be read ({error})")
-    models = [Path(model) for macro in config.get("macro", []) for model in macro.get("model", [])]
+    included = config.get("include", [])
+    macros = list(config.get("macro", []))
+    for path in [included] if isinstance(included, str) else included:
+        macros += read_configuration(Path(path), (*seen, str(signoff_toml)))
+    return macros
+
+
+def macro_models(signoff_toml):
+    """The simulation models of the macros, from the sign-off configuration and its includes."""
+    macros = read_configuration(Path(signoff_toml))
+    if not macros:
+        raise CheckFailed(f"{signoff_toml} and its includes name no macro")
+    models = [Path(model) for macro in macros for model in macro.get("model", [])]
     missing = [str(model) for model in models if not model.is_file()]
     if missing:
         raise CheckFailed(f"macro models are missing: {', '.join(missing)}")
