@@ -193,10 +193,12 @@ case with the centroid of the context that won bank ``b``.
      - per-axis differences, index and valid registered in the lane beside
        the bank pins
    * - E4
-     - absolute values, partial products and the first carry-save levels
+     - each axis's square in carry-save form: the partial products of its
+       magnitude reduced by a Wallace tree to a sum row and a carry row
    * - E5
-     - last carry-save levels and the compare with the squared radius, hit
-       and index registered (lane outputs)
+     - the six rows and the complement of the squared radius in four
+       carry-save levels, the compare from the sign of one addition, hit and
+       index registered (lane outputs)
    * - E6
      - per-context hit count registered in the collector
    * - E7
@@ -210,7 +212,10 @@ simulation that each cell's first bank read comes exactly two edges after its
 table read, and the stages after it are fixed. Neither the SRAM paths nor the
 squarers gain a stage. The subtract shares the cycle of the bank read, and the sum of three
 squares with its compare is split over two cycles, because one cycle of it
-does not fit 0.937 ns at SS without far more than 25% SLVT.
+does not fit 0.937 ns at SS without far more than 25% SLVT. From release 1.5
+no square is completed at E4: its final addition joins the sum of the three
+squares at E5, which leaves the squarer stage about 33 ps faster at 0.833 ns
+(lane alone, ideal clocks) for 72 more flops a lane.
 
 The total that stops a query counts the hits of finished cells and of the
 oldest open cell only. The collector holds the hits of the newer open cell and
@@ -707,12 +712,13 @@ The hold buffers that hold repair puts on them stay unless hold at FF stays at
 tree, because they are clocked by ``apb_pclk``. Their hold buffers are the
 plain fix there, since their 5 ns budget leaves nanoseconds of setup.
 
-In each lane's squarer the carry-save adders end in ``FAx1`` cells, the kit's
-only full adder, whose sum output is weak: in lane 3 of release 1.0 one sum
-drove three loads (4.1 fF) with a 148 ps slew, and that stage took 128 ps of a
-path with 21.0 ps of slack. The clock step therefore splits every squarer sum
-with two or more loads: the load with the least slack stays on the adder and
-the others move behind a ``BUFx2``.
+In each lane the carry-save adders end in ``FAx1`` cells, the kit's only full
+adder, whose sum output is weak: in lane 3 of release 1.0 one sum drove three
+loads (4.1 fF) with a 148 ps slew, and that stage took 128 ps of a path with
+21.0 ps of slack. The clock step therefore splits every full adder sum with
+two or more loads in the fan-in of the E4 rows and of the hit bit: the load
+with the least slack stays on the adder and the others move behind a
+``BUFx2``.
 
 Full scan uses 8 chains balanced to within one flop. The ``apb_pclk`` flops
 sit at the head of one chain, followed by a lockup latch (``DLLx1``). No chain

@@ -20,11 +20,12 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Split the sum loads of the squarers' full adders
+# Split the sum loads of the lanes' full adders
 # The kit's only full adder drives its sum output weakly, so where a sum has several loads the
-# one with the least slack stays on the adder and the others move behind a buffer.
+# one with the least slack stays on the adder and the others move behind a buffer. The adders
+# lie in the fan-in of the carry-save rows at E4 and of the hit bit at E5.
 estimate_parasitics -placement
-set square_registers [get_cells g_lane*.u_lane.square_e4*]
+set square_registers [get_cells {g_lane*.u_lane.square_sum_e4* g_lane*.u_lane.square_carry_e4* g_lane*.u_lane.hit*}]
 set square_inputs [lmap pin [get_pins -of_objects $square_registers -filter "direction == input"] {
   if {[get_property $pin lib_pin_name] ne "D"} continue
   set pin
@@ -46,8 +47,8 @@ foreach cell [get_fanin -to $square_inputs -only_cells] {
   incr split_count
 }
 foreach cell [get_cells adder_split_buffer*] { set_dont_touch $cell }
-puts "cts: $split_count full adder sums split in [llength $square_registers] squarer registers' fan-in"
-if {$split_count == 0} { error "cts: no squarer full adder found to split" }
+puts "cts: $split_count full adder sums split in [llength $square_registers] lane registers' fan-in"
+if {$split_count == 0} { error "cts: no lane full adder found to split" }
 
 # Take the SRAM clock gates off the clock before the tree is built, because the builder would
 # balance the macros against the registers, and they must be clocked ahead of them. Each gate

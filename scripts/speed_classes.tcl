@@ -67,7 +67,8 @@ proc endpoint_class {end} {
     if {[string match *lane*u_clock_gate* $inst]} { return "lane gate enable" }
     return "other gate enables"
   }
-  if {[string match *square_e4* $inst]} { return "lane squarer E3 to E4" }
+  if {[string match *square*_e4* $inst]} { return "lane squarer E3 to E4" }
+  if {[string match *lane*.hit* $inst]} { return "lane sum and compare E4 to E5" }
   if {[string match *lane* $inst]} { return "lane other" }
   return [lindex [split $inst .] 0]
 }
