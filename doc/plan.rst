@@ -462,10 +462,21 @@ on them is an estimate. The kit's simulation models OR their writes and
 ``fakeram7_64x256`` has none, so the project simulates its own behavioural
 models, with the macros' exact names and pins.
 
-Each wrapper clocks its macro through a ``bq_clock_gate`` enabled by ``ce``,
-so an idle macro gets no clock edge.
-``bq_clock_gate`` is ``ICGx1_ASAP7_75t_R`` with its test enable on
-``scan_en``.
+Each wrapper clocks its macro through a ``bq_clock_gate``, so an idle macro
+gets no clock edge. ``bq_clock_gate`` is ``ICGx1_ASAP7_75t_R`` with its test
+enable on ``scan_en``. The gate takes its clock ahead of the registers, by the
+macro's lead, and its enable needs about 86 ps of setup at SS, so the gate's
+enable (``clock_enable``) comes from registers through a few gates and the
+exact ``ce`` goes to the macro's own ``ce_in`` pin alone. Binning opens a
+table's gate in every CLEAR and PREFIX cycle, and in the count and scatter
+passes from a register that is set a cycle ahead for a point of the table's
+parity in S2 or S3. Its bank enables come from registers through a few gates,
+so they open the bank gates themselves. In GROUPING a table's gate opens while
+a context that may still read holds a candidate cell on that table, and a
+bank's gate while a cell at E1 or a stream is on that bank. A gate therefore
+also passes edges on which ``ce`` stays low, and the macro holds its read data
+on those. Assertions in binning and the sequencer check in every simulation
+that ``ce`` is never set while the gate is closed.
 
 Clocks, resets and modes
 ------------------------
@@ -523,7 +534,7 @@ and write data paths, so the lead that balances the two setups is
 
    L_{eq} = L_0 + (W_0 - R_0) / 2
 
-where :math:`L_0` is the lead of release 1.0 and :math:`R_0` and
+where :math:`L_0` is the lead on a reference layout and :math:`R_0` and
 :math:`W_0` are its worst read and write setup slacks at SS. A shorter lead
 costs write hold at FF, where the lead is a fraction :math:`k` of that at SS.
 To keep 20 ps of write hold at FF, 6 ps above the 14 ps target, so that the
@@ -534,9 +545,15 @@ macro inputs need no wall of hold buffers, the lead must be at least
    L_{min} = L_0 - (H_0 - 20) / k
 
 with :math:`H_0` the worst write hold at FF. Each lead is the larger of the
-two, rounded to the nearest 5 ps. The figures are those of the 1.0 layout on
-sign-off's parasitics, in ps: the leads from the clock report at SS and FF,
-and the slacks from the worst-path report.
+two, rounded to the nearest 5 ps.
+
+Up to release 1.4 the reference was the 1.0 layout at 0.937 ns on sign-off's
+parasitics, which gave 50, 60, 75 and 55 ps for banks 0 to 3, 70 and 55 ps
+for the result buffers and 75, 80, 85 and 90 ps for tables 0 to 3. At
+0.833 ns the reference is the trial of the 1.4 RTL through global route:
+:math:`L_0` and :math:`k` (its lead at FF over that at SS) come from its SRAM
+lead table, and :math:`R_0`, :math:`W_0` and :math:`H_0` from the same table
+on the global routes, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -551,95 +568,104 @@ and the slacks from the worst-path report.
      - :math:`L_{min}`
      - lead
    * - bank 0
-     - 83.9
-     - 136.7
-     - 66.1
-     - 45.8
-     - 0.67
-     - 48.6
-     - 45.2
-     - 50
+     - 53.1
+     - 76.5
+     - 5.9
+     - 45.9
+     - 0.77
+     - 17.8
+     - 19.4
+     - 20
    * - bank 1
-     - 87.2
-     - 131.9
-     - 73.2
-     - 48.3
-     - 0.68
-     - 57.9
-     - 45.4
-     - 60
+     - 62.1
+     - 78.6
+     - -8.2
+     - 43.7
+     - 0.70
+     - 18.7
+     - 28.3
+     - 30
    * - bank 2
-     - 136.3
-     - 156.8
-     - 34.5
-     - 109.1
+     - 79.5
+     - 76.0
+     - 34.3
+     - 78.5
      - 0.78
-     - 75.2
-     - 22.3
-     - 75
+     - 58.6
+     - 4.2
+     - 60
    * - bank 3
-     - 98.8
-     - 132.9
-     - 48.6
-     - 77.3
-     - 0.72
-     - 56.6
-     - 19.7
-     - 55
+     - 57.8
+     - 32.1
+     - 46.8
+     - 66.3
+     - 0.85
+     - 65.1
+     - 3.2
+     - 65
    * - result 0
-     - 71.1
-     - 521.4
-     - 191.8
-     - 20.8
-     - 0.62
-     - -93.7
-     - 69.8
-     - 70
+     - 72.5
+     - 476.3
+     - 68.1
+     - 37.3
+     - 0.64
+     - -131.6
+     - 45.4
+     - 45
    * - result 1
-     - 96.8
-     - 556.2
-     - 135.1
-     - 51.2
-     - 0.72
-     - -113.8
-     - 53.7
-     - 55
+     - 58.5
+     - 462.4
+     - 59.2
+     - 47.7
+     - 0.86
+     - -143.1
+     - 26.3
+     - 25
    * - table 0
-     - 76.9
-     - 64.4
-     - 60.2
-     - 57.3
-     - 0.63
-     - 74.8
-     - 18.1
-     - 75
-   * - table 1
-     - 80.4
-     - 60.0
-     - 57.6
-     - 58.0
-     - 0.65
-     - 79.2
-     - 21.6
+     - 77.2
+     - 33.4
+     - 34.9
+     - 61.8
+     - 0.68
+     - 78.0
+     - 15.7
      - 80
-   * - table 2
-     - 133.8
-     - 138.8
-     - 42.5
-     - 108.5
-     - 0.78
-     - 85.7
-     - 20.5
+   * - table 1
+     - 84.6
+     - 30.7
+     - 28.9
+     - 58.6
+     - 0.60
+     - 83.7
+     - 19.9
      - 85
+   * - table 2
+     - 98.9
+     - 29.4
+     - 24.8
+     - 83.4
+     - 0.73
+     - 96.6
+     - 12.2
+     - 95
    * - table 3
-     - 110.2
-     - 86.6
-     - 47.5
-     - 84.5
-     - 0.74
-     - 90.7
-     - 23.0
-     - 90
+     - 94.2
+     - 29.7
+     - 29.7
+     - 73.3
+     - 0.72
+     - 94.2
+     - 20.6
+     - 95
+
+The banks' write slacks in this table come from binning's write data, which
+the 1.5 RTL shortens, and at the trial's figures the leads of banks 0 and 1
+leave their reads about 45 ps. A table's worst read and write are mostly one
+path, binning's read-modify-write from the macro back into itself, which no
+lead moves, so the table leads stay near the trial's. The result buffers'
+leads are set by write hold alone. Both sides of every SRAM lose the same
+104 ps at 0.833 ns, so no lead closes its paths alone, and the logic around
+the macros is shortened as well.
 
 The flow reads the leads from ``flow/sram_leads.csv``. A lead is measured as
 the clock report measures it: the mean late arrival of the rising edge at the
@@ -800,7 +826,7 @@ and 5,396 in the sustained workload.
      - ``reset | (phase != PHASE_CLEAR & phase != PHASE_GROUPING)``
      - ``next_index``, ``parity_count``, ``prefix_sum`` and ``remaining``
        clear
-     - 691
+     - 1,151
      - 0.0%
      - 0.0%
    * - ``u_config.u_counter_clock_gate``
@@ -853,7 +879,7 @@ and 5,396 in the sustained workload.
      - 5.6%
      - 9.5%
 
-The seven gates hold 3,263 of the 9,302 flops. The configuration gate also
+The seven gates hold 3,723 of the 9,834 flops. The configuration gate also
 opens for the status snapshot, which the core reloads about once every 63
 cycles. ``cfg`` therefore keeps its load condition behind it, because a gate of
 its own would save less at peak than the gate itself draws.

@@ -43,6 +43,7 @@ module bq_gate_binning
     .tile_start       (),
     .mem_owner        (),
     .table_ce         (),
+    .table_clock      (),
     .table_we         (),
     .table_addr       (),
     .table_wdata      (),
@@ -75,6 +76,7 @@ module bq_gate_binning
     .tile_start       (),
     .mem_owner        (),
     .table_ce         (),
+    .table_clock      (),
     .table_we         (),
     .table_addr       (),
     .table_wdata      (),
@@ -116,6 +118,12 @@ module bq_gate_binning
     && u_gated.m_hold == u_free.m_hold
     && u_gated.bank_forward == u_free.bank_forward
     && u_gated.b1_valid == u_free.b1_valid
+    && u_gated.table_clock == u_free.table_clock
+    && u_gated.write_prefix == u_free.write_prefix
+    && u_gated.write_count == u_free.write_count
+    && u_gated.write_pointer == u_free.write_pointer
+    && u_gated.write_forward_count == u_free.write_forward_count
+    && u_gated.write_forward_pointer == u_free.write_forward_pointer
     && u_gated.ev_point_dropped == u_free.ev_point_dropped
     && u_gated.ev_parity_drop == u_free.ev_parity_drop;
 
@@ -172,10 +180,11 @@ module bq_gate_binning
       && u_gated.m_slot_data == u_free.m_slot_data);
 
   assign b1_same = !u_free.b1_valid
-    || (u_gated.b1_forward == u_free.b1_forward
-      && u_gated.b1_table == u_free.b1_table
+    || (u_gated.b1_table == u_free.b1_table
       && u_gated.b1_word == u_free.b1_word
-      && u_gated.b1_half == u_free.b1_half
+      && u_gated.b1_slot_low == u_free.b1_slot_low
+      && u_gated.b1_last_low == u_free.b1_last_low
+      && u_gated.b1_slot_high == u_free.b1_slot_high
       && u_gated.b1_slot_data == u_free.b1_slot_data);
 
   // memory ports where an enable marks them
@@ -435,9 +444,11 @@ module bq_gate_sequencer
     .context_free   (),
     .reads_done     (),
     .table_ce       (),
+    .table_clock    (),
     .table_addr     (),
     .table_rdata    (table_rdata),
     .bank_ce        (),
+    .bank_clock     (),
     .bank_addr      (),
     .lane_issue     (),
     .lane_mask      (),
@@ -459,9 +470,11 @@ module bq_gate_sequencer
     .context_free   (),
     .reads_done     (),
     .table_ce       (),
+    .table_clock    (),
     .table_addr     (),
     .table_rdata    (table_rdata),
     .bank_ce        (),
+    .bank_clock     (),
     .bank_addr      (),
     .lane_issue     (),
     .lane_mask      (),

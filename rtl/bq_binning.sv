@@ -23,6 +23,7 @@ module bq_binning
   output logic mem_owner,
 
   output logic [BANKS-1:0] table_ce,
+  output logic [BANKS-1:0] table_clock,
   output logic [BANKS-1:0] table_we,
   output logic [BANKS-1:0][TABLE_ADDR_BITS-1:0] table_addr,
   output logic [BANKS-1:0][TABLE_DATA_BITS-1:0] table_wdata,
@@ -228,15 +229,16 @@ module bq_binning
   logic [TABLE_ADDR_BITS-1:0] m_addr;
   bank_slot_t m_slot_data;
   logic [9:0] m_slot_hold;
-  table_entry_t last_entry;
+  table_entry_t [BANKS-1:0] last_entry;
 
   logic b1_valid;
-  logic b1_forward;
   logic [1:0] b1_table;
   logic [BANK_ADDR_BITS-1:0] b1_word;
-  logic b1_half;
-  bank_slot_t b1_slot_data;
-  bank_slot_t last_slot_data;
+  logic [BANKS-1:0] b1_slot_low;
+  logic [BANKS-1:0] b1_last_low;
+  logic [BANKS-1:0] b1_slot_high;
+  bank_slot_t [BANKS-1:0] b1_slot_data;
+  bank_slot_t [BANKS-1:0] last_slot_data;
 
   logic same_table;
   logic same_addr;
@@ -247,7 +249,9 @@ module bq_binning
 
   // A point of the same cell as the one being written takes its entry from
   // last_entry instead of reading the table. Any other point of that table
-  // waits one cycle, since the table port is busy with the write.
+  // waits one cycle, since the table port is busy with the write. Each table
+  // keeps its own last entry, so that neither its read data nor the forwarded
+  // entry passes a choice between tables.
   assign s3_forward = same_table & same_addr;
   assign s3_conflict = s3_kept & same_table & ~same_addr;
   assign advance = ~m_hold & ~s3_conflict;
@@ -274,19 +278,18 @@ module bq_binning
   table_entry_t [BANKS-1:0] table_read;
   table_entry_t [BANKS-1:0] table_base;
   table_entry_t [BANKS-1:0] table_next;
-  table_entry_t forward_next;
+  table_entry_t [BANKS-1:0] forward_count;
+  table_entry_t [BANKS-1:0] forward_pointer;
   logic [BANKS-1:0][9:0] slot_now;
 
   always_comb begin
-    forward_next = last_entry;
-    if (scattering) begin
-      forward_next.write_pointer = last_entry.write_pointer + 1'b1;
-    end else begin
-      forward_next.count = last_entry.count + 1'b1;
-    end
     for (int t = 0; t < BANKS; t++) begin
+      forward_count[t] = last_entry[t];
+      forward_count[t].count = last_entry[t].count + 1'b1;
+      forward_pointer[t] = last_entry[t];
+      forward_pointer[t].write_pointer = last_entry[t].write_pointer + 1'b1;
       table_read[t] = table_rdata[t];
-      table_base[t] = m_forward ? last_entry : table_read[t];
+      table_base[t] = m_forward ? last_entry[t] : table_read[t];
       table_next[t] = table_read[t];
       if (scattering) begin
         table_next[t].write_pointer = table_read[t].write_pointer + 1'b1;
@@ -294,7 +297,7 @@ module bq_binning
         table_next[t].count = table_read[t].count + 1'b1;
       end
       if (m_forward) begin
-        table_next[t] = forward_next;
+        table_next[t] = scattering ? forward_pointer[t] : forward_count[t];
       end
       slot_now[t] = m_first ? table_base[t].write_pointer : m_slot_hold;
     end
@@ -338,26 +341,29 @@ module bq_binning
 
   always_ff @(posedge pipeline_clk) begin
     if (m_valid && m_first) begin
-      last_entry <= table_next[m_table];
       m_slot_hold <= slot_now[m_table];
+    end
+    for (int t = 0; t < BANKS; t++) begin
+      if (m_valid && m_first && m_table == 2'(t)) begin
+        last_entry[t] <= table_next[t];
+      end
     end
   end
 
   // Merge the slot into its bank word. A forwarded word always has the
   // previous point's slot in its lower half and this one in its upper half.
+  // Each bank has merge selects of its own, set only for the bank written, and
+  // a copy of the slot registers, so that no merge gate or slot wire is shared
+  // between banks and each merge stands at its bank's pins.
   logic [BANKS-1:0][BANK_DATA_BITS-1:0] bank_merged;
 
   always_comb begin
     for (int t = 0; t < BANKS; t++) begin
-      bank_merged[t] = bank_rdata[t];
-      if (b1_half) begin
-        bank_merged[t][127:64] = 64'(b1_slot_data);
-      end else begin
-        bank_merged[t][63:0] = 64'(b1_slot_data);
-      end
-      if (b1_forward) begin
-        bank_merged[t][63:0] = 64'(last_slot_data);
-      end
+      bank_merged[t][63:0] = (bank_rdata[t][63:0] & {64{~b1_slot_low[t] & ~b1_last_low[t]}})
+                           | (64'(b1_slot_data[t]) & {64{b1_slot_low[t]}})
+                           | (64'(last_slot_data[t]) & {64{b1_last_low[t]}});
+      bank_merged[t][127:64] = (bank_rdata[t][127:64] & {64{~b1_slot_high[t]}})
+                             | (64'(b1_slot_data[t]) & {64{b1_slot_high[t]}});
     end
   end
 
@@ -371,11 +377,14 @@ module bq_binning
 
   always_ff @(posedge pipeline_clk) begin
     if (!m_hold) begin
-      b1_forward <= bank_forward;
       b1_table <= m_table;
       b1_word <= slot_now[m_table][8:1];
-      b1_half <= slot_now[m_table][0];
-      b1_slot_data <= m_slot_data;
+      for (int t = 0; t < BANKS; t++) begin
+        b1_slot_low[t] <= (m_table == 2'(t)) & ~bank_forward & ~slot_now[t][0];
+        b1_last_low[t] <= (m_table == 2'(t)) & bank_forward;
+        b1_slot_high[t] <= (m_table == 2'(t)) & slot_now[t][0];
+        b1_slot_data[t] <= m_slot_data;
+      end
     end
     if (b1_valid) begin
       last_slot_data <= b1_slot_data;
@@ -403,19 +412,16 @@ module bq_binning
       table_ce[t] = 1'b0;
       table_we[t] = 1'b0;
       table_addr[t] = s3_addr;
-      table_wdata[t] = table_next[t];
       case (phase)
         PHASE_CLEAR: begin
           table_ce[t] = 1'b1;
           table_we[t] = 1'b1;
           table_addr[t] = sweep[7:0];
-          table_wdata[t] = '0;
         end
         PHASE_PREFIX: begin
           table_ce[t] = 1'b1;
           table_we[t] = sweep[0];
           table_addr[t] = sweep[8:1];
-          table_wdata[t] = {3'b000, prefix_sum[t], table_read[t].count, prefix_sum[t][8:0]};
         end
         PHASE_COUNT, PHASE_SCATTER: begin
           if (m_valid && m_first && m_table == 2'(t)) begin
@@ -514,6 +520,73 @@ module bq_binning
   assign mem_owner = ~grouping_open;
   assign ev_tile_done = tile_start;
 
+  // Select the write data of each table one cycle ahead, from the phase and
+  // the forwarding that the next cycle will have, so that the selects are
+  // registers beside each table's pins rather than decoders of the phase.
+  // Forwarding counts only for a valid point, which alone can write.
+  logic next_forwarded;
+  logic [BANKS-1:0] write_prefix;
+  logic [BANKS-1:0] write_count;
+  logic [BANKS-1:0] write_pointer;
+  logic [BANKS-1:0] write_forward_count;
+  logic [BANKS-1:0] write_forward_pointer;
+
+  assign next_forwarded = m_hold ? (m_valid & m_forward) : (advance & s3_kept & s3_forward);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_prefix <= '0;
+      write_count <= '0;
+      write_pointer <= '0;
+      write_forward_count <= '0;
+      write_forward_pointer <= '0;
+    end else begin
+      for (int t = 0; t < BANKS; t++) begin
+        write_prefix[t] <= phase_next == PHASE_PREFIX;
+        write_count[t] <= (phase_next == PHASE_COUNT) & ~next_forwarded;
+        write_pointer[t] <= (phase_next == PHASE_SCATTER) & ~next_forwarded;
+        write_forward_count[t] <= (phase_next == PHASE_COUNT) & next_forwarded;
+        write_forward_pointer[t] <= (phase_next == PHASE_SCATTER) & next_forwarded;
+      end
+    end
+  end
+
+  // Open each table's clock gate for every cycle in which it may be read or
+  // written. The gate takes its clock ahead of the registers, so its enable is
+  // a register, set a cycle ahead for a point of the table's parity in S2 or
+  // S3, either of which may reach the table in the next cycle. A reset opens
+  // every gate, since CLEAR follows.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_clock <= '1;
+    end else begin
+      for (int t = 0; t < BANKS; t++) begin
+        table_clock[t] <= (phase_next == PHASE_CLEAR) | (phase_next == PHASE_PREFIX)
+                        | (((phase_next == PHASE_COUNT) | (phase_next == PHASE_SCATTER))
+                           & ((s2_valid & (s2_parity == 2'(t))) | (s3_valid & (s3_parity == 2'(t)))));
+      end
+    end
+  end
+
+  table_entry_t [BANKS-1:0] count_up;
+  table_entry_t [BANKS-1:0] pointer_up;
+  table_entry_t [BANKS-1:0] prefix_entry;
+
+  always_comb begin
+    for (int t = 0; t < BANKS; t++) begin
+      count_up[t] = table_read[t];
+      count_up[t].count = table_read[t].count + 1'b1;
+      pointer_up[t] = table_read[t];
+      pointer_up[t].write_pointer = table_read[t].write_pointer + 1'b1;
+      prefix_entry[t] = {3'b000, prefix_sum[t], table_read[t].count, prefix_sum[t][8:0]};
+      table_wdata[t] = (prefix_entry[t] & {TABLE_DATA_BITS{write_prefix[t]}})
+                     | (count_up[t] & {TABLE_DATA_BITS{write_count[t]}})
+                     | (pointer_up[t] & {TABLE_DATA_BITS{write_pointer[t]}})
+                     | (forward_count[t] & {TABLE_DATA_BITS{write_forward_count[t]}})
+                     | (forward_pointer[t] & {TABLE_DATA_BITS{write_forward_pointer[t]}});
+    end
+  end
+
   // Count the points left in the pass. The count takes each accepted point
   // one cycle late, so that pt_valid only reaches pt_ready and the valid bits.
   logic accept_late;
@@ -589,6 +662,22 @@ module bq_binning
       assert (!(b1_valid && scattering && m_valid && !m_hold && !bank_forward && b1_table == m_table));
       assert (pipeline_on || (pipeline_empty && !accept_late && !pass_load))
         else $error("binning registers would change while their clock is gated");
+      for (int t = 0; t < BANKS; t++) begin
+        assert (!(table_ce[t] && !table_clock[t]))
+          else $error("table %0d accessed while its clock gate is closed", t);
+        if (table_we[t] && phase == PHASE_CLEAR) begin
+          assert (table_wdata[t] == '0)
+            else $error("table %0d: write data selected for the wrong phase", t);
+        end
+        if (table_we[t] && phase == PHASE_PREFIX) begin
+          assert (table_wdata[t] == {3'b000, prefix_sum[t], table_read[t].count, prefix_sum[t][8:0]})
+            else $error("table %0d: write data selected for the wrong phase", t);
+        end
+        if (table_we[t] && (phase == PHASE_COUNT || phase == PHASE_SCATTER)) begin
+          assert (table_wdata[t] == table_next[t])
+            else $error("table %0d: write data selected for the wrong phase or forwarding", t);
+        end
+      end
     end
   end
 

@@ -15,9 +15,11 @@ module bq_sequencer
   output logic [CONTEXTS-1:0] context_free,
   output logic reads_done,
   output logic [BANKS-1:0] table_ce,
+  output logic [BANKS-1:0] table_clock,
   output logic [BANKS-1:0][TABLE_ADDR_BITS-1:0] table_addr,
   input  logic [BANKS-1:0][TABLE_DATA_BITS-1:0] table_rdata,
   output logic [BANKS-1:0] bank_ce,
+  output logic [BANKS-1:0] bank_clock,
   output logic [BANKS-1:0][BANK_ADDR_BITS-1:0] bank_addr,
   output logic [BANKS-1:0] lane_issue,
   output logic [BANKS-1:0][1:0] lane_mask,
@@ -113,9 +115,21 @@ module bq_sequencer
     end
   endfunction
 
+  // context number of a one-hot owner
+  function automatic logic [CONTEXT_BITS-1:0] context_of(input logic [CONTEXTS-1:0] owner);
+    context_of = '0;
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      if (owner[ctx]) begin
+        context_of = context_of | CONTEXT_BITS'(ctx);
+      end
+    end
+  endfunction
+
+  // The bank of a candidate is held one-hot, so that the arbitration takes no
+  // decoder and no bank multiplexer.
   typedef struct packed {
     logic [POSITION_BITS-1:0] position;
-    logic [1:0] bank;
+    logic [BANKS-1:0] on_bank;
     logic [TABLE_ADDR_BITS-1:0] address;
   } candidate_t;
 
@@ -129,12 +143,12 @@ module bq_sequencer
   function automatic candidate_t candidate_from(input logic [CELLS-1:0] one_hot, input home_t home);
     logic [5:0] step;
     candidate_from.position = position_of(one_hot);
-    candidate_from.bank = '0;
+    candidate_from.on_bank = '0;
     candidate_from.address = '0;
     for (int position = 0; position < CELLS; position++) begin
       step = walk_step(position);
       if (one_hot[position]) begin
-        candidate_from.bank = candidate_from.bank | {home.y[step[3:2]][0], home.x[step[1:0]][0]};
+        candidate_from.on_bank = candidate_from.on_bank | (BANKS'(1) << {home.y[step[3:2]][0], home.x[step[1:0]][0]});
         candidate_from.address = candidate_from.address | {home.z[step[5:4]], home.y[step[3:2]][3:1], home.x[step[1:0]][3:1]};
       end
     end
@@ -168,7 +182,8 @@ module bq_sequencer
   logic [CONTEXTS-1:0][1:0] generation;
   logic [CONTEXTS-1:0][CONTEXTS-1:0] younger;
   logic [CONTEXTS-1:0] mask_known;
-  logic [CONTEXTS-1:0][CELLS-1:0] pending;
+  // cells still to be read that are neither candidate
+  logic [CONTEXTS-1:0][CELLS-1:0] queued;
   logic [CONTEXTS-1:0][1:0] candidate_valid;
   candidate_t [CONTEXTS-1:0][1:0] candidate;
   logic [CONTEXTS-1:0][POINT_BITS-1:0] centroid;
@@ -220,6 +235,7 @@ module bq_sequencer
   logic [2:0] near_face;
   logic [2:0] far_face;
   logic [CELLS-1:0] first_pending;
+  logic [CELLS-1:0] first_queued;
   candidate_t [1:0] first_candidate;
   logic [1:0] first_candidate_valid;
   logic [2:0][1:0][OFFSET_BITS-1:0] face_distance;
@@ -260,6 +276,7 @@ module bq_sequencer
     first_candidate[1] = candidate_from(second_bit(first_pending), s0_home);
     first_candidate_valid[0] = |first_pending;
     first_candidate_valid[1] = |second_bit(first_pending);
+    first_queued = first_pending & ~lowest_bit(first_pending) & ~second_bit(first_pending);
   end
 
   logic s1_valid;
@@ -332,12 +349,14 @@ module bq_sequencer
   end
 
   // table reads in flight (E0) and table words registered (E1)
+  // Their contexts are held one-hot, like those of the streams below, so that
+  // the tests on them take no comparator.
   logic [BANKS-1:0] e0_valid;
-  logic [BANKS-1:0][CONTEXT_BITS-1:0] e0_context;
+  logic [BANKS-1:0][CONTEXTS-1:0] e0_owner;
   logic [BANKS-1:0][POSITION_BITS-1:0] e0_position;
   logic [BANKS-1:0] e0_second;
   logic [BANKS-1:0] e1_valid;
-  logic [BANKS-1:0][CONTEXT_BITS-1:0] e1_context;
+  logic [BANKS-1:0][CONTEXTS-1:0] e1_owner;
   logic [BANKS-1:0][POSITION_BITS-1:0] e1_position;
   logic [BANKS-1:0] e1_second;
   logic [BANKS-1:0][POINTER_BITS-1:0] e1_pointer;
@@ -370,7 +389,7 @@ module bq_sequencer
 
   // further beats of each cell
   logic [BANKS-1:0] stream_active;
-  logic [BANKS-1:0][CONTEXT_BITS-1:0] stream_context;
+  logic [BANKS-1:0][CONTEXTS-1:0] stream_owner;
   logic [BANKS-1:0][POINTER_BITS-1:0] stream_pointer;
   logic [BANKS-1:0][BEAT_BITS-1:0] stream_left;
   logic [BANKS-1:0] stream_newer;
@@ -389,7 +408,11 @@ module bq_sequencer
   end
 
   // hold check on each cell's first beat
+  // A long cell or stream (e1_long, stream_long) has more than two beats
+  // left, which is HOLD_BEATS, so the check reads those flags and compares
+  // no counts. The checks below hold the flags to the counts.
   logic [BANKS-1:0][BEAT_BITS-1:0] older_left;
+  logic [BANKS-1:0] older_long;
   logic [BANKS-1:0] cancel_cell;
   logic [CONTEXTS-1:0] cancel_context;
 
@@ -397,19 +420,22 @@ module bq_sequencer
     cancel_context = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       older_left[bank] = '0;
+      older_long[bank] = 1'b0;
       for (int other = 0; other < BANKS; other++) begin
         if (other != bank) begin
-          if (e1_second[bank] && e1_valid[other] && !e1_second[other] && e1_context[other] == e1_context[bank]) begin
+          if (e1_second[bank] && e1_valid[other] && !e1_second[other] && (|(e1_owner[other] & e1_owner[bank]))) begin
             older_left[bank] = (e1_beats[other] == '0) ? BEAT_BITS'(1) : e1_beats[other];
+            older_long[bank] = e1_long[other];
           end
-          if (!e1_second[bank] && stream_active[other] && stream_context[other] == e1_context[bank]) begin
+          if (!e1_second[bank] && stream_active[other] && (|(stream_owner[other] & e1_owner[bank]))) begin
             older_left[bank] = stream_left[other];
+            older_long[bank] = stream_long[other];
           end
         end
       end
-      cancel_cell[bank] = e1_valid[bank] & (older_left[bank] > BEAT_BITS'(HOLD_BEATS));
+      cancel_cell[bank] = e1_valid[bank] & older_long[bank];
       if (cancel_cell[bank]) begin
-        cancel_context[e1_context[bank]] = 1'b1;
+        cancel_context = cancel_context | e1_owner[bank];
       end
     end
   end
@@ -423,14 +449,17 @@ module bq_sequencer
   always_comb begin
     restore = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      e0_drop[bank] = e0_valid[bank] & (cancel_context[e0_context[bank]] | stopping[e0_context[bank]]);
-      e1_drop[bank] = e1_valid[bank] & (cancel_cell[bank] | (e1_second[bank] & cancel_context[e1_context[bank]]) | stopping[e1_context[bank]]);
-      stream_drop[bank] = stream_active[bank] & stopping[stream_context[bank]];
-      if (e0_valid[bank] && cancel_context[e0_context[bank]]) begin
-        restore[e0_context[bank]][e0_position[bank]] = 1'b1;
-      end
-      if (e1_valid[bank] && (cancel_cell[bank] || (e1_second[bank] && cancel_context[e1_context[bank]]))) begin
-        restore[e1_context[bank]][e1_position[bank]] = 1'b1;
+      e0_drop[bank] = e0_valid[bank] & (|(e0_owner[bank] & (cancel_context | stopping)));
+      e1_drop[bank] = e1_valid[bank] & (cancel_cell[bank] | (|(e1_owner[bank] & stopping))
+                    | (e1_second[bank] & (|(e1_owner[bank] & cancel_context))));
+      stream_drop[bank] = stream_active[bank] & (|(stream_owner[bank] & stopping));
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (e0_valid[bank] && e0_owner[bank][ctx] && cancel_context[ctx]) begin
+          restore[ctx][e0_position[bank]] = 1'b1;
+        end
+        if (e1_valid[bank] && e1_owner[bank][ctx] && (cancel_cell[bank] || (e1_second[bank] && cancel_context[ctx]))) begin
+          restore[ctx][e1_position[bank]] = 1'b1;
+        end
       end
     end
   end
@@ -441,10 +470,11 @@ module bq_sequencer
   logic [BANKS-1:0] stream_beat;
   logic [BANKS-1:0] issue_next;
   logic [BANKS-1:0][1:0] mask_next;
-  logic [BANKS-1:0][CONTEXT_BITS-1:0] beat_context;
+  logic [BANKS-1:0][CONTEXTS-1:0] beat_owner;
   logic [BANKS-1:0] beat_newer;
   logic [BANKS-1:0] beat_last;
   logic [BANKS-1:0][POINTER_BITS-1:0] beat_pointer;
+  logic [BANKS-1:0][POINT_BITS-1:0] first_centroid;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -453,15 +483,22 @@ module bq_sequencer
       stream_beat[bank] = stream_active[bank] & ~stream_drop[bank] & ~first_beat[bank];
 
       if (first_beat[bank] || null_beat[bank]) begin
-        beat_context[bank] = e1_context[bank];
+        beat_owner[bank] = e1_owner[bank];
         beat_newer[bank] = older_left[bank] != '0;
         beat_last[bank] = e1_beats[bank] <= BEAT_BITS'(1);
         beat_pointer[bank] = e1_pointer[bank];
       end else begin
-        beat_context[bank] = stream_context[bank];
+        beat_owner[bank] = stream_owner[bank];
         beat_newer[bank] = stream_newer[bank];
         beat_last[bank] = stream_left[bank] == BEAT_BITS'(1);
         beat_pointer[bank] = stream_pointer[bank];
+      end
+
+      first_centroid[bank] = '0;
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (e1_owner[bank][ctx]) begin
+          first_centroid[bank] = first_centroid[bank] | centroid[ctx];
+        end
       end
 
       issue_next[bank] = first_beat[bank] | stream_beat[bank];
@@ -483,6 +520,11 @@ module bq_sequencer
     end
   end
 
+  // Open each bank's clock gate for every cell or stream that may read it.
+  // The gate takes its clock ahead of the registers, so its enable comes
+  // from registers alone, and bank_ce reaches the macro's own enable pin.
+  assign bank_clock = e1_valid | stream_active;
+
   logic [BANKS-1:0] beat_valid_q;
   logic [BANKS-1:0][CONTEXT_BITS-1:0] beat_context_q;
   logic [BANKS-1:0] beat_newer_q;
@@ -503,11 +545,11 @@ module bq_sequencer
       // A stream keeps the centroid of its first beat, because a freed
       // context may already hold its next query's centroid.
       if (first_beat[bank]) begin
-        lane_centroid[bank] <= centroid[e1_context[bank]];
+        lane_centroid[bank] <= first_centroid[bank];
       end
       if (first_beat[bank] || null_beat[bank] || stream_beat[bank]) begin
         lane_mask[bank] <= mask_next[bank];
-        beat_context_q[bank] <= beat_context[bank];
+        beat_context_q[bank] <= context_of(beat_owner[bank]);
         beat_newer_q[bank] <= beat_newer[bank];
         beat_last_q[bank] <= beat_last[bank];
       end
@@ -536,16 +578,19 @@ module bq_sequencer
     end
   end
 
+  // A stream that a stop drops goes inactive and is read no more, so its
+  // counts step on every cycle without a first beat, which keeps the late stop
+  // off their enables.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (first_beat[bank]) begin
-        stream_context[bank] <= e1_context[bank];
+        stream_owner[bank] <= e1_owner[bank];
         stream_pointer[bank] <= e1_pointer[bank] + POINTER_BITS'(1);
         stream_left[bank] <= e1_beats[bank] - BEAT_BITS'(1);
         stream_newer[bank] <= older_left[bank] > BEAT_BITS'(1);
         stream_end_even[bank] <= e1_end_even[bank];
         stream_long[bank] <= e1_beats[bank] >= BEAT_BITS'(4);
-      end else if (stream_beat[bank]) begin
+      end else if (stream_active[bank]) begin
         stream_pointer[bank] <= stream_pointer[bank] + POINTER_BITS'(1);
         stream_left[bank] <= stream_left[bank] - BEAT_BITS'(1);
         stream_newer[bank] <= 1'b0;
@@ -560,34 +605,71 @@ module bq_sequencer
   assign early_busy = (e1_valid & e1_long) | (stream_active & stream_long);
 
   // cells of each context with beats two edges ahead or not yet known
+  // The long cells at E1 and the long streams of the next cycle are counted a
+  // cycle ahead and registered (open_late_any, open_late_several), so that
+  // only the cells at E0 are counted in the cycle of the request.
   logic [CONTEXTS-1:0] open_none;
   logic [CONTEXTS-1:0] open_several;
+  logic [CONTEXTS-1:0] open_late_any;
+  logic [CONTEXTS-1:0] open_late_several;
+  logic [CONTEXTS-1:0] open_late_any_next;
+  logic [CONTEXTS-1:0] open_late_several_next;
 
   always_comb begin
-    logic [3*BANKS-1:0] open_cell;
+    logic [2*BANKS-1:0] late_cell;
+    logic [BANKS-1:0] early_cell;
     logic seen;
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        open_cell[bank] = e0_valid[bank] & (e0_context[bank] == CONTEXT_BITS'(ctx));
-        open_cell[BANKS + bank] = e1_valid[bank] & e1_long[bank] & (e1_context[bank] == CONTEXT_BITS'(ctx));
-        open_cell[2*BANKS + bank] = stream_active[bank] & stream_long[bank] & (stream_context[bank] == CONTEXT_BITS'(ctx));
+        late_cell[bank] = e0_valid[bank] & ~e0_drop[bank] & (entry_beats[bank] >= BEAT_BITS'(3)) & e0_owner[bank][ctx];
+        if (first_beat[bank]) begin
+          late_cell[BANKS + bank] = (e1_beats[bank] >= BEAT_BITS'(4)) & e1_owner[bank][ctx];
+        end else begin
+          late_cell[BANKS + bank] = stream_beat[bank] & (stream_left[bank] >= BEAT_BITS'(4)) & stream_owner[bank][ctx];
+        end
       end
-      open_none[ctx] = ~(|open_cell);
-      open_several[ctx] = 1'b0;
+      open_late_any_next[ctx] = |late_cell;
+      open_late_several_next[ctx] = 1'b0;
       seen = 1'b0;
-      for (int item = 0; item < 3*BANKS; item++) begin
-        open_several[ctx] = open_several[ctx] | (seen & open_cell[item]);
-        seen = seen | open_cell[item];
+      for (int item = 0; item < 2*BANKS; item++) begin
+        open_late_several_next[ctx] = open_late_several_next[ctx] | (seen & late_cell[item]);
+        seen = seen | late_cell[item];
       end
+
+      for (int bank = 0; bank < BANKS; bank++) begin
+        early_cell[bank] = e0_valid[bank] & e0_owner[bank][ctx];
+      end
+      open_none[ctx] = ~open_late_any[ctx] & ~(|early_cell);
+      open_several[ctx] = open_late_several[ctx] | (open_late_any[ctx] & (|early_cell));
+      seen = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        open_several[ctx] = open_several[ctx] | (seen & early_cell[bank]);
+        seen = seen | early_cell[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_late_any <= '0;
+      open_late_several <= '0;
+    end else begin
+      open_late_any <= open_late_any_next;
+      open_late_several <= open_late_several_next;
     end
   end
 
   // arbitrate the tables, youngest query first
   // A context's second cell takes only a table that no first request asked for.
-  logic [CONTEXTS-1:0] request_first;
-  logic [CONTEXTS-1:0] request_second;
+  // A busy bank slot (early_busy) and the late table word (late_busy) bar every
+  // request on their table alike, so the contest on each table is held
+  // without them and they gate its outcome last.
+  logic [CONTEXTS-1:0] ask_first;
+  logic [CONTEXTS-1:0] ask_second;
   logic [BANKS-1:0][CONTEXTS-1:0] first_on;
   logic [BANKS-1:0][CONTEXTS-1:0] second_on;
+  logic [BANKS-1:0][CONTEXTS-1:0] first_top;
+  logic [BANKS-1:0][CONTEXTS-1:0] second_top;
   logic [BANKS-1:0] first_any;
   logic [CONTEXTS-1:0] win_first;
   logic [CONTEXTS-1:0] win_second;
@@ -596,6 +678,7 @@ module bq_sequencer
   logic [CONTEXTS-1:0][CONTEXTS-1:0] ahead_of;
 
   always_comb begin
+    logic [BANKS-1:0] taken;
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       for (int other = 0; other < CONTEXTS; other++) begin
         ahead_of[ctx][other] = younger[other][ctx];
@@ -603,47 +686,77 @@ module bq_sequencer
     end
 
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-      request_first[ctx] = busy[ctx] & ~stopped[ctx] & candidate_valid[ctx][0] & ~open_several[ctx]
-                         & ~early_busy[candidate[ctx][0].bank];
-      request_second[ctx] = busy[ctx] & ~stopped[ctx] & candidate_valid[ctx][1] & open_none[ctx]
-                          & ~early_busy[candidate[ctx][1].bank] & (candidate[ctx][1].bank != candidate[ctx][0].bank);
+      ask_first[ctx] = busy[ctx] & ~stopped[ctx] & candidate_valid[ctx][0] & ~open_several[ctx];
+      ask_second[ctx] = busy[ctx] & ~stopped[ctx] & candidate_valid[ctx][1] & open_none[ctx]
+                      & ~(|(candidate[ctx][1].on_bank & candidate[ctx][0].on_bank));
     end
 
+    // first cells, youngest on each table
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        first_on[bank][ctx] = request_first[ctx] & (candidate[ctx][0].bank == 2'(bank));
+        first_on[bank][ctx] = ask_first[ctx] & candidate[ctx][0].on_bank[bank];
       end
       first_any[bank] = |first_on[bank];
-    end
-
-    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-      win_first[ctx] = request_first[ctx] & ~(|(first_on[candidate[ctx][0].bank] & ahead_of[ctx]));
-    end
-
-    for (int bank = 0; bank < BANKS; bank++) begin
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        second_on[bank][ctx] = request_second[ctx] & win_first[ctx] & (candidate[ctx][1].bank == 2'(bank)) & ~first_any[bank];
+        first_top[bank][ctx] = first_on[bank][ctx] & ~(|(first_on[bank] & ahead_of[ctx]));
       end
     end
 
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-      win_second[ctx] = second_on[candidate[ctx][1].bank][ctx] & ~(|(second_on[candidate[ctx][1].bank] & ahead_of[ctx]));
-      grant_first[ctx] = win_first[ctx] & ~late_busy[candidate[ctx][0].bank] & ~cancel_context[ctx] & ~stop_now[ctx];
-      grant_second[ctx] = win_second[ctx] & grant_first[ctx] & ~late_busy[candidate[ctx][1].bank];
+      win_first[ctx] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        win_first[ctx] = win_first[ctx] | (first_top[bank][ctx] & ~early_busy[bank]);
+      end
+      grant_first[ctx] = win_first[ctx] & ~(|(candidate[ctx][0].on_bank & late_busy)) & ~cancel_context[ctx] & ~stop_now[ctx];
     end
 
+    // second cells on tables that no first cell asked for
     for (int bank = 0; bank < BANKS; bank++) begin
-      table_ce[bank] = 1'b0;
-      table_addr[bank] = '0;
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        if (win_first[ctx] && candidate[ctx][0].bank == 2'(bank)) begin
+        second_on[bank][ctx] = ask_second[ctx] & win_first[ctx] & candidate[ctx][1].on_bank[bank] & ~first_any[bank];
+      end
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        second_top[bank][ctx] = second_on[bank][ctx] & ~(|(second_on[bank] & ahead_of[ctx]));
+      end
+    end
+
+    for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+      win_second[ctx] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        win_second[ctx] = win_second[ctx] | (second_top[bank][ctx] & ~early_busy[bank]);
+      end
+      grant_second[ctx] = win_second[ctx] & grant_first[ctx] & ~(|(candidate[ctx][1].on_bank & late_busy));
+    end
+
+    // The address matters only where the table is read, so it ignores the
+    // bars that stop every read of the table.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      table_addr[bank] = '0;
+      taken[bank] = 1'b0;
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        if (first_top[bank][ctx]) begin
           table_addr[bank] = table_addr[bank] | candidate[ctx][0].address;
         end
-        if (win_second[ctx] && candidate[ctx][1].bank == 2'(bank)) begin
+        if (second_top[bank][ctx]) begin
           table_addr[bank] = table_addr[bank] | candidate[ctx][1].address;
         end
-        table_ce[bank] = table_ce[bank] | (grant_first[ctx] & (candidate[ctx][0].bank == 2'(bank)))
-                       | (grant_second[ctx] & (candidate[ctx][1].bank == 2'(bank)));
+        taken[bank] = taken[bank] | (first_top[bank][ctx] & ~cancel_context[ctx] & ~stop_now[ctx])
+                    | (second_top[bank][ctx] & grant_first[ctx]);
+      end
+      table_ce[bank] = taken[bank] & ~early_busy[bank] & ~late_busy[bank];
+    end
+  end
+
+  // Open each table's clock gate for every context with a candidate on it.
+  // The gate takes its clock ahead of the registers, so its enable comes
+  // from registers alone, and table_ce reaches the macro's own enable pin.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      table_clock[bank] = 1'b0;
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        table_clock[bank] = table_clock[bank] | (busy[ctx] & ~stopped[ctx]
+                          & ((candidate_valid[ctx][0] & candidate[ctx][0].on_bank[bank])
+                           | (candidate_valid[ctx][1] & candidate[ctx][1].on_bank[bank])));
       end
     end
   end
@@ -662,19 +775,19 @@ module bq_sequencer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        if (grant_first[ctx] && candidate[ctx][0].bank == 2'(bank)) begin
-          e0_context[bank] <= CONTEXT_BITS'(ctx);
+        e0_owner[bank][ctx] <= (grant_first[ctx] & candidate[ctx][0].on_bank[bank])
+                             | (grant_second[ctx] & candidate[ctx][1].on_bank[bank]);
+        if (grant_first[ctx] && candidate[ctx][0].on_bank[bank]) begin
           e0_position[bank] <= candidate[ctx][0].position;
           e0_second[bank] <= 1'b0;
         end
-        if (grant_second[ctx] && candidate[ctx][1].bank == 2'(bank)) begin
-          e0_context[bank] <= CONTEXT_BITS'(ctx);
+        if (grant_second[ctx] && candidate[ctx][1].on_bank[bank]) begin
           e0_position[bank] <= candidate[ctx][1].position;
           e0_second[bank] <= 1'b1;
         end
       end
       if (e0_valid[bank]) begin
-        e1_context[bank] <= e0_context[bank];
+        e1_owner[bank] <= e0_owner[bank];
         e1_position[bank] <= e0_position[bank];
         e1_second[bank] <= e0_second[bank];
         e1_beats[bank] <= entry_beats[bank];
@@ -692,27 +805,30 @@ module bq_sequencer
 
   // choose the next candidates
   // Every choice is formed from registers first, and the grants, which carry
-  // the late table word, only select among them.
+  // the late table word, only select among them. The queue holds no
+  // candidate, so the next two come from it without decoding the present ones.
   candidate_t [CONTEXTS-1:0][1:0] candidate_next;
   logic [CONTEXTS-1:0][1:0] candidate_valid_next;
-  logic [CONTEXTS-1:0][CELLS-1:0] pending_next;
+  logic [CONTEXTS-1:0][CELLS-1:0] queued_next;
 
   always_comb begin
     logic [CELLS-1:0] first_hot;
     logic [CELLS-1:0] second_hot;
-    logic [CELLS-1:0] after;
+    logic [CELLS-1:0] third_hot;
+    logic [CELLS-1:0] fourth_hot;
     candidate_t third_candidate;
     candidate_t fourth_candidate;
     logic third_valid;
     logic fourth_valid;
+    logic take_third;
+    logic take_fourth;
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-      first_hot = candidate_valid[ctx][0] ? one_hot_of(candidate[ctx][0].position) : '0;
-      second_hot = candidate_valid[ctx][1] ? one_hot_of(candidate[ctx][1].position) : '0;
-      after = pending[ctx] & ~first_hot & ~second_hot;
-      third_candidate = candidate_from(lowest_bit(after), home[ctx]);
-      fourth_candidate = candidate_from(second_bit(after), home[ctx]);
-      third_valid = |after;
-      fourth_valid = |second_bit(after);
+      third_hot = lowest_bit(queued[ctx]);
+      fourth_hot = second_bit(queued[ctx]);
+      third_candidate = candidate_from(third_hot, home[ctx]);
+      fourth_candidate = candidate_from(fourth_hot, home[ctx]);
+      third_valid = |queued[ctx];
+      fourth_valid = |fourth_hot;
 
       if (grant_second[ctx]) begin
         candidate_next[ctx] = {fourth_candidate, third_candidate};
@@ -734,12 +850,18 @@ module bq_sequencer
         candidate_valid_next[ctx] = {fourth_valid, third_valid};
       end
 
-      pending_next[ctx] = pending[ctx] | restore[ctx];
-      if (grant_first[ctx]) begin
-        pending_next[ctx] = pending_next[ctx] & ~first_hot;
-      end
-      if (grant_second[ctx]) begin
-        pending_next[ctx] = pending_next[ctx] & ~second_hot;
+      // take the new candidates off the queue
+      take_third = grant_first[ctx] | ~candidate_valid[ctx][0] | ~candidate_valid[ctx][1];
+      take_fourth = grant_second[ctx] | (grant_first[ctx] & ~candidate_valid[ctx][1])
+                  | (~grant_first[ctx] & ~candidate_valid[ctx][0]);
+      queued_next[ctx] = queued[ctx] & ~(take_third ? third_hot : '0) & ~(take_fourth ? fourth_hot : '0);
+
+      // A cancelled or stopped context drops its candidates, so they go back
+      // to the queue with the positions given back. It holds no grant then.
+      if (cancel_context[ctx] || stopping[ctx]) begin
+        first_hot = candidate_valid[ctx][0] ? one_hot_of(candidate[ctx][0].position) : '0;
+        second_hot = candidate_valid[ctx][1] ? one_hot_of(candidate[ctx][1].position) : '0;
+        queued_next[ctx] = queued[ctx] | first_hot | second_hot | restore[ctx];
       end
     end
   end
@@ -751,15 +873,16 @@ module bq_sequencer
 
   always_comb begin
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-      walk_ended[ctx] = mask_known[ctx] & (pending[ctx] == '0) & ~cancel_context[ctx];
+      walk_ended[ctx] = mask_known[ctx] & (queued[ctx] == '0) & ~candidate_valid[ctx][0] & ~candidate_valid[ctx][1]
+                      & ~cancel_context[ctx];
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (e0_valid[bank] && e0_context[bank] == CONTEXT_BITS'(ctx)) begin
+        if (e0_valid[bank] && e0_owner[bank][ctx]) begin
           walk_ended[ctx] = 1'b0;
         end
-        if (e1_valid[bank] && e1_context[bank] == CONTEXT_BITS'(ctx) && e1_beats[bank] > BEAT_BITS'(RELEASE_LEAD + 1)) begin
+        if (e1_valid[bank] && e1_owner[bank][ctx] && e1_beats[bank] > BEAT_BITS'(RELEASE_LEAD + 1)) begin
           walk_ended[ctx] = 1'b0;
         end
-        if (stream_active[bank] && stream_context[bank] == CONTEXT_BITS'(ctx) && stream_left[bank] > BEAT_BITS'(RELEASE_LEAD + 1)) begin
+        if (stream_active[bank] && stream_owner[bank][ctx] && stream_left[bank] > BEAT_BITS'(RELEASE_LEAD + 1)) begin
           walk_ended[ctx] = 1'b0;
         end
       end
@@ -808,13 +931,13 @@ module bq_sequencer
       generation <= '0;
       younger <= '0;
       mask_known <= '0;
-      pending <= '0;
+      queued <= '0;
       candidate_valid <= '0;
       credits <= 2'(GROUP_BUFFER);
     end else begin
       credits <= credits - 2'(|release_now) + 2'(from_collector.credit);
       for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
-        pending[ctx] <= pending_next[ctx];
+        queued[ctx] <= queued_next[ctx];
         candidate_valid[ctx] <= candidate_valid_next[ctx];
         if (stop_now[ctx]) begin
           stopped[ctx] <= 1'b1;
@@ -827,19 +950,21 @@ module bq_sequencer
           stopped[ctx] <= 1'b0;
           generation[ctx] <= generation[ctx] + 2'd1;
         end
+        // The edge and corner cells join the queue while the face cells are
+        // still candidates, so none of them is a candidate yet.
         if (s2_valid && s2_context == CONTEXT_BITS'(ctx)) begin
-          pending[ctx][CELLS-1:FACES] <= far_pending[CELLS-1:FACES];
+          queued[ctx][CELLS-1:FACES] <= far_pending[CELLS-1:FACES];
           mask_known[ctx] <= 1'b1;
         end
         if (s0_valid && s0_context == CONTEXT_BITS'(ctx)) begin
-          pending[ctx] <= first_pending;
+          queued[ctx] <= first_queued;
           candidate_valid[ctx] <= first_candidate_valid;
         end
         if (start_valid && start_context == CONTEXT_BITS'(ctx)) begin
           busy[ctx] <= 1'b1;
           stopped[ctx] <= 1'b0;
           mask_known[ctx] <= 1'b0;
-          pending[ctx] <= '0;
+          queued[ctx] <= '0;
           candidate_valid[ctx] <= '0;
           for (int other = 0; other < CONTEXTS; other++) begin
             younger[ctx][other] <= other != ctx;
@@ -870,10 +995,33 @@ module bq_sequencer
 
   // checks
   always_ff @(posedge clk) begin
+    logic [2*BANKS-1:0] late_now;
     if (!reset) begin
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          late_now[bank] = e1_valid[bank] & e1_long[bank] & e1_owner[bank][ctx];
+          late_now[BANKS + bank] = stream_active[bank] & stream_long[bank] & stream_owner[bank][ctx];
+        end
+        assert (open_late_any[ctx] == (late_now != '0) && open_late_several[ctx] == ((late_now & (late_now - 1'b1)) != '0))
+          else $error("context %0d: registered count of open cells disagrees with the cells", ctx);
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         assert (!(first_beat[bank] && stream_active[bank] && !stream_drop[bank]))
           else $error("bank %0d: first beat not two edges after its table read", bank);
+        assert (!e1_valid[bank] || e1_long[bank] == (e1_beats[bank] > BEAT_BITS'(HOLD_BEATS)))
+          else $error("bank %0d: long flag of the table word disagrees with its beats", bank);
+        assert (!stream_active[bank] || stream_long[bank] == (stream_left[bank] > BEAT_BITS'(HOLD_BEATS)))
+          else $error("bank %0d: long flag of the stream disagrees with its beats", bank);
+        assert (!(table_ce[bank] && !table_clock[bank]))
+          else $error("table %0d read while its clock gate is closed", bank);
+        assert (!(bank_ce[bank] && !bank_clock[bank]))
+          else $error("bank %0d read while its clock gate is closed", bank);
+      end
+      for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
+        assert (!(candidate_valid[ctx][0] && (queued[ctx] & one_hot_of(candidate[ctx][0].position)) != '0))
+          else $error("context %0d: first candidate still queued", ctx);
+        assert (!(candidate_valid[ctx][1] && (queued[ctx] & one_hot_of(candidate[ctx][1].position)) != '0))
+          else $error("context %0d: second candidate still queued", ctx);
       end
       assert (!(start_valid && busy[start_context]))
         else $error("start on busy context %0d", start_context);

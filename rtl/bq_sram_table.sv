@@ -5,6 +5,7 @@ module bq_sram_table
 (
   input  logic clk,
   input  logic scan_en,
+  input  logic clock_enable,
   input  logic ce,
   input  logic we,
   input  logic [TABLE_ADDR_BITS-1:0] addr,
@@ -12,12 +13,14 @@ module bq_sram_table
   output logic [TABLE_DATA_BITS-1:0] rdata
 );
 
-  // clock only on access
+  // Clock the macro only where an access may come. The gate takes its clock
+  // ahead of the registers, so clock_enable is formed from registers a few
+  // gates back, and ce must never be set while it is low.
   logic macro_clk;
 
   bq_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (ce),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (macro_clk)
   );

@@ -119,6 +119,7 @@ module captiva_bq
   // memory ports of binning and sequencer
   logic mem_owner;
   logic [BANKS-1:0] bin_table_ce;
+  logic [BANKS-1:0] bin_table_clock;
   logic [BANKS-1:0] bin_table_we;
   logic [BANKS-1:0][TABLE_ADDR_BITS-1:0] bin_table_addr;
   logic [BANKS-1:0][TABLE_DATA_BITS-1:0] bin_table_wdata;
@@ -127,8 +128,10 @@ module captiva_bq
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0] bin_bank_addr;
   logic [BANKS-1:0][BANK_DATA_BITS-1:0] bin_bank_wdata;
   logic [BANKS-1:0] seq_table_ce;
+  logic [BANKS-1:0] seq_table_clock;
   logic [BANKS-1:0][TABLE_ADDR_BITS-1:0] seq_table_addr;
   logic [BANKS-1:0] seq_bank_ce;
+  logic [BANKS-1:0] seq_bank_clock;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0] seq_bank_addr;
   logic [BANKS-1:0][TABLE_DATA_BITS-1:0] table_rdata;
   logic [BANKS-1:0][BANK_DATA_BITS-1:0] bank_rdata;
@@ -161,6 +164,7 @@ module captiva_bq
     .tile_start       (tile_start),
     .mem_owner        (mem_owner),
     .table_ce         (bin_table_ce),
+    .table_clock      (bin_table_clock),
     .table_we         (bin_table_we),
     .table_addr       (bin_table_addr),
     .table_wdata      (bin_table_wdata),
@@ -238,9 +242,11 @@ module captiva_bq
     .context_free     (context_free),
     .reads_done       (reads_done),
     .table_ce         (seq_table_ce),
+    .table_clock      (seq_table_clock),
     .table_addr       (seq_table_addr),
     .table_rdata      (table_rdata),
     .bank_ce          (seq_bank_ce),
+    .bank_clock       (seq_bank_clock),
     .bank_addr        (seq_bank_addr),
     .lane_issue       (lane_issue),
     .lane_mask        (lane_mask),
@@ -354,18 +360,25 @@ module captiva_bq
   );
 
   // memories, shared by binning and the sequencer by phase
+  // Each owner opens a memory's clock gate for every access that may come and
+  // gives the exact enable to the macro alone. Binning's bank enables come from
+  // registers through a few gates, so they open the bank gates themselves.
+  logic [BANKS-1:0] table_clock;
   logic [BANKS-1:0] table_ce;
   logic [BANKS-1:0] table_we;
   logic [BANKS-1:0][TABLE_ADDR_BITS-1:0] table_addr;
+  logic [BANKS-1:0] bank_clock;
   logic [BANKS-1:0] bank_ce;
   logic [BANKS-1:0] bank_we;
   logic [BANKS-1:0][BANK_ADDR_BITS-1:0] bank_addr;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      table_clock[bank] = mem_owner ? bin_table_clock[bank] : seq_table_clock[bank];
       table_ce[bank] = mem_owner ? bin_table_ce[bank] : seq_table_ce[bank];
       table_we[bank] = mem_owner & bin_table_we[bank];
       table_addr[bank] = mem_owner ? bin_table_addr[bank] : seq_table_addr[bank];
+      bank_clock[bank] = mem_owner ? bin_bank_ce[bank] : seq_bank_clock[bank];
       bank_ce[bank] = mem_owner ? bin_bank_ce[bank] : seq_bank_ce[bank];
       bank_we[bank] = mem_owner & bin_bank_we[bank];
       bank_addr[bank] = mem_owner ? bin_bank_addr[bank] : seq_bank_addr[bank];
@@ -373,83 +386,91 @@ module captiva_bq
   end
 
   bq_sram_table u_table0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (table_ce[0]),
-    .we      (table_we[0]),
-    .addr    (table_addr[0]),
-    .wdata   (bin_table_wdata[0]),
-    .rdata   (table_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (table_clock[0]),
+    .ce           (table_ce[0]),
+    .we           (table_we[0]),
+    .addr         (table_addr[0]),
+    .wdata        (bin_table_wdata[0]),
+    .rdata        (table_rdata[0])
   );
 
   bq_sram_table u_table1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (table_ce[1]),
-    .we      (table_we[1]),
-    .addr    (table_addr[1]),
-    .wdata   (bin_table_wdata[1]),
-    .rdata   (table_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (table_clock[1]),
+    .ce           (table_ce[1]),
+    .we           (table_we[1]),
+    .addr         (table_addr[1]),
+    .wdata        (bin_table_wdata[1]),
+    .rdata        (table_rdata[1])
   );
 
   bq_sram_table u_table2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (table_ce[2]),
-    .we      (table_we[2]),
-    .addr    (table_addr[2]),
-    .wdata   (bin_table_wdata[2]),
-    .rdata   (table_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (table_clock[2]),
+    .ce           (table_ce[2]),
+    .we           (table_we[2]),
+    .addr         (table_addr[2]),
+    .wdata        (bin_table_wdata[2]),
+    .rdata        (table_rdata[2])
   );
 
   bq_sram_table u_table3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (table_ce[3]),
-    .we      (table_we[3]),
-    .addr    (table_addr[3]),
-    .wdata   (bin_table_wdata[3]),
-    .rdata   (table_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (table_clock[3]),
+    .ce           (table_ce[3]),
+    .we           (table_we[3]),
+    .addr         (table_addr[3]),
+    .wdata        (bin_table_wdata[3]),
+    .rdata        (table_rdata[3])
   );
 
   bq_sram_bank u_bank0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[0]),
-    .we      (bank_we[0]),
-    .addr    (bank_addr[0]),
-    .wdata   (bin_bank_wdata[0]),
-    .rdata   (bank_rdata[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock[0]),
+    .ce           (bank_ce[0]),
+    .we           (bank_we[0]),
+    .addr         (bank_addr[0]),
+    .wdata        (bin_bank_wdata[0]),
+    .rdata        (bank_rdata[0])
   );
 
   bq_sram_bank u_bank1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[1]),
-    .we      (bank_we[1]),
-    .addr    (bank_addr[1]),
-    .wdata   (bin_bank_wdata[1]),
-    .rdata   (bank_rdata[1])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock[1]),
+    .ce           (bank_ce[1]),
+    .we           (bank_we[1]),
+    .addr         (bank_addr[1]),
+    .wdata        (bin_bank_wdata[1]),
+    .rdata        (bank_rdata[1])
   );
 
   bq_sram_bank u_bank2 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[2]),
-    .we      (bank_we[2]),
-    .addr    (bank_addr[2]),
-    .wdata   (bin_bank_wdata[2]),
-    .rdata   (bank_rdata[2])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock[2]),
+    .ce           (bank_ce[2]),
+    .we           (bank_we[2]),
+    .addr         (bank_addr[2]),
+    .wdata        (bin_bank_wdata[2]),
+    .rdata        (bank_rdata[2])
   );
 
   bq_sram_bank u_bank3 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[3]),
-    .we      (bank_we[3]),
-    .addr    (bank_addr[3]),
-    .wdata   (bin_bank_wdata[3]),
-    .rdata   (bank_rdata[3])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (bank_clock[3]),
+    .ce           (bank_ce[3]),
+    .we           (bank_we[3]),
+    .addr         (bank_addr[3]),
+    .wdata        (bin_bank_wdata[3]),
+    .rdata        (bank_rdata[3])
   );
 
   bq_sram_result u_result0 (

@@ -115,7 +115,9 @@ foreach row $rows {
   puts $table [join [list $class [format %.1f $slack] [format %.1f $short] $start $end] \t]
   say [format "%-30s %8.1f ps  short %6.1f  %s -> %s" $class $slack $short $start $end]
   puts $report "# $class"
-  puts $report [with_output_to_variable text { report_checks -path_delay max -from $start -to $end -fields {slew capacitance fanout} -format full_clock_expanded }]
+  # A register's output pin is no startpoint for -from, so pass through it instead.
+  with_output_to_variable text { report_checks -path_delay max -scenes func_slow -through $start -to $end -fields {slew capacitance fanout} -format full_clock_expanded }
+  puts $report $text
 }
 close $table
 close $report
