@@ -386,7 +386,8 @@ proc recover_leakage {stage setup_margin hold_margin} {
       set before [dict get $sides $side]
       set after [dict get $slacks_after $scene_name $side]
       puts $report [format "%-11s %-5s %10.1f %10.1f" $scene_name $label $before $after]
-      if {$after < min($before, $margin)} { lappend lost "$scene_name $label" }
+      # Allow the timer's rounding between an incremental and a full update, 0.05 ps.
+      if {$after < min($before, $margin) - 0.05} { lappend lost "$scene_name $label" }
     }
   }
   close $report
