@@ -315,3 +315,207 @@ was drawn in ``bq_lane``, and the bench caught it), and the synthesized
 netlist is proved equal to the RTL. A comparison of the old and new lanes
 cycle by cycle over 568,000 cycles from three seeds found no difference; it
 was a scratch bench and is not kept.
+
+RTL change 2: the logic around the SRAMs
+----------------------------------------
+
+Each change answers a path of the trial at global route. No stage is added on
+an SRAM path, and all twelve bench runs give the same output cycle for cycle
+as the 1.4 RTL, from five seeds.
+
+* SRAM gate enables. The table 2 gate enable (+2.8 ps) ran from
+  ``u_sequencer.e0_context[7]`` through about 20 levels of arbitration to a
+  gate that needs about 86 ps of setup and takes its clock early by the
+  macro's lead. The table and bank wrappers now take a clock enable of their
+  own, formed from registers a few gates back: the sequencer opens a table's
+  gate when a busy context that has not stopped holds a valid candidate on
+  that table, and a bank's gate when the bank has a cell at E1 or an active
+  stream; binning opens a table gate from a register set a cycle ahead. The
+  exact enable goes to the macro's own ``ce_in`` pin, and assertions check
+  that it is never set while the gate is closed.
+* The hold check of the beats (``e1_beats[24]`` to the table 0 and bank 1
+  gate enables) reads the existing ``e1_long`` and ``stream_long`` flags
+  instead of 10-bit compares; assertions tie the flags to the counts.
+* One-hot arbitration. The candidate banks and the E0, E1 and stream
+  contexts are held one-hot, and the busy terms are applied last in
+  ``table_ce`` (table 2 write from ``candidate[68]`` at +24.8 ps).
+* The open-cell counts are registered a cycle ahead, and a ``queued``
+  register that holds the remaining cells less the current candidates
+  replaces ``pending`` (``e1_context[3]`` to ``pending[77]`` at +4.7 ps).
+* A dropped stream's counts step freely, since a dropped stream goes inactive
+  and is never read again (``cfg[23]`` through the collector's stop to
+  ``stream_pointer``, +15.5 ps in an intermediate run).
+* Bank write data is built per bank. In the trial ``b1_half`` drove a merge
+  gate shared by all four banks, a 178 ps slew and two rebuffer inverters of
+  about 115 ps each (bank 1 write -8.2 ps). Each bank now has its own merge
+  selects and its own copy of the slot registers.
+* Table write data comes from registered selects, with a last entry per
+  table (``phase[2]`` to table 2 ``wd_in`` at +29.0 ps, table 0 read to
+  ``last_entry`` through a 4:1 mux at +36.1 ps).
+
+Two other changes were tried and dropped: the prefix sum from a registered
+count made binning worse, and a tree-shaped candidate pick added about 1,500
+cells for no clear gain. Synthesis grows from 48,116 to 53,299 cells (lanes
+and SRAM logic together; binning about 1,690 and the sequencer about 462 of
+it).
+
+The leads were derived again with the specification's formulas from the
+trial's figures (L0, R0, W0 and H0 from its global route, and k as the ratio
+of the FF and SS leads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - L0
+     - R0
+     - W0
+     - H0
+     - k
+     - L_eq
+     - L_min
+     - lead (1.4)
+   * - bank 0
+     - 53.1
+     - 76.5
+     - 5.9
+     - 45.9
+     - 0.77
+     - 17.8
+     - 19.4
+     - 20 (50)
+   * - bank 1
+     - 62.1
+     - 78.6
+     - -8.2
+     - 43.7
+     - 0.70
+     - 18.7
+     - 28.3
+     - 30 (60)
+   * - bank 2
+     - 79.5
+     - 76.0
+     - 34.3
+     - 78.5
+     - 0.78
+     - 58.6
+     - 4.2
+     - 60 (75)
+   * - bank 3
+     - 57.8
+     - 32.1
+     - 46.8
+     - 66.3
+     - 0.85
+     - 65.1
+     - 3.2
+     - 65 (55)
+   * - result 0
+     - 72.5
+     - 476.3
+     - 68.1
+     - 37.3
+     - 0.64
+     - -131.6
+     - 45.4
+     - 45 (70)
+   * - result 1
+     - 58.5
+     - 462.4
+     - 59.2
+     - 47.7
+     - 0.86
+     - -143.1
+     - 26.3
+     - 25 (55)
+   * - table 0
+     - 77.2
+     - 33.4
+     - 34.9
+     - 61.8
+     - 0.68
+     - 78.0
+     - 15.7
+     - 80 (75)
+   * - table 1
+     - 84.6
+     - 30.7
+     - 28.9
+     - 58.6
+     - 0.60
+     - 83.7
+     - 19.9
+     - 85 (80)
+   * - table 2
+     - 98.9
+     - 29.4
+     - 24.8
+     - 83.4
+     - 0.73
+     - 96.6
+     - 12.2
+     - 95 (85)
+   * - table 3
+     - 94.2
+     - 29.7
+     - 29.7
+     - 73.3
+     - 0.72
+     - 94.2
+     - 20.6
+     - 95 (90)
+
+With the SRAM changes and the 1.4 lanes and head, a trial through global
+route (a build of its own) gave, against the first trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (read / write / gate enable, ps)
+     - first trial
+     - SRAM changes
+   * - table 0
+     - 33.4 / 34.9 / 16.8
+     - 14.0 / 31.2 / 106.2
+   * - table 1
+     - 30.7 / 28.9 / 20.8
+     - 45.5 / 30.6 / 105.0
+   * - table 2
+     - 29.4 / 24.8 / 2.8
+     - 29.9 / 33.1 / 93.6
+   * - table 3
+     - 29.7 / 29.7 / 33.5
+     - 42.4 / 32.1 / 84.7
+   * - bank 0
+     - 76.5 / 5.9 / 34.5
+     - 17.2 / 32.3 / 110.0
+   * - bank 1
+     - 78.6 / -8.2 / 17.2
+     - 11.2 / 31.7 / 170.3
+   * - bank 2
+     - 76.0 / 34.3 / 44.3
+     - 41.6 / 43.9 / 146.7
+   * - bank 3
+     - 32.1 / 46.8 / 42.5
+     - 38.9 / 27.6 / 95.4
+   * - result 0
+     - 476.3 / 68.1 / 134.9
+     - 436.6 / 145.1 / 99.6
+   * - result 1
+     - 462.4 / 59.2 / 94.8
+     - 425.7 / 90.0 / 119.8
+   * - sequencer
+     - 4.7
+     - 12.0
+   * - binning
+     - 27.0
+     - 21.5
+
+Every write and gate enable now clears the margin at global route. The bank 0
+and 1 reads and the table 0 read lost what their shorter leads gave the
+writes and more: those two banks and table 0 missed their lead targets by 7.7
+and 7.9 ps in that run, and the rest is RVT cells that the leakage step left
+on the read paths. Class figures move by up to 20 ps between runs of
+different RTL, so a class is judged again on the integrated layout. SLVT
+fell from 6.4% to 5.2% of the cells (the sequencer from 1,756 to 1,335).
