@@ -917,24 +917,105 @@ bench: $(RTL_FILES) $(BENCH_FILES)
 	  tail -1 $(BENCH_DIR)/$$name.log; \
 	done
 
-# Share of the clk edges that each register group's clock gate passes, in the windows of the
-# peak and workload runs, from a probe that wraps the testbench
-.PHONY: gate-duty
+# Share of the clk edges that each register group's and SRAM's clock gate passes, in the
+# windows of the peak and workload runs, from a probe that wraps the testbench. It fails when an
+# SRAM gate passes an edge outside the cycles that its rule allows, or holds back an access.
+.PHONY: gate-duty gate-duty-bad-input gate-duty-run
 GATE_DUTY_DIR := $(LAYOUT_DIR)/gate_duty
 GATE_DUTY_RUNS := peak workload
 
-gate-duty: $(RTL_FILES) $(BENCH_FILES) sim/gate_duty.sv
-	@mkdir -p $(GATE_DUTY_DIR)
-	@printf '%s\n' $(RTL_FILES) sim/macros/*.v $(KIT_CELL_MODELS) $(BENCH_FILES) sim/gate_duty.sv > $(GATE_DUTY_DIR)/files.f
+checks: gate-duty
+
+# $(call gate_duty,RTL,DIR): the probe's runs on the RTL files given
+define gate_duty
+	@mkdir -p $(2)
+	@printf '%s\n' $(1) sim/macros/*.v $(KIT_CELL_MODELS) $(BENCH_FILES) sim/gate_duty.sv > $(2)/files.f
 	@for run in $(GATE_DUTY_RUNS); do \
 	  echo "gate-duty: +test=$$run"; \
-	  log=$(GATE_DUTY_DIR)/$$run.log; \
-	  $(SIMULATOR) -f $(GATE_DUTY_DIR)/files.f --top bq_gate_duty --seed 1 +test=$$run +period_ns=0.937 > $$log 2>&1 || \
+	  log=$(2)/$$run.log; \
+	  $(SIMULATOR) -f $(2)/files.f --top bq_gate_duty --seed 1 +test=$$run +period_ns=0.937 > $$log 2>&1 || \
 	    { tail -20 $$log; echo "gate-duty: FAIL, +test=$$run did not run"; exit 1; }; \
 	  grep -q '^BENCH PASS' $$log || { tail -20 $$log; echo "gate-duty: FAIL, +test=$$run did not pass"; exit 1; }; \
 	  grep -q '^gate_duty: window' $$log || { grep '^gate_duty' $$log; echo "gate-duty: FAIL, no duty from +test=$$run"; exit 1; }; \
 	  grep '^gate_duty:' $$log; \
+	  if grep -q '^gate_duty: FAIL' $$log; then echo "gate-duty: FAIL, +test=$$run"; exit 1; fi; \
 	done
+endef
+
+gate-duty: $(RTL_FILES) $(BENCH_FILES) sim/gate_duty.sv
+	$(call gate_duty,$(RTL_FILES),$(GATE_DUTY_DIR))
+
+gate-duty-run:
+	$(call gate_duty,$(RUN_RTL),$(RUN_DIR))
+
+# The bad input is the top with the sequencer's clock enable of bank 2 stuck at one, which
+# opens that bank's gate in every grouping cycle. Only its power changes, so every bench run
+# passes, and the probe must fail on bank 2 alone.
+GATE_DUTY_BAD := tests/cases/bank_gate_bad
+GATE_DUTY_BAD_DIR := $(GATE_DUTY_DIR)/bad_input
+
+gate-duty-bad-input:
+	@echo "gate-duty-bad-input: expecting the probe to fail on u_bank2"
+	@rm -rf $(GATE_DUTY_BAD_DIR)
+	@mkdir -p $(GATE_DUTY_DIR)
+	@if $(MAKE) --no-print-directory -s gate-duty-run RUN_RTL="$(patsubst rtl/captiva_bq.sv,$(GATE_DUTY_BAD)/captiva_bq.sv,$(RTL_FILES))" \
+		RUN_DIR=$(GATE_DUTY_BAD_DIR) > $(GATE_DUTY_BAD_DIR).txt 2>&1; then \
+		cat $(GATE_DUTY_BAD_DIR).txt; echo "gate-duty-bad-input: FAIL, the probe passed a bad input"; exit 1; \
+	elif ! grep -q '^gate_duty: FAIL u_bank2.u_clock_gate passed [0-9]* edges outside its rule' $(GATE_DUTY_BAD_DIR).txt || \
+		[ "$$(grep -c '^gate_duty: FAIL' $(GATE_DUTY_BAD_DIR).txt)" != 1 ]; then \
+		cat $(GATE_DUTY_BAD_DIR).txt; echo "gate-duty-bad-input: FAIL, the probe failed, but not on u_bank2 alone"; exit 1; \
+	else \
+		grep '^gate_duty: FAIL' $(GATE_DUTY_BAD_DIR).txt; echo "gate-duty-bad-input: the probe failed on u_bank2, as it must"; \
+	fi
+
+# Table contests of the sequencer in the workload, peak and review runs, from a probe that
+# wraps the testbench: in every cycle each table goes to the youngest query asking for it, first
+# cells ahead of second cells, and the winner reads unless the rules bar it.
+.PHONY: table-contest table-contest-bad-input table-contest-run
+TABLE_CONTEST_DIR := $(LAYOUT_DIR)/table_contest
+TABLE_CONTEST_RUNS := workload peak review
+
+checks: table-contest
+
+# $(call table_contest,RTL,DIR): the probe's runs on the RTL files given
+define table_contest
+	@mkdir -p $(2)
+	@printf '%s\n' $(1) sim/macros/*.v $(KIT_CELL_MODELS) $(BENCH_FILES) sim/table_contest.sv > $(2)/files.f
+	@for run in $(TABLE_CONTEST_RUNS); do \
+	  echo "table-contest: +test=$$run"; \
+	  log=$(2)/$$run.log; \
+	  $(SIMULATOR) -f $(2)/files.f --top bq_table_contest --seed 1 +test=$$run +period_ns=0.937 > $$log 2>&1 || \
+	    { tail -20 $$log; echo "table-contest: FAIL, +test=$$run did not run"; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log || { tail -20 $$log; echo "table-contest: FAIL, +test=$$run did not pass"; exit 1; }; \
+	  grep -q '^table_contest: [0-9]* cycles judged' $$log || { tail -20 $$log; echo "table-contest: FAIL, no contests from +test=$$run"; exit 1; }; \
+	  grep '^table_contest:' $$log; \
+	  if grep -q '^table_contest: FAIL' $$log; then echo "table-contest: FAIL, +test=$$run"; exit 1; fi; \
+	done
+endef
+
+table-contest: $(RTL_FILES) $(BENCH_FILES) sim/table_contest.sv
+	$(call table_contest,$(RTL_FILES),$(TABLE_CONTEST_DIR))
+
+table-contest-run:
+	$(call table_contest,$(RUN_RTL),$(RUN_DIR))
+
+# The bad input is the sequencer whose context 1 never wins table 1 for its second cell. It
+# only slows the workload, from 5,396 to 5,410 cycles, so every bench run passes.
+TABLE_CONTEST_BAD := tests/cases/second_grant_bad
+TABLE_CONTEST_BAD_DIR := $(TABLE_CONTEST_DIR)/bad_input
+
+table-contest-bad-input:
+	@echo "table-contest-bad-input: expecting the probe to fail"
+	@rm -rf $(TABLE_CONTEST_BAD_DIR)
+	@mkdir -p $(TABLE_CONTEST_DIR)
+	@if $(MAKE) --no-print-directory -s table-contest-run RUN_RTL="$(patsubst rtl/bq_sequencer.sv,$(TABLE_CONTEST_BAD)/bq_sequencer.sv,$(RTL_FILES))" \
+		RUN_DIR=$(TABLE_CONTEST_BAD_DIR) > $(TABLE_CONTEST_BAD_DIR).txt 2>&1; then \
+		cat $(TABLE_CONTEST_BAD_DIR).txt; echo "table-contest-bad-input: FAIL, the probe passed a bad input"; exit 1; \
+	elif ! grep -q '^table_contest: FAIL, [0-9]* cycles against the contest rules' $(TABLE_CONTEST_BAD_DIR).txt; then \
+		cat $(TABLE_CONTEST_BAD_DIR).txt; echo "table-contest-bad-input: FAIL, the probe failed, but not on the contests"; exit 1; \
+	else \
+		grep '^table_contest: FAIL' $(TABLE_CONTEST_BAD_DIR).txt; echo "table-contest-bad-input: the probe failed on the contests, as it must"; \
+	fi
 
 # Counter proof
 # POINTS_DROPPED and PARITY_DROPS stop at all ones, clear when a configuration takes effect
@@ -1194,6 +1275,7 @@ LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-
 LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
 	check-spares-patch-bad-input design-grades-bad-input views-grade-bad-input
+LEVEL_CHECKS += gate-duty-bad-input table-contest-bad-input
 
 signoff: signoff-level
 

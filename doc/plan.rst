@@ -239,7 +239,10 @@ sequencer arbitrates by these rules.
 * When several contexts want one table in the same cycle, the youngest query
   wins.
 * A context may request its next two cells in one cycle when they lie on
-  different tables.
+  different tables. The second cell contests only a table that no first cell
+  asks for, and only while the first cell of its context wins its own table
+  and no known cell holds that bank's slot. The youngest of these queries
+  wins, and its second cell is read only together with its first.
 * A newer open cell may start at most two beats before the last beat of the
   older open cell of its context.
 * The table word read in the previous cycle, taken straight from the macro
@@ -251,6 +254,13 @@ sequencer arbitrates by these rules.
 * The collector buffers two finished groups for the result buffer, and the
   sequencer releases a context only when it holds a credit for one of those
   places.
+
+The bars of the busy slot and of the late table word apply to a table after
+its contest, and a stop or a cancelled cell of the winner's context also
+leaves the table unread in that cycle. ``make table-contest`` (in ``make
+checks``) works out the winner of every table from the sequencer's requests by
+these rules, in each cycle of the workload, peak and review runs, and fails
+where the grants or the table reads differ.
 
 Throughput
 ~~~~~~~~~~
@@ -481,7 +491,9 @@ a context that may still read holds a candidate cell on that table, and a
 bank's gate while a cell at E1 or a stream is on that bank. A gate therefore
 also passes edges on which ``ce`` stays low, and the macro holds its read data
 on those. Assertions in binning and the sequencer check in every simulation
-that ``ce`` is never set while the gate is closed.
+that ``ce`` is never set while the gate is closed. ``make gate-duty`` (in
+``make checks``) holds each of the ten SRAM gates to these rules in the peak
+and workload runs, and fails on an edge outside them or an access without one.
 
 Clocks, resets and modes
 ------------------------

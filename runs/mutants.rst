@@ -51,3 +51,29 @@ lowest number, which the specification now states. It measures how long the
 probe holds its context, not its group's latency, so a change that released
 contexts independently of the second table read would blind it. Each context
 is probed with one pair of banks only.
+
+Survivors of release 1.5
+------------------------
+
+Sign-off's mutant run on the RTL of the 1.2 GHz grade left two survivors in
+control, both in logic that was made faster around the SRAMs. Their numbers
+are those of that run.
+
+.. code-block:: text
+
+   survivor 100 (control): rtl/bq_sequencer.sv:718: '|(second_on[bank] & ahead_of[ctx])' stuck at 1 in '~(|(second_on[bank] & ahead_of[ctx]))', in the logic of u_sequencer.second_top
+   survivor 109 (control): rtl/captiva_bq.sv:381: u_sequencer.bank_clock[2] stuck at 1 in 'mem_owner ? bin_bank_ce[bank] : seq_bank_clock[bank]', in the logic of bank_clock
+
+``make table-contest`` answers survivor 100, which never lets context 1 win
+table 1 for its second cell and slows the workload from 5,396 to 5,410
+cycles: it fails in 82 cycles of the workload run.
+
+``make gate-duty`` answers survivor 109, which opens bank 2's clock gate in
+every grouping cycle: it fails on 1,467 edges of bank 2 outside the gate's
+rule in the peak run.
+
+Both bad inputs (``tests/cases/second_grant_bad`` and
+``tests/cases/bank_gate_bad``) are copies of the RTL with the mutant written
+in, and the bench passes inside both probes' runs on them. The contest probe takes its requests
+from the sequencer, so it checks the contest and the bars but not the rules
+that form the requests, such as the hold on a newer cell.

@@ -60,7 +60,7 @@ The test command is `bash .ci/run`. It took 8.3 minutes (498 s, 7 steps passed) 
 
 `make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour on 15 cores: 57 minutes in the release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
 
-Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
+Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
 ## Tools
 
