@@ -703,7 +703,7 @@ module bq_gate_lane
 
   // widths as the lane has them
   localparam int DIFF_BITS = COORD_BITS + 1;
-  localparam int SQUARE_BITS = 2 * 13 + 1;
+  localparam int SQUARE_BITS = 2 * 13;
 
   bq_gate_clock u_clock (.clk(clk));
 
@@ -730,7 +730,8 @@ module bq_gate_lane
   point_t center;
   logic [2:0][DIFF_BITS-1:0] difference_twin;
   logic [INDEX_BITS-1:0] index_e3_twin;
-  logic [2:0][SQUARE_BITS-1:0] square_twin;
+  logic [2:0][SQUARE_BITS-1:0] square_sum_twin;
+  logic [2:0][SQUARE_BITS-1:1] square_carry_twin;
   logic in_range_twin;
   logic [INDEX_BITS-1:0] index_e4_twin;
   logic [INDEX_BITS-1:0] index_twin;
@@ -743,7 +744,10 @@ module bq_gate_lane
     difference_twin[1] <= DIFF_BITS'(point.point.y) - DIFF_BITS'(center.y);
     difference_twin[2] <= DIFF_BITS'(point.point.z) - DIFF_BITS'(center.z);
     index_e3_twin <= point.index;
-    square_twin <= u_gated.square;
+    for (int axis = 0; axis < 3; axis++) begin
+      square_sum_twin[axis] <= u_gated.square[axis][1][SQUARE_BITS-1:0];
+      square_carry_twin[axis] <= u_gated.square[axis][0][SQUARE_BITS-1:1];
+    end
     in_range_twin <= &u_gated.axis_in_range;
     index_e4_twin <= u_gated.index_e3;
     index_twin <= u_gated.index_e4;
@@ -757,7 +761,8 @@ module bq_gate_lane
     || (u_gated.difference_e3 == difference_twin && u_gated.index_e3 == index_e3_twin);
 
   assign e4_same = !u_gated.valid_e4
-    || (u_gated.square_e4 == square_twin
+    || (u_gated.square_sum_e4 == square_sum_twin
+      && u_gated.square_carry_e4 == square_carry_twin
       && u_gated.in_range_e4 == in_range_twin
       && u_gated.index_e4 == index_e4_twin);
 
