@@ -192,10 +192,14 @@ budgets assume:
 * no minimum delay outside, so hold is checked with 0 ns at every port.
 
 Every stream input goes straight into a flop and every stream output comes
-straight from one, except ``grp_ready``. It drives the load enable of the
-output skid buffer's 367 head flops through a buffer tree, which spends the
-0.327 ns left inside. The stream budgets leave the NPU the wire and one
-register stage on each side at most, and the ``grp_*`` bus is the tight one.
+straight from one, except on the group output. ``grp_valid`` comes straight
+from a flop, and each ``grp_data`` bit leaves through a two-input mux whose
+two data flops and select flop sit beside its pin. ``grp_ready`` reaches the
+46 select flops of the output head and its five handshake flops through a
+buffer tree and one gate, which spend the time left inside. No combinational path
+leads from ``grp_ready`` to an output. The stream budgets leave the NPU the
+wire and one register stage on each side at most, and the ``grp_*`` bus is
+the tight one.
 
 Timing at the top
 -----------------

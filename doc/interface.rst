@@ -481,8 +481,8 @@ requests meet on one address or resource.
    * - ``grp_ready`` low for any number of cycles, in any pattern
      - ``grp_valid`` and ``grp_data`` hold. Every group is sent exactly once,
        in order. While the output is blocked, admission goes on until exactly
-       68 accepted centroids wait to be sent: 2 groups in the output skid
-       buffer, 64 entries in the output queue, and 2 centroids in the input
+       68 accepted centroids wait to be sent: 2 groups in the output
+       head, 64 entries in the output queue, and 2 centroids in the input
        and waiting registers. A tile whose centroids fit in what is left still
        ends, and the next tile's points are then accepted.
    * - An apply while ``APPLY_BUSY`` is high, also during the automatic

@@ -51,7 +51,7 @@ leave as packed groups on the east edge.
      - two 64x256 SRAMs as 64 slots of 512 bits, output queue of 64 entries
      - 2k
    * - ``bq_output``
-     - two-entry skid buffer at the east edge
+     - two-entry output head at the east edge
      - 1.5k
    * - ``bq_apb_registers``, ``bq_config_sync``
      - APB register file, configuration and status crossings
@@ -364,11 +364,22 @@ is in order. A centroid equal to one still in the waiting register, or just
 dispatched, may miss and be computed again. Its group is the same, and only
 ``REPLAYS`` differs.
 
-``bq_output`` is a two-entry skid buffer. ``grp_ready`` drives the load enable
-of the head registers (``grp_valid`` and ``grp_data``, 367 flops) through a
-buffer tree, because it must act at the edge where it is sampled. The ready
-towards the result buffer is a register. No other logic sees ``grp_ready``
-combinationally.
+``bq_output`` holds two groups, the one offered on ``grp_*`` and one behind
+it, and behaves at its ports exactly as a two-entry skid buffer. Groups
+alternate between an even and an odd entry of 366 flops each. A group is
+written into its entry when it arrives, through a load enable on the free
+clock, so no entry's load depends on ``grp_ready``. Each ``grp_data`` bit is a
+mux of its two entry bits, driven by a read select that names the entry at the
+head. The read select is kept in 46 copies, one for each row of eight
+``grp_data`` pins in their order along the east edge (``PIN_ORDER`` in
+``bq_output``), so that every mux takes its select and both data bits straight
+from flops. ``grp_ready`` reaches the 46 select copies and the handshake flops
+(``grp_valid``, its copy ``head_valid``, ``spare_valid``, the ready towards the
+result buffer and the sent event), and nothing else. Each select copy takes
+``grp_ready`` at the select of one mux, between its next values with and
+without a group taken, which are computed from registers alone and kept as
+wires through synthesis. The ready towards the result buffer is a register,
+and no path leads from ``grp_ready`` to an output without passing a flop.
 
 Replay protocol models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +510,7 @@ The core clock is one eighth of the LPDDR5X rate that the tile DMA follows:
 0.937 ns at 8,533 MT/s, and 0.833 ns at 9,600 MT/s in the faster speed grade
 (see Speed grades). The table gives the slower grade's period. The clock
 enters at the north edge, through the gap between tables 2 and 3.
-Lanes, banks, tables and seven register groups have clock gates (see Clock
+Lanes, banks, tables and six register groups have clock gates (see Clock
 gating).
 
 Clock tree
@@ -824,12 +835,21 @@ Clock gating
 ~~~~~~~~~~~~
 
 A register costs its clock pin and its share of the leaf buffers in every
-cycle, whether it loads or not. Besides the lanes and the SRAMs, seven register
+cycle, whether it loads or not. Besides the lanes and the SRAMs, six register
 groups that idle for long stretches while the block groups therefore have a
 ``bq_clock_gate`` of their own. Binning and grouping take turns on a tile, so
 the binning pipeline stands still during grouping, and the configuration, the
-event counters, the output queue, the scoreboard's keys and the output's spare
-entry load only on rare events.
+event counters, the output queue and the scoreboard's keys load only on rare
+events.
+
+The output head's two entries load as rarely, but they stay on the free clock
+with a load enable. A gate sits a level into the tree and its registers hang
+two buffer levels below it, so a gated entry launched about 35 ps after the
+mean clock arrival at SS, which the ``grp_`` output budget cannot spare at
+0.833 ns (see Ports). The 732 entry flops cost about 1.3 uW each at peak at
+0.937 ns (the 1.3 census gave 13.04 mW for 9,361 clock pins and their tree),
+about 0.5 mW more than the gated spare entry of release 1.4 and 0.9 mW more
+than two gated entries.
 
 A gate's enable is the OR of every condition under which a register of its
 group can change, and of the core reset (``core_reset``, which the units
@@ -837,16 +857,13 @@ call ``reset``). The reset term is needed because the scan flops have
 no asynchronous reset, and a register behind a closed gate would keep its
 value through a core reset. A register whose own load condition is narrower
 than its gate's enable keeps that condition and holds on the gate's other
-edges. The output's spare entry keeps no condition of its own. It loads on
-every edge that its gate passes, including those in reset, where
-``spare_valid`` marks nothing. When you add a register to a gated group, add
-its load condition to the gate's enable, or the register misses the edges on
-which it should change. The lanes' gates and the SRAM wrappers' gates are older and
-carry no reset term, since the lane datapath registers have no reset and the
-macros need none.
+edges. When you add a register to a gated group, add its load condition to the
+gate's enable, or the register misses the edges on which it should change. The
+lanes' gates and the SRAM wrappers' gates are older and carry no reset term,
+since the lane datapath registers have no reset and the macros need none.
 
 ``make gate-proof`` (in ``make checks``) proves by k-induction that each of the
-seven gates is open in every core reset cycle and has exactly the enable of
+six gates is open in every core reset cycle and has exactly the enable of
 the table below, that every gate in the block takes ``scan_en`` as its test
 enable, and that each gated unit keeps the register state of a copy whose
 registers see every clock edge. Binning without its reset term fails the proof
@@ -918,13 +935,6 @@ and 5,396 in the sustained workload.
      - 39
      - 0.0%
      - 0.0%
-   * - ``u_output.u_clock_gate``
-     - ``spare_data``
-     - ``reset | in_fire``, with ``in_fire`` = ``in_valid & in_ready``
-     - takes data that ``spare_valid`` does not mark
-     - 366
-     - 5.6%
-     - 9.5%
    * - ``u_result.u_clock_gate``
      - ``queue``
      - ``reset | queue_push``
@@ -940,7 +950,7 @@ and 5,396 in the sustained workload.
      - 5.6%
      - 9.5%
 
-The seven gates hold 3,263 of the 9,302 flops. The configuration gate also
+The six gates hold 2,897 of the 9,350 flops. The configuration gate also
 opens for the status snapshot, which the core reloads about once every 63
 cycles. ``cfg`` therefore keeps its load condition behind it, because a gate of
 its own would save less at peak than the gate itself draws.
@@ -1052,7 +1062,10 @@ Ports
 -----
 
 Every stream input goes straight into a flop and every stream output comes
-straight from one, except ``grp_ready``, which drives the head load enable.
+straight from one, except on the group output. There each ``grp_data`` bit
+leaves through a two-input mux whose two data flops and select flop sit
+beside its pin, and ``grp_ready`` reaches the head's select copies and
+handshake flops through a buffer tree and one gate in front of each flop.
 Port delays are given relative to the mean clock arrival, and port registers
 must lie within 5% of the period (47 ps) of it. All ports are driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the constraints.
@@ -1097,16 +1110,30 @@ must lie within 5% of the period (47 ps) of it. All ports are driven by
      - 50% of the shift period
      - 5.0 ns
 
-The east bus is the tight one. Its 327 ps inside the block, less 28 ps
-uncertainty and about 30 ps setup of the head flops at SS, leaves about
-270 ps for the ``grp_ready`` tree and the enable mux in front of each head
-flop. The 5% derate takes about 13 ps of that. Fanning out to 367 flops takes
-three levels of fanout-8 buffers. To keep their wires short, the skid buffer
-sits in a column against the east edge, between the result buffers, and the
-``grp_*`` pins occupy the middle of that edge beside it, with ``grp_ready`` at
-its centre, so no head flop is more than about 50 um of wire from
-``grp_ready``. On the output side, the 327 ps cover the clock-to-output of a
-head flop and its wire to the pin.
+The east bus is the tight one. At the 1.2 GHz grade 833 - 610 - 28 leaves 195
+ps inside the block for each ``grp_`` output and for ``grp_ready``, and
+sign-off keeps 25 ps of it as margin, so each path has 170 ps, less the derate
+and skew of the clock paths, which the mean-arrival reference does not return
+(about 12 ps of derate alone). The output head is built so that neither
+direction carries the whole fan-out to 366 bits. ``grp_ready`` reaches 51
+flops (the 46 read select copies and five handshake flops) through a buffer
+tree and one AO22 in front of each flop, where the skid buffer of release 1.4
+fanned it out to 367 head flops. Each ``grp_data`` path is a select or data
+flop, the mux and the port buffer, and every flop on it is on the free clock,
+because a flop behind a clock gate launches about 35 ps after the mean
+arrival. The placement keeps every cell from a ``grp_`` output port back to
+its launching flops, every gate from ``grp_ready`` forward to the flops that
+it reaches, and the ``grp_*`` port buffers in a band 12 um wide along the east
+edge, between the halos of the result buffers, so each mux and its data flops
+sit within about 15 um of the pin. The band is a fence, so a cell that it does
+not hold is placed outside it: a port buffer left out sits about 15 um west of
+its pin. The band holds about 1.3 um2 a pin (479 um2 in all), which
+fills about 38% of it along the 106 um between the halos. The
+``grp_*`` pins occupy the middle of that edge, with ``grp_ready`` at its
+centre, and the farthest pins lie about 50 um from it. That wire lies on the
+input side where a select copy sits by its row of pins, and on the output side
+where it sits near ``grp_ready``, and the placer shares it between the two.
+At 0.937 ns the same paths keep 104 ps more.
 
 The pins stand where release 1.3 has them, so that the NPU's floorplan of the
 block does not change between releases. ``flow/pins.csv`` gives each pin's
@@ -1151,7 +1178,7 @@ die, for the present settings).
      - banks 1 (south) and 3 (north), pins facing west
    * - 114.8 to 159.8
      - result buffers in the south-east and north-east corners, pins facing
-       west, the collector between them, the output skid buffer along the
+       west, the collector between them, the output head in a band along the
        east edge
 
 The floorplan script finds each macro by its master and wrapper and places it

@@ -10,6 +10,76 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $place_threads
 
+# Keep the group output head in a band along the east edge, between the result buffers. The
+# placer otherwise draws its registers up to 45 um west, towards the result buffers' data pins,
+# and the port budget leaves no time for that wire. The band takes every cell from each grp_
+# output port back to the registers that launch it, and every gate from grp_ready forward to
+# the registers that it reaches. The band fences out every cell that it does not hold, so the
+# port buffers join it once they exist.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_x [expr {[$core xMax] - round($head_band_width * $dbu)}]
+set band_south [$core yMin]
+set band_north [$core yMax]
+set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $band_x} continue
+  if {[$box yMax] < $die_middle} {
+    set band_south [expr {max($band_south, [$box yMax] + $halo)}]
+  } else {
+    set band_north [expr {min($band_north, [$box yMin] - $halo)}]
+  }
+}
+
+set head_cells {}
+set nets [lmap bterm [$block getBTerms] {
+  if {![string match grp_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+  $bterm getNet
+}]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $head_cells [$inst getName]]} continue
+    dict set head_cells [$inst getName] $inst
+    if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+    }
+  }
+  set nets $next
+}
+
+set nets [list [[$block findBTerm grp_ready] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $head_cells [$inst getName]]} continue
+      if {[string match SDF* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]]} continue
+      dict set head_cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set nets $next
+}
+
+set head_region [odb::dbRegion_create $block output_head]
+odb::dbBox_create $head_region $band_x $band_south [$core xMax] $band_north
+dict for {name inst} $head_cells { $head_region addInst $inst }
+puts [format "place: %d output head cells in a band %.2f um wide from y %.2f to %.2f um" [dict size $head_cells] \
+  $head_band_width [expr {$band_south / double($dbu)}] [expr {$band_north / double($dbu)}]]
+
 # place once by wire length, to stitch the chains by location
 global_placement -skip_io -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -18,8 +88,6 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -skip_io -timing_driven -density $place_density
 
 # Move each SRAM's clock gate beside the macro's clock pin, so that the tree reaches the macro at the gate.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(($macro_halo + $pin_edge_keepout + 0.5) * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -40,6 +108,12 @@ estimate_parasitics -placement
 
 # Give every port a buffer of its own, so that no port meets logic directly.
 buffer_ports -inputs -outputs
+
+# move the grp_ port buffers into the band
+foreach bterm [$block getBTerms] {
+  if {![string match grp_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] { $head_region addInst [$iterm getInst] }
+}
 
 # repair slew, load and fanout, then legalise
 repair_design

@@ -104,6 +104,8 @@ set bump_footprint 20.0
 
 # placement
 set place_density 0.62
+# width of the band along the east edge that holds the group output head, in um; the plan derives it
+set head_band_width 12.0
 set scan_chains 8
 set lockup_latch DLLx1_ASAP7_75t_R
 set synchroniser_flops {*sync*stage* *stage1_q*}

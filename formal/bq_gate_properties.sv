@@ -768,69 +768,6 @@ module bq_gate_lane
 
 endmodule
 
-// Output skid buffer
-// The spare entry keeps no load condition of its own, so an open gate would
-// overwrite it. It is compared with a reference entry that loads on every
-// transfer on the free clock, wherever spare_valid marks it.
-module bq_gate_output
-  import bq_pkg::*;
-(
-  input  logic clk,
-  input  logic reset,
-  input  logic scan_en,
-  input  logic in_valid,
-  input  logic [OUTPUT_BITS-1:0] in_data,
-  input  logic grp_ready
-);
-
-  bq_gate_clock u_clock (.clk(clk));
-
-  bq_output u_gated (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .in_valid      (in_valid),
-    .in_data       (in_data),
-    .in_ready      (),
-    .grp_valid     (),
-    .grp_data      (),
-    .grp_ready     (grp_ready),
-    .ev_group_sent ()
-  );
-
-  // A shift clocks the entry on every edge, so only the functional mode is compared.
-  always_comb begin
-    functional_mode: assume (!scan_en);
-  end
-
-  logic [OUTPUT_BITS-1:0] spare_reference;
-
-  always_ff @(posedge clk) begin
-    if (u_gated.in_fire) begin
-      spare_reference <= in_data;
-    end
-  end
-
-  logic spare_same;
-
-  assign spare_same = !u_gated.spare_valid || u_gated.spare_data == spare_reference;
-
-  // start from an entry that matches
-  logic start = 1'b1;
-
-  always_ff @(posedge clk) begin
-    start <= 1'b0;
-  end
-
-  always_comb begin
-    if (start) begin
-      start_same: assume (spare_same);
-    end
-    spare_equal: assert (spare_same);
-  end
-
-endmodule
-
 // Gate wiring of the whole block
 // Every register group gate must pass the edges of a core reset and open on
 // exactly the enable that the gating table gives, so that an enable tied high
@@ -897,7 +834,6 @@ module bq_gate_wiring
       config_open: assert (u_block.u_config.u_config_clock_gate.u_icg.ENA);
       counter_open: assert (u_block.u_config.u_counter_clock_gate.u_icg.ENA);
       sequencer_open: assert (u_block.u_sequencer.u_config_clock_gate.u_icg.ENA);
-      output_open: assert (u_block.u_output.u_clock_gate.u_icg.ENA);
       result_open: assert (u_block.u_result.u_clock_gate.u_icg.ENA);
       scoreboard_open: assert (u_block.u_admission.u_scoreboard.u_clock_gate.u_icg.ENA);
     end
@@ -908,7 +844,6 @@ module bq_gate_wiring
   logic config_enable;
   logic counter_enable;
   logic sequencer_enable;
-  logic output_enable;
   logic result_enable;
   logic scoreboard_enable;
 
@@ -922,7 +857,6 @@ module bq_gate_wiring
     | u_block.u_config.ev_group_sent | u_block.u_config.ev_replay | u_block.u_config.ev_point_dropped
     | u_block.u_config.ev_parity_drop;
   assign sequencer_enable = core_reset | u_block.u_sequencer.cfg_updated;
-  assign output_enable = core_reset | (u_block.u_output.in_valid && u_block.u_output.in_ready);
   assign result_enable = core_reset | u_block.u_result.queue_push;
   assign scoreboard_enable = core_reset | u_block.u_admission.u_scoreboard.insert;
 
@@ -931,7 +865,6 @@ module bq_gate_wiring
     config_table: assert (u_block.u_config.u_config_clock_gate.u_icg.ENA == config_enable);
     counter_table: assert (u_block.u_config.u_counter_clock_gate.u_icg.ENA == counter_enable);
     sequencer_table: assert (u_block.u_sequencer.u_config_clock_gate.u_icg.ENA == sequencer_enable);
-    output_table: assert (u_block.u_output.u_clock_gate.u_icg.ENA == output_enable);
     result_table: assert (u_block.u_result.u_clock_gate.u_icg.ENA == result_enable);
     scoreboard_table: assert (u_block.u_admission.u_scoreboard.u_clock_gate.u_icg.ENA == scoreboard_enable);
   end
@@ -942,7 +875,6 @@ module bq_gate_wiring
     config_test: assert (u_block.u_config.u_config_clock_gate.u_icg.SE == scan_en);
     counter_test: assert (u_block.u_config.u_counter_clock_gate.u_icg.SE == scan_en);
     sequencer_test: assert (u_block.u_sequencer.u_config_clock_gate.u_icg.SE == scan_en);
-    output_test: assert (u_block.u_output.u_clock_gate.u_icg.SE == scan_en);
     result_test: assert (u_block.u_result.u_clock_gate.u_icg.SE == scan_en);
     scoreboard_test: assert (u_block.u_admission.u_scoreboard.u_clock_gate.u_icg.SE == scan_en);
     table0_test: assert (u_block.u_table0.u_clock_gate.u_icg.SE == scan_en);

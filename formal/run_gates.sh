@@ -14,13 +14,12 @@ macro_dir=$formal_dir/../sim/macros
 job=gates
 
 # A replacement file runs only the proofs that read it, besides the wiring.
-tasks="wiring binning config sequencer output result scoreboard lane"
+tasks="wiring binning config sequencer result scoreboard lane"
 if [ -n "$replacement" ]; then
   case $(basename "$replacement") in
     bq_binning.sv) tasks="wiring binning" ;;
     bq_config_sync.sv) tasks="wiring config" ;;
     bq_sequencer.sv) tasks="wiring sequencer" ;;
-    bq_output.sv) tasks="wiring output" ;;
     bq_result_buffer.sv) tasks="wiring result" ;;
     bq_scoreboard.sv) tasks="wiring scoreboard" ;;
     bq_lane.sv) tasks="wiring lane" ;;

@@ -47,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![llength $macros]} { error "speed_classes: the database holds no SRAM" }
 set group_gates {u_binning.u_clock_gate.u_icg u_config.u_config_clock_gate.u_icg u_config.u_counter_clock_gate.u_icg
-  u_sequencer.u_config_clock_gate.u_icg u_output.u_clock_gate.u_icg u_result.u_clock_gate.u_icg
+  u_sequencer.u_config_clock_gate.u_icg u_result.u_clock_gate.u_icg
   u_admission.u_scoreboard.u_clock_gate.u_icg}
 
 proc endpoint_class {end} {

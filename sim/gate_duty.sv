@@ -4,7 +4,7 @@
 
 module bq_gate_duty;
 
-  localparam int GATES = 7;
+  localparam int GATES = 6;
 
   captiva_bq_tb u_bench ();
 
@@ -15,16 +15,14 @@ module bq_gate_duty;
   assign gated[1] = u_bench.dut.u_config.u_counter_clock_gate.gated_clk;
   assign gated[2] = u_bench.dut.u_config.u_config_clock_gate.gated_clk;
   assign gated[3] = u_bench.dut.u_sequencer.u_config_clock_gate.gated_clk;
-  assign gated[4] = u_bench.dut.u_output.u_clock_gate.gated_clk;
-  assign gated[5] = u_bench.dut.u_result.u_clock_gate.gated_clk;
-  assign gated[6] = u_bench.dut.u_admission.u_scoreboard.u_clock_gate.gated_clk;
+  assign gated[4] = u_bench.dut.u_result.u_clock_gate.gated_clk;
+  assign gated[5] = u_bench.dut.u_admission.u_scoreboard.u_clock_gate.gated_clk;
 
   string names [GATES] = '{
     "u_binning.u_clock_gate",
     "u_config.u_counter_clock_gate",
     "u_config.u_config_clock_gate",
     "u_sequencer.u_config_clock_gate",
-    "u_output.u_clock_gate",
     "u_result.u_clock_gate",
     "u_admission.u_scoreboard.u_clock_gate"
   };
