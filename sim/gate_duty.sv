@@ -6,7 +6,7 @@ module bq_gate_duty;
 
   import bq_pkg::*;
 
-  localparam int GROUPS = 7;
+  localparam int GROUPS = 6;
   localparam int SRAMS = 10;
   localparam int GATES = GROUPS + SRAMS;
 
@@ -19,26 +19,24 @@ module bq_gate_duty;
   assign gated[1] = u_bench.dut.u_config.u_counter_clock_gate.gated_clk;
   assign gated[2] = u_bench.dut.u_config.u_config_clock_gate.gated_clk;
   assign gated[3] = u_bench.dut.u_sequencer.u_config_clock_gate.gated_clk;
-  assign gated[4] = u_bench.dut.u_output.u_clock_gate.gated_clk;
-  assign gated[5] = u_bench.dut.u_result.u_clock_gate.gated_clk;
-  assign gated[6] = u_bench.dut.u_admission.u_scoreboard.u_clock_gate.gated_clk;
-  assign gated[7] = u_bench.dut.u_table0.u_clock_gate.gated_clk;
-  assign gated[8] = u_bench.dut.u_table1.u_clock_gate.gated_clk;
-  assign gated[9] = u_bench.dut.u_table2.u_clock_gate.gated_clk;
-  assign gated[10] = u_bench.dut.u_table3.u_clock_gate.gated_clk;
-  assign gated[11] = u_bench.dut.u_bank0.u_clock_gate.gated_clk;
-  assign gated[12] = u_bench.dut.u_bank1.u_clock_gate.gated_clk;
-  assign gated[13] = u_bench.dut.u_bank2.u_clock_gate.gated_clk;
-  assign gated[14] = u_bench.dut.u_bank3.u_clock_gate.gated_clk;
-  assign gated[15] = u_bench.dut.u_result0.u_clock_gate.gated_clk;
-  assign gated[16] = u_bench.dut.u_result1.u_clock_gate.gated_clk;
+  assign gated[4] = u_bench.dut.u_result.u_clock_gate.gated_clk;
+  assign gated[5] = u_bench.dut.u_admission.u_scoreboard.u_clock_gate.gated_clk;
+  assign gated[6] = u_bench.dut.u_table0.u_clock_gate.gated_clk;
+  assign gated[7] = u_bench.dut.u_table1.u_clock_gate.gated_clk;
+  assign gated[8] = u_bench.dut.u_table2.u_clock_gate.gated_clk;
+  assign gated[9] = u_bench.dut.u_table3.u_clock_gate.gated_clk;
+  assign gated[10] = u_bench.dut.u_bank0.u_clock_gate.gated_clk;
+  assign gated[11] = u_bench.dut.u_bank1.u_clock_gate.gated_clk;
+  assign gated[12] = u_bench.dut.u_bank2.u_clock_gate.gated_clk;
+  assign gated[13] = u_bench.dut.u_bank3.u_clock_gate.gated_clk;
+  assign gated[14] = u_bench.dut.u_result0.u_clock_gate.gated_clk;
+  assign gated[15] = u_bench.dut.u_result1.u_clock_gate.gated_clk;
 
   string names [GATES] = '{
     "u_binning.u_clock_gate",
     "u_config.u_counter_clock_gate",
     "u_config.u_config_clock_gate",
     "u_sequencer.u_config_clock_gate",
-    "u_output.u_clock_gate",
     "u_result.u_clock_gate",
     "u_admission.u_scoreboard.u_clock_gate",
     "u_table0.u_clock_gate",
