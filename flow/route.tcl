@@ -50,6 +50,7 @@ set setup_slack [worst_slack_of max]
 set hold_slack [worst_slack_of min]
 trim_sram_leads $sram_leads {estimate_parasitics -global_routing} 0
 incr overflow [count_markers $reports/6_congestion_repair.rpt]
+write_guides $results/6_global_repaired.guide
 write_db $results/6_global.odb
 
 # Stop before the detailed route unless the global route is clean and timing nearly met.

@@ -30,7 +30,8 @@ switch -- $::env(CLASSES_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing {
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set guide [file join [file dirname $::env(CLASSES_ODB)] 6_global.guide]
+    # The guides after the route stage's repair match its database; the first ones do not.
+    set guide [file join [file dirname $::env(CLASSES_ODB)] 6_global_repaired.guide]
     if {![file exists $guide]} { error "speed_classes: no global route guide $guide" }
     read_guides $guide
     estimate_parasitics -global_routing
