@@ -519,3 +519,88 @@ and 7.9 ps in that run, and the rest is RVT cells that the leakage step left
 on the read paths. Class figures move by up to 20 ps between runs of
 different RTL, so a class is judged again on the integrated layout. SLVT
 fell from 6.4% to 5.2% of the cells (the sequencer from 1,756 to 1,335).
+
+RTL change 3: the output head
+-----------------------------
+
+In the trial ``grp_ready`` reached all 367 head flops through the ready tree
+and the load enable mux (+9.5 ps at global route, 15.5 ps short), and the
+outputs kept +20.4 ps. The change was taken only once a trial placement
+showed both directions at +25 ps or better after the clock tree, in the
+second of two attempts.
+
+* First attempt. Two entries of 366 flops, each loaded by the write side
+  behind a clock gate of its own, so that no entry load depends on
+  ``grp_ready``; each ``grp_data`` bit is a mux of its two entry bits under
+  one of 46 pairs of select copies (one pair for each 8 pins in pin order);
+  ``grp_ready`` reaches the 92 copies and four handshake flops; the head's
+  cells stay in a 12 um band along the east edge. After the clock tree the
+  outputs kept +16.7 ps and ``grp_ready`` +2.7 ps. The entry flops behind
+  their gates were the latest clock leaves (about 263 ps), and the copies'
+  clock arrived 37 ps before the port delay's reference register once the
+  derate was counted. A clock gate on the select copies, whose enable would
+  be the pop, missed at the gate's enable by 25 ps (the tree clocked it 93 ps
+  early, and it needs 67 ps of setup). The unchanged 1.4 head gave +27.3 and
+  +6.8 ps at the same stage.
+* Second attempt, taken. The entries run on the free clock and load through
+  a data-side enable that does not depend on ``grp_ready``, so they launch
+  near the mean. One select copy serves each 8 pins (46 copies, the
+  complement from the flop's inverted output), and each copy's next state is
+  one gate with ``grp_ready`` on it, from two terms that come from registers
+  alone. ``grp_ready`` reaches 51 flops. The band also takes the port
+  buffers, the ``grp_ready`` tree and the copies' gates, which the placer
+  had pushed up to 15 um west of the pins. After the clock tree the outputs
+  kept +41.3 ps and ``grp_ready`` +26.7 ps in one run, and +35.5 and
+  +10.8 ps in a run that differed only in its placement seed (the figures
+  move by about 6 to 16 ps between runs); at global route +6.9 and +7.0 ps,
+  and on the routed layout +20.1 and +21.1 ps.
+
+The entries' clock gate is gone, so six register groups keep gates, and the
+head's 784 flops (1.4: 736) run on the free clock. Its clock power is about
+1.3 uW a flop at peak at 0.937 ns (from the 1.3 power census), about 0.9 mW
+more than two gated entries would draw; the power runs below measure it. The
+port behaviour is as the interface specifies, and the bench, equivalence and
+the gate proofs pass.
+
+The integrated layout
+---------------------
+
+Each flow below ran from synthesis to the ECO at 0.833 ns in a build folder
+of its own (worst setup at SS and hold at FF, in ps, from the flow's own
+timing; the last row is the ECO on extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - lanes and SRAM logic, 1.4 head
+     - all three changes
+   * - after the clock tree
+     - +3.2, +9.5
+     - -1.4, +4.3
+   * - global route, after repair
+     - +3.7, +2.1
+     - +9.5, +15.0
+   * - detailed route
+     - +6.5, +8.3
+     - +16.1, +9.6
+   * - after the ECO
+     - +6.6, +8.2
+     - +14.9, +15.2
+
+On the layout with all three changes (commit 1e23bd2), the open timer on the
+ECO's own extraction finds 47 of 22,046 endpoints under +25 ps of setup at
+SS: the 46 select copies of the output head, from ``grp_ready``, at +13.6 to
++24 ps, and one sequencer endpoint. Every ``grp_`` output, every SRAM class
+and the lanes clear the margin. No endpoint is under +14 ps of hold at SS,
+and the flow's FF hold is +15.2 ps.
+
+The worst path, ``grp_ready`` to ``u_output.read_odd[5]``, takes 79 ps in four
+buffers from the port (the port buffer, one more and two that repair added,
+the last driving 28 loads) and 42 ps in the copy's ``AO22x1``. Its port delay
+counts from the register nearest the mean clock arrival,
+``u_output.even_entry[116]``, whose clock leaves the copy's branch at the
+third level of the tree. That uncommon part is derated late on the reference
+and early on the capture with no reconvergence credit, which costs 35 ps at
+SS. The hold of the same port tree at FF (+15.2 ps to ``spare_valid``, on
+another branch) bounds how much faster the shared buffers can get.
