@@ -707,7 +707,9 @@ behind a branch buffer of its own. The branches of the five macros in the
 north half of the die hang on one ``BUFx16f`` trunk and those of the south
 half on another. Each trunk taps the root's net where it passes nearest its
 group, so the register tree carries no SRAM load and no net takes all ten. A
-branch longer than 100 um gets a repeater halfway. Three steps set a lead: a
+branch longer than 75 um gets a repeater halfway: at 0.833 ns a ``BUFx4f`` on
+the 81 um branch of table 0 gave its gate a 75.6 ps clock slew at SS, over the
+75 ps limit, where the 100 um of earlier releases had put no repeater. Three steps set a lead: a
 ``BUFx2`` pad ahead of the gate adds about 30 ps, the branch buffer's size
 (``BUFx4f`` to ``BUFx16f``) moves it by a few ps, and a branch that is still
 late on the strongest size taps the root's net itself. The clock step sets

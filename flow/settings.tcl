@@ -152,7 +152,7 @@ set sram_branch_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_
   BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set sram_pad_buffer BUFx2_ASAP7_75t_L
 set sram_pad_delay 32.0
-set sram_repeat_distance 100.0
+set sram_repeat_distance 75.0
 set sram_lead_tolerance 5.0
 set apb_clock_delay_cell BUFx2_ASAP7_75t_R
 
