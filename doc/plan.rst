@@ -1194,7 +1194,10 @@ Rounded to whole 0.432 um columns and 2.16 um rows, the core is 157.68 x
 209.52 um, 1.293 times taller than wide (one more row would give 1.307).
 Cells and macros fill 52.2% of the core at synthesis and 55.5% once placed
 with taps and scan flops. Before the clock tree, the placed design has
-+25.8 ps of worst slack at SS and no negative slack.
++25.8 ps of worst slack at SS and no negative slack. The outline stays as it
+is from release 1.4 on, so later RTL fills more of it: the RTL of release 1.5
+fills 54.7% at synthesis and 58.6% once placed, and the floorplan check
+allows up to 56% at synthesis and 70% placed.
 
 The layout follows the data flow in five columns from west to east (x in the
 die, for the present settings).

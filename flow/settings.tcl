@@ -45,6 +45,9 @@ set core_margin 2.16
 set core_width 157.68
 set core_height 205.2
 set target_utilisation 52.0
+# The outline stays as it was sized, so later RTL may fill more of it; the floorplan check
+# allows the synthesis of release 1.5 (54.7%) and a little more.
+set start_utilisation_max 56.0
 
 # columns from west to east, from the core's west edge
 set west_bank_x 26.7

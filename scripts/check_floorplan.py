@@ -171,8 +171,11 @@ def check_utilisation(checker, settings, core, floorplan_components, components,
         area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan_components.values()
                    if c[0] in sizes and not c[0].startswith("TAPCELL"))
         start = 100 * area / core_area
-        checker.result("utilisation at synthesis", abs(start - target) <= 2.0,
-                       f"{start:.1f}% of the core, target {target:.0f}% within 2 points")
+        # The outline is frozen from release 1.4 on, so later RTL may fill it further, up to a ceiling.
+        ceiling = settings["start_utilisation_max"]
+        checker.result("utilisation at synthesis", target - 2.0 <= start <= ceiling,
+                       f"{start:.1f}% of the core, from {target - 2.0:.0f}% (the outline's {target:.0f}% less 2 points) "
+                       f"to {ceiling:.0f}%")
     # Decaps and fillers of a routed layout only fill what is left free.
     area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                if c[0] in sizes and not c[0].startswith(("DECAP", "FILLER")))
