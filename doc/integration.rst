@@ -280,6 +280,34 @@ own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
 base layers, so a later fix starts from the 1.4 layout.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is not released yet. Its layout is closed at 1.2 GHz and will be
+signed off at both speed grades; the figures below are those of the working
+layout and change with the release run. Ports, pins, modes, budgets in
+picoseconds, outline, grid and bump map are those of 1.4. What changes for
+you:
+
+* Two speed grades come from one layout. Take the views of your grade: the
+  1.067 GHz grade keeps 1.4's file names (``captiva_bq_SS.lib``,
+  ``captiva_bq_func.sdc``) and the 1.2 GHz grade's carry the grade
+  (``captiva_bq_1200_SS.lib``, ``captiva_bq_1200_func.sdc``). The two grades'
+  SDC differ only in the ``clk`` period and what follows from it (the core
+  reset and scan inputs at half the period, the bound on the crossings); the
+  ``shift`` files are equal.
+* The LEF abstract stays 1.3's file (``make lef-against-1.3``).
+* Each ``grp_data`` bit now leaves the block through a two-input mux beside
+  its pin, not straight from a flop, and ``grp_ready`` reaches 51 flops
+  through a buffer tree and one gate (Port budgets). The port behaviour is as
+  ``doc/interface.rst`` specifies.
+* On the working layout the ``clk`` latency at SS is 245.5 ps on the flow's
+  extraction (1.4: 233.4 ps at sign-off). Balance your tree to the release's
+  figures, which the release run will give by corner with those of
+  ``apb_pclk`` and the Liberty arcs that change most.
+* At 1.2 GHz the block draws more: 46.88 mW at peak on an earlier working
+  layout, against 41.73 mW at 1.067 GHz on the same layout (1.4: 40.07 mW).
+
 Changes in release 1.4
 ----------------------
 

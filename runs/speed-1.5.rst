@@ -604,3 +604,69 @@ third level of the tree. That uncommon part is derated late on the reference
 and early on the capture with no reconvergence credit, which costs 35 ps at
 SS. The hold of the same port tree at FF (+15.2 ps to ``spare_valid``, on
 another branch) bounds how much faster the shared buffers can get.
+
+Sign-off on the integrated layout
+---------------------------------
+
+``signoff run`` with ``--only slack,clocks,power,ir,electrical`` on the
+layout of commit 1e23bd2 (a working build, not a record run) gave for
+``captiva_bq_1200``: setup +17.3 ps at SS, hold +13.5 ps at FF and +22.0 ps
+at SS, peak power 46.88 mW at 1.2 GHz (31.69 mW of it in the SRAMs, clock
+network 4.12 mW, leakage 0.489 mW), 1.73% static drop at peak against 2.4%,
+and every clocks, electrical and power item passed. For ``captiva_bq``
+(``--only slack,power``): setup +114.3 ps, hold +13.5 ps at FF, peak power
+41.73 mW and the clock network 3.67 mW at 0.937 ns, within the 44.1 and
+4.02 mW targets. Both grades' hold miss is the same ``grp_ready`` path at FF,
+0.5 ps under the +14 ps target. The clock report on the same layout and
+sign-off's parasitics found the ``clk`` mean insertion at 254.2 ps with an
+18.5 ps spread and every SRAM lead within +6.5 and -4.9 ps of its target,
+but the table 0 gate's clock pin at 75.6 ps of slew at SS, over the 75 ps
+limit: a ``BUFx4f`` branch buffer drove an 81 um branch, which the 100 um
+rule for a repeater had left alone.
+
+Attempts on the grp_ready paths
+-------------------------------
+
+Each attempt below ran the flow to the ECO in a build folder of its own, on
+the layout of commit 1e23bd2 with one change. Figures are the flow's worst
+setup at SS and hold at FF after the ECO, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - setup
+     - hold at FF
+     - result
+   * - the layout as it stands (sign-off: +17.3 and +13.5)
+     - +14.9
+     - +15.2
+     - ``grp_ready`` to the select copies binds setup, ``grp_ready`` to
+       ``spare_valid`` binds hold
+   * - the clock step takes out the four buffers that repair strung from the
+       ``grp_ready`` port buffer to the copies and drives all 46 copies from
+       one ``BUFx16f``
+     - +20.2
+     - +2.4
+     - the handshake flops, left on the port buffer, lose 13 ps of hold that
+       repair did not restore; setup then binds on the outputs
+   * - as above, with the handshake gates behind a buffer of their own
+     - +15.6
+     - +12.8
+     - the copies' gates take ``grp_ready`` in both polarities, and the
+       inverted half stayed on a rebuffered branch
+   * - the ECO with a 17 ps hold margin, its hold repair allowed to spend setup
+       down to the block's worst
+     - +11.9
+     - +15.3
+     - hold did not move and setup fell
+
+None of them is kept. With the 1.4 head (lanes and SRAM logic changed) the
+same paths reached +6.6 ps of setup after the ECO, and the first two-entry
+head +2.7 ps after the clock tree. ``grp_ready`` keeps a window of about
+30 ps between its setup at SS and its hold at FF. The reference register of
+its port delay shares only the first three levels of the tree with the copies
+and the handshake flops, and that uncommon part is derated with no
+reconvergence credit (35 ps at SS), so neither target can be bought from the
+other. The +25 ps setup target at 0.833 ns and the +14 ps hold target at FF
+are listed as missed.

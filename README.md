@@ -1,6 +1,6 @@
 # Captiva-BQ
 
-Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block clocked at 1.067 GHz (0.937 ns), with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
+Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block clocked at 1.067 GHz (0.937 ns), with a 1.2 GHz speed grade (0.833 ns) on the way in release 1.5, with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
 
 <img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.4">
 
@@ -8,7 +8,9 @@ The picture shows the routed layout of release 1.4 (`make readme-picture` on the
 
 ## Status
 
-**Signed off and released as 1.4** (commit 914d861). On a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks**, with `record` judged and none open, every own check passed, and both commands exited 0 (`runs/release-1.4.rst`). `signoff/pending` is empty. Release 1.4 is a new set of masks: the 1.3 counter change is in the RTL, seven register groups that idle at peak have clock gates of their own, cells with slack to spare move to slower flavours after each setup repair, and the scan chains follow the clock tree. Peak power falls from 44.36 to 40.07 mW and the clock network from 4.09 to 3.08 mW, so both power targets are met for the first time (`runs/power-1.4.rst`). The `clk` latency at SS moves 12.1 ps from 1.3's, 2.1 ps more than the release aimed at (below).
+**Released as 1.4** (commit 914d861), signed off at 1.067 GHz: on a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks**, with `record` judged and none open, and both commands exited 0 (`runs/release-1.4.rst`). The table below is release 1.4's.
+
+**Release 1.5 is in progress on main and is not signed off.** It adds a 1.2 GHz speed grade (0.833 ns) on new base layers in 1.4's outline, pins, grid and bump map, with the one layout signed off at both grades (`signoff/captiva_bq.toml` at 0.937 ns, `signoff/captiva_bq_1200.toml` at 0.833 ns). The RTL, constraints, flow and hand-off for it have landed (Release 1.5, below), but no record or release run has been made, so `runs/signoff.csv` still holds 1.4's figures and `make signoff` on main fails `record` until the 1.5 record run writes both configurations' rows. Two targets of 1.5 are listed in `signoff/pending` as missed after three attempts: setup of +25 ps at 0.833 ns and hold of +14 ps at FF, both in the output head.
 
 ## Targets and measured results
 
@@ -55,7 +57,8 @@ The test command is `bash .ci/run`. It took 8.3 minutes (498 s, 7 steps passed) 
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
 - `make ci-flow`: synthesis, floorplan, grid, scan, placement with the spare cells, and the floorplan and scan check with its two bad cases
 - `make equivalence-placed`: the placed netlist proved equal to the RTL
-- `signoff run signoff/captiva_bq.toml --early` on the placed DEF
+- `make design-grades design-grades-bad-input`: the 1.2 GHz grade's design file against `design.json`
+- `signoff run signoff/captiva_bq.toml --early` and `signoff run signoff/captiva_bq_1200.toml --early` on the placed DEF
 - `make check-floorplan` on the placement's chain order
 
 `make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour on 15 cores: 57 minutes in the release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
@@ -74,6 +77,26 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/integration.rst`: the guide for placing the block in the NPU
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release 1.5 (in progress)
+
+Release 1.5 closes the block at 1.2 GHz as well (`runs/speed-1.5.rst`, `doc/plan.rst` Speed grades, `doc/design_review.rst` rows G1 to G4):
+
+- Both grades read the same SDC files. `constraints/captiva_bq_grades.sdc` holds each grade's period, `SPEED_GRADE` picks it, and the flow closes at 0.833 ns. The 1.2 GHz configuration reads its locked limits and `designs/captiva_bq_1200.json`, which `scripts/grade_design.py` writes from `design.json` (`make design-grades` holds it to that).
+- A trial of the 1.4 RTL at 0.833 ns through global route gave each path class's shortfall against +25 ps, and the 1.4 layout's Fmax at SS is 903.4 ps (1.107 GHz).
+- Three RTL changes answer the trial's paths: the lanes keep their squares in carry-save form at E4 and finish them at E5 (G3); the logic around the SRAMs is faster inside its stages, with one-hot arbitration, SRAM gate enables formed from registers and bank write data built per bank, and the SRAM leads derived again (G1); the group output head holds two entries on the free clock and launches each output from a mux beside its pin under one of 46 select copies, so `grp_ready` reaches 51 flops (G2). Six register groups keep clock gates; the output's went with the old head.
+- Repair may use SLVT; the leakage step runs against the 0.833 ns constraints.
+- `make handoff` writes and checks the Liberty and SDC of both grades (`captiva_bq_1200_SS.lib`, `captiva_bq_1200_func.sdc` beside 1.4's names); on the working layout both grades pass 101 items within 0.63 ps.
+- `make gate-duty` now holds every SRAM gate to its rule and `make table-contest` checks every table contest, the checks that answer the two surviving mutants of the SRAM-side change (`runs/mutants.rst`).
+- CI runs the early check of both configurations and the grade design file check.
+
+Measured on the working layout of commit 2825942 (`signoff run --only slack` for `captiva_bq_1200`, the flow's own reports and the clock report on the flow's extraction, not a record run): setup +5.6 ps at SS at 0.833 ns on `grp_ready`, hold +13.2 ps at FF, `clk` mean insertion 245.5 ps with an 18.0 ps spread, worst clock pin slew 54.8 ps, SRAM leads within -7.7 to +2.1 ps of their targets. On the layout of commit 1e23bd2, which differs only in three SRAM clock branch repeaters, sign-off gave setup +17.3 ps and hold +13.5 ps at 0.833 ns, peak power 46.88 mW at 1.2 GHz with 1.73% static drop at peak, and at 0.937 ns peak power 41.73 mW and the clock network 3.67 mW, within 1.4's targets of 44.1 and 4.02 mW.
+
+Open at this point, listed plainly:
+
+- No record or release run of 1.5; the exact rebuild, the spare pool, the power census, the closure record and the README table of 1.5 come with them.
+- Setup at 0.833 ns misses +25 ps on `grp_ready` into the output head, and the figure moves between layouts (+5.6 to +17.3 ps): the port delay's reference register shares only the tree's first levels with the select copies, and that part is derated with no reconvergence credit. Hold at FF misses +14 ps by under 1 ps in the head. Both stand in `signoff/pending` with their attempts.
+- The old output head's clock gate is gone, so the head's 784 flops run on the free clock.
 
 ## Release 1.4
 
