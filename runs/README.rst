@@ -406,6 +406,42 @@ is the router's design area less the macros.
      - \-
      - 0
      - 8,037
+   * - 1.5 trial, 1.4 RTL at 0.833 ns, SLVT allowed
+     - c6d284b
+     - detailed route, no ECO
+     - +5.5 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 0
+     - 8,394
+   * - 1.5, lanes and SRAM logic, 1.4 head
+     - 01f727a
+     - ECO
+     - +6.6 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 9,127
+   * - 1.5, all three RTL changes, ``signoff --only slack,clocks,power,ir,electrical``
+     - 1e23bd2
+     - ECO, sign-off subset
+     - +17.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,358 (flow)
+   * - 1.5, SRAM branch repeaters from 75 um, ``signoff --only slack``
+     - 2825942
+     - ECO, sign-off subset
+     - +5.6
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 9,350 (flow)
 
 RTL freeze
 ----------
@@ -416,6 +452,10 @@ could run past the radius's 13 bits, which made the equivalence check treat
 the RTL's unknown values as free, and commit d678946 widened the radius before
 the index. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded here with it.
+
+Release 1.5 changes the lanes, the logic around the SRAMs and the output head
+for the 1.2 GHz grade, each with the path of the 0.833 ns trial that asked for
+it (`speed-1.5.rst`).
 
 Release 1.3 changes the RTL once more, for review row I1 (found by reading the
 interface specification): ``POINTS_DROPPED`` and ``PARITY_DROPS`` clear when a
@@ -465,3 +505,7 @@ Records
 - `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
   peak and in the sustained workload, the levers of release 1.4 sized from the
   first and each lever's attempts
+- `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
+  three RTL changes of release 1.5 with their reasons and figures, the SRAM
+  leads derived again, the integrated layouts and the attempts on the
+  ``grp_ready`` paths

@@ -670,3 +670,13 @@ and the handshake flops, and that uncommon part is derated with no
 reconvergence credit (35 ps at SS), so neither target can be bought from the
 other. The +25 ps setup target at 0.833 ns and the +14 ps hold target at FF
 are listed as missed.
+
+On the layout of commit 2825942, with the SRAM branch repeaters from 75 um,
+``signoff run signoff/captiva_bq_1200.toml --only slack`` gave +5.6 ps of
+setup at SS (``grp_ready`` to the select copies again) and +13.2 ps of hold at
+FF, now on scan inputs between entry flops of the output head. The branch
+change moved the tree, and with it the ``grp_ready`` paths by 12 ps, which
+shows how little of their figure the flow controls. The clock report on the
+flow's extraction found the worst clock pin slew at 54.8 ps, the ``clk`` mean
+insertion at 245.5 ps with an 18.0 ps spread and the SRAM leads within -7.7
+and +2.1 ps of their targets.
