@@ -51,7 +51,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 8.3 minutes (498 s, 7 steps passed) on a clean clone of commit f9a1b9d with an empty HOME, on this project's 15-core build machine. It runs:
+The test command is `bash .ci/run`. It took 14.7 minutes (881 s, 9 steps passed) on a clean clone of commit de7dff5 with an empty HOME, on this project's 15-core build machine (8.3 minutes with 7 steps on commit f9a1b9d, before the second configuration's early check). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
@@ -86,7 +86,7 @@ Release 1.5 closes the block at 1.2 GHz as well (`runs/speed-1.5.rst`, `doc/plan
 - A trial of the 1.4 RTL at 0.833 ns through global route gave each path class's shortfall against +25 ps, and the 1.4 layout's Fmax at SS is 903.4 ps (1.107 GHz).
 - Three RTL changes answer the trial's paths: the lanes keep their squares in carry-save form at E4 and finish them at E5 (G3); the logic around the SRAMs is faster inside its stages, with one-hot arbitration, SRAM gate enables formed from registers and bank write data built per bank, and the SRAM leads derived again (G1); the group output head holds two entries on the free clock and launches each output from a mux beside its pin under one of 46 select copies, so `grp_ready` reaches 51 flops (G2). Six register groups keep clock gates; the output's went with the old head.
 - Repair may use SLVT; the leakage step runs against the 0.833 ns constraints.
-- `make handoff` writes and checks the Liberty and SDC of both grades (`captiva_bq_1200_SS.lib`, `captiva_bq_1200_func.sdc` beside 1.4's names); on the working layout both grades pass 101 items within 0.63 ps.
+- `make handoff` writes and checks the Liberty and SDC of both grades (`captiva_bq_1200_SS.lib`, `captiva_bq_1200_func.sdc` beside 1.4's names); on the working layout both grades pass 101 items within 0.63 ps. Its LEF abstract is 1.3's file, with the same digest as `runs/lef-1.3.sha256`.
 - `make gate-duty` now holds every SRAM gate to its rule and `make table-contest` checks every table contest, the checks that answer the two surviving mutants of the SRAM-side change (`runs/mutants.rst`).
 - CI runs the early check of both configurations and the grade design file check.
 
