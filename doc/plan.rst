@@ -740,7 +740,11 @@ SS, in both modes, after uncertainty. The flow repairs beyond that because
 each later stage sees more wire. Setup repair aims at 30 ps after the clock
 tree (placement parasitics), at 27 ps on the global routes and at 25.5 ps in
 the ECO stage on extracted parasitics. Hold repair aims at 16, 15 and 15.5 ps
-at the same stages. After the setup repair of the clock step, the slack beyond
+at the same stages. The ECO's hold repair can leave a few endpoints under its
+margin: a scan input between two flops of one clock leaf, whose setup in the
+shift mode has nanoseconds to spare, then gets a ``BUFx2`` of its own. On the
+1.5 layout that was the output head's entry flops, at +13.4 ps of hold at FF.
+After the setup repair of the clock step, the slack beyond
 its 30 ps margin goes back as power, so that the higher margins cost no more
 area and power than they need. The ECO extraction agreed with sign-off within 0.1 ps on
 hold in release 1.0, and read setup a little worse, because its wires are

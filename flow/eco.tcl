@@ -126,6 +126,19 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [leads
     if {[worst_slack_of max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
     recover_leakage 7_eco $eco_leakage_margin $eco_hold_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+    # Put a buffer ahead of each scan input that hold repair leaves under the margin (RSZ-0064).
+    # A scan input's setup in the shift mode has nanoseconds to spare, so the buffer costs nothing.
+    set leftover_buffer BUFx2_ASAP7_75t_R
+    set leftovers {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SI"} { lappend leftovers [get_full_name $pin] }
+    }
+    foreach pin [lsort -unique $leftovers] {
+      insert_buffer -buffer_cell $leftover_buffer -load_pins [get_pins $pin] -buffer_name eco_hold_buffer -net_name eco_hold
+    }
+    puts "eco: [llength [lsort -unique $leftovers]] scan inputs under the hold margin get a buffer each"
     set nets
   }
   incr edited
