@@ -442,6 +442,15 @@ is the router's design area less the macros.
      - 0
      - 0
      - 9,350 (flow)
+   * - 1.5, scan inputs under the hold margin buffered in the ECO, ``signoff --only slack``
+     - 7c0c29a
+     - ECO, sign-off subset
+     - +6.5
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 9,350 (flow)
 
 RTL freeze
 ----------

@@ -668,8 +668,8 @@ head +2.7 ps after the clock tree. ``grp_ready`` keeps a window of about
 its port delay shares only the first three levels of the tree with the copies
 and the handshake flops, and that uncommon part is derated with no
 reconvergence credit (35 ps at SS), so neither target can be bought from the
-other. The +25 ps setup target at 0.833 ns and the +14 ps hold target at FF
-are listed as missed.
+other. The +25 ps setup target at 0.833 ns is listed as missed. The hold
+target at FF was met later on other paths (below).
 
 On the layout of commit 2825942, with the SRAM branch repeaters from 75 um,
 ``signoff run signoff/captiva_bq_1200.toml --only slack`` gave +5.6 ps of
@@ -680,3 +680,12 @@ shows how little of their figure the flow controls. The clock report on the
 flow's extraction found the worst clock pin slew at 54.8 ps, the ``clk`` mean
 insertion at 245.5 ps with an 18.0 ps spread and the SRAM leads within -7.7
 and +2.1 ps of their targets.
+
+The ECO's hold repair had left those four scan inputs under its margin
+(RSZ-0064), each fed straight from a flop of the same clock leaf. The ECO now
+puts a ``BUFx2`` ahead of every scan input that repair leaves under the
+margin (commit 7c0c29a). On the result, sign-off's slack check at 0.833 ns
+gave +14.5 ps of hold at FF, which meets the +14 ps target, and +6.5 ps of
+setup on ``grp_ready``. A decap keep-out over the output head's band, tried
+first so that hold buffers could stand inside it, changed nothing (+13.4 ps in
+the flow) and is not kept.

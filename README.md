@@ -10,7 +10,7 @@ The picture shows the routed layout of release 1.4 (`make readme-picture` on the
 
 **Released as 1.4** (commit 914d861), signed off at 1.067 GHz: on a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks**, with `record` judged and none open, and both commands exited 0 (`runs/release-1.4.rst`). The table below is release 1.4's.
 
-**Release 1.5 is in progress on main and is not signed off.** It adds a 1.2 GHz speed grade (0.833 ns) on new base layers in 1.4's outline, pins, grid and bump map, with the one layout signed off at both grades (`signoff/captiva_bq.toml` at 0.937 ns, `signoff/captiva_bq_1200.toml` at 0.833 ns). The RTL, constraints, flow and hand-off for it have landed (Release 1.5, below), but no record or release run has been made, so `runs/signoff.csv` still holds 1.4's figures and `make signoff` on main fails `record` until the 1.5 record run writes both configurations' rows. Two targets of 1.5 are listed in `signoff/pending` as missed after three attempts: setup of +25 ps at 0.833 ns and hold of +14 ps at FF, both in the output head.
+**Release 1.5 is in progress on main and is not signed off.** It adds a 1.2 GHz speed grade (0.833 ns) on new base layers in 1.4's outline, pins, grid and bump map, with the one layout signed off at both grades (`signoff/captiva_bq.toml` at 0.937 ns, `signoff/captiva_bq_1200.toml` at 0.833 ns). The RTL, constraints, flow and hand-off for it have landed (Release 1.5, below), but no record or release run has been made, so `runs/signoff.csv` still holds 1.4's figures and `make signoff` on main fails `record` until the 1.5 record run writes both configurations' rows. One target of 1.5 is listed in `signoff/pending` as missed after three attempts: setup of +25 ps at 0.833 ns, on `grp_ready` into the output head.
 
 ## Targets and measured results
 
@@ -90,12 +90,12 @@ Release 1.5 closes the block at 1.2 GHz as well (`runs/speed-1.5.rst`, `doc/plan
 - `make gate-duty` now holds every SRAM gate to its rule and `make table-contest` checks every table contest, the checks that answer the two surviving mutants of the SRAM-side change (`runs/mutants.rst`).
 - CI runs the early check of both configurations and the grade design file check.
 
-Measured on the working layout of commit 2825942 (`signoff run --only slack` for `captiva_bq_1200`, the flow's own reports and the clock report on the flow's extraction, not a record run): setup +5.6 ps at SS at 0.833 ns on `grp_ready`, hold +13.2 ps at FF, `clk` mean insertion 245.5 ps with an 18.0 ps spread, worst clock pin slew 54.8 ps, SRAM leads within -7.7 to +2.1 ps of their targets. On the layout of commit 1e23bd2, which differs only in three SRAM clock branch repeaters, sign-off gave setup +17.3 ps and hold +13.5 ps at 0.833 ns, peak power 46.88 mW at 1.2 GHz with 1.73% static drop at peak, and at 0.937 ns peak power 41.73 mW and the clock network 3.67 mW, within 1.4's targets of 44.1 and 4.02 mW.
+Measured on the working layout of commit 7c0c29a (`signoff run --only slack` for `captiva_bq_1200`, not a record run): setup +6.5 ps at SS at 0.833 ns on `grp_ready`, hold +14.5 ps at FF. On the same layout before the ECO's four scan-input buffers (commit 2825942), the clock report on the flow's extraction gave the `clk` mean insertion at 245.5 ps with an 18.0 ps spread, the worst clock pin slew at 54.8 ps and the SRAM leads within -7.7 to +2.1 ps of their targets. On the layout of commit 1e23bd2, which differs only in three SRAM clock branch repeaters, sign-off gave setup +17.3 ps and hold +13.5 ps at 0.833 ns, peak power 46.88 mW at 1.2 GHz with 1.73% static drop at peak, and at 0.937 ns peak power 41.73 mW and the clock network 3.67 mW, within 1.4's targets of 44.1 and 4.02 mW.
 
 Open at this point, listed plainly:
 
 - No record or release run of 1.5; the exact rebuild, the spare pool, the power census, the closure record and the README table of 1.5 come with them.
-- Setup at 0.833 ns misses +25 ps on `grp_ready` into the output head, and the figure moves between layouts (+5.6 to +17.3 ps): the port delay's reference register shares only the tree's first levels with the select copies, and that part is derated with no reconvergence credit. Hold at FF misses +14 ps by under 1 ps in the head. Both stand in `signoff/pending` with their attempts.
+- Setup at 0.833 ns misses +25 ps on `grp_ready` into the output head, and the figure moves between layouts (+5.6 to +17.3 ps): the port delay's reference register shares only the tree's first levels with the select copies, and that part is derated with no reconvergence credit. It stands in `signoff/pending` with its attempts. Hold at FF reached +14.5 ps only on the last layout, with 0.5 ps to spare.
 - The old output head's clock gate is gone, so the head's 784 flops run on the free clock.
 
 ## Release 1.4
