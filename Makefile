@@ -314,12 +314,17 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 
 # Small picture of the routed layout for the README, committed, with the register groups'
 # clock gates of release 1.4 marked
-PICTURE_MARK := (u_binning|u_config|u_sequencer|u_output|u_result|u_admission\.u_scoreboard)\.u_[a-z_]*clock_gate\.u_icg
-PICTURE_MARK_LABEL := group clock gate
+# The README's picture marks the output head's registers (two entries, select copies) and the
+# SLVT cells.
+PICTURE_MARK := u_output\.(odd_entry|even_entry|read_odd|read_taken|read_kept)\[.*
+PICTURE_MARK_LABEL := output head register
+PICTURE_MASTER_MARK := .*_SL
+PICTURE_MASTER_MARK_LABEL := SLVT cell
 
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--mark '$(PICTURE_MARK)' --mark-label '$(PICTURE_MARK_LABEL)' \
+		--mark-master '$(PICTURE_MASTER_MARK)' --mark-master-label '$(PICTURE_MASTER_MARK_LABEL)' \
 		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/captiva_bq_routed.png
 

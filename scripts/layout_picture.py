@@ -19,6 +19,7 @@ PALETTE = ["#4e79a7", "#f28e2b", "#59a14f", "#e15759", "#b07aa1", "#edc948", "#7
 GREY = "#c8c8c8"
 CLOCK_COLOUR = "#000000"
 MARK_COLOUR = "#ff2020"
+MASTER_MARK_COLOUR = "#1f3fbf"
 
 
 def say(text):
@@ -39,6 +40,8 @@ def parse_arguments(argv):
     parser.add_argument("--width-px", type=int, default=600)
     parser.add_argument("--mark", help="regular expression of instance names to mark with a dot, such as new clock gates")
     parser.add_argument("--mark-label", default="marked cell", help="legend text of the marked instances")
+    parser.add_argument("--mark-master", help="regular expression of cell masters to mark with a small dot, such as a Vt flavour")
+    parser.add_argument("--mark-master-label", default="marked master", help="legend text of the marked masters")
     arguments = parser.parse_args(argv)
     for path in [arguments.def_path] + arguments.lef:
         if not os.path.isfile(path) or not os.access(path, os.R_OK):
@@ -404,6 +407,25 @@ def draw(arguments):
         painter.drawRect(pya.QRectF(middle.x - marker / 2, middle.y - marker / 2, marker, marker))
     say(f"{len(groups)} spare groups marked")
 
+    # Mark the instances of the masters that the master pattern names, under the instance marks
+    flavoured = set()
+    if arguments.mark_master:
+        try:
+            master_pattern = re.compile(arguments.mark_master)
+        except re.error as error:
+            fail(f"cannot read the pattern {arguments.mark_master}: {error}")
+        flavoured = {name for name, component in components.items() if master_pattern.fullmatch(component[0])}
+        if not flavoured:
+            fail(f"no instance has a master that matches {arguments.mark_master}")
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+        painter.setBrush(pya.QBrush(pya.QColor(MASTER_MARK_COLOUR)))
+        speck = max(1.5, font_px * 0.2)
+        for name in sorted(flavoured):
+            box = place(components[name], macros, dbu)
+            middle = at((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            painter.drawEllipse(pya.QRectF(middle.x - speck / 2, middle.y - speck / 2, speck, speck))
+        say(f"{len(flavoured)} instances marked as {arguments.mark_master_label}")
+
     # Mark the instances that the pattern names
     used = set()
     if arguments.mark:
@@ -439,6 +461,8 @@ def draw(arguments):
     entries += [("buffers, clock cells", "grey"), ("clock tree", "clock"), ("SRAM macro", "macro"), ("signal pins", "pin")]
     if groups:
         entries.append(("spare group", "spare"))
+    if flavoured:
+        entries.append((arguments.mark_master_label, "flavour"))
     if used:
         entries.append((arguments.mark_label, "used"))
     for label, kind in entries:
@@ -458,6 +482,11 @@ def draw(arguments):
             painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
             painter.drawEllipse(pya.QRectF(swatch.center().x - font_px * 0.175, y - font_px * 0.175,
                                            font_px * 0.35, font_px * 0.35))
+        elif kind == "flavour":
+            painter.setPen(pya.QPen(pya.Qt.NoPen))
+            painter.setBrush(pya.QBrush(pya.QColor(MASTER_MARK_COLOUR)))
+            painter.drawEllipse(pya.QRectF(swatch.center().x - font_px * 0.12, y - font_px * 0.12,
+                                           font_px * 0.24, font_px * 0.24))
         elif kind == "clock":
             painter.setPen(pen(CLOCK_COLOUR, 1.1))
             painter.drawLine(pya.QLineF(swatch.left, y, swatch.right, y))
