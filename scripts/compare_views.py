@@ -113,6 +113,8 @@ def main():
     parser.add_argument("--changed", required=True, help="hand-off folder of the change")
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--changed-models", help="file name stem of the change's timing models, when it is not the top's,"
+                        " such as the models of another speed grade")
     parser.add_argument("--note-above", type=float, default=1.0, help="list pins whose values move by more than this")
     args = parser.parse_args()
 
@@ -141,7 +143,7 @@ def main():
     # the base's, since the writer picks the last index of a table from the layout's own slews
     for corner in args.corners:
         base_model = liberty_arcs(read(Path(args.base) / f"{args.top}_{corner}.lib"))
-        changed_model = liberty_arcs(read(Path(args.changed) / f"{args.top}_{corner}.lib"))
+        changed_model = liberty_arcs(read(Path(args.changed) / f"{args.changed_models or args.top}_{corner}.lib"))
         if not base_model:
             fail(f"{corner}: no table read from the base model")
         if set(base_model) != set(changed_model):
@@ -153,6 +155,7 @@ def main():
         compared = 0
         skipped = 0
         over = {}
+        by_table = {}
         for key, base_table in base_model.items():
             changed_table = changed_model[key]
             if (base_table[0], base_table[1]) != (changed_table[0], changed_table[1]):
@@ -170,10 +173,15 @@ def main():
                         over[key[0]] = max(over.get(key[0], 0.0), abs(b - a))
                     if abs(b - a) > largest[0]:
                         largest = (abs(b - a), key, f"{a:g} to {b:.6g} at index {x:g}, {y:g}")
+                    if len(key) > 4 and abs(b - a) > by_table.get(key[4], (0.0,))[0]:
+                        by_table[key[4]] = (abs(b - a), key, f"{a:g} to {b:.6g} at index {x:g}, {y:g}")
         where = " ".join(str(k) for k in largest[1] if k != "") if largest[1] else ""
         say(f"{corner}: same pins and arcs, {len(base_model)} tables and attributes, {regridded} of them on other "
             f"indices; {compared} values compared at index points that both tables have, {skipped} not; "
             f"{differ} values differ" + (f", the largest by {largest[0]:.4g} ({largest[2]}) in {where}" if differ else ""))
+        for table in sorted(by_table):
+            move, key, text = by_table[table]
+            say(f"{corner}: largest {table} change {move:.4g} ({text}) in " + " ".join(str(k) for k in key if k != ""))
         worst = sorted(over.items(), key=lambda item: -item[1])
         say(f"{corner}: {len(worst)} pins have a value that moved by more than {args.note_above:g}"
             + (": " + ", ".join(f"{name} {move:.3g}" for name, move in worst[:8]) if worst else ""))
