@@ -35,6 +35,9 @@ config = options.lefdef_config
 config.lef_files = args.lef
 config.read_lef_with_def = False
 config.paths_relative_to_cwd = True
+# A placement region (the output head's band) is no mask shape: the reader would draw it on a
+# layer of its own that the kit does not have.
+config.produce_regions = False
 
 # read the cells' layouts, which replace their LEF views
 libraries = []
