@@ -1067,7 +1067,7 @@ gate-proof-bad-input:
 # rebuilds it, held to the digests that the release's record run gave. The checks below then
 # hold the change to that base: the masks layer by layer, every clock pin, the spares and the
 # views. doc/integration.rst (Metal-only changes) gives the order.
-BASE_DIGESTS ?= runs/base-1.4.sha256
+BASE_DIGESTS ?= runs/base-1.5.sha256
 METAL_DIR := $(CHECKS_DIR)/metal_only
 .PHONY: base-digests base-digests-bad-input clock-pins clock-pins-compare clock-pins-bad-input \
 	views-against-release views-against-release-bad-input lef-against-1.3 lef-against-1.3-bad-input \
