@@ -315,10 +315,10 @@ $(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
 # Small picture of the routed layout for the README, committed, with the register groups'
 # clock gates of release 1.4 marked
 # The README's picture marks the output head's registers (two entries, select copies) and the
-# SLVT cells.
+# SLVT logic cells (decaps and fillers of that flavour left out).
 PICTURE_MARK := u_output\.(odd_entry|even_entry|read_odd|read_taken|read_kept)\[.*
 PICTURE_MARK_LABEL := output head register
-PICTURE_MASTER_MARK := .*_SL
+PICTURE_MASTER_MARK := (?!DECAP|FILLER|TAPCELL).*_SL
 PICTURE_MASTER_MARK_LABEL := SLVT cell
 
 readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
