@@ -3,7 +3,8 @@
 set usage {Usage: the router, with
   CLASSES_ODB      database of a stage (placement, clock tree or global route)
   CLASSES_OUT      report folder; the run writes classes.tsv and paths.rpt in it
-  CLASSES_PARASITICS   placement or global_routing
+  CLASSES_PARASITICS   placement, global_routing or spef (a routed stage)
+  CLASSES_SPEF     extracted parasitics that spef reads, such as sign-off's of the slow corner
   CLASSES_MARGIN   setup margin in ps that each class is judged against, 25 unless set
 and the flow's FLOW_SDC, FLOW_SHIFT_SDC and MACRO_LIB_DIR. It times the functional mode at the
 slow corner and writes the worst setup path of each class with its shortfall against the margin.}
@@ -36,10 +37,16 @@ switch -- $::env(CLASSES_PARASITICS) {
     read_guides $guide
     estimate_parasitics -global_routing
   }
+  spef {
+    if {![info exists ::env(CLASSES_SPEF)] || ![file readable $::env(CLASSES_SPEF)]} {
+      error "speed_classes: CLASSES_PARASITICS is spef, but CLASSES_SPEF names no readable file"
+    }
+    read_spef $::env(CLASSES_SPEF)
+  }
   default { error "speed_classes: CLASSES_PARASITICS is $::env(CLASSES_PARASITICS)" }
 }
 set_scene func_slow
-say "stage $::env(CLASSES_ODB), parasitics by $::env(CLASSES_PARASITICS), clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
+say "stage $::env(CLASSES_ODB), parasitics by $::env(CLASSES_PARASITICS)[expr {$::env(CLASSES_PARASITICS) eq {spef} ? " $::env(CLASSES_SPEF)" : {}}], clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
 
 # Name the class of a path from its ends
 set macros {}
