@@ -256,7 +256,7 @@ check-spares`` lists every group by unit.
 A fix must start from the routed database that a clean build of the release
 commit gives (``make eco`` on a fresh checkout writes
 ``build/route/captiva_bq.odb``), never from a stored copy, and ``make
-base-digests`` must then find the digests of ``runs/base-1.4.sha256``. Two
+base-digests`` must then find the digests of ``runs/base-1.5.sha256``. Two
 clean builds of a release give the same routed layout, compared instance by
 instance and wire by wire by ``make compare-layouts``, with the thread counts
 that the flow pins (synthesis 4, placement 8, global and detailed routing 8,
@@ -278,16 +278,17 @@ patch list (``make check-spares SPARES_PATCH=...``) and the views
 Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
-base layers, so a later fix starts from the 1.4 layout.
+base layers, and release 1.5 new base layers again, so a later fix starts
+from the 1.5 layout.
 
 Changes in release 1.5
 ----------------------
 
-Release 1.5 is not released yet. Its layout is closed at 1.2 GHz and will be
-signed off at both speed grades; the figures below are those of the working
-layout and change with the release run. Ports, pins, modes, budgets in
-picoseconds, outline, grid and bump map are those of 1.4. What changes for
-you:
+Release 1.5 is a new set of masks that closes the block at 1.2 GHz and is
+signed off at both speed grades from one layout. Ports, pins, modes, budgets
+in picoseconds, outline, grid and bump map are those of 1.4. The figures
+below are sign-off's on the 1.5 layout (runs/release-1.5.rst) unless named.
+What changes for you:
 
 * Two speed grades come from one layout. Take the views of your grade: the
   1.067 GHz grade keeps 1.4's file names (``captiva_bq_SS.lib``,
@@ -295,18 +296,39 @@ you:
   (``captiva_bq_1200_SS.lib``, ``captiva_bq_1200_func.sdc``). The two grades'
   SDC differ only in the ``clk`` period and what follows from it (the core
   reset and scan inputs at half the period, the bound on the crossings); the
-  ``shift`` files are equal.
+  ``shift`` files are equal. The two grades' Liberty models are the same
+  model under two library names, since no arc of the block depends on the
+  period (they differ by 0.06 fs in one minimum period value).
 * The LEF abstract stays 1.3's file (``make lef-against-1.3``).
 * Each ``grp_data`` bit now leaves the block through a two-input mux beside
-  its pin, not straight from a flop, and ``grp_ready`` reaches 51 flops
-  through a buffer tree and one gate (Port budgets). The port behaviour is as
-  ``doc/interface.rst`` specifies.
-* On the working layout the ``clk`` latency at SS is 245.5 ps on the flow's
-  extraction (1.4: 233.4 ps at sign-off). Balance your tree to the release's
-  figures, which the release run will give by corner with those of
-  ``apb_pclk`` and the Liberty arcs that change most.
-* At 1.2 GHz the block draws more: 46.88 mW at peak on an earlier working
-  layout, against 41.73 mW at 1.067 GHz on the same layout (1.4: 40.07 mW).
+  its pin, not straight from a flop (``grp_valid`` still comes from a flop),
+  and ``grp_ready`` reaches 51 flops through a buffer tree and one gate (Port
+  budgets). The port behaviour is as ``doc/interface.rst`` specifies, cycle
+  for cycle.
+* The ``clk`` latency is 234.7 ps at SS, 177.8 ps at TT and 146.2 ps at FF
+  (1.4: 233.4, 176.2 and 144.7 ps), and the ``apb_pclk`` latency 236.9 ps at
+  SS, 165.5 ps at TT and 124.5 ps at FF (1.4: 245.3, 171.7 and 129.1 ps), the
+  same at both grades (sign-off's mean arrival by corner). Balance your tree
+  to the new figures: ``clk`` moves by 1.6 ps at most, ``apb_pclk`` falls by
+  up to 8.4 ps.
+* The Liberty models keep every pin and arc, with new values throughout.
+  The largest changes are on the group outputs, whose muxes drive harder
+  than 1.4's flops: ``clk`` to ``grp_data[61]`` at SS falls from 685.1 to
+  462.7 ps at the table's largest load (92 fF), and the output transition of
+  ``grp_data[32]`` there from 704.2 to 333.8 ps. ``grp_ready`` now needs
+  173.5 ps of hold at SS (1.4: 129.6 ps, at the smallest slews) and its setup
+  constraint falls from +16.6 to -59.1 ps, because it reaches its flops
+  through a longer tree. The block's own ``clk`` minimum period in the model
+  falls from 909.5 to 812.5 ps at SS. 546 pins move by more than 1 ps at SS
+  (``make views-against-release`` against release 1.4's views). Every arc
+  stays within its budget at each grade (``make views``, both grades).
+* At 1.2 GHz the block draws more: peak power 46.77 mW at SS, 4.10 mW of it
+  in the clock network, against 41.64 mW and 3.65 mW at 1.067 GHz on the same
+  layout (1.4: 40.07 and 3.08 mW). Leakage at SS is 0.481 mW (1.4: 0.208 mW),
+  since 5.9% of the cells are SLVT where 1.2 GHz needs them.
+* Setup at 1.2 GHz has +6.5 ps of margin at SS on ``grp_ready``, below the
+  +25 ps that the release aims at (``signoff/pending``); sign-off passes it,
+  and your ``grp_ready`` budget is the one the SDC states.
 
 Changes in release 1.4
 ----------------------

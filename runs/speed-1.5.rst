@@ -689,3 +689,459 @@ gave +14.5 ps of hold at FF, which meets the +14 ps target, and +6.5 ps of
 setup on ``grp_ready``. A decap keep-out over the output head's band, tried
 first so that hold buffers could stand inside it, changed nothing (+13.4 ps in
 the flow) and is not kept.
+
+The 1.5 layout
+--------------
+
+The release's layout is that of commit 3488465, whose record run
+(``make signoff SIGNOFF_FLAGS=--record`` on a clean clone) signed it off at
+both grades; the release run rebuilt it with the same digests
+(``release-1.5.rst``). Sign-off at 0.833 ns (``captiva_bq_1200``) gave setup
++6.5 ps at SS (TT +52.9, FF +79.8), shift +3,994.6 ps, hold +14.5 ps at FF and
++22.6 ps at SS in both modes; at 0.937 ns (``captiva_bq``) setup +102.8 ps at
+SS, on the ``scan_out[1]`` output, whose budget is half the period, with
+``grp_ready`` at +110.5 ps. ``grp_ready`` moves one for one with the period
+(+6.5 and +110.5 ps, 104 ps apart), so the 1.5 layout's Fmax at SS, the
+shortest period at which its worst setup path meets the 28 ps uncertainty
+with no margin, is 826.5 ps (1.210 GHz), against 903.4 ps for 1.4. At
+826.5 ps the next paths keep about +19 ps (the ``grp_data`` outputs) and
++48 ps (``scan_out``, half-period budget).
+
+The worst path of each class at 0.833 ns, from ``make speed-classes
+CLASSES_STAGE=7_eco CLASSES_PARASITICS=spef`` with ``CLASSES_SPEF`` set to
+sign-off's SS parasitics of ``captiva_bq_1200`` in the record run's checkout.
+This is the flow's timer, whose port delays count from its own reference
+register, so ``grp_ready`` reads +9.5 ps here and +6.5 ps at sign-off, and
+the ``grp_`` outputs +16.1 ps here and +25.5 ps at sign-off; every other
+class keeps +25 ps or more in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - slack (ps)
+     - short of +25 (ps)
+     - worst path
+   * - grp_ready
+     - +9.5
+     - 15.5
+     - ``grp_ready`` to ``u_output.read_odd[3]/D``
+   * - u_output
+     - +9.5
+     - 15.5
+     - ``grp_ready`` to ``u_output.read_odd[3]/D``
+   * - grp_ outputs
+     - +16.1
+     - 8.9
+     - ``u_output.odd_entry[194]/QN`` to ``grp_data[194]``
+   * - lane other
+     - +29.7
+     - 0.0
+     - ``u_sequencer.lane_mask[1]/QN`` to ``g_lane[0].u_lane.difference_e3[32]/D``
+   * - u_table0 read
+     - +30.6
+     - 0.0
+     - ``u_table0.u_macro/rd_out[11]`` to ``u_sequencer.candidate[63]/D``
+   * - u_sequencer
+     - +30.6
+     - 0.0
+     - ``u_table0.u_macro/rd_out[11]`` to ``u_sequencer.candidate[63]/D``
+   * - u_bank1 read
+     - +30.7
+     - 0.0
+     - ``u_bank1.u_macro/rd_out[32]`` to ``g_lane[1].u_lane.difference_e3[49]/D``
+   * - u_binning
+     - +31.8
+     - 0.0
+     - ``u_binning.m_forward/QN`` to ``u_binning.last_entry[114]/D``
+   * - u_table3 write
+     - +32.3
+     - 0.0
+     - ``u_sequencer.e0_owner[3]/QN`` to ``u_table3.u_macro/addr_in[3]``
+   * - scan outputs
+     - +32.8
+     - 0.0
+     - ``u_binning.last_slot_data[57]/QN`` to ``scan_out[6]``
+   * - u_config
+     - +33.4
+     - 0.0
+     - ``u_collector.marker_stage[35]/QN`` to ``u_config.cfg[27]/D``
+   * - u_bank3 write
+     - +33.6
+     - 0.0
+     - ``u_sequencer.stream_owner[1]/QN`` to ``u_bank3.u_macro/ce_in``
+   * - u_table2 write
+     - +33.7
+     - 0.0
+     - ``u_binning.last_entry[83]/QN`` to ``u_table2.u_macro/wd_in[27]``
+   * - lane squarer E3 to E4
+     - +34.4
+     - 0.0
+     - ``g_lane[0].u_lane.difference_e3[0]/QN`` to ``g_lane[0].u_lane.square_sum_e4[12]/D``
+   * - u_table2 read
+     - +34.4
+     - 0.0
+     - ``u_table2.u_macro/rd_out[9]`` to ``u_binning.prefix_sum[29]/D``
+   * - stream inputs
+     - +35.7
+     - 0.0
+     - ``pt_valid`` to ``u_binning.write_count[1]/D``
+   * - lane sum and compare E4 to E5
+     - +36.4
+     - 0.0
+     - ``g_lane[3].u_lane.square_carry_e4[64]/QN`` to ``g_lane[3].u_lane.hit/D``
+   * - u_collector
+     - +38.2
+     - 0.0
+     - ``u_collector.beat_stage[49]/QN`` to ``u_collector.packed_index[161]/D``
+   * - u_table1 write
+     - +38.3
+     - 0.0
+     - ``u_sequencer.stopped[2]/QN`` to ``u_table1.u_macro/addr_in[4]``
+   * - u_admission
+     - +39.5
+     - 0.0
+     - ``u_admission.in_centroid[30]/QN`` to ``u_admission.wait_slot[5]/D``
+   * - u_result
+     - +40.7
+     - 0.0
+     - ``u_result.free_slot[4]/QN`` to ``u_result.refs[202]/D``
+   * - u_table3 read
+     - +41.9
+     - 0.0
+     - ``u_table3.u_macro/rd_out[19]`` to ``u_table3.u_macro/wd_in[28]``
+   * - u_bank2 read
+     - +42.6
+     - 0.0
+     - ``u_bank2.u_macro/rd_out[24]`` to ``g_lane[2].u_lane.difference_e3[32]/D``
+   * - u_bank0 read
+     - +43.5
+     - 0.0
+     - ``u_bank0.u_macro/rd_out[32]`` to ``g_lane[0].u_lane.difference_e3[49]/D``
+   * - u_table0 write
+     - +47.0
+     - 0.0
+     - ``u_table0.u_macro/rd_out[19]`` to ``u_table0.u_macro/wd_in[28]``
+   * - u_bank3 read
+     - +52.6
+     - 0.0
+     - ``u_bank3.u_macro/rd_out[25]`` to ``g_lane[3].u_lane.difference_e3[32]/D``
+   * - u_table1 read
+     - +56.4
+     - 0.0
+     - ``u_table1.u_macro/rd_out[11]`` to ``u_sequencer.candidate[63]/D``
+   * - u_bank2 write
+     - +58.6
+     - 0.0
+     - ``u_sequencer.e1_valid[1]/QN`` to ``u_bank2.u_macro/addr_in[6]``
+   * - u_bank1 write
+     - +59.5
+     - 0.0
+     - ``u_sequencer.stream_owner[7]/QN`` to ``u_bank1.u_macro/ce_in``
+   * - u_bank0 write
+     - +61.8
+     - 0.0
+     - ``u_collector.count[5]/QN`` to ``u_bank0.u_macro/ce_in``
+   * - stream outputs
+     - +70.5
+     - 0.0
+     - ``u_admission.qry_ready/QN`` to ``qry_ready``
+   * - u_table2 gate enable
+     - +76.2
+     - 0.0
+     - ``u_sequencer.candidate_valid[6]/QN`` to ``u_table2.u_clock_gate.u_icg/ENA``
+   * - u_table3 gate enable
+     - +78.3
+     - 0.0
+     - ``u_sequencer.candidate[96]/QN`` to ``u_table3.u_clock_gate.u_icg/ENA``
+   * - u_result0 write
+     - +82.4
+     - 0.0
+     - ``u_collector.buffer_head/QN`` to ``u_result0.u_macro/wd_in[22]``
+   * - u_table1 gate enable
+     - +85.2
+     - 0.0
+     - ``u_sequencer.candidate_valid[6]/QN`` to ``u_table1.u_clock_gate.u_icg/ENA``
+   * - u_bank2 gate enable
+     - +85.3
+     - 0.0
+     - ``u_binning.grouping_open/QN`` to ``u_bank2.u_clock_gate.u_icg/ENA``
+   * - register group gate enables
+     - +91.1
+     - 0.0
+     - ``u_collector.marker_stage[35]/QN`` to ``u_config.u_config_clock_gate.u_icg/ENA``
+   * - u_bank3 gate enable
+     - +95.7
+     - 0.0
+     - ``u_binning.m_hold/QN`` to ``u_bank3.u_clock_gate.u_icg/ENA``
+   * - u_table0 gate enable
+     - +116.4
+     - 0.0
+     - ``u_sequencer.candidate_valid[6]/QN`` to ``u_table0.u_clock_gate.u_icg/ENA``
+   * - u_result0 gate enable
+     - +127.0
+     - 0.0
+     - ``u_collector.buffer_head/QN`` to ``u_result0.u_clock_gate.u_icg/ENA``
+   * - u_result1 gate enable
+     - +140.9
+     - 0.0
+     - ``u_collector.buffer_head/QN`` to ``u_result1.u_clock_gate.u_icg/ENA``
+   * - u_result1 write
+     - +155.7
+     - 0.0
+     - ``u_collector.buffer_head/QN`` to ``u_result1.u_macro/addr_in[5]``
+   * - u_core_reset_sync
+     - +167.3
+     - 0.0
+     - ``rst_n`` to ``u_core_reset_sync.stage1_q/D``
+   * - u_bank0 gate enable
+     - +167.7
+     - 0.0
+     - ``u_binning.grouping_open/QN`` to ``u_bank0.u_clock_gate.u_icg/ENA``
+   * - u_bank1 gate enable
+     - +184.8
+     - 0.0
+     - ``u_binning.grouping_open/QN`` to ``u_bank1.u_clock_gate.u_icg/ENA``
+   * - lane gate enable
+     - +355.4
+     - 0.0
+     - ``u_sequencer.lane_mask[1]/QN`` to ``g_lane[0].u_lane.u_clock_gate.u_icg/ENA``
+   * - u_result0 read
+     - +471.3
+     - 0.0
+     - ``u_result0.u_macro/rd_out[70]`` to ``u_output.odd_entry[70]/D``
+   * - u_result1 read
+     - +478.7
+     - 0.0
+     - ``u_result1.u_macro/rd_out[42]`` to ``u_output.even_entry[298]/D``
+   * - APB inputs
+     - +3993.9
+     - 0.0
+     - ``apb_paddr[2]`` to ``u_apb.staging[64]/D``
+   * - u_apb
+     - +3993.9
+     - 0.0
+     - ``apb_paddr[2]`` to ``u_apb.staging[64]/D``
+   * - u_apb_reset_sync
+     - +4770.1
+     - 0.0
+     - ``apb_presetn`` to ``u_apb_reset_sync.stage1_q/D``
+   * - APB outputs
+     - +4786.4
+     - 0.0
+     - ``u_apb.read_half[0]/QN`` to ``apb_prdata[0]``
+   * - scan_lockup_latch
+     - +4887.9
+     - 0.0
+     - ``u_apb.read_half[12]/QN`` to ``scan_lockup_latch/D``
+
+SLVT by unit, the same run, against the trial's global route database: 3,669
+cells, 5.9% of the 62,260 standard cells (trial 3,442, 6.4%), 1,485 in the
+output head (804), 1,470 in the sequencer (1,756), 238 in the configuration,
+155 in the collector, 81 in admission, 64 in binning (92), 11 in the result
+buffer and 21 to 92 in each lane (70 to 116). The four lanes together hold 165
+SLVT cells; one lane synthesized alone took 179 before the carry-save change
+and 116 after it (RTL change 1).
+
+Power at both grades
+--------------------
+
+``make power-census`` on the record run's layout, once for each grade
+(``SIGNOFF_NAME=captiva_bq`` and ``captiva_bq_1200``), from sign-off's power
+run at peak and the bench's sustained workload on the routed netlist, in mW
+at SS. The 1.4 columns are those of ``power-1.4.rst``. Each class holds
+dynamic power, and leakage is split by flavour alone. The census agreed with
+sign-off's total exactly at both grades, and its simulated peak came within
+0.142% of sign-off's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - class
+     - 1.4, peak
+     - 1.5, peak, 1.067 GHz
+     - 1.5, peak, 1.2 GHz
+     - 1.4, workload
+     - 1.5, workload, 1.067 GHz
+     - 1.5, workload, 1.2 GHz
+   * - SRAMs at their specified power
+     - 28.000
+     - 28.000
+     - 31.500
+     - 28.000
+     - 28.000
+     - 31.500
+   * - SRAM read data nets
+     - 0.172
+     - 0.172
+     - 0.194
+     - 0.212
+     - 0.218
+     - 0.245
+   * - clock root and ``apb_pclk`` delay chain
+     - 0.023
+     - 0.022
+     - 0.024
+     - 0.023
+     - 0.022
+     - 0.024
+   * - clock register tree buffers
+     - 2.818
+     - 3.329
+     - 3.743
+     - 2.862
+     - 3.362
+     - 3.780
+   * - clock SRAM trunks, branches, pads and repeaters
+     - 0.105
+     - 0.122
+     - 0.138
+     - 0.105
+     - 0.122
+     - 0.138
+   * - clock gates of the lanes and register groups
+     - 0.052
+     - 0.057
+     - 0.064
+     - 0.055
+     - 0.059
+     - 0.067
+   * - clock gates of the SRAMs
+     - 0.061
+     - 0.098
+     - 0.110
+     - 0.061
+     - 0.099
+     - 0.111
+   * - register clock pins
+     - 5.781
+     - 6.692
+     - 7.524
+     - 5.777
+     - 6.676
+     - 7.505
+   * - register data
+     - 0.631
+     - 0.616
+     - 0.693
+     - 0.701
+     - 0.667
+     - 0.750
+   * - logic, ``u_sequencer``
+     - 0.918
+     - 0.917
+     - 1.031
+     - 0.987
+     - 0.981
+     - 1.103
+   * - logic, ``g_lane[*]``
+     - 0.648
+     - 0.451
+     - 0.507
+     - 0.672
+     - 0.472
+     - 0.530
+   * - logic, ``u_collector``
+     - 0.328
+     - 0.328
+     - 0.368
+     - 0.447
+     - 0.444
+     - 0.499
+   * - logic, ``u_binning``
+     - 0.159
+     - 0.152
+     - 0.171
+     - 0.158
+     - 0.150
+     - 0.169
+   * - logic, ``u_output``
+     - 0.066
+     - 0.098
+     - 0.110
+     - 0.115
+     - 0.170
+     - 0.191
+   * - logic, ``u_result``
+     - 0.033
+     - 0.032
+     - 0.036
+     - 0.052
+     - 0.050
+     - 0.056
+   * - logic, ``u_admission``
+     - 0.030
+     - 0.029
+     - 0.032
+     - 0.049
+     - 0.047
+     - 0.053
+   * - logic, ``u_config``
+     - 0.021
+     - 0.016
+     - 0.018
+     - 0.021
+     - 0.016
+     - 0.018
+   * - logic, other units
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - hold buffers, functional
+     - 0.002
+     - 0.011
+     - 0.012
+     - 0.006
+     - 0.018
+     - 0.020
+   * - hold buffers, scan shift only
+     - 0.011
+     - 0.013
+     - 0.014
+     - 0.016
+     - 0.017
+     - 0.020
+   * - leakage, RVT
+     - 0.085
+     - 0.092
+     - 0.092
+     - 0.084
+     - 0.091
+     - 0.091
+   * - leakage, LVT
+     - 0.095
+     - 0.098
+     - 0.098
+     - 0.091
+     - 0.095
+     - 0.095
+   * - leakage, SLVT
+     - 0.028
+     - 0.291
+     - 0.291
+     - 0.025
+     - 0.273
+     - 0.273
+   * - **total**
+     - **40.066**
+     - **41.635**
+     - **46.771**
+     - **40.520**
+     - **42.049**
+     - **47.239**
+
+At 1.067 GHz the block draws 41.64 mW at peak, 1.57 mW more than 1.4 and
+within the 44.1 mW target, and its clock network 3.65 mW against 4.02 mW.
+The register clock pins draw 0.91 mW more than in 1.4 and the register tree
+0.51 mW more, because the output head's 784 flops run on the free clock
+(its group gate went with the 1.4 head) and the block has 868 more flops.
+Leakage rises from 0.208 to 0.481 mW, the SLVT cells' share of it by
+0.263 mW. At
+1.2 GHz every dynamic class scales by the clock ratio (1.125) and the SRAMs
+draw their specified 31.5 mW; peak power is 46.77 mW and the clock network
+4.10 mW, which no target bounds. The sustained workload draws 0.41 mW more
+than the peak run at 1.067 GHz and 0.47 mW more at 1.2 GHz, as in 1.4.
