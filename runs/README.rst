@@ -451,6 +451,24 @@ is the router's design area less the macros.
      - 0
      - 0
      - 9,350 (flow)
+   * - release 1.5 record run, ``make signoff --record``, clean checkout, both grades
+     - 3488465
+     - sign-off, SIGNOFF PASS for both; the own check ``compare-gds-bad-input`` failed
+     - +6.5 at 0.833 ns, +102.8 at 0.937 ns
+     - 0
+     - +14.5
+     - \-
+     - 0
+     - 8,991
+   * - release 1.5, ``make signoff --release`` and ``make handoff``, both grades
+     - f68ccc0
+     - sign-off, SIGNOFF PASS for both, hand-off
+     - +6.5 at 0.833 ns, +102.8 at 0.937 ns
+     - 0
+     - +14.5
+     - \-
+     - 0
+     - 8,991
 
 RTL freeze
 ----------
@@ -514,7 +532,15 @@ Records
 - `power-1.4.rst`: the power of the 1.2 base and of the 1.4 layout by class at
   peak and in the sustained workload, the levers of release 1.4 sized from the
   first and each lever's attempts
+- `base-1.5.sha256`: the digests of the 1.5 routed DEF and database from the
+  record run, which ``make base-digests`` holds a rebuild to
+- `closure-1.5.rst`: the worst paths of the 1.5 layout at 0.833 ns by class,
+  the group port paths in both directions, the SRAM paths by macro, the hold
+  buffer census and the clock gates' enables
+- `release-1.5.rst`: the release run of 1.5 at both grades, the rebuild and
+  the hand-off files
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
-  leads derived again, the integrated layouts and the attempts on the
-  ``grp_ready`` paths
+  leads derived again, the integrated layouts, the attempts on the
+  ``grp_ready`` paths, the 1.5 layout's worst path by class, SLVT by unit and
+  Fmax, and the power census at both grades against 1.4

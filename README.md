@@ -1,51 +1,52 @@
 # Captiva-BQ
 
-Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block clocked at 1.067 GHz (0.937 ns), with a 1.2 GHz speed grade (0.833 ns) on the way in release 1.5, with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
+Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block signed off at two speed grades from one layout, 1.067 GHz (0.937 ns) and 1.2 GHz (0.833 ns), with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
 
-<img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.4">
+<img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.5">
 
-The picture shows the routed layout of release 1.4 (`make readme-picture` on the layout of the release run of commit 914d861): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 29 spare groups as white squares, the seven clock gates of the register groups that release 1.4 added as red dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
+The picture shows the routed layout of release 1.5 (`make readme-picture` on the layout of commit 3488465, which the record and release runs rebuilt with the same digests): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 38 spare groups as white squares, the output head's 778 registers (its two entries and the select copies) as red dots in their band on the east edge, the 3,669 SLVT logic cells as small blue dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
 
 ## Status
 
-**Released as 1.4** (commit 914d861), signed off at 1.067 GHz: on a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and its views, signed it off under the release bars and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks**, with `record` judged and none open, and both commands exited 0 (`runs/release-1.4.rst`). The table below is release 1.4's.
+**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout: on a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and the views of both grades, signed it off under the release bars with `signoff/captiva_bq.toml` (0.937 ns) and `signoff/captiva_bq_1200.toml` (0.833 ns), and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks, for each configuration**, with `record` judged and none open, and both commands exited 0 (`runs/release-1.5.rst`). The table below is release 1.5's, with 1.4's beside it.
 
-**Release 1.5 is in progress on main and is not signed off.** It adds a 1.2 GHz speed grade (0.833 ns) on new base layers in 1.4's outline, pins, grid and bump map, with the one layout signed off at both grades (`signoff/captiva_bq.toml` at 0.937 ns, `signoff/captiva_bq_1200.toml` at 0.833 ns). The RTL, constraints, flow and hand-off for it have landed (Release 1.5, below), but no record or release run has been made, so `runs/signoff.csv` still holds 1.4's figures and `make signoff` on main fails `record` until the 1.5 record run writes both configurations' rows. One target of 1.5 is listed in `signoff/pending` as missed after three attempts: setup of +25 ps at 0.833 ns, on `grp_ready` into the output head.
+One target of 1.5 is missed and listed in `signoff/pending` after three attempts: setup of +25 ps at 0.833 ns, where the `grp_ready` paths into the output head keep +6.5 ps (Release 1.5, below). Sign-off judges setup against zero, so it passes.
 
 ## Targets and measured results
 
-Figures for 1.4 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 914d861 (the sign-off command on `signoff/captiva_bq.toml` and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit a5e4a4c, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics. Figures for 1.3 are those of its release run on commit 24f3dfc (`runs/release-1.3.rst`).
+Figures for 1.5 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit f68ccc0 (the sign-off command on both configurations and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 3488465, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics; the census and closure figures come from `make power-census` and `make closure-report` in the record run's checkout. Where one figure serves both grades (the layout, the clock tree, hold), it stands once. Figures for 1.4 are those of its release run on commit 914d861 (`runs/release-1.4.rst`).
 
-| target | limit | 1.4 | 1.3 | source |
-|---|---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more at 0.937 ns, both modes | +34.1 ps (TT +116.9, FF +156.6), shift +4,071 ps | +40.1 ps (TT +119.6, FF +158.8), shift +3,992 ps | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.3 ps at FF, +40.2 ps at SS, both modes | +15.4 ps at FF, +41.9 ps at SS, both modes | sign-off `slack` |
-| peak power at SS | at most 44.1 mW | **40.07 mW, met**, 28.2 mW of it in the SRAMs (estimate) | 44.36 mW, missed | sign-off `power` on `+test=peak` |
-| clock network power at peak, SS | at most 4.02 mW | **3.08 mW, met** | 4.09 mW, missed | sign-off `power` on `+test=peak` |
-| `clk` latency against 1.3 | within 10 ps at each corner | **233.4 ps at SS (+12.1, missed by 2.1 ps)**, 176.2 at TT (+6.3), 144.7 at FF (+3.4); `apb_pclk` 245.3 ps at SS | 221.3, 169.9 and 141.3 ps | sign-off `clocks` (mean arrival by corner) |
-| leakage at SS | reported | 0.208 mW | 0.265 mW | sign-off `power` |
-| power in the sustained workload | reported | 40.52 mW (simulated on the routed netlist) | 44.70 mW | `make power-census` on the same layout in the working build |
-| hold buffers | reported | 817: 361 for scan shift alone, 451 functional, 5 on crossings timed in shift | 1,771, 1,242 of them for scan shift alone | `make closure-report` |
-| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 253.3 ps, spread 16.7 ps (sign-off's mean arrival 233.4 ps) | 240.0 ps, spread 14.3 ps | `make clock-report` |
-| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 63.4 ps at SS (APB root), 57.2 at TT, 57.5 at FF; SRAM clock pins 34.1 to 45.1 ps at SS | 67.5 ps at SS (APB root), 61.0 at TT, 61.8 at FF | `make clock-report` |
-| SRAM clock leads at SS | within 15 ps of each derived lead | within -4.8 to +1.2 ps | within -4.6 to +5.3 ps | `make clock-report` |
-| port registers against the mean clock arrival | within 47 ps | 6.3 ps | 4.0 ps | sign-off `clocks` |
-| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | 5,396 cycles (10.5 a group) | sign-off `bench`, `goals` |
-| die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | 33,942 um2 (162.0 x 209.52 um) | sign-off `placement`, `goals` |
-| cells | about 50,000, at most 100,000 | 47,736 at synthesis, 53,696 placed | 48,490 at synthesis of the patched RTL, 54,422 placed | sign-off `size`, `placement` |
-| cell area | reported | 8,037 um2 | 8,093 um2 | sign-off `placement` |
-| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 696 in 29 groups (1.30%), LVT, worst 26.3 um from a cell to a whole group | 720 in 30 groups, 48 used by the patch, 672 left | `make check-spares` |
-| SLVT share | at most 25% of instances | 0.7% | 1.1% | `make slvt-share` |
-| static IR drop at peak draw, per rail | 2.4% | 1.12% VDD, 1.18% VSS (estimate) | 1.46% VDD, 1.23% VSS (estimate) | sign-off `ir` |
-| static IR drop at 1.25 times peak, per rail | 3% | 1.63% VDD, 1.48% VSS (estimate) | 1.85% VDD, 1.65% VSS (estimate) | `make ir-full-duty` |
-| exact rebuild | two clean builds give the same routed database | the same routed DEF and database in the working build, the record run and the release run (`56957dc8...`, `00f19c98...`) | the same DEF and database in the record and release runs | `runs/base-1.4.sha256` |
-| LEF abstract | 1.3's | the same file (`76b09753...`) | the same as 1.2's | `make lef-against-1.3` |
-| scan | 8 chains, balanced within one | 8 chains of 1,162 to 1,163 flops in clock order, flushed; final chain list checked | 8 chains of 1,162 to 1,163 flops in the order of 1.2, flushed | `make scan-shift`, `check-floorplan-final` |
-| routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | sign-off `routing`, `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | 99.8% and 99.6% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views against the routed block | within 2 ps | within 0.74 ps, 98 items | within 0.61 ps, 98 items | `make handoff` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, `--release`, base and change | `signoff run` |
+| target | limit | 1.5 at 1.2 GHz (`captiva_bq_1200`) | 1.5 at 1.067 GHz (`captiva_bq`) | 1.4 at 1.067 GHz | source |
+|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | **+6.5 ps, missed** (`grp_ready` into the output head; TT +52.9, FF +79.8), shift +3,994.6 ps | +102.8 ps (TT +156.9, FF +183.8), shift +3,994.6 ps | +34.1 ps, shift +4,071 ps | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +14.5 ps at FF, +22.6 ps at SS, both modes | the same | +15.3 ps at FF, +40.2 ps at SS | sign-off `slack` |
+| Fmax at SS | reported | 826.5 ps (1.210 GHz) | | 903.4 ps (1.107 GHz) | period less the worst setup slack of `grp_ready`, which moves one for one with the period (`runs/speed-1.5.rst`) |
+| peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | 46.77 mW, 31.69 mW of it in the SRAMs (estimate) | **41.64 mW, met**, 28.17 mW in the SRAMs (estimate) | 40.07 mW | sign-off `power` on `+test=peak` |
+| clock network power at peak, SS | at most 4.02 mW at 1.067 GHz; reported at 1.2 GHz | 4.10 mW | **3.65 mW, met** | 3.08 mW | sign-off `power` on `+test=peak` |
+| leakage at SS | reported | 0.481 mW (RVT 0.092, LVT 0.098, SLVT 0.291) | the same | 0.208 mW | sign-off `power`, `make power-census` |
+| power in the sustained workload | reported | 47.24 mW (simulated on the routed netlist) | 42.05 mW | 40.52 mW | `make power-census` |
+| `clk` and `apb_pclk` latency | reported | `clk` 234.7 ps at SS, 177.8 at TT, 146.2 at FF; `apb_pclk` 236.9, 165.5, 124.5 ps | the same | `clk` 233.4, 176.2, 144.7 ps; `apb_pclk` 245.3, 171.7, 129.1 ps | sign-off `clocks` (mean arrival by corner) |
+| hold buffers | reported | 1,687: 923 for scan shift alone, 747 functional, 17 on pins timed in shift alone | the same | 817: 361 for scan shift alone | `make closure-report` |
+| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 253.8 ps, spread 19.9 ps (sign-off's mean arrival 234.7 ps) | the same | 253.3 ps, spread 16.7 ps | `make clock-report` |
+| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 59.9 ps at SS (a `clk` leaf buffer), 51.3 at TT, 49.7 at FF; SRAM clock pins 33.7 to 44.7 ps at SS | the same | 63.4 ps at SS | `make clock-report` |
+| SRAM clock leads at SS | within 15 ps of each lead derived for 0.833 ns | within -2.8 to +7.9 ps | the same | within -4.8 to +1.2 ps of 1.4's leads | `make clock-report` |
+| port registers against the mean clock arrival | within 5% of the period | 5.7 ps (limit 41.65 ps) | 5.7 ps (limit 46.85 ps) | 6.3 ps | sign-off `clocks` |
+| SLVT share | at most 25% of instances | 5.9% (3,669 of 62,260) | the same | 0.7% | `make slvt-share` |
+| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | the same | 5,396 cycles | sign-off `bench`, `goals` |
+| die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | the same | the same | sign-off `placement`, `goals` |
+| cells | about 50,000, at most 100,000 | 55,312 at synthesis, 62,260 placed | the same | 47,736 at synthesis, 53,696 placed | sign-off `size`, `placement` |
+| cell area | reported | 8,991 um2 | the same | 8,037 um2 | sign-off `placement` |
+| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 912 in 38 groups (1.46%), LVT, worst 28.0 um from a cell to a whole group | the same | 696 in 29 groups (1.30%), worst 26.3 um | `make check-spares` |
+| static IR drop at peak draw, per rail | 2.4% | 1.61% VDD, 1.73% VSS (estimate) | 1.43% VDD, 1.54% VSS (estimate) | 1.12% VDD, 1.18% VSS | sign-off `ir` |
+| static IR drop at 1.25 times peak, per rail | 3% | 2.33% VDD, 2.19% VSS (estimate) | 2.08% VDD, 1.95% VSS (estimate) | 1.63% VDD, 1.48% VSS | `make ir-full-duty` |
+| exact rebuild | two clean builds give the same routed database | the same routed DEF and database in the working build, the record run and the release run (`7592760c...`, `f0d2bab9...`) | the same | the same in three builds | `runs/base-1.5.sha256`, `make base-digests` |
+| LEF abstract | 1.4's, which is 1.3's | the same file (`76b09753...`) | the same | the same | `make lef-against-1.3` |
+| scan | 8 chains, balanced within one | 8 chains of 1,271 to 1,272 flops in clock order, flushed; final chain list checked | the same | 8 chains of 1,162 to 1,163 flops | `make scan-shift`, `check-floorplan-final` |
+| routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | the same | the same | sign-off `routing`, `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.8% and 99.6% | the same | 99.8% and 99.6% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (the two survivors answered by `make gate-duty` and `make table-contest`) | the same | 30 of 30, 20 of 20 | sign-off `mutants` |
+| hand-off views against the routed block | within 2 ps for each grade | within 0.67 ps, 101 items | within 0.67 ps, 101 items | within 0.74 ps, 98 items | `make handoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `signoff run` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
@@ -61,9 +62,9 @@ The test command is `bash .ci/run`. It took 14.7 minutes (881 s, 9 steps passed)
 - `signoff run signoff/captiva_bq.toml --early` and `signoff run signoff/captiva_bq_1200.toml --early` on the placed DEF
 - `make check-floorplan` on the placement's chain order
 
-`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour on 15 cores: 57 minutes in the release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
+`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour 45 minutes on 15 cores for both grades: 104 minutes in the 1.5 release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
 
-Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
+Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make speed-classes` (the worst setup path of each path class at a stage, `CLASSES_PARASITICS=spef` with `CLASSES_SPEF` on the routed layout), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
 ## Tools
 
@@ -78,25 +79,33 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
 
-## Release 1.5 (in progress)
+## Release 1.5
 
-Release 1.5 closes the block at 1.2 GHz as well (`runs/speed-1.5.rst`, `doc/plan.rst` Speed grades, `doc/design_review.rst` rows G1 to G4):
+Release 1.5 is commit f68ccc0, signed off at both grades by `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS, 29 checks, nothing open, for `captiva_bq` and for `captiva_bq_1200`) and followed by `make handoff` on a clean checkout (`runs/release-1.5.rst`). Its layout is that of commit 3488465, whose record run wrote both configurations' rows of `runs/signoff.csv`, and the digests of its routed DEF and database are in `runs/base-1.5.sha256` for the next metal-only change. Release 1.4 stays buildable from commit 914d861.
+
+Release 1.5 closes the block at 1.2 GHz as well, on new base layers in 1.4's outline, pins, grid and bump map (`runs/speed-1.5.rst`, `runs/closure-1.5.rst`, `doc/plan.rst` Speed grades, `doc/integration.rst` Changes in release 1.5, `doc/design_review.rst` rows G1 to G4):
 
 - Both grades read the same SDC files. `constraints/captiva_bq_grades.sdc` holds each grade's period, `SPEED_GRADE` picks it, and the flow closes at 0.833 ns. The 1.2 GHz configuration reads its locked limits and `designs/captiva_bq_1200.json`, which `scripts/grade_design.py` writes from `design.json` (`make design-grades` holds it to that).
-- A trial of the 1.4 RTL at 0.833 ns through global route gave each path class's shortfall against +25 ps, and the 1.4 layout's Fmax at SS is 903.4 ps (1.107 GHz).
+- A trial of the 1.4 RTL at 0.833 ns through global route gave each path class's shortfall against +25 ps; the 1.4 layout's Fmax at SS is 903.4 ps (1.107 GHz), the 1.5 layout's 826.5 ps (1.210 GHz).
 - Three RTL changes answer the trial's paths: the lanes keep their squares in carry-save form at E4 and finish them at E5 (G3); the logic around the SRAMs is faster inside its stages, with one-hot arbitration, SRAM gate enables formed from registers and bank write data built per bank, and the SRAM leads derived again (G1); the group output head holds two entries on the free clock and launches each output from a mux beside its pin under one of 46 select copies, so `grp_ready` reaches 51 flops (G2). Six register groups keep clock gates; the output's went with the old head.
-- Repair may use SLVT; the leakage step runs against the 0.833 ns constraints.
-- `make handoff` writes and checks the Liberty and SDC of both grades (`captiva_bq_1200_SS.lib`, `captiva_bq_1200_func.sdc` beside 1.4's names); on the working layout both grades pass 101 items within 0.63 ps. Its LEF abstract is 1.3's file, with the same digest as `runs/lef-1.3.sha256`.
-- `make gate-duty` now holds every SRAM gate to its rule and `make table-contest` checks every table contest, the checks that answer the two surviving mutants of the SRAM-side change (`runs/mutants.rst`).
+- Repair may use SLVT where the paths need it (5.9% of the cells, 1,485 of them in the output head and 1,470 in the sequencer); the leakage step runs against the 0.833 ns constraints.
+- A fresh spare pool (912 spares in 38 groups) and decaps; the exact rebuild holds (`runs/base-1.5.sha256`), and the checks for a change in metal alone pass their bad inputs on the 1.5 base. The merged GDS leaves the output head's placement region out, which the record run's GDS comparison had refused as a layer the kit does not have.
+- `make handoff` writes and checks the Liberty and SDC of both grades (`captiva_bq_1200_SS.lib`, `captiva_bq_1200_func.sdc` beside 1.4's names). Its LEF abstract is 1.3's file, with the same digest as `runs/lef-1.3.sha256`.
+- `make gate-duty` holds every SRAM gate to its rule and `make table-contest` checks every table contest, the checks that answer the two surviving control mutants of the SRAM-side change (`runs/mutants.rst`).
+- At 1.067 GHz peak power is 41.64 mW and the clock network 3.65 mW, within 44.1 and 4.02 mW; at 1.2 GHz 46.77 and 4.10 mW. Leakage is 0.481 mW (1.4: 0.208 mW).
 - CI runs the early check of both configurations and the grade design file check.
 
-Measured on the working layout of commit 7c0c29a (`signoff run --only slack` for `captiva_bq_1200`, not a record run): setup +6.5 ps at SS at 0.833 ns on `grp_ready`, hold +14.5 ps at FF. On the same layout before the ECO's four scan-input buffers (commit 2825942), the clock report on the flow's extraction gave the `clk` mean insertion at 245.5 ps with an 18.0 ps spread, the worst clock pin slew at 54.8 ps and the SRAM leads within -7.7 to +2.1 ps of their targets. On the layout of commit 1e23bd2, which differs only in three SRAM clock branch repeaters, sign-off gave setup +17.3 ps and hold +13.5 ps at 0.833 ns, peak power 46.88 mW at 1.2 GHz with 1.73% static drop at peak, and at 0.937 ns peak power 41.73 mW and the clock network 3.67 mW, within 1.4's targets of 44.1 and 4.02 mW.
+Open or listed at this release:
 
-Open at this point, listed plainly:
-
-- No record or release run of 1.5; the exact rebuild, the spare pool, the power census, the closure record and the README table of 1.5 come with them.
-- Setup at 0.833 ns misses +25 ps on `grp_ready` into the output head, and the figure moves between layouts (+5.6 to +17.3 ps): the port delay's reference register shares only the tree's first levels with the select copies, and that part is derated with no reconvergence credit. It stands in `signoff/pending` with its attempts. Hold at FF reached +14.5 ps only on the last layout, with 0.5 ps to spare.
-- The old output head's clock gate is gone, so the head's 784 flops run on the free clock.
+- Setup at 0.833 ns misses +25 ps: the `grp_ready` paths into the output head keep +6.5 ps at sign-off (the closure report finds 37 endpoints under +25 ps, all of them on that port). Three attempts missed it (`runs/speed-1.5.rst`, Attempts on the grp_ready paths): the port delay's reference register shares only the first three levels of the tree with the select copies, and that part is derated with no reconvergence credit (about 35 ps at SS), while the hold of the same port tree at FF bounds how fast it can be made. The figure moved by up to 12 ps between layouts (+5.6 to +17.3 ps). It stands in `signoff/pending`. At 0.937 ns the same paths keep +110.5 ps.
+- Hold at FF meets +14 ps with 0.5 ps to spare (+14.5 ps, an APB data input), and the hold buffers rose from 817 to 1,687, 923 of them on scan shift paths, most of those between the output head's entry flops in its band.
+- The old output head's clock gate is gone, so the head's 784 flops run on the free clock: the register clock pins draw 0.91 mW more than in 1.4 at 1.067 GHz.
+- Sign-off's `mutants` check catches 18 of 20 control mutants (limit 14; 1.4: 20 of 20); the two survivors are answered by the project's own probes, which fail on each mutant copy, not by the locked bench.
+- Sign-off's `equiv` check rests 173 of 32,181 compare points (the lanes' hit flops and some sequencer candidates) on 20,000 random cycles rather than a full proof, as it said in 1.4 for 403 points.
+- The sustained workload draws 0.41 mW (1.067 GHz) and 0.47 mW (1.2 GHz) more than the peak run in the cells, so the peak run is not the block's highest draw.
+- The SRAM macros are the kit's abstracts with typical-only timing views and no layout, so SRAM timing, power and drop are estimates and LVS does not see into them. The SRAM leads are judged at SS only.
+- The peak run reaches 75.9% lane duty, so the drop at 1.25 times peak rests on scaling the idle cycles. Dynamic drop is not analysed.
+- No capture mode is constrained, so capture at speed is not signed off. The kit has no antenna rules, so antennas are not judged.
 
 ## Release 1.4
 
