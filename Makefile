@@ -541,7 +541,7 @@ ROUTED_NETLIST ?= $(BUILD)/route/$(TOP).v
 CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(PLACED_DEF))
 CHECK_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(PLACED_NETLIST))
 
-checks: design-grades reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share check-spares check-floorplan-final
+checks: design-grades reset-xcheck reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share slvt-stages check-spares check-floorplan-final
 
 # Four-state reset check, on the RTL and on the final netlist
 RESET_XCHECK = CHECK_SIMULATE_RTL='$(CHECK_SIMULATE_RTL)' CHECK_SIMULATE_GATES='$(CHECK_SIMULATE_GATES)' \
@@ -648,6 +648,38 @@ ir-full-duty-bad-input:
 # SLVT share of the final netlist's instances, at most the specification's 25%
 slvt-share:
 	python3 scripts/count_cells.py --max-slvt-percent 25 --liberty $(STD_LIBS_SS) $(SRAM_LIBS) -- $(CHECK_NETLIST)
+
+# SLVT share at every stage of the flow: synthesis, placement, clock tree, global route, detailed
+# route and the ECO, each at most SLVT_STAGES_MAX percent of the standard cells. The databases
+# after placement are written out as netlists first. The bad input is the same netlists held to 1%.
+SLVT_STAGES_MAX := 25
+SLVT_STAGES_DIR := $(CHECKS_DIR)/slvt_stages
+SLVT_STAGE_DBS := 5_cts 6_global 6_route 7_eco
+.PHONY: slvt-stages slvt-stages-bad-input
+
+$(SLVT_STAGES_DIR)/%.v: $(PNR_RESULTS)/%.odb scripts/stage_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE_ODB=$< STAGE_NETLIST=$@ $(ROUTER) scripts/stage_netlist.tcl > $(SLVT_STAGES_DIR)/$*.log 2>&1 || \
+		{ tail -5 $(SLVT_STAGES_DIR)/$*.log; rm -f $@; exit 1; }
+
+# $(call slvt_stages,LIMIT): the count of every stage against LIMIT percent, one line each
+slvt_stages = status=0; \
+	for netlist in $(SYNTH_NETLIST) $(PLACED_NETLIST) $(SLVT_STAGE_DBS:%=$(SLVT_STAGES_DIR)/%.v) $(ROUTED_NETLIST); do \
+	  python3 scripts/count_cells.py --max-slvt-percent $(1) -- $$netlist > $(SLVT_STAGES_DIR)/count.txt 2>&1 || status=1; \
+	  echo "slvt-stages: $$netlist: $$(grep -E '^(standard cells|SLVT cells|SLVT share)' $(SLVT_STAGES_DIR)/count.txt | tr -s ' ' | tr '\n' ';') $$(tail -1 $(SLVT_STAGES_DIR)/count.txt)"; \
+	done; exit $$status
+
+slvt-stages: $(SLVT_STAGE_DBS:%=$(SLVT_STAGES_DIR)/%.v) | $(SYNTH_NETLIST) $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	@$(call slvt_stages,$(SLVT_STAGES_MAX))
+
+slvt-stages-bad-input: $(SLVT_STAGE_DBS:%=$(SLVT_STAGES_DIR)/%.v) | $(SYNTH_NETLIST) $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	@echo "slvt-stages-bad-input: expecting the check to fail with a limit of 1%"
+	@if ( $(call slvt_stages,1) ) > $(SLVT_STAGES_DIR)/bad_input.txt; then \
+		cat $(SLVT_STAGES_DIR)/bad_input.txt; echo "slvt-stages-bad-input: FAIL, the check passed a bad input"; exit 1; \
+	else \
+		grep -c "FAIL" $(SLVT_STAGES_DIR)/bad_input.txt | sed 's/^/slvt-stages-bad-input: stages over the limit: /'; \
+		echo "slvt-stages-bad-input: the check failed, as it must"; \
+	fi
 
 # Spare cells of the routed layout against placement, the flow's settings and the chains
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --placed-def $(PLACED_DEF)
@@ -1282,7 +1314,7 @@ LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-
 LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
 	check-spares-patch-bad-input design-grades-bad-input views-grade-bad-input
-LEVEL_CHECKS += gate-duty-bad-input table-contest-bad-input
+LEVEL_CHECKS += gate-duty-bad-input table-contest-bad-input slvt-stages-bad-input
 
 signoff: signoff-level
 
