@@ -107,9 +107,9 @@ Before and after
      - 63.4 ps (``apb_pclk`` root)
      - 59.9 ps (a ``clk`` leaf buffer)
      - the same
-   * - SLVT share
+   * - SLVT share, routed (largest at any stage)
      - 0.7%
-     - 5.9% (3,669 cells)
+     - 5.9%, 3,669 cells (7.5% at synthesis)
      - the same
    * - hold buffers, all and scan shift only
      - 817 and 361
@@ -128,7 +128,10 @@ Before and after
      - 2.08% and 1.95%
      - 2.33% and 2.19%
 
-The worst path of each class at 0.833 ns, the SLVT count by unit and the
+The SLVT share at each stage comes from ``make slvt-stages``, which was
+written after the release run and ran in its checkout on its build:
+synthesis 7.5%, placement 5.7%, clock tree 6.1%, global and detailed route
+6.4%, ECO 5.9%, each within 25%. The worst path of each class at 0.833 ns, the SLVT count by unit and the
 power census by class at both grades are in ``speed-1.5.rst``, and the worst
 paths, the SRAM paths by macro and the hold buffer census in
 ``closure-1.5.rst``.

@@ -31,7 +31,7 @@ Figures for 1.5 come from the release run, `make signoff SIGNOFF_FLAGS=--release
 | clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 59.9 ps at SS (a `clk` leaf buffer), 51.3 at TT, 49.7 at FF; SRAM clock pins 33.7 to 44.7 ps at SS | the same | 63.4 ps at SS | `make clock-report` |
 | SRAM clock leads at SS | within 15 ps of each lead derived for 0.833 ns | within -2.8 to +7.9 ps | the same | within -4.8 to +1.2 ps of 1.4's leads | `make clock-report` |
 | port registers against the mean clock arrival | within 5% of the period | 5.7 ps (limit 41.65 ps) | 5.7 ps (limit 46.85 ps) | 6.3 ps | sign-off `clocks` |
-| SLVT share | at most 25% of instances | 5.9% (3,669 of 62,260) | the same | 0.7% | `make slvt-share` |
+| SLVT share | at most 25% of instances at every stage | 5.9% routed (3,669 of 62,260); synthesis 7.5%, placement 5.7%, clock tree 6.1%, global and detailed route 6.4%, ECO 5.9% | the same | 0.7% routed | `make slvt-share`; `make slvt-stages` in the release run's checkout, after the run |
 | throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | the same | 5,396 cycles | sign-off `bench`, `goals` |
 | die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | the same | the same | sign-off `placement`, `goals` |
 | cells | about 50,000, at most 100,000 | 55,312 at synthesis, 62,260 placed | the same | 47,736 at synthesis, 53,696 placed | sign-off `size`, `placement` |
