@@ -52,7 +52,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 14.3 minutes (860 s, 9 steps passed) on a clean clone of commit 61f16fc with an empty HOME, on this project's 15-core build machine (8.3 minutes with 7 steps on commit f9a1b9d, before the second configuration's early check). It runs:
+The test command is `bash .ci/run`. It took 15.5 minutes (931 s, 9 steps passed) on a clean clone of commit 6b5a30c with an empty HOME (860 s on commit 61f16fc), on this project's 15-core build machine (8.3 minutes with 7 steps on commit f9a1b9d, before the second configuration's early check). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
