@@ -9,10 +9,40 @@ SHELL := /bin/bash
 BUILD ?= build
 TOP := captiva_bq
 
-# Layout that synthesis, the checks, the views and sign-off work on
+# Outlines: one set of scripts builds two layouts of the one design, each in a build folder of
+# its own. OUTLINE=block (the default) is the block of releases 1.0 to 1.5, closed at the 1.2 GHz
+# grade and signed off at both grades as captiva_bq and captiva_bq_1200; OUTLINE=compact is the
+# compact derivative, synthesized, closed and signed off at the 1.067 GHz grade as
+# captiva_bq_compact. flow/outline_OUTLINE.tcl holds each outline's settings, and the outline's
+# pins, bump map, SRAM clock leads and power sources carry its suffix.
+OUTLINE ?= block
+OUTLINES := block compact
+export FLOW_OUTLINE := $(OUTLINE)
+OUTLINE_SETTINGS := flow/outline_$(OUTLINE).tcl
+ifeq ($(OUTLINE),block)
 LAYOUT_DIR := $(BUILD)
+OUTLINE_SUFFIX :=
+LAYOUT_GRADE := 1200
+GRADES := 1067 1200
+SIGNOFF_NAMES := $(TOP) $(TOP)_1200
+else ifeq ($(OUTLINE),compact)
+LAYOUT_DIR := $(BUILD)/compact
+OUTLINE_SUFFIX := _compact
+LAYOUT_GRADE := 1067
+GRADES := 1067
+SIGNOFF_NAMES := $(TOP)_compact
+else
+$(error OUTLINE is block or compact, not $(OUTLINE))
+endif
+# The layout's name, which its sign-off level and hand-off files carry
+LAYOUT_NAME := $(TOP)$(OUTLINE_SUFFIX)
+PIN_FILE := flow/pins$(OUTLINE_SUFFIX).csv
+BUMP_FILE := flow/bumps$(OUTLINE_SUFFIX).csv
+SRAM_LEAD_FILE := flow/sram_leads$(OUTLINE_SUFFIX).csv
+SOURCES_FILE := signoff/$(LAYOUT_NAME).sources.toml
+
 DESIGN_FILE := design.json
-SIGNOFF_NAME := $(TOP)
+SIGNOFF_NAME := $(LAYOUT_NAME)
 
 all: synth
 
@@ -24,10 +54,9 @@ FUNC_SDC := constraints/captiva_bq_func.sdc
 SDC_FILES := constraints/captiva_bq_grades.sdc constraints/captiva_bq_common.sdc constraints/captiva_bq_func.sdc \
 	constraints/captiva_bq_shift.sdc
 
-# Speed grades: the one layout is closed at the 1.2 GHz grade and signed off at both.
+# Speed grades: the block's layout is closed at the 1.2 GHz grade and signed off at both, the
+# compact derivative's at 1.067 GHz alone (the outlines above set LAYOUT_GRADE and GRADES).
 # constraints/captiva_bq_grades.sdc gives each grade's period; SPEED_GRADE picks one.
-LAYOUT_GRADE := 1200
-GRADES := 1067 1200
 export SPEED_GRADE := $(LAYOUT_GRADE)
 
 # Kit views
@@ -167,7 +196,7 @@ design-grades-bad-input:
 .PHONY: floorplan place ci-flow bumps grid-estimate check-floorplan check-floorplan-bad check-floorplan-offchain-bad picture clean-pnr \
 	cts route eco gds handoff views signoff-files route-picture readme-picture
 
-PNR_DIR := $(BUILD)/pnr
+PNR_DIR := $(LAYOUT_DIR)/pnr
 PNR_RESULTS := $(PNR_DIR)/results
 PNR_REPORTS := $(PNR_DIR)/reports
 PNR_LOGS := $(PNR_DIR)/logs
@@ -177,8 +206,8 @@ PLACED_NETLIST := $(PNR_RESULTS)/4_place.v
 SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
 # The clock step orders the chains again by clock arrival and writes the order that the layout keeps.
 SCAN_CHAINS_FINAL := $(PNR_RESULTS)/scan_chains_final.csv
-PLACED_PICTURE := $(PNR_DIR)/captiva_bq_placed.png
-PNR_COMMON := flow/settings.tcl flow/setup.tcl flow/sram_leads.csv $(SDC_FILES)
+PLACED_PICTURE := $(PNR_DIR)/$(LAYOUT_NAME)_placed.png
+PNR_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl $(SRAM_LEAD_FILE) $(SDC_FILES)
 SHIFT_SDC := constraints/captiva_bq_shift.sdc
 CTS_ODB := $(PNR_RESULTS)/5_cts.odb
 ROUTE_ODB := $(PNR_RESULTS)/6_route.odb
@@ -188,7 +217,7 @@ ROUTE_DIR := $(LAYOUT_DIR)/route
 ROUTED_DEF := $(ROUTE_DIR)/$(TOP).def
 ROUTED_NETLIST := $(ROUTE_DIR)/$(TOP).v
 FINAL_ODB := $(ROUTE_DIR)/$(TOP).odb
-ROUTED_PICTURE := $(ROUTE_DIR)/$(TOP)_routed.png
+ROUTED_PICTURE := $(ROUTE_DIR)/$(LAYOUT_NAME)_routed.png
 
 # $(call pnr_stage,SCRIPT,LOG): one stage of the flow in a fresh session of the router
 pnr_stage = mkdir -p $(PNR_LOGS) && \
@@ -202,7 +231,7 @@ floorplan: $(PNR_RESULTS)/3_grid.odb
 place: $(PLACED_ODB) $(PLACED_PICTURE)
 
 $(PNR_DIR)/floorplan.sha256: FORCE | $(SYNTH_NETLIST) $(SRAM_LIBS)
-	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl flow/pins.csv $(SYNTH_NETLIST),$(ROUTER_VERSION) grade $(LAYOUT_GRADE))
+	$(call stamp,$(PNR_COMMON) flow/floorplan.tcl $(PIN_FILE) $(SYNTH_NETLIST),$(ROUTER_VERSION) grade $(LAYOUT_GRADE))
 
 $(PNR_RESULTS)/1_floorplan.odb $(PNR_RESULTS)/1_floorplan.def &: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,1_floorplan)
@@ -214,7 +243,7 @@ $(PNR_RESULTS)/2_scan_swap.odb: $(PNR_RESULTS)/1_floorplan.odb $(PNR_DIR)/scan_s
 	$(call pnr_stage,flow/scan_swap.tcl,2_scan_swap)
 
 $(PNR_DIR)/grid.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/pdn.tcl flow/bumps.csv,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/pdn.tcl $(BUMP_FILE),$(ROUTER_VERSION))
 
 $(PNR_RESULTS)/3_grid.odb: $(PNR_RESULTS)/2_scan_swap.odb $(PNR_DIR)/grid.sha256
 	$(call pnr_stage,flow/pdn.tcl,3_grid)
@@ -225,9 +254,36 @@ $(PNR_DIR)/place.sha256: FORCE
 $(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(PNR_RESULTS)/3_grid.odb $(PNR_DIR)/place.sha256
 	$(call pnr_stage,flow/place.tcl,4_place)
 
-# Bump map and power sources, from the settings
+# Pins of the compact derivative, spread by script from the block's along the edges of its own
+# outline, in the block's order, on the same sides, layers and shapes
+.PHONY: pins
+pins:
+	$(if $(OUTLINE_SUFFIX),,$(error pins: the block's pins stand as release 1.3 placed them))
+	python3 scripts/spread_pins.py --to-outline $(OUTLINE_SETTINGS) --lef $(SRAM_LEFS) --out $(PIN_FILE)
+
+# Bump map and power sources of the outline, from its settings
+MAKE_BUMPS = python3 scripts/make_bumps.py
+
 bumps:
-	python3 scripts/make_bumps.py
+	$(MAKE_BUMPS) --outline $(OUTLINE_SETTINGS) --bumps $(BUMP_FILE) --sources $(SOURCES_FILE)
+
+# The bad input is the outline with a core 40 um narrower, which holds two columns of bumps, four a rail.
+BUMPS_BAD_DIR := $(LAYOUT_DIR)/checks/bumps_bad
+.PHONY: bumps-bad-input
+
+bumps-bad-input:
+	@echo "bumps-bad-input: expecting the bump script to fail on a core too small for six bumps a rail"
+	@mkdir -p $(BUMPS_BAD_DIR)
+	@awk '$$1 == "set" && $$2 == "core_width" {$$3 = $$3 - 40} {print}' $(OUTLINE_SETTINGS) > $(BUMPS_BAD_DIR)/outline.tcl
+	@! cmp -s $(OUTLINE_SETTINGS) $(BUMPS_BAD_DIR)/outline.tcl
+	@if $(MAKE_BUMPS) --outline $(BUMPS_BAD_DIR)/outline.tcl --bumps $(BUMPS_BAD_DIR)/bumps.csv \
+		--sources $(BUMPS_BAD_DIR)/sources.toml > $(BUMPS_BAD_DIR)/make_bumps.log 2>&1; then \
+		cat $(BUMPS_BAD_DIR)/make_bumps.log; echo "bumps-bad-input: FAIL, the script passed a bad input"; exit 1; \
+	elif ! grep -q "^make_bumps: FAIL, 4 VDD bumps" $(BUMPS_BAD_DIR)/make_bumps.log; then \
+		cat $(BUMPS_BAD_DIR)/make_bumps.log; echo "bumps-bad-input: FAIL, the script failed, but not on the count"; exit 1; \
+	else \
+		cat $(BUMPS_BAD_DIR)/make_bumps.log; echo "bumps-bad-input: the script failed on the count, as it must"; \
+	fi
 
 # Static drop of the placed grid at an assumed activity, for sizing the straps
 grid-estimate: $(PLACED_ODB)
@@ -241,18 +297,33 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 picture: $(PLACED_PICTURE)
 
+# Congestion of the repaired global route, estimated from the router's guides against the kit's
+# tracks, with the usage of the west strip, the centre column and the east side
+CONGESTION_PICTURE := $(PNR_DIR)/$(LAYOUT_NAME)_congestion.png
+.PHONY: congestion-picture
+
+congestion-picture: $(PLACED_DEF)
+	python3 scripts/congestion_picture.py --guide $(PNR_RESULTS)/6_global_repaired.guide --def $(PLACED_DEF) \
+		--lef $(TECH_LEF) $(SRAM_LEFS) --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --columns \
+		--out $(CONGESTION_PICTURE) 2>&1 | tee $(PNR_REPORTS)/congestion_picture.txt
+
 # Floorplan and scan targets on the placed design
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+FLOORPLAN_CHECKER = python3 scripts/check_floorplan.py --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+CHECK_FLOORPLAN = $(FLOORPLAN_CHECKER) --outline $(OUTLINE_SETTINGS) --bumps $(BUMP_FILE) --sources $(SOURCES_FILE)
+.PHONY: check-floorplan-compact-bad check-floorplan-block-rule-bad
 
 check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS) $(PNR_RESULTS)/1_floorplan.def
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --floorplan-def $(PNR_RESULTS)/1_floorplan.def \
 		--chains $(SCAN_CHAINS) | tee $(PNR_REPORTS)/check_floorplan.txt
 
+# The block's cases are held to the block's outline whatever OUTLINE names.
+CHECK_BLOCK_FLOORPLAN = $(FLOORPLAN_CHECKER) --outline flow/outline_block.tcl
+
 # The check must fail on a layout with a flipped bank, a pin on the wrong edge and unbalanced chains.
 BAD_CASE := tests/cases/floorplan_bad
 check-floorplan-bad:
-	@echo "check-floorplan-bad: expecting failures on $(BAD_CASE)"
-	@if $(CHECK_FLOORPLAN) --def $(BAD_CASE)/placed.def --chains $(BAD_CASE)/scan_chains.csv \
+	@echo "check-floorplan-bad: expecting failures on $(BAD_CASE), under the block's outline"
+	@if $(CHECK_BLOCK_FLOORPLAN) --def $(BAD_CASE)/placed.def --chains $(BAD_CASE)/scan_chains.csv \
 		--bumps $(BAD_CASE)/bumps.csv --sources $(BAD_CASE)/sources.toml; then \
 		echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
@@ -262,8 +333,8 @@ check-floorplan-bad:
 # The check must fail on a functional flop off its chain, and report the spare flops apart.
 OFFCHAIN_CASE := tests/cases/floorplan_offchain
 check-floorplan-offchain-bad:
-	@echo "check-floorplan-offchain-bad: expecting a failure on $(OFFCHAIN_CASE)"
-	@if output=$$($(CHECK_FLOORPLAN) --def $(OFFCHAIN_CASE)/placed.def --chains $(OFFCHAIN_CASE)/scan_chains.csv \
+	@echo "check-floorplan-offchain-bad: expecting a failure on $(OFFCHAIN_CASE), under the block's outline"
+	@if output=$$($(CHECK_BLOCK_FLOORPLAN) --def $(OFFCHAIN_CASE)/placed.def --chains $(OFFCHAIN_CASE)/scan_chains.csv \
 		--bumps $(OFFCHAIN_CASE)/bumps.csv --sources $(OFFCHAIN_CASE)/sources.toml); then \
 		echo "$$output"; echo "check-floorplan-offchain-bad: the check passed a bad layout"; exit 1; \
 	fi; \
@@ -274,6 +345,54 @@ check-floorplan-offchain-bad:
 		echo "check-floorplan-offchain-bad: the check did not report the spare flops apart"; exit 1; \
 	else \
 		echo "check-floorplan-offchain-bad: the check failed on the off-chain flop, as it must"; \
+	fi
+
+# The derivative's case, cut from its placement by the case's make_case.py, must fail on each planted
+# fault and on nothing else, under the derivative's outline.
+COMPACT_BAD_CASE := tests/cases/floorplan_bad_compact
+COMPACT_BAD_ITEMS := outline,utilisation at synthesis,macro orientation,pin sides,bump map,chain balance
+check-floorplan-compact-bad:
+	@echo "check-floorplan-compact-bad: expecting failures on $(COMPACT_BAD_CASE), under the compact outline, on: $(COMPACT_BAD_ITEMS)"
+	@if output=$$($(FLOORPLAN_CHECKER) --outline flow/outline_compact.tcl --def $(COMPACT_BAD_CASE)/placed.def \
+		--floorplan-def $(COMPACT_BAD_CASE)/floorplan.def --chains $(COMPACT_BAD_CASE)/scan_chains.csv \
+		--bumps $(COMPACT_BAD_CASE)/bumps.csv --sources $(COMPACT_BAD_CASE)/sources.toml); then \
+		echo "$$output"; echo "check-floorplan-compact-bad: the check passed a bad layout"; exit 1; \
+	fi; \
+	echo "$$output"; \
+	status=0; \
+	IFS=, read -r -a items <<< "$(COMPACT_BAD_ITEMS)"; \
+	for item in "$${items[@]}"; do \
+		if ! grep -q "^check_floorplan: FAIL $$item:" <<< "$$output"; then \
+			echo "check-floorplan-compact-bad: no failure on $$item"; status=1; \
+		fi; \
+	done; \
+	failed=$$(sed -n 's/^check_floorplan: FAIL \([^:]*\):.*/\1/p' <<< "$$output"); \
+	while read -r item; do \
+		if [[ ",$(COMPACT_BAD_ITEMS)," != *",$$item,"* ]]; then \
+			echo "check-floorplan-compact-bad: unexpected failure on $$item"; status=1; \
+		fi; \
+	done <<< "$$failed"; \
+	if [ $$status -ne 0 ]; then \
+		echo "check-floorplan-compact-bad: FAIL, the check did not fail on exactly the planted faults"; exit 1; \
+	fi; \
+	echo "check-floorplan-compact-bad: the check failed on each planted fault and nothing else, as it must"
+
+# The block's outline and utilisation rules must reject the derivative's placed layout.
+COMPACT_RESULTS := $(BUILD)/compact/pnr/results
+check-floorplan-block-rule-bad: $(COMPACT_RESULTS)/4_place.def $(COMPACT_RESULTS)/scan_chains.csv $(COMPACT_RESULTS)/1_floorplan.def
+	@echo "check-floorplan-block-rule-bad: expecting failures on outline and utilisation at synthesis, with the block's outline on $(COMPACT_RESULTS)/4_place.def"
+	@if output=$$($(CHECK_BLOCK_FLOORPLAN) --def $(COMPACT_RESULTS)/4_place.def --floorplan-def $(COMPACT_RESULTS)/1_floorplan.def \
+		--chains $(COMPACT_RESULTS)/scan_chains.csv --bumps flow/bumps_compact.csv \
+		--sources signoff/captiva_bq_compact.sources.toml); then \
+		echo "$$output"; echo "check-floorplan-block-rule-bad: the block's rule passed the derivative's layout"; exit 1; \
+	fi; \
+	grep -v '^check_floorplan: NOTE spare flops' <<< "$$output"; \
+	if ! grep -q '^check_floorplan: FAIL outline: .*the block outline' <<< "$$output"; then \
+		echo "check-floorplan-block-rule-bad: FAIL, no failure on the outline"; exit 1; \
+	elif ! grep -q '^check_floorplan: FAIL utilisation at synthesis: .*the block outline' <<< "$$output"; then \
+		echo "check-floorplan-block-rule-bad: FAIL, no failure on the utilisation at synthesis"; exit 1; \
+	else \
+		echo "check-floorplan-block-rule-bad: the block's rule failed the derivative's outline and utilisation, as it must"; \
 	fi
 
 # Clock tree, with timing repaired in both modes at the slow and fast corners
@@ -293,6 +412,11 @@ $(PNR_DIR)/route.sha256: FORCE
 
 $(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
 	$(call pnr_stage,flow/route.tcl,6_route)
+
+# A trial of an outline stops at the global route, repaired, with its congestion reports.
+.PHONY: global-route
+global-route: $(CTS_ODB) $(PNR_DIR)/route.sha256
+	export FLOW_GLOBAL_ONLY=1 && $(call pnr_stage,flow/route.tcl,6_global)
 
 # The ECO on the routed database repairs what the extracted timing still misses, and writes the
 # final layout, netlist and constraints; with nothing to repair it changes nothing.
@@ -325,12 +449,12 @@ readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--mark '$(PICTURE_MARK)' --mark-label '$(PICTURE_MARK_LABEL)' \
 		--mark-master '$(PICTURE_MASTER_MARK)' --mark-master-label '$(PICTURE_MASTER_MARK_LABEL)' \
-		--out doc/images/captiva_bq_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
-	test -s doc/images/captiva_bq_routed.png
+		--out doc/images/$(LAYOUT_NAME)_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
+	test -s doc/images/$(LAYOUT_NAME)_routed.png
 
 # GDS, merged with the kit's cell layouts
 GDS_DIR := $(LAYOUT_DIR)/gds
-FINAL_GDS := $(GDS_DIR)/$(TOP).gds
+FINAL_GDS := $(GDS_DIR)/$(LAYOUT_NAME).gds
 CELL_GDS := $(foreach vt,$(VT_MIX),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
@@ -353,19 +477,20 @@ VIEWS_CHECK_DIR := $(LAYOUT_DIR)/checks/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# The 1.067 GHz grade keeps the file names of the releases before it, so that views can be
+# The block's 1.067 GHz grade keeps the file names of the releases before it, so that views can be
 # compared with theirs, and the other grade's files carry the grade, as its sign-off level does.
-HANDOFF_STEM_1067 := $(TOP)
+# The compact derivative's files carry its layout's name.
+HANDOFF_STEM_1067 := $(LAYOUT_NAME)
 HANDOFF_STEM_1200 := $(TOP)_1200
 grade_libs = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_STEM_$(1))_%.lib)
 grade_sdcs = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(HANDOFF_STEM_$(1))_%.sdc)
 
 HANDOFF_LIBS := $(foreach grade,$(GRADES),$(call grade_libs,$(grade)))
 HANDOFF_SDCS := $(foreach grade,$(GRADES),$(call grade_sdcs,$(grade)))
-HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
-HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(TOP)_bumps.csv $(HANDOFF_DIR)/grid.rst \
-	$(HANDOFF_DIR)/$(TOP)_scan_chains.csv
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(LAYOUT_NAME)_%.spef)
+HANDOFF_FILES := $(HANDOFF_DIR)/$(LAYOUT_NAME).gds $(HANDOFF_DIR)/$(LAYOUT_NAME).lef $(HANDOFF_DIR)/$(LAYOUT_NAME).v \
+	$(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(LAYOUT_NAME)_bumps.csv $(HANDOFF_DIR)/grid.rst \
+	$(HANDOFF_DIR)/$(LAYOUT_NAME)_scan_chains.csv
 
 VIEWS_RESULTS := $(PNR_RESULTS)
 VIEWS_REPORTS := $(PNR_REPORTS)
@@ -382,10 +507,13 @@ handoff_session = mkdir -p $(HANDOFF_DIR) && \
 
 views: $(HANDOFF_FILES) $(GRADES:%=$(VIEWS_CHECK_DIR)/%/check_views.txt)
 
-handoff: views
+# The views of both layouts, and so of all three configurations, built and checked side by side
+handoff:
+	@mkdir -p $(BUILD)
+	@status=0; $(call side_by_side,handoff,$(MAKE) --no-print-directory views OUTLINE={},$(OUTLINES)); exit $$status
 
 # Stamps: the abstract reads the layout alone, the constraints and timing models the SDC too
-HANDOFF_LAYOUT := $(FINAL_ODB) flow/settings.tcl flow/setup.tcl flow/sram_leads.csv $(ROUTER_VIEW_SETTINGS)
+HANDOFF_LAYOUT := $(FINAL_ODB) flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl $(SRAM_LEAD_FILE) $(ROUTER_VIEW_SETTINGS)
 
 $(HANDOFF_DIR)/abstract.sha256: FORCE | $(FINAL_ODB)
 	$(call stamp,$(HANDOFF_LAYOUT) flow/abstract.tcl,$(ROUTER_VERSION))
@@ -396,15 +524,15 @@ $(HANDOFF_DIR)/constraints.sha256: FORCE | $(FINAL_ODB)
 $(HANDOFF_DIR)/models.sha256: FORCE | $(FINAL_ODB)
 	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/timing_model.tcl,$(ROUTER_VERSION) $(GRADES))
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(LAYOUT_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(ROUTED_NETLIST)
+$(HANDOFF_DIR)/$(LAYOUT_NAME).v: $(ROUTED_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
+$(HANDOFF_DIR)/$(LAYOUT_NAME).lef: $(HANDOFF_DIR)/abstract.sha256
 	$(call handoff_session,flow/abstract.tcl,SS,,abstract,HANDOFF_LEF=$@)
 
 $(call grade_sdcs,1067) &: $(HANDOFF_DIR)/constraints.sha256
@@ -418,23 +546,23 @@ $(call grade_sdcs,1200) &: $(HANDOFF_DIR)/constraints.sha256
 # extracts the corner's parasitics, and the hand-off takes the SPEF of the 1.067 GHz session.
 # The 1.2 GHz models have a rule of their own, which make takes before the pattern that their
 # names also match.
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/models.sha256
-	$(call handoff_session,flow/timing_model.tcl,$*,1067,timing_model_1067_$*,HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef)
+$(HANDOFF_DIR)/$(LAYOUT_NAME)_%.lib $(HANDOFF_DIR)/$(LAYOUT_NAME)_%.spef: $(HANDOFF_DIR)/models.sha256
+	$(call handoff_session,flow/timing_model.tcl,$*,1067,timing_model_1067_$*,HANDOFF_SPEF=$(HANDOFF_DIR)/$(LAYOUT_NAME)_$*.spef)
 
 $(call grade_libs,1200): $(HANDOFF_DIR)/$(HANDOFF_STEM_1200)_%.lib: $(HANDOFF_DIR)/models.sha256
 	$(call handoff_session,flow/timing_model.tcl,$*,1200,timing_model_1200_$*,HANDOFF_SPEF=$(VIEWS_RESULTS)/timing_model_1200_$*.spef)
 
 # Bump map with each bump's square footprint, which the settings give once for all bumps
-$(HANDOFF_DIR)/$(TOP)_bumps.csv: flow/bumps.csv flow/settings.tcl
+$(HANDOFF_DIR)/$(LAYOUT_NAME)_bumps.csv: $(BUMP_FILE) flow/settings.tcl
 	@mkdir -p $(@D)
 	footprint=$$(awk '$$1 == "set" && $$2 == "bump_footprint" {print $$3}' flow/settings.tcl); \
 	test -n "$$footprint"; \
-	{ echo "# Bump map of $(TOP): rail, centre and footprint in um, from the die's lower left corner"; \
-	  awk -F, -v size=$$footprint 'BEGIN {OFS = ","} /^#/ {next} $$1 == "bump" {print "bump", "rail", "x_um", "y_um", "width_um", "height_um"; next} {print $$1, $$2, $$3, $$4, size, size}' flow/bumps.csv; \
+	{ echo "# Bump map of $(LAYOUT_NAME): rail, centre and footprint in um, from the die's lower left corner"; \
+	  awk -F, -v size=$$footprint 'BEGIN {OFS = ","} /^#/ {next} $$1 == "bump" {print "bump", "rail", "x_um", "y_um", "width_um", "height_um"; next} {print $$1, $$2, $$3, $$4, size, size}' $(BUMP_FILE); \
 	} > $@
 
 # Scan chain order of the layout, as the clock step wrote it, for the tester's patterns
-$(HANDOFF_DIR)/$(TOP)_scan_chains.csv: $(SCAN_CHAINS_FINAL)
+$(HANDOFF_DIR)/$(LAYOUT_NAME)_scan_chains.csv: $(SCAN_CHAINS_FINAL)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -452,7 +580,7 @@ CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --threads 4 --liberty-
 $(VIEWS_CHECK_DIR)/%/check_views.txt: $(HANDOFF_FILES) $(ROUTED_NETLIST) $(SDC_FILES) scripts/check_views.py \
 	scripts/view_timing.tcl
 	@mkdir -p $(@D)
-	$(CHECK_VIEWS) --grade $* --stem $(HANDOFF_STEM_$*) --views $(HANDOFF_DIR) --netlist $(ROUTED_NETLIST) \
+	$(CHECK_VIEWS) --grade $* --stem $(HANDOFF_STEM_$*) --layout $(LAYOUT_NAME) --views $(HANDOFF_DIR) --netlist $(ROUTED_NETLIST) \
 		--out $(@D) | tee $@
 
 # A small hand-made block whose views agree with its timing at 0.937 ns, a copy of it whose
@@ -496,8 +624,10 @@ views-grade-bad-input:
 signoff-files: $(SYNTH_NETLIST) $(ROUTED_DEF) $(FINAL_GDS)
 	@ls -l $^
 
-# CI: synthesis through placement, then the floorplan check
-ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan check-floorplan-bad check-floorplan-offchain-bad
+# CI: synthesis through placement, then the floorplan check and the outline's bad cases
+CI_FLOORPLAN_BAD_block := check-floorplan-bad check-floorplan-offchain-bad
+CI_FLOORPLAN_BAD_compact := check-floorplan-compact-bad check-floorplan-block-rule-bad
+ci-flow: $(SYNTH_DIR)/count.txt $(PLACED_ODB) check-floorplan $(CI_FLOORPLAN_BAD_$(OUTLINE))
 	@grep -h -E '^(worst slack|tns|Design area)' $(PNR_REPORTS)/4_place_wns.rpt $(PNR_REPORTS)/4_place_tns.rpt \
 		$(PNR_REPORTS)/4_place_area.rpt
 	@echo "ci-flow: placed DEF $(PLACED_DEF), netlist $(PLACED_NETLIST)"
@@ -530,8 +660,9 @@ $(EQ_PLACED_DIR)/pass: $(EQ_PLACED_DIR)/inputs.sha256
 CHECKS_DIR := $(LAYOUT_DIR)/checks
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)
 # A check that depends on a grade's power or design file takes SIGNOFF_NAME, and writes to a
-# folder with the grade's suffix (none for captiva_bq, _1200 for captiva_bq_1200).
-GRADE_SUFFIX := $(patsubst $(TOP)%,%,$(SIGNOFF_NAME))
+# folder with the grade's suffix (none for captiva_bq and captiva_bq_compact, _1200 for
+# captiva_bq_1200). Only the 1.2 GHz grade has a design file of its own.
+GRADE_SUFFIX := $(patsubst $(LAYOUT_NAME)%,%,$(SIGNOFF_NAME))
 GRADE_DESIGN_FILE := $(if $(GRADE_SUFFIX),designs/$(SIGNOFF_NAME).json,$(DESIGN_FILE))
 KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
@@ -586,8 +717,8 @@ CLOCK_MODES := func shift
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock-report-$(corner)-$(mode)))
 CLOCK_ROUTED = $(filter $(ROUTED_DEF),$(CHECK_DEF))
 
-# SRAM lead targets, judged at SS only
-CLOCK_SRAM_LEADS ?= flow/sram_leads.csv
+# SRAM lead targets of the outline, judged at SS only
+CLOCK_SRAM_LEADS ?= $(SRAM_LEAD_FILE)
 CLOCK_LEAD_TOLERANCE_SS := 15
 
 # $(call clock_report,CORNER,MODE,SDC,REPORT[,LEADS])
@@ -613,10 +744,15 @@ clock-report-bad-input:
 		echo "clock-report-bad-input: the check failed, as it must"; \
 	fi
 
-# The bad input is a target file 60 ps short of the flow's for every SRAM.
+# The bad input is a target file 60 ps short of the outline's for every SRAM, written from it.
+CLOCK_BAD_LEADS := $(CHECKS_DIR)/clock_report/lead_bad_input.csv
+
 clock-report-lead-bad-input:
 	@echo "clock-report-lead-bad-input: expecting the check to fail"
-	@if $(call clock_report,SS,func,constraints/$(TOP)_func.sdc,$(CHECKS_DIR)/clock_report/lead_bad_input.txt,tests/cases/clock_report_bad_lead/leads.csv); then \
+	@mkdir -p $(dir $(CLOCK_BAD_LEADS))
+	@awk -F, 'BEGIN {OFS = ","} /^#/ || $$1 == "instance" {print; next} {$$2 = $$2 - 60; print}' $(CLOCK_SRAM_LEADS) > $(CLOCK_BAD_LEADS)
+	@test "$$(grep -c '^u_' $(CLOCK_BAD_LEADS))" = 10
+	@if $(call clock_report,SS,func,constraints/$(TOP)_func.sdc,$(CHECKS_DIR)/clock_report/lead_bad_input.txt,$(CLOCK_BAD_LEADS)); then \
 		echo "clock-report-lead-bad-input: FAIL, the check passed a bad input"; exit 1; \
 	elif ! grep -q "SRAM clock leads miss their targets" $(CHECKS_DIR)/clock_report/lead_bad_input.log; then \
 		echo "clock-report-lead-bad-input: FAIL, the check failed, but not on the leads"; exit 1; \
@@ -830,11 +966,11 @@ CLOSURE_MODES := func shift
 CLOSURE_THREADS := 4
 CLOSURE_NETLIST ?= $(ROUTED_NETLIST)
 CLOSURE_DEF ?= $(ROUTED_DEF)
-CLOSURE_SPEF ?= $(HANDOFF_DIR)/$(TOP)_%.spef
+CLOSURE_SPEF ?= $(HANDOFF_DIR)/$(LAYOUT_NAME)_%.spef
 CLOSURE_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 CLOSURE_SETUP_BELOW := 25
 CLOSURE_HOLD_BELOW := 14
-CLOSURE_SRAM_LEADS ?= flow/sram_leads.csv
+CLOSURE_SRAM_LEADS ?= $(SRAM_LEAD_FILE)
 CLOSURE_RUNS := $(foreach corner,$(CLOSURE_CORNERS),$(foreach mode,$(CLOSURE_MODES),closure-report-$(mode)-$(corner)))
 closure_mode = $(word 1,$(subst -, ,$*))
 closure_corner = $(word 2,$(subst -, ,$*))
@@ -1101,7 +1237,9 @@ gate-proof-bad-input:
 # rebuilds it, held to the digests that the release's record run gave. The checks below then
 # hold the change to that base: the masks layer by layer, every clock pin, the spares and the
 # views. doc/integration.rst (Metal-only changes) gives the order.
-BASE_DIGESTS ?= runs/base-1.5.sha256
+BASE_DIGESTS_block := runs/base-1.5.sha256
+BASE_DIGESTS_compact := runs/base-compact-1.6.sha256
+BASE_DIGESTS ?= $(BASE_DIGESTS_$(OUTLINE))
 METAL_DIR := $(CHECKS_DIR)/metal_only
 .PHONY: base-digests base-digests-bad-input clock-pins clock-pins-compare clock-pins-bad-input \
 	views-against-release views-against-release-bad-input lef-against-1.3 lef-against-1.3-bad-input \
@@ -1200,7 +1338,7 @@ clock-pins-bad-input: clock-pins
 
 # Views against a release's: the same LEF abstract, and each corner's Liberty model with the
 # same arcs, whose largest changes are reported. RELEASE_HANDOFF_DIR names the release's views.
-COMPARE_VIEWS = python3 scripts/compare_views.py --top $(TOP)
+COMPARE_VIEWS = python3 scripts/compare_views.py --top $(LAYOUT_NAME)
 RELEASE_HANDOFF_DIR ?=
 
 views-against-release: $(HANDOFF_FILES)
@@ -1213,8 +1351,8 @@ views-against-release-bad-input: $(HANDOFF_FILES)
 	@echo "views-against-release-bad-input: expecting the comparison to fail"
 	@rm -rf $(VIEWS_CHECK_DIR)/against_release_bad
 	@mkdir -p $(VIEWS_CHECK_DIR)/against_release_bad
-	@cp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_*.lib $(VIEWS_CHECK_DIR)/against_release_bad/
-	@sed -i '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $(VIEWS_CHECK_DIR)/against_release_bad/$(TOP).lef
+	@cp $(HANDOFF_DIR)/$(LAYOUT_NAME).lef $(HANDOFF_DIR)/$(LAYOUT_NAME)_*.lib $(VIEWS_CHECK_DIR)/against_release_bad/
+	@sed -i '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $(VIEWS_CHECK_DIR)/against_release_bad/$(LAYOUT_NAME).lef
 	@if $(COMPARE_VIEWS) --base $(HANDOFF_DIR) --changed $(VIEWS_CHECK_DIR)/against_release_bad > $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; then \
 		cat $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; echo "views-against-release-bad-input: FAIL, the comparison passed a bad input"; exit 1; \
 	elif ! grep -q "FAIL, the LEF abstracts differ" $(VIEWS_CHECK_DIR)/against_release_bad/compare.txt; then \
@@ -1234,11 +1372,11 @@ lef_against = test -s $(LEF_1_3_DIGEST) && test -s $(1) && \
 	if [ "$$actual" = "$$expected" ]; then echo "lef-against-1.3: $(1) equals release 1.3's abstract ($$expected)"; \
 	else echo "lef-against-1.3: FAIL, $(1) has digest $$actual, release 1.3's abstract $$expected"; false; fi
 
-lef-against-1.3: $(HANDOFF_DIR)/$(TOP).lef
+lef-against-1.3: $(HANDOFF_DIR)/$(LAYOUT_NAME).lef
 	@$(call lef_against,$<)
 
 # The bad input is the abstract with its size changed.
-lef-against-1.3-bad-input: $(HANDOFF_DIR)/$(TOP).lef
+lef-against-1.3-bad-input: $(HANDOFF_DIR)/$(LAYOUT_NAME).lef
 	@echo "lef-against-1.3-bad-input: expecting the comparison to fail"
 	@mkdir -p $(METAL_DIR)
 	@sed '0,/^  SIZE /s/^  SIZE \([0-9.]*\) /  SIZE 1\1 /' $< > $(METAL_DIR)/lef_bad.lef
@@ -1298,41 +1436,76 @@ compare-gds-bad-input:
 	$(call compare_gds_bad,shape)
 	$(call compare_gds_bad,moved)
 
-# Whole sign-off: from a clean checkout to GDS and the views, the sign-off command, then the
-# project's own checks and their bad inputs. A failure of one step does not stop the next,
-# so one run shows every miss.
-.PHONY: signoff signoff-level
+# Whole sign-off: from a clean checkout, both layouts to GDS and their views, built side by side
+# at their pinned thread counts; the three configurations signed off side by side (the block's two
+# grades and the compact derivative); then each layout's own checks and their bad inputs, side by
+# side, with the checks that hold the sources alone in the block's run. A failure of one step does
+# not stop the next, so one run shows every miss. Each layout's logs stand in build/.
+.PHONY: signoff signoff-level signoff-layout level-checks grade-checks
 SIGNOFF_FLAGS ?=
-# Both grades are signed off on the one layout, one configuration after the other. The checks
-# that depend on a grade's power run again for every grade but the first.
-SIGNOFF_NAMES := $(TOP) $(TOP)_1200
+ALL_SIGNOFF_NAMES := $(TOP) $(TOP)_1200 $(TOP)_compact
+# The checks that depend on a grade's power run again for every grade but the layout's first.
 GRADE_CHECKS := ir-full-duty
 LEVEL_FILES := signoff-files
-LEVEL_CHECKS := checks reset-xcheck-bad-input scan-shift-bad-input clock-report-bad-input \
-	clock-report-lead-bad-input ir-full-duty-bad-input views-bad-input compare-layouts-bad-input check-spares-bad-input \
-	closure-hold-census-bad-input check-floorplan-final-bad-input
-LEVEL_CHECKS += counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
+# Checks of the layout that OUTLINE names (those of make checks that read a layout), and their bad inputs
+LAYOUT_CHECKS := reset-xcheck-netlist scan-shift clock-report ir-full-duty slvt-share slvt-stages check-spares \
+	check-floorplan-final
+LAYOUT_BAD_INPUTS := scan-shift-bad-input clock-report-bad-input clock-report-lead-bad-input \
+	compare-layouts-bad-input check-spares-bad-input closure-hold-census-bad-input check-floorplan-final-bad-input \
 	views-against-release-bad-input base-digests-bad-input clock-pins-bad-input compare-gds-bad-input \
-	check-spares-patch-bad-input design-grades-bad-input views-grade-bad-input
-LEVEL_CHECKS += gate-duty-bad-input table-contest-bad-input slvt-stages-bad-input
+	check-spares-patch-bad-input slvt-stages-bad-input
+# The block's run takes make checks whole, with the checks of the sources and of hand-made cases,
+# which need no layout; the derivative's takes its layout's checks.
+LEVEL_CHECKS_block := checks reset-xcheck-bad-input ir-full-duty-bad-input views-bad-input \
+	counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
+	design-grades-bad-input views-grade-bad-input gate-duty-bad-input table-contest-bad-input bumps-bad-input \
+	$(LAYOUT_BAD_INPUTS)
+LEVEL_CHECKS_compact := $(LAYOUT_CHECKS) $(LAYOUT_BAD_INPUTS) check-floorplan-compact-bad check-floorplan-block-rule-bad
+LEVEL_CHECKS := $(LEVEL_CHECKS_$(OUTLINE))
 
 signoff: signoff-level
 
-signoff-level:
+# One layout's files and views, for OUTLINE
+signoff-layout: $(LEVEL_FILES) views
+
+# One layout's own checks, for OUTLINE, each run whatever the others gave
+level-checks:
 	@status=0; \
-	$(MAKE) $(LEVEL_FILES) views || status=1; \
-	for name in $(SIGNOFF_NAMES); do \
-	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(LAYOUT_DIR)/signoff_$$name.log || status=1; \
-	done; \
 	for target in $(LEVEL_CHECKS); do \
-	  echo "signoff: make $$target"; \
-	  $(MAKE) $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	  echo "signoff: make $$target OUTLINE=$(OUTLINE)"; \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target of $(OUTLINE) FAILED"; status=1; }; \
 	done; \
-	for name in $(filter-out $(TOP),$(SIGNOFF_NAMES)); do \
+	for name in $(filter-out $(LAYOUT_NAME),$(SIGNOFF_NAMES)); do \
 	  for target in $(GRADE_CHECKS); do \
 	    echo "signoff: make $$target SIGNOFF_NAME=$$name"; \
-	    $(MAKE) $$target SIGNOFF_NAME=$$name || { echo "signoff: $$target of $$name FAILED"; status=1; }; \
+	    $(MAKE) --no-print-directory $$target SIGNOFF_NAME=$$name || { echo "signoff: $$target of $$name FAILED"; status=1; }; \
 	  done; \
 	done; \
-	for name in $(SIGNOFF_NAMES); do tail -1 $(LAYOUT_DIR)/signoff_$$name.log; done; \
+	exit $$status
+
+# $(call side_by_side,LOG-STEM,COMMAND with {} for each item,ITEMS): the commands at once, each
+# with its log and status in build/, then every log in turn and the verdict of each
+define side_by_side
+for item in $(3); do \
+	  ( cmd='$(2)'; eval "$${cmd//\{\}/$$item}" > $(BUILD)/$(1)_$$item.log 2>&1; echo $$? > $(BUILD)/$(1)_$$item.status ) & \
+	done; wait; \
+	for item in $(3); do \
+	  echo "===== $(1) $$item: exit $$(cat $(BUILD)/$(1)_$$item.status)"; cat $(BUILD)/$(1)_$$item.log; \
+	  [ "$$(cat $(BUILD)/$(1)_$$item.status)" = 0 ] || status=1; \
+	done
+endef
+
+signoff-level:
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory libs || status=1; \
+	$(call side_by_side,signoff_layout,$(MAKE) --no-print-directory signoff-layout OUTLINE={},$(OUTLINES)); \
+	$(call side_by_side,signoff,signoff run signoff/{}.toml $(SIGNOFF_FLAGS),$(ALL_SIGNOFF_NAMES)); \
+	$(call side_by_side,level_checks,$(MAKE) --no-print-directory level-checks OUTLINE={},$(OUTLINES)); \
+	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
+	  for name in $(ALL_SIGNOFF_NAMES); do \
+	    grep -q "^$$name," runs/signoff.csv || { echo "signoff: runs/signoff.csv holds no row of $$name"; status=1; }; \
+	  done; \
+	fi; \
+	for name in $(ALL_SIGNOFF_NAMES); do echo "$$name: $$(tail -1 $(BUILD)/signoff_$$name.log)"; done; \
 	exit $$status

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
+set sram_leads [read_sram_leads [file join [file dirname [info script]] $sram_lead_file]]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -240,4 +240,5 @@ foreach scene {func_slow func_fast} {
   report_clock_latency -scenes $scene > $reports/5_cts_latency_$scene.rpt
 }
 
+report_row_fill "clock tree"
 write_db $results/5_cts.odb

@@ -13,11 +13,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
 set block [ord::get_db_block]
-set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
+set sram_leads [read_sram_leads [file join [file dirname [info script]] $sram_lead_file]]
 
 # Write the final database, the DEF for sign-off and the netlist without physical cells.
 proc write_final {} {
   set route_dir $::env(FLOW_ROUTE_DIR)
+  report_row_fill "final layout"
   file mkdir $route_dir
   write_db $route_dir/captiva_bq.odb
   write_def $route_dir/captiva_bq.def

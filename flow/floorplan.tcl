@@ -78,8 +78,8 @@ proc macro {wrapper} {
 lassign [macro_size [macro u_bank0]] bank_width bank_height
 set bank_south_y $core_bottom
 set bank_north_y [snap_down [expr {$core_top - $bank_height}] 2.16]
-set west_x [snap [expr {$core_left + $west_bank_x}] 0.432]
-set east_x [snap [expr {$core_left + $east_bank_x}] 0.432]
+set west_x [snap [expr {$core_left + $west_strip}] 0.432]
+set east_x [snap [expr {$core_right - $east_side}] 0.432]
 place_macro -macro_name [macro u_bank0] -location [list $west_x $bank_south_y] -orientation MY
 place_macro -macro_name [macro u_bank2] -location [list $west_x $bank_north_y] -orientation MY
 place_macro -macro_name [macro u_bank1] -location [list $east_x $bank_south_y] -orientation R0
@@ -88,9 +88,8 @@ place_macro -macro_name [macro u_bank3] -location [list $east_x $bank_north_y] -
 # Place the tables back to back at both ends of the sequencer, tables 0 and 2 facing west, 1 and 3 east.
 # The north pair leaves a gap for the clock, which enters from the north edge between them.
 lassign [macro_size [macro u_table0]] table_width table_height
-set centre_x [expr {$core_left + $table_centre_x}]
-set table_west_x [snap [expr {$centre_x - $clock_gap / 2 - $table_width}] 0.432]
-set table_east_x [snap [expr {$centre_x + $clock_gap / 2}] 0.432]
+set table_west_x [snap [expr {$west_x + $bank_width + $west_gap}] 0.432]
+set table_east_x [snap [expr {$table_west_x + $table_width + $clock_gap}] 0.432]
 set table_north_y [snap_down [expr {$core_top - $table_height}] 2.16]
 place_macro -macro_name [macro u_table0] -location [list $table_west_x $core_bottom] -orientation R0
 place_macro -macro_name [macro u_table1] -location [list $table_east_x $core_bottom] -orientation MY
@@ -103,6 +102,19 @@ set result_x [snap_down [expr {$core_right - $result_width}] 0.432]
 set result_north_y [snap_down [expr {$core_top - $result_height}] 2.16]
 place_macro -macro_name [macro u_result0] -location [list $result_x $core_bottom] -orientation R0
 place_macro -macro_name [macro u_result1] -location [list $result_x $result_north_y] -orientation R0
+
+# the columns that follow, from the core's west edge
+set east_gap [expr {$east_x - $table_east_x - $table_width}]
+puts [format "floorplan: columns from the core's west edge: banks 0 and 2 at %.3f, tables 0 and 2 at %.3f,\
+ tables 1 and 3 at %.3f, banks 1 and 3 at %.3f, result buffers at %.3f um" [expr {$west_x - $core_left}] \
+  [expr {$table_west_x - $core_left}] [expr {$table_east_x - $core_left}] [expr {$east_x - $core_left}] \
+  [expr {$result_x - $core_left}]]
+puts [format "floorplan: gaps: west strip %.3f, bank to table %.3f (west) and %.3f (east), between tables %.3f,\
+ channel between bank rows %.3f um" [expr {$west_x - $core_left}] [expr {$table_west_x - $west_x - $bank_width}] \
+  $east_gap [expr {$table_east_x - $table_west_x - $table_width}] [expr {$bank_north_y - $bank_south_y - $bank_height}]]
+if {$east_gap < 2 * ($macro_halo + $pin_edge_keepout)} {
+  error [format "floorplan: %.3f um between tables 1 and 3 and banks 1 and 3, under two pin strips" $east_gap]
+}
 
 foreach name $macros { [$block findInst $name] setPlacementStatus FIRM }
 
@@ -152,7 +164,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Place every pin where release 1.3 has it, so that the NPU's floorplan and wiring of the block
 # stay as they are. flow/pins.csv comes from the 1.3 floorplan, whose pins were placed by
 # the regions that the specification's Ports section gives.
-set pin_table [open [file join [file dirname [info script]] pins.csv]]
+set pin_table [open [file join [file dirname [info script]] $pin_file]]
 set placed_pins {}
 while {[gets $pin_table line] >= 0} {
   if {[string match "#*" $line] || [string match "pin,*" $line]} continue
@@ -164,14 +176,16 @@ close $pin_table
 set ports [lmap bterm [$block getBTerms] { $bterm getName }]
 set missing [lmap name $ports { expr {$name in $placed_pins ? [continue] : $name} }]
 if {[llength $missing] || [llength $placed_pins] != [llength $ports]} {
-  error "floorplan: [llength $placed_pins] pins in flow/pins.csv for [llength $ports] ports, missing [lrange $missing 0 4]"
+  error "floorplan: [llength $placed_pins] pins in flow/$pin_file for [llength $ports] ports, missing [lrange $missing 0 4]"
 }
-puts "floorplan: [llength $placed_pins] pins placed as in release 1.3"
+puts "floorplan: [llength $placed_pins] pins placed from flow/$pin_file"
 
 # routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # report and save
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), %.4f times taller than wide" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
+report_row_fill synthesis
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -12,13 +12,13 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # Line the M9 straps up with the bump map, so that each footprint holds the same straps of its own rail.
-set bump_file [file join [file dirname [info script]] bumps.csv]
+set bump_path [file join [file dirname [info script]] $bump_file]
 set first_bump_x {}
-foreach line [split [string trim [exec grep -v {^#} $bump_file]] \n] {
+foreach line [split [string trim [exec grep -v {^#} $bump_path]] \n] {
   lassign [split $line ,] name rail x y
   if {$rail eq "VDD"} { set first_bump_x $x; break }
 }
-if {$first_bump_x eq ""} { error "no VDD bump in $bump_file" }
+if {$first_bump_x eq ""} { error "no VDD bump in $bump_path" }
 set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set first_strap_x [expr {$first_bump_x - $bump_footprint / 2 + $m9_pitch / 4}]
 set m9_offset [expr {fmod($first_strap_x - $core_left, $m9_pitch)}]

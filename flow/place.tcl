@@ -147,6 +147,7 @@ report_design_area > $reports/4_place_area.rpt
 foreach report {wns tns area} { puts [string trim [exec cat $reports/4_place_$report.rpt]] }
 
 # save the database, a DEF for the early sign-off and the netlist for equivalence
+report_row_fill placement
 write_db $results/4_place.odb
 write_def $results/4_place.def
 write_verilog -remove_cells [list $tap_cell] $results/4_place.v

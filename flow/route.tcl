@@ -22,7 +22,7 @@ set overflow [count_markers $reports/6_congestion.rpt]
 puts "route: global route overflow on $overflow gcells"
 
 # Set the SRAM clock leads again on the global routes, rerouting each change before it is timed
-set sram_leads [read_sram_leads [file join [file dirname [info script]] sram_leads.csv]]
+set sram_leads [read_sram_leads [file join [file dirname [info script]] $sram_lead_file]]
 global_route -start_incremental
 trim_sram_leads $sram_leads {
   detailed_placement
@@ -51,7 +51,12 @@ set hold_slack [worst_slack_of min]
 trim_sram_leads $sram_leads {estimate_parasitics -global_routing} 0
 incr overflow [count_markers $reports/6_congestion_repair.rpt]
 write_guides $results/6_global_repaired.guide
+report_row_fill "global route"
 write_db $results/6_global.odb
+puts [format "route: global route overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup_slack $hold_slack]
+
+# A trial of an outline ends here.
+if {[info exists ::env(FLOW_GLOBAL_ONLY)]} { exit }
 
 # Stop before the detailed route unless the global route is clean and timing nearly met.
 if {$overflow > 0 || $setup_slack < $route_setup_limit || $hold_slack < $route_hold_limit} {
@@ -83,6 +88,8 @@ check_placement -verbose
 global_connect
 check_supplies $reports/6_route_grid
 report_decaps $reports/6_route_decaps.rpt
+
+report_row_fill route
 
 # Save the database before extraction, which drops the router's patches.
 write_db $results/6_route.odb

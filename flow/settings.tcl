@@ -36,24 +36,11 @@ lappend fast_libs {*}$macro_libs
 # step after each setup repair takes it back where the slack allows
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
-# threads
+# threads; placement and routing pin theirs in the outline's settings
 set threads 4
-set place_threads 8
 
-# die and core, sized for 52% at the first synthesis and 1.3 times taller than wide
+# die and core: the core margin is common, and the outline's settings below give the rest
 set core_margin 2.16
-set core_width 157.68
-set core_height 205.2
-set target_utilisation 52.0
-# The outline stays as it was sized, so later RTL may fill more of it; the floorplan check
-# allows the synthesis of release 1.5 (54.7%) and a little more.
-set start_utilisation_max 56.0
-
-# columns from west to east, from the core's west edge
-set west_bank_x 26.7
-set east_bank_x 95.9
-set table_centre_x 71.7
-set clock_gap 4.32
 
 # keep-outs around macros and along their pin edges
 set macro_halo 2.16
@@ -104,9 +91,10 @@ set m9_spacing 1.0
 set m9_pitch 5.0
 set bump_pitch 50.0
 set bump_footprint 20.0
+# the grid note's drop budget rests on six bumps a rail
+set bumps_per_rail 6
 
-# placement
-set place_density 0.62
+# placement; the outline's settings give the density
 # width of the band along the east edge that holds the group output head, in um; the plan derives it
 set head_band_width 12.0
 set scan_chains 8
@@ -168,8 +156,7 @@ set setup_margin 30
 set hold_margin 16
 set recover_power_percent 100
 
-# routing
-set route_threads 8
+# routing; the outline's settings pin the threads
 set route_setup_limit -20.0
 set route_hold_limit -5.0
 set route_setup_margin 27
@@ -201,3 +188,11 @@ set eco_lead_rounds 8
 # The ECO round's hold buffers and new wires took 1.7 ps from the paths that the leakage step had
 # left at the setup margin, and no setup repair follows, so the step there keeps 28 ps.
 set eco_leakage_margin 28.0
+
+# The outline's own settings, last, so that they stand in one place: flow/outline_block.tcl for the
+# block (captiva_bq and captiva_bq_1200) and flow/outline_compact.tcl for the compact derivative
+# (captiva_bq_compact). The Makefile names the outline in FLOW_OUTLINE.
+if {![info exists ::env(FLOW_OUTLINE)] || $::env(FLOW_OUTLINE) ni {block compact}} {
+  error "settings: FLOW_OUTLINE must name an outline, block or compact"
+}
+source [file join [file dirname [info script]] outline_$::env(FLOW_OUTLINE).tcl]

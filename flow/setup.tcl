@@ -188,6 +188,90 @@ proc report_decaps {file} {
   puts [string trim [exec cat $file]]
 }
 
+# Row area and the share of it that cells fill, at a stage of the flow: logic cells (spares and
+# the clock tree included), taps, and decaps with fillers apart. The outline is sized from row
+# area, since macros, their halos, pin strips and dropped slivers hold no rows. Reports only.
+proc report_row_fill {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set cells 0.0
+  set taps 0.0
+  set fill 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[string match TAPCELL* $name]} {
+      set taps [expr {$taps + $area}]
+    } elseif {[string match DECAP* $name] || [string match FILLER* $name]} {
+      set fill [expr {$fill + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  if {$rows <= 0} { error "report_row_fill: no rows at $stage" }
+  puts [format "row fill: %s: rows %.0f um2 (%.1f%% of the core), cells %.0f um2, taps %.0f um2, fill %.1f%% of the rows\
+ (%.1f%% with taps); decaps and fillers %.0f um2; cells and macros %.1f%% of the core" $stage $rows \
+    [expr {100 * $rows / $core_area}] $cells $taps [expr {100 * $cells / $rows}] [expr {100 * ($cells + $taps) / $rows}] \
+    $fill [expr {100 * ($cells + $macros) / $core_area}]]
+
+  # Split the rows and cells by column: the west strip, the channel between the west banks, the
+  # centre column between the banks, and the east side from the east banks on. Each cell counts
+  # in the column of its centre.
+  set banks [lsort -integer [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    [$inst getBBox] xMin
+  }]]
+  if {[llength $banks] != 4} { error "report_row_fill: expected four banks, found [llength $banks]" }
+  set bank_width [[[lindex [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set inst
+  }] 0] getMaster] getWidth]
+  set edges [list [$core xMin] [lindex $banks 0] [expr {[lindex $banks 0] + $bank_width}] [lindex $banks end] [$core xMax]]
+  set names {"west strip" "west bank channel" "centre column" "east side"}
+  set column_rows [lrepeat 4 0.0]
+  set column_cells [lrepeat 4 0.0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set index 0} {$index < 4} {incr index} {
+      set overlap [expr {min([$box xMax], [lindex $edges $index+1]) - max([$box xMin], [lindex $edges $index])}]
+      if {$overlap > 0} {
+        lset column_rows $index [expr {[lindex $column_rows $index] + double($overlap) * [$box dy] / $dbu / $dbu}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match DECAP* $name] || [string match FILLER* $name]} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set index 0} {$index < 4} {incr index} {
+      if {$centre >= [lindex $edges $index] && $centre < [lindex $edges $index+1]} break
+    }
+    if {$index == 4} { set index 3 }
+    lset column_cells $index [expr {[lindex $column_cells $index] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set parts {}
+  for {set index 0} {$index < 4} {incr index} {
+    set area [lindex $column_rows $index]
+    lappend parts [format "%s %.1f to %.1f um, rows %.0f um2, fill %s" [lindex $names $index] \
+      [expr {double([lindex $edges $index]) / $dbu}] [expr {double([lindex $edges $index+1]) / $dbu}] $area \
+      [expr {$area > 0 ? [format "%.1f%%" [expr {100 * [lindex $column_cells $index] / $area}]] : "none"}]]
+  }
+  puts "row fill: $stage by column: [join $parts {; }]"
+}
+
 proc value_or {dictionary key default} {
   if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
   return $default

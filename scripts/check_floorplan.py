@@ -23,6 +23,9 @@ PORT_EDGES = [
     ("pt_*", "west"), ("qry_*", "west"), ("grp_*", "east"),
     ("clk", "north"), ("rst_n", "north"), ("apb_*", "north"), ("scan_*", "north"),
 ]
+# Every outline is 1.3 times taller than wide, within one row of the floorplan's 2.16 um grid.
+ASPECT_RATIO = 1.3
+ROW_GRID = 2.16
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_ONLY_LAYERS = ["M8", "M9"]
 
@@ -58,16 +61,19 @@ def read_settings(path):
 
 
 def read_lef_sizes(paths):
-    sizes, pins = {}, {}
+    sizes, pins, sites = {}, {}, {}
     for path in paths:
         text = Path(path).read_text()
+        for name, body in re.findall(r"^SITE\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            sites[name] = (float(size.group(1)), float(size.group(2)))
         for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
             if re.search(r"CLASS\s+BLOCK", body):
                 pins[name] = [float(x) for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S)
                               if "USE SIGNAL" in pin_body for x in re.findall(r"RECT\s+([\d.]+)", pin_body)]
-    return sizes, pins
+    return sizes, pins, sites
 
 
 def sections(text):
@@ -83,6 +89,9 @@ def read_def(path):
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
     parts = sections(text)
+
+    rows = [(site, int(across or 1), int(up or 1)) for site, across, up in
+            re.findall(r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?", text, re.M)]
 
     components = {}
     for statement in parts["COMPONENTS"].split(";"):
@@ -134,7 +143,7 @@ def read_def(path):
         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0]):
             nets[(instance.translate(plain), pin)] = net
         routed_layers[net] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", rest))
-    return die, components, pins, stripes, nets, routed_layers
+    return die, components, pins, stripes, nets, routed_layers, rows
 
 
 def cell_box(component, sizes):
@@ -160,27 +169,69 @@ def pin_facing(master, orient, lef_pins, sizes):
 
 def check_outline(checker, settings, die):
     width, height = die[2] - die[0], die[3] - die[1]
-    checker.result("outline", abs(height / width - 1.3) <= 0.02,
-                   f"die {width:.3f} x {height:.3f} um, {height / width:.3f} times taller than wide")
+    area = width * height
+    margin = settings["core_margin"]
+    planned = (settings["core_width"] + 2 * margin, settings["core_height"] + 2 * margin)
+    offset = height - ASPECT_RATIO * width
+    faults = []
+    if abs(width - planned[0]) > 0.0005 or abs(height - planned[1]) > 0.0005:
+        faults.append(f"not the outline's die of {planned[0]:.3f} x {planned[1]:.3f} um")
+    if abs(offset) > ROW_GRID + 1e-6:
+        faults.append(f"height {offset:+.3f} um off {ASPECT_RATIO:g} times the width")
+    if area > settings["die_area_max"]:
+        faults.append(f"over {settings['die_area_max']:,.0f} um2")
+    checker.result("outline", not faults,
+                   f"die {width:.3f} x {height:.3f} um, {area:,.0f} um2, height {offset:+.3f} um off "
+                   f"{ASPECT_RATIO:g} times the width" + (", " + ", ".join(faults) if faults else "")
+                   + f"; the {settings['outline_name']} outline's rule: its own die, within {ROW_GRID:g} um of "
+                   f"{ASPECT_RATIO:g} times as tall as wide, at most {settings['die_area_max']:,.0f} um2")
 
 
 def check_utilisation(checker, settings, core, floorplan_components, components, sizes):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    target = settings["target_utilisation"]
+    outline = settings["outline_name"]
     if floorplan_components is not None:
         area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan_components.values()
                    if c[0] in sizes and not c[0].startswith("TAPCELL"))
         start = 100 * area / core_area
-        # The outline is frozen from release 1.4 on, so later RTL may fill it further, up to a ceiling.
-        ceiling = settings["start_utilisation_max"]
-        checker.result("utilisation at synthesis", target - 2.0 <= start <= ceiling,
-                       f"{start:.1f}% of the core, from {target - 2.0:.0f}% (the outline's {target:.0f}% less 2 points) "
-                       f"to {ceiling:.0f}%")
+        low, high = settings["start_utilisation_min"], settings["start_utilisation_max"]
+        checker.result("utilisation at synthesis", low <= start <= high,
+                       f"{start:.1f}% of the core, cells and macros without taps; the {outline} outline's rule: "
+                       f"{low:g}% to {high:g}% (sized for {settings['target_utilisation']:g}%)")
     # Decaps and fillers of a routed layout only fill what is left free.
     area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                if c[0] in sizes and not c[0].startswith(("DECAP", "FILLER")))
     placed = 100 * area / core_area
-    checker.result("utilisation placed", placed <= 70.0, f"{placed:.1f}% of the core with taps and scan, at most 70%")
+    ceiling = settings["placed_utilisation_max"]
+    checker.result("utilisation placed", placed <= ceiling,
+                   f"{placed:.1f}% of the core with taps and scan; the {outline} outline's rule: at most {ceiling:g}%")
+
+
+def report_rows(checker, core, rows, sites, components, sizes, lef_pins):
+    if not rows:
+        checker.result("rows", False, "the layout holds no ROW")
+        return
+    unknown = sorted({site for site, _, _ in rows if site not in sites})
+    if unknown:
+        checker.result("rows", False, f"no LEF gives the size of site {', '.join(unknown)}")
+        return
+    row_area = sum(sites[site][0] * sites[site][1] * across * up for site, across, up in rows)
+    cells = taps = spare_area = 0.0
+    for master, *_ in components.values():
+        if master not in sizes or master in lef_pins:
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("TAPCELL"):
+            taps += area
+        elif master.startswith(("DECAP", "FILLER")):
+            spare_area += area
+        else:
+            cells += area
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    checker.note("row fill", f"rows {row_area:,.0f} um2 ({100 * row_area / core_area:.1f}% of the core), "
+                 f"cells {cells:,.0f} um2 fill {100 * cells / row_area:.1f}% of them "
+                 f"({100 * (cells + taps) / row_area:.1f}% with {taps:,.0f} um2 of taps), "
+                 f"decaps and fillers {spare_area:,.0f} um2 apart")
 
 
 def check_macros(checker, settings, core, components, sizes, lef_pins):
@@ -298,14 +349,19 @@ def check_grid(checker, settings, stripes, bumps_path, sources_path):
         for row in csv.DictReader(line for line in handle if not line.startswith("#")):
             bumps.append((row["bump"], row["rail"], float(row["x"]), float(row["y"])))
     pitch = settings["bump_pitch"]
+    wanted = int(settings["bumps_per_rail"])
     faults = []
+    for rail in ("VDD", "VSS"):
+        count = sum(1 for bump in bumps if bump[1] == rail)
+        if count != wanted:
+            faults.append(f"{count} {rail} bumps, {wanted} wanted")
     for index, first in enumerate(bumps):
         for second in bumps[index + 1:]:
             distance = ((first[2] - second[2]) ** 2 + (first[3] - second[3]) ** 2) ** 0.5
             if distance < pitch * 1.01 and first[1] == second[1]:
                 faults.append(f"{first[0]} and {second[0]} both {first[1]}")
     checker.result("bump map", bumps and not faults,
-                   "; ".join(faults[:3]) or f"{len(bumps)} bumps, VDD and VSS alternating at {pitch:g} um")
+                   "; ".join(faults[:4]) or f"{len(bumps)} bumps, {wanted} a rail, VDD and VSS alternating at {pitch:g} um")
 
     m9 = [s for s in stripes if s[1] == "M9" and s[2] > 0]
     too_wide = [s for s in m9 if s[2] > 2.0 + 1e-6]
@@ -354,7 +410,8 @@ def check_scan(checker, settings, components, nets, chains_path):
             net = nets.get((drivers[net], "A"))
         return count
 
-    rows = list(csv.DictReader(chains_path.open()))
+    with chains_path.open() as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     chains = {}
     for row in rows:
         chains.setdefault(int(row["chain"]), []).append(row)
@@ -431,14 +488,19 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="chain order that the layout keeps")
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings.tcl")
-    parser.add_argument("--bumps", type=Path, default=ROOT / "flow/bumps.csv")
-    parser.add_argument("--sources", type=Path, default=ROOT / "signoff/captiva_bq.sources.toml")
+    parser.add_argument("--outline", type=Path, required=True, help="the outline's settings, read after --settings")
+    parser.add_argument("--bumps", type=Path, help="bump map; the outline's own by default")
+    parser.add_argument("--sources", type=Path, help="power sources; the outline's own by default")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
     settings = read_settings(args.settings)
-    sizes, lef_pins = read_lef_sizes(args.lef)
-    die, components, pins, stripes, nets, routed_layers = read_def(args.def_file)
+    settings.update(read_settings(args.outline))
+    print(f"check_floorplan: {settings['outline_name']} outline, from {args.outline}")
+    bumps = args.bumps or ROOT / "flow" / settings["bump_file"]
+    sources = args.sources or ROOT / "signoff" / f"{settings['layout_name']}.sources.toml"
+    sizes, lef_pins, sites = read_lef_sizes(args.lef)
+    die, components, pins, stripes, nets, routed_layers, rows = read_def(args.def_file)
     floorplan_components = read_def(args.floorplan_def)[1] if args.floorplan_def else None
     margin = settings["core_margin"]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
@@ -446,11 +508,12 @@ def main():
     checker = Checker()
     check_outline(checker, settings, die)
     check_utilisation(checker, settings, core, floorplan_components, components, sizes)
+    report_rows(checker, core, rows, sites, components, sizes, lef_pins)
     boxes = check_macros(checker, settings, core, components, sizes, lef_pins)
     check_keepouts(checker, settings, components, sizes, boxes, lef_pins)
     check_pins(checker, die, pins, boxes)
     check_layers(checker, settings, pins, stripes, routed_layers)
-    check_grid(checker, settings, stripes, args.bumps, args.sources)
+    check_grid(checker, settings, stripes, bumps, sources)
     check_scan(checker, settings, components, nets, args.chains)
 
     if checker.failures:

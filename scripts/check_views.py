@@ -522,12 +522,12 @@ def run_sessions(args, out, ports_file, references):
     for corner in CORNERS:
         sessions[f"arcs_{corner}"] = {
             "VIEWS_ROLE": "arcs", "VIEWS_SCENE": corner, "VIEWS_LIBS": " ".join(getattr(args, f"liberty_{corner}")),
-            "VIEWS_SPEF": str(args.views / f"{args.top}_{corner}.spef"), "VIEWS_SDC": str(args.func_sdc),
+            "VIEWS_SPEF": str(args.views / f"{args.layout}_{corner}.spef"), "VIEWS_SDC": str(args.func_sdc),
             "VIEWS_SLEWS": " ".join(f"{slew:g}" for slew in args.slews)}
     for mode in MODES:
         sessions[f"constraints_{mode}"] = {
             "VIEWS_ROLE": "constraints", "VIEWS_SCENE": f"{mode} at SS", "VIEWS_LIBS": " ".join(args.liberty_SS),
-            "VIEWS_SPEF": str(args.views / f"{args.top}_SS.spef"),
+            "VIEWS_SPEF": str(args.views / f"{args.layout}_SS.spef"),
             "VIEWS_HANDOFF_SDC": str(args.views / f"{args.stem}_{mode}.sdc"),
             "VIEWS_REFERENCES": " ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(references[mode]))}
     running = {}
@@ -606,8 +606,8 @@ def read_session(path):
 # Checks
 
 def check_files(checker, args):
-    names = [f"{args.top}.gds", f"{args.top}.lef", f"{args.top}.v", f"{args.top}_bumps.csv", "grid.rst"]
-    names += [f"{args.top}_{corner}.spef" for corner in CORNERS]
+    names = [f"{args.layout}.gds", f"{args.layout}.lef", f"{args.layout}.v", f"{args.layout}_bumps.csv", "grid.rst"]
+    names += [f"{args.layout}_{corner}.spef" for corner in CORNERS]
     names += [f"{args.stem}_{corner}.lib" for corner in CORNERS]
     names += [f"{args.stem}_{mode}.sdc" for mode in MODES]
     missing = [name for name in names if not (args.views / name).is_file() or (args.views / name).stat().st_size == 0]
@@ -617,7 +617,7 @@ def check_files(checker, args):
 
 
 def check_copies(checker, args):
-    same = (args.views / f"{args.top}.v").is_file() and sha256(args.views / f"{args.top}.v") == sha256(args.netlist)
+    same = (args.views / f"{args.layout}.v").is_file() and sha256(args.views / f"{args.layout}.v") == sha256(args.netlist)
     checker.result("netlist", same, f"{'equals' if same else 'differs from'} the routed netlist {args.netlist}")
     same = (args.views / "grid.rst").is_file() and sha256(args.views / "grid.rst") == sha256(args.grid_note)
     checker.result("grid note", same, f"{'equals' if same else 'differs from'} {args.grid_note}")
@@ -940,6 +940,8 @@ def main():
     parser.add_argument("--top", default="captiva_bq")
     parser.add_argument("--stem", help="name of the grade's Liberty and SDC files before _CORNER or _MODE, the top's "
                                        "name unless given")
+    parser.add_argument("--layout", help="name of the layout's GDS, LEF, netlist, SPEF and bump map files, the top's "
+                        "unless given")
     parser.add_argument("--grade", help="speed grade of the views, for the project SDC and the block timing")
     parser.add_argument("--netlist", type=Path, required=True, help="routed netlist of the block")
     parser.add_argument("--common-sdc", type=Path, default=ROOT / "constraints/captiva_bq_common.sdc")
@@ -956,6 +958,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
     args.stem = args.stem or args.top
+    args.layout = args.layout or args.top
     for name in ("views", "netlist", "common_sdc", "func_sdc", "shift_sdc", "grid_note", "out"):
         setattr(args, name, getattr(args, name).resolve())
     for corner in CORNERS:
@@ -973,8 +976,8 @@ def main():
     # Read the views and the project constraints
     try:
         netlist_ports, instances = read_netlist_ports(args.netlist, args.top)
-        size, lef_pins, lef_unparsed = read_lef(args.views / f"{args.top}.lef", args.top)
-        bumps = read_bumps(args.views / f"{args.top}_bumps.csv")
+        size, lef_pins, lef_unparsed = read_lef(args.views / f"{args.layout}.lef", args.top)
+        bumps = read_bumps(args.views / f"{args.layout}_bumps.csv")
         libraries = {corner: read_view_liberty(args.views / f"{args.stem}_{corner}.lib", args.top) for corner in CORNERS}
         liberties = {corner: view for corner, (_, view) in libraries.items()}
         groups, budgets, load, derates, sdc_unparsed, periods = read_project_sdc(

@@ -1,5 +1,5 @@
 # Captiva-BQ sign-off at the 1067 MHz speed grade
-include = ["signoff/captiva_bq.limits.toml", "signoff/captiva_bq.sources.toml", "signoff/captiva_bq.layout.toml"]
+include = ["signoff/captiva_bq.limits.toml", "signoff/captiva_bq.sources.toml", "signoff/captiva_bq.layout.toml", "signoff/captiva_bq.design.toml"]
 design = "design.json"
 
 # Both grades read the same constraints: in the functional mode SPEED_GRADE picks the core

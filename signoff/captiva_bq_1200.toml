@@ -1,5 +1,5 @@
 # Captiva-BQ sign-off at the 1200 MHz speed grade
-include = ["signoff/captiva_bq_1200.limits.toml", "signoff/captiva_bq.sources.toml", "signoff/captiva_bq.layout.toml"]
+include = ["signoff/captiva_bq_1200.limits.toml", "signoff/captiva_bq.sources.toml", "signoff/captiva_bq.layout.toml", "signoff/captiva_bq.design.toml"]
 name = "captiva_bq_1200"
 design = "designs/captiva_bq_1200.json"
 

@@ -6,14 +6,18 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN captiva_bq ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 158112 205200 ) ;
+DIEAREA ( 0 0 ) ( 162000 209520 ) ;
+ROW ROW_222 asap7sc7p5t 2160 60000 N DO 2920 BY 1 STEP 54 0 ;
+ROW ROW_372 asap7sc7p5t 2160 100440 N DO 2920 BY 1 STEP 54 0 ;
+ROW ROW_392 asap7sc7p5t 2160 105840 N DO 2920 BY 1 STEP 54 0 ;
+ROW ROW_408 asap7sc7p5t 2160 110160 N DO 2920 BY 1 STEP 54 0 ;
 COMPONENTS 36 ;
     - u_bank0.u_macro fakeram_256x128 + FIXED ( 28080 2160 ) FN ;
     - u_bank1.u_macro fakeram_256x128 + FIXED ( 99360 2160 ) N ;
     - u_bank2.u_macro fakeram_256x128 + FIXED ( 28080 118800 ) FN ;
     - u_bank3.u_macro fakeram_256x128 + FIXED ( 99360 118800 ) N ;
-    - u_result0.u_macro fakeram7_64x256 + FIXED ( 122688 2160 ) N ;
-    - u_result1.u_macro fakeram7_64x256 + FIXED ( 122688 155520 ) N ;
+    - u_result0.u_macro fakeram7_64x256 + FIXED ( 126576 2160 ) N ;
+    - u_result1.u_macro fakeram7_64x256 + FIXED ( 126576 155520 ) N ;
     - u_table0.u_macro fakeram7_256x32 + FIXED ( 61776 2160 ) N ;
     - u_table1.u_macro fakeram7_256x32 + FIXED ( 74304 2160 ) FN ;
     - u_table2.u_macro fakeram7_256x32 + FIXED ( 61776 159840 ) N ;
@@ -49,7 +53,7 @@ PINS 18 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 72156 204950 ) N ;
+        + PLACED ( 72156 209270 ) N ;
     - pt_data[0] + NET pt_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -57,67 +61,67 @@ PINS 18 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 50940 204950 ) N ;
+        + PLACED ( 50940 209270 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 51900 204950 ) N ;
+        + PLACED ( 51900 209270 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 52940 204950 ) N ;
+        + PLACED ( 52940 209270 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 53900 204950 ) N ;
+        + PLACED ( 53900 209270 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 54940 204950 ) N ;
+        + PLACED ( 54940 209270 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 55900 204950 ) N ;
+        + PLACED ( 55900 209270 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 56940 204950 ) N ;
+        + PLACED ( 56940 209270 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 57900 204950 ) N ;
+        + PLACED ( 57900 209270 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 58940 204950 ) N ;
+        + PLACED ( 58940 209270 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 59900 204950 ) N ;
+        + PLACED ( 59900 209270 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 60940 204950 ) N ;
+        + PLACED ( 60940 209270 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 61900 204950 ) N ;
+        + PLACED ( 61900 209270 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 62940 204950 ) N ;
+        + PLACED ( 62940 209270 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 63900 204950 ) N ;
+        + PLACED ( 63900 209270 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 64940 204950 ) N ;
+        + PLACED ( 64940 209270 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -250 ) ( 12 250 )
-        + PLACED ( 65900 204950 ) N ;
+        + PLACED ( 65900 209270 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
