@@ -1,0 +1,37 @@
+# Outline of the compact derivative, captiva_bq_compact: closed and signed off at the 1.067 GHz grade
+# Every setting that differs between the block and the compact derivative stands here and in
+# flow/outline_block.tcl; flow/settings.tcl sources the one that FLOW_OUTLINE names.
+set outline_name compact
+set layout_name captiva_bq_compact
+
+# Die and core, sized from row area: at most 29,500 um2 and 1.3 times taller than wide within one
+# row, on the 0.432 um column and 2.16 um row grid. A die of 150.768 x 194.4 um (29,309 um2).
+set core_width 146.448
+set core_height 190.08
+# starting utilisation in the flow's sense, cells and macros over the core
+set target_utilisation 61.0
+set start_utilisation_min 58.0
+set start_utilisation_max 64.0
+set placed_utilisation_max 78.0
+set die_area_max 29500
+
+# Columns from west to east, as for the block. The width comes off the west strip (4.752 um) and
+# the bank to table gap on the west side (5.184 um), and from the gap on the east side (1.296 um),
+# which the floorplan derives; each gap keeps two pin strips of 6.16 um. The east side keeps the
+# block's widths.
+set west_strip 22.032
+set west_gap 12.656
+set clock_gap 4.32
+set east_side 61.776
+
+# global placement density, from the row fill at synthesis
+set place_density 0.75
+
+# threads, pinned, and fewer than the block's, so that both layouts build side by side
+set place_threads 6
+set route_threads 6
+
+# the outline's pins, bump map and SRAM clock leads, in flow/
+set pin_file pins_compact.csv
+set bump_file bumps_compact.csv
+set sram_lead_file sram_leads_compact.csv
