@@ -449,7 +449,7 @@ readme-picture: $(ROUTED_DEF) scripts/layout_picture.py
 	python3 scripts/layout_picture.py --def $(ROUTED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--mark '$(PICTURE_MARK)' --mark-label '$(PICTURE_MARK_LABEL)' \
 		--mark-master '$(PICTURE_MASTER_MARK)' --mark-master-label '$(PICTURE_MASTER_MARK_LABEL)' \
-		--out doc/images/$(LAYOUT_NAME)_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
+		--name $(LAYOUT_NAME) --out doc/images/$(LAYOUT_NAME)_routed.png --width-px 600 2>&1 | tee $(PNR_LOGS)/readme_picture.log
 	test -s doc/images/$(LAYOUT_NAME)_routed.png
 
 # GDS, merged with the kit's cell layouts
@@ -535,11 +535,12 @@ $(HANDOFF_DIR)/$(LAYOUT_NAME).v: $(ROUTED_NETLIST)
 $(HANDOFF_DIR)/$(LAYOUT_NAME).lef: $(HANDOFF_DIR)/abstract.sha256
 	$(call handoff_session,flow/abstract.tcl,SS,,abstract,HANDOFF_LEF=$@)
 
-$(call grade_sdcs,1067) &: $(HANDOFF_DIR)/constraints.sha256
-	$(call handoff_session,flow/abstract.tcl,SS,1067,constraints_1067)
+# Each mode's constraints are written in a session of their own, as sign-off reads them.
+$(call grade_sdcs,1067): $(HANDOFF_DIR)/$(HANDOFF_STEM_1067)_%.sdc: $(HANDOFF_DIR)/constraints.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,1067,constraints_1067_$*,HANDOFF_MODE=$*)
 
-$(call grade_sdcs,1200) &: $(HANDOFF_DIR)/constraints.sha256
-	$(call handoff_session,flow/abstract.tcl,SS,1200,constraints_1200)
+$(call grade_sdcs,1200): $(HANDOFF_DIR)/$(HANDOFF_STEM_1200)_%.sdc: $(HANDOFF_DIR)/constraints.sha256
+	$(call handoff_session,flow/abstract.tcl,SS,1200,constraints_1200_$*,HANDOFF_MODE=$*)
 
 # Each Liberty is written in a session of its own, one corner at one grade, since a session with
 # several corners gives the fast view the slow corner's clock-to-output delays. Each session

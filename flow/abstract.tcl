@@ -26,18 +26,23 @@ if {![info exists ::env(HANDOFF_STEM)]} {
 # Write each mode's constraints of one speed grade as this layout resolves them, with the
 # reference pins of the port delays, on extracted parasitics of the slow corner. The
 # constraints take the grade from SPEED_GRADE.
+# A session writes one mode where HANDOFF_MODE names it, since with both modes loaded the
+# reference pins of one mode can be chosen by the arrivals of the other.
 set stem $::env(HANDOFF_STEM)
+set modes {func shift}
+if {[info exists ::env(HANDOFF_MODE)]} { set modes $::env(HANDOFF_MODE) }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/abstract_$stem.spef
-read_spef $results/abstract_$stem.spef
-foreach mode {func shift} {
+set spef $results/abstract_${stem}_[join $modes _].spef
+write_spef $spef
+read_spef $spef
+set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
+foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_slow -mode $mode -liberty $slow_libs
 }
-read_constraints $::env(FLOW_SDC) func
-read_constraints $::env(FLOW_SHIFT_SDC) shift
-foreach mode {func shift} {
+foreach mode $modes { read_constraints [dict get $mode_sdc $mode] $mode }
+foreach mode $modes {
   write_sdc -mode $mode $out/${stem}_$mode.sdc
   puts "abstract: wrote $out/${stem}_$mode.sdc at speed grade $::env(SPEED_GRADE)"
 }

@@ -38,6 +38,7 @@ def parse_arguments(argv):
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width-px", type=int, default=600)
+    parser.add_argument("--name", help="layout name for the title, the DEF's design name unless given")
     parser.add_argument("--mark", help="regular expression of instance names to mark with a dot, such as new clock gates")
     parser.add_argument("--mark-label", default="marked cell", help="legend text of the marked instances")
     parser.add_argument("--mark-master", help="regular expression of cell masters to mark with a small dot, such as a Vt flavour")
@@ -452,7 +453,7 @@ def draw(arguments):
     painter.setFont(title)
     painter.setPen(pen("#000000", 1))
     painter.drawText(pya.QRectF(0, 0, width, font_px * 2.4), int(pya.Qt.AlignCenter),
-                     f"{design['name']}, {(die[2] - die[0]) / dbu:.1f} x {(die[3] - die[1]) / dbu:.1f} µm die")
+                     f"{arguments.name or design['name']}, {(die[2] - die[0]) / dbu:.1f} x {(die[3] - die[1]) / dbu:.1f} µm die")
     painter.setFont(font)
     row = font_px * 1.6
     x = width - legend_width + font_px * 0.5
