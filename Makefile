@@ -1442,7 +1442,7 @@ compare-gds-bad-input:
 # grades and the compact derivative); then each layout's own checks and their bad inputs, side by
 # side, with the checks that hold the sources alone in the block's run. A failure of one step does
 # not stop the next, so one run shows every miss. Each layout's logs stand in build/.
-.PHONY: signoff signoff-level signoff-layout level-checks grade-checks
+.PHONY: signoff signoff-level signoff-layout level-checks
 SIGNOFF_FLAGS ?=
 ALL_SIGNOFF_NAMES := $(TOP) $(TOP)_1200 $(TOP)_compact
 # The checks that depend on a grade's power run again for every grade but the layout's first.
@@ -1457,11 +1457,12 @@ LAYOUT_BAD_INPUTS := scan-shift-bad-input clock-report-bad-input clock-report-le
 	check-spares-patch-bad-input slvt-stages-bad-input
 # The block's run takes make checks whole, with the checks of the sources and of hand-made cases,
 # which need no layout; the derivative's takes its layout's checks.
-LEVEL_CHECKS_block := checks reset-xcheck-bad-input ir-full-duty-bad-input views-bad-input \
+# Both hold their layout to its release's digests (make base-digests).
+LEVEL_CHECKS_block := checks base-digests reset-xcheck-bad-input ir-full-duty-bad-input views-bad-input \
 	counter-proof-bad-input gate-proof-bad-input lef-against-1.3 lef-against-1.3-bad-input \
 	design-grades-bad-input views-grade-bad-input gate-duty-bad-input table-contest-bad-input bumps-bad-input \
 	$(LAYOUT_BAD_INPUTS)
-LEVEL_CHECKS_compact := $(LAYOUT_CHECKS) $(LAYOUT_BAD_INPUTS) check-floorplan-compact-bad check-floorplan-block-rule-bad
+LEVEL_CHECKS_compact := $(LAYOUT_CHECKS) base-digests $(LAYOUT_BAD_INPUTS) check-floorplan-compact-bad check-floorplan-block-rule-bad
 LEVEL_CHECKS := $(LEVEL_CHECKS_$(OUTLINE))
 
 signoff: signoff-level
