@@ -34,6 +34,9 @@ set place_density 0.62
 set place_threads 8
 set route_threads 8
 
+# SRAM clock leads that the ECO steps again, when they miss their targets by more than this, in ps
+set eco_lead_tolerance 8.0
+
 # the outline's pins, bump map and SRAM clock leads, in flow/
 set pin_file pins.csv
 set bump_file bumps.csv

@@ -15,12 +15,13 @@ set start_utilisation_max 64.0
 set placed_utilisation_max 78.0
 set die_area_max 29500
 
-# Columns from west to east, as for the block. The width comes off the west strip (4.752 um) and
-# the bank to table gap on the west side (5.184 um), and from the gap on the east side (1.296 um),
-# which the floorplan derives; each gap keeps two pin strips of 6.16 um. The east side keeps the
-# block's widths.
-set west_strip 22.032
-set west_gap 12.656
+# Columns from west to east, as for the block. The width comes off the west strip (8.208 um), the
+# bank to table gap on the west side (1.728 um) and the gap on the east side (1.296 um), which the
+# floorplan derives. The west gap keeps two pin strips of 6.16 um and a 3.79 um strip of rows for
+# the clock gates of banks 0 and 2 and tables 0 and 2, which otherwise sit 20 to 33 um from their
+# clock pins. The east side keeps the block's widths.
+set west_strip 18.576
+set west_gap 16.112
 set clock_gap 4.32
 set east_side 61.776
 
@@ -30,6 +31,11 @@ set place_density 0.75
 # threads, pinned, and fewer than the block's, so that both layouts build side by side
 set place_threads 6
 set route_threads 6
+
+# SRAM clock leads that the ECO steps again, when they miss their targets by more than this, in ps.
+# Each round routes the branch again, which moves table 3's lead by up to 20 ps, so at 8 ps the
+# rounds walk its branch onto the root's net and past its target.
+set eco_lead_tolerance 10.0
 
 # the outline's pins, bump map and SRAM clock leads, in flow/
 set pin_file pins_compact.csv

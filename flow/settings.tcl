@@ -182,7 +182,6 @@ set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FI
 # ECO on the routed database, in ps
 set eco_hold_margin 15.5
 set eco_setup_margin 25.5
-set eco_lead_tolerance 8.0
 set eco_lead_rounds 8
 
 # The ECO round's hold buffers and new wires took 1.7 ps from the paths that the leakage step had
