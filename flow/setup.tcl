@@ -250,10 +250,13 @@ proc report_row_fill {stage} {
       }
     }
   }
+  set placed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock] || [string match TAPCELL* $name] || [string match DECAP* $name] || [string match FILLER* $name]} continue
+    if {![$inst isPlaced]} continue
+    incr placed
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     for {set index 0} {$index < 4} {incr index} {
@@ -262,6 +265,8 @@ proc report_row_fill {stage} {
     if {$index == 4} { set index 3 }
     lset column_cells $index [expr {[lindex $column_cells $index] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
+  # Cells of the synthesized netlist have no place yet.
+  if {!$placed} return
   set parts {}
   for {set index 0} {$index < 4} {incr index} {
     set area [lindex $column_rows $index]
