@@ -9,8 +9,9 @@ I1 was found by reading the interface specification after release 1.2, and it
 is the reason for the one RTL change after the freeze. E1 to E5 come from the
 review of the plan for that change, which was made in metal alone (release 1.3;
 their ``make LAYOUT=eco`` targets are those of the 1.3 commit). F1 to F5 come
-from the review of the power recovery plan of release 1.4, and G1 to G4 from
-the review of the 1.2 GHz speed grade of release 1.5.
+from the review of the power recovery plan of release 1.4, G1 to G4 from
+the review of the 1.2 GHz speed grade of release 1.5, and H1 to H5 from the
+review of the compact derivative of release 1.6.
 Every fix is part of the Captiva-BQ specification or interface.
 Bench runs are named by their ``+test=`` argument, and the reference model
 checks every group in every run. The runs are ``workload``,
@@ -411,3 +412,53 @@ checks every group in every run. The runs are ``workload``,
      - Useful skew is not a lever; the clock bounds stand.
      - The clock report's spread, leads and port register figures on the
        1.5 layout.
+   * - H1
+     - Rows, not the core, bound the outline. Halos, pin-edge strips and
+       dropped slivers cost about 5,500 um2 whatever the core, so a
+       28,700 um2 die keeps 11,500 to 12,200 um2 of rows, which the 1.5 cells
+       fill to 65% at synthesis and 74 to 78% placed, past the 0.62 density.
+     - high
+     - The die area goal is 29,500 um2, the floorplan reports the row area
+       and fill at every stage, the placement density follows the fill, and a
+       trial through global route judges the outline first. The width comes
+       off the west strip as well as the centre column.
+     - The derivative's trial in its record (row fill 60.1% at synthesis and
+       68.6% placed in 12,261 um2 of rows, density 0.75, no overflow, the
+       congestion map and each column's fill); the die area goal in
+       sign-off.
+   * - H2
+     - The bump script halves the bumps on a smaller die: it counted the
+       die's pitches, which gives 2 x 3 on a 149 x 192 um die, three bumps a
+       rail, and its check passed that.
+     - high
+     - Bumps are counted from the core and the 20 um footprint, and the
+       script fails unless each rail has six.
+     - ``make bumps-bad-input`` (a core 40 um narrower, four bumps a rail,
+       fails), in CI and ``make signoff``; the derivative's bump map; its
+       drop at peak and at 1.25 times peak.
+   * - H3
+     - One after the other, two layouts and three configurations take about
+       160 minutes, and a record and a release run about 320 of the 360
+       minutes a session may use.
+     - high
+     - The two layouts' flows run side by side at their pinned thread
+       counts, and the three sign-off runs side by side; working runs sign off
+       the layout that changed, with the block held to its 1.5 digests.
+     - The release run's time in the release record.
+   * - H4
+     - CI passes its 20 minutes with a second leg run after the first.
+     - medium
+     - The derivative's leg runs beside the block's, and CI is timed on a
+       clean clone.
+     - The CI time in the README.
+   * - H5
+     - The floorplan check holds every layout to the block's 50% to 56% at
+       synthesis and 70% placed, which a 61% start cannot meet.
+     - medium
+     - The derivative's outline rule is its own specification, locked as its
+       die area goal; the check holds each outline to its own targets, each
+       with its own bad cases, and the block's 52% stands.
+     - ``make check-floorplan`` on both layouts, ``check-floorplan-compact-bad``
+       (each planted fault fails on its own item) and
+       ``check-floorplan-block-rule-bad`` (the block's rule fails the
+       derivative's layout), in CI and ``make signoff``.

@@ -160,3 +160,73 @@ Each map shows one rail's drop at 1.25 times peak, from blue at none to red
 at the 3% limit, with the worst node ringed and the scale in mV. The dark
 blocks are the SRAMs. Every figure here is an estimate, because the SRAM power
 is the requirements' figure and the SRAM views are typical only.
+
+Compact derivative
+------------------
+
+The compact derivative (``captiva_bq_compact``, die 150.768 x 194.4 um) has
+the block's grid, every layer, width, pitch and offset unchanged, under its
+own bump map. The lattice is counted from the core and the 20 um footprint,
+so it keeps three columns and four rows, six bumps a rail, with VDD at the
+south-west bump (``flow/bumps_compact.csv``, and the map of the hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - y (um)
+     - x = 25.384
+     - x = 75.384
+     - x = 125.384
+   * - 172.2
+     - VSS
+     - VDD
+     - VSS
+   * - 122.2
+     - VDD
+     - VSS
+     - VDD
+   * - 72.2
+     - VSS
+     - VDD
+     - VSS
+   * - 22.2
+     - VDD
+     - VSS
+     - VDD
+
+Its drop is measured as the block's, on its own layout and its own peak run
+at SS. The figures come from the derivative's sign-off run on commit 94046e0
+and ``make ir-full-duty`` on its drop maps and power, a layout with the
+digests of ``runs/base-compact-1.6.sha256``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - VDD
+     - VSS
+     - limit
+   * - sign-off, peak run at SS, 40.76 mW
+     - 1.10% (6.95 mV)
+     - 1.10% (6.90 mV)
+     - 2.4% (15.1 mV)
+   * - own check, 1.25 times peak, 51.52 mW
+     - 1.68% (10.60 mV)
+     - 1.60% (10.11 mV)
+     - 3% (18.9 mV)
+
+At 1.25 times peak the worst nodes of both rails lie at the north edge, west of
+the north-east result buffer (105.98, 191.97 um), at an output buffer
+and an SRAM clock pad buffer. Filling in the idle lane and bank cycles adds
+0.45 mW to the peak run's 40.76 mW. With six bumps a rail the drop stays
+below the block's at the same grade (2.08% and 1.95% at 1.25 times peak).
+
+.. image:: ../runs/ir_VDD_peak-compact-1.6.png
+   :width: 240
+   :alt: VDD static drop of the compact derivative at 1.25 times peak
+
+.. image:: ../runs/ir_VSS_peak-compact-1.6.png
+   :width: 240
+   :alt: VSS static drop of the compact derivative at 1.25 times peak

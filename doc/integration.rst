@@ -281,6 +281,58 @@ change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
 base layers, and release 1.5 new base layers again, so a later fix starts
 from the 1.5 layout.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds a derivative, ``captiva_bq_compact``, for NPU floorplans with
+less room. It is the same design as the block (RTL, ports, modes, port
+budgets in picoseconds and scan chains by count) in an outline of 150.768 x
+194.4 um (29,309 um2, against the block's 33,942 um2), closed and signed off
+at 1.067 GHz alone. The block of 1.5 does not change: its routed database has
+1.5's digests, and its views keep 1.5's files and names. The figures below
+are sign-off's on the derivative's layout (``runs/compact-1.6.rst``) unless
+named. What changes for you:
+
+* Choose one layout for each copy. ``make handoff`` writes the derivative's
+  views to ``build/compact/handoff/`` beside the block's in
+  ``build/handoff/``, each file named ``captiva_bq_compact`` where the block's
+  is named ``captiva_bq`` (``captiva_bq_compact.lef``,
+  ``captiva_bq_compact_SS.lib``, ``captiva_bq_compact_func.sdc``,
+  ``captiva_bq_compact_bumps.csv``), and checks them against the derivative's
+  routed block (``build/compact/checks/views/1067/``). Inside the views the
+  cell is ``captiva_bq`` in both layouts, so an NPU netlist that holds copies
+  of both must rename one of them.
+* The derivative has its own LEF abstract. Its pins keep the block's names,
+  layers, shapes, sides and order, spread along its shorter edges: the
+  streams on the west edge from 86.3 to 139.2 um, the group interface on the
+  east edge from 52.9 to 142.2 um, and ``clk``, ``rst_n``, APB and scan on
+  the north edge from 3.6 to 86.3 um, with ``clk`` at 63.948 um. The grid is
+  the block's, with M9 straps as the supply pins.
+* The bump map keeps three columns and four rows, six bumps a rail, VDD at the
+  south-west bump, on the 50 um lattice centred on the derivative's die
+  (centres at x 25.384, 75.384 and 125.384 um and y 22.2, 72.2, 122.2 and
+  172.2 um). The grid note gives the map and the drop.
+* The ``clk`` latency is 232.3 ps at SS, 176.5 ps at TT and 144.9 ps at FF,
+  and the ``apb_pclk`` latency 234.3, 164.8 and 125.1 ps (the block at
+  1.067 GHz: ``clk`` 234.7, 177.8 and 146.2 ps, ``apb_pclk`` 236.9, 165.5
+  and 124.5 ps), sign-off's mean arrival by corner. Balance the tree of each
+  copy to the figures of its layout.
+* The timing models keep every pin and arc of the block's. The group outputs
+  leave from the same muxes beside their pins, but the derivative is
+  synthesized and repaired at 0.937 ns, so those muxes are smaller: at SS
+  ``clk`` to ``grp_data[61]`` rises in 730.3 ps at the table's largest load
+  (92 fF), against the block's 493.3 ps, and the outputs' transitions there
+  are up to 384.5 ps longer. Within the SDC's 5 fF load every arc stays
+  within its budget (``make views``). The stream inputs' setup constraints
+  grow by up to 126.6 ps at the table's largest slews.
+* Peak power at SS is 40.76 mW, 3.41 mW of it in the clock network (the block
+  at 1.067 GHz: 41.64 and 3.65 mW), and the static drop at peak 1.10% on each
+  rail.
+* The block's ``shift`` constraints now name the same reference registers as
+  its ``func`` constraints, because each mode's constraints are written in a
+  session of their own. The budgets are unchanged, and the reference
+  registers lie within 0.02 ps of the mean arrival (1.5's within 0.11 ps).
+
 Changes in release 1.5
 ----------------------
 

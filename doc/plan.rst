@@ -1612,6 +1612,245 @@ and fillers the remaining 878 um2 of free sites.
 Sign-off does not analyse dynamic drop, and this project does not either, so
 no droop figure is given. The static drop is in the Captiva-BQ grid note.
 
+Compact derivative
+------------------
+
+``captiva_bq_compact`` is a second layout of the same design for NPU
+floorplans with less room: the same RTL, testbench, ports, modes, port budgets
+and sign-off limits, closed and signed off at the 1.067 GHz grade alone
+(0.937 ns). Its outline rule is its own specification and leaves the block's
+52% rule as it is: the die is at most 29,500 um2 and 1.3 times taller than
+wide to within one row. The same scripts build both layouts, each in a build
+folder of its own (``make OUTLINE=compact``, in ``build/compact/``), and each
+outline's settings stand in ``flow/outline_block.tcl`` and
+``flow/outline_compact.tcl``.
+
+Outline
+~~~~~~~
+
+Rows, not the core, bound the outline. Macros, their 2.16 um halos, the
+6.16 um strips along their pin edges and the slivers between facing pin edges
+hold no rows: the block keeps 16,688 um2 of rows in its 32,356 um2 core. The
+derivative is synthesized at its own clock, which gives 52,883 cells and
+7,363 um2 of cell area (the block's netlist at 0.833 ns: 55,312 cells and
+7,553 um2). The core is chosen on the 0.432 um column and 2.16 um row grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - block
+     - derivative
+   * - core (um)
+     - 157.68 x 205.2
+     - 146.448 x 190.08 (339 columns, 88 rows)
+   * - die (um)
+     - 162.0 x 209.52
+     - 150.768 x 194.4
+   * - die area (um2)
+     - 33,943
+     - 29,309
+   * - height over width
+     - 1.293
+     - 1.289
+   * - rows (um2, share of the core)
+     - 16,688 (51.6%)
+     - 12,261 (44.0%)
+   * - row fill at synthesis, taps apart
+     - 45.3%
+     - 60.1%
+   * - cells and macros over the core at synthesis
+     - 54.7%
+     - 62.9%
+
+One more row would make the die 150.768 x 196.56 um (29,635 um2), over the
+rule. The global placement density is set from the fill: the placer sees the
+synthesized netlist with taps and scan fill about 70% of the free rows, so the
+derivative places at a density of 0.75, where the block's 0.62 sits about 15%
+above its own fill.
+
+Each outline's floorplan check holds its own rule (``make check-floorplan``):
+the block 50% to 56% of the core at synthesis and at most 70% placed, the
+derivative 58% to 64% at synthesis and at most 78% placed, each with its die
+area and the 1.3 ratio to within one row.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the block's topology. The floorplan script derives the
+macro columns from the core, the macro sizes and four widths: the west strip,
+the gap from banks 0 and 2 to tables 0 and 2, the gap between the table
+columns where the clock enters, and the east side from banks 1 and 3 to the
+core's east edge. The gap from tables 1 and 3 to banks 1 and 3 is what
+remains, and the script stops if it holds less than two pin strips. About
+11.2 um comes off the width: 8.208 um from the west strip and 3.024 um from
+the centre column (1.728 um on its west side and 1.296 um on its east side),
+while the east side keeps the block's 61.776 um. The west gap keeps 3.79 um
+of rows beside its two 6.16 um pin strips, because the clock gates of banks 0
+and 2 and tables 0 and 2 sit in them: a first layout that took 5.184 um from
+that gap left no rows there, put those gates 20 to 33 um from their macros'
+clock pins, and its clock tree missed the slew and spread bounds
+(``runs/compact-1.6.rst``). Two stacked banks leave a channel of 21.84 um
+between the bank rows, against the block's 36.96 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x (um)
+     - content
+   * - 2.2 to 20.7
+     - input registers, binning, admission and scoreboard, APB and crossings
+       in the north-west
+   * - 20.7 to 37.5
+     - banks 0 (south) and 2 (north), mirrored so that their pins face east
+   * - 37.5 to 86.8
+     - lanes and the sequencer, tables 0 and 2 at 53.6 to 61.9 um facing
+       west, tables 1 and 3 at 66.1 to 74.5 um facing east
+   * - 86.8 to 103.6
+     - banks 1 (south) and 3 (north), pins facing west
+   * - 103.6 to 148.6
+     - result buffers in the east corners (from 115.3 um), pins facing west,
+       the collector between them, the output head in its 12 um band along
+       the east edge
+
+The head band runs from 51.1 to 142.6 um between the result buffers' halos,
+and the group output keeps 937 - 610 - 28 - 25 = 274 ps inside the block, so
+the head of release 1.5 carries over unchanged.
+
+Pins and bumps
+~~~~~~~~~~~~~~
+
+The pins keep the block's names, layers, shapes, sides and order.
+``scripts/spread_pins.py`` spreads them along the derivative's edges from
+``flow/pins.csv``: along the north edge between the die corner, the west
+banks, the gap between the north tables and the east banks, so that ``clk``
+enters above the gap (64.0 um); along the east edge between the result
+buffers' halos, over the head band; along the west edge over the core. Pins
+stay on their tracks, at least two tracks apart. The streams lie on the west
+edge from 86.3 to 139.2 um, the group interface on the east edge from 52.9 to
+142.2 um, and the clocks, reset, APB and scan on the north edge from 3.6 to
+86.3 um. The derivative has its own LEF abstract.
+
+The grid keeps every layer, width, pitch and offset of the block. The bumps
+sit on the 50 um lattice, centred on the die, VDD and VSS alternating, and
+their count comes from the core and the 20 um footprint, floor((core - 20) /
+50) + 1 on each axis: three columns and four rows on both outlines, six bumps
+a rail. ``scripts/make_bumps.py`` fails unless each rail has six. The bump map
+and drop are in the grid note.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+The leads are derived again for the derivative's macro positions at 0.937 ns
+by the formulas of the Clock tree section, from its trial through global
+route with the block's leads (``flow/sram_leads_compact.csv``). The result
+buffers' leads follow write hold alone, since their reads have about 535 ps
+to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - L0
+     - R0
+     - W0
+     - H0
+     - k
+     - L_eq
+     - L_min
+     - lead
+   * - bank 0
+     - 24.2
+     - 35.8
+     - 60.1
+     - 25.4
+     - 0.55
+     - 36.4
+     - 14.4
+     - 35
+   * - bank 1
+     - 25.1
+     - 40.2
+     - 36.5
+     - 25.4
+     - 0.58
+     - 23.2
+     - 15.8
+     - 25
+   * - bank 2
+     - 57.0
+     - 77.4
+     - 42.6
+     - 44.1
+     - 0.73
+     - 39.6
+     - 23.8
+     - 40
+   * - bank 3
+     - 68.2
+     - 36.3
+     - 39.1
+     - 48.0
+     - 0.70
+     - 69.6
+     - 28.2
+     - 70
+   * - result 0
+     - 44.6
+     - 538.7
+     - 41.1
+     - 24.2
+     - 0.54
+     - none
+     - 36.8
+     - 35
+   * - result 1
+     - 25.8
+     - 535.3
+     - 114.7
+     - 26.7
+     - 1.17
+     - none
+     - 20.1
+     - 20
+   * - table 0
+     - 55.9
+     - 73.9
+     - 48.0
+     - 35.3
+     - 0.47
+     - 42.9
+     - 23.0
+     - 45
+   * - table 1
+     - 63.7
+     - 46.3
+     - 28.2
+     - 37.2
+     - 0.50
+     - 54.7
+     - 29.6
+     - 55
+   * - table 2
+     - 68.2
+     - 48.9
+     - 41.1
+     - 42.0
+     - 0.67
+     - 64.3
+     - 35.4
+     - 65
+   * - table 3
+     - 73.7
+     - 57.1
+     - 38.3
+     - 51.3
+     - 0.69
+     - 64.3
+     - 28.2
+     - 65
+
 Metal-only changes
 ------------------
 
