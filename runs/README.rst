@@ -469,6 +469,60 @@ is the router's design area less the macros.
      - \-
      - 0
      - 8,991
+   * - 1.6 derivative trial, block's SRAM leads (flow)
+     - d2837de with the block's leads
+     - global route, then the detailed route
+     - +27.5 at global route, +25.7 routed (flow)
+     - 0
+     - +8.9 routed (flow)
+     - 0
+     - 0
+     - 8,671
+   * - 1.6 derivative, first floorplan, derived leads, ``signoff`` working run
+     - d2837de
+     - sign-off, all but ``record`` passed; the clock report failed (slew 118.2 ps, spread 43.5 ps)
+     - +29.4
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 8,671
+   * - 1.6 derivative, rows in the west gap (3.36 um), trial
+     - cbaf134 with the west strip at 19.008 um
+     - global route, ECO (flow)
+     - +23.8 at global route (flow)
+     - \-
+     - +15.3 (flow)
+     - 0
+     - 0
+     - \-
+   * - 1.6 derivative, rows in the west gap (3.79 um), ECO lead tolerance 8 ps, ``signoff --only slack,clocks``
+     - cbaf134 with the west strip at 18.576 um
+     - sign-off timing
+     - +10.4
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - \-
+   * - 1.6 derivative, ECO lead tolerance 10 ps, ``signoff`` working run
+     - 94046e0
+     - sign-off, all but ``record`` passed; spread 23.7 ps
+     - +26.1
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 8,700
+   * - 1.6 derivative, tree builder's skew bound at 20 ps, trial (flow)
+     - 94046e0 with ``-max_skew 20``
+     - ECO, clock report at SS (spread 21.5 ps, mean 275.0 ps)
+     - +25.6 (flow)
+     - 0
+     - +15.9 (flow)
+     - 0
+     - 0
+     - \-
 
 RTL freeze
 ----------
@@ -539,6 +593,13 @@ Records
   buffer census and the clock gates' enables
 - `release-1.5.rst`: the release run of 1.5 at both grades, the rebuild and
   the hand-off files
+- `compact-1.6.rst`: the compact derivative's trial, its floorplan decisions
+  with the congestion map, the attempts, and the closure, power and drop of
+  its layout
+- `closure-compact-1.6.rst`: the worst paths of the derivative's layout by
+  class, the hold buffer census and the clock gates' enables
+- `base-compact-1.6.sha256`: the digests of the derivative's routed DEF and
+  database, which ``make base-digests OUTLINE=compact`` holds a rebuild to
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the
