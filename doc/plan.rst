@@ -1714,6 +1714,16 @@ between the bank rows, against the block's 36.96 um.
        the collector between them, the output head in its 12 um band along
        the east edge
 
+.. image:: images/captiva_bq_compact_routed.png
+   :width: 600
+   :alt: routed layout of the compact derivative
+
+The picture is the derivative's routed layout of commit 94046e0 (``make
+readme-picture OUTLINE=compact``): the macros named, the cells shaded by
+unit, the spare groups as white squares, the output head's registers as red
+dots in their band, the SLVT cells as small blue dots, the clock tree in black
+and the signal pins on each edge.
+
 The head band runs from 51.1 to 142.6 um between the result buffers' halos,
 and the group output keeps 937 - 610 - 28 - 25 = 274 ps inside the block, so
 the head of release 1.5 carries over unchanged.

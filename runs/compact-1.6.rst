@@ -221,6 +221,10 @@ same layout; the release run repeats them (``runs/release-1.6.rst``).
      - 648 in 27 groups (1.10%), worst 27.6 um
      - 912 in 38 groups (1.46%), worst 28.0 um
 
+.. image:: ../doc/images/captiva_bq_compact_routed.png
+   :width: 600
+   :alt: routed layout of the compact derivative
+
 The block's column is its 1.5 layout at the 1.067 GHz grade
 (``runs/release-1.5.rst``, ``runs/closure-1.5.rst``), which 1.6 keeps.
 Fmax at SS is 910.9 ps (1.098 GHz), the period less the worst setup slack,
