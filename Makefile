@@ -1438,13 +1438,18 @@ compare-gds-bad-input:
 	$(call compare_gds_bad,moved)
 
 # Whole sign-off: from a clean checkout, both layouts to GDS and their views, built side by side
-# at their pinned thread counts; the three configurations signed off side by side (the block's two
-# grades and the compact derivative); then each layout's own checks and their bad inputs, side by
-# side, with the checks that hold the sources alone in the block's run. A failure of one step does
+# at their pinned thread counts; the three configurations signed off two at a time (the block's
+# 1.067 GHz grade beside the compact derivative, then the block's 1.2 GHz grade); then each
+# layout's own checks and their bad inputs, side by side, with the checks that hold the sources
+# alone in the block's run. A failure of one step does
 # not stop the next, so one run shows every miss. Each layout's logs stand in build/.
 .PHONY: signoff signoff-level signoff-layout level-checks
 SIGNOFF_FLAGS ?=
 ALL_SIGNOFF_NAMES := $(TOP) $(TOP)_1200 $(TOP)_compact
+# Two sign-off runs at a time: three side by side took more than the build machine's 47 GB, and
+# the kernel stopped two of them.
+SIGNOFF_FIRST := $(TOP) $(TOP)_compact
+SIGNOFF_SECOND := $(TOP)_1200
 # The checks that depend on a grade's power run again for every grade but the layout's first.
 GRADE_CHECKS := ir-full-duty
 LEVEL_FILES := signoff-files
@@ -1502,7 +1507,8 @@ signoff-level:
 	@status=0; \
 	$(MAKE) --no-print-directory libs || status=1; \
 	$(call side_by_side,signoff_layout,$(MAKE) --no-print-directory signoff-layout OUTLINE={},$(OUTLINES)); \
-	$(call side_by_side,signoff,signoff run signoff/{}.toml $(SIGNOFF_FLAGS),$(ALL_SIGNOFF_NAMES)); \
+	$(call side_by_side,signoff,signoff run signoff/{}.toml $(SIGNOFF_FLAGS),$(SIGNOFF_FIRST)); \
+	$(call side_by_side,signoff,signoff run signoff/{}.toml $(SIGNOFF_FLAGS),$(SIGNOFF_SECOND)); \
 	$(call side_by_side,level_checks,$(MAKE) --no-print-directory level-checks OUTLINE={},$(OUTLINES)); \
 	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then \
 	  for name in $(ALL_SIGNOFF_NAMES); do \
