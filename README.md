@@ -1,68 +1,70 @@
 # Captiva-BQ
 
-Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block signed off at two speed grades from one layout, 1.067 GHz (0.937 ns) and 1.2 GHz (0.833 ns), with four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
+Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins a tile of up to 2,048 points into a 16x16x4 grid of cubic cells, then answers each query centroid with the indices of up to 32 tile points that lie within a radius of it, in a fixed nearest-first walk over the 27 surrounding cells. It is a flat ASAP7 block signed off at two speed grades from one layout, 1.067 GHz (0.937 ns) and 1.2 GHz (0.833 ns), and comes with a compact derivative, `captiva_bq_compact`, a second layout of the same design in a 29,309 um2 outline signed off at 1.067 GHz. Each has four coordinate banks, four cell tables and two result buffers as SRAM macros, four distance lanes (`LANES` = 4, set from the first cell count), an APB register file at 100 MHz, full scan in eight chains and its own bump-fed power grid. The NPU carries four of it.
 
 <img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of release 1.5">
 
-The picture shows the routed layout of release 1.5 (`make readme-picture` on the layout of commit 3488465, which the record and release runs rebuilt with the same digests): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 38 spare groups as white squares, the output head's 778 registers (its two entries and the select copies) as red dots in their band on the east edge, the 3,669 SLVT logic cells as small blue dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge.
+The picture shows the routed layout of release 1.5 (`make readme-picture` on the layout of commit 3488465, which the record and release runs rebuilt with the same digests): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 38 spare groups as white squares, the output head's 778 registers (its two entries and the select copies) as red dots in their band on the east edge, the 3,669 SLVT logic cells as small blue dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge. The compact derivative's routed picture, drawn the same way, is in `doc/plan.rst` (Compact derivative) and `runs/compact-1.6.rst`.
 
 ## Status
 
-**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout: on a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built the block from the RTL to GDS and the views of both grades, signed it off under the release bars with `signoff/captiva_bq.toml` (0.937 ns) and `signoff/captiva_bq_1200.toml` (0.833 ns), and ran the project's own checks with their bad inputs, and `make handoff` followed: **SIGNOFF PASS, 29 checks, for each configuration**, with `record` judged and none open, and both commands exited 0 (`runs/release-1.5.rst`). The table below is release 1.5's, with 1.4's beside it.
+**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout (`runs/release-1.5.rst`). Release 1.6, which adds the compact derivative `captiva_bq_compact` beside the unchanged block, is built and signed off in working runs and in a record run, and its release run is still to come (Release 1.6, below).
 
-One target of 1.5 is missed and listed in `signoff/pending` after three attempts: setup of +25 ps at 0.833 ns, where the `grp_ready` paths into the output head keep +6.5 ps (Release 1.5, below). Sign-off judges setup against zero, so it passes.
+Two targets are missed and listed in `signoff/pending` after three attempts each: setup of +25 ps at 0.833 ns on the block, where the `grp_ready` paths into the output head keep +6.5 ps (Release 1.5), and the derivative's `clk` register spread, 23.7 ps against 20.9 ps (Release 1.6). Sign-off judges neither, so both configurations pass.
 
 ## Targets and measured results
 
-Figures for 1.5 come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit f68ccc0 (the sign-off command on both configurations and the project's own checks), unless the row names another source. They equal those that `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 3488465, the same layout, wrote to `runs/signoff.csv`, which the release run's `record` check compared. The clock figures are the clock report's (`make checks`), on sign-off's parasitics; the census and closure figures come from `make power-census` and `make closure-report` in the record run's checkout. Where one figure serves both grades (the layout, the clock tree, hold), it stands once. Figures for 1.4 are those of its release run on commit 914d861 (`runs/release-1.4.rst`).
+The block's figures are release 1.5's (`runs/release-1.5.rst`), whose layout 1.6 keeps: a clean build of 1.6 gives the same routed DEF and database (`runs/base-1.5.sha256`). The derivative's come from its sign-off run on commit 94046e0, whose layout a clean clone rebuilds with the same digests (`runs/base-compact-1.6.sha256`), and from `make clock-report`, `closure-report`, `power-census`, `ir-full-duty`, `check-spares` and `slvt-stages` on that layout (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`).
 
-| target | limit | 1.5 at 1.2 GHz (`captiva_bq_1200`) | 1.5 at 1.067 GHz (`captiva_bq`) | 1.4 at 1.067 GHz | source |
+| target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
-| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | **+6.5 ps, missed** (`grp_ready` into the output head; TT +52.9, FF +79.8), shift +3,994.6 ps | +102.8 ps (TT +156.9, FF +183.8), shift +3,994.6 ps | +34.1 ps, shift +4,071 ps | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +14.5 ps at FF, +22.6 ps at SS, both modes | the same | +15.3 ps at FF, +40.2 ps at SS | sign-off `slack` |
-| Fmax at SS | reported | 826.5 ps (1.210 GHz) | | 903.4 ps (1.107 GHz) | period less the worst setup slack of `grp_ready`, which moves one for one with the period (`runs/speed-1.5.rst`) |
-| peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | 46.77 mW, 31.69 mW of it in the SRAMs (estimate) | **41.64 mW, met**, 28.17 mW in the SRAMs (estimate) | 40.07 mW | sign-off `power` on `+test=peak` |
-| clock network power at peak, SS | at most 4.02 mW at 1.067 GHz; reported at 1.2 GHz | 4.10 mW | **3.65 mW, met** | 3.08 mW | sign-off `power` on `+test=peak` |
-| leakage at SS | reported | 0.481 mW (RVT 0.092, LVT 0.098, SLVT 0.291) | the same | 0.208 mW | sign-off `power`, `make power-census` |
-| power in the sustained workload | reported | 47.24 mW (simulated on the routed netlist) | 42.05 mW | 40.52 mW | `make power-census` |
-| `clk` and `apb_pclk` latency | reported | `clk` 234.7 ps at SS, 177.8 at TT, 146.2 at FF; `apb_pclk` 236.9, 165.5, 124.5 ps | the same | `clk` 233.4, 176.2, 144.7 ps; `apb_pclk` 245.3, 171.7, 129.1 ps | sign-off `clocks` (mean arrival by corner) |
-| hold buffers | reported | 1,687: 923 for scan shift alone, 747 functional, 17 on pins timed in shift alone | the same | 817: 361 for scan shift alone | `make closure-report` |
-| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 253.8 ps, spread 19.9 ps (sign-off's mean arrival 234.7 ps) | the same | 253.3 ps, spread 16.7 ps | `make clock-report` |
-| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 59.9 ps at SS (a `clk` leaf buffer), 51.3 at TT, 49.7 at FF; SRAM clock pins 33.7 to 44.7 ps at SS | the same | 63.4 ps at SS | `make clock-report` |
-| SRAM clock leads at SS | within 15 ps of each lead derived for 0.833 ns | within -2.8 to +7.9 ps | the same | within -4.8 to +1.2 ps of 1.4's leads | `make clock-report` |
-| port registers against the mean clock arrival | within 5% of the period | 5.7 ps (limit 41.65 ps) | 5.7 ps (limit 46.85 ps) | 6.3 ps | sign-off `clocks` |
-| SLVT share | at most 25% of instances at every stage | 5.9% routed (3,669 of 62,260); synthesis 7.5%, placement 5.7%, clock tree 6.1%, global and detailed route 6.4%, ECO 5.9% | the same | 0.7% routed | `make slvt-share`; `make slvt-stages` in the release run's checkout, after the run |
-| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles (10.5 a group) | the same | 5,396 cycles | sign-off `bench`, `goals` |
-| die area | at most 33,943 um2 | 33,942 um2 (162.0 x 209.52 um) | the same | the same | sign-off `placement`, `goals` |
-| cells | about 50,000, at most 100,000 | 55,312 at synthesis, 62,260 placed | the same | 47,736 at synthesis, 53,696 placed | sign-off `size`, `placement` |
-| cell area | reported | 8,991 um2 | the same | 8,037 um2 | sign-off `placement` |
-| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 912 in 38 groups (1.46%), LVT, worst 28.0 um from a cell to a whole group | the same | 696 in 29 groups (1.30%), worst 26.3 um | `make check-spares` |
-| static IR drop at peak draw, per rail | 2.4% | 1.61% VDD, 1.73% VSS (estimate) | 1.43% VDD, 1.54% VSS (estimate) | 1.12% VDD, 1.18% VSS | sign-off `ir` |
-| static IR drop at 1.25 times peak, per rail | 3% | 2.33% VDD, 2.19% VSS (estimate) | 2.08% VDD, 1.95% VSS (estimate) | 1.63% VDD, 1.48% VSS | `make ir-full-duty` |
-| exact rebuild | two clean builds give the same routed database | the same routed DEF and database in the working build, the record run and the release run (`7592760c...`, `f0d2bab9...`) | the same | the same in three builds | `runs/base-1.5.sha256`, `make base-digests` |
-| LEF abstract | 1.4's, which is 1.3's | the same file (`76b09753...`) | the same | the same | `make lef-against-1.3` |
-| scan | 8 chains, balanced within one | 8 chains of 1,271 to 1,272 flops in clock order, flushed; final chain list checked | the same | 8 chains of 1,162 to 1,163 flops | `make scan-shift`, `check-floorplan-final` |
+| sign-off | SIGNOFF PASS | every check but `record` passed (28), before the derivative's first record run | SIGNOFF PASS, 29 checks (release 1.5) | SIGNOFF PASS, 29 checks (release 1.5) | `signoff run` |
+| die area | at most 29,500 um2 (derivative), 33,943 um2 (block); 1.3 times taller than wide within a row | 29,309 um2 (150.768 x 194.4 um) | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals`; `make check-floorplan` |
+| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | +26.1 ps (TT +115.3, FF +157.7), shift +4,010.4 ps | +102.8 ps (TT +156.9, FF +183.8), shift +3,994.6 ps | **+6.5 ps, missed** (`grp_ready` into the output head; TT +52.9, FF +79.8), shift +3,994.6 ps | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.0 ps at FF, +34.6 ps at SS | +14.5 ps at FF, +22.6 ps at SS | the same | sign-off `slack` |
+| Fmax at SS | reported | 910.9 ps (1.098 GHz) | 826.5 ps (1.210 GHz), the one layout | | period less the worst setup slack |
+| peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | **40.76 mW, met**, 28.16 mW in the SRAMs (estimate) | **41.64 mW, met**, 28.17 mW in the SRAMs (estimate) | 46.77 mW, 31.69 mW in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
+| clock network power at peak, SS | at most 4.02 mW at 1.067 GHz; reported at 1.2 GHz | **3.41 mW, met** | **3.65 mW, met** | 4.10 mW | sign-off `power` on `+test=peak` |
+| leakage at SS | reported | 0.263 mW | 0.481 mW | the same | sign-off `power` |
+| power in the sustained workload | reported | 41.18 mW (simulated on the routed netlist) | 42.05 mW | 47.24 mW | `make power-census` |
+| static IR drop at peak draw, per rail | 2.4% | 1.10% VDD, 1.10% VSS (estimate) | 1.43% VDD, 1.54% VSS (estimate) | 1.61% VDD, 1.73% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times peak, per rail | 3%, six bumps a rail | 1.68% VDD, 1.60% VSS (estimate), 6 bumps a rail | 2.08% VDD, 1.95% VSS (estimate), 6 bumps a rail | 2.33% VDD, 2.19% VSS (estimate) | `make ir-full-duty` |
+| `clk` and `apb_pclk` latency | reported | `clk` 232.3 ps at SS, 176.5 at TT, 144.9 at FF; `apb_pclk` 234.3, 164.8, 125.1 ps | `clk` 234.7, 177.8, 146.2 ps; `apb_pclk` 236.9, 165.5, 124.5 ps | the same | sign-off `clocks` (mean arrival by corner) |
+| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 251.3 ps, **spread 23.7 ps, missed** | 253.8 ps, spread 19.9 ps | the same | `make clock-report` |
+| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 57.1 ps at SS | 59.9 ps at SS, 51.3 at TT, 49.7 at FF | the same | `make clock-report` |
+| SRAM clock leads at SS | within 15 ps of each derived lead | within -3.6 to +4.1 ps of the derivative's leads | within -2.8 to +7.9 ps | the same | `make clock-report` |
+| port registers against the mean clock arrival | within 5% of the period | 8.6 ps (limit 46.85 ps) | 5.7 ps (limit 46.85 ps) | 5.7 ps (limit 41.65 ps) | sign-off `clocks` |
+| SLVT share | at most 25% of instances at every stage | 2.0% routed; at most 3.9%, at synthesis | 5.9% routed; at most 7.5%, at synthesis | the same | `make slvt-share`, `make slvt-stages` |
+| cells | about 50,000, at most 100,000 | 52,883 at synthesis, 58,735 placed | 55,312 at synthesis, 62,260 placed | the same | sign-off `size`, `placement` |
+| cell area; row fill placed | reported | 8,700 um2; 70.8% of 12,286 um2 of rows | 8,991 um2; 53.9% of 16,688 um2 | the same | sign-off `placement`; the flow's row fill |
+| decaps | reported | 2,707 um2, 9.7% of the core | 7,579 um2, 23.4% of the core | the same | the flow's decap report |
+| hold buffers | reported | 1,761: 606 for scan shift alone | 1,687: 923 for scan shift alone | the same | `make closure-report` |
+| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 648 in 27 groups (1.10%), worst 27.6 um | 912 in 38 groups (1.46%), worst 28.0 um | the same | `make check-spares` |
+| exact rebuild | two clean builds give the same routed database | `cdd9eb64...`, `60b58826...` (`runs/base-compact-1.6.sha256`) | `7592760c...`, `f0d2bab9...`, 1.5's (`runs/base-1.5.sha256`) | the same | `make base-digests` |
+| LEF abstract | the block's is 1.3's | its own, 150.768 x 194.4 um | 1.3's file (`76b09753...`) | the same | `make lef-against-1.3` |
+| scan | 8 chains, balanced within one | 8 chains of 1,271 to 1,272 flops in clock order, flushed | the same | the same | `make scan-shift`, `check-floorplan-final` |
+| throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles | the same | the same | sign-off `bench`, `goals` |
 | routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.8% and 99.6% | the same | 99.8% and 99.6% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (the two survivors answered by `make gate-duty` and `make table-contest`) | the same | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views against the routed block | within 2 ps for each grade | within 0.67 ps, 101 items | within 0.67 ps, 101 items | within 0.74 ps, 98 items | `make handoff` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | `signoff run` |
+| coverage; mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.6%; 30 of 30, 18 of 20 | the same | the same | sign-off `coverage`, `mutants` |
+| hand-off views against the routed block | within 2 ps | within 0.65 ps, 101 items | within 0.67 ps, 101 items | within 0.67 ps, 101 items | `make handoff` |
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 15.5 minutes (931 s, 9 steps passed) on a clean clone of commit 6b5a30c with an empty HOME (860 s on commit 61f16fc), on this project's 15-core build machine (8.3 minutes with 7 steps on commit f9a1b9d, before the second configuration's early check). It runs:
+The test command is `bash .ci/run`. It took 15.4 minutes (921 s, 14 steps passed) on a clean clone of commit 8545852 with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (1.5: 931 s and 9 steps for the block alone on commit 6b5a30c). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
-- `make ci-flow`: synthesis, floorplan, grid, scan, placement with the spare cells, and the floorplan and scan check with its two bad cases
-- `make equivalence-placed`: the placed netlist proved equal to the RTL
 - `make design-grades design-grades-bad-input`: the 1.2 GHz grade's design file against `design.json`
-- `signoff run signoff/captiva_bq.toml --early` and `signoff run signoff/captiva_bq_1200.toml --early` on the placed DEF
-- `make check-floorplan` on the placement's chain order
+- `make bumps-bad-input`: the bump script on a core too small for six bumps a rail, which must fail
+- two legs side by side, one for each layout:
+  - `make ci-flow` and `make ci-flow OUTLINE=compact`: synthesis, floorplan, grid, scan and placement with the spare cells, the floorplan and scan check, and each outline's bad cases (the block's two; the derivative's own case and the block's rule on the derivative's layout)
+  - `make equivalence-placed` for each layout: the placed netlist proved equal to the RTL
+  - `signoff run ... --early` on each placed DEF: `captiva_bq` and `captiva_bq_1200` on the block's, `captiva_bq_compact` on the derivative's
+  - `make check-floorplan` for each layout, on the placement's chain order
 
-`make signoff` builds the block from a clean checkout to GDS and its views, signs it off and runs the project's own checks with their bad inputs (about 1 hour 45 minutes on 15 cores for both grades: 104 minutes in the 1.5 release run). `make handoff` builds the views in `build/handoff/` and checks them (`doc/integration.rst`).
+`make signoff` builds both layouts from a clean checkout to GDS and their views, side by side, signs the three configurations off side by side and runs each layout's own checks with their bad inputs (104 minutes for the block alone in the 1.5 release run). `make handoff` builds the views of both layouts in `build/handoff/` and `build/compact/handoff/` and checks them (`doc/integration.rst`). Any layout target takes `OUTLINE=compact` for the derivative.
 
 Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make speed-classes` (the worst setup path of each path class at a stage, `CLASSES_PARASITICS=spef` with `CLASSES_SPEF` on the routed layout), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
@@ -78,6 +80,27 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/integration.rst`: the guide for placing the block in the NPU
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
+
+## Release 1.6
+
+Release 1.6 adds `captiva_bq_compact`, a derivative in a compact outline for NPU floorplans with less room: the same RTL, testbench, ports, modes, port budgets and limits, at the 1.067 GHz grade alone, in a die of 150.768 x 194.4 um (29,309 um2, 1.289 times taller than wide). The block of 1.5 (`captiva_bq` and `captiva_bq_1200`) stays as it is. The release run of 1.6 is still to come (Status, above) (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`, `doc/plan.rst` Compact derivative, `doc/grid.rst`, `doc/integration.rst` Changes in release 1.6, `doc/design_review.rst` rows H1 to H5):
+
+- One set of scripts builds both layouts, each in a build folder of its own: `make OUTLINE=compact` works in `build/compact/`, and each outline's settings stand in `flow/outline_block.tcl` and `flow/outline_compact.tcl`. The floorplan derives the macro columns from the core, the macro sizes and four column widths, and every stage reports the row area and the row fill, split by column. A clean build of the block gives 1.5's routed DEF and database (`make base-digests`).
+- The outline is sized from row area (H1): 12,286 um2 of rows in a 27,837 um2 core, filled 59.9% at synthesis and 70.8% in the final layout, against the block's 45.3% and 53.9%. A trial through global route judged it first: no overflow, every path class at +25.5 ps or better, and a congestion map from the router's guides (`make congestion-picture`). The width comes off the west strip (8.208 um) and the centre column (3.024 um). A first layout that took 5.184 um from the west bank-to-table gap left no rows for the SRAM clock gates there and failed the clock report; the gap now keeps 3.79 um of rows.
+- The derivative is synthesized at 0.937 ns (52,883 cells, 3.9% SLVT) and its netlist proved equal to the RTL. Its SRAM leads are derived again from the trial (`flow/sram_leads_compact.csv`), and the ECO steps them to within 10 ps.
+- Its pins are the block's, spread along its edges by `scripts/spread_pins.py`, and it has its own LEF abstract; the block's stays 1.3's. The bumps are counted from the core and the footprint, three columns and four rows on both outlines, and `make bumps-bad-input` shows the script failing on a core too small for six bumps a rail (H2).
+- `signoff/captiva_bq_compact.toml` includes the locked `captiva_bq_compact.limits.toml` (die area goal 29,500 um2) and reads the derivative's build; the three configurations share `signoff/captiva_bq.design.toml`. `make signoff` builds both layouts side by side at their pinned thread counts (8 and 6), signs the three configurations off side by side and runs each layout's checks (H3); `make handoff` builds and checks the views of both layouts.
+- The floorplan and scan check holds each outline to its own rules, with the derivative's bad cases and the block's rule failing on the derivative's layout (H5). CI runs the derivative's leg beside the block's (H4).
+- Each mode's hand-off constraints are now written in a session of their own, which the derivative's view check needed; the block's `shift` SDCs name the same reference registers as its `func` SDCs.
+
+Open or listed at this release:
+
+- The derivative's `clk` register spread at SS is 23.7 ps against the 20.9 ps bound (mean insertion 251.3 ps), between the output head's registers at the east edge and the sequencer's in the centre column. Three attempts missed it: rows for the SRAM clock gates (43.5 to 23.7 ps), the ECO's lead tolerance (22.3 ps on a trial), and the tree builder's skew bound at 20 ps (21.5 ps, but the mean insertion rose to 275.0 ps, over its bound). It stands in `signoff/pending`.
+- The derivative keeps +26.1 ps of setup and +15.0 ps of hold at FF, 1.1 and 1.0 ps over the targets.
+- Setup at 0.833 ns on the block stays at +6.5 ps against +25 ps (Release 1.5).
+- The derivative's group outputs drive the table's largest loads more slowly than the block's (`clk` to `grp_data[61]` 730.3 against 493.3 ps at 92 fF and SS), since it is repaired at 0.937 ns; within the SDC's 5 fF load every arc meets its budget.
+- The sustained workload draws 0.42 mW more than the peak run on the derivative, as on the block.
+- As for the block: SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules. Sign-off's `mutants` check catches 18 of 20 control mutants on both layouts, with the same two survivors, which `make gate-duty` and `make table-contest` answer. Its `equiv` check proves every compare point of the derivative, and rests 173 of the block's on random simulation, as in 1.5.
 
 ## Release 1.5
 
