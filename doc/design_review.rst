@@ -444,13 +444,17 @@ checks every group in every run. The runs are ``workload``,
      - The two layouts' flows run side by side at their pinned thread
        counts, and the three sign-off runs side by side; working runs sign off
        the layout that changed, with the block held to its 1.5 digests.
-     - The release run's time in the release record.
+     - The release run's time in the release record. The flows run side by
+       side; three sign-off runs side by side took more than the build
+       machine's 47 GB, so ``make signoff`` runs two at a time (the block's
+       1.067 GHz grade beside the derivative, then the 1.2 GHz grade).
    * - H4
      - CI passes its 20 minutes with a second leg run after the first.
      - medium
      - The derivative's leg runs beside the block's, and CI is timed on a
        clean clone.
-     - The CI time in the README.
+     - The CI time in the README: 921 s for 14 steps on a clean clone of
+       8545852.
    * - H5
      - The floorplan check holds every layout to the block's 50% to 56% at
        synthesis and 70% placed, which a 61% start cannot meet.
