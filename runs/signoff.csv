@@ -45,3 +45,26 @@ captiva_bq_1200,setup_slack_ns,0.006515
 captiva_bq_1200,synth_cells,55312
 captiva_bq_1200,timed_endpoints,43628
 captiva_bq_1200,wire_length_um,447152
+captiva_bq_compact,bench_bank_duty_pct,36.1
+captiva_bq_compact,bench_cycles,5396
+captiva_bq_compact,bench_grouping_end_ns,10671
+captiva_bq_compact,bench_grouping_start_ns,5614.97
+captiva_bq_compact,bench_lane_duty_pct,72.3
+captiva_bq_compact,bench_peak_bank_duty_pct,38
+captiva_bq_compact,bench_peak_end_ns,9902.68
+captiva_bq_compact,bench_peak_lane_duty_pct,75.9
+captiva_bq_compact,bench_peak_start_ns,5636.52
+captiva_bq_compact,bench_workload_cycles,5396
+captiva_bq_compact,cell_area_um2,8700.37
+captiva_bq_compact,core_area_um2,27836.8
+captiva_bq_compact,die_area_um2,29309.3
+captiva_bq_compact,excepted_endpoints,370
+captiva_bq_compact,exceptions,5
+captiva_bq_compact,hold_slack_ns,0.015028
+captiva_bq_compact,max_delays_ns,0.937
+captiva_bq_compact,period_ns,0.937
+captiva_bq_compact,power_mw,40.762
+captiva_bq_compact,setup_slack_ns,0.026132
+captiva_bq_compact,synth_cells,52883
+captiva_bq_compact,timed_endpoints,43628
+captiva_bq_compact,wire_length_um,427303
