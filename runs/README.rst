@@ -523,6 +523,15 @@ is the router's design area less the macros.
      - 0
      - 0
      - \-
+   * - release 1.6 record run, ``make signoff --record``, clean clone, three configurations two at a time
+     - 8545852
+     - sign-off: SIGNOFF PASS for ``captiva_bq`` and ``captiva_bq_compact``; ``captiva_bq_1200`` and the own checks not finished at the session's end
+     - +26.1 (derivative), +102.8 (block at 0.937 ns)
+     - 0
+     - +15.0 (derivative), +14.5 (block)
+     - \-
+     - 0
+     - 8,700 (derivative), 8,991 (block)
 
 RTL freeze
 ----------

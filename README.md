@@ -8,17 +8,17 @@ The picture shows the routed layout of release 1.5 (`make readme-picture` on the
 
 ## Status
 
-**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout (`runs/release-1.5.rst`). Release 1.6, which adds the compact derivative `captiva_bq_compact` beside the unchanged block, is built and signed off in working runs and in a record run, and its release run is still to come (Release 1.6, below).
+**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout (`runs/release-1.5.rst`). Release 1.6, which adds the compact derivative `captiva_bq_compact` beside the unchanged block, is not released yet. A record run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 8545852 with an empty HOME, rebuilt both layouts with their committed digests (the block's are 1.5's), passed the view check of all three configurations and gave **SIGNOFF PASS for `captiva_bq` and for `captiva_bq_compact`, 28 checks each**, whose rows are in `runs/signoff.csv` (commit c95128b). Its `captiva_bq_1200` run and its own checks had not finished when the session ended, so that configuration's rows are still 1.5's record of the same layout. The release run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone, is still to come (Release 1.6, below).
 
 Two targets are missed and listed in `signoff/pending` after three attempts each: setup of +25 ps at 0.833 ns on the block, where the `grp_ready` paths into the output head keep +6.5 ps (Release 1.5), and the derivative's `clk` register spread, 23.7 ps against 20.9 ps (Release 1.6). Sign-off judges neither, so both configurations pass.
 
 ## Targets and measured results
 
-The block's figures are release 1.5's (`runs/release-1.5.rst`), whose layout 1.6 keeps: a clean build of 1.6 gives the same routed DEF and database (`runs/base-1.5.sha256`). The derivative's come from its sign-off run on commit 94046e0, whose layout a clean clone rebuilds with the same digests (`runs/base-compact-1.6.sha256`), and from `make clock-report`, `closure-report`, `power-census`, `ir-full-duty`, `check-spares` and `slvt-stages` on that layout (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`).
+The block's figures are release 1.5's (`runs/release-1.5.rst`), whose layout 1.6 keeps: a clean build of 1.6 gives the same routed DEF and database (`runs/base-1.5.sha256`). The derivative's come from its sign-off run on commit 94046e0, whose layout a clean clone rebuilds with the same digests (`runs/base-compact-1.6.sha256`), and the record run of 8545852 gave the same figures (`runs/signoff.csv`), and from `make clock-report`, `closure-report`, `power-census`, `ir-full-duty`, `check-spares` and `slvt-stages` on that layout (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`).
 
 | target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | every check but `record` passed (28), before the derivative's first record run | SIGNOFF PASS, 29 checks (release 1.5) | SIGNOFF PASS, 29 checks (release 1.5) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in the record run of 8545852 | SIGNOFF PASS, 28 checks, in the record run of 8545852 (29 in the 1.5 release run) | SIGNOFF PASS, 29 checks (release 1.5); not run in 1.6 yet | `signoff run` |
 | die area | at most 29,500 um2 (derivative), 33,943 um2 (block); 1.3 times taller than wide within a row | 29,309 um2 (150.768 x 194.4 um) | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals`; `make check-floorplan` |
 | setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | +26.1 ps (TT +115.3, FF +157.7), shift +4,010.4 ps | +102.8 ps (TT +156.9, FF +183.8), shift +3,994.6 ps | **+6.5 ps, missed** (`grp_ready` into the output head; TT +52.9, FF +79.8), shift +3,994.6 ps | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.0 ps at FF, +34.6 ps at SS | +14.5 ps at FF, +22.6 ps at SS | the same | sign-off `slack` |
