@@ -102,11 +102,13 @@ netlist_timing = TIMING_TOP=$(1) TIMING_NETLIST=$(2) TIMING_SDC=$(3) TIMING_LIBS
 # Content stamps
 # A stage depends on a stamp that is rewritten only when the content of its
 # inputs or its settings change, so a touched file redoes nothing.
-# $(call stamp,FILES,SETTINGS), as the recipe of a stamp target
+# $(call stamp,FILES,SETTINGS), as the recipe of a stamp target. The new digest goes to a file
+# named by the shell's process, because both layouts' builds run side by side and can stamp a
+# shared target at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.$$$$.new; { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 FORCE:
@@ -640,7 +642,7 @@ clean-pnr:
 
 # Placed netlist, with scan stitched, against the RTL
 # The placement block above sets PLACED_NETLIST and the rule that makes it.
-EQ_PLACED_DIR := $(BUILD)/equivalence/placed
+EQ_PLACED_DIR := $(LAYOUT_DIR)/equivalence/placed
 
 equivalence-placed: $(EQ_PLACED_DIR)/pass
 
@@ -911,7 +913,7 @@ check-floorplan-final-bad-input:
 # and COMPARE_B to the two files.
 .PHONY: compare-layouts compare-layouts-bad-input
 COMPARE_LAYOUTS = python3 scripts/compare_layouts.py
-COMPARE_DIR := $(BUILD)/compare_layouts
+COMPARE_DIR := $(LAYOUT_DIR)/compare_layouts
 COMPARE_A ?=
 COMPARE_B ?=
 
