@@ -191,13 +191,14 @@ budgets assume:
   on the SRAMs, whose views are typical only,
 * no minimum delay outside, so hold is checked with 0 ns at every port.
 
-Every stream input goes straight into a flop and every stream output comes
-straight from one, except on the group output. ``grp_valid`` comes straight
-from a flop, and each ``grp_data`` bit leaves through a two-input mux whose
-two data flops and select flop sit beside its pin. ``grp_ready`` reaches the
-46 select flops of the output head and its five handshake flops through a
-buffer tree and one gate, which spend the time left inside. No combinational path
-leads from ``grp_ready`` to an output. The stream budgets leave the NPU the
+Every stream input goes straight into a flop. ``pt_ready`` and ``qry_ready``
+leave through a flop and one gate, which masks the flop with the synchronised
+core reset, and ``apb_pready`` does the same with the synchronised APB reset.
+``grp_valid`` comes straight from a flop, and each ``grp_data`` bit leaves
+through a two-input mux whose two data flops and select flop sit beside its
+pin. ``grp_ready`` reaches the 46 select flops of the output head and its five
+handshake flops through a buffer tree and one gate, which spend the time left
+inside. No combinational path leads from ``grp_ready`` to an output. The stream budgets leave the NPU the
 wire and one register stage on each side at most, and the ``grp_*`` bus is
 the tight one.
 

@@ -140,9 +140,9 @@ In ``grp_data``, the tag is in bits [365:358], the count in bits [357:352],
 and ``index[i]`` in bits [11*i+10 : 11*i].
 
 A stream transfer takes place at every rising edge of ``clk`` at which valid
-and ready are both high. ``pt_ready`` and ``qry_ready`` come straight from
-flops, so they do not depend on ``pt_valid`` or ``qry_valid`` in the same
-cycle. A source may raise or drop valid in any cycle. Once ``grp_valid`` is
+and ready are both high. ``pt_ready`` and ``qry_ready`` each leave through a
+flop and one gate, which masks the flop with the synchronised core reset, so
+they do not depend on ``pt_valid`` or ``qry_valid`` in the same cycle. A source may raise or drop valid in any cycle. Once ``grp_valid`` is
 high, it stays high and ``grp_data`` stays unchanged until the group is taken,
 except across a core reset.
 
@@ -504,12 +504,13 @@ assertion or a release of a reset pin therefore takes effect at the second or
 third rising edge of its clock, and the logic is in reset from then until the
 release takes effect.
 
-No port accepts a transfer while the logic behind it is in reset.
-``pt_ready``, ``qry_ready`` and ``grp_valid`` are low after the fourth ``clk``
-edge that follows the fall of ``rst_n``, and ``apb_pready`` stays low after the
-fourth ``apb_pclk`` edge that follows the fall of ``apb_presetn``. A transfer
-at one of those four edges is a normal transfer, although a point or centroid
-taken then is discarded by the reset.
+No port accepts a transfer while the logic behind it is in reset. The
+synchronised reset masks ``pt_ready``, ``qry_ready`` and ``apb_pready`` from
+the edge at which it takes effect, so they are low after the third edge of
+their clock that follows the fall of the reset pin. ``grp_valid`` is low after
+the fourth ``clk`` edge that follows the fall of ``rst_n``. A transfer at one
+of the earlier edges is a normal transfer, although a point or centroid taken
+then is discarded by the reset.
 
 .. list-table::
    :header-rows: 1

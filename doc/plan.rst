@@ -1105,11 +1105,14 @@ and acknowledging it.
 Ports
 -----
 
-Every stream input goes straight into a flop and every stream output comes
-straight from one, except on the group output. There each ``grp_data`` bit
+Every stream input goes straight into a flop. ``pt_ready``, ``qry_ready``
+and ``apb_pready`` leave through a flop and one gate that masks the flop with
+the synchronised reset of its domain, so that no transfer completes at an edge
+at which that reset already clears the logic behind the port. On the group
+output ``grp_valid`` comes straight from a flop, and each ``grp_data`` bit
 leaves through a two-input mux whose two data flops and select flop sit
-beside its pin, and ``grp_ready`` reaches the head's select copies and
-handshake flops through a buffer tree and one gate in front of each flop.
+beside its pin. ``grp_ready`` reaches the head's select copies and handshake
+flops through a buffer tree and one gate in front of each flop.
 Port delays are given relative to the mean clock arrival, and port registers
 must lie within 5% of the period (47 ps) of it. All ports are driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the constraints.

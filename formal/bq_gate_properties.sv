@@ -104,7 +104,7 @@ module bq_gate_binning
     && u_gated.sweep == u_free.sweep
     && u_gated.grouping_open == u_free.grouping_open
     && u_gated.tile_start == u_free.tile_start
-    && u_gated.pt_ready == u_free.pt_ready
+    && u_gated.ready_q == u_free.ready_q
     && u_gated.accept_late == u_free.accept_late
     && u_gated.pass_load == u_free.pass_load
     && u_gated.head_valid == u_free.head_valid
@@ -213,16 +213,17 @@ module bq_gate_binning
     end
   end
 
-  // Hold the pipeline empty and pt_ready low while the gate is closed, and
-  // pt_ready low once a pass has taken its last point. The first is the
-  // assertion that bq_binning makes in the bench. The induction needs both.
+  // Hold the pipeline empty and the ready register low while the gate is
+  // closed, and the ready register low once a pass has taken its last point.
+  // The first is the assertion that bq_binning makes in the bench. The
+  // induction needs both.
   logic gate_idle;
   logic pipeline_quiet;
   logic ready_in_pass;
 
   assign gate_idle = u_free.phase == PHASE_CLEAR || u_free.phase == PHASE_GROUPING;
-  assign pipeline_quiet = u_free.pipeline_empty && !u_free.accept_late && !u_free.pass_load && !u_free.pt_ready;
-  assign ready_in_pass = !u_free.pt_ready || !u_free.remaining_zero
+  assign pipeline_quiet = u_free.pipeline_empty && !u_free.accept_late && !u_free.pass_load && !u_free.ready_q;
+  assign ready_in_pass = !u_free.ready_q || !u_free.remaining_zero
     || !(u_free.phase == PHASE_COUNT || u_free.phase == PHASE_SCATTER);
 
   // Start both copies alike and in reset. The two invariants above hold from

@@ -37,9 +37,13 @@ module bq_admission
 );
 
   logic flush;
+  logic ready_q;
   logic accept;
 
+  // Mask the port with the reset, so no centroid is taken at the edge at
+  // which the reset already clears the input register.
   assign flush = tile_start | cfg_take;
+  assign qry_ready = ready_q & ~reset;
   assign accept = qry_valid & qry_ready;
 
   // input register
@@ -136,10 +140,10 @@ module bq_admission
     end
   end
 
-  // The input register is free whenever qry_ready is high, so the data
-  // flops load on qry_ready alone and qry_valid drives only control logic.
+  // The input register is free whenever the ready register is set, so the
+  // data flops load on it alone and qry_valid drives only control logic.
   always_ff @(posedge clk) begin
-    if (qry_ready) begin
+    if (ready_q) begin
       in_tag <= qry_data[TAG_BITS+POINT_BITS-1:POINT_BITS];
       in_centroid <= qry_data[POINT_BITS-1:0];
     end
@@ -172,11 +176,11 @@ module bq_admission
   // ready and status for the next cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      qry_ready <= 1'b0;
+      ready_q <= 1'b0;
       queries_done <= 1'b0;
       ev_replay <= 1'b0;
     end else begin
-      qry_ready <= grouping_open & ~flush & ~count_next_at_limit & ~(in_valid_next & wait_valid_next);
+      ready_q <= grouping_open & ~flush & ~count_next_at_limit & ~(in_valid_next & wait_valid_next);
       queries_done <= grouping_open & ~flush & count_at_limit & ~in_valid & ~wait_valid;
       ev_replay <= dispatch & wait_hit;
     end

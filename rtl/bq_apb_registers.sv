@@ -40,13 +40,14 @@ module bq_apb_registers
   localparam logic [3:0] TILES_DONE = 4'hF;
 
   // decode
+  logic ready_q;
   logic access;
   logic [3:0] offset;
   logic outside;
   logic write;
   logic apply_request;
 
-  assign access = apb_psel & apb_penable & ~apb_pready;
+  assign access = apb_psel & apb_penable & ~ready_q;
   assign offset = apb_paddr[5:2];
   assign outside = apb_paddr > 12'h03C;
   assign write = access & apb_pwrite & ~outside;
@@ -109,14 +110,17 @@ module bq_apb_registers
     end
   end
 
-  // transfer completes one cycle into the access phase
+  // Complete a transfer one cycle into the access phase. The reset masks
+  // PREADY, so a transfer caught by it waits until the release.
+  assign apb_pready = ready_q & ~reset;
+
   always_ff @(posedge apb_pclk) begin
     if (reset) begin
-      apb_pready <= 1'b0;
+      ready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       apply <= 1'b0;
     end else begin
-      apb_pready <= access;
+      ready_q <= access;
       apb_pslverr <= access & (outside | (apply_request & apply_refused));
       apply <= apply_request & ~apply_refused;
     end

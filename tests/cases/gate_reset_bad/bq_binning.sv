@@ -70,16 +70,20 @@ module bq_binning
     .gated_clk (pipeline_clk)
   );
 
-  // Hold the input in a register and a skid entry, so that pt_ready can be a
-  // register. The data enables use pt_ready rather than pt_valid, which keeps
-  // the late valid input off their fanout, and the valid bits mark what came.
+  // Hold the input in a register and a skid entry, so that pt_ready can come
+  // from a register. The data enables use that register rather than pt_valid,
+  // which keeps the late valid input off their fanout, and the valid bits mark
+  // what came. The reset masks the port, so no point is taken at the edge at
+  // which the reset already clears the pipeline.
   point_t head_point;
   point_t skid_point;
   logic head_valid;
   logic skid_valid;
+  logic ready_q;
   logic accept;
   logic pop;
 
+  assign pt_ready = ready_q & ~reset;
   assign accept = pt_valid & pt_ready;
 
   always_ff @(posedge pipeline_clk) begin
@@ -88,7 +92,7 @@ module bq_binning
     end else if (!head_valid) begin
       head_point <= pt_data;
     end
-    if (pt_ready && head_valid && (skid_valid || !pop)) begin
+    if (ready_q && head_valid && (skid_valid || !pop)) begin
       skid_point <= pt_data;
     end
   end
@@ -617,7 +621,7 @@ module bq_binning
 
   // Take a pending configuration in IDLE only while pt_ready is low, so no
   // point of the next tile can be accepted under the old one.
-  assign cfg_take = (phase == PHASE_IDLE) & cfg_pending & grouping_idle & ~pt_ready;
+  assign cfg_take = (phase == PHASE_IDLE) & cfg_pending & grouping_idle & ~ready_q;
 
   // ready for the next cycle
   logic room_next;
@@ -649,9 +653,9 @@ module bq_binning
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pt_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      pt_ready <= ready_next & cfg.enable;
+      ready_q <= ready_next & cfg.enable;
     end
   end
 
