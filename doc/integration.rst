@@ -178,12 +178,18 @@ against 47 ps allowed for ``clk``), so the budget holds at each of them.
      - 5.0
      - 5.0
      - ``apb_pclk``
-   * - ``rst_n``, ``scan_*`` (north)
+   * - ``rst_n``, ``scan_in``, ``scan_out`` (north)
      - half the period
      - half the period
      - ``clk`` (``scan_in[0]`` on ``apb_pclk``)
+   * - ``scan_en`` (north)
+     - not timed
+     - not timed
+     - held static in each mode
 
-In scan shift every port has 5.0 ns outside, half the 10 ns period. The
+The constraints hold ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so
+no mode times it. Switch it only while the clocks are stopped. In scan shift
+every other port has 5.0 ns outside, half the 10 ns period. The
 budgets assume:
 
 * a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output,

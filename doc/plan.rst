@@ -846,9 +846,13 @@ The budgets follow from the period, in ps, at SS with 5% OCV:
    * - port registers from the mean clock arrival, 5% of the period
      - 47
      - 41
-   * - ``rst_n``, ``scan_en`` and core scan inputs, half the period
+   * - ``rst_n`` and core scan inputs, half the period
      - 468.5
      - 416.5
+
+``scan_en`` has no margin, because it is held static in each mode (low in
+``func``, high in ``shift``) and no mode times it. Its switch between the
+modes is not checked.
 
 The ``grp_*`` budget also loses about 12 ps of derate on the launching or
 capturing clock path, which the mean-arrival reference does not return, so

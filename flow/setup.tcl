@@ -358,8 +358,8 @@ proc read_scenes {func_sdc shift_sdc} {
 }
 
 # Leave scan enable free in the functional mode, so that its repairs also hold the shift paths.
-# Its own paths are not timed there, because sign-off holds it at 0 in that mode and times it
-# in the shift mode alone, at 50% of the 10 ns period.
+# Its own paths are not timed there. The constraints hold it at 0 in func and at 1 in shift, so
+# no mode that sign-off checks times it.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]

@@ -81,6 +81,14 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
 
+## Changes since release 1.6
+
+- `pt_ready`, `qry_ready` and `apb_pready` are masked with the synchronised reset of their domain, so no point, centroid or APB transfer completes at an edge at which the reset already clears the logic behind the port. Each leaves through its flop and one gate (`doc/interface.rst`, Clocks and resets).
+
+Open or listed:
+
+- `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
+
 ## Release 1.6
 
 Release 1.6 adds `captiva_bq_compact`, a derivative in a compact outline for NPU floorplans with less room: the same RTL, testbench, ports, modes, port budgets and limits, at the 1.067 GHz grade alone, in a die of 150.768 x 194.4 um (29,309 um2, 1.289 times taller than wide). The block of 1.5 (`captiva_bq` and `captiva_bq_1200`) stays as it is. The release run of 1.6 is still to come (Status, above) (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`, `doc/plan.rst` Compact derivative, `doc/grid.rst`, `doc/integration.rst` Changes in release 1.6, `doc/design_review.rst` rows H1 to H5):
