@@ -65,7 +65,8 @@
       "+test=review",
       "+test=peak",
       "+test=drop_frames",
-      "+test=drop_reset"
+      "+test=drop_reset",
+      "+test=reset_transfers"
     ]
   },
   "spec": "doc/plan.rst",

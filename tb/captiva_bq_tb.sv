@@ -49,6 +49,12 @@ module captiva_bq_tb;
   localparam int PROBE_SHORT_POINTS = 24;
   localparam int PROBE_LONG_POINTS = 100;
 
+  // APB transfers that meet an APB reset
+  localparam int ACCESS_READ = 0;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_UNMAPPED = 2;
+  localparam int ACCESS_APPLY = 3;
+
   // clocks and resets
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -238,6 +244,25 @@ module captiva_bq_tb;
   int apb_low_edges = 0;
   longint apb_high_edges = 0;
   bit apb_reset_acted = 1'b0;
+
+  // reset pin edges and the handshakes around them, for +test=reset_transfers
+  bit transfer_check = 1'b0;
+  bit core_pin_fell = 1'b0;
+  bit core_pin_rose = 1'b0;
+  realtime core_fall_ns = 0;
+  realtime core_rise_ns = 0;
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  int point_edge_mask = 0;
+  int query_edge_mask = 0;
+  bit apb_pin_fell = 1'b0;
+  bit apb_pin_rose = 1'b0;
+  realtime apb_fall_ns = 0;
+  realtime apb_rise_ns = 0;
+  int apb_fall_edges = 0;
+  int apb_rise_edges = 0;
+  int apb_done_fall_edge = -1;
+  int apb_done_rise_edge = -1;
 
   // one transfer at a time, requested by the sequence
   bit apb_request = 1'b0;
@@ -2696,6 +2721,290 @@ module captiva_bq_tb;
       drop_tiles(1, PARITY_POINTS + 6, 1, 1);
       check_drops("first drops after the reset", 1, 1, 1'b1);
     endtask
+
+    //--------------------------------------------------------------------------
+    // transfers through each reset
+
+    static function string edge_list(int mask);
+      string text;
+      text = "";
+      for (int number = 1; number < 31; number++)
+        if (mask[number])
+          text = {text, text == "" ? "" : " ", $sformatf("%0d", number)};
+      return text == "" ? "none" : text;
+    endfunction
+
+    // Drop rst_n offset_ps after the next clk edge and raise it at the same offset 8 cycles
+    // later. At offset 0 the pin changes in the instant of the edge, after the edge.
+    static task core_reset_at(int offset_ps);
+      @(posedge clk);
+      if (offset_ps == 0) begin
+        rst_n <= 1'b0;
+      end else begin
+        #(offset_ps * 1ps);
+        rst_n = 1'b0;
+      end
+      core_config = applied_since_apb_reset ? latest_applied : default_config();
+      repeat (8) @(posedge clk);
+      if (offset_ps == 0) begin
+        rst_n <= 1'b1;
+      end else begin
+        #(offset_ps * 1ps);
+        rst_n = 1'b1;
+      end
+    endtask
+
+    // Drop apb_presetn offset_ps after the fourth apb_pclk edge from now and raise it at the
+    // same offset 4 cycles later
+    static task apb_reset_at(int offset_ps);
+      repeat (4) @(posedge apb_pclk);
+      if (offset_ps == 0) begin
+        apb_presetn <= 1'b0;
+      end else begin
+        #(offset_ps * 1ps);
+        apb_presetn = 1'b0;
+      end
+      staging = default_config();
+      applied_since_apb_reset = 1'b0;
+      repeat (4) @(posedge apb_pclk);
+      if (offset_ps == 0) begin
+        apb_presetn <= 1'b1;
+      end else begin
+        #(offset_ps * 1ps);
+        apb_presetn = 1'b1;
+      end
+    endtask
+
+    // drop what the sources still offer, before CLEAR ends, so the next tile starts afresh
+    static task stop_sources();
+      wait_cycles(4);
+      point_flush = 1'b1;
+      query_flush = 1'b1;
+      wait_cycles(2);
+    endtask
+
+    static task points_through_reset(int offset_ps);
+      tile_model tile;
+      longint taken;
+
+      // Spread the points over the grid, so that the table pipeline seldom stalls.
+      tile = random_tile(0, 0);
+      start_tile(tile);
+      taken = points_taken;
+      while (points_taken < taken + 24)
+        wait_cycles(1);
+      core_reset_at(offset_ps);
+      stop_sources();
+      bench_report::note($sformatf("count pass, rst_n fell %0d ps after a clk edge: points taken at edges %s after the fall",
+                                   offset_ps, edge_list(point_edge_mask)));
+      if (point_edge_mask[2:1] == 0)
+        bench_report::fail("no point taken at the two edges before the core reset acted, so the case tests nothing");
+    endtask
+
+    static task centroids_through_reset(int offset_ps, int delay);
+      tile_model tile;
+      logic [55:0] queries [$];
+      longint taken;
+      int size;
+
+      // Centroids three cells or more beyond the grid walk no cell, so admission runs at its
+      // full rate into the reset.
+      tile = random_tile(0, 0);
+      start_tile(tile);
+      size = 1 << tile.config_value.cell_shift;
+      for (int query = 0; query < tile.config_value.tile_queries; query++)
+        queries.push_back({8'(query), box_point(-12 * size, -3 * size, 0, GRID_Y * size - 1, 0, GRID_Z * size - 1)});
+      push_queries(tile, queries);
+      taken = queries_taken;
+      while (queries_taken < taken + 2)
+        wait_cycles(1);
+      wait_cycles(delay);
+      core_reset_at(offset_ps);
+      stop_sources();
+      bench_report::note($sformatf("grouping, rst_n fell %0d ps after a clk edge: centroids taken at edges %s after the fall",
+                                   offset_ps, edge_list(query_edge_mask)));
+      if (query_edge_mask[2:1] == 0)
+        bench_report::fail("no centroid taken at the two edges before the core reset acted, so the case tests nothing");
+    endtask
+
+    // STATUS with no apply on its way and ENABLED at the given value
+    static task wait_enabled(bit enabled, output bit seen);
+      logic [31:0] status;
+      seen = 1'b0;
+      for (int poll = 0; poll < 40 && !seen; poll++) begin
+        read_register(REG_STATUS, status);
+        seen = status[0] === 1'b0 && status[1] === enabled;
+      end
+    endtask
+
+    // One transfer whose access phase starts at edge access_edge after apb_presetn falls.
+    // From edge 2 on it meets the reset, so it must wait, complete after the release with
+    // its wait state and act on the registers as the reset left them.
+    static task apb_through_reset(int kind, int offset_ps, int access_edge);
+      logic [11:0] address;
+      logic [31:0] data;
+      logic [31:0] read_data;
+      logic [31:0] expected_data;
+      logic [31:0] status;
+      bit write;
+      bit slave_error;
+      bit caught;
+      bit seen;
+      string what;
+
+      // pick the transfer and prepare what it meets
+      case (kind)
+        ACCESS_READ: begin
+          write = 1'b0;
+          address = REG_RADIUS;
+          data = 32'd0;
+          what = "read of RADIUS";
+          write_register(REG_RADIUS, 32'd9);
+        end
+        ACCESS_WRITE: begin
+          write = 1'b1;
+          address = REG_ORIGIN_X;
+          data = 32'h5a3c_81e7;
+          what = "write of ORIGIN_X";
+        end
+        ACCESS_UNMAPPED: begin
+          write = 1'b1;
+          address = 12'h040;
+          data = 32'hffff_ffff;
+          what = "write of unmapped 0x040";
+        end
+        default: begin
+          write = 1'b1;
+          address = REG_CTRL;
+          data = 32'hf19d_64f3;
+          what = "apply";
+          if (core_config.enable) begin
+            apply_config(default_config());
+            wait_enabled(1'b0, seen);
+            if (!seen)
+              bench_report::fail("a configuration with ENABLE clear never showed in STATUS");
+          end
+        end
+      endcase
+      caught = access_edge >= 2;
+
+      // start the access phase at the chosen edge after the fall
+      apb_done_fall_edge = -1;
+      apb_done_rise_edge = -1;
+      @(posedge apb_pclk);
+      fork
+        apb_reset_at(offset_ps);
+        begin
+          repeat (access_edge + 1) @(posedge apb_pclk);
+          #(APB_PERIOD_NS / 2);
+          apb_access(write, address, data, read_data, slave_error, 1'b0);
+        end
+      join
+
+      // Go on between edges. A request made in the instant of an edge could reach the
+      // master at that edge in one simulator and one edge later in another.
+      @(negedge apb_pclk);
+      bench_report::note($sformatf("%s, apb_presetn fell %0d ps after an apb_pclk edge, access phase at edge %0d: completed at edge %0d after the fall and %0d after the rise, PSLVERR %b, data 0x%08h",
+                                   what, offset_ps, access_edge, apb_done_fall_edge, apb_done_rise_edge, slave_error, read_data));
+
+      // check when it completed and what it answered
+      if (caught && apb_done_rise_edge <= 0)
+        bench_report::fail($sformatf("%s with its access phase at edge %0d after apb_presetn fell completed at edge %0d after the fall, before the release, expected the third or fourth edge after the rise",
+                                     what, access_edge, apb_done_fall_edge));
+      else if (caught && (apb_done_rise_edge < 3 || apb_done_rise_edge > 4))
+        bench_report::fail($sformatf("%s with its access phase at edge %0d after apb_presetn fell completed at edge %0d after the rise, expected the third or fourth",
+                                     what, access_edge, apb_done_rise_edge));
+      if (!caught && (apb_done_fall_edge != access_edge + 1 || apb_done_rise_edge != 0))
+        bench_report::fail($sformatf("%s with its access phase at edge %0d after apb_presetn fell completed at edge %0d after the fall, expected edge %0d",
+                                     what, access_edge, apb_done_fall_edge, access_edge + 1));
+      expected_data = kind == ACCESS_READ ? (caught ? 32'd16 : 32'd9) : 32'd0;
+      if (slave_error !== (kind == ACCESS_UNMAPPED) || read_data !== expected_data)
+        bench_report::fail($sformatf("%s with its access phase at edge %0d after apb_presetn fell: PSLVERR %b data 0x%08h, expected %b and 0x%08h",
+                                     what, access_edge, slave_error, read_data, kind == ACCESS_UNMAPPED, expected_data));
+
+      // A transfer that completed before the reset acted was cleared by it, and a caught
+      // one landed in the reset registers.
+      if (!caught)
+        staging = default_config();
+      if (kind == ACCESS_WRITE)
+        expect_register(REG_ORIGIN_X, caught ? 32'h0000_81e7 : 32'd0, {what, " across an APB reset"});
+      if (kind != ACCESS_APPLY)
+        return;
+      expect_register(REG_CTRL, {31'd0, caught}, "CTRL after an apply across an APB reset");
+
+      // An accepted apply that was caught must take effect. One that completed before the
+      // reset may take effect or not.
+      if (caught) begin
+        wait_enabled(1'b1, seen);
+        if (!seen)
+          bench_report::fail($sformatf("apply with its access phase at edge %0d after apb_presetn fell was accepted but never took effect, STATUS.ENABLED stays 0",
+                                       access_edge));
+        latest_applied = staging;
+        applied_since_apb_reset = 1'b1;
+      end else begin
+        wait_apply_idle();
+        wait_apb(20);
+        read_register(REG_STATUS, status);
+        seen = status[1];
+        bench_report::note($sformatf("apply completed before the APB reset acted: the core %s", seen ? "took it" : "kept its configuration"));
+      end
+      if (seen) begin
+        core_config = default_config();
+        core_config.enable = 1'b1;
+        model_drops.take(points_pushed - point_queue.size());
+      end
+    endtask
+
+    static task run_reset_transfers();
+      ref_config_t config_value;
+      int core_offsets [6];
+      int apb_offsets [6];
+      string access_names [4];
+      int period_ps;
+
+      power_up();
+      transfer_check = 1'b1;
+      config_value = make_config(0, 0, 0, 4, 16, 32, 96, 24);
+      apply_config(config_value);
+
+      // Sweep each pin over its clock period: at the edge, just after it, a quarter, a half,
+      // three quarters and just before the next edge.
+      period_ps = int'(period_ns * 1000.0);
+      core_offsets = '{0, 1, period_ps / 4, period_ps / 2, 3 * period_ps / 4, period_ps - 1};
+      apb_offsets = '{0, 1, 2500, 5000, 7500, 9999};
+
+      // points through a core reset
+      bench_report::note("core resets with pt_valid held high in a count pass");
+      foreach (core_offsets[index])
+        points_through_reset(core_offsets[index]);
+
+      // Centroids through a core reset, at three cycles from the start of admission, because
+      // admission takes two centroids in every three cycles.
+      bench_report::note("core resets with qry_valid held high in grouping");
+      for (int delay = 0; delay < 3; delay++)
+        foreach (core_offsets[index])
+          centroids_through_reset(core_offsets[index], delay);
+
+      // a clean tile after the core resets
+      random_tile_run(70, 10, 10);
+      wait_drained();
+      check_counters("core resets");
+
+      // APB transfers through an APB reset
+      access_names = '{"reads", "writes", "writes to an unmapped offset", "applies"};
+      for (int kind = ACCESS_READ; kind <= ACCESS_APPLY; kind++) begin
+        bench_report::note({"APB resets against ", access_names[kind]});
+        foreach (apb_offsets[index])
+          for (int access_edge = 0; access_edge <= 4; access_edge++)
+            apb_through_reset(kind, apb_offsets[index], access_edge);
+      end
+
+      // a tile under the configuration of the last caught apply
+      bench_report::note("tile under the configuration of the last caught apply");
+      random_tile_run(70, 10, 10);
+      wait_drained();
+      check_counters("APB resets");
+    endtask
   endclass
 
   //--------------------------------------------------------------------------
@@ -2888,6 +3197,90 @@ module captiva_bq_tb;
     end
   end
 
+  //--------------------------------------------------------------------------
+  // transfers while a domain is in reset
+
+  // The logic behind a reset pin is in reset from the third edge after the pin falls until
+  // the second edge after it rises, and no handshake may take place in that window. An
+  // edge at the same instant as a fall is counted before it, and one at the same instant
+  // as a rise after it, so that the window is never longer than the design's, whichever
+  // way the simulator orders the two events. Where the bench changes a pin at an edge it
+  // uses a nonblocking assignment, which that edge never sees.
+  always @(negedge rst_n) begin
+    core_fall_ns = $realtime;
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+    core_pin_fell = 1'b1;
+    core_pin_rose = 1'b0;
+    point_edge_mask = 0;
+    query_edge_mask = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_ns = $realtime;
+    core_pin_rose = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    bit in_reset;
+
+    // count edges from each pin change
+    if (core_pin_fell && $realtime > core_fall_ns && core_fall_edges < 1000000)
+      core_fall_edges++;
+    if (core_pin_rose && $realtime >= core_rise_ns && core_rise_edges < 1000000)
+      core_rise_edges++;
+    in_reset = core_pin_fell && core_fall_edges >= 3 && !(core_pin_rose && core_rise_edges > 2);
+
+    // record and judge stream handshakes
+    if (pt_valid && pt_ready === 1'b1) begin
+      if (core_fall_edges < 31)
+        point_edge_mask |= 1 << core_fall_edges;
+      if (transfer_check && in_reset)
+        bench_report::fail($sformatf("point taken at clk edge %0d after rst_n fell at %0.3f ns, with the core in reset",
+                                     core_fall_edges, core_fall_ns));
+    end
+    if (qry_valid && qry_ready === 1'b1) begin
+      if (core_fall_edges < 31)
+        query_edge_mask |= 1 << core_fall_edges;
+      if (transfer_check && in_reset)
+        bench_report::fail($sformatf("centroid taken at clk edge %0d after rst_n fell at %0.3f ns, with the core in reset",
+                                     core_fall_edges, core_fall_ns));
+    end
+  end
+
+  always @(negedge apb_presetn) begin
+    apb_fall_ns = $realtime;
+    apb_fall_edges = 0;
+    apb_rise_edges = 0;
+    apb_pin_fell = 1'b1;
+    apb_pin_rose = 1'b0;
+  end
+
+  always @(posedge apb_presetn) begin
+    apb_rise_ns = $realtime;
+    apb_pin_rose = 1'b1;
+  end
+
+  always @(posedge apb_pclk) begin
+    bit in_reset;
+
+    // count edges from each pin change
+    if (apb_pin_fell && $realtime > apb_fall_ns && apb_fall_edges < 1000000)
+      apb_fall_edges++;
+    if (apb_pin_rose && $realtime >= apb_rise_ns && apb_rise_edges < 1000000)
+      apb_rise_edges++;
+    in_reset = apb_pin_fell && apb_fall_edges >= 3 && !(apb_pin_rose && apb_rise_edges > 2);
+
+    // record and judge completed transfers
+    if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+      apb_done_fall_edge = apb_fall_edges;
+      apb_done_rise_edge = apb_pin_rose ? apb_rise_edges : 0;
+      if (transfer_check && in_reset)
+        bench_report::fail($sformatf("APB %s of 0x%03h completed at apb_pclk edge %0d after apb_presetn fell at %0.3f ns, with the APB side in reset (PSLVERR %b)",
+                                     apb_pwrite ? "write" : "read", apb_paddr, apb_fall_edges, apb_fall_ns, apb_pslverr));
+    end
+  end
+
   // The master is a clocked process, not a waiting one, so that its outputs change after
   // the edge in every simulator.
   int apb_state = 0;
@@ -2982,6 +3375,7 @@ module captiva_bq_tb;
       "peak": bench::run_peak();
       "drop_frames": bench::run_drop_frames();
       "drop_reset": bench::run_drop_reset();
+      "reset_transfers": bench::run_reset_transfers();
       default: bench_report::fail($sformatf("unknown test %s", test_name));
     endcase
     bench_report::note($sformatf("%0d points and %0d centroids taken, %0d groups checked (%0d full, %0d empty), %0d cycles",
