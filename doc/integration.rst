@@ -133,7 +133,8 @@ Resets
    * - port
      - what you must provide
    * - ``rst_n``
-     - active low, at least 8 ``clk`` cycles (7.5 ns) with ``clk`` running
+     - active low, at least 8 ``clk`` cycles (7.5 ns at 1.067 GHz, 6.7 ns at
+       1.2 GHz) with ``clk`` running
    * - ``apb_presetn``
      - active low, at least 4 ``apb_pclk`` cycles (40 ns) with ``apb_pclk``
        running

@@ -148,7 +148,9 @@ except across a core reset.
 
 While centroids can be admitted, the block accepts one every other cycle,
 and two back to back when its waiting register is empty. Groups leave at most
-one every other cycle, whatever ``grp_ready`` does.
+one every other cycle while ``grp_ready`` stays high. After a cycle in which
+``grp_valid`` is high and ``grp_ready`` low, the next two groups can leave in
+consecutive cycles.
 
 Tiles
 -----
@@ -171,7 +173,12 @@ PREFIX, SCATTER and GROUPING, then CLEAR again.
 ``pt_ready`` is high only in IDLE, COUNT and SCATTER, with ``ENABLE`` set in
 the configuration in force, and when the pipeline can take a point. It also
 drops in COUNT and SCATTER when the table pipeline must stall for a
-read-modify-write. In IDLE it is high only when every centroid of the
+read-modify-write. The pipeline stalls for one cycle when a point falls in
+another cell of the same parity as the point ahead of it, and in SCATTER when
+a point of the same cell as the point ahead starts a new bank word, so with
+``pt_valid`` held high a pass of N points takes at most 1.5 N cycles (1,535
+cycles for 1,024 points that each lie in another cell of one parity). Points
+that alternate parities pass at one a cycle. In IDLE it is high only when every centroid of the
 previous tile has its group written to its result slot and no applied
 configuration is waiting to take effect.
 
@@ -202,7 +209,7 @@ points whose cell lies in the grid count toward the 512. A tile whose parity
 holds more than 512 points therefore behaves as if the points past the 512th
 of that parity were absent, and their indices stay unused. Drops in the
 scatter pass are counted in ``POINTS_DROPPED`` and ``PARITY_DROPS``, and a
-parity drop sets ``ERROR.PARITY_OVERFLOW``.
+parity drop in the scatter pass sets ``ERROR.PARITY_OVERFLOW``.
 
 Groups
 ------
@@ -330,8 +337,8 @@ register and ``apb_paddr[1:0]`` is ignored, so an unaligned address up to
      - ``ERROR``
      - RO
      - 0
-     - [0] ``PARITY_OVERFLOW``, a point was dropped for parity overflow since
-       the configuration in force took effect
+     - [0] ``PARITY_OVERFLOW``, a point was dropped for parity overflow in a
+       scatter pass since the configuration in force took effect
    * - 0x2C
      - ``POINTS_DROPPED``
      - RO
@@ -400,7 +407,9 @@ which they were written.
 
 An acknowledged configuration waits in the core and takes effect in IDLE,
 once every centroid of the previous tile has its group written to its result
-slot and before the first point of the next tile is accepted. Taking effect
+slot and before the first point of the next tile is accepted. A configuration
+still waiting when the next apply reaches the core is replaced by it and never
+takes effect. Taking effect
 clears ``ERROR``, ``POINTS_DROPPED`` and ``PARITY_DROPS`` and flushes the
 scoreboard. The clear wins over a drop in the same cycle. If you apply the
 configuration at each frame boundary, the two drop counters therefore give the
@@ -423,6 +432,8 @@ has come back. The APB side copies it only once the request has passed its
 synchroniser. A value that you read therefore reflects the core as it was at
 least 3 and at most 16 ``apb_pclk`` cycles before the edge that completes the
 transfer, and every field of one snapshot comes from the same ``clk`` cycle.
+The first snapshot after an APB reset is the exception (see Clocks and
+resets).
 ``APPLY_BUSY`` is live.
 
 After a core reset the core waits 63 ``clk`` cycles before it sends the first
@@ -453,7 +464,9 @@ requests meet on one address or resource.
        differs. A repeat is certain to be replayed when its original's group
        has been sent before the repeat arrives, in the same tile and
        configuration, and fewer than 16 centroids have been computed (not
-       replayed) since the original.
+       replayed) since the original. Any other repeat in the same tile and
+       configuration may be replayed or computed, and only ``REPLAYS``
+       differs.
    * - An apply and the start of a tile
      - A configuration acknowledged before the first point of a tile is
        accepted governs that whole tile. If you start the DMA while
@@ -483,8 +496,10 @@ requests meet on one address or resource.
        in order. While the output is blocked, admission goes on until exactly
        68 accepted centroids wait to be sent: 2 groups in the output
        head, 64 entries in the output queue, and 2 centroids in the input
-       and waiting registers. A tile whose centroids fit in what is left still
-       ends, and the next tile's points are then accepted.
+       and waiting registers. A tile still ends if its centroids, with the
+       groups still waiting from earlier tiles, fit in the 66 places of the
+       output head and queue. Otherwise it ends once the output moves. Once
+       the tile has ended, the next tile's points are accepted.
    * - An apply while ``APPLY_BUSY`` is high, also during the automatic
        resend after a core reset, and in the same cycle as that resend starts
      - Refused with ``PSLVERR``. Read ``APPLY_BUSY`` before you apply.
@@ -533,7 +548,10 @@ then is discarded by the reset.
        The point source must restart with the count pass of a tile.
    * - ``apb_presetn`` alone
      - The RW registers return to their reset values and the snapshot
-       registers read 0 until the next snapshot arrives. The core keeps its
+       registers read 0 until the next snapshot arrives. The first snapshot
+       after the release can be the last one that the core loaded before the
+       reset fell, which reflects the core up to 16 ``apb_pclk`` cycles
+       before the fall. The core keeps its
        configuration, its pending configuration and its traffic. An apply
        whose request was raised before the reset takes effect either in full
        or not at all. ``APPLY_BUSY`` can read 1 for a few cycles after the
@@ -550,7 +568,8 @@ effect. A write completed that way lands in the reset registers. After a core
 reset, the first point is accepted no sooner than 256 cycles later, at the end
 of CLEAR.
 
-Hold ``rst_n`` low for at least 8 ``clk`` cycles (7.5 ns) and
+Hold ``rst_n`` low for at least 8 ``clk`` cycles (7.5 ns at 1.067 GHz, 6.7 ns
+at 1.2 GHz) and
 ``apb_presetn`` low for at least 4 ``apb_pclk`` cycles (40 ns). A pulse of two
 cycles holds the synchronised reset asserted for at least one cycle, whatever
 the phase of the pin against the clock. That is enough to clear the domain,
@@ -559,7 +578,7 @@ need no reset, and the cell tables are cleared afterwards in CLEAR. The
 specified lengths leave a margin over those two cycles. Neither length has to
 cover the other clock domain, because every handshake between the domains
 (configuration request, configuration resend and status snapshot) restarts
-correctly from a reset of either side alone. A core reset of 7.5 ns is
+correctly from a reset of either side alone. A core reset of 8 ``clk`` cycles is
 therefore sufficient even though it is shorter than one ``apb_pclk``
 cycle.
 
