@@ -11,6 +11,7 @@ set bin [expr {2 * $dbu}]
 set unit_area {}
 set bins {}
 set cell_points {}
+set cell_places {}
 dict for {name unit} $units {
   set box [[$block findInst $name] getBBox]
   set area [expr {double([$box dx]) * [$box dy]}]
@@ -21,6 +22,7 @@ dict for {name unit} $units {
   lassign [value_or $bins $key {0.0 0.0 0.0}] sum sum_x sum_y
   dict set bins $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x}] [expr {$sum_y + $area * $y}]]
   lappend cell_points $x $y
+  lappend cell_places [list $name $x $y]
 }
 set unit_points {}
 dict for {key value} $bins {
@@ -249,8 +251,39 @@ proc nearest_place {x y width} {
 set flavour_suffix _ASAP7_75t_$spare_flavour
 set clock_net [[$block findBTerm clk] getNet]
 set group_index {}
+# The cell farthest from every whole spare group, as {distance name x y} in database units
+proc farthest_cell {block cell_places} {
+  set group_boxes {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z]+[0-9]*_[0-9]+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [value_or $group_boxes $group [list $x $y $x $y]] x0 y0 x1 y1
+    dict set group_boxes $group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  set farthest {0 {} 0 0}
+  foreach place $cell_places {
+    lassign $place name x y
+    set near {}
+    dict for {group box} $group_boxes {
+      lassign $box x0 y0 x1 y1
+      set whole [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+      if {$near eq "" || $whole < $near} { set near $whole }
+    }
+    if {$near > [lindex $farthest 0]} { set farthest [list $near $name $x $y] }
+  }
+  return $farthest
+}
+
+# Once the planned groups stand, add a group beside the cell farthest from every whole group while
+# it lies beyond the limit, because in a full region a group spreads far from its centre.
 set spare_count 0
-foreach centre $centres {
+set queue $centres
+set added_groups 0
+set added_groups_max 6
+while {[llength $queue] > 0} {
+  set queue [lassign $queue centre]
   lassign $centre unit x y
   set x [expr {round($x)}]
   set y [expr {round($y)}]
@@ -303,6 +336,15 @@ foreach centre $centres {
     if {$name ni {tielo tiehi}} { incr spare_count }
   }
   foreach net [dict values $ties] { set_dont_touch [get_nets [$net getName]] }
+  if {[llength $queue] == 0 && $added_groups < $added_groups_max} {
+    lassign [farthest_cell $block $cell_places] distance name far_x far_y
+    if {$distance > $spare_max_distance * $dbu} {
+      puts [format "spares: %s lies %.1f um from every whole group, so a group is added beside it" $name \
+        [expr {$distance / double($dbu)}]]
+      lappend queue [list [dict get $units $name] $far_x $far_y]
+      incr added_groups
+    }
+  }
 }
 puts [format "spares: %d spare cells in %d groups, %.2f%% of %d standard cells" $spare_count [llength $centres] \
   [expr {100.0 * $spare_count / ([dict size $units] + $spare_count)}] [expr {[dict size $units] + $spare_count}]]
@@ -317,16 +359,7 @@ foreach inst [$block getInsts] {
   lassign [value_or $group_boxes $group [list $x $y $x $y]] x0 y0 x1 y1
   dict set group_boxes $group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
 }
-set worst 0
-foreach {x y} $cell_points {
-  set near {}
-  dict for {group box} $group_boxes {
-    lassign $box x0 y0 x1 y1
-    set whole [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
-    if {$near eq "" || $whole < $near} { set near $whole }
-  }
-  if {$near > $worst} { set worst $near }
-}
+set worst [lindex [farthest_cell $block $cell_places] 0]
 set report [open $reports/4_place_spares.rpt w]
 puts $report [format "%-10s %10s %7s %8s %6s" unit area_um2 share expected groups]
 foreach unit [lsort [dict keys $unit_area]] {
