@@ -108,6 +108,47 @@ proc eco_round {name edits} {
   report_timing_summary $::reports/7_${name}
 }
 
+# Put a delay cell ahead of each endpoint whose hold lies under hold_margin, where setup through
+# the new cell keeps setup_floor. The cell goes on the pin where the hold path enters its last gate,
+# which delays that path alone, or else on the endpoint. The first of delay_cells, fastest first,
+# that brings hold to the margin is taken, or else the one that comes nearest.
+proc delay_hold_leftovers {hold_margin setup_floor delay_cells} {
+  set done {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    if {[dict exists $done $name]} continue
+    set points [get_property $path points]
+    set places [list [get_property [lindex $points end-2] pin] $endpoint]
+    set best ""
+    set best_hold [get_property $path slack]
+    foreach place $places {
+      foreach cell $delay_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $place -buffer_name eco_trial_buffer -net_name eco_trial]
+        set hold [get_property [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0] slack]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -through $place -group_path_count 1] 0] slack]
+        remove_buffers [get_cells [$buffer getName]]
+        if {$setup < $setup_floor} break
+        if {$hold > $best_hold} {
+          set best [list $place $cell]
+          set best_hold $hold
+        }
+        if {$hold >= $hold_margin} break
+      }
+      if {$best_hold >= $hold_margin} break
+    }
+    dict set done $name $best
+    if {$best eq ""} {
+      puts "eco: hold on $name stays, no delay cell keeps the setup floor"
+      continue
+    }
+    lassign $best place cell
+    insert_buffer -buffer_cell $cell -load_pins $place -buffer_name eco_hold_buffer -net_name eco_hold
+    puts [format "eco: hold on %s, %s ahead of %s, %.1f ps" $name $cell [get_full_name $place] $best_hold]
+  }
+  return [dict size $done]
+}
+
 # Write the routed layout as it stands first, because extraction drops the router's patches.
 write_final
 
@@ -120,6 +161,9 @@ puts [format "eco: setup %.1f ps, hold %.1f ps on the routed layout" $setup_slac
 puts "eco: [leads_off] SRAM clock leads off their targets by more than $eco_lead_tolerance ps"
 set edited 0
 
+# the setup slack that the hold repair of single endpoints below may leave
+set hold_setup_floor 10.0
+
 # Repair timing to the margins, with one step on each lead that is off.
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [leads_off] > 0} {
   eco_round eco_timing {
@@ -128,21 +172,25 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || [leads
     recover_leakage 7_eco $eco_leakage_margin $eco_hold_margin
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
-    # Put a buffer ahead of each scan input that hold repair leaves under the margin (RSZ-0064).
-    # A scan input's setup in the shift mode has nanoseconds to spare, so the buffer costs nothing.
-    set leftover_buffer BUFx2_ASAP7_75t_R
-    set leftovers {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin lib_pin_name] eq "SI"} { lappend leftovers [get_full_name $pin] }
-    }
-    foreach pin [lsort -unique $leftovers] {
-      insert_buffer -buffer_cell $leftover_buffer -load_pins [get_pins $pin] -buffer_name eco_hold_buffer -net_name eco_hold
-    }
-    puts "eco: [llength [lsort -unique $leftovers]] scan inputs under the hold margin get a buffer each"
+    # Delay each endpoint that hold repair leaves under the margin (RSZ-0064) on its own. The
+    # grp_ready paths into the output head carry the worst hold at FF and the worst setup at
+    # 0.833 ns through one buffer tree, where the repair's cells would delay every branch.
+    set delay_cells {BUFx4f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R
+      HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+    set leftovers [delay_hold_leftovers $eco_hold_margin $hold_setup_floor $delay_cells]
+    puts "eco: $leftovers endpoints were under the hold margin after repair"
     set nets
   }
   incr edited
+
+  # Repair setup once more where the new wires took it under that floor, because the round above
+  # timed its repairs and the leakage step on the wires from before the reroute.
+  if {[worst_slack_of max] < $hold_setup_floor} {
+    eco_round eco_setup {
+      repair_timing -setup -setup_margin $eco_setup_margin
+      list
+    }
+  }
 }
 
 # Step the leads again on the extracted layout until they lie within the tolerance.
