@@ -10,7 +10,7 @@ BUILD ?= build
 TOP := captiva_bq
 
 # Outlines: one set of scripts builds two layouts of the one design, each in a build folder of
-# its own. OUTLINE=block (the default) is the block of releases 1.0 to 1.5, closed at the 1.2 GHz
+# its own. OUTLINE=block (the default) is the block of releases 1.0 to 1.6, closed at the 1.2 GHz
 # grade and signed off at both grades as captiva_bq and captiva_bq_1200; OUTLINE=compact is the
 # compact derivative, synthesized, closed and signed off at the 1.067 GHz grade as
 # captiva_bq_compact. flow/outline_OUTLINE.tcl holds each outline's settings, and the outline's
@@ -1240,8 +1240,8 @@ gate-proof-bad-input:
 # rebuilds it, held to the digests that the release's record run gave. The checks below then
 # hold the change to that base: the masks layer by layer, every clock pin, the spares and the
 # views. doc/integration.rst (Metal-only changes) gives the order.
-BASE_DIGESTS_block := runs/base-1.5.sha256
-BASE_DIGESTS_compact := runs/base-compact-1.6.sha256
+BASE_DIGESTS_block := runs/base-1.7.sha256
+BASE_DIGESTS_compact := runs/base-compact-1.7.sha256
 BASE_DIGESTS ?= $(BASE_DIGESTS_$(OUTLINE))
 METAL_DIR := $(CHECKS_DIR)/metal_only
 .PHONY: base-digests base-digests-bad-input clock-pins clock-pins-compare clock-pins-bad-input \
