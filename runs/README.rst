@@ -532,6 +532,24 @@ is the router's design area less the macros.
      - \-
      - 0
      - 8,700 (derivative), 8,991 (block)
+   * - release 1.6 release run, first attempt, clean clone
+     - 62535b1
+     - stopped at the SRAM views: the two layouts' legs stamped them at once (``release-1.6.rst``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release 1.6 release run, ``make signoff --release`` and ``make handoff``, clean clone
+     - df4e486
+     - sign-off: SIGNOFF PASS for all three configurations, 29 checks each; own checks passed
+     - +26.1 (derivative), +102.8 (block at 0.937 ns), +6.5 (block at 0.833 ns)
+     - 0
+     - +15.0 (derivative), +14.5 (block)
+     - \-
+     - 0
+     - 8,700 (derivative), 8,991 (block)
 
 RTL freeze
 ----------
@@ -596,7 +614,7 @@ Records
   peak and in the sustained workload, the levers of release 1.4 sized from the
   first and each lever's attempts
 - `base-1.5.sha256`: the digests of the 1.5 routed DEF and database from the
-  record run, which ``make base-digests`` holds a rebuild to
+  record run, which the block of 1.5 and 1.6 rebuilds to
 - `closure-1.5.rst`: the worst paths of the 1.5 layout at 0.833 ns by class,
   the group port paths in both directions, the SRAM paths by macro, the hold
   buffer census and the clock gates' enables
@@ -608,7 +626,9 @@ Records
 - `closure-compact-1.6.rst`: the worst paths of the derivative's layout by
   class, the hold buffer census and the clock gates' enables
 - `base-compact-1.6.sha256`: the digests of the derivative's routed DEF and
-  database, which ``make base-digests OUTLINE=compact`` holds a rebuild to
+  database of release 1.6
+- `release-1.6.rst`: the release run of 1.6, the three configurations, the
+  derivative's figures against the block's and its hand-off files
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the

@@ -8,7 +8,9 @@ The picture shows the routed layout of release 1.5 (`make readme-picture` on the
 
 ## Status
 
-**Released as 1.5** (commit f68ccc0), signed off at both speed grades from one layout (`runs/release-1.5.rst`). Release 1.6, which adds the compact derivative `captiva_bq_compact` beside the unchanged block, is not released yet. A record run, `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 8545852 with an empty HOME, rebuilt both layouts with their committed digests (the block's are 1.5's), passed the view check of all three configurations and gave **SIGNOFF PASS for `captiva_bq` and for `captiva_bq_compact`, 28 checks each**, whose rows are in `runs/signoff.csv` (commit c95128b). Its `captiva_bq_1200` run and its own checks had not finished when the session ended, so that configuration's rows are still 1.5's record of the same layout. The release run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` on a clean clone, is still to come (Release 1.6, below).
+**Released as 1.6** (commit df4e486), which adds the compact derivative `captiva_bq_compact` beside the block of 1.5. On a clean clone of df4e486 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 29 checks each, nothing open**, with every own check passed and every bad input failing as it must, in 89 minutes (`runs/release-1.6.rst`). The block keeps 1.5's layout (`runs/release-1.5.rst`).
+
+Main has moved on since 1.6: the ready ports are masked with their domain's synchronised reset, so both layouts are built again (Changes since release 1.6, below). The table below gives the figures of the 1.6 layouts until the new layouts' record run is committed.
 
 Two targets are missed and listed in `signoff/pending` after three attempts each: setup of +25 ps at 0.833 ns on the block, where the `grp_ready` paths into the output head keep +6.5 ps (Release 1.5), and the derivative's `clk` register spread, 23.7 ps against 20.9 ps (Release 1.6). Sign-off judges neither, so both configurations pass.
 
@@ -18,7 +20,7 @@ The block's figures are release 1.5's (`runs/release-1.5.rst`), whose layout 1.6
 
 | target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, in the record run of 8545852 | SIGNOFF PASS, 28 checks, in the record run of 8545852 (29 in the 1.5 release run) | SIGNOFF PASS, 29 checks (release 1.5); not run in 1.6 yet | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the 1.6 release run | SIGNOFF PASS, 29 checks, in the 1.6 release run | SIGNOFF PASS, 29 checks, in the 1.6 release run | `signoff run` |
 | die area | at most 29,500 um2 (derivative), 33,943 um2 (block); 1.3 times taller than wide within a row | 29,309 um2 (150.768 x 194.4 um) | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals`; `make check-floorplan` |
 | setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | +26.1 ps (TT +115.3, FF +157.7), shift +4,010.4 ps | +102.8 ps (TT +156.9, FF +183.8), shift +3,994.6 ps | **+6.5 ps, missed** (`grp_ready` into the output head; TT +52.9, FF +79.8), shift +3,994.6 ps | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +15.0 ps at FF, +34.6 ps at SS | +14.5 ps at FF, +22.6 ps at SS | the same | sign-off `slack` |
@@ -92,7 +94,7 @@ Open or listed:
 
 ## Release 1.6
 
-Release 1.6 adds `captiva_bq_compact`, a derivative in a compact outline for NPU floorplans with less room: the same RTL, testbench, ports, modes, port budgets and limits, at the 1.067 GHz grade alone, in a die of 150.768 x 194.4 um (29,309 um2, 1.289 times taller than wide). The block of 1.5 (`captiva_bq` and `captiva_bq_1200`) stays as it is. The release run of 1.6 is still to come (Status, above) (`runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`, `doc/plan.rst` Compact derivative, `doc/grid.rst`, `doc/integration.rst` Changes in release 1.6, `doc/design_review.rst` rows H1 to H5):
+Release 1.6 adds `captiva_bq_compact`, a derivative in a compact outline for NPU floorplans with less room: the same RTL, testbench, ports, modes, port budgets and limits, at the 1.067 GHz grade alone, in a die of 150.768 x 194.4 um (29,309 um2, 1.289 times taller than wide). The block of 1.5 (`captiva_bq` and `captiva_bq_1200`) stays as it is. Release 1.6 is commit df4e486, signed off for all three configurations by its release run (`runs/release-1.6.rst`, `runs/compact-1.6.rst`, `runs/closure-compact-1.6.rst`, `doc/plan.rst` Compact derivative, `doc/grid.rst`, `doc/integration.rst` Changes in release 1.6, `doc/design_review.rst` rows H1 to H5):
 
 - One set of scripts builds both layouts, each in a build folder of its own: `make OUTLINE=compact` works in `build/compact/`, and each outline's settings stand in `flow/outline_block.tcl` and `flow/outline_compact.tcl`. The floorplan derives the macro columns from the core, the macro sizes and four column widths, and every stage reports the row area and the row fill, split by column. A clean build of the block gives 1.5's routed DEF and database (`make base-digests`).
 - The outline is sized from row area (H1): 12,286 um2 of rows in a 27,837 um2 core, filled 59.9% at synthesis and 70.8% in the final layout, against the block's 45.3% and 53.9%. A trial through global route judged it first: no overflow, every path class at +25.5 ps or better, and a congestion map from the router's guides (`make congestion-picture`). The width comes off the west strip (8.208 um) and the centre column (3.024 um). A first layout that took 5.184 um from the west bank-to-table gap left no rows for the SRAM clock gates there and failed the clock report; the gap now keeps 3.79 um of rows.
