@@ -520,9 +520,10 @@ Modes and scan
      - the scan chains and every port
 
 The block has full scan in 8 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-of 1,162 or 1,163 flops each, stitched in placement order. To shift, the
-tester holds ``scan_en`` high and drives ``clk`` and ``apb_pclk`` from one
-100 MHz clock, in phase, for 1,163 cycles a load. ``scan_out`` is not
+of 1,271 or 1,272 flops each, stitched in placement order and ordered again
+by clock arrival once the tree stands. The derivative's chains have the same
+lengths. To shift, the tester holds ``scan_en`` high and drives ``clk`` and
+``apb_pclk`` from one 100 MHz clock, in phase, for 1,272 cycles a load. ``scan_out`` is not
 specified while ``scan_en`` is low. No capture mode is constrained, so
 capture at speed is not signed off.
 

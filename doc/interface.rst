@@ -261,9 +261,9 @@ APB
 ---
 
 The APB port follows AMBA 3 APB. Each transfer has one wait state.
-``apb_pready`` is a register that rises in the cycle after the one in which
-``apb_psel`` and ``apb_penable`` are both high, and stays high for one
-cycle. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle.
+``apb_pready`` comes from a register, masked with the synchronised APB
+reset, and rises in the cycle after the one in which ``apb_psel`` and
+``apb_penable`` are both high, and stays high for one cycle. ``apb_prdata`` and ``apb_pslverr`` are valid in that cycle.
 Registers are 32 bits wide at word offsets. ``apb_paddr[5:2]`` selects the
 register and ``apb_paddr[1:0]`` is ignored, so an unaligned address up to
 0x03C reaches the register of its word. Every address above 0x03C (0x03D to
