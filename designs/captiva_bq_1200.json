@@ -65,8 +65,7 @@
       "+test=review",
       "+test=peak",
       "+test=drop_frames",
-      "+test=drop_reset",
-      "+test=reset_transfers"
+      "+test=drop_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3369,7 +3369,10 @@ module captiva_bq_tb;
       "apply": bench::run_apply();
       "apb": bench::run_apb();
       "edges": bench::run_edges();
-      "resets": bench::run_resets();
+      "resets": begin
+        bench::run_resets();
+        bench::run_reset_transfers();
+      end
       "crossing": bench::run_crossing();
       "review": bench::run_review();
       "peak": bench::run_peak();

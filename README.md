@@ -89,7 +89,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 Open or listed:
 
-- An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=reset_transfers` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
+- An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
 
 ## Release 1.6
