@@ -125,41 +125,55 @@ Measured drop
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 44.4 mW
-     - 1.46% (9.2 mV)
-     - 1.23% (7.7 mV)
+   * - sign-off, peak run at SS, 1.067 GHz, 41.69 mW
+     - 1.24% (7.80 mV)
+     - 1.37% (8.64 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 55.9 mW
-     - 1.85% (11.7 mV)
-     - 1.65% (10.4 mV)
+   * - own check, 1.25 times peak, 1.067 GHz, 52.68 mW
+     - 1.97% (12.42 mV)
+     - 1.79% (11.28 mV)
+     - 3% (18.9 mV)
+   * - sign-off, peak run at SS, 1.2 GHz, 46.83 mW
+     - 1.39% (8.77 mV)
+     - 1.54% (9.71 mV)
+     - 2.4% (15.1 mV)
+   * - own check, 1.25 times peak, 1.2 GHz, 59.18 mW
+     - 2.22% (13.97 mV)
+     - 2.01% (12.69 mV)
      - 3% (18.9 mV)
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 0a48487, the layout of release 1.2 (sign-off's ``ir``
-check, and ``make ir-full-duty`` on its drop maps and power). The SRAMs draw
-28.2 mW of the peak run's 44.4 mW whatever the duty, and filling in the
-lanes' and banks' idle cycles adds 0.8%. The worst VDD node lies at
-(117.6, 75.3) um, at a leaf clock buffer against bank 1's east halo. The
-worst VSS node at peak lies at (117.6, 122.6) um, at a leaf clock buffer
-against bank 3's south-east corner, and at 1.25 times peak at
-(117.2, 206.8) um, at an SRAM clock pad buffer in the channel beside result
-buffer 1, whose rows are new in 1.2. Release 1.1 read 1.35% and
-1.55% at peak. Both rails are far from the limit, so the peak run settles the
-question of the grid at peak, and no bound that scales the whole block is
-needed.
+checkout of commit 7ea533b (sign-off's ``ir`` check at each grade, and ``make
+ir-full-duty`` on its drop maps and power), the layout with the digests of
+``runs/base-1.7.sha256``. The SRAMs draw 28.17 mW of the peak run at 1.067 GHz
+and 31.69 mW at 1.2 GHz whatever the duty, and filling in the lanes' and
+banks' idle cycles adds about 1%. At 1.25 times peak the worst node of both
+rails lies at the north edge, at an SRAM clock pad buffer at (117.2, 207.1) um
+in the channel beside result buffer 1. At peak the worst VDD node is bank 2's
+clock gate at (53.2, 206.6) um and the worst VSS node an SRAM clock pad buffer
+at (52.1, 206.3) um, both at the north edge.
 
-.. image:: ../runs/ir_VDD_peak-1.2.png
+.. image:: ../runs/ir_VDD_peak-1.7.png
    :width: 240
-   :alt: VDD static drop at 1.25 times peak
+   :alt: VDD static drop at 1.25 times peak, 1.067 GHz
 
-.. image:: ../runs/ir_VSS_peak-1.2.png
+.. image:: ../runs/ir_VSS_peak-1.7.png
    :width: 240
-   :alt: VSS static drop at 1.25 times peak
+   :alt: VSS static drop at 1.25 times peak, 1.067 GHz
 
-Each map shows one rail's drop at 1.25 times peak, from blue at none to red
-at the 3% limit, with the worst node ringed and the scale in mV. The dark
-blocks are the SRAMs. Every figure here is an estimate, because the SRAM power
-is the requirements' figure and the SRAM views are typical only.
+.. image:: ../runs/ir_VDD_peak-1200-1.7.png
+   :width: 240
+   :alt: VDD static drop at 1.25 times peak, 1.2 GHz
+
+.. image:: ../runs/ir_VSS_peak-1200-1.7.png
+   :width: 240
+   :alt: VSS static drop at 1.25 times peak, 1.2 GHz
+
+Each map shows one rail's drop at 1.25 times peak, the first two at
+1.067 GHz and the last two at 1.2 GHz, from blue at none to red at the 3%
+limit, with the worst node ringed and the scale in mV. The dark blocks are
+the SRAMs. Every figure here is an estimate, because the SRAM power is the
+requirements' figure and the SRAM views are typical only.
 
 Compact derivative
 ------------------
@@ -196,9 +210,9 @@ south-west bump (``flow/bumps_compact.csv``, and the map of the hand-off).
      - VDD
 
 Its drop is measured as the block's, on its own layout and its own peak run
-at SS. The figures come from the derivative's sign-off run on commit 94046e0
-and ``make ir-full-duty`` on its drop maps and power, a layout with the
-digests of ``runs/base-compact-1.6.sha256``.
+at SS. The figures come from the same record run of commit 7ea533b
+(sign-off's ``ir`` check and ``make ir-full-duty``), a layout with the digests
+of ``runs/base-compact-1.7.sha256``.
 
 .. list-table::
    :header-rows: 1
@@ -208,25 +222,25 @@ digests of ``runs/base-compact-1.6.sha256``.
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 40.76 mW
-     - 1.10% (6.95 mV)
-     - 1.10% (6.90 mV)
+   * - sign-off, peak run at SS, 41.24 mW
+     - 1.39% (8.76 mV)
+     - 1.24% (7.81 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 51.52 mW
-     - 1.68% (10.60 mV)
-     - 1.60% (10.11 mV)
+   * - own check, 1.25 times peak, 52.11 mW
+     - 1.75% (11.03 mV)
+     - 1.56% (9.85 mV)
      - 3% (18.9 mV)
 
-At 1.25 times peak the worst nodes of both rails lie at the north edge, west of
-the north-east result buffer (105.98, 191.97 um), at an output buffer
-and an SRAM clock pad buffer. Filling in the idle lane and bank cycles adds
-0.45 mW to the peak run's 40.76 mW. With six bumps a rail the drop stays
-below the block's at the same grade (2.08% and 1.95% at 1.25 times peak).
+At 1.25 times peak the worst VDD node is a leaf clock buffer at (106.3, 68.3)
+um and the worst VSS node an SRAM clock pad buffer at (106.0, 191.7) um at the
+north edge. Filling in the idle lane and bank cycles adds 0.44 mW to the peak
+run's 41.24 mW. With six bumps a rail the drop stays below the block's at the
+same grade.
 
-.. image:: ../runs/ir_VDD_peak-compact-1.6.png
+.. image:: ../runs/ir_VDD_peak-compact-1.7.png
    :width: 240
    :alt: VDD static drop of the compact derivative at 1.25 times peak
 
-.. image:: ../runs/ir_VSS_peak-compact-1.6.png
+.. image:: ../runs/ir_VSS_peak-compact-1.7.png
    :width: 240
    :alt: VSS static drop of the compact derivative at 1.25 times peak

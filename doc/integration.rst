@@ -2,12 +2,12 @@ Captiva-BQ integration guide
 ============================
 
 Captiva-BQ is the ball-query grouping engine of the lidar perception NPU,
-which carries four of them. Each copy is one flat ASAP7 block, 162.0 x
-209.52 um, with about 48,000 standard cells at synthesis and ten SRAM macros,
-clocked at 1.067 GHz (0.937 ns). It has its own power grid, fed from the
-package's core bumps straight above it. Signals use M1 to M7, and M8 and M9
-carry only the block's power mesh, so you must not route top-level signals
-across the block on M8 or M9.
+which carries four of them. Each copy is one flat ASAP7 block, 162.0 x 209.52
+um, with about 55,800 standard cells at synthesis and ten SRAM macros, clocked
+at 1.067 GHz (0.937 ns) or 1.2 GHz (0.833 ns). It has its own power grid, fed
+from the package's core bumps straight above it. Signals use M1 to M7, and M8
+and M9 carry only the block's power mesh, so you must not route top-level
+signals across the block on M8 or M9.
 
 What the block does at its ports and registers is specified in the Captiva-BQ
 interface, and its internals in the Captiva-BQ specification. This guide
@@ -103,19 +103,24 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 233 ps after the pin at SS (176 ps at TT, 145 ps at FF),
-with 22.4 ps of skew at SS, and the ``apb_pclk`` registers 245 ps after theirs
-at SS (172 ps at TT, 129 ps at FF). These are sign-off's mean clock arrivals
-at the registers (``clock_latency_ns``, the later of the two, and its figures
-by corner), which the Liberty views carry in their arcs. Balance your tree to
-them. The project's clock report, which takes the late arrival alone, reads
-245.3 ps at SS for ``clk``.
+the ``clk`` registers 231.2 ps after the pin at SS (176.3 ps at TT,
+145.8 ps at FF), with 23.7 ps of skew at SS, and the ``apb_pclk``
+registers 232.9 ps after theirs at SS (162.8 ps at TT, 122.5 ps
+at FF). The tree is the same at both grades. In the derivative the figures are
+``clk`` 232.3, 175.6 and 144.4 ps and ``apb_pclk`` 231.7,
+162.0 and 122.0 ps, with 22.4 ps of skew. These are sign-off's
+mean clock arrivals at the registers (``clock_latency_ns``, the later of the
+two, and its figures by corner), which the Liberty views carry in their arcs.
+Balance the tree of each copy to the figures of its layout. The project's
+clock report, which takes the late arrival alone, reads 250.7 ps at
+SS for the block's ``clk`` registers and 251.7 ps for the
+derivative's.
 
 Both modes' SDC limit the slew on every clock path pin to 75 ps
 (``set_max_transition -clock_path``). Inside the block the worst clock pin
-reaches 67.4 ps at SS. Keep the edge that your tree delivers to the ``clk`` and
-``apb_pclk`` pins well under that limit, because the block's root and the
-APB delay chain add their own slew to it.
+reaches 61.2 ps at SS, and 74.1 ps in the derivative. Keep the edge that your
+tree delivers to the ``clk`` and ``apb_pclk`` pins well under that limit,
+because the block's root and the APB delay chain add their own slew to it.
 
 Every path between ``clk`` and ``apb_pclk`` ends in a two-flop synchroniser,
 or carries a word that a request and acknowledge handshake holds still until
@@ -156,8 +161,9 @@ Port budgets
 
 Each budget is the delay that the block leaves outside it, counted from the
 mean arrival of the port's clock at the block's registers. The registers at
-the ports lie within 5% of the period of that mean arrival (4.6 ps at most,
-against 47 ps allowed for ``clk``), so the budget holds at each of them.
+the ports lie within 5% of the period of that mean arrival (9.6 ps at most in
+the block and 12.2 ps in the derivative, against 41.65 ps allowed for ``clk``
+at 1.2 GHz and 46.85 ps at 1.067 GHz), so the budget holds at each of them.
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +211,21 @@ core reset, and ``apb_pready`` does the same with the synchronised APB reset.
 through a two-input mux whose two data flops and select flop sit beside its
 pin. ``grp_ready`` reaches the 46 select flops of the output head and its five
 handshake flops through a buffer tree and one gate, which spend the time left
-inside. No combinational path leads from ``grp_ready`` to an output. The stream budgets leave the NPU the
-wire and one register stage on each side at most, and the ``grp_*`` bus is
-the tight one.
+inside. No combinational path leads from ``grp_ready`` to an output. The
+stream budgets leave the NPU the wire and one register stage on each side at
+most, and the ``grp_*`` bus is the tight one.
 
 Timing at the top
 -----------------
 
-The block of release 1.3 closes setup at SS with +40.1 ps and hold at FF with
-+15.4 ps, after the uncertainty above (+41.0 and +15.4 ps in 1.2). Flat timing at a top comes out a few picoseconds worse
-for hold than the block alone (4 to 6 ps has been seen in this kit), so
-+15.4 ps is what the block leaves you for flat hold. Do not spend it on a tree
+After the uncertainty above, the block closes setup at SS with
++12.8 ps at 1.2 GHz (on ``grp_ready`` into the output head) and
++109.8 ps at 1.067 GHz, and hold with +14.4 ps at FF and
++26.7 ps at SS at both grades. The derivative closes setup with
++23.1 ps and hold with +16.7 ps at FF and +42.5 ps at SS.
+Flat timing at a top comes out a few picoseconds worse for hold than the
+block alone (4 to 6 ps has been seen in this kit), so the hold at FF is what
+each layout leaves you for flat hold. Do not spend it on a tree
 that arrives later at the block than the latencies above.
 
 The Liberty views are written from the functional SDC without the ports'
@@ -236,7 +246,7 @@ group's setup and hold arcs and clock-to-output arcs must lie within 2 ps of
 the routed block's own timing in OpenSTA at the same corner and grade (plus,
 for clock-to-output, the error of reading the load table between its points).
 The 2 ps is a quarter of the hold uncertainty, and the views came within
-0.61 ps on the 1.2 layout (0.7 ps on 1.1, 0.9 ps on 1.0). The check also finds
+0.68 ps on the block and 0.89 ps on the derivative. The check also finds
 no port path between the clocks at any corner, and checks the pins on the
 edges that the plan gives, the M9 supply pins under the bumps of their rail,
 and each SDC readable alone, with the grade's clock periods and every port
@@ -264,11 +274,13 @@ check-spares`` lists every group by unit.
 A fix must start from the routed database that a clean build of the release
 commit gives (``make eco`` on a fresh checkout writes
 ``build/route/captiva_bq.odb``), never from a stored copy, and ``make
-base-digests`` must then find the digests of ``runs/base-1.5.sha256``. Two
-clean builds of a release give the same routed layout, compared instance by
-instance and wire by wire by ``make compare-layouts``, with the thread counts
-that the flow pins (synthesis 4, placement 8, global and detailed routing 8,
-the other steps 4). A build with other thread counts can differ.
+base-digests`` must then find the digests of ``runs/base-1.7.sha256``
+(``runs/base-compact-1.7.sha256`` for the derivative, with
+``OUTLINE=compact``). Two clean builds of a release give the same routed
+layout, compared instance by instance and wire by wire by ``make
+compare-layouts``, with the thread counts that the flow pins (synthesis 4,
+placement 8, global and detailed routing 8, the other steps 4). A build with
+other thread counts can differ.
 
 Rewire the spares and change wires and vias only. A metal-only change must
 not add, remove, move, resize or refill any cell, the decaps and fillers
@@ -286,8 +298,30 @@ patch list (``make check-spares SPARES_PATCH=...``) and the views
 Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
-base layers, and release 1.5 new base layers again, so a later fix starts
-from the 1.5 layout.
+base layers, and release 1.5 new base layers again. The layouts built from the
+masked-ready RTL are new base layers once more, so a later fix starts from
+them.
+
+Changes since release 1.6
+-------------------------
+
+* ``pt_ready``, ``qry_ready`` and ``apb_pready`` are masked with the
+  synchronised reset of their domain, so no transfer completes at an edge at
+  which the reset already clears the logic behind the port (Captiva-BQ
+  interface, Clocks and resets). Each leaves through its flop and one gate.
+  The port budgets are unchanged. At SS and the table's smallest load and
+  slew, ``clk`` to ``pt_ready`` rises in 409.0 ps (402.5 ps in 1.6),
+  ``qry_ready`` in 450.8 ps (451.9 ps) and ``apb_pready`` in 366.1 ps
+  (358.7 ps) on the block.
+* Both layouts are built again from this RTL, so every view but the LEF
+  abstracts is new. The block's abstract is still 1.3's file, and the
+  derivative's equals 1.6's. The pins, bumps and grid do not change.
+* Balance your tree to the new latencies (Clocks): the block's ``clk``
+  registers at 231.2, 176.3 and 145.8 ps at SS, TT and FF
+  (1.6: 234.7, 177.8 and 146.2 ps), the derivative's at 232.3,
+  175.6 and 144.4 ps (1.6: 232.3, 176.5 and 144.9 ps).
+* ``scan_en`` is held static in each mode and timed in neither (Port
+  budgets).
 
 Changes in release 1.6
 ----------------------
@@ -520,12 +554,12 @@ Modes and scan
      - the scan chains and every port
 
 The block has full scan in 8 chains, from ``scan_in[n]`` to ``scan_out[n]``,
-of 1,271 or 1,272 flops each, stitched in placement order and ordered again
-by clock arrival once the tree stands. The derivative's chains have the same
+of 1,271 or 1,272 flops each, stitched in placement order and ordered again by
+clock arrival once the tree stands. The derivative's chains have the same
 lengths. To shift, the tester holds ``scan_en`` high and drives ``clk`` and
-``apb_pclk`` from one 100 MHz clock, in phase, for 1,272 cycles a load. ``scan_out`` is not
-specified while ``scan_en`` is low. No capture mode is constrained, so
-capture at speed is not signed off.
+``apb_pclk`` from one 100 MHz clock, in phase, for 1,272 cycles a load.
+``scan_out`` is not specified while ``scan_en`` is low. No capture mode is
+constrained, so capture at speed is not signed off.
 
 Chain 0 begins with every ``apb_pclk`` flop, followed by a lockup latch
 (``DLLx1_ASAP7_75t_R``) that holds the last APB bit for half a period before
@@ -607,29 +641,39 @@ Power
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 22 22
 
    * - activity, at SS
-     - power
-     - of it in the SRAMs
+     - block at 1.067 GHz
+     - block at 1.2 GHz
+     - derivative at 1.067 GHz
    * - peak draw (``+test=peak``)
-     - 44.4 mW
-     - 28.2 mW
+     - 41.69 mW
+     - 46.83 mW
+     - 41.24 mW
+   * - of it in the SRAMs
+     - 28.17 mW
+     - 31.69 mW
+     - 28.17 mW
+   * - of it in the clock network
+     - 3.52 mW
+     - 3.96 mW
+     - 3.77 mW
    * - peak draw with every lane and bank busy each cycle, times 1.25
-     - 55.9 mW
-     - 35.2 mW
-   * - sustained workload (``+test=workload``)
-     - 44.5 mW
-     - 28.2 mW
+     - 52.68 mW
+     - 59.18 mW
+     - 52.11 mW
 
-The peak run keeps the lanes busier (75.9% against 72.3%), but it sends a
-group every 17.8 cycles against every 10.5 in the workload, so the output
-side toggles less and the two draw nearly the same. The peak figures come from
-``make signoff`` on a clean checkout of commit 0a48487 (release 1.2), and the
-workload figure from the one on commit afb14b5 (the 1.0 layout), whose power
-check took the workload. The workload was not run again on the 1.1 or 1.2
-layout. Plan the NPU's supply for 55.9 mW a copy, which is what the block's grid is
-signed off at.
+The peak figures come from sign-off's power check in the record run of commit
+7ea533b on a clean checkout, and the last row from ``make
+ir-full-duty`` in the same run, which fills in the lanes' and banks' idle
+cycles of the peak run before it takes 1.25 times the power. The sustained
+workload (``+test=workload``) draws about 0.4 mW more than the peak run,
+because it sends a group every 10.5 cycles against every 17.8, as ``make
+power-census`` showed on the layouts of releases 1.5 and 1.6. Plan the NPU's
+supply for 59.18 mW a copy of the block at 1.2 GHz, 52.68 mW at
+1.067 GHz and 52.11 mW a copy of the derivative, which is what each grid
+is signed off at.
 
 Every power figure is an estimate, because the SRAM power is the requirements'
 figure at one access per cycle (4.0 mW for each coordinate bank, 1.5 mW for

@@ -1725,8 +1725,8 @@ between the bank rows, against the block's 36.96 um.
    :width: 600
    :alt: routed layout of the compact derivative
 
-The picture is the derivative's routed layout of commit 94046e0 (``make
-readme-picture OUTLINE=compact``): the macros named, the cells shaded by
+The picture is the derivative's routed layout of the masked-ready RTL, built
+by commit 7ea533b (``make readme-picture OUTLINE=compact``): the macros named, the cells shaded by
 unit, the spare groups as white squares, the output head's registers as red
 dots in their band, the SLVT cells as small blue dots, the clock tree in black
 and the signal pins on each edge.

@@ -550,6 +550,69 @@ is the router's design area less the macros.
      - \-
      - 0
      - 8,700 (derivative), 8,991 (block)
+   * - masked-ready RTL, block, first layout (flow)
+     - 9cef1ce
+     - ECO
+     - +15.5 (0.833 ns)
+     - 0
+     - +5.4 (flow, ``read_odd[32]`` from ``grp_ready``)
+     - 0
+     - 0
+     - 9,014 (flow)
+   * - masked-ready RTL, derivative, first placement
+     - 9cef1ce
+     - placement: stopped in the spare step, a cell 30.9 um from every whole group
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - masked-ready RTL, block, ECO delays each hold endpoint, setup floor 10 ps (flow)
+     - 5d5f261
+     - ECO
+     - +8.1 (0.833 ns)
+     - 0
+     - +14.6 (flow)
+     - 0
+     - 0
+     - 9,015 (flow)
+   * - masked-ready RTL, derivative, spare group added, second ECO round (flow)
+     - 5d5f261
+     - ECO
+     - +26.9
+     - 0
+     - +16.9 (flow)
+     - 0
+     - 0
+     - 8,790 (flow)
+   * - masked-ready RTL, block, ``signoff --only timing`` at 1.2 GHz
+     - 5d5f261
+     - sign-off timing: PARTIAL, 8 passed
+     - +12.8 (0.833 ns)
+     - 0
+     - +14.4
+     - \-
+     - \-
+     - \-
+   * - masked-ready RTL, record run, first attempt, clean clone
+     - 8167c27
+     - stopped in the layouts: CI's design check allows a bench twelve runs, and the new run was the thirteenth
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - masked-ready RTL, record run, ``make signoff --record``, clean clone, three configurations
+     - 7ea533b
+     - sign-off: SIGNOFF PASS for all three, 28 checks each; ``check-spares`` failed on the block (``layouts-1.7.rst``)
+     - +109.8 (block at 0.937 ns), +12.8 (block at 0.833 ns), +23.1 (derivative)
+     - 0
+     - +14.4 (block), +16.7 (derivative)
+     - \-
+     - 0
+     - 9,015 (block), 8,790 (derivative)
 
 RTL freeze
 ----------
@@ -560,6 +623,13 @@ could run past the radius's 13 bits, which made the equivalence check treat
 the RTL's unknown values as free, and commit d678946 widened the radius before
 the index. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded here with it.
+
+After release 1.6, ``pt_ready``, ``qry_ready`` and ``apb_pready`` are masked
+with the synchronised reset of their domain, because each ready stayed high
+for the one cycle in which the reset already cleared the logic behind it, and
+a transfer completed at that edge (an apply answered without ``PSLVERR`` was
+lost). ``+test=resets`` (its second part, ``reset_transfers``) fails on the earlier RTL and passes on the
+new one. Both layouts are built again from it (``layouts-1.7.rst``).
 
 Release 1.5 changes the lanes, the logic around the SRAMs and the output head
 for the 1.2 GHz grade, each with the path of the 0.833 ns trial that asked for
@@ -629,6 +699,11 @@ Records
   database of release 1.6
 - `release-1.6.rst`: the release run of 1.6, the three configurations, the
   derivative's figures against the block's and its hand-off files
+- `base-1.7.sha256`, `base-compact-1.7.sha256`: the digests of the layouts
+  built from the masked-ready RTL, which ``make base-digests`` holds a rebuild
+  of each outline to
+- `layouts-1.7.rst`: the two layouts built from the masked-ready RTL, the
+  hold and spare steps that they needed, and their sign-off
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the
