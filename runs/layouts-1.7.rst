@@ -163,10 +163,24 @@ a bench twelve runs, and the new run was the thirteenth.
      - 840 in 35 groups, worst 26.6 um
      - the same
      - 720 in 29 groups, worst 29.9 um
+   * - hold buffers, all and scan shift only (``make closure-report``)
+     - 1,665 and 925; 1.5: 1,687 and 923
+     - the same
+     - 2,022 and 443; 1.6: 1,761 and 606
+   * - power in the sustained workload (``make power-census``)
+     - 42.14 mW
+     - not run
+     - 41.66 mW
    * - wire
      - 451,524 um
      - the same
      - 432,201 um
+
+The hold buffer census and the sustained workload's power come from ``make
+closure-report`` and ``make power-census`` (both outlines) in the record
+run's checkout on its build, after the run. The census agreed with sign-off's
+power table to 0.0000% and its simulated peak with sign-off's to -0.144%
+(block) and -0.108% (derivative).
 
 Sign-off's check of each target that it does not judge, and what stays open:
 

@@ -28,6 +28,7 @@ The figures are those of the layouts built from the masked-ready RTL, from the r
 | peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | **41.24 mW, met**, 28.17 mW in the SRAMs (estimate) | **41.69 mW, met**, 28.17 mW in the SRAMs (estimate) | 46.83 mW, 31.69 mW in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
 | clock network power at peak, SS | at most 4.02 mW at 1.067 GHz; reported at 1.2 GHz | **3.77 mW, met** | **3.52 mW, met** | 3.96 mW | sign-off `power` on `+test=peak` |
 | leakage at SS | reported | 0.274 mW | 0.531 mW | the same | sign-off `power` |
+| power in the sustained workload | reported | 41.66 mW (simulated on the routed netlist) | 42.14 mW | not run | `make power-census` |
 | static IR drop at peak draw, per rail | 2.4% | 1.39% VDD, 1.24% VSS (estimate) | 1.24% VDD, 1.37% VSS (estimate) | 1.39% VDD, 1.54% VSS (estimate) | sign-off `ir` |
 | static IR drop at 1.25 times peak, per rail | 3%, six bumps a rail | 1.75% VDD, 1.56% VSS (estimate), 6 bumps a rail | 1.97% VDD, 1.79% VSS (estimate), 6 bumps a rail | 2.22% VDD, 2.01% VSS (estimate) | `make ir-full-duty` |
 | `clk` and `apb_pclk` latency | `clk` within 10 ps of 1.3's (221.3, 169.9, 141.3 ps) | `clk` 232.3 ps at SS, 175.6 at TT, 144.4 at FF; `apb_pclk` 231.7, 162.0, 122.0 ps | `clk` 231.2, 176.3, 145.8 ps; `apb_pclk` 232.9, 162.8, 122.5 ps | the same | sign-off `clocks` (mean arrival by corner) |
@@ -39,6 +40,7 @@ The figures are those of the layouts built from the masked-ready RTL, from the r
 | cells | about 50,000, at most 100,000 | 52,714 at synthesis, 59,294 placed | 55,827 at synthesis, 62,826 placed | the same | sign-off `size`, `placement` |
 | cell area; row fill placed | reported | 8,790 um2; 71.5% of 12,286 um2 of rows | 9,015 um2; 54.0% of 16,688 um2 | the same | sign-off `placement`; the flow's row fill |
 | decaps | reported | 2,616 um2, 9.4% of the core | 6,556 um2, 20.3% of the core | the same | the flow's decap report |
+| hold buffers | reported | 2,022: 443 for scan shift alone | 1,665: 925 for scan shift alone | the same | `make closure-report` |
 | spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 720 in 29 groups (1.28%), worst 29.9 um | 840 in 35 groups (1.41%), worst 26.6 um | the same | `make check-spares` |
 | exact rebuild | two clean builds give the same routed database | `41bf4582...`, `58dd6ff9...` (`runs/base-compact-1.7.sha256`) | `83f5dccd...`, `7d7c2582...` (`runs/base-1.7.sha256`) | the same | `make base-digests` |
 | LEF abstract | the block's is 1.3's | its own, 150.768 x 194.4 um, equal to 1.6's | 1.3's file (`76b09753...`) | the same | `make lef-against-1.3` |
@@ -48,7 +50,7 @@ The figures are those of the layouts built from the masked-ready RTL, from the r
 | coverage; mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.6%; 30 of 30, 18 of 20 | the same | the same | sign-off `coverage`, `mutants` |
 | hand-off views against the routed block | within 2 ps | within 0.89 ps, 101 items | within 0.68 ps, 101 items | within 0.68 ps, 101 items | `make handoff` |
 
-The hold buffer census and the power in the sustained workload (`make closure-report`, `make power-census`) were not run on these layouts; on the layouts of 1.5 and 1.6 the workload drew 0.41 to 0.47 mW more than the peak run.
+The hold buffer census and the sustained workload's power come from `make closure-report` and `make power-census` in the record run's checkout, on its build, after the run.
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
@@ -93,7 +95,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 Open or listed:
 
 - The targets missed on the new layouts (Status, above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it.
-- `make check-spares` fails on the block: `spare_lane2_0` stands at (4.3, 67.2) um, 58.2 um from the nearest lane 2 cell, against the 30 um group-region rule, because the spare step names a group for a unit with cells within 30 um of its planned centre and the group then lands farther away. `check-spares-patch-bad-input` fails on the same rule. The hold buffer census and the sustained workload's power (`make closure-report`, `make power-census`) were not run on these layouts.
+- `make check-spares` fails on the block: `spare_lane2_0` stands at (4.3, 67.2) um, 58.2 um from the nearest lane 2 cell, against the 30 um group-region rule, because the spare step names a group for a unit with cells within 30 um of its planned centre and the group then lands farther away. `check-spares-patch-bad-input` fails on the same rule.
 - An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
 
