@@ -525,7 +525,7 @@ is the router's design area less the macros.
      - \-
    * - release 1.6 record run, ``make signoff --record``, clean clone, three configurations two at a time
      - 8545852
-     - sign-off: SIGNOFF PASS for ``captiva_bq`` and ``captiva_bq_compact``; ``captiva_bq_1200`` and the own checks not finished at the session's end
+     - sign-off: SIGNOFF PASS for ``captiva_bq`` and ``captiva_bq_compact``; ``captiva_bq_1200`` and the own checks not finished when the run was stopped
      - +26.1 (derivative), +102.8 (block at 0.937 ns)
      - 0
      - +15.0 (derivative), +14.5 (block)
