@@ -740,10 +740,15 @@ SS, in both modes, after uncertainty. The flow repairs beyond that because
 each later stage sees more wire. Setup repair aims at 30 ps after the clock
 tree (placement parasitics), at 27 ps on the global routes and at 25.5 ps in
 the ECO stage on extracted parasitics. Hold repair aims at 16, 15 and 15.5 ps
-at the same stages. The ECO's hold repair can leave a few endpoints under its
-margin: a scan input between two flops of one clock leaf, whose setup in the
-shift mode has nanoseconds to spare, then gets a ``BUFx2`` of its own. On the
-1.5 layout that was the output head's entry flops, at +13.4 ps of hold at FF.
+at the same stages. The ECO's hold repair can leave endpoints under its margin,
+because it puts its cells on a net that also carries the worst setup. Each such
+endpoint then gets a delay cell of its own, the fastest that brings it to the
+margin, ahead of the pin where its hold path enters the last gate, or else
+ahead of the endpoint, wherever setup through the cell keeps 10 ps. On the
+layout of the masked-ready RTL that took the output head's ``read_odd[32]``
+from +5.0 to +16.2 ps of hold at FF (flow timer). When an ECO round's reroute
+leaves setup under those 10 ps, a second round repairs setup on the routed
+wires.
 After the setup repair of the clock step, the slack beyond
 its 30 ps margin goes back as power, so that the higher margins cost no more
 area and power than they need. The ECO extraction agreed with sign-off within 0.1 ps on
@@ -1384,7 +1389,10 @@ than 64 pins not followed. Each group's cells take the free sites nearest its
 first flop, never within 3 um of the row points beside the SRAM clock pins,
 where the clock step puts the SRAM clock gates. They are named
 ``spare_<unit>_<group>_<cell>`` (``spare_result_2_xor2_1``), placed with a
-firm status, and the gates and ties are ``dont_touch``. The flops are not,
+firm status, and the gates and ties are ``dont_touch``. In a full region a
+group can spread far from its centre, so once the planned groups stand the
+step adds a group beside the cell farthest from every whole group while that
+cell lies beyond 30 um, at most six. The flops are not,
 since a ``dont_touch`` flop stops the tree builder. No later step may move,
 size or remove a spare, and ``make check-spares`` shows on the routed layout
 that none did.
