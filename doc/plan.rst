@@ -1389,13 +1389,12 @@ than 64 pins not followed. Each group's cells take the free sites nearest its
 first flop, never within 3 um of the row points beside the SRAM clock pins,
 where the clock step puts the SRAM clock gates. They are named
 ``spare_<unit>_<group>_<cell>`` (``spare_result_2_xor2_1``), placed with a
-firm status, and the gates and ties are ``dont_touch``. In a full region a
-group can spread far from its centre, so once the planned groups stand the
-step adds a group beside the cell farthest from every whole group while that
-cell lies beyond 30 um, at most six. The flops are not,
+firm status, and the gates and ties are ``dont_touch``. The flops are not,
 since a ``dont_touch`` flop stops the tree builder. No later step may move,
 size or remove a spare, and ``make check-spares`` shows on the routed layout
-that none did.
+that none did. In a full region a group can spread far from its centre, so
+once the planned groups stand the step adds a group beside the cell farthest
+from every whole group while that cell lies beyond 30 um, at most six.
 
 The placement of release 1.2 gave 30 groups, 720 spare cells (1.41% of the
 51,205 standard cells placed at that step), and 28.5 um as the worst distance
