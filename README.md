@@ -95,7 +95,7 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 Open or listed:
 
 - The targets missed on the new layouts (Status, above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it.
-- `make check-spares` fails on the block: `spare_lane2_0` stands at (4.3, 67.2) um, 58.2 um from the nearest lane 2 cell, against the 30 um group-region rule, because the spare step names a group for a unit with cells within 30 um of its planned centre and the group then lands farther away. `check-spares-patch-bad-input` fails on the same rule.
+- `make check-spares` fails on the block: `spare_lane2_0` stands at (4.3, 67.2) um, 58.2 um from the nearest lane 2 cell, against the 30 um group-region rule, because the spare step named the group for lane 2 on cells within 30 um of its centre that it attributed to lane 2 through the netlist at placement, and on the routed layout the check finds no lane 2 cell that near (the nearest named lane 2 register lay 57.4 um away already at placement). `check-spares-patch-bad-input` fails on the same rule.
 - An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
 
