@@ -104,9 +104,12 @@ while 1 {
   if {$groups > 80} { error "spares: no spread of groups reaches every cell" }
 }
 
-# Give each group to the unit that holds the most cell area around it. Then, while a unit's count
-# lies more than one group from its share by area, move the group whose change costs the least
-# local area from a unit above its share to one below it that has cells within reach of the group.
+# Give each group to the unit that holds the most cell area around it, among the units with a
+# cell named for them within the group's reach. Then, while a unit's count lies more than one group
+# from its share by area, move the group whose change costs the least local area from a unit above
+# its share to one below it that has a named cell within reach of the group. Only named cells
+# decide the reach, because the check on the routed layout attributes the unnamed cells again
+# through a netlist that the tree and repair have changed, and may give them to another unit.
 proc area_around {bins centre radius} {
   set around {}
   dict for {key value} $bins {
@@ -118,16 +121,55 @@ proc area_around {bins centre radius} {
   }
   return $around
 }
+set named_places {}
+foreach place $cell_places {
+  lassign $place name x y
+  set unit [unit_of_name $name]
+  if {$unit ne ""} { dict lappend named_places $unit [list $x $y] }
+}
+# The units with a named cell within a distance of a point, and the unit of the nearest named cell
+proc named_units_near {named_places point radius} {
+  set near {}
+  dict for {unit places} $named_places {
+    foreach place $places {
+      if {[manhattan {*}$place {*}$point] <= $radius} { lappend near $unit; break }
+    }
+  }
+  return $near
+}
+proc nearest_named_unit {named_places point} {
+  set best {}
+  foreach unit [lsort [dict keys $named_places]] {
+    foreach place [dict get $named_places $unit] {
+      set distance [manhattan {*}$place {*}$point]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $unit] }
+    }
+  }
+  lindex $best 1
+}
+# A group's centre lies up to its spread from the planned centre, so the named cell must lie within
+# the distance limit less that spread.
+set named_reach [expr {($spare_max_distance - $spare_group_spread) * $dbu}]
 set around {}
 set within_reach {}
 foreach centre $all_centres index [lsearch -all $all_centres *] {
   dict set around $index [area_around $bins $centre [expr {$spare_label_radius * $dbu}]]
-  dict set within_reach $index [area_around $bins $centre [expr {$spare_max_distance * $dbu}]]
+  dict set within_reach $index [named_units_near $named_places $centre $named_reach]
 }
 set labels {}
 set counts {}
 foreach index [lsearch -all $all_centres *] {
-  set best [lindex [lsort -real -decreasing -index 1 [lsort -index 0 [lmap {unit area} [dict get $around $index] { list $unit $area }]]] 0 0]
+  set reachable [dict get $within_reach $index]
+  set candidates [lmap {unit area} [dict get $around $index] {
+    if {$unit ni $reachable} continue
+    list $unit $area
+  }]
+  if {[llength $candidates]} {
+    set best [lindex [lsort -real -decreasing -index 1 [lsort -index 0 $candidates]] 0 0]
+  } else {
+    set best [nearest_named_unit $named_places [lindex $all_centres $index]]
+    puts "spares: no unit with cell area around group centre $index has a named cell within reach, so it takes $best"
+  }
   dict set labels $index $best
   dict incr counts $best
 }
@@ -147,13 +189,13 @@ for {set move 0} {$move < 2 * $groups} {incr move} {
     set local [dict get $around $index]
     set reachable [dict get $within_reach $index]
     if {$under} {
-      if {$label eq $unit || [count_error $label] <= 0 || [value_or $reachable $unit 0.0] == 0.0} continue
+      if {$label eq $unit || [count_error $label] <= 0 || $unit ni $reachable} continue
       set from $label
       set to $unit
     } else {
       if {$label ne $unit} continue
       set to [lindex [lsort -real -decreasing -index 1 [lmap candidate [lsort [dict keys $unit_area]] {
-        if {$candidate eq $unit || [count_error $candidate] >= 0 || [value_or $reachable $candidate 0.0] == 0.0} continue
+        if {$candidate eq $unit || [count_error $candidate] >= 0 || $candidate ni $reachable} continue
         list $candidate [value_or $local $candidate 0.0]
       }]] 0 0]
       if {$to eq ""} continue
@@ -277,7 +319,8 @@ proc farthest_cell {block cell_places} {
 }
 
 # Once the planned groups stand, add a group beside the cell farthest from every whole group while
-# it lies beyond the limit, because in a full region a group spreads far from its centre.
+# it lies beyond the limit, because in a full region a group spreads far from its centre. The
+# group takes the unit of the named cell nearest to it.
 set spare_count 0
 set queue $centres
 set added_groups 0
@@ -341,7 +384,7 @@ while {[llength $queue] > 0} {
     if {$distance > $spare_max_distance * $dbu} {
       puts [format "spares: %s lies %.1f um from every whole group, so a group is added beside it" $name \
         [expr {$distance / double($dbu)}]]
-      lappend queue [list [dict get $units $name] $far_x $far_y]
+      lappend queue [list [nearest_named_unit $named_places [list $far_x $far_y]] $far_x $far_y]
       incr added_groups
     }
   }
