@@ -112,6 +112,33 @@ proc eco_round {name edits} {
 # the new cell keeps setup_floor. The cell goes on the pin where the hold path enters its last gate,
 # which delays that path alone, or else on the endpoint. The first of delay_cells, fastest first,
 # that brings hold to the margin is taken, or else the one that comes nearest.
+# Where no delay cell keeps the setup floor, move the last gate of the hold path to the next slower
+# flavour while hold gains and setup through the gate keeps the floor. Flavours of one cell share
+# their footprint and pins, so no wire changes.
+proc slow_last_gate {name path setup_floor} {
+  set points [get_property $path points]
+  set output [get_property [lindex $points end-1] pin]
+  set gate [get_cells -of_objects $output]
+  set inst [[ord::get_db_block] findInst [get_full_name $gate]]
+  set first [[$inst getMaster] getName]
+  set kept $first
+  set kept_hold [get_property $path slack]
+  for {set master [slower_master $first]} {$master ne ""} {set master [slower_master $master]} {
+    swap_flavour $inst $master
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_property $path endpoint] -group_path_count 1] 0] slack]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -through $output -group_path_count 1] 0] slack]
+    if {$setup < $setup_floor || $hold <= $kept_hold} break
+    set kept $master
+    set kept_hold $hold
+  }
+  swap_flavour $inst $kept
+  if {$kept eq $first} {
+    puts "eco: hold on $name stays, no delay cell or slower flavour of [get_full_name $gate] keeps the setup floor"
+  } else {
+    puts [format "eco: hold on %s, %s from %s to %s, %.1f ps" $name [get_full_name $gate] $first $kept $kept_hold]
+  }
+}
+
 proc delay_hold_leftovers {hold_margin setup_floor delay_cells} {
   set done {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
@@ -139,7 +166,7 @@ proc delay_hold_leftovers {hold_margin setup_floor delay_cells} {
     }
     dict set done $name $best
     if {$best eq ""} {
-      puts "eco: hold on $name stays, no delay cell keeps the setup floor"
+      slow_last_gate $name $path $setup_floor
       continue
     }
     lassign $best place cell
