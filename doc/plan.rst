@@ -746,7 +746,14 @@ endpoint then gets a delay cell of its own, the fastest that brings it to the
 margin, ahead of the pin where its hold path enters the last gate, or else
 ahead of the endpoint, wherever setup through the cell keeps 10 ps. On the
 layout of the masked-ready RTL that took the output head's ``read_odd[32]``
-from +5.0 to +16.2 ps of hold at FF (flow timer). When an ECO round's reroute
+from +5.0 to +16.2 ps of hold at FF (flow timer). Where no delay cell keeps
+those 10 ps, the endpoint's last gate moves to the next slower flavour, one
+step at a time, while hold gains and setup through the gate keeps them;
+flavours share footprint and pins, so no wire changes. On the block that moved
+five gates of the output head, among them the ``AND2`` in front of
+``spare_valid`` from SLVT to RVT (sign-off's slack check on the working
+builds of commits 65b3153 and a4b6c8c: hold at FF from +13.9 to +14.7 ps,
+setup at 0.833 ns from +11.6 to +10.5 ps). When an ECO round's reroute
 leaves setup under those 10 ps, a second round repairs setup on the routed
 wires.
 After the setup repair of the clock step, the slack beyond
@@ -1376,16 +1383,23 @@ mean counts them.
 The placement step adds the groups once placement, its repairs and
 legalisation are done, before the clock tree. The spread aims at 30 um
 (Manhattan) from every other standard cell to the farthest cell of its
-nearest group, less 4 um for a group's own spread. It starts from the number
+nearest group, less 7 um for a group's own spread. It starts from the number
 of groups that makes 1.15% of the placed cells (1% with a margin for the cells
 that later steps add) and adds groups until the centres reach every cell. The centres come from a
 farthest-point cover of the placed cells, each then moved to the middle of
-the cells it covers and kept on one of them. Each group then goes
-to the unit that holds the most cell area within 12 um of it, and groups move
-between units until each unit's count lies within one of its share of the
-standard cell area, each only to a unit with cells within 30 um of it. Synthesis renames most gates, so a renamed cell belongs
-to the unit of the nearest named register through the netlist, nets of more
-than 64 pins not followed. Each group's cells take the free sites nearest its
+the cells it covers and kept on one of them. Synthesis renames most gates,
+so a renamed cell belongs to the unit of the nearest named register through
+the netlist, nets of more than 64 pins not followed; that sets each unit's
+cell area. Each group then goes to the unit that holds the most cell area
+within 12 um of it, among the units with a named cell (one whose instance
+name gives its unit) within 23 um of it, the 30 um less a group's spread.
+Groups then move between units until each unit's count lies within one of its
+share of the standard cell area, each only to a unit with a named cell within
+those 23 um. Only named cells decide that reach, because the tree and repair
+change the netlist, and ``make check-spares`` attributes the renamed cells of
+the routed layout again: on the first layout of the masked-ready RTL a group
+went to lane 2 on renamed cells that the check gave to other units, and lay
+58.2 um from the nearest lane 2 cell that the check found. Each group's cells take the free sites nearest its
 first flop, never within 3 um of the row points beside the SRAM clock pins,
 where the clock step puts the SRAM clock gates. They are named
 ``spare_<unit>_<group>_<cell>`` (``spare_result_2_xor2_1``), placed with a
@@ -1394,7 +1408,8 @@ since a ``dont_touch`` flop stops the tree builder. No later step may move,
 size or remove a spare, and ``make check-spares`` shows on the routed layout
 that none did. In a full region a group can spread far from its centre, so
 once the planned groups stand the step adds a group beside the cell farthest
-from every whole group while that cell lies beyond 30 um, at most six.
+from every whole group while that cell lies beyond 30 um, at most six, for
+the unit of the named cell nearest to it.
 
 The placement of release 1.2 gave 30 groups, 720 spare cells (1.41% of the
 51,205 standard cells placed at that step), and 28.5 um as the worst distance
