@@ -178,7 +178,7 @@ Release 1.3 changes two registers in metal alone on the 1.2 base layers (`runs/e
 
 - `POINTS_DROPPED` and `PARITY_DROPS` count the drops since the configuration in force took effect, or since a core reset, and stop at 0xFFFF; taking effect clears them with `ERROR`. The other three counters still wrap (review row I1).
 - The RTL change is `eco/rtl.patch`, applied to a copy of the frozen RTL. The bench change is `eco/tb.patch` with two new runs, `drop_frames` and `drop_reset`, and a property proof of the patched counters (`eco/formal/`) that fails on the 1.2 RTL.
-- The layout change rewires 48 spare cells of four groups by the patch list `eco/patch.csv`, which `eco/derive_patch.py` derives from the 1.2 netlist, and routes the 98 nets whose pins change on M2 to M6, with every other wire of 1.2 held. Sign-off's `frozen` check finds no cell added, removed, moved or resized and M7 to M9 unchanged; the merged GDS differs from 1.2's on M2 to M6 and V1 to V5 only; every clock pin lies within 0.25 ps of 1.2's.
+- The layout change rewires 48 spare cells of four groups by the patch list `eco/patch.csv`, which `eco/derive_patch.py` derives from the 1.2 netlist (the change's scripts and patches stay in `eco/`, outside the build and CI, and run at commit 24f3dfc: `eco/README.rst`), and routes the 98 nets whose pins change on M2 to M6, with every other wire of 1.2 held. Sign-off's `frozen` check finds no cell added, removed, moved or resized and M7 to M9 unchanged; the merged GDS differs from 1.2's on M2 to M6 and V1 to V5 only; every clock pin lies within 0.25 ps of 1.2's.
 - The LEF abstract is the same file as 1.2's. The Liberty models' largest change is the `clk` to `scan_out[0]` arc, 69.4 ps slower at SS, since the last flop of chain 0 is a bit of `POINTS_DROPPED` (`doc/integration.rst`, Changes in release 1.3).
 
 Open or listed at this release:
