@@ -126,24 +126,24 @@ Measured drop
      - VSS
      - limit
    * - sign-off, peak run at SS, 1.067 GHz, 41.69 mW
-     - 1.24% (7.80 mV)
-     - 1.37% (8.64 mV)
+     - 1.24% (7.82 mV)
+     - 1.35% (8.52 mV)
      - 2.4% (15.1 mV)
    * - own check, 1.25 times peak, 1.067 GHz, 52.68 mW
      - 1.97% (12.42 mV)
      - 1.79% (11.28 mV)
      - 3% (18.9 mV)
    * - sign-off, peak run at SS, 1.2 GHz, 46.83 mW
-     - 1.39% (8.77 mV)
-     - 1.54% (9.71 mV)
+     - 1.40% (8.79 mV)
+     - 1.52% (9.57 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 1.2 GHz, 59.18 mW
-     - 2.22% (13.97 mV)
-     - 2.01% (12.69 mV)
+   * - own check, 1.25 times peak, 1.2 GHz, 59.17 mW
+     - 2.22% (13.96 mV)
+     - 2.01% (12.68 mV)
      - 3% (18.9 mV)
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 7ea533b (sign-off's ``ir`` check at each grade, and ``make
+checkout of commit 64a70f2 (sign-off's ``ir`` check at each grade, and ``make
 ir-full-duty`` on its drop maps and power), the layout with the digests of
 ``runs/base-1.7.sha256``. The SRAMs draw 28.17 mW of the peak run at 1.067 GHz
 and 31.69 mW at 1.2 GHz whatever the duty, and filling in the lanes' and
@@ -210,7 +210,7 @@ south-west bump (``flow/bumps_compact.csv``, and the map of the hand-off).
      - VDD
 
 Its drop is measured as the block's, on its own layout and its own peak run
-at SS. The figures come from the same record run of commit 7ea533b
+at SS. The figures come from the same record run of commit 64a70f2
 (sign-off's ``ir`` check and ``make ir-full-duty``), a layout with the digests
 of ``runs/base-compact-1.7.sha256``.
 

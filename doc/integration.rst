@@ -103,16 +103,17 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 231.2 ps after the pin at SS (176.3 ps at TT,
-145.8 ps at FF), with 23.7 ps of skew at SS, and the ``apb_pclk``
+the ``clk`` registers 232.6 ps after the pin at SS (177.4 ps at TT,
+146.7 ps at FF), with 23.7 ps of skew at SS, and the ``apb_pclk``
 registers 232.9 ps after theirs at SS (162.8 ps at TT, 122.5 ps
 at FF). The tree is the same at both grades. In the derivative the figures are
 ``clk`` 232.3, 175.6 and 144.4 ps and ``apb_pclk`` 231.7,
 162.0 and 122.0 ps, with 22.4 ps of skew. These are sign-off's
 mean clock arrivals at the registers (``clock_latency_ns``, the later of the
-two, and its figures by corner), which the Liberty views carry in their arcs.
+two, and its figures by corner) in the record run of commit 64a70f2, which the
+Liberty views carry in their arcs.
 Balance the tree of each copy to the figures of its layout. The project's
-clock report, which takes the late arrival alone, reads 250.7 ps at
+clock report, which takes the late arrival alone, reads 252.2 ps at
 SS for the block's ``clk`` registers and 251.7 ps for the
 derivative's.
 
@@ -218,10 +219,10 @@ most, and the ``grp_*`` bus is the tight one.
 Timing at the top
 -----------------
 
-After the uncertainty above, the block closes setup at SS with
-+12.8 ps at 1.2 GHz (on ``grp_ready`` into the output head) and
-+109.8 ps at 1.067 GHz, and hold with +14.4 ps at FF and
-+26.7 ps at SS at both grades. The derivative closes setup with
+After the uncertainty above, the block closes setup at SS (record run of
+commit 64a70f2) with +10.5 ps at 1.2 GHz (on ``grp_ready`` into the output head) and
++110.7 ps at 1.067 GHz, and hold with +14.7 ps at FF and
++28.2 ps at SS at both grades. The derivative closes setup with
 +23.1 ps and hold with +16.7 ps at FF and +42.5 ps at SS.
 Flat timing at a top comes out a few picoseconds worse for hold than the
 block alone (4 to 6 ps has been seen in this kit), so the hold at FF is what
@@ -297,7 +298,7 @@ patch list (``make check-spares SPARES_PATCH=...``) and the views
 
 Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
-change on it. Release 1.4 has the 1.3 counter behaviour in its RTL and new
+change on it; its scripts and patches are kept in ``eco/`` (``eco/README.rst``). Release 1.4 has the 1.3 counter behaviour in its RTL and new
 base layers, and release 1.5 new base layers again. The layouts built from the
 masked-ready RTL are new base layers once more, so a later fix starts from
 them.
@@ -310,14 +311,14 @@ Changes since release 1.6
   which the reset already clears the logic behind the port (Captiva-BQ
   interface, Clocks and resets). Each leaves through its flop and one gate.
   The port budgets are unchanged. At SS and the table's smallest load and
-  slew, ``clk`` to ``pt_ready`` rises in 409.0 ps (402.5 ps in 1.6),
-  ``qry_ready`` in 450.8 ps (451.9 ps) and ``apb_pready`` in 366.1 ps
+  slew, ``clk`` to ``pt_ready`` rises in 410.9 ps (402.5 ps in 1.6),
+  ``qry_ready`` in 452.7 ps (451.9 ps) and ``apb_pready`` in 366.1 ps
   (358.7 ps) on the block.
 * Both layouts are built again from this RTL, so every view but the LEF
   abstracts is new. The block's abstract is still 1.3's file, and the
   derivative's equals 1.6's. The pins, bumps and grid do not change.
 * Balance your tree to the new latencies (Clocks): the block's ``clk``
-  registers at 231.2, 176.3 and 145.8 ps at SS, TT and FF
+  registers at 232.6, 177.4 and 146.7 ps at SS, TT and FF
   (1.6: 234.7, 177.8 and 146.2 ps), the derivative's at 232.3,
   175.6 and 144.4 ps (1.6: 232.3, 176.5 and 144.9 ps).
 * ``scan_en`` is held static in each mode and timed in neither (Port
@@ -657,22 +658,22 @@ Power
      - 28.17 mW
    * - of it in the clock network
      - 3.52 mW
-     - 3.96 mW
+     - 3.95 mW
      - 3.77 mW
    * - peak draw with every lane and bank busy each cycle, times 1.25
      - 52.68 mW
-     - 59.18 mW
+     - 59.17 mW
      - 52.11 mW
 
 The peak figures come from sign-off's power check in the record run of commit
-7ea533b on a clean checkout, and the last row from ``make
+64a70f2 on a clean checkout, and the last row from ``make
 ir-full-duty`` in the same run, which fills in the lanes' and banks' idle
 cycles of the peak run before it takes 1.25 times the power. The sustained
 workload (``+test=workload``) draws 42.14 mW on the block at 1.067 GHz and
 41.66 mW on the derivative, about 0.4 mW more than the peak run, because it
 sends a group every 10.5 cycles against every 17.8 (``make power-census`` on
 the same run's build). Plan the NPU's
-supply for 59.18 mW a copy of the block at 1.2 GHz, 52.68 mW at
+supply for 59.17 mW a copy of the block at 1.2 GHz, 52.68 mW at
 1.067 GHz and 52.11 mW a copy of the derivative, which is what each grid
 is signed off at.
 

@@ -613,6 +613,33 @@ is the router's design area less the macros.
      - \-
      - 0
      - 9,015 (block), 8,790 (derivative)
+   * - masked-ready RTL, block, spare groups named on named cells (flow; the derivative's layout unchanged)
+     - 65b3153
+     - ECO; ``check-spares`` PASS; sign-off ``--only slack,clocks,electrical,power,ir`` at 1.2 GHz: PARTIAL, 5 passed
+     - +11.6 (0.833 ns)
+     - 0
+     - +13.9 (``spare_valid`` from ``grp_ready``)
+     - \-
+     - 0
+     - 9,015 (flow)
+   * - masked-ready RTL, block, ECO's slower flavour for hold endpoints that no delay cell mends
+     - a4b6c8c
+     - sign-off ``--only slack,clocks,electrical`` at 1.2 GHz: PARTIAL, 3 passed
+     - +10.5 (0.833 ns)
+     - 0
+     - +14.7
+     - \-
+     - 0
+     - 9,015 (flow)
+   * - masked-ready RTL, record run, ``make signoff --record``, clean clone, three configurations
+     - 64a70f2
+     - sign-off: SIGNOFF PASS for all three, 28 checks each; every own check passed, ``make signoff`` exit 0, 77.5 min (``layouts-1.7.rst``)
+     - +110.7 (block at 0.937 ns), +10.5 (block at 0.833 ns), +23.1 (derivative)
+     - 0
+     - +14.7 (block), +16.7 (derivative)
+     - \-
+     - 0
+     - 9,015 (block), 8,790 (derivative)
 
 RTL freeze
 ----------
@@ -703,7 +730,8 @@ Records
   built from the masked-ready RTL, which ``make base-digests`` holds a rebuild
   of each outline to
 - `layouts-1.7.rst`: the two layouts built from the masked-ready RTL, the
-  hold and spare steps that they needed, and their sign-off
+  hold and spare steps that they needed, the block's second build, and their
+  sign-off
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the

@@ -88,15 +88,73 @@ the wires from before the reroute. When a round leaves setup under the 10 ps
 floor, a second round now repairs setup on the routed wires, which gave
 +26.9 ps and +16.9 ps of hold.
 
+Spare groups and hold on the block, second build
+------------------------------------------------
+
+The record run of commit 7ea533b (below) signed off all three configurations,
+but ``make check-spares`` failed on the block:
+
+.. code-block:: text
+
+   check_spares: FAIL group regions: 1 group outside their unit: spare_lane2_0 at (4.3, 67.2) 58.2 um from lane2
+
+The spare step had named that group for lane 2 when it moved groups to units
+under their share: it allowed a unit with any attributed cell area within
+30 um of the group. Renamed cells take their unit through the placed netlist,
+and the check attributes them again on the routed netlist, where the tree and
+hold repair have changed the nets; the nearest lane 2 register lay 57.4 um
+away already at placement. A trial that narrowed that reach to 23 um gave the
+same group. The step now lets a group go to a unit only where a named cell of
+the unit (one whose instance name gives it) lies within 23 um of it, the
+30 um limit less a group's spread, for the first label, for the moves and for
+a group added beside a far cell (``flow/spares.tcl``, commit 65b3153). On the
+placed databases of the first build the block's lane 2 group moved to
+(58.0, 160.1) um, and the check passed on both outlines; the derivative's
+groups did not change, and its rebuilt layout has the same digests.
+
+The block's new placement moved the routed ECO's leftovers: its hold repair
+left ``u_output.spare_valid`` from ``grp_ready`` under its margin, and no
+delay cell ahead of its last gate or its D pin kept setup at 0.833 ns over the
+10 ps floor. Sign-off's slack check on that working build read +13.9 ps of
+hold at FF, under the +14 ps target:
+
+.. code-block:: text
+
+   eco: hold on u_output.spare_valid$_SDFF_PP0_/D stays, no delay cell keeps the setup floor
+   0.01388 ns (at least 0), grp_ready to u_output.spare_valid$_SDFF_PP0_/D
+
+Where no delay cell keeps the floor, the ECO now moves the endpoint's last
+gate to the next slower flavour, one step at a time, while hold gains and
+setup through the gate keeps the floor (``flow/eco.tcl``, commit a4b6c8c).
+Flavours share footprint and pins, so no wire changes. On the block it moved
+five gates and left two endpoints as they were:
+
+.. code-block:: text
+
+   eco: hold on u_output.spare_valid$_SDFF_PP0_/D, remap6332 from AND2x2_ASAP7_75t_SL to AND2x2_ASAP7_75t_R, 18.4 ps
+   eco: hold on u_output.read_odd[27]$_DFF_P_/D stays, no delay cell or slower flavour of _094870_ keeps the setup floor
+
+Sign-off then read hold at FF +14.7 ps and setup at 0.833 ns +10.5 ps
+(+11.6 ps before the flavour step), both on ``spare_valid``'s path from
+``grp_ready``: the step trades 1.1 ps of the setup that already misses its
+target for the 0.8 ps that hold needed. The derivative's ECO leaves no
+endpoint under the margin, and its layout is unchanged.
+
 Sign-off
 --------
 
 The record run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
-commit 7ea533b with an empty HOME, rebuilt both layouts with the digests of
-``runs/base-1.7.sha256`` and ``runs/base-compact-1.7.sha256`` and wrote the
-three configurations' rows of ``runs/signoff.csv``. An earlier record run, of
-commit 8167c27, was stopped when CI showed that sign-off's design check allows
-a bench twelve runs, and the new run was the thirteenth.
+commit 64a70f2 with an empty HOME, rebuilt both layouts with the digests of
+``runs/base-1.7.sha256`` (the block's second build) and
+``runs/base-compact-1.7.sha256`` and wrote the three configurations' rows of
+``runs/signoff.csv`` in 77.5 minutes. Every own check passed, ``make
+check-spares`` among them, every bad input failed as it must, and ``make
+signoff`` exited 0. The record run of commit 7ea533b had signed off the
+block's first build (setup +109.8 ps at 1.067 GHz and +12.8 ps at 1.2 GHz,
+hold at FF +14.4 ps), with ``make check-spares`` failing; the derivative's
+figures of both runs are equal. A record run of commit 8167c27 was stopped
+when CI showed that sign-off's design check allows a bench twelve runs, and
+the new run was the thirteenth.
 
 .. code-block:: text
 
@@ -112,23 +170,23 @@ a bench twelve runs, and the new run was the thirteenth.
      - block, 1.2 GHz
      - derivative
    * - setup at SS (TT, FF)
-     - +109.8 ps (+163.8, +190.6); 1.5: +102.8
-     - +12.8 ps (+59.8, +86.6); 1.5: +6.5
+     - +110.7 ps (+165.0, +189.8); first build +109.8; 1.5: +102.8
+     - +10.5 ps (+61.0, +85.8); first build +12.8; 1.5: +6.5
      - +23.1 ps (+116.4, +158.9); 1.6: +26.1
    * - hold at FF and SS
-     - +14.4 and +26.7 ps; 1.5: +14.5 and +22.6
+     - +14.7 and +28.2 ps; first build +14.4 and +26.7; 1.5: +14.5 and +22.6
      - the same
      - +16.7 and +42.5 ps; 1.6: +15.0 and +34.6
    * - power at peak draw; clock network; leakage
-     - 41.69; 3.52; 0.531 mW
-     - 46.83; 3.96; 0.531 mW
+     - 41.69; 3.52; 0.530 mW
+     - 46.83; 3.95; 0.530 mW
      - 41.24; 3.77; 0.274 mW
    * - static IR drop at peak, VDD and VSS
-     - 1.24% and 1.37%
-     - 1.39% and 1.54%
+     - 1.24% and 1.35%
+     - 1.40% and 1.52%
      - 1.39% and 1.24%
    * - ``clk`` latency at SS, TT, FF
-     - 231.2, 176.3, 145.8 ps
+     - 232.6, 177.4, 146.7 ps
      - the same
      - 232.3, 175.6, 144.4 ps
    * - ``apb_pclk`` latency at SS, TT, FF
@@ -140,7 +198,7 @@ a bench twelve runs, and the new run was the thirteenth.
      - the same
      - 12.2 ps
    * - ``clk`` mean insertion and spread at SS (clock report)
-     - 250.7 and 22.1 ps; 1.5: 253.8 and 19.9
+     - 252.2 and 22.2 ps; first build 250.7 and 22.1; 1.5: 253.8 and 19.9
      - the same
      - 251.7 and 21.1 ps; 1.6: 251.3 and 23.7
    * - worst clock pin slew at SS (clock report)
@@ -148,7 +206,7 @@ a bench twelve runs, and the new run was the thirteenth.
      - the same
      - 74.1 ps at ``sram_repeater4404/A``; 1.6: 57.1
    * - cells at synthesis; placed; cell area
-     - 55,827; 62,826; 9,015 um2
+     - 55,827; 62,828; 9,015 um2
      - the same
      - 52,714; 59,294; 8,790 um2
    * - row fill at synthesis and final
@@ -156,13 +214,13 @@ a bench twelve runs, and the new run was the thirteenth.
      - the same
      - 60.0% and 71.5%
    * - decaps
-     - 6,556 um2
+     - 6,557 um2
      - the same
      - 2,616 um2
    * - spares
-     - 840 in 35 groups, worst 26.6 um
+     - 840 in 35 groups (1.34% of the routed cells), worst 28.9 um (``make check-spares``)
      - the same
-     - 720 in 29 groups, worst 29.9 um
+     - 720 in 29 groups (1.21%), worst 28.4 um (``make check-spares``; 29.9 um at placement)
    * - hold buffers, all and scan shift only (``make closure-report``)
      - 1,665 and 925; 1.5: 1,687 and 923
      - the same
@@ -172,7 +230,7 @@ a bench twelve runs, and the new run was the thirteenth.
      - not run
      - 41.66 mW
    * - wire
-     - 451,524 um
+     - 451,511 um
      - the same
      - 432,201 um
 
@@ -184,7 +242,7 @@ power table to 0.0000% and its simulated peak with sign-off's to -0.144%
 
 Sign-off's check of each target that it does not judge, and what stays open:
 
-- The block's ``clk`` register spread at SS is 22.1 ps against the 20.9 ps
+- The block's ``clk`` register spread at SS is 22.2 ps against the 20.9 ps
   bound (1.5: 19.9 ps), between ``u_result.refs[35]`` and
   ``u_config.tiles_done[4]``.
 - The derivative's setup at SS is +23.1 ps against the +25 ps target, on
@@ -199,6 +257,6 @@ Sign-off's check of each target that it does not judge, and what stays open:
   plan aims for at SS.
 - The derivative's ``clk`` register spread is 21.1 ps, 0.2 ps over its bound
   (``signoff/pending``).
-- Setup at 0.833 ns stays under the +25 ps target at +12.8 ps on
-  ``grp_ready`` into the output head (``signoff/pending``), and the
-  block's hold at FF is 0.4 ps over its target.
+- Setup at 0.833 ns stays under the +25 ps target at +10.5 ps on
+  ``grp_ready`` into the output head's ``spare_valid`` (``signoff/pending``),
+  and the block's hold at FF is 0.7 ps over its target.
