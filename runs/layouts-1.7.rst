@@ -235,10 +235,11 @@ the new run was the thirteenth.
      - 432,201 um
 
 The hold buffer census and the sustained workload's power come from ``make
-closure-report`` and ``make power-census`` (both outlines) in the record
-run's checkout on its build, after the run. The census agreed with sign-off's
-power table to 0.0000% and its simulated peak with sign-off's to -0.144%
-(block) and -0.108% (derivative).
+closure-report`` and ``make power-census`` in the record run's checkout on
+its build, after the run: the block's from the run of commit 64a70f2, the
+derivative's from that of commit 7ea533b, whose derivative has the same
+digests. The census agreed with sign-off's power table to 0.0000% and its
+simulated peak with sign-off's to -0.144% (block) and -0.108% (derivative).
 
 Sign-off's check of each target that it does not judge, and what stays open:
 

@@ -50,7 +50,7 @@ The figures are those of the layouts built from the masked-ready RTL, from the r
 | coverage; mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.6%; 30 of 30, 18 of 20 | the same | the same | sign-off `coverage`, `mutants` |
 | hand-off views against the routed block | within 2 ps | within 0.89 ps, 101 items | within 0.68 ps, 101 items | within 0.68 ps, 101 items | `make handoff` |
 
-The hold buffer census and the sustained workload's power come from `make closure-report` and `make power-census` in the record run's checkout, on its build, after the run.
+The hold buffer census and the sustained workload's power come from `make closure-report` and `make power-census` in the record run's checkout, on its build, after the run: the block's from the run of commit 64a70f2, the derivative's from that of commit 7ea533b, whose derivative has the same digests.
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
