@@ -299,12 +299,12 @@ patch list (``make check-spares SPARES_PATCH=...``) and the views
 Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it; its scripts and patches are kept in ``eco/`` (``eco/README.rst``). Release 1.4 has the 1.3 counter behaviour in its RTL and new
-base layers, and release 1.5 new base layers again. The layouts built from the
-masked-ready RTL are new base layers once more, so a later fix starts from
-them.
+base layers, and release 1.5 new base layers again. Release 1.7's layouts,
+built from the masked-ready RTL, are new base layers once more, so a later fix
+starts from them.
 
-Changes since release 1.6
--------------------------
+Changes in release 1.7
+----------------------
 
 * ``pt_ready``, ``qry_ready`` and ``apb_pready`` are masked with the
   synchronised reset of their domain, so no transfer completes at an edge at

@@ -640,6 +640,15 @@ is the router's design area less the macros.
      - \-
      - 0
      - 9,015 (block), 8,790 (derivative)
+   * - release 1.7, ``make signoff --release`` and ``make handoff``, clean clone, three configurations
+     - e6c39f4
+     - sign-off: SIGNOFF PASS for all three, 29 checks each, record 25 of 25; every own check passed; 85 min (``release-1.7.rst``)
+     - +110.7 (block at 0.937 ns), +10.5 (block at 0.833 ns), +23.1 (derivative)
+     - 0
+     - +14.7 (block), +16.7 (derivative)
+     - \-
+     - 0
+     - 9,015 (block), 8,790 (derivative)
 
 RTL freeze
 ----------
@@ -732,6 +741,8 @@ Records
 - `layouts-1.7.rst`: the two layouts built from the masked-ready RTL, the
   hold and spare steps that they needed, the block's second build, and their
   sign-off
+- `release-1.7.rst`: the release run of 1.7, its figures for the three
+  configurations and its hand-off files
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the

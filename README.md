@@ -8,15 +8,13 @@ The picture shows the routed layout of the block built from the masked-ready RTL
 
 ## Status
 
-**Released as 1.6** (commit df4e486), which adds the compact derivative `captiva_bq_compact` beside the block of 1.5. On a clean clone of df4e486 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 29 checks each, nothing open**, with every own check passed and every bad input failing as it must, in 89 minutes (`runs/release-1.6.rst`). The block keeps 1.5's layout (`runs/release-1.5.rst`).
-
-Main has moved on since 1.6: `pt_ready`, `qry_ready` and `apb_pready` are masked with their domain's synchronised reset, and both layouts are built again from that RTL (Changes since release 1.6, below). The record run of commit 64a70f2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, rebuilt both layouts with their committed digests and gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 28 checks each**, whose rows are in `runs/signoff.csv`; every own check passed and every bad input failed as it must, and `make signoff` exited 0 (77.5 minutes). No release run has been made of these layouts.
+**Released as 1.7** (commit e6c39f4): `pt_ready`, `qry_ready` and `apb_pready` are masked with their domain's synchronised reset, and both layouts are built again from that RTL (Release 1.7, below). On a clean clone of e6c39f4 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 29 checks each, nothing open**, with every own check passed and every bad input failing as it must, in 85 minutes (`runs/release-1.7.rst`). Every sign-off figure equals the record run's: that of commit 64a70f2 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, 28 checks each), whose rows are in `runs/signoff.csv`. Release 1.6 is commit df4e486 (`runs/release-1.6.rst`).
 
 Targets missed on the new layouts, none of which sign-off judges: setup at 0.833 ns on the block, +10.5 ps against +25 ps (`signoff/pending`, better than 1.5's +6.5 ps); the derivative's setup, +23.1 ps against +25 ps; the `clk` register spread, 22.2 ps on the block and 21.1 ps on the derivative against 20.9 ps (the derivative's in `signoff/pending`); and the derivative's worst clock pin slew at SS, 74.1 ps, within the SDC's 75 ps but not 5 ps under it (`runs/layouts-1.7.rst`).
 
 ## Targets and measured results
 
-The figures are those of the layouts built from the masked-ready RTL, from the record run of commit 64a70f2 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, `runs/signoff.csv`), which rebuilt both layouts with the digests of `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256`, and from the own checks of that run (`runs/layouts-1.7.rst`). Release 1.6's figures are in `runs/release-1.6.rst` and `runs/release-1.5.rst`.
+The figures are those of the layouts built from the masked-ready RTL, from the record run of commit 64a70f2 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, `runs/signoff.csv`), which rebuilt both layouts with the digests of `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256`, and from the own checks of that run (`runs/layouts-1.7.rst`); the release run of e6c39f4 gave the same sign-off figures (`runs/release-1.7.rst`). Release 1.6's figures are in `runs/release-1.6.rst` and `runs/release-1.5.rst`.
 
 | target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
@@ -68,7 +66,7 @@ The test command is `bash .ci/run`. It took 10.6 minutes (638 s, 14 steps passed
   - `signoff run ... --early` on each placed DEF: `captiva_bq` and `captiva_bq_1200` on the block's, `captiva_bq_compact` on the derivative's
   - `make check-floorplan` for each layout, on the placement's chain order
 
-`make signoff` builds both layouts from a clean checkout to GDS and their views, side by side, signs the configurations off two at a time (`captiva_bq` beside `captiva_bq_compact`, then `captiva_bq_1200`, because three side by side take more than the build machine's 47 GB) and runs each layout's own checks with their bad inputs (89 minutes with `make handoff` in the 1.6 release run, 78 minutes in the record run of 64a70f2). `make handoff` builds the views of both layouts in `build/handoff/` and `build/compact/handoff/` and checks them (`doc/integration.rst`). Any layout target takes `OUTLINE=compact` for the derivative.
+`make signoff` builds both layouts from a clean checkout to GDS and their views, side by side, signs the configurations off two at a time (`captiva_bq` beside `captiva_bq_compact`, then `captiva_bq_1200`, because three side by side take more than the build machine's 47 GB) and runs each layout's own checks with their bad inputs (85 minutes with `make handoff` in the 1.7 release run, 78 minutes in the record run of 64a70f2). `make handoff` builds the views of both layouts in `build/handoff/` and `build/compact/handoff/` and checks them (`doc/integration.rst`). Any layout target takes `OUTLINE=compact` for the derivative.
 
 Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make speed-classes` (the worst setup path of each path class at a stage, `CLASSES_PARASITICS=spef` with `CLASSES_SPEF` on the routed layout), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
@@ -85,7 +83,9 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
 
-## Changes since release 1.6
+## Release 1.7
+
+Release 1.7 is commit e6c39f4, signed off for all three configurations by its release run (`runs/release-1.7.rst`, `runs/layouts-1.7.rst`, `doc/integration.rst` Changes in release 1.7). Its layouts are those of commit 64a70f2, whose record run wrote the rows of `runs/signoff.csv`, and the digests of their routed DEFs and databases are in `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256` for the next metal-only change. Release 1.6 stays buildable from commit df4e486.
 
 - `pt_ready`, `qry_ready` and `apb_pready` are masked with the synchronised reset of their domain, so no point, centroid or APB transfer completes at an edge at which the reset already clears the logic behind the port. Each leaves through its flop and one gate (`doc/interface.rst`, Clocks and resets). The second part of `+test=resets` offers points, centroids and APB transfers through each reset at six phases of the pin and fails on the earlier RTL.
 - Both layouts are built again from that RTL with the same floorplans, pins, bumps, grid and SRAM leads (`runs/layouts-1.7.rst`, digests in `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256`). The block's LEF abstract is still 1.3's file and the derivative's equals 1.6's. Flow steps changed on the way: the routed ECO delays each endpoint that hold repair leaves under its margin on its own, ahead of the pin where the hold path enters its last gate (the block's `grp_ready` paths into the output head had +5.0 ps of hold at FF), moves that gate to a slower flavour where no delay cell keeps 10 ps of setup (`spare_valid`, +13.9 to +14.7 ps of hold at FF), and repairs setup once more when a reroute takes it under 10 ps; the spare step adds a group beside a cell left beyond 30 um of every whole group (the derivative needed one), and gives a group to a unit only where a cell named for that unit lies within 23 um of it, because `make check-spares` attributes the renamed cells again on the routed netlist (the block's first build put a lane 2 group 58.2 um from any lane 2 cell that the check found, and that build was replaced).
@@ -93,11 +93,12 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `make signoff` stamps shared targets through a file of each shell's own, since both layouts build side by side, and the placed equivalence and layout comparison keep a folder for each layout.
 - Release 1.3's metal-only change (its RTL and bench patches, patch list and scripts) is kept in `eco/`, outside the build and CI; it runs at commit 24f3dfc (`eco/README.rst`).
 
-Open or listed:
+Open or listed at this release:
 
 - The targets missed on the new layouts (Status, above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it. On the block at 0.833 ns the worst setup path is now `grp_ready` into `spare_valid`, whose last gate the ECO slowed for hold (+11.6 ps before that step on the working build).
 - An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
+- As in 1.6: SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, and sign-off runs two configurations at a time. Sign-off's `mutants` check catches 18 of 20 control mutants on both layouts, with the same two survivors, which `make gate-duty` and `make table-contest` answer. Its `rtl` check proves 10,007 of the block's 10,180 register next states equal to the RTL and 9,999 of the derivative's, and finds the rest equal in 64 random runs of 20,000 cycles, not by proof.
 
 ## Release 1.6
 
