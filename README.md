@@ -18,7 +18,7 @@ The figures are those of the layouts built from the masked-ready RTL, from the r
 
 | target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record not applicable while recording) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks in the record run (record not applicable while recording), 29 in the release run of e6c39f4 | the same | the same | `signoff run` |
 | die area | at most 29,500 um2 (derivative), 33,943 um2 (block); 1.3 times taller than wide within a row | 29,309 um2 (150.768 x 194.4 um) | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals`; `make check-floorplan` |
 | setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | **+23.1 ps, missed** (`pt_valid` into the binning table logic; TT +116.4, FF +158.9), shift +3,926.9 ps | +110.7 ps (TT +165.0, FF +189.8), shift +3,924.6 ps | **+10.5 ps, missed** (`grp_ready` into the output head; TT +61.0, FF +85.8), shift +3,924.6 ps | sign-off `slack` |
 | hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +16.7 ps at FF, +42.5 ps at SS | +14.7 ps at FF, +28.2 ps at SS | the same | sign-off `slack` |
