@@ -749,11 +749,11 @@ layout of the masked-ready RTL that took the output head's ``read_odd[32]``
 from +5.0 to +16.2 ps of hold at FF (flow timer). Where no delay cell keeps
 those 10 ps, the endpoint's last gate moves to the next slower flavour, one
 step at a time, while hold gains and setup through the gate keeps them;
-flavours share footprint and pins, so no wire changes. On the block that moved
+flavours share footprint and pins, so no wire changes. On the block it moves
 five gates of the output head, among them the ``AND2`` in front of
-``spare_valid`` from SLVT to RVT (sign-off's slack check on the working
-builds of commits 65b3153 and a4b6c8c: hold at FF from +13.9 to +14.7 ps,
-setup at 0.833 ns from +11.6 to +10.5 ps). When an ECO round's reroute
+``spare_valid`` from SLVT to RVT, whose path from ``grp_ready`` then has the
+block's worst setup at 0.833 ns (+10.5 ps in the record run of commit
+64a70f2). When an ECO round's reroute
 leaves setup under those 10 ps, a second round repairs setup on the routed
 wires.
 After the setup repair of the clock step, the slack beyond
@@ -1397,9 +1397,7 @@ Groups then move between units until each unit's count lies within one of its
 share of the standard cell area, each only to a unit with a named cell within
 those 23 um. Only named cells decide that reach, because the tree and repair
 change the netlist, and ``make check-spares`` attributes the renamed cells of
-the routed layout again: on the first layout of the masked-ready RTL a group
-went to lane 2 on renamed cells that the check gave to other units, and lay
-58.2 um from the nearest lane 2 cell that the check found. Each group's cells take the free sites nearest its
+the routed layout again, which can give them to another unit. Each group's cells take the free sites nearest its
 first flop, never within 3 um of the row points beside the SRAM clock pins,
 where the clock step puts the SRAM clock gates. They are named
 ``spare_<unit>_<group>_<cell>`` (``spare_result_2_xor2_1``), placed with a
