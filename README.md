@@ -54,7 +54,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 10.6 minutes (638 s, 14 steps passed) on a clean clone of commit 367e16f with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
+The test command is `bash .ci/run`. It took 10.2 minutes (609 s, 14 steps passed) on a clean clone of commit 44ff8fd with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
