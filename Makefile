@@ -59,6 +59,9 @@ SDC_FILES := constraints/captiva_bq_grades.sdc constraints/captiva_bq_common.sdc
 # constraints/captiva_bq_grades.sdc gives each grade's period; SPEED_GRADE picks one.
 export SPEED_GRADE := $(LAYOUT_GRADE)
 
+# The layout scripts extract parasitics in OpenROAD, as sign-off does (flow/extract.tcl).
+EXTRACTOR_VERSION := $(shell openroad -version 2>/dev/null)
+
 # Kit views
 # The kit is found under the flow installation
 export FLOW_HOME ?= /opt/orfs/flow
@@ -209,7 +212,7 @@ SCAN_CHAINS := $(PNR_RESULTS)/scan_chains.csv
 # The clock step orders the chains again by clock arrival and writes the order that the layout keeps.
 SCAN_CHAINS_FINAL := $(PNR_RESULTS)/scan_chains_final.csv
 PLACED_PICTURE := $(PNR_DIR)/$(LAYOUT_NAME)_placed.png
-PNR_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl $(SRAM_LEAD_FILE) $(SDC_FILES)
+PNR_COMMON := flow/settings.tcl $(OUTLINE_SETTINGS) flow/setup.tcl flow/extract.tcl $(SRAM_LEAD_FILE) $(SDC_FILES)
 SHIFT_SDC := constraints/captiva_bq_shift.sdc
 CTS_ODB := $(PNR_RESULTS)/5_cts.odb
 ROUTE_ODB := $(PNR_RESULTS)/6_route.odb
@@ -410,7 +413,7 @@ $(CTS_ODB) $(SCAN_CHAINS_FINAL) &: $(PLACED_ODB) $(PNR_DIR)/cts.sha256
 route: $(ROUTE_ODB)
 
 $(PNR_DIR)/route.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/route.tcl flow/decaps.tcl flow/vt_recover.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/route.tcl flow/decaps.tcl flow/vt_recover.tcl flow/clock_spread.tcl,$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
 
 $(ROUTE_ODB): $(CTS_ODB) $(PNR_DIR)/route.sha256
 	$(call pnr_stage,flow/route.tcl,6_route)
@@ -425,7 +428,7 @@ global-route: $(CTS_ODB) $(PNR_DIR)/route.sha256
 eco: $(ROUTED_DEF)
 
 $(PNR_DIR)/eco.sha256: FORCE
-	$(call stamp,$(PNR_COMMON) flow/eco.tcl flow/vt_recover.tcl,$(ROUTER_VERSION))
+	$(call stamp,$(PNR_COMMON) flow/eco.tcl flow/vt_recover.tcl flow/clock_spread.tcl,$(ROUTER_VERSION) $(EXTRACTOR_VERSION))
 
 $(ROUTED_DEF) $(ROUTED_NETLIST) $(FINAL_ODB) &: $(ROUTE_ODB) $(PNR_DIR)/eco.sha256
 	$(call pnr_stage,flow/eco.tcl,7_eco)
@@ -501,7 +504,7 @@ VIEWS_REPORTS := $(PNR_REPORTS)
 # router, at one speed grade unless GRADE is empty
 # The grade is set in the session's own environment, since the Makefile exports the layout's.
 handoff_session = mkdir -p $(HANDOFF_DIR) && \
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DEF=$(ROUTED_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) \
 	$(if $(3),SPEED_GRADE=$(3) HANDOFF_STEM=$(HANDOFF_STEM_$(3))) $(5) \
 	FLOW_LIBS="$(STD_LIBS_$(2)) $(SRAM_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) \
 	FLOW_RESULTS=$(VIEWS_RESULTS) FLOW_REPORTS=$(VIEWS_REPORTS) MACRO_LIB_DIR=$(BUILD)/libs \
@@ -521,10 +524,10 @@ $(HANDOFF_DIR)/abstract.sha256: FORCE | $(FINAL_ODB)
 	$(call stamp,$(HANDOFF_LAYOUT) flow/abstract.tcl,$(ROUTER_VERSION))
 
 $(HANDOFF_DIR)/constraints.sha256: FORCE | $(FINAL_ODB)
-	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/abstract.tcl,$(ROUTER_VERSION) $(GRADES))
+	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/abstract.tcl flow/extract.tcl,$(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADES))
 
 $(HANDOFF_DIR)/models.sha256: FORCE | $(FINAL_ODB)
-	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/timing_model.tcl,$(ROUTER_VERSION) $(GRADES))
+	$(call stamp,$(HANDOFF_LAYOUT) $(SDC_FILES) flow/timing_model.tcl flow/extract.tcl,$(ROUTER_VERSION) $(EXTRACTOR_VERSION) $(GRADES))
 
 $(HANDOFF_DIR)/$(LAYOUT_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)

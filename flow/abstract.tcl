@@ -24,18 +24,14 @@ if {![info exists ::env(HANDOFF_STEM)]} {
 }
 
 # Write each mode's constraints of one speed grade as this layout resolves them, with the
-# reference pins of the port delays, on extracted parasitics of the slow corner. The
-# constraints take the grade from SPEED_GRADE.
+# reference pins of the port delays, on the parasitics that sign-off extracts, at the slow
+# corner. The constraints take the grade from SPEED_GRADE.
 # A session writes one mode where HANDOFF_MODE names it, since with both modes loaded the
 # reference pins of one mode can be chosen by the arrivals of the other.
 set stem $::env(HANDOFF_STEM)
 set modes {func shift}
 if {[info exists ::env(HANDOFF_MODE)]} { set modes $::env(HANDOFF_MODE) }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $results/abstract_${stem}_[join $modes _].spef
-write_spef $spef
-read_spef $spef
+extract_parasitics_of $results/abstract_${stem}_[join $modes _].spef $::env(HANDOFF_DEF)
 set mode_sdc [dict create func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)]
 foreach mode $modes {
   set_mode $mode

@@ -202,10 +202,7 @@ puts [format "cts: apb_pclk delayed by %d buffers, %.1f ps behind clk at the slo
 
 # Time the design with the tree: propagated clocks, and port delays from the registers' mean arrival
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC) func
-free_scan_enable
-read_constraints $::env(FLOW_SHIFT_SDC) shift
-set_scene func_slow
+read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 estimate_parasitics -placement
 
 # legalise the new clock cells

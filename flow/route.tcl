@@ -2,13 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] vt_recover.tcl]
+source [file join [file dirname [info script]] clock_spread.tcl]
 
 read_fast_libraries
 read_db $results/5_cts.odb
 set ::clock_tree_built 1
-read_scenes $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+# The port delays' reference registers are chosen on the placement's parasitics.
+read_scenes $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC) { estimate_parasitics -placement }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $route_threads
@@ -91,13 +93,19 @@ report_decaps $reports/6_route_decaps.rpt
 
 report_row_fill route
 
-# Save the database before extraction, which drops the router's patches.
+# Save the routed database
 write_db $results/6_route.odb
 
-# time on extracted parasitics, from the kit's one set of rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_route.spef
-read_spef $results/6_route.spef
+# time on the parasitics that sign-off extracts
+extract_parasitics_of $results/6_route.spef
 report_timing_summary $reports/6_route
 puts [format "route: setup %.1f ps, hold %.1f ps on the extracted layout" [worst_slack_of max] [worst_slack_of min]]
+
+# Bring the clk register spread to its aim on these parasitics, here rather than in the ECO, which
+# reads its port delays' reference registers on the tree as it stands and moves no clock cell.
+# A change of flavour moves no wire, so the parasitics still hold.
+if {[trim_clock_spread clk $clock_spread_aim $clock_spread_moves] > 0} {
+  write_db $results/6_route.odb
+  report_timing_summary $reports/6_route_spread
+  puts [format "route: setup %.1f ps, hold %.1f ps with the spread trimmed" [worst_slack_of max] [worst_slack_of min]]
+}

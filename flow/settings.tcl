@@ -144,6 +144,9 @@ set sram_branch_sizes {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_
 set sram_pad_buffer BUFx2_ASAP7_75t_L
 set sram_pad_delay 32.0
 set sram_repeat_distance 75.0
+# The slew that a branch buffer may leave at its loads: the SDC's clock path limit of 75 ps less
+# the 5 ps that the plan keeps under it at SS, less 2 ps for what a reroute of the branch moves it
+set sram_clock_slew_aim 68.0
 set sram_lead_tolerance 5.0
 set apb_clock_delay_cell BUFx2_ASAP7_75t_R
 
@@ -182,7 +185,15 @@ set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FI
 # ECO on the routed database, in ps
 set eco_hold_margin 15.5
 set eco_setup_margin 25.5
-set eco_lead_rounds 8
+# Rounds of repair at most, and the hold under which a round repairs again: the +14 ps target with
+# 0.5 ps to spare
+set eco_rounds 4
+set eco_hold_floor 14.5
+# The clk register spread at SS that the route stage aims for on the extracted layout, by the
+# flavour of the cells that drive the earliest and the latest registers, under the 20.9 ps bound,
+# and the most cells that it moves
+set clock_spread_aim 20.0
+set clock_spread_moves 40
 
 # The ECO round's hold buffers and new wires took 1.7 ps from the paths that the leakage step had
 # left at the setup margin, and no setup repair follows, so the step there keeps 28 ps.

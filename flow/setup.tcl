@@ -1,6 +1,7 @@
 # Design setup
 
 source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file normalize [file dirname [info script]]]
 
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
@@ -341,20 +342,83 @@ proc read_constraints {sdc {mode ""}} {
   }
 }
 
-# Time both modes at the slow and the fast corner, once the clock tree stands. The fast
-# Liberty must be read before the database.
-proc read_scenes {func_sdc shift_sdc} {
-  # Make the scenes first, so that the port delays find their reference pins at both corners.
+# Time both modes at the slow and the fast corner, each pair in a mode of its own. Sign-off times
+# each mode and corner in a session of its own, where the port delays count from the register
+# nearest the mean clock arrival at that corner; with both corners in one mode, they counted from
+# one register for both, 5.9 ps from sign-off's at SS on the derivative. Parasitics, which the
+# caller's script gives, come before the constraints, since the reference register is chosen on
+# them when they are read. The fast Liberty must be read before the database.
+proc read_scenes {func_sdc shift_sdc {parasitics {}}} {
   foreach mode {func shift} {
-    set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    foreach corner {slow fast} {
+      set_mode ${mode}_$corner
+      define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [set ::${corner}_libs]
+    }
   }
+  uplevel #0 $parasitics
+  read_mode_constraints $func_sdc $shift_sdc
+}
 
-  read_constraints $func_sdc func
-  free_scan_enable
-  read_constraints $shift_sdc shift
+# Read the constraints of each mode and corner, with scan enable left free in the functional ones.
+# The timer lists only the mode's own scene while its constraints are read, so that the port
+# delays' reference register is the one nearest the mean at that corner alone, as at sign-off.
+proc read_mode_constraints {func_sdc shift_sdc} {
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set name ${mode}_$corner
+      set_mode $name
+      rename ::sta::scenes ::flow_all_scenes
+      proc ::sta::scenes {} [string map [list NAME $name] {
+        lmap scene [::flow_all_scenes] { if {[$scene name] ne "NAME"} continue; set scene }
+      }]
+      set failed [catch { read_constraints [set ${mode}_sdc] $name } message]
+      rename ::sta::scenes {}
+      rename ::flow_all_scenes ::sta::scenes
+      if {$failed} { error $message }
+      if {$mode eq "func"} { free_scan_enable }
+    }
+  }
   set_scene func_slow
+}
+
+# Write the register that each clock's input delays count from, in each scene, as a path from the
+# first input port of the clock shows it
+proc report_port_references {file} {
+  set stream [open $file w]
+  foreach scene [lmap item [sta::scenes] { $item name }] {
+    set found {}
+    foreach port [all_inputs -no_clocks] {
+      set path [lindex [find_timing_paths -path_delay max -scenes $scene -from $port -group_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} continue
+      set clock [get_full_name [get_property $path startpoint_clock]]
+      if {[dict exists $found $clock]} continue
+      with_output_to_variable text { report_checks -path_delay max -scenes $scene -from $port -format full_clock_expanded }
+      set reference ""
+      foreach line [split $text \n] {
+        if {[string match "*input external delay*" $line]} break
+        if {[regexp {\s(\S+/CLK) \(} $line -> pin]} { set reference $pin }
+      }
+      dict set found $clock $reference
+      puts $stream "$scene $clock [get_full_name $port] $reference"
+    }
+  }
+  close $stream
+}
+
+# Extract the routed layout's parasitics as sign-off does, in OpenROAD (flow/extract.tcl), from the
+# DEF given or else from one written beside the SPEF, and read them.
+proc extract_parasitics_of {spef {def ""}} {
+  if {$def eq ""} {
+    set def [file rootname $spef].def
+    write_def $def
+  }
+  set log [file join $::reports [file tail [file rootname $spef]]_extract.log]
+  if {[catch { exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -threads 1 -no_splash -exit \
+      [file join $::flow_dir extract.tcl] > $log 2>@1 } message]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  if {![file exists $spef] || [catch { exec grep -q {^\*D_NET} $spef }]} { error "extraction wrote no parasitics to $spef, see $log" }
+  read_spef $spef
 }
 
 # Leave scan enable free in the functional mode, so that its repairs also hold the shift paths.
@@ -498,10 +562,23 @@ proc sram_lead_errors {leads} {
   list $mean $errors
 }
 
+# The worst slew at the pins that an SRAM branch buffer drives, in ps, over every scene
+proc branch_slew {branch} {
+  set worst 0.0
+  foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
 # Add a pad buffer ahead of each SRAM clock gate whose lead is too long by half a pad or more, and
 # take one out where it is too short by as much. Smaller errors move the branch buffer one size
 # along the list a round, and a branch that is late on the strongest size taps the root's net,
-# until every lead lies within the tolerance. Returns the nets whose pins changed.
+# until every lead lies within the tolerance. A branch buffer whose loads see more slew than the
+# aim steps up a size first, and none steps down to a size that would give them more. Returns the
+# nets whose pins changed.
 proc trim_sram_leads {leads estimate rounds} {
   set block [ord::get_db_block]
   set changed_nets {}
@@ -523,6 +600,25 @@ proc trim_sram_leads {leads estimate rounds} {
       # cannot cover the error, which keeps the steps from swinging the lead to and fro.
       set slower [expr {$size < [llength $::sram_branch_sizes] - 1}]
       set faster [expr {$size > 0}]
+      set branch_cell [get_cells [$branch getName]]
+      set slew [branch_slew $branch]
+      if {$slew > $::sram_clock_slew_aim && $faster} {
+        unset_dont_touch $branch_cell
+        $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes [expr {$size - 1}]]]
+        set_dont_touch $branch_cell
+        puts [format "sram lead: %s branch buffer up a size, its loads saw %.1f ps of slew" $macro $slew]
+        lappend changed_nets [[[$branch findITerm A] getNet] getName] [[[$branch findITerm Y] getNet] getName]
+        incr changes
+        set_dont_touch $gate_cell
+        continue
+      }
+      if {$slower && $error > $::sram_lead_tolerance} {
+        unset_dont_touch $branch_cell
+        $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes [expr {$size + 1}]]]
+        if {[branch_slew $branch] > $::sram_clock_slew_aim} { set slower 0 }
+        $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes $size]]
+        set_dont_touch $branch_cell
+      }
       set has_pad [string match sram_pad_buffer* [$driver getName]]
       set pad_half [expr {$::sram_pad_delay / 2.0}]
       set pad_far [expr {0.75 * $::sram_pad_delay}]
@@ -546,7 +642,6 @@ proc trim_sram_leads {leads estimate rounds} {
         incr changes
       } elseif {($error > $::sram_lead_tolerance && $slower) || ($error < -$::sram_lead_tolerance && $faster)} {
         set size [expr {$error > 0 ? $size + 1 : $size - 1}]
-        set branch_cell [get_cells [$branch getName]]
         unset_dont_touch $branch_cell
         $branch swapMaster [[ord::get_db] findMaster [lindex $::sram_branch_sizes $size]]
         set_dont_touch $branch_cell
@@ -558,7 +653,6 @@ proc trim_sram_leads {leads estimate rounds} {
         set trunk [[[[$branch findITerm A] getNet] getFirstOutput] getInst]
         set trunk_net [[$branch findITerm A] getNet]
         set root_net [[$trunk findITerm A] getNet]
-        set branch_cell [get_cells [$branch getName]]
         unset_dont_touch $branch_cell
         [$branch findITerm A] disconnect
         [$branch findITerm A] connect $root_net
@@ -576,8 +670,8 @@ proc trim_sram_leads {leads estimate rounds} {
   lassign [sram_lead_errors $leads] mean errors
   dict for {macro error} $errors {
     set branch [$block findInst "sram_clock_buffer_$macro"]
-    puts [format "sram lead: %-18s lead %5.1f ps, target %5.1f ps, %+5.1f ps, %s" $macro \
-      [expr {[dict get $leads $macro] + $error}] [dict get $leads $macro] $error [[$branch getMaster] getName]]
+    puts [format "sram lead: %-18s lead %5.1f ps, target %5.1f ps, %+5.1f ps, %s, slew %.1f ps" $macro \
+      [expr {[dict get $leads $macro] + $error}] [dict get $leads $macro] $error [[$branch getMaster] getName] [branch_slew $branch]]
   }
   lsort -unique $changed_nets
 }

@@ -15,14 +15,10 @@ if {[info exists ::env(FLOW_VIEW_SETTINGS)] && $::env(FLOW_VIEW_SETTINGS) ne ""}
   source $::env(FLOW_VIEW_SETTINGS)
 }
 
-# Extract with the kit's one set of rules, so the SPEF of every corner holds the same parasitics.
-# Every grade's session extracts, because a session that only reads the SPEF gives models up to
-# 0.15 ps apart from one that extracted it, and the hand-off keeps the SPEF of one grade alone.
+# Extract as sign-off does, with the kit's one set of rules, so the SPEF of every corner holds the
+# same parasitics. Every grade's session extracts, and the hand-off keeps the SPEF of one grade.
 set spef $::env(HANDOFF_SPEF)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_parasitics_of $spef $::env(HANDOFF_DEF)
 
 # Read the functional constraints of the speed grade in SPEED_GRADE without the ports' driving
 # cells, because the model would count the clock port's driver into every arc and show hold at

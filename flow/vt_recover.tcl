@@ -149,7 +149,7 @@ proc regressed_endpoints {side margin before} {
 proc path_neighbours {side pin steps} {
   set block [ord::get_db_block]
   set names {}
-  set path [lindex [find_timing_paths -path_delay $side -to $pin -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -sort_by_slack] 0]
   if {$path eq ""} { return {} }
   foreach point [get_property $path points] {
     if {[catch { sta::sta_to_db_inst [[get_property $point pin] instance] } inst] || $inst eq "NULL"} continue

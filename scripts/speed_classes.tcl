@@ -24,10 +24,10 @@ file mkdir $out
 read_fast_libraries
 read_db $::env(CLASSES_ODB)
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
-read_scenes $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-switch -- $::env(CLASSES_PARASITICS) {
+# The port delays' reference registers are chosen on the parasitics, so those come first.
+read_scenes $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC) { switch -- $::env(CLASSES_PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing {
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -44,7 +44,7 @@ switch -- $::env(CLASSES_PARASITICS) {
     read_spef $::env(CLASSES_SPEF)
   }
   default { error "speed_classes: CLASSES_PARASITICS is $::env(CLASSES_PARASITICS)" }
-}
+} }
 set_scene func_slow
 say "stage $::env(CLASSES_ODB), parasitics by $::env(CLASSES_PARASITICS)[expr {$::env(CLASSES_PARASITICS) eq {spef} ? " $::env(CLASSES_SPEF)" : {}}], clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
 
