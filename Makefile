@@ -1243,8 +1243,10 @@ gate-proof-bad-input:
 # rebuilds it, held to the digests that the release's record run gave. The checks below then
 # hold the change to that base: the masks layer by layer, every clock pin, the spares and the
 # views. doc/integration.rst (Metal-only changes) gives the order.
-BASE_DIGESTS_block := runs/base-1.7.sha256
-BASE_DIGESTS_compact := runs/base-compact-1.7.sha256
+# These are the digests of the layouts that this commit builds, which its record run rebuilds; a
+# release's own stand at its commit (release 1.7: runs/base-1.7.sha256 at e6c39f4).
+BASE_DIGESTS_block := runs/base-1.8.sha256
+BASE_DIGESTS_compact := runs/base-compact-1.8.sha256
 BASE_DIGESTS ?= $(BASE_DIGESTS_$(OUTLINE))
 METAL_DIR := $(CHECKS_DIR)/metal_only
 .PHONY: base-digests base-digests-bad-input clock-pins clock-pins-compare clock-pins-bad-input \
