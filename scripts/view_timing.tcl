@@ -41,13 +41,16 @@ foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   incr unannotated
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    # a port's net has the port's name in the flat netlist; an unused input has none
+    set net [get_nets -quiet $name]
+  } else {
     incr loaded
     puts $result "unannotated $name unknown"
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} continue
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
