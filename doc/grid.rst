@@ -125,47 +125,46 @@ Measured drop
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 1.067 GHz, 41.69 mW
-     - 1.24% (7.82 mV)
-     - 1.35% (8.52 mV)
+   * - sign-off, peak run at SS, 1.067 GHz, 41.52 mW
+     - 1.27% (7.97 mV)
+     - 1.44% (9.07 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 1.067 GHz, 52.68 mW
-     - 1.97% (12.42 mV)
-     - 1.79% (11.28 mV)
+   * - own check, 1.25 times peak, 1.067 GHz, 52.46 mW
+     - 1.97% (12.39 mV)
+     - 1.82% (11.46 mV)
      - 3% (18.9 mV)
-   * - sign-off, peak run at SS, 1.2 GHz, 46.83 mW
-     - 1.40% (8.79 mV)
-     - 1.52% (9.57 mV)
+   * - sign-off, peak run at SS, 1.2 GHz, 46.64 mW
+     - 1.42% (8.96 mV)
+     - 1.62% (10.20 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 1.2 GHz, 59.17 mW
-     - 2.22% (13.96 mV)
-     - 2.01% (12.68 mV)
+   * - own check, 1.25 times peak, 1.2 GHz, 58.93 mW
+     - 2.21% (13.93 mV)
+     - 2.04% (12.88 mV)
      - 3% (18.9 mV)
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of commit 64a70f2 (sign-off's ``ir`` check at each grade, and ``make
+checkout of commit 7b0f37e (sign-off's ``ir`` check at each grade, and ``make
 ir-full-duty`` on its drop maps and power), the layout with the digests of
-``runs/base-1.7.sha256``. The SRAMs draw 28.17 mW of the peak run at 1.067 GHz
+``runs/base-1.8.sha256``. The SRAMs draw 28.17 mW of the peak run at 1.067 GHz
 and 31.69 mW at 1.2 GHz whatever the duty, and filling in the lanes' and
-banks' idle cycles adds about 1%. At 1.25 times peak the worst node of both
-rails lies at the north edge, at an SRAM clock pad buffer at (117.2, 207.1) um
-in the channel beside result buffer 1. At peak the worst VDD node is bank 2's
-clock gate at (53.2, 206.6) um and the worst VSS node an SRAM clock pad buffer
-at (52.1, 206.3) um, both at the north edge.
+banks' idle cycles adds about 1%. At 1.25 times peak, at both grades, the
+worst VDD node is an SRAM clock pad buffer at (117.2, 207.1) um in the channel
+beside result buffer 1, and the worst VSS node another at (52.1, 206.3) um,
+both at the north edge.
 
-.. image:: ../runs/ir_VDD_peak-1.7.png
+.. image:: ../runs/ir_VDD_peak-1.8.png
    :width: 240
    :alt: VDD static drop at 1.25 times peak, 1.067 GHz
 
-.. image:: ../runs/ir_VSS_peak-1.7.png
+.. image:: ../runs/ir_VSS_peak-1.8.png
    :width: 240
    :alt: VSS static drop at 1.25 times peak, 1.067 GHz
 
-.. image:: ../runs/ir_VDD_peak-1200-1.7.png
+.. image:: ../runs/ir_VDD_peak-1200-1.8.png
    :width: 240
    :alt: VDD static drop at 1.25 times peak, 1.2 GHz
 
-.. image:: ../runs/ir_VSS_peak-1200-1.7.png
+.. image:: ../runs/ir_VSS_peak-1200-1.8.png
    :width: 240
    :alt: VSS static drop at 1.25 times peak, 1.2 GHz
 
@@ -210,9 +209,9 @@ south-west bump (``flow/bumps_compact.csv``, and the map of the hand-off).
      - VDD
 
 Its drop is measured as the block's, on its own layout and its own peak run
-at SS. The figures come from the same record run of commit 64a70f2
+at SS. The figures come from the same record run of commit 7b0f37e
 (sign-off's ``ir`` check and ``make ir-full-duty``), a layout with the digests
-of ``runs/base-compact-1.7.sha256``.
+of ``runs/base-compact-1.8.sha256``.
 
 .. list-table::
    :header-rows: 1
@@ -222,25 +221,24 @@ of ``runs/base-compact-1.7.sha256``.
      - VDD
      - VSS
      - limit
-   * - sign-off, peak run at SS, 41.24 mW
-     - 1.39% (8.76 mV)
-     - 1.24% (7.81 mV)
+   * - sign-off, peak run at SS, 41.22 mW
+     - 1.39% (8.77 mV)
+     - 1.24% (7.83 mV)
      - 2.4% (15.1 mV)
-   * - own check, 1.25 times peak, 52.11 mW
-     - 1.75% (11.03 mV)
-     - 1.56% (9.85 mV)
+   * - own check, 1.25 times peak, 52.08 mW
+     - 1.75% (11.05 mV)
+     - 1.55% (9.78 mV)
      - 3% (18.9 mV)
 
 At 1.25 times peak the worst VDD node is a leaf clock buffer at (106.3, 68.3)
-um and the worst VSS node an SRAM clock pad buffer at (106.0, 191.7) um at the
-north edge. Filling in the idle lane and bank cycles adds 0.44 mW to the peak
-run's 41.24 mW. With six bumps a rail the drop stays below the block's at the
+um and the worst VSS node a logic cell at (106.3, 52.4) um. Filling in the
+idle lane and bank cycles adds 0.44 mW to the peak run's 41.22 mW. With six bumps a rail the drop stays below the block's at the
 same grade.
 
-.. image:: ../runs/ir_VDD_peak-compact-1.7.png
+.. image:: ../runs/ir_VDD_peak-compact-1.8.png
    :width: 240
    :alt: VDD static drop of the compact derivative at 1.25 times peak
 
-.. image:: ../runs/ir_VSS_peak-compact-1.7.png
+.. image:: ../runs/ir_VSS_peak-compact-1.8.png
    :width: 240
    :alt: VSS static drop of the compact derivative at 1.25 times peak

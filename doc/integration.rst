@@ -84,7 +84,9 @@ LVS at the top that compares against a netlist must take one with the supply
 connections and the physical-only cells, written from the routed database.
 
 The SPEF files are equal, because the kit has one set of extraction rules for
-every corner. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+every corner. They are OpenROAD's extraction with the kit's rules and via
+resistances, the parasitics that sign-off extracts; an input port that drives
+nothing (``apb_pwdata[16]`` to ``[31]``) has no net in them. The corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C)
 and FF (0.77 V, 0 C).
 
 Clocks
@@ -103,23 +105,25 @@ Clocks
        shift it must be the same 100 MHz clock as ``clk``, in phase.
 
 Both clocks enter at the north edge. Inside the block, the clock tree reaches
-the ``clk`` registers 232.6 ps after the pin at SS (177.4 ps at TT,
-146.7 ps at FF), with 23.7 ps of skew at SS, and the ``apb_pclk``
-registers 232.9 ps after theirs at SS (162.8 ps at TT, 122.5 ps
-at FF). The tree is the same at both grades. In the derivative the figures are
-``clk`` 232.3, 175.6 and 144.4 ps and ``apb_pclk`` 231.7,
-162.0 and 122.0 ps, with 22.4 ps of skew. These are sign-off's
-mean clock arrivals at the registers (``clock_latency_ns``, the later of the
-two, and its figures by corner) in the record run of commit 64a70f2, which the
-Liberty views carry in their arcs.
-Balance the tree of each copy to the figures of its layout. The project's
-clock report, which takes the late arrival alone, reads 252.2 ps at
-SS for the block's ``clk`` registers and 251.7 ps for the
-derivative's.
+the ``clk`` registers 231.6 ps after the pin at SS (176.7 ps at TT,
+146.1 ps at FF) and the ``apb_pclk`` registers 232.8 ps after theirs at SS
+(162.7 ps at TT, 122.5 ps at FF). The tree is the same at both grades. In the
+derivative the figures are ``clk`` 232.1, 175.3 and 144.1 ps and
+``apb_pclk`` 230.9, 161.5 and 121.7 ps. These are sign-off's mean clock
+arrivals at the registers (``clock_latency_ns``, the later of the two, and
+its figures by corner) in the record run of commit 7b0f37e, which the Liberty
+views carry in their arcs. The same run gives the skew of each layout in two
+measures: sign-off's ``clock_skew_ns``, 24.8 ps on the block and 22.4 ps on
+the derivative, and the project's clock report (``make clock-report``), whose
+``clk`` register spread at SS, the latest late arrival of the rising edge
+less the earliest, is 19.7 ps on the block and 19.8 ps on the derivative,
+around a mean of 250.9 ps and 251.5 ps. Balance the tree of each copy to the
+figures of its layout.
 
 Both modes' SDC limit the slew on every clock path pin to 75 ps
 (``set_max_transition -clock_path``). Inside the block the worst clock pin
-reaches 61.2 ps at SS, and 74.1 ps in the derivative. Keep the edge that your
+reaches 62.4 ps at SS, and 60.1 ps in the derivative (clock report, record
+run of commit 7b0f37e). Keep the edge that your
 tree delivers to the ``clk`` and ``apb_pclk`` pins well under that limit,
 because the block's root and the APB delay chain add their own slew to it.
 
@@ -220,10 +224,10 @@ Timing at the top
 -----------------
 
 After the uncertainty above, the block closes setup at SS (record run of
-commit 64a70f2) with +10.5 ps at 1.2 GHz (on ``grp_ready`` into the output head) and
-+110.7 ps at 1.067 GHz, and hold with +14.7 ps at FF and
-+28.2 ps at SS at both grades. The derivative closes setup with
-+23.1 ps and hold with +16.7 ps at FF and +42.5 ps at SS.
+commit 7b0f37e) with +11.6 ps at 1.2 GHz (on ``grp_ready`` into the output
+head) and +114.4 ps at 1.067 GHz, and hold with +15.5 ps at FF and +30.6 ps at
+SS at both grades. The derivative closes setup with +26.5 ps and hold with
++16.6 ps at FF and +40.5 ps at SS.
 Flat timing at a top comes out a few picoseconds worse for hold than the
 block alone (4 to 6 ps has been seen in this kit), so the hold at FF is what
 each layout leaves you for flat hold. Do not spend it on a tree
@@ -247,7 +251,7 @@ group's setup and hold arcs and clock-to-output arcs must lie within 2 ps of
 the routed block's own timing in OpenSTA at the same corner and grade (plus,
 for clock-to-output, the error of reading the load table between its points).
 The 2 ps is a quarter of the hold uncertainty, and the views came within
-0.68 ps on the block and 0.89 ps on the derivative. The check also finds
+0.65 ps on both layouts at both grades. The check also finds
 no port path between the clocks at any corner, and checks the pins on the
 edges that the plan gives, the M9 supply pins under the bumps of their rail,
 and each SDC readable alone, with the grade's clock periods and every port
@@ -275,9 +279,10 @@ check-spares`` lists every group by unit.
 A fix must start from the routed database that a clean build of the release
 commit gives (``make eco`` on a fresh checkout writes
 ``build/route/captiva_bq.odb``), never from a stored copy, and ``make
-base-digests`` must then find the digests of ``runs/base-1.7.sha256``
-(``runs/base-compact-1.7.sha256`` for the derivative, with
-``OUTLINE=compact``). Two clean builds of a release give the same routed
+base-digests`` must then find the digests that the commit's Makefile names:
+``runs/base-1.7.sha256`` and ``runs/base-compact-1.7.sha256`` at release 1.7
+(e6c39f4), ``runs/base-1.8.sha256`` and ``runs/base-compact-1.8.sha256`` for
+the layouts built after it (``OUTLINE=compact`` for the derivative). Two clean builds of a release give the same routed
 layout, compared instance by instance and wire by wire by ``make
 compare-layouts``, with the thread counts that the flow pins (synthesis 4,
 placement 8, global and detailed routing 8, the other steps 4). A build with
@@ -300,8 +305,28 @@ Release 1.3 was made this way on the base layers of 1.2. It builds from its
 own commit (24f3dfc), where ``make LAYOUT=eco`` rebuilds the 1.2 base and the
 change on it; its scripts and patches are kept in ``eco/`` (``eco/README.rst``). Release 1.4 has the 1.3 counter behaviour in its RTL and new
 base layers, and release 1.5 new base layers again. Release 1.7's layouts,
-built from the masked-ready RTL, are new base layers once more, so a later fix
-starts from them.
+built from the masked-ready RTL, are new base layers once more, and so are the
+layouts built after it (Changes since release 1.7), from which a later fix
+starts once they are released.
+
+Changes since release 1.7
+-------------------------
+
+These layouts are not released yet; release 1.7's stay buildable from its
+commit.
+
+* Both layouts are built again from the same RTL, floorplans, pins, bumps,
+  grid and SRAM leads, with a flow that times them as sign-off does
+  (Captiva-BQ specification, Timing margins), so every view but the LEF
+  abstracts is new. The block's abstract is still 1.3's file, and the
+  derivative's equals 1.6's.
+* Balance your tree to the new latencies (Clocks): the block's ``clk``
+  registers at 231.6, 176.7 and 146.1 ps at SS, TT and FF
+  (1.7: 232.6, 177.4 and 146.7 ps), the derivative's at 232.1, 175.3 and
+  144.1 ps (1.7: 232.3, 175.6 and 144.4 ps).
+* The hand-off SPEF is OpenROAD's extraction, as sign-off's is (Views).
+* The derivative closes setup at +26.5 ps (1.7: +23.1 ps) and its worst
+  clock pin slew is 60.1 ps at SS (1.7: 74.1 ps).
 
 Changes in release 1.7
 ----------------------
@@ -649,9 +674,9 @@ Power
      - block at 1.2 GHz
      - derivative at 1.067 GHz
    * - peak draw (``+test=peak``)
-     - 41.69 mW
-     - 46.83 mW
-     - 41.24 mW
+     - 41.52 mW
+     - 46.64 mW
+     - 41.22 mW
    * - of it in the SRAMs
      - 28.17 mW
      - 31.69 mW
@@ -661,20 +686,20 @@ Power
      - 3.95 mW
      - 3.77 mW
    * - peak draw with every lane and bank busy each cycle, times 1.25
-     - 52.68 mW
-     - 59.17 mW
-     - 52.11 mW
+     - 52.46 mW
+     - 58.93 mW
+     - 52.08 mW
 
 The peak figures come from sign-off's power check in the record run of commit
-64a70f2 on a clean checkout, and the last row from ``make
+7b0f37e on a clean checkout, and the last row from ``make
 ir-full-duty`` in the same run, which fills in the lanes' and banks' idle
 cycles of the peak run before it takes 1.25 times the power. The sustained
-workload (``+test=workload``) draws 42.14 mW on the block at 1.067 GHz and
-41.66 mW on the derivative, about 0.4 mW more than the peak run, because it
+workload (``+test=workload``) draws 41.96 mW on the block at 1.067 GHz and
+41.63 mW on the derivative, 0.44 and 0.41 mW more than the peak run, because it
 sends a group every 10.5 cycles against every 17.8 (``make power-census`` on
 the same run's build). Plan the NPU's
-supply for 59.17 mW a copy of the block at 1.2 GHz, 52.68 mW at
-1.067 GHz and 52.11 mW a copy of the derivative, which is what each grid
+supply for 58.93 mW a copy of the block at 1.2 GHz, 52.46 mW at
+1.067 GHz and 52.08 mW a copy of the derivative, which is what each grid
 is signed off at.
 
 Every power figure is an estimate, because the SRAM power is the requirements'

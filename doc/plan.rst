@@ -556,6 +556,21 @@ heaviest clock loads in the block. Each SRAM clock gate is therefore an
 ``ICGx8DC``. The limit binds at SS, where slews are longest, and the clock
 report judges it at every corner and mode.
 
+The ``clk`` registers' late arrivals at SS must lie within 20.9 ps of each
+other (the clock report's spread), with a mean of 270 ps or less. The tree
+builder bounds its skew at 30 ps, its reserve for routing included
+(``tools/``), and on the layouts of the masked-ready RTL the routed tree came
+out at 22.2 ps on the block and 21.1 ps on the derivative. Once the layout is
+routed and extracted, the route stage therefore moves the cell that drives the
+earliest register to the next slower flavour, or the one that drives the
+latest to the next faster, one cell at a time and only while the spread
+narrows, until it is 20.0 ps or less (``flow/clock_spread.tcl``). Flavours
+share footprint and pins, so no wire moves. It does so before the ECO, which
+reads its port delays' reference registers on the tree as it stands. On the
+layouts built after release 1.7 it moved three of the block's leaves from LVT
+to RVT (23.9 to 19.7 ps) and none of the derivative's (19.7 ps), and the
+clock report read 19.7 and 19.8 ps at sign-off.
+
 Each SRAM is clocked ahead of the ``clk`` register mean by a lead of its own.
 A longer lead gives its read paths as much setup as it takes from its address
 and write data paths, so the lead that balances the two setups is
@@ -714,10 +729,20 @@ the 81 um branch of table 0 gave its gate a 75.6 ps clock slew at SS, over the
 (``BUFx4f`` to ``BUFx16f``) moves it by a few ps, and a branch that is still
 late on the strongest size taps the root's net itself. The clock step sets
 the leads on placement parasitics, the routing step again on the global
-routes, and the ECO stage on the extracted layout in up to five rounds, until
-each lies within 8 ps of its target. At sign-off each lead must lie within
-15 ps of its target at SS. A later SRAM clock also gives its clock gate's
-enable path the time by which the branch moves.
+routes, and the ECO stage on the extracted layout in each of its rounds, until
+each lies within 8 ps of its target (10 ps on the derivative). At sign-off
+each lead must lie within 15 ps of its target at SS. A later SRAM clock also
+gives its clock gate's enable path the time by which the branch moves.
+
+A smaller branch buffer also gives its loads more slew, and the plan keeps
+every clock pin 5 ps under the SDC's 75 ps at SS. No step takes a branch
+buffer down a size where its loads would see more than 68 ps of slew at SS,
+2 ps under that for what a reroute of the branch moves, and a branch buffer
+over 68 ps steps up a size before its lead is set; a lead that then stays
+long takes a pad. The ECO repeats its round while a branch is over 68 ps. On
+the derivative's 1.7 layout, which had no such rule, the ECO had stepped
+result 0's branch buffer down to a ``BUFx2``, whose half of the branch gave
+the repeater 74.1 ps.
 
 Legalising alone left the gates of bank 3, table 3 and result 1 45 to 80 um
 from their pins, so the clock step moves each gate to the row point nearest
@@ -742,26 +767,51 @@ tree (placement parasitics), at 27 ps on the global routes and at 25.5 ps in
 the ECO stage on extracted parasitics. Hold repair aims at 16, 15 and 15.5 ps
 at the same stages. The ECO's hold repair can leave endpoints under its margin,
 because it puts its cells on a net that also carries the worst setup. Each such
-endpoint then gets a delay cell of its own, the fastest that brings it to the
-margin, ahead of the pin where its hold path enters the last gate, or else
-ahead of the endpoint, wherever setup through the cell keeps 10 ps. On the
-layout of the masked-ready RTL that took the output head's ``read_odd[32]``
-from +5.0 to +16.2 ps of hold at FF (flow timer). Where no delay cell keeps
-those 10 ps, the endpoint's last gate moves to the next slower flavour, one
-step at a time, while hold gains and setup through the gate keeps them;
-flavours share footprint and pins, so no wire changes. On the block it moves
-five gates of the output head, among them the ``AND2`` in front of
-``spare_valid`` from SLVT to RVT, whose path from ``grp_ready`` then has the
-block's worst setup at 0.833 ns (+10.5 ps in the record run of commit
-64a70f2). When an ECO round's reroute
-leaves setup under those 10 ps, a second round repairs setup on the routed
-wires.
+endpoint then gets the edit that brings its hold nearest the margin while
+setup through every pin that the edit slows keeps 7 ps at SS: a delay cell of
+its own ahead of the pin where its hold path enters the last gate, or ahead of
+the endpoint, the last gate one or two flavours slower, and, where none of
+those reaches the margin, each of them again with the endpoint's flop in its
+other flavours and then in the other sizes of its kind, whose setup and hold
+times differ, where the paths from the flop keep their setup and hold. A
+delay cell's setup is taken through the driver of its net, whose other loads
+its input slows. A flop of another size moves when the round places it again,
+which the trial does not see, so it must keep 10 ps more setup: one such step
+read +13.3 ps on the old wires and gave -0.04 ps once placed and routed. The
+7 ps floor keeps the ``grp_ready`` paths into the output head, which hold both
+the worst setup at 0.833 ns and the worst hold at FF, 0.5 ps over release
+1.5's +6.5 ps.
+
+The ECO times the layout as sign-off does. It reads parasitics that OpenROAD
+extracts with the kit's rules and via resistances (``flow/extract.tcl``),
+which are sign-off's parasitics, and it times each mode at each corner in a
+mode of its own, whose constraints it reads after the parasitics, so that the
+port delays count from the register nearest the mean clock arrival at that
+corner, the one that sign-off's session of that corner takes
+(``read_mode_constraints`` in ``flow/setup.tcl``). The clock, route and ECO
+stages all time the corners that way; the clock and route stages choose the
+registers on placement parasitics. On the derivative's 1.7 layout the
+router's own extraction gave the path from ``pt_valid`` into the binning table
+5.7 ps less delay than sign-off's parasitics, and one reference register for
+both corners counted its port delay from a register 5.9 ps earlier at SS than
+sign-off's, so the ECO read +35.4 ps where sign-off read +23.1 ps.
+
+The ECO works in rounds, four at most. Each round steps each SRAM lead that is
+off, repairs setup to 25.5 ps, gives the slack beyond 28 ps back as leakage
+(the first round only) and repairs hold to 15.5 ps, with the delay cells and
+flavour steps above for the endpoints left under it. Each round times its
+edits on the wires from before its reroute, so another round follows while
+setup is under 25.5 ps, hold under 14.5 ps, a lead off or an SRAM branch over
+its slew aim, as long as the last round moved one of them. No round moves a
+cell of the register tree, so the reference registers that the ECO reads at
+its start arrive within a picosecond of those that sign-off takes on the final
+layout: on the block the ECO read +10.4 ps of setup at 0.833 ns where sign-off
+read +11.6 ps, and the same +15.5 ps of hold at FF. The route stage sets the
+``clk`` register spread before the ECO (Clock tree).
 After the setup repair of the clock step, the slack beyond
 its 30 ps margin goes back as power, so that the higher margins cost no more
-area and power than they need. The ECO extraction agreed with sign-off within 0.1 ps on
-hold in release 1.0, and read setup a little worse, because its wires are
-heavier. Release 1.0 repaired to 5 ps of setup and 12 ps of hold and ended at
-16.9 and 8.4 ps. At most 25% of instances may be SLVT. Up to release 1.4
+area and power than they need. Release 1.0 repaired to 5 ps of setup and 12 ps
+of hold and ended at 16.9 and 8.4 ps. At most 25% of instances may be SLVT. Up to release 1.4
 repair added none; from release 1.5 every repair step may use SLVT where the
 0.833 ns paths need it, and the leakage step takes it back elsewhere.
 
@@ -1745,8 +1795,9 @@ between the bank rows, against the block's 36.96 um.
    :width: 600
    :alt: routed layout of the compact derivative
 
-The picture is the derivative's routed layout of the masked-ready RTL, built
-by commit 7ea533b (``make readme-picture OUTLINE=compact``): the macros named, the cells shaded by
+The picture is the derivative's routed layout built after release 1.7, with
+the digests that the record run of commit 7b0f37e rebuilt (``make
+readme-picture OUTLINE=compact``): the macros named, the cells shaded by
 unit, the spare groups as white squares, the output head's registers as red
 dots in their band, the SLVT cells as small blue dots, the clock tree in black
 and the signal pins on each edge.

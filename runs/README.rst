@@ -649,6 +649,42 @@ is the router's design area less the macros.
      - \-
      - 0
      - 9,015 (block), 8,790 (derivative)
+   * - after 1.7, block, ECO on sign-off's parasitics, spread trimmed in the ECO (flow; replaced)
+     - uncommitted, before 29d5838
+     - sign-off ``--only slack,clocks,electrical`` at 1.2 GHz: PARTIAL, 3 passed; hold at FF +13.2, under the +14 ps target, the ECO's reference register at FF not sign-off's
+     - +12.7 (0.833 ns)
+     - 0
+     - +13.2
+     - \-
+     - 0
+     - \-
+   * - after 1.7, block, hold leftovers with the flop's flavours and sizes, spread trimmed by the route stage (flow)
+     - 29d5838
+     - sign-off ``--only slack,clocks,electrical`` at 1.2 GHz: PARTIAL, 3 passed
+     - +11.6 (0.833 ns)
+     - 0
+     - +15.5
+     - \-
+     - 0
+     - 8,993 (flow)
+   * - after 1.7, derivative, ECO on sign-off's parasitics, SRAM branch slew held (flow)
+     - 29d5838
+     - sign-off ``--only slack,clocks,electrical``: PARTIAL, 3 passed
+     - +26.5
+     - 0
+     - +16.6
+     - \-
+     - 0
+     - 8,771 (flow)
+   * - after 1.7, record run, ``make signoff --record``, clean clone, three configurations
+     - 7b0f37e
+     - sign-off: SIGNOFF PASS for all three, 28 checks each; every own check passed, ``make signoff`` exit 0, 105.8 min (``layouts-1.8.rst``)
+     - +114.4 (block at 0.937 ns), +11.6 (block at 0.833 ns), +26.5 (derivative)
+     - 0
+     - +15.5 (block), +16.6 (derivative)
+     - \-
+     - 0
+     - 8,993 (block), 8,771 (derivative)
 
 RTL freeze
 ----------
@@ -743,6 +779,12 @@ Records
   sign-off
 - `release-1.7.rst`: the release run of 1.7, its figures for the three
   configurations and its hand-off files
+- `base-1.8.sha256`, `base-compact-1.8.sha256`: the digests of the layouts
+  built after release 1.7, which ``make base-digests`` holds a rebuild of each
+  outline to
+- `layouts-1.8.rst`: the layouts built after release 1.7, why 1.7's missed
+  three targets, the flow's changes, the ECO trials that were replaced, and
+  their sign-off
 - `speed-1.5.rst`: the trial of the 1.4 RTL at 0.833 ns by path class, the
   three RTL changes of release 1.5 with their reasons and figures, the SRAM
   leads derived again, the integrated layouts, the attempts on the

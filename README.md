@@ -4,51 +4,51 @@ Captiva-BQ is the ball-query grouping engine of a lidar perception NPU. It bins 
 
 <img src="doc/images/captiva_bq_routed.png" width="600" alt="routed layout of the block">
 
-The picture shows the routed layout of the block built from the masked-ready RTL (`make readme-picture` on the working build of commit 64a70f2, whose digests the record run rebuilt): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 35 spare groups as white squares, the output head's 778 registers (its two entries and the select copies) as red dots in their band on the east edge, the 3,607 SLVT logic cells as small blue dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge. The compact derivative's routed picture, drawn the same way, is `doc/images/captiva_bq_compact_routed.png` (`doc/plan.rst`, Compact derivative).
+The picture shows the routed layout of the block built after release 1.7 (`make readme-picture` on the working build, whose routed DEF and database the record run of commit 7b0f37e rebuilt to the same digests): the ten SRAM macros outlined and named, the standard cells shaded by top-level unit, the 35 spare groups as white squares, the output head's 778 registers (its two entries and the select copies) as red dots in their band on the east edge, the 3,447 SLVT logic cells as small blue dots, the clock tree's nets in black, and the signal pins on each edge. Coordinate banks stand west and east of the lanes and sequencer, cell tables at the sequencer's north and south ends and result buffers in the east corners. Stream pins are on the west edge, group pins on the east edge, and APB, scan and clock pins on the north edge. The compact derivative's routed picture, drawn the same way, is `doc/images/captiva_bq_compact_routed.png` (`doc/plan.rst`, Compact derivative).
 
 ## Status
 
-**Released as 1.7** (commit e6c39f4): `pt_ready`, `qry_ready` and `apb_pready` are masked with their domain's synchronised reset, and both layouts are built again from that RTL (Release 1.7, below). On a clean clone of e6c39f4 with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 29 checks each, nothing open**, with every own check passed and every bad input failing as it must, in 85 minutes (`runs/release-1.7.rst`). Every sign-off figure equals the record run's: that of commit 64a70f2 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, 28 checks each), whose rows are in `runs/signoff.csv`. Release 1.6 is commit df4e486 (`runs/release-1.6.rst`).
+**Released as 1.7** (commit e6c39f4, `runs/release-1.7.rst`). **Main builds new layouts of the same RTL** (Layouts after release 1.7, below): the flow now times each layout as sign-off does, trims the `clk` register spread once the layout is routed, and holds the SRAM branches' clock slew. The record run of commit 7b0f37e (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, whose rows are in `runs/signoff.csv`) gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 28 checks each**, with every own check passed and every bad input failing as it must, in 106 minutes, and rebuilt both layouts with the digests of `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256` (`runs/layouts-1.8.rst`). These layouts are not released; release 1.7 stays buildable from e6c39f4.
 
-Targets missed on the new layouts, none of which sign-off judges: setup at 0.833 ns on the block, +10.5 ps against +25 ps (`signoff/pending`, better than 1.5's +6.5 ps); the derivative's setup, +23.1 ps against +25 ps; the `clk` register spread, 22.2 ps on the block and 21.1 ps on the derivative against 20.9 ps (the derivative's in `signoff/pending`); and the derivative's worst clock pin slew at SS, 74.1 ps, within the SDC's 75 ps but not 5 ps under it (`runs/layouts-1.7.rst`).
+The three targets that release 1.7's layouts missed are met again: the derivative's setup at SS, +26.5 ps (1.7: +23.1 ps); the `clk` register spread at SS, 19.7 ps on the block and 19.8 ps on the derivative (1.7: 22.2 and 21.1 ps); and the derivative's worst clock pin slew at SS, 60.1 ps (1.7: 74.1 ps). One target stays missed, setup at 0.833 ns on the block: +11.6 ps against +25 ps (`signoff/pending`; 1.7: +10.5 ps, 1.5: +6.5 ps).
 
 ## Targets and measured results
 
-The figures are those of the layouts built from the masked-ready RTL, from the record run of commit 64a70f2 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, `runs/signoff.csv`), which rebuilt both layouts with the digests of `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256`, and from the own checks of that run (`runs/layouts-1.7.rst`); the release run of e6c39f4 gave the same sign-off figures (`runs/release-1.7.rst`). Release 1.6's figures are in `runs/release-1.6.rst` and `runs/release-1.5.rst`.
+The figures are those of the layouts built after release 1.7, from the record run of commit 7b0f37e (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, `runs/signoff.csv`), which rebuilt both layouts with the digests of `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256`, and from the own checks of that run (`runs/layouts-1.8.rst`). Release 1.7's figures are in `runs/release-1.7.rst` and `runs/layouts-1.7.rst`.
 
 | target | limit | derivative, `captiva_bq_compact`, 1.067 GHz | block, `captiva_bq`, 1.067 GHz | block, `captiva_bq_1200`, 1.2 GHz | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks in the record run (record not applicable while recording), 29 in the release run of e6c39f4 | the same | the same | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks in the record run of 7b0f37e (record not applicable while recording) | the same | the same | `signoff run` |
 | die area | at most 29,500 um2 (derivative), 33,943 um2 (block); 1.3 times taller than wide within a row | 29,309 um2 (150.768 x 194.4 um) | 33,942 um2 (162.0 x 209.52 um) | the same | sign-off `placement`, `goals`; `make check-floorplan` |
-| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | **+23.1 ps, missed** (`pt_valid` into the binning table logic; TT +116.4, FF +158.9), shift +3,926.9 ps | +110.7 ps (TT +165.0, FF +189.8), shift +3,924.6 ps | **+10.5 ps, missed** (`grp_ready` into the output head; TT +61.0, FF +85.8), shift +3,924.6 ps | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +16.7 ps at FF, +42.5 ps at SS | +14.7 ps at FF, +28.2 ps at SS | the same | sign-off `slack` |
-| Fmax at SS | reported | 913.9 ps (1.094 GHz) | 822.5 ps (1.216 GHz), the one layout | | period less the worst setup slack |
-| peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | **41.24 mW, met**, 28.17 mW in the SRAMs (estimate) | **41.69 mW, met**, 28.17 mW in the SRAMs (estimate) | 46.83 mW, 31.69 mW in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
+| setup at SS, 5% OCV, 28 ps uncertainty | +25 ps or more, both modes | +26.5 ps (TT +109.2, FF +151.8), shift +3,923.5 ps | +114.4 ps (TT +161.9, FF +190.5), shift +3,938.0 ps | **+11.6 ps, missed** (`grp_ready` into the output head; TT +57.9, FF +86.5), shift +3,938.0 ps | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | +14 ps or more, both modes | +16.6 ps at FF, +40.5 ps at SS | +15.5 ps at FF, +30.6 ps at SS | the same | sign-off `slack` |
+| Fmax at SS | reported | 910.5 ps (1.098 GHz) | 821.4 ps (1.217 GHz), the one layout | | period less the worst setup slack |
+| peak power at SS | at most 44.1 mW at 1.067 GHz; reported at 1.2 GHz | **41.22 mW, met**, 28.17 mW in the SRAMs (estimate) | **41.52 mW, met**, 28.17 mW in the SRAMs (estimate) | 46.64 mW, 31.69 mW in the SRAMs (estimate) | sign-off `power` on `+test=peak` |
 | clock network power at peak, SS | at most 4.02 mW at 1.067 GHz; reported at 1.2 GHz | **3.77 mW, met** | **3.52 mW, met** | 3.95 mW | sign-off `power` on `+test=peak` |
-| leakage at SS | reported | 0.274 mW | 0.530 mW | the same | sign-off `power` |
-| power in the sustained workload | reported | 41.66 mW (simulated on the routed netlist) | 42.14 mW | not run | `make power-census` |
-| static IR drop at peak draw, per rail | 2.4% | 1.39% VDD, 1.24% VSS (estimate) | 1.24% VDD, 1.35% VSS (estimate) | 1.40% VDD, 1.52% VSS (estimate) | sign-off `ir` |
-| static IR drop at 1.25 times peak, per rail | 3%, six bumps a rail | 1.75% VDD, 1.56% VSS (estimate), 6 bumps a rail | 1.97% VDD, 1.79% VSS (estimate), 6 bumps a rail | 2.22% VDD, 2.01% VSS (estimate) | `make ir-full-duty` |
-| `clk` and `apb_pclk` latency | `clk` within 10 ps of 1.3's (221.3, 169.9, 141.3 ps) | `clk` 232.3 ps at SS, 175.6 at TT, 144.4 at FF; `apb_pclk` 231.7, 162.0, 122.0 ps | `clk` 232.6, 177.4, 146.7 ps; `apb_pclk` 232.9, 162.8, 122.5 ps | the same | sign-off `clocks` (mean arrival by corner) |
-| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 251.7 ps, **spread 21.1 ps, missed** | 252.2 ps, **spread 22.2 ps, missed** | the same | `make clock-report` |
-| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | **74.1 ps at SS, within 75 ps but not 5 ps under it** (an SRAM branch repeater) | 61.2 ps at SS | the same | `make clock-report` |
-| SRAM clock leads at SS | within 15 ps of each derived lead | within -6.4 to +8.5 ps of the derivative's leads | within -2.9 to +6.8 ps | the same | `make clock-report` |
-| port registers against the mean clock arrival | within 5% of the period | 12.2 ps (limit 46.85 ps) | 9.6 ps (limit 46.85 ps) | 9.6 ps (limit 41.65 ps) | sign-off `clocks` |
-| SLVT share | at most 25% of instances at every stage | 2.3% routed (1,352 cells); at most 4.0%, at synthesis | 5.7% routed (3,607 cells); at most 9.1%, at synthesis | the same | `make slvt-share`, `make slvt-stages` |
-| cells | about 50,000, at most 100,000 | 52,714 at synthesis, 59,294 placed | 55,827 at synthesis, 62,828 placed | the same | sign-off `size`, `placement` |
-| cell area; row fill placed | reported | 8,790 um2; 71.5% of 12,286 um2 of rows | 9,015 um2; 54.0% of 16,688 um2 | the same | sign-off `placement`; the flow's row fill |
-| decaps | reported | 2,616 um2, 9.4% of the core | 6,557 um2, 20.3% of the core | the same | the flow's decap report |
-| hold buffers | reported | 2,022: 443 for scan shift alone | 1,667: 926 for scan shift alone | the same | `make closure-report` |
-| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 720 in 29 groups (1.21% of the routed cells), worst 28.4 um | 840 in 35 groups (1.34%), worst 28.9 um | the same | `make check-spares` |
-| exact rebuild | two clean builds give the same routed database | `41bf4582...`, `58dd6ff9...` (`runs/base-compact-1.7.sha256`) | `c2026468...`, `13db3bc0...` (`runs/base-1.7.sha256`) | the same | `make base-digests` |
+| leakage at SS | reported | 0.263 mW | 0.481 mW | the same | sign-off `power` |
+| power in the sustained workload | reported | 41.63 mW (simulated on the routed netlist) | 41.96 mW | not run | `make power-census` |
+| static IR drop at peak draw, per rail | 2.4% | 1.39% VDD, 1.24% VSS (estimate) | 1.27% VDD, 1.44% VSS (estimate) | 1.42% VDD, 1.62% VSS (estimate) | sign-off `ir` |
+| static IR drop at 1.25 times peak, per rail | 3%, six bumps a rail | 1.75% VDD, 1.55% VSS (estimate), 6 bumps a rail | 1.97% VDD, 1.82% VSS (estimate), 6 bumps a rail | 2.21% VDD, 2.04% VSS (estimate) | `make ir-full-duty` |
+| `clk` and `apb_pclk` latency | `clk` within 10 ps of 1.3's (221.3, 169.9, 141.3 ps) | `clk` 232.1 ps at SS, 175.3 at TT, 144.1 at FF; `apb_pclk` 230.9, 161.5, 121.7 ps | `clk` 231.6, 176.7, 146.1 ps; `apb_pclk` 232.8, 162.7, 122.5 ps | the same | sign-off `clocks` (mean arrival by corner) |
+| `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 251.5 ps, spread 19.8 ps | 250.9 ps, spread 19.7 ps | the same | `make clock-report` |
+| clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 60.1 ps at SS, 55.8 at TT and 56.7 at FF (`sram_trunk_buffer_south/A`) | 62.4 ps at SS, 50.8 at TT and 47.1 at FF | the same | `make clock-report` |
+| SRAM clock leads at SS | within 15 ps of each derived lead | within -6.2 to +9.4 ps of the derivative's leads | within -4.7 to -0.1 ps | the same | `make clock-report` |
+| port registers against the mean clock arrival | within 5% of the period | 11.7 ps (limit 46.85 ps) | 11.2 ps (limit 46.85 ps) | 11.2 ps (limit 41.65 ps) | sign-off `clocks` |
+| SLVT share | at most 25% of instances at every stage | 2.1% routed (1,225 cells); at most 4.0%, at synthesis | 5.5% routed (3,447 cells); at most 9.1%, at synthesis | the same | `make slvt-share`, `make slvt-stages` |
+| cells | about 50,000, at most 100,000 | 52,714 at synthesis, 59,002 placed | 55,827 at synthesis, 62,708 placed | the same | sign-off `size`, `placement` |
+| cell area; row fill placed | reported | 8,771 um2; 71.4% of 12,286 um2 of rows | 8,993 um2; 53.9% of 16,688 um2 | the same | sign-off `placement`; the flow's row fill |
+| decaps | reported | 2,631 um2, 9.5% of the core | 6,580 um2, 20.3% of the core | the same | the flow's decap report |
+| hold buffers | reported | 1,709: 324 for scan shift alone | 1,604: 831 for scan shift alone | the same | `make closure-report` |
+| spare cells | at least 1% of the placed cells, every cell within 30 um of a whole group | 720 in 30 groups (1.22% of the routed cells), worst 28.4 um | 840 in 35 groups (1.34%), worst 24.6 um | the same | `make check-spares` |
+| exact rebuild | two clean builds give the same routed database | `bfd52316...`, `c581ae8e...` (`runs/base-compact-1.8.sha256`) | `a10aebe1...`, `5fece06b...` (`runs/base-1.8.sha256`) | the same | `make base-digests` |
 | LEF abstract | the block's is 1.3's | its own, 150.768 x 194.4 um, equal to 1.6's | 1.3's file (`76b09753...`) | the same | `make lef-against-1.3` |
 | scan | 8 chains, balanced within one | 8 chains of 1,271 to 1,272 flops in clock order, flushed | the same | the same | `make scan-shift`, `check-floorplan-final` |
 | throughput, 512 centroids on a dense tile | at most 9,216 cycles with 4 lanes | 5,396 cycles | the same | the same | sign-off `bench`, `goals` |
 | routing, DRC, LVS | clean | 0 routing violations, opens or shorts, 0 DRC violations outside the kit's own cell layouts, LVS passes | the same | the same | sign-off `routing`, `drc`, `lvs` |
 | coverage; mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.8% and 99.6%; 30 of 30, 18 of 20 | the same | the same | sign-off `coverage`, `mutants` |
-| hand-off views against the routed block | within 2 ps | within 0.89 ps, 101 items | within 0.68 ps, 101 items | within 0.68 ps, 101 items | `make handoff` |
+| hand-off views against the routed block | within 2 ps | within 0.65 ps, 101 items | within 0.65 ps, 101 items | within 0.65 ps, 101 items | `make handoff` |
 
-The hold buffer census and the sustained workload's power come from `make closure-report` and `make power-census` in the record run's checkout, on its build, after the run: the block's from the run of commit 64a70f2, the derivative's from that of commit 7ea533b, whose derivative has the same digests.
+The hold buffer census and the sustained workload's power come from `make closure-report` and `make power-census` in the record run's checkout of commit 7b0f37e, on its build, after the run.
 
 Power and drop rest on the SRAM figures of the specification and on typical-only SRAM views, so they are estimates. The peak run keeps the lanes 75.9% and the banks 38.0% busy (in words), and `make ir-full-duty` fills in the rest before it takes 1.25 times the power (`doc/grid.rst`).
 
@@ -66,13 +66,13 @@ The test command is `bash .ci/run`. It took 10.2 minutes (609 s, 14 steps passed
   - `signoff run ... --early` on each placed DEF: `captiva_bq` and `captiva_bq_1200` on the block's, `captiva_bq_compact` on the derivative's
   - `make check-floorplan` for each layout, on the placement's chain order
 
-`make signoff` builds both layouts from a clean checkout to GDS and their views, side by side, signs the configurations off two at a time (`captiva_bq` beside `captiva_bq_compact`, then `captiva_bq_1200`, because three side by side take more than the build machine's 47 GB) and runs each layout's own checks with their bad inputs (85 minutes with `make handoff` in the 1.7 release run, 78 minutes in the record run of 64a70f2). `make handoff` builds the views of both layouts in `build/handoff/` and `build/compact/handoff/` and checks them (`doc/integration.rst`). Any layout target takes `OUTLINE=compact` for the derivative.
+`make signoff` builds both layouts from a clean checkout to GDS and their views, side by side, signs the configurations off two at a time (`captiva_bq` beside `captiva_bq_compact`, then `captiva_bq_1200`, because three side by side take more than the build machine's 47 GB) and runs each layout's own checks with their bad inputs (106 minutes in the record run of 7b0f37e, whose block ECO takes three rounds; 85 minutes with `make handoff` in the 1.7 release run). `make handoff` builds the views of both layouts in `build/handoff/` and `build/compact/handoff/` and checks them (`doc/integration.rst`). Any layout target takes `OUTLINE=compact` for the derivative.
 
 Other targets: `make bench` (every testbench run in the simulator), `make gate-duty` (each clock gate's share of the clock edges at peak and in the workload, with every SRAM gate held to its rule), `make table-contest` (every table contest of the sequencer against the arbitration rules), `make model` (the replay protocol models, needs the Debian package rumur), `make lane-synth` (one lane alone at SS), `make speed-classes` (the worst setup path of each path class at a stage, `CLASSES_PARASITICS=spef` with `CLASSES_SPEF` on the routed layout), `make checks` (the project's own sign-off scripts and proofs), `make closure-report` (the worst paths of the routed block by class, the hold buffers by mode and class, and the clock gates' enables), `make power-census` (peak and workload power by class, from a sign-off power run of the same layout), `make check-spares` (the spare cells of the routed layout, in `make checks`), `make compare-layouts COMPARE_A=... COMPARE_B=...` (two routed DEFs, cell by cell and wire by wire). For a change in metal alone on this base: `make base-digests`, `compare-gds`, `clock-pins-compare`, `check-spares SPARES_PATCH=...` and `views-against-release` (`doc/plan.rst`, Metal-only changes).
 
 ## Tools
 
-The sign-off command `signoff` is required: it is the project's sign-off, configured in `signoff/`, and only its SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are named in `tools/` only: `tools/README.rst` gives their versions and which step each runs. OpenROAD, OpenSTA, Verilator and KLayout do the rest. The ASAP7 platform is read from the flow installation (`FLOW_HOME`, default `/opt/orfs/flow`).
+The sign-off command `signoff` is required: it is the project's sign-off, configured in `signoff/`, and only its SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are named in `tools/` only: `tools/README.rst` gives their versions and which step each runs. OpenROAD, OpenSTA, Verilator and KLayout do the rest; OpenROAD also extracts the parasitics that the layout's own timing reads, because the router's extraction disagreed with sign-off's (`tools/README.rst`, Extraction). The ASAP7 platform is read from the flow installation (`FLOW_HOME`, default `/opt/orfs/flow`).
 
 ## Documents
 
@@ -83,9 +83,25 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 - `doc/grid.rst`: the one-page grid note
 - `runs/`: the table of runs and a record of each run that decided something
 
+## Layouts after release 1.7
+
+Main builds new layouts of release 1.7's RTL, floorplans, pins, bumps, grid and SRAM leads, with the flow changed so that the three targets that 1.7's layouts missed are met again (`runs/layouts-1.8.rst`, `doc/plan.rst` Clock tree and Timing margins, `doc/integration.rst` Changes since release 1.7). They are not released. Their record run is that of commit 7b0f37e, and their digests are in `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256`.
+
+- The flow times each layout as sign-off does. Each mode is timed at each corner in a mode of its own, whose constraints are read after the stage's parasitics, so the port delays count from the register that sign-off's session of that corner takes; and the route stage's report, the ECO and the hand-off views read a SPEF that OpenROAD extracts with the kit's via resistances, equal to sign-off's (`tools/README.rst`, Extraction). On 1.7's derivative the flow had read the `pt_valid` path 12.3 ps better than sign-off, 5.9 ps of it from the reference register and 5.7 ps from the router's extraction, so the ECO never repaired it.
+- The route stage brings the `clk` register spread to 20.0 ps once the layout is routed and extracted, by the flavour of the cells that drive the earliest and the latest registers (three leaves on the block, none on the derivative).
+- An SRAM branch buffer steps up while its loads see more than 68 ps of slew, and no lead step takes one below that; 1.7's ECO had stepped the derivative's result 0 branch down to a `BUFx2`.
+- The ECO repairs in rounds, at most four. Its hold leftovers take each endpoint's worst path afresh, check a delay cell's setup through the driver of its net, may also move the endpoint's flop to another flavour or size, and may leave 7 ps of setup at 0.833 ns for hold, where the `grp_ready` paths into the output head hold both the worst setup and the worst hold at FF.
+- The hand-off SPEF is OpenROAD's extraction, in which an input port that drives nothing has no net; the view check reads such a port by its net.
+
+Open or listed:
+
+- Setup at 0.833 ns on the block misses +25 ps: +11.6 ps on `grp_ready` into the output head (`signoff/pending`).
+- As at 1.7: `scan_en` timed in no mode, SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, sign-off two configurations at a time, mutants 18 of 20 control with the same two survivors, and sign-off's `rtl` check resting 177 (block) and 183 (derivative) of 32,181 compare points on 20,000 random cycles, not a full proof (1.7: 173 and 181).
+- No release run has been made of these layouts.
+
 ## Release 1.7
 
-Release 1.7 is commit e6c39f4, signed off for all three configurations by its release run (`runs/release-1.7.rst`, `runs/layouts-1.7.rst`, `doc/integration.rst` Changes in release 1.7). Its layouts are those of commit 64a70f2, whose record run wrote the rows of `runs/signoff.csv`, and the digests of their routed DEFs and databases are in `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256` for the next metal-only change. Release 1.6 stays buildable from commit df4e486.
+Release 1.7 is commit e6c39f4, signed off for all three configurations by its release run (`runs/release-1.7.rst`, `runs/layouts-1.7.rst`, `doc/integration.rst` Changes in release 1.7). Its layouts are those of commit 64a70f2, whose record run wrote the rows of `runs/signoff.csv` as it stands at e6c39f4, and the digests of their routed DEFs and databases are in `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256` for the next metal-only change. Release 1.6 stays buildable from commit df4e486.
 
 - `pt_ready`, `qry_ready` and `apb_pready` are masked with the synchronised reset of their domain, so no point, centroid or APB transfer completes at an edge at which the reset already clears the logic behind the port. Each leaves through its flop and one gate (`doc/interface.rst`, Clocks and resets). The second part of `+test=resets` offers points, centroids and APB transfers through each reset at six phases of the pin and fails on the earlier RTL.
 - Both layouts are built again from that RTL with the same floorplans, pins, bumps, grid and SRAM leads (`runs/layouts-1.7.rst`, digests in `runs/base-1.7.sha256` and `runs/base-compact-1.7.sha256`). The block's LEF abstract is still 1.3's file and the derivative's equals 1.6's. Flow steps changed on the way: the routed ECO delays each endpoint that hold repair leaves under its margin on its own, ahead of the pin where the hold path enters its last gate (the block's `grp_ready` paths into the output head had +5.0 ps of hold at FF), moves that gate to a slower flavour where no delay cell keeps 10 ps of setup (`spare_valid`, +13.9 to +14.7 ps of hold at FF), and repairs setup once more when a reroute takes it under 10 ps; the spare step adds a group beside a cell left beyond 30 um of every whole group (the derivative needed one), and gives a group to a unit only where a cell named for that unit lies within 23 um of it, because `make check-spares` attributes the renamed cells again on the routed netlist (the block's first build put a lane 2 group 58.2 um from any lane 2 cell that the check found, and that build was replaced).
@@ -95,7 +111,7 @@ Release 1.7 is commit e6c39f4, signed off for all three configurations by its re
 
 Open or listed at this release:
 
-- The targets missed on the new layouts (Status, above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it. On the block at 0.833 ns the worst setup path is now `grp_ready` into `spare_valid`, whose last gate the ECO slowed for hold (+11.6 ps before that step on the working build).
+- The targets missed on the 1.7 layouts (`runs/layouts-1.7.rst`), met again by the layouts after 1.7 (above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it. On the block at 0.833 ns the worst setup path is now `grp_ready` into `spare_valid`, whose last gate the ECO slowed for hold (+11.6 ps before that step on the working build).
 - An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
 - As in 1.6: SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, and sign-off runs two configurations at a time. Sign-off's `mutants` check catches 18 of 20 control mutants on both layouts, with the same two survivors, which `make gate-duty` and `make table-contest` answer. Its `rtl` check proves 10,007 of the block's 10,180 register next states equal to the RTL and 9,999 of the derivative's, and finds the rest equal in 64 random runs of 20,000 cycles, not by proof.
