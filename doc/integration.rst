@@ -577,7 +577,7 @@ Modes and scan
    * - ``shift``
      - ``clk`` and ``apb_pclk`` both 10 ns, one phase
      - 1
-     - the scan chains and every port
+     - the scan chains and every port but ``scan_en``
 
 The block has full scan in 8 chains, from ``scan_in[n]`` to ``scan_out[n]``,
 of 1,271 or 1,272 flops each, stitched in placement order and ordered again by

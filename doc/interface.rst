@@ -89,7 +89,9 @@ complement.
      - in
      - 1
      - ``apb_pclk``
-     - APB reset, active low, asynchronous to ``apb_pclk`` at the pin
+     - APB reset, active low, asynchronous to ``apb_pclk`` at the pin. An
+       apply that completes at the second or third ``apb_pclk`` edge after the
+       fall can be lost, although it ends without ``PSLVERR``.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -173,12 +175,13 @@ PREFIX, SCATTER and GROUPING, then CLEAR again.
 ``pt_ready`` is high only in IDLE, COUNT and SCATTER, with ``ENABLE`` set in
 the configuration in force, and when the pipeline can take a point. It also
 drops in COUNT and SCATTER when the table pipeline must stall for a
-read-modify-write. The pipeline stalls for one cycle when a point falls in
-another cell of the same parity as the point ahead of it, and in SCATTER when
-a point of the same cell as the point ahead starts a new bank word, so with
-``pt_valid`` held high a pass of N points takes at most 1.5 N cycles (1,535
-cycles for 1,024 points that each lie in another cell of one parity). Points
-that alternate parities pass at one a cycle. In IDLE it is high only when every centroid of the
+read-modify-write. The pipeline stalls for one cycle when a kept point follows
+a kept point of another cell of the same parity, and in SCATTER when a kept
+point follows one of its own cell and starts a new bank word. With
+``pt_valid`` held high a pass of N points therefore takes at most 2 N cycles
+(4,087 cycles for 2,048 points in four runs of 512, each run in one parity and
+each point in another cell than the one ahead). Points that alternate
+parities pass at one a cycle. In IDLE it is high only when every centroid of the
 previous tile has its group written to its result slot and no applied
 configuration is waiting to take effect.
 

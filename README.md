@@ -112,7 +112,6 @@ Release 1.7 is commit e6c39f4, signed off for all three configurations by its re
 Open or listed at this release:
 
 - The targets missed on the 1.7 layouts (`runs/layouts-1.7.rst`), met again by the layouts after 1.7 (above). The derivative's setup path runs from `pt_valid` into the binning table logic through its input's hold buffer, and the flow's timer reads it 12 ps better than sign-off, because its port delay's reference register and its extraction differ from sign-off's, so the ECO never saw it. On the block at 0.833 ns the worst setup path is now `grp_ready` into `spare_valid`, whose last gate the ECO slowed for hold (+11.6 ps before that step on the working build).
-- An apply whose transfer completes at the edge before the APB reset takes effect (access phase at the first edge after the pin falls) is answered without `PSLVERR` and then lost in all six phases that `+test=resets` tries, because the reset clears the request before the core takes it. The interface allows it (an apply raised before an APB reset takes effect in full or not at all), and the APB reset also returns the staging registers to their reset values, so you must apply again after any APB reset.
 - `scan_en` is timed in no mode. The constraints hold it at 0 in `func` and at 1 in `shift`, so its own paths are never checked, and the tester must switch it only while the clocks are stopped (`doc/integration.rst`, Port budgets).
 - As in 1.6: SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, and sign-off runs two configurations at a time. Sign-off's `mutants` check catches 18 of 20 control mutants on both layouts, with the same two survivors, which `make gate-duty` and `make table-contest` answer. Its `rtl` check proves 10,007 of the block's 10,180 register next states equal to the RTL and 9,999 of the derivative's, and finds the rest equal in 64 random runs of 20,000 cycles, not by proof.
 
