@@ -54,7 +54,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 10.2 minutes (609 s, 14 steps passed) on a clean clone of commit 44ff8fd with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
+The test command is `bash .ci/run`. It took 10.5 minutes (632 s, 14 steps passed) on a clean clone of commit ba2f98c with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
@@ -97,6 +97,7 @@ Open or listed:
 
 - Setup at 0.833 ns on the block misses +25 ps: +11.6 ps on `grp_ready` into the output head (`signoff/pending`).
 - As at 1.7: `scan_en` timed in no mode, SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, sign-off two configurations at a time, mutants 18 of 20 control with the same two survivors, and sign-off's `rtl` check resting 177 (block) and 183 (derivative) of 32,181 compare points on 20,000 random cycles, not a full proof (1.7: 173 and 181).
+- The ECO reads its port delays' reference registers before its edits, and sign-off chose other registers of nearly the same arrival on the final layout: the ECO read setup at 0.833 ns at +10.4 ps where sign-off read +11.6 ps (the same +15.5 ps of hold at FF). A flop of another size that the ECO takes for hold is judged on the wires from before its move, with 10 ps of setup kept for that (`runs/layouts-1.8.rst`, Open).
 - No release run has been made of these layouts.
 
 ## Release 1.7
