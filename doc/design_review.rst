@@ -343,10 +343,11 @@ checks every group in every run. The runs are ``workload``,
      - medium
      - A target holds the ``clk`` latency within 10 ps of 1.3's at each
        corner, and the pins are placed from the 1.3 floorplan so that the LEF
-       abstract stays 1.3's. The integration note gives 1.4's latencies and
-       the Liberty arcs that change most. On the 1.4 layout the latency meets
-       the target at TT and FF and misses it at SS by 2.1 ps, which the
-       README lists.
+       abstract stays 1.3's. The integration note gives each layout's
+       latencies and the Liberty arcs that change most. On the layouts handed
+       over the latency meets the target at TT and FF and misses it at SS by
+       0.3 ps on the block and 0.8 ps on the derivative (record run of commit
+       7b0f37e), which the README and ``signoff/pending`` list.
      - Sign-off ``clock_latency_ns`` and the clock report by corner;
        ``make lef-against-1.3``; the view comparison against 1.3.
    * - F5

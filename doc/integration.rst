@@ -166,9 +166,10 @@ Port budgets
 
 Each budget is the delay that the block leaves outside it, counted from the
 mean arrival of the port's clock at the block's registers. The registers at
-the ports lie within 5% of the period of that mean arrival (9.6 ps at most in
-the block and 12.2 ps in the derivative, against 41.65 ps allowed for ``clk``
-at 1.2 GHz and 46.85 ps at 1.067 GHz), so the budget holds at each of them.
+the ports lie within 5% of the period of that mean arrival (11.2 ps at most
+in the block and 11.7 ps in the derivative, sign-off's ``clocks`` check in the
+record run of commit 7b0f37e, against 41.65 ps allowed for ``clk`` at 1.2 GHz
+and 46.85 ps at 1.067 GHz), so the budget holds at each of them.
 
 .. list-table::
    :header-rows: 1

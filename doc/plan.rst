@@ -559,17 +559,16 @@ report judges it at every corner and mode.
 The ``clk`` registers' late arrivals at SS must lie within 20.9 ps of each
 other (the clock report's spread), with a mean of 270 ps or less. The tree
 builder bounds its skew at 30 ps, its reserve for routing included
-(``tools/``), and on the layouts of the masked-ready RTL the routed tree came
-out at 22.2 ps on the block and 21.1 ps on the derivative. Once the layout is
-routed and extracted, the route stage therefore moves the cell that drives the
+(``tools/``), which is wider than that spread. Once the layout is routed and
+extracted, the route stage therefore moves the cell that drives the
 earliest register to the next slower flavour, or the one that drives the
 latest to the next faster, one cell at a time and only while the spread
 narrows, until it is 20.0 ps or less (``flow/clock_spread.tcl``). Flavours
 share footprint and pins, so no wire moves. It does so before the ECO, which
 reads its port delays' reference registers on the tree as it stands. On the
-layouts built after release 1.7 it moved three of the block's leaves from LVT
-to RVT (23.9 to 19.7 ps) and none of the derivative's (19.7 ps), and the
-clock report read 19.7 and 19.8 ps at sign-off.
+layouts handed over it moves three of the block's leaves from LVT to RVT
+(23.9 to 19.7 ps) and none of the derivative's (19.7 ps), and the clock
+report reads 19.7 and 19.8 ps at sign-off (record run of commit 7b0f37e).
 
 Each SRAM is clocked ahead of the ``clk`` register mean by a lead of its own.
 A longer lead gives its read paths as much setup as it takes from its address
@@ -739,10 +738,7 @@ every clock pin 5 ps under the SDC's 75 ps at SS. No step takes a branch
 buffer down a size where its loads would see more than 68 ps of slew at SS,
 2 ps under that for what a reroute of the branch moves, and a branch buffer
 over 68 ps steps up a size before its lead is set; a lead that then stays
-long takes a pad. The ECO repeats its round while a branch is over 68 ps. On
-the derivative's 1.7 layout, which had no such rule, the ECO had stepped
-result 0's branch buffer down to a ``BUFx2``, whose half of the branch gave
-the repeater 74.1 ps.
+long takes a pad. The ECO repeats its round while a branch is over 68 ps.
 
 Legalising alone left the gates of bank 3, table 3 and result 1 45 to 80 um
 from their pins, so the clock step moves each gate to the row point nearest
@@ -776,11 +772,9 @@ other flavours and then in the other sizes of its kind, whose setup and hold
 times differ, where the paths from the flop keep their setup and hold. A
 delay cell's setup is taken through the driver of its net, whose other loads
 its input slows. A flop of another size moves when the round places it again,
-which the trial does not see, so it must keep 10 ps more setup: one such step
-read +13.3 ps on the old wires and gave -0.04 ps once placed and routed. The
-7 ps floor keeps the ``grp_ready`` paths into the output head, which hold both
-the worst setup at 0.833 ns and the worst hold at FF, 0.5 ps over release
-1.5's +6.5 ps.
+which the trial does not see, so it must keep 10 ps more setup. The 7 ps
+floor binds on the ``grp_ready`` paths into the output head, which hold both
+the worst setup at 0.833 ns and the worst hold at FF.
 
 The ECO times the layout as sign-off does. It reads parasitics that OpenROAD
 extracts with the kit's rules and via resistances (``flow/extract.tcl``),
@@ -790,11 +784,7 @@ port delays count from the register nearest the mean clock arrival at that
 corner, the one that sign-off's session of that corner takes
 (``read_mode_constraints`` in ``flow/setup.tcl``). The clock, route and ECO
 stages all time the corners that way; the clock and route stages choose the
-registers on placement parasitics. On the derivative's 1.7 layout the
-router's own extraction gave the path from ``pt_valid`` into the binning table
-5.7 ps less delay than sign-off's parasitics, and one reference register for
-both corners counted its port delay from a register 5.9 ps earlier at SS than
-sign-off's, so the ECO read +35.4 ps where sign-off read +23.1 ps.
+registers on placement parasitics.
 
 The ECO works in rounds, four at most. Each round steps each SRAM lead that is
 off, repairs setup to 25.5 ps, gives the slack beyond 28 ps back as leakage

@@ -10,7 +10,7 @@ The picture shows the routed layout of the block built after release 1.7 (`make 
 
 **Released as 1.7** (commit e6c39f4, `runs/release-1.7.rst`). **Main builds new layouts of the same RTL** (Layouts after release 1.7, below): the flow now times each layout as sign-off does, trims the `clk` register spread once the layout is routed, and holds the SRAM branches' clock slew. The record run of commit 7b0f37e (`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty HOME, whose rows are in `runs/signoff.csv`) gave **SIGNOFF PASS for `captiva_bq`, `captiva_bq_1200` and `captiva_bq_compact`, 28 checks each**, with every own check passed and every bad input failing as it must, in 106 minutes, and rebuilt both layouts with the digests of `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256` (`runs/layouts-1.8.rst`). These layouts are not released; release 1.7 stays buildable from e6c39f4.
 
-The three targets that release 1.7's layouts missed are met again: the derivative's setup at SS, +26.5 ps (1.7: +23.1 ps); the `clk` register spread at SS, 19.7 ps on the block and 19.8 ps on the derivative (1.7: 22.2 and 21.1 ps); and the derivative's worst clock pin slew at SS, 60.1 ps (1.7: 74.1 ps). One target stays missed, setup at 0.833 ns on the block: +11.6 ps against +25 ps (`signoff/pending`; 1.7: +10.5 ps, 1.5: +6.5 ps).
+Two targets are missed, both listed in `signoff/pending`: setup at 0.833 ns on the block, +11.6 ps against +25 ps, and the `clk` latency at SS, 231.6 ps on the block and 232.1 ps on the derivative, 10.3 and 10.8 ps above 1.3's 221.3 ps against the 10 ps allowed (within it at TT and FF). Every other target in the table is met.
 
 ## Targets and measured results
 
@@ -29,7 +29,7 @@ The figures are those of the layouts built after release 1.7, from the record ru
 | power in the sustained workload | reported | 41.63 mW (simulated on the routed netlist) | 41.96 mW | not run | `make power-census` |
 | static IR drop at peak draw, per rail | 2.4% | 1.39% VDD, 1.24% VSS (estimate) | 1.27% VDD, 1.44% VSS (estimate) | 1.42% VDD, 1.62% VSS (estimate) | sign-off `ir` |
 | static IR drop at 1.25 times peak, per rail | 3%, six bumps a rail | 1.75% VDD, 1.55% VSS (estimate), 6 bumps a rail | 1.97% VDD, 1.82% VSS (estimate), 6 bumps a rail | 2.21% VDD, 2.04% VSS (estimate) | `make ir-full-duty` |
-| `clk` and `apb_pclk` latency | `clk` within 10 ps of 1.3's (221.3, 169.9, 141.3 ps) | `clk` 232.1 ps at SS, 175.3 at TT, 144.1 at FF; `apb_pclk` 230.9, 161.5, 121.7 ps | `clk` 231.6, 176.7, 146.1 ps; `apb_pclk` 232.8, 162.7, 122.5 ps | the same | sign-off `clocks` (mean arrival by corner) |
+| `clk` and `apb_pclk` latency | `clk` within 10 ps of 1.3's (221.3, 169.9, 141.3 ps) | `clk` **232.1 ps at SS, missed** (10.8 ps above), 175.3 at TT, 144.1 at FF; `apb_pclk` 230.9, 161.5, 121.7 ps | `clk` **231.6 ps at SS, missed** (10.3 ps above), 176.7 at TT, 146.1 at FF; `apb_pclk` 232.8, 162.7, 122.5 ps | the same, **missed at SS** | sign-off `clocks` (mean arrival by corner) |
 | `clk` register mean insertion at SS | 270 ps or less, spread at most 20.9 ps | 251.5 ps, spread 19.8 ps | 250.9 ps, spread 19.7 ps | the same | `make clock-report` |
 | clock path slew | 75 ps at every corner and mode, 5 ps under it at SS | 60.1 ps at SS, 55.8 at TT and 56.7 at FF (`sram_trunk_buffer_south/A`) | 62.4 ps at SS, 50.8 at TT and 47.1 at FF | the same | `make clock-report` |
 | SRAM clock leads at SS | within 15 ps of each derived lead | within -6.2 to +9.4 ps of the derivative's leads | within -4.7 to -0.1 ps | the same | `make clock-report` |
@@ -85,18 +85,19 @@ The sign-off command `signoff` is required: it is the project's sign-off, config
 
 ## Layouts after release 1.7
 
-Main builds new layouts of release 1.7's RTL, floorplans, pins, bumps, grid and SRAM leads, with the flow changed so that the three targets that 1.7's layouts missed are met again (`runs/layouts-1.8.rst`, `doc/plan.rst` Clock tree and Timing margins, `doc/integration.rst` Changes since release 1.7). They are not released. Their record run is that of commit 7b0f37e, and their digests are in `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256`.
+Main builds new layouts of release 1.7's RTL, floorplans, pins, bumps, grid and SRAM leads, with the flow below (`runs/layouts-1.8.rst`, `doc/plan.rst` Clock tree and Timing margins, `doc/integration.rst` Changes since release 1.7). They are not released. Their record run is that of commit 7b0f37e, and their digests are in `runs/base-1.8.sha256` and `runs/base-compact-1.8.sha256`.
 
-- The flow times each layout as sign-off does. Each mode is timed at each corner in a mode of its own, whose constraints are read after the stage's parasitics, so the port delays count from the register that sign-off's session of that corner takes; and the route stage's report, the ECO and the hand-off views read a SPEF that OpenROAD extracts with the kit's via resistances, equal to sign-off's (`tools/README.rst`, Extraction). On 1.7's derivative the flow had read the `pt_valid` path 12.3 ps better than sign-off, 5.9 ps of it from the reference register and 5.7 ps from the router's extraction, so the ECO never repaired it.
+- The flow times each layout as sign-off does. Each mode is timed at each corner in a mode of its own, whose constraints are read after the stage's parasitics, so the port delays count from the register that sign-off's session of that corner takes; and the route stage's report, the ECO and the hand-off views read a SPEF that OpenROAD extracts with the kit's via resistances, equal to sign-off's (`tools/README.rst`, Extraction).
 - The route stage brings the `clk` register spread to 20.0 ps once the layout is routed and extracted, by the flavour of the cells that drive the earliest and the latest registers (three leaves on the block, none on the derivative).
-- An SRAM branch buffer steps up while its loads see more than 68 ps of slew, and no lead step takes one below that; 1.7's ECO had stepped the derivative's result 0 branch down to a `BUFx2`.
+- An SRAM branch buffer steps up while its loads see more than 68 ps of slew, and no lead step takes one below that.
 - The ECO repairs in rounds, at most four. Its hold leftovers take each endpoint's worst path afresh, check a delay cell's setup through the driver of its net, may also move the endpoint's flop to another flavour or size, and may leave 7 ps of setup at 0.833 ns for hold, where the `grp_ready` paths into the output head hold both the worst setup and the worst hold at FF.
 - The hand-off SPEF is OpenROAD's extraction, in which an input port that drives nothing has no net; the view check reads such a port by its net.
 
 Open or listed:
 
 - Setup at 0.833 ns on the block misses +25 ps: +11.6 ps on `grp_ready` into the output head (`signoff/pending`).
-- As at 1.7: `scan_en` timed in no mode, SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, sign-off two configurations at a time, mutants 18 of 20 control with the same two survivors, and sign-off's `rtl` check resting 177 (block) and 183 (derivative) of 32,181 compare points on 20,000 random cycles, not a full proof (1.7: 173 and 181).
+- The `clk` latency at SS misses 1.3's 221.3 ps within 10 ps: 231.6 ps on the block and 232.1 ps on the derivative. No step of the flow aims at the mean insertion, and the tree builder's buffer mix follows the placement (`signoff/pending`).
+- As at 1.7: `scan_en` timed in no mode, SRAM views typical only, SRAM leads judged at SS only, the peak run's 75.9% lane duty scaled for the drop at 1.25 times peak, no dynamic drop, no capture mode, no antenna rules, sign-off two configurations at a time, mutants 18 of 20 control with the same two survivors, and sign-off's `rtl` check resting 177 (block) and 183 (derivative) of 32,181 compare points on 20,000 random cycles, not a full proof.
 - The ECO reads its port delays' reference registers before its edits, and sign-off chose other registers of nearly the same arrival on the final layout: the ECO read setup at 0.833 ns at +10.4 ps where sign-off read +11.6 ps (the same +15.5 ps of hold at FF). A flop of another size that the ECO takes for hold is judged on the wires from before its move, with 10 ps of setup kept for that (`runs/layouts-1.8.rst`, Open).
 - No release run has been made of these layouts.
 
