@@ -54,7 +54,7 @@ Power and drop rest on the SRAM figures of the specification and on typical-only
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It took 10.5 minutes (632 s, 14 steps passed) on a clean clone of commit ba2f98c with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
+The test command is `bash .ci/run`. It took 9.5 minutes (572 s, 14 steps passed) on a clean clone of commit c7669e1 with an empty HOME, on this project's 15-core build machine, with the two layouts' legs side by side (921 s on commit 8545852 of release 1.6). It runs:
 
 - `signoff run signoff/captiva_bq.toml --only lock,design,bench,mutants,coverage`
 - `make counter-proof counter-proof-bad-input gate-proof gate-proof-bad-input`: the proofs of the status counters and of the clock gates, each seen to fail on its bad input
